@@ -1,0 +1,158 @@
+=========================
+Olenek-RF design review
+=========================
+
+Each row is a fault shown by working a concrete case through the plan. R1 to R10
+came from the first review of the plan, and C1 to C5 from a second reading of
+it. Every fix is now part of the Olenek-RF
+specification, and each row names the testbench run (``+test=NAME``) or
+implementation run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 27 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Back-to-back events. The scan of E holds port A in cycles 30 to 45 and
+       its refresh in 46, while the last chunks of E+1 reach the banks. With
+       updates on port A only, E+1 keeps 13 read slots per bank before its
+       deadline instead of 22, and 20 updates at one bank lose 7.
+     - serious
+     - During a scan, updates read on port B in scan words 2, 3, 6, 7, 10, 11,
+       14 and 15 and write in the others. E+1 now keeps 21 slots from its cycle
+       0.
+     - ``review`` (20 updates at one bank from E+1's last chunks),
+       ``workload`` (no drop, as in the reference model)
+   * - R2
+     - Eight clusters in E's last word and eight in E+1's first word. With an
+       8-entry cluster queue, seven of E+1's kept clusters are lost without a
+       flag.
+     - serious
+     - 16 entries per cluster queue, which peaks at 15. Entries still queued at
+       the deadline are dropped and flagged.
+     - ``review``, on all five planes of a view
+   * - R3
+     - Eight straight tracks at strips 496 to 510 in all five planes. Every
+       plane's queue holds banks 4, 4, 5, 5, 6, 6, 7, 7 and all heads want bank
+       4 at once. With one enqueue per bank per cycle, grants run to cycle 31
+       and 8 of 40 updates miss the deadline in an isolated event.
+     - serious
+     - One queue per plane at each bank, so all five planes enqueue in the same
+       cycle and every wait is at the bank. Depths from the reference model.
+     - ``review`` (the same eight tracks, no drop), ``workload``
+   * - R4
+     - ``hit_eoe`` at cycles 0 and 10 puts two scans on port A at once. A
+       ``hit_eoe`` held for 17 cycles lets event E+16 rewrite E's slot before E
+       is scanned, and E loses its roads with no flag.
+     - serious
+     - Only a 32-word frame is accepted, so accepted events are 32 or more
+       cycles apart. Any other frame writes no bank after rejection and gets an
+       error word at cycle 64.
+     - ``review`` (short frame, long frame, ``hit_eoe`` on 17 cycles, two
+       frames 10 cycles apart, each with its neighbours checked)
+   * - R5
+     - A configuration written during traffic and taken at E+1's frame start
+       projects E's last chunks with the new offset, and E-1's threshold and
+       cuts change part-way.
+     - serious
+     - A set is bound to an event at its frame start, and every stage uses the
+       set of the event it works on.
+     - ``review`` (offsets, thresholds and cuts written during back-to-back
+       events, each event checked against one set)
+   * - R6
+     - A core reset alone after two configuration writes leaves request and
+       acknowledge equal, so the core runs on defaults while APB reads back the
+       programmed values. After three writes the same reset reloads them. An APB
+       reset alone gives either outcome, depending on the acknowledge.
+     - serious
+     - A reset of either domain clears the handshakes on both sides, and a full
+       transfer follows each core initialization and each APB reset.
+     - ``review``, ``reset_core``, ``reset_apb`` (each reset alone in
+       mid-traffic, after an even and an odd number of writes, and an access in
+       the first cycle after the reset ends)
+   * - R7
+     - BIST compare in the read cycle. Port B ``DOUT`` at 5.59 ns with derate
+       at the slow corner leaves 1.44 ns for the XOR, a 32-input OR gathered
+       across 660 um and the sticky bit, which need about 1.8 ns. Slack is about
+       -0.4 ns.
+     - serious
+     - Both ports' read data pass the read-word register and are compared one
+       cycle later.
+     - placed timing of the bist mode at the slow corner, ``mbist``
+   * - R8
+     - The 0.5 ns macro clock advance alone misses SRAM hold. A register-driven
+       ``B_DIN`` tag bit arrives 0.5 + 0.39 ns after the macro clock against
+       1.04 + 0.05 ns of hold at the slow corner (-0.24 ns), and about -0.02 ns
+       at the fast corner. About 560 pins are affected.
+     - minor
+     - Address, enable, tag and BIST collar outputs launch from falling-edge
+       registers. The advance stays for the merge-fed data pins only, and hold
+       cells at macro inputs are budgeted at 1,000.
+     - hold at the slow and fast corners after the clock tree, with the count
+       of hold cells at macro inputs
+   * - R9
+     - Eight tracks give eight pairs after pruning, and 8 in a 3-bit count
+       reads 0. At a road depth of 12 the count reaches 12.
+     - minor
+     - A 4-bit pair count, and no pruning flag, since both road counts above one
+       already say it.
+     - ``review`` (largest pair count), ``workload`` (eight tracks)
+   * - R10
+     - A 2% drop per rail at 1.08 V. At the centre of the macro array the two
+       rails add to 43 mV, so the SRAMs see 1.037 V, below their 1.08 V slow
+       corner.
+     - minor
+     - The slow corner's 1.08 V is taken at the taps, the drop is reported at
+       each macro's pins, and the grid aims at 1% per rail there.
+     - the drop analysis, with per-macro and per-tap figures
+   * - C1
+     - After a core reset in mid-traffic the block becomes ready at word 12 of
+       a frame, starts a frame there and sends its clusters to the banks under
+       number 0 before the short ``hit_eoe`` arrives. The rejected frame took no
+       number, so the next good event is number 0 too and reads the leftover
+       masks as its own, giving false roads with no flag.
+     - serious
+     - A frame rejected with four or more words burns its number. Its entries
+       are removed at rejection, and each burned number adds a refresh.
+     - ``frames``
+   * - C2
+     - Two tracks at (200, 200) and (300, 300) give the same road lists as
+       tracks at (200, 300) and (300, 200). The plan said ghosts are pruned but
+       not which, so the RTL and the model could disagree on the count and the
+       pairs, and with eight roads per view up to 64 crossings overflow a 4-bit
+       count.
+     - serious
+     - A crossing is removed only if each of its roads has another crossing that
+       is some road's only one. Pairs are reported in ascending u, then v, and
+       the count saturates at 15.
+     - ``frames``
+   * - C3
+     - Configuration programmed, then ``rst_n`` alone. A frame that starts right
+       after the 256-cycle bank initialization binds the core's reset values
+       before the configuration transfer arrives, and the whole event runs
+       misaligned with no flag.
+     - serious
+     - The block is ready only after both the initialization and a full
+       transfer, or with ``presetn`` asserted, on the reset values.
+     - ``frames``, ``reset_core``
+   * - C4
+     - A bunch crossing with all ten planes empty. No lane is valid, so no
+       frame starts, and the ``hit_eoe`` that follows closes a zero-word frame,
+       which is rejected with an error and counted as a frame error.
+     - serious
+     - A ``hit_eoe`` with no frame open is an empty event. It takes no number,
+       scan or bank access, and its word has the bx and no error.
+     - ``frames``
+   * - C5
+     - BIST between events leaves a checkerboard. A word of 0x55555555 has good
+       parity and reads as tag 0x555, so events 21,840 to 21,855 accept masks
+       such as 10101, which meet a 3-of-5 majority, and report false roads.
+     - serious
+     - The 256-word bank initialization runs again whenever ``bist_en`` falls,
+       and hit input is ignored until it ends.
+     - ``frames``, ``mbist``

@@ -1,0 +1,973 @@
+==========================
+Olenek-RF specification
+==========================
+
+Olenek-RF finds straight tracks in the ten strip planes of one Roman pot and
+sends one 64-bit trigger word per event, exactly 64 cycles after the event's last
+word. It is a flat block in IHP SG13G2 with sixteen two-port
+RM_IHPSG13_2P_256x32_c2_bm_bist macros, clocked at 140 MHz (7.142 ns). The top
+module is ``olenek_rf``, and its parameter ``ROAD_DEPTH`` (6 to 12, default 8)
+sets how many roads each view keeps. What is seen at the ports and registers is
+given in the Olenek-RF interface document.
+
+Event flow
+==========
+
+An event arrives as a frame of 32 words on ten lanes, five u planes at +45
+degrees and five v planes at -45 degrees, 512 strips each. Each lane has its own
+cluster finder, which merges adjacent hit strips into clusters and queues up to
+eight of them per event. The projection adds the plane's alignment offset and
+turns the cluster position into a bin. For each view a crossbar steers every bin
+to one of eight banks, where a read-modify-write sets the plane's bit in the
+bin's plane mask. A bank word holds four bins, so bin b lives in bank b[4:2],
+word b[8:5], position b[1:0].
+
+When the event's update deadline has passed, each view is scanned. Scan cycle w
+reads word w of all eight banks, which is bins 32w to 32w+31, and the road finder
+applies the road window, the plane majority and the run merge, and keeps the
+first ``ROAD_DEPTH`` roads. The pairing unit crosses the u and v roads, applies
+the active-area cut, prunes ghosts and formats the trigger word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 24 8 46
+
+   * - Unit
+     - Module
+     - Copies
+     - Job
+   * - Lane input and cluster finder
+     - ``olenek_cluster_finder``
+     - 10
+     - input register, runs across word edges, 16-entry cluster queue,
+       truncation
+   * - Projection
+     - ``olenek_projection``
+     - 10
+     - offset add, range check, two offset sets
+   * - Crossbar
+     - ``olenek_crossbar``
+     - 2
+     - 5 to 8 steering, every plane can enqueue at its bank in the same cycle
+   * - Bank
+     - ``olenek_bank``
+     - 16
+     - plane queues, read-modify-write with forwarding, refresh,
+       initialization, scan read, BIST collar
+   * - SRAM wrapper
+     - ``olenek_sram_2p``
+     - 16
+     - the macro, ``A_DLY`` and ``B_DLY`` tied to 1, BIST ports
+   * - Road finder
+     - ``olenek_road_finder``
+     - 2
+     - window, majority, run merge, compaction
+   * - Pairing
+     - ``olenek_pairing``
+     - 1
+     - crossings, active-area cut, ghost pruning
+   * - Event control
+     - ``olenek_event_ctrl``
+     - 1
+     - frames, event numbers, slots and tags, bank schedule, configuration
+       sets, bx queue, trigger word
+   * - Counters
+     - ``olenek_counters``
+     - 1
+     - the eight event counters and their snapshot
+   * - APB registers
+     - ``olenek_apb_regs``
+     - 1
+     - ``pclk`` domain, configuration, status, counter and BIST reads
+   * - Crossing
+     - ``olenek_cdc``
+     - 1
+     - toggle handshakes for configuration and snapshots
+   * - Memory BIST
+     - ``olenek_mbist_ctrl``
+     - 1
+     - march controller at core speed, broadcast to the collars
+   * - Cell wrappers
+     - ``olenek_clock_gate``, ``olenek_sync``, ``olenek_reset_sync``
+     - many
+     - sg13g2_slgcp_1, two-flop synchronizer, reset synchronizer with
+       ``test_mode`` bypass
+
+A straight track puts the clusters of all five planes of a view into one bin, so
+all five planes want the same bank in the same cycle. We therefore give every
+bank one queue per plane of its view, so that all five enqueue at once and every
+wait happens at the bank (finding R3 of the design review). The bank is the
+hardest unit and the pairing unit the next.
+
+Frames and event numbers
+========================
+
+Event control tracks frames from the registered ``hit_valid``, ``hit_eoe`` and
+``hit_bx``, following the frame rules of the interface document. A frame starts
+only while the block is ready, takes word index k = 0 in its first cycle and
+counts every cycle after that.
+
+Every frame takes the current 15-bit event number at its start. The event's slot
+is number[3:0] and its tag number[14:4]. A frame that is accepted, or rejected
+with four or more words (short with k >= 3 at ``hit_eoe``, or long), burns its
+number, and the counter advances. A frame rejected with one to three words gives
+its number back, and the next frame reuses it. After a core reset the counter is
+0.
+
+The burn rule is what keeps a slot and tag for one event only. The first update
+of a frame can issue six cycles after its first word (the cycle budget below).
+A frame rejected within three words has its entries removed at the start of the
+cycle after rejection, at most three cycles after its first word, so it has
+never read or written a bank and its number is still clean. Every frame that
+might have written a bank keeps its own number, and its leftover masks carry a
+tag that no later event shares. Without the rule, a rejected frame that had
+already written a bank would leave its masks under the number of the next good
+event, which would read them as its own (case C1).
+
+A slot comes round again after 16 burned numbers. A burning frame lasts at least
+four cycles, so the fifteen numbers between E and E+16 take at least 60
+cycles, and E+16 starts after the scan of E has ended in its cycle 45. A tag
+comes round after 32,768 numbers, and the refresh rewrites every word once per
+256 numbers, so no stale word survives that long.
+
+Each frame also takes a one-bit frame id f, which names its entries in every
+queue. At frame start the frame takes f_next and f_next toggles. When a frame
+with id x is rejected, its entries are removed and f_next returns to x. The only
+frames that can have entries in flight at once are the last accepted event
+before its deadline and the frame being received, and they always have
+different ids.
+
+Accepted events need no separate 32-cycle spacing check. A frame starts no
+earlier than the cycle after the previous ``hit_eoe``, and an accepted frame
+closes in its word 31, so two accepted ``hit_eoe`` are always at least 32 cycles
+apart. Any ``hit_eoe`` in between either closes a short frame, which is
+rejected, or finds no frame open and is an empty event, which takes no number
+and touches no bank. The scan of E (cycles 30 to 45) therefore never overlaps
+the scan of E+1 (62 to 77 at the earliest), and no slot is reused while its
+event is in flight (finding R4).
+
+Cycle budget
+============
+
+Cycle 0 is the cycle in which the input register holds the ``hit_eoe`` word, as
+in the interface document. Every step has a fixed latency, so the scan of an
+event starts at cycle 30 and the trigger word is in its output register in
+cycle 64.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 12 24
+
+   * - Step
+     - Cycles
+     - Ends in cycle
+   * - Input register holds the ``hit_eoe`` word
+     -
+     - 0
+   * - Cluster finder closes the runs of the word, orders and pushes them
+     - 2
+     - 2
+   * - Cluster queue pop and projection
+     - 1
+     - 3
+   * - Crossbar register
+     - 1
+     - 4
+   * - Bank plane queue write
+     - 1
+     - 5
+   * - Issue, read address at the macro
+     - 1
+     - 6
+   * - SRAM read into the read-word register
+     - 1
+     - 7
+   * - Merge and port B write
+     - 1
+     - 8
+   * - Queueing allowance, last issue in cycle 27
+     - 21
+     - 29
+   * - Scan, words 0 to 15 on port A
+     - 16
+     - 45
+   * - Refresh read on port A
+     - 1
+     - 46
+   * - Last scan word registered and carried to the east strip
+     - 2
+     - 48
+   * - Road finder: window, majority, run merge, compaction
+     - 3
+     - 51
+   * - Pairing: crossings and active-area cut
+     - 2
+     - 53
+   * - Pairing: ghost pruning, at most
+     - 6
+     - 59
+   * - Spare
+     - 4
+     - 63
+   * - Trigger word register
+     - 1
+     - 64
+   * - Total
+     - 64
+     -
+
+An update of the last word that meets no queue issues in cycle 6 and is written
+at the end of cycle 8. Without the queueing allowance the path is 43 cycles, four
+of them spare, which is within the required 44, and the allowance is 21 cycles
+against the required 20. The deadline sits three cycles before the scan, so the
+last write of the event (end of cycle 29) lands before the scan's first read (end
+of cycle 30).
+
+The steps after the scan are a budget. The bank's scan output has a fixed
+latency, given in the bank's header, and event control times the road finders
+from it. The pairing result
+must be ready before cycle 62, and event control loads the trigger word at the
+end of cycle 63.
+
+Pipeline timing in detail:
+
+* A cluster whose last strip is in the word held in cycle c is pushed into its
+  cluster queue at the end of cycle c+2, in ascending order, and can be popped
+  from cycle c+3.
+* The queue pops its head every cycle. The projection computes the bin in the
+  pop cycle t and registers it at the end of t, the crossbar register loads at
+  the end of t+1, and the plane queue at the bank is written at the end of t+2.
+  The update can issue from t+3.
+* An update that issues (reads) in cycle t has its word in the read-word register
+  at the end of t+1 and is written on port B at the end of t+2.
+
+Bank schedule
+=============
+
+All sixteen banks run the same schedule in lockstep. For an event E accepted at
+cycle 0:
+
+* E's updates may issue up to and including cycle 27. In cycle 28 every entry of
+  E still anywhere in the pipeline (cluster finder, cluster queue, projection and
+  crossbar registers, plane queues) is removed, and if any was, E's dropped flag
+  is set.
+* The scan reads word w of E's slot on port A in cycle 30+w.
+* The refresh credit rises by one in cycle 45. A frame rejected with a burned
+  number adds one in its rejection cycle.
+* In a cycle with credit and no scan read, one refresh read issues on port A at
+  the refresh pointer (slot ptr[7:4], word ptr[3:0]), and the pointer and credit
+  step. No refresh read issues in cycles 28 and 29 of an accepted event. Its
+  write would land on the edge at which the scan reads word 0 or 1 of the same
+  slot, and the macro gives no defined data for a read of a word being written.
+
+The credit saturates at 7 but never gets there. Credits only pile up during a
+scan and the two cycles before it, and burning rejections are at least four
+cycles apart, so at most six are waiting when a scan ends.
+
+.. list-table:: Update issue slots of a bank in cycle t
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Port A in cycle t
+     - Update read
+   * - idle
+     - one, on port A
+   * - refresh read
+     - none
+   * - scan word w with w[1] = 1 (w = 2, 3, 6, 7, 10, 11, 14, 15)
+     - one, on port B
+   * - scan word w with w[1] = 0
+     - none, port B writes
+
+A read in scan word w writes in word w+2, and the reads just before the scan
+(cycles 28 and 29) write in words 0 and 1, so port B never reads and writes in
+one cycle. Among the eligible heads of the five plane queues the bank issues the
+one whose f equals ``prio_f`` (the oldest frame that still has entries allowed to
+issue), and among those the lowest plane index. A flush removes entries anywhere
+in a queue and leaves the rest in order.
+
+Read slots with back-to-back events
+-----------------------------------
+
+With back-to-back events, E+1's frame starts in E's cycle 1 and closes in E's
+cycle 32, which is E+1's cycle 0. E's scan then falls in E+1's cycles -2 to 13
+and E's refresh in E+1's cycle 14, right when E+1's last chunks reach the banks
+(finding R1). Counted in E+1's cycles, each bank offers these read slots to E+1
+after E's deadline:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - E+1 cycles
+     - Port A
+     - Read slots for E+1
+   * - -4 and -3
+     - idle, E is past its deadline
+     - 2 on port A
+   * - -2 to 13
+     - scan of E, words 0 to 15
+     - 8 on port B
+   * - 14
+     - refresh of E
+     - 0
+   * - 15 to 27
+     - idle
+     - 13 on port A
+   * - Total
+     -
+     - 23
+
+From its cycle 0, when its last word is in the input register, E+1 keeps 21 read
+slots per bank before its deadline. With updates on port A alone it would keep
+only the 13 after the refresh, and twenty updates at one bank would lose seven.
+The
+last word's own clusters can issue from cycle 6 and find 17 slots (4 + 13),
+against 22 for an isolated event. Before E's deadline E+1's updates also use any
+slot that E leaves free, because the arbitration only prefers E. In steady state
+a bank offers 23 update slots in every 32 cycles, while a view's 40 clusters
+spread over eight banks need five on average.
+
+Queue depths
+============
+
+Cluster queues
+--------------
+
+Each cluster queue holds 16 entries, because the clusters of two events can meet
+in it (finding R2). A plane keeps at most eight clusters of an event, and the
+queue pops one entry in every cycle in which it holds one. In the worst case E
+has eight clusters in its last word and E+1 eight in its first. E's eight are
+pushed at the end of cycle 2 and leave in cycles 3 to 10. E+1's word 0 is in the
+input register in cycle 1, so its eight are pushed at the end of cycle 3, when
+seven of E's are still queued, and the queue peaks at 15. No older event can
+still be there, and a rejected frame's entries go in the cycle after rejection,
+so the queue-full drop never fires in practice and stays only as a guard.
+
+Bank plane queues
+-----------------
+
+Each bank has five plane queues of ``QDEPTH`` entries, and an entry is the word,
+position and frame id of one update (7 bits). A plane gives at most eight
+updates per event and at most two frames have entries in flight, so 16 entries
+could never overflow. That bound costs 80 x 16 x 7 = 8,960 flip-flops, more than
+a quarter of the planned 32,000 cells, and a depth of 8 still costs 4,480. We
+therefore take the depth from the reference model, which replays the bank
+schedule above cycle by cycle. ``QDEPTH`` is the smallest depth at which the
+sustained workload and the directed cases of the review run lose no update at a
+full queue.
+
+*Pending:* the reference model's queue study gives the largest plane-queue
+occupancy for the sustained workload and the directed cases, and the depth that
+follows from it.
+
+Bank word, merge and refresh
+============================
+
+A bank word holds the masks of four bins of one event. The address is the event
+slot (bits 7:4) and the word index b[8:5] (bits 3:0). The tag sits in the middle
+bits, next to the address pins in the middle of the macro's pin edge, so the
+stale compare fans out from the centre.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 55
+
+   * - Bits
+     - Field
+     - Note
+   * - 4:0
+     - position 0 mask
+     - bit p is plane p of the view
+   * - 9:5
+     - position 1 mask
+     -
+   * - 20:10
+     - tag
+     - event number bits 14 to 4
+   * - 25:21
+     - position 2 mask
+     -
+   * - 30:26
+     - position 3 mask
+     -
+   * - 31
+     - parity
+     - even, so the XOR of all 32 bits is 0
+
+The all-zero word is a valid empty word. Port A reads and port B writes, and
+both ports' read data reach the one read-word register through a mux.
+
+An update (slot s, word w, position q, plane p, tag T) reads word (s, w). If the
+tag differs from T or the parity is bad, the masks are taken as zero. The merge
+sets bit p of position q and writes the masks, T and the parity back. The macro
+has no collision handling, and a read of a word being written returns no defined
+data, so the merge forwards the word written by either of the two updates issued
+just before it, newest first, when it has the same slot and word. The forwarding
+select is decoded one cycle early. The merge path runs from the read-word
+register through the tag compare, the bit set, the forwarding mux and the parity
+to the write pins, all in one cycle.
+
+The refresh keeps tags from wrapping onto stale words. A refresh is an update
+that sets no bit. It reads (s, w), and if the tag differs from the live tag of
+slot s or the parity is bad, it writes the masks as zero with the live tag.
+Otherwise it writes the word back unchanged. The live tag of slot s is the tag of
+the most recently assigned number with that slot, and before the first frame
+after a reset the counter counts as if 0x7FFF had been assigned last. A refresh
+takes part in forwarding like any update. In both cases it writes the live tag,
+so the tag pins are always fed from a register and never from the read word.
+
+The scan of E word w returns the masks of the four bins of each bank, zeroed
+when the tag differs from E's or the parity is bad. Bins 32w+4k+q come from bank
+k, position q. A word read with bad parity in a merge, refresh or scan adds one
+to ``PARITY``, once per cycle whatever the number of banks.
+
+Configuration binding
+=====================
+
+The core holds one configuration register, loaded as a whole in the cycle in
+which it sees a transfer request. At frame start the frame binds the value that
+register holds in that cycle. Its plane offsets go into set[f] of each
+projection unit, and its thresholds and cuts into set[f] of event control. The
+projection uses set[f] of the entry it projects. At the scan start of E (cycle
+30) event control hands the thresholds of E's set to the road finders and the
+cuts to the pairing unit, which hold them until the next scan start. Set[f] of E
+is not overwritten before that, because the next frame with the same id starts
+no earlier than E's cycle 33. So every stage uses the set of the event it is
+working on, and no event mixes two sets (finding R5).
+
+Readiness and initialization
+============================
+
+The core is ready, and processes hit input, when all of these hold:
+
+* the core reset has been released through its synchronizer,
+* the bank initialization has finished,
+* ``bist_en`` is 0,
+* the configuration is valid, which means a full transfer has arrived since the
+  core reset ended, or the APB domain is in reset (``presetn`` as seen through
+  its synchronizer), in which case the core runs on its own reset values, equal
+  to the APB reset values.
+
+The initialization writes every word of every macro as zero on port B, 256
+cycles, starting when the core reset is released and again whenever ``bist_en``
+falls. The last condition keeps the first event after a core reset from running
+on reset values while the transfer is still on its way (case C3). The
+initialization after BIST keeps March patterns from being read as masks, since a
+word of 0x55555555 has good parity and reads as tag 0x555 (case C5).
+
+While the core is not ready, no frame starts and ``hit_eoe`` is ignored. The
+``IGNORED`` counter adds one for each such cycle with hit input, except during
+the core reset itself, when the counters are held in reset.
+
+Resets
+------
+
+Each domain has its own reset, asserted asynchronously and released through
+``olenek_reset_sync``, which ``test_mode`` bypasses. A reset of one domain leaves
+the other running.
+
+A core reset alone clears all core state. Events in flight are lost and get no
+trigger word, and the counters clear. The APB side sees the core reset through a
+synchronizer, and the handshake state on both sides is cleared. After the
+release the banks are initialized and a full configuration transfer follows. The
+APB registers keep their values, so the core ends up with exactly what APB reads
+back, whatever the history of writes (finding R6).
+
+An APB reset alone returns the APB registers to their reset values and clears the
+handshakes on both sides. The core keeps running on its current set until the
+full transfer of the reset values that follows arrives. The data of a transfer
+must stay stable from its request until the core has loaded it, across an APB
+reset too, so the core never loads a mix of the old and reset values. A source
+copy that is loaded with the request and that ``presetn`` does not clear gives
+this.
+
+Memory BIST
+-----------
+
+The BIST runs on the macros' own BIST ports, so no test mux sits on the
+functional path. ``olenek_mbist_ctrl`` broadcasts address, operation and data
+background to a collar in each bank, which registers them at the macro and
+expands the data. The algorithm is March C- on each port with solid and
+checkerboard backgrounds plus one masked-write element, about 11,000 cycles at
+core speed. Read data of either port is compared one cycle after it is
+registered in the read-word register, because the clock-to-``DOUT`` time leaves
+too little of the cycle for a 32-bit compare (finding R7). Each macro keeps a
+sticky fail bit.
+
+When ``bist_en`` rises the core is no longer ready. Every ``hit_eoe`` already
+taken whose trigger word has not left gets the error flag, and its word becomes
+bx and error only, at its usual cycle. Every entry in flight is removed, the
+scans of those events and any waiting refresh are cancelled, and the refresh
+credit clears, so no functional access reaches a bank during BIST or the
+initialization that follows. A frame open at that moment is dropped without a trigger word. The
+event number of a dropped frame is not visible, since the initialization rewrites
+every word. ``bist_start`` is ignored while ``bist_en`` is 0. ``bist_en`` is a
+static mode pin, and the testbench raises it with events in flight only in one
+directed case.
+
+Unit interfaces
+===============
+
+These names are shared between units.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - From, to
+     - Signals
+   * - Event control to the cluster finders
+     - ``word_take``, ``word_first`` (k = 0), ``word_last`` (accepted
+       ``hit_eoe`` word, close runs at strip 511), ``word_f``, combinational
+       from the registered inputs
+   * - Event control to every stage and bank
+     - ``flush_valid``, ``flush_f``, ``flush_drop`` (deadline, count as drop),
+       ``prio_f``, ``number_f0[14:0]``, ``number_f1[14:0]``,
+       ``cur_number[14:0]``, ``scan_valid``, ``scan_word[3:0]``,
+       ``scan_slot[3:0]``, ``scan_tag[10:0]``, ``refresh_valid``,
+       ``refresh_addr[7:0]``, ``init_valid``, ``init_addr[7:0]``, all
+       registered
+   * - Cluster finder
+     - ``cl_valid``, ``cl_pos[8:0]``, ``cl_f`` to the projection, ``trunc`` and
+       ``qdrop`` pulses with f to event control
+   * - Projection
+     - ``pr_valid``, ``pr_bin[8:0]``, ``pr_f`` to the crossbar, ``range_drop`` to
+       the counters
+   * - Crossbar to bank k
+     - ``up_valid[4:0]``, ``up_word[4:0][3:0]``, ``up_pos[4:0][1:0]``,
+       ``up_f[4:0]``
+   * - Bank
+     - scan masks [19:0] (position 3 to 0 by plane) with valid, at a fixed
+       latency, to the road finder. Drop pulse with f and ``parity_err`` to event
+       control
+   * - Road finder to pairing
+     - ``roads[ROAD_DEPTH][8:0]``, ``count[3:0]``, ``overflow``, ``done``
+   * - Pairing to event control
+     - ``fields[47:0]`` (trigger word bits 47:0), ``done``
+   * - Event control to road finders and pairing
+     - ``scan_thresh[1:0]``, ``cut_sum_min[9:0]``, ``cut_sum_max[9:0]``,
+       ``cut_diff_min[9:0]``, ``cut_diff_max[9:0]``, loaded at scan start
+   * - BIST controller and banks
+     - a broadcast bus defined by the bank, and ``fail[15:0]``
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - func
+     - bist
+     - shift
+   * - ``clk``
+     - ``clk``
+     - 7.142 ns
+     - 7.142 ns
+     - 40 ns
+   * - ``pclk``
+     - ``pclk``
+     - 20 ns
+     - 20 ns
+     - 40 ns
+
+Setup uncertainty is 3% of each period (0.215 ns, 0.6 ns and 1.2 ns) and hold
+uncertainty 0.05 ns. The two clocks are asynchronous to each other. In shift mode
+the tester drives both at 25 MHz, and each scan chain stays in one clock domain,
+so no lockup latch is needed. The mode pins are held by case analysis in each
+mode's constraints.
+
+.. list-table:: Clock-domain crossings
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Signal
+     - Direction
+     - Method
+   * - ``rst_n`` and ``presetn`` release
+     - pin to own domain
+     - ``olenek_reset_sync``
+   * - core reset and initialization state
+     - ``clk`` to ``pclk``
+     - ``olenek_sync``, clears the APB side of the handshakes, gives
+       ``pslverr`` for core-state accesses
+   * - APB reset state
+     - ``pclk`` to ``clk``
+     - ``olenek_sync``, clears the core side of the handshakes
+   * - configuration set
+     - ``pclk`` to ``clk``
+     - toggle request and acknowledge, each through ``olenek_sync``, data held
+       stable
+   * - counter snapshot
+     - both ways
+     - toggle request and acknowledge, snapshot registers stable while read
+   * - ``STATUS`` bits and ``BIST_FAIL`` bits
+     - ``clk`` to ``pclk``
+     - ``olenek_sync`` on each bit
+   * - ``bist_start``
+     - pin to ``clk``
+     - ``olenek_sync``
+
+Clock gates are ``olenek_clock_gate`` cells (sg13g2_slgcp_1 with its test enable
+on ``scan_en``) at the bank pipelines, the road finders, the pairing unit, the
+configuration sets, the counters and the BIST collars. Every flip-flop is a scan
+flip-flop. There are eight chains on ``clk`` and one on ``pclk`` (chain 8),
+stitched by location after the first global placement. The scan ports are in the
+RTL with ``scan_out`` tied low until stitching.
+
+Clock nets above the leaf level are routed at double width and double spacing,
+because the product's reliability rule covers signal electromigration that the
+flow does not check.
+
+Hold and clock skew at the macros
+=================================
+
+The macros need a long input hold at the slow corner, 0.85 ns at the address
+pins and 1.04 ns at the data and mask pins, and about 0.35 ns at the fast
+corner. We meet it by design and not by mass hold repair (finding R8). Every
+clock pin of a macro is tapped from the tree about 0.5 ns (slow corner) ahead of
+the bank registers, and every macro input that does not come from the merge is
+launched on the falling edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Macro inputs
+     - Launched by
+     - Hold at the slow corner
+   * - address, enables, tag bits of ``B_DIN`` (20:10), every BIST collar
+       output
+     - falling-edge registers at the macro
+     - data change 3.57 + 0.5 ns after the macro clock, against 0.85 to
+       1.09 ns needed
+   * - mask and parity bits of ``B_DIN``, from the merge
+     - rising-edge registers through the merge
+     - data must hold 1.04 + 0.05 - 0.5 = 0.59 ns after the bank clock, which
+       clock-to-output plus the merge logic covers on most bits
+   * - ``B_BM``, ``A_DIN``, ``A_BM``, ``A_WEN``, ``A_DLY``, ``B_DLY``
+     - tied
+     - none
+
+At the fast corner the tree advance shrinks to about 0.25 ns, and the merge-fed
+pins need 0.40 + 0.05 - 0.25 = 0.20 ns after the bank clock. Hold cells at macro
+inputs are budgeted at 1,000 in all, about three for each of the 336 merge-fed
+pins (21 per macro), and the run record of the hold check after the clock tree
+gives their count.
+
+The advance costs the merge path 0.5 ns, which the macro's negative write setup
+(about -0.9 ns) covers. The falling-edge launch leaves half a period to the
+macro, 3.57 - 0.5 - 0.215 ns less the enable setup of about 0.45 ns, which is
+2.4 ns for clock-to-output and wire. The logic ahead of the falling-edge
+registers also has half a period, so the issue decision must come from
+rising-edge registers with little logic after them. The read path gains the
+advance. ``DOUT`` comes 5.3 ns after the macro clock at the slow corner, which
+leaves about 0.9 ns to the read-word register without the advance and 1.4 ns
+with it. The falling-edge flip-flops stand at the head of their scan chains.
+
+Floorplan
+=========
+
+::
+
+      north     VDD VSS tap at W/4                  VDD VSS tap at 3W/4
+   +---------+---------------------------------------------+---------+
+   |         |  [ u row 0 R0 ]  :  [ u row 0 R0 ]   pins v |         |
+   | hits u  |  ===== channel A, u banks 0 to 3 =========> | u road  |
+   | cluster |  [ u row 1 MX ]  :  [ u row 1 MX ]   pins ^ | finder  |
+   | finders |  [ u row 2 R0 ]  :  [ u row 2 R0 ]   pins v |         |
+   | proj.   |  ===== channel B, u banks 4 to 7 =========> |         |
+   | crossbar|  [ u row 3 MX ]  :  [ u row 3 MX ]   pins ^ | pairing | trig_word
+   |---------|  [ v row 0 R0 ]  :  [ v row 0 R0 ]   pins v |         | --->
+   | hits v  |  ===== channel C, v banks 0 to 3 =========> |         |
+   |         |  [ v row 1 MX ]  :  [ v row 1 MX ]   pins ^ | v road  |
+   |         |  [ v row 2 R0 ]  :  [ v row 2 R0 ]   pins v | finder  |
+   |         |  ===== channel D, v banks 4 to 7 =========> |         |
+   |         |  [ v row 3 MX ]  :  [ v row 3 MX ]   pins ^ |         |
+   |         +---- APB, BIST controller, test logic -------+         |
+   +---------+---------------------------------------------+---------+
+      south     VDD VSS tap at W/4   pins: APB, scan,   VDD VSS tap at 3W/4
+                                     BIST, clocks, resets
+
+The macros stand in two columns of eight rows, long side west to east, the u
+view in the north half and the v view in the south half. Rows pair up across a
+channel with their pin edges facing it (R0 above, MX below), and back-to-back
+rows are 10 um apart with no cells between them. Each channel serves four banks,
+two in each column, and holds their bank logic along the pin edges. Banks 0 to 3
+of a view sit at one channel and banks 4 to 7 at the other, so each channel
+carries 16 consecutive bins of every scan word. Updates enter a channel at its
+west end and scan words leave at its east end, so both buses run along the
+channels on Metal2 to Metal5 and none crosses a macro. A pipeline register stage
+sits in the gap between the two columns. The west strip holds the cluster
+finders, projection and crossbars, the east strip the road finders and pairing,
+and the south strip the APB block, the BIST controller and the test logic.
+
+Sizes
+-----
+
+The plan's first estimate puts the standard cells at 0.75 mm2, and the sixteen
+macros take 16 x 702.83 x 136.97 um = 1.540 mm2. At 53% utilization the core is
+then 4.29 mm2, or 2,540 x 1,690 um at 1.5 to 1. The synthesized area replaces the
+estimate at RTL freeze, and the outline is set then. The channel height and the
+macro stack stay as derived here, and the strips and the south strip take the
+change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Item
+     - Size
+     - Derivation
+   * - Channel height
+     - 116 um
+     - 552 horizontal tracks on Metal3 and Metal5 (2 x 116 / 0.42) for about 230
+       through-wires and the local bank wiring
+   * - Macro stack height
+     - 1,589.8 um
+     - 8 x 136.97 + 4 x 116 + 3 x 10
+   * - North margin, south strip
+     - 20 um, 80 um
+     - the south strip holds about 2,000 cells along 1,450 um
+   * - Core height
+     - 1,689.8 um
+     - 20 + 1,589.8 + 80
+   * - Macro block width
+     - 1,445.7 um
+     - 2 x 702.83 + 40 um column gap for the pipeline stage
+   * - West and east strips
+     - 547 um each
+     - (2,540 - 1,445.7) / 2
+   * - Core width
+     - 2,540 um
+     - 1.5 x 1,690
+
+The through-wires of one channel are the updates of the two far-column banks
+(2 x 40), the scan masks of the two near-column banks (2 x 21), and about 110
+wires of event-control and BIST broadcast, so about 230 in all. The channels
+hold the 13,000 or so cells of the bank logic and plane queues at about 42%
+density, and the strips and the south strip are near 25%, which leaves the
+crossbar fan-out and the 32-bin gather room to spread.
+
+.. list-table:: Pins by edge
+   :header-rows: 1
+   :widths: 15 45 15 25
+
+   * - Edge
+     - Ports
+     - Pins
+     - Pitch
+   * - West
+     - hit lanes, u lanes north, v lanes south, ``hit_bx`` and ``hit_eoe`` at
+       the centre
+     - 183
+     - 9.2 um
+   * - East
+     - ``trig_word``, ``trig_valid``, centre
+     - 65
+     - grouped
+   * - South
+     - APB 81, scan 20, BIST 4, clocks and resets 4
+     - 109
+     - grouped
+   * - North
+     - supply taps only
+     - 0
+     -
+
+Power grid
+==========
+
+Peak power is estimated at 130 mW for the workload, 90 mW of it in the macros.
+At 1.25 times that and the nominal 1.2 V, each rail carries 135 mA, about 34 mA
+at each of its four taps, and 5.9 mA into each macro. VDD and VSS each enter at
+four TopMetal2 taps, at W/4 and 3W/4 on the north and south edges, VDD beside
+VSS, and these eight points are the only sources in the drop analysis.
+
+The drop limit is 2% per rail at 1.25 times the workload's power, which is 1.6%
+at the workload's power, of the 1.08 V slow-corner supply taken at the taps. That
+is the block's share of the chip's drop. The ASIC top and the package take their
+own share up to the taps. At the centre of the macro array the two rails' drops
+add, so we aim at 1% per rail (10.8 mV at 1.25 times) at the macro pins and
+report the drop at each macro (finding R10).
+
+Current density in every strap and via must stay at 70% of the DC limit of the
+kit's technology LEF or below, at 1.25 times the workload's current. The LEF
+gives a cut layer's limit per square micron of cut, and we size every via array
+for that reading. Read per cut instead, the limits would be 28 times (Via1 to
+Via4), 5.7 times (TopVia1) and 1.2 times (TopVia2) looser, so the grid holds
+under either reading.
+
+.. list-table:: DC limits
+   :header-rows: 1
+   :widths: 18 32 22 28
+
+   * - Layer
+     - Kit's limit
+     - 70% of it
+     - Used for
+   * - Metal1
+     - 1.0 mA/um
+     - 0.70 mA/um
+     - cell rails, 0.44 um
+   * - Via1 to Via4
+     - 0.4 mA/um2, 0.014 mA per cut
+     - 0.010 mA per cut
+     - rail stacks, macro pins
+   * - Metal5
+     - 2.0 mA/um
+     - 1.4 mA/um
+     - straps over the macros
+   * - TopVia1
+     - 1.4 mA/um2, 0.25 mA per cut
+     - 0.17 mA per cut
+     - Metal5 to TopMetal1
+   * - TopMetal1
+     - 15 mA/um
+     - 10.5 mA/um
+     - vertical straps
+   * - TopVia2
+     - 10 mA/um2, 8.1 mA per cut
+     - 5.7 mA per cut
+     - TopMetal1 to TopMetal2
+   * - TopMetal2
+     - 16 mA/um
+     - 11.2 mA/um
+     - horizontal straps, taps
+
+Grid
+----
+
+Signals stop at Metal5, so TopMetal1 and TopMetal2 carry nothing but the grid and
+we can make them wide. Density stays well inside the 25% to 70% window of both
+layers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 20 50
+
+   * - Layer
+     - Direction
+     - Width, pitch
+     - Where
+   * - Metal1
+     - horizontal
+     - 0.44 um, row
+     - cell rails
+   * - Metal5
+     - horizontal
+     - 5 um
+     - over each macro, two VDD straps over the periphery band (``VDD!``), two
+       over the array band (``VDDARRAY!``) and four VSS straps, joined to the
+       macro's Metal4 pins at every crossing
+   * - TopMetal1
+     - vertical
+     - 20 um, 80 um per net
+     - whole core, VDD and VSS alternating every 40 um, a strap of each net
+       under its taps
+   * - TopMetal2
+     - horizontal
+     - 20 um, 80 um per net
+     - whole core, VDD and VSS alternating every 40 um
+   * - TopMetal2 taps
+     -
+     - 30 x 30 um
+     - at the edge, over a TopMetal1 strap of their own net, with the first
+       TopMetal2 strap inside them
+
+At every crossing of a TopMetal1 strap with a cell rail of its net, two via
+stacks (one near each edge of the strap) join the rail to the strap, with eight
+cuts on each of Via1 to Via4 and two on TopVia1. Via arrays at the crossings
+above are as large as the overlap allows. The straps over the macros are found by
+querying the macros' supply pins, so the MX rows get them over the right bands.
+
+Each tap feeds about a quarter of the core, and the drop model below puts at most
+20 mA in a TopMetal2 strap and 12 mA in a TopMetal1 strap away from the taps. We
+take a whole tap's current, 34 mA, for any strap.
+
+.. list-table:: Electromigration at 1.25 times the workload's current
+   :header-rows: 1
+   :widths: 40 18 18 12
+
+   * - Element
+     - Worst current
+     - Limit at 70%
+     - Use
+   * - Tap, TopMetal2 30 um
+     - 34 mA
+     - 336 mA
+     - 10%
+   * - TopVia2 under a tap, about 100 cuts
+     - 0.34 mA per cut
+     - 5.7 mA
+     - 6%
+   * - TopMetal1 strap, 20 um
+     - 34 mA
+     - 210 mA
+     - 16%
+   * - TopMetal2 strap, 20 um
+     - 34 mA
+     - 224 mA
+     - 15%
+   * - TopVia1 over a macro, about 4,800 cuts per net
+     - 0.0012 mA per cut
+     - 0.17 mA
+     - 1%
+   * - Metal5 strap over a macro, 5 um, a quarter of the macro's current
+     - 1.5 mA
+     - 7.0 mA
+     - 21%
+   * - Via4 to the macro pins, about 6,700 cuts in either band
+     - 0.001 mA per cut
+     - 0.010 mA
+     - 10%
+   * - Rail stack, 8 cuts, dense logic at twice the average activity
+     - 0.027 mA
+     - 0.081 mA
+     - 33%
+   * - Metal1 rail, 0.44 um
+     - 0.03 mA
+     - 0.31 mA
+     - 10%
+
+The drop follows from the strap sheets. TopMetal1 at 20 um every 80 um is 0.084
+ohm per square in the vertical direction and TopMetal2 0.058 ohm per square in
+the horizontal. A resistive model of the two sheets with the eight taps, the
+macro current on the macro sites and the cell current spread over the rest gives
+the figures below for one rail at 1.25 times. They are estimates from the plan's
+power figure, and the drop analysis of the routed grid replaces them.
+
+.. list-table:: Drop estimate per rail at 1.25 times
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Part
+     - Drop
+   * - TopMetal1 and TopMetal2 from the taps to the centre of the array
+     - 3.3 mV
+   * - TopVia1, Metal5 and Via4 to the macro pins
+     - below 0.5 mV
+   * - Rail stacks and Metal1 rails to the cells
+     - below 1 mV
+   * - At the macro pins, aim 10.8 mV
+     - about 3.8 mV
+   * - At the cells, limit 21.6 mV
+     - about 4.3 mV
+
+The margin covers an error in the power estimate, current crowding that the
+model smooths out, and the uneven current inside each macro.
+
+Size
+====
+
+The plan's first estimate by unit is 7,000 cells for the cluster finders with
+their queues, 1,000 for projection, 6,000 for the crossbars and plane queues,
+9,000 for the banks, 3,000 for the road finders, 7,000 for pairing at a depth of
+8 and 2,000 for control, APB and BIST, or 35,000 in all. The pairing unit
+evaluates all ``ROAD_DEPTH`` x ``ROAD_DEPTH`` crossings in parallel, so it grows
+with the square of the depth. Trial synthesis replaces this estimate, and
+``ROAD_DEPTH`` is then set to come nearest to 32,000 cells. At a depth of 8 the
+plane queues alone are 4,480 flip-flops, most of the 6,000 cells estimated for
+the crossbars and plane queues, so we expect that line of the estimate to grow.
