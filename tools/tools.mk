@@ -1,0 +1,15 @@
+# Tool commands, included by the Makefile
+
+THREADS ?= 8
+
+# Synthesis: tools/synthesis.tcl reads its inputs from the environment.
+SYNTHESIS = gatesyn tools/synthesis.tcl
+
+# Layout: OpenROAD-compatible Tcl, one script a stage.
+LAYOUT = laypnr -threads $(THREADS) -no_splash -exit
+
+# Layout pictures come from OpenROAD itself, which reads the stage's DEF.
+PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
+
+# Equivalence of the stitched netlist with the RTL
+EQUIVALENCE_JOB = sh tools/equivalence.sh
