@@ -1,0 +1,17 @@
+# Memory BIST mode at core speed
+
+create_clock -name clk -period 7.142 [get_ports clk]
+create_clock -name pclk -period 20.0 [get_ports pclk]
+set_clock_uncertainty -setup 0.215 [get_clocks clk]
+set_clock_uncertainty -setup 0.6 [get_clocks pclk]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# Mode pins
+# Scan and the reset bypass are off while the BIST runs.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+# bist_en is a static mode pin, held high for the whole BIST run.
+set_case_analysis 1 [get_ports bist_en]
+
+source constraints/common.sdc
+source constraints/core_ports.sdc
