@@ -1,0 +1,59 @@
+# Layout settings shared by every stage and by scripts/check_floorplan.py
+
+# Design and libraries
+set design olenek_rf
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set sram_master RM_IHPSG13_2P_256x32_c2_bm_bist
+set build_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
+set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "build/synth/olenek_rf.v"}]
+
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set sram_lef $sram_dir/lef/$sram_master.lef
+set slow_libs [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $sram_dir/lib/${sram_master}_slow_1p08V_125C.lib]
+
+# Floorplan
+set utilization 0.53
+set aspect_ratio 1.5
+set core_margin_x 10.08
+set core_margin_y 11.34
+set site_width 0.48
+set row_height 3.78
+set north_margin 10.0
+set south_strip 110.0
+set back_to_back_gap 10.0
+set column_gap 40.0
+set west_share 0.5
+set macro_halo 5.0
+
+# Pins
+set horizontal_pin_layer Metal3
+set vertical_pin_layer Metal2
+
+# Routing
+set signal_layers Metal2-Metal5
+set clock_layers Metal3-Metal5
+
+# Power grid
+set rail_width 0.44
+set strap_width 4.0
+set strap_spacing 6.0
+set strap_pitch 60.0
+set macro_strap_width 2.0
+set macro_strap_pitch 30.0
+set tap_depth 8.0
+
+# Placement
+set placement_density 0.60
+
+# Scan
+set clk_chains 8
+set pclk_chains 1
+set scan_swap {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
