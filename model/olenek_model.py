@@ -25,7 +25,7 @@ SCAN_WORDS = 16
 
 # Default parameters of the block
 QDEPTH = 6
-ROAD_DEPTH = 8
+ROAD_DEPTH = 6
 
 # Cycles after the hit_eoe word (cycle 0) of an accepted event
 LAST_ISSUE = 27

@@ -1,6 +1,6 @@
 // Olenek-RF road finder, top level.
 module olenek_rf #(
-  parameter int ROAD_DEPTH = 8,
+  parameter int ROAD_DEPTH = 6,
   parameter int QDEPTH = 6
 ) (
   input  logic          clk,
