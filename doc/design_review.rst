@@ -4,13 +4,14 @@ Olenek-RF design review
 
 Each row is a fault shown by working a concrete case through the plan. R1 to R10
 came from the first review of the plan, and C1 to C5 from a second reading of
-it. Every fix is now part of the Olenek-RF
-specification, and each row names the testbench run (``+test=NAME``) or
-implementation run that covers it.
+it. Every fix is now part of the Olenek-RF specification, and each row names the
+testbench run (``+test=NAME``) or implementation run that covers it. The
+testbench checks every trigger word and register read of a run against the
+reference model.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 40 9 27 18
+   :widths: 6 38 9 27 20
 
    * - No.
      - Failing case
@@ -24,10 +25,13 @@ implementation run that covers it.
        deadline instead of 22, and 20 updates at one bank lose 7.
      - serious
      - During a scan, updates read on port B in scan words 2, 3, 6, 7, 10, 11,
-       14 and 15 and write in the others. E+1 now keeps 21 slots from its cycle
-       0.
-     - ``review`` (20 updates at one bank from E+1's last chunks),
-       ``workload`` (no drop, as in the reference model)
+       14 and 15 and write in the others, and each bank refreshes only in port
+       A cycles that no update can use. From cycle 4 E+1 keeps 20 slots in a
+       bank (14 on port A, 6 on port B), so 20 last-chunk updates lose nothing
+       and 21 lose one per view.
+     - ``review`` (20 and then 24 last-chunk updates in one bank, the second
+       with a rejection flush in the cycle of the deadline flush),
+       ``workload`` (no drop in 40 events, as in the model's 1,200)
    * - R2
      - Eight clusters in E's last word and eight in E+1's first word. With an
        8-entry cluster queue, seven of E+1's kept clusters are lost without a
@@ -35,7 +39,7 @@ implementation run that covers it.
      - serious
      - 16 entries per cluster queue, which peaks at 15. Entries still queued at
        the deadline are dropped and flagged.
-     - ``review``, on all five planes of a view
+     - ``review``, on all five planes of both views
    * - R3
      - Eight straight tracks at strips 496 to 510 in all five planes. Every
        plane's queue holds banks 4, 4, 5, 5, 6, 6, 7, 7 and all heads want bank
@@ -43,8 +47,10 @@ implementation run that covers it.
        and 8 of 40 updates miss the deadline in an isolated event.
      - serious
      - One queue per plane at each bank, so all five planes enqueue in the same
-       cycle and every wait is at the bank. Depths from the reference model.
-     - ``review`` (the same eight tracks, no drop), ``workload``
+       cycle and every wait is at the bank. ``QDEPTH`` of 6 from the reference
+       model's queue study.
+     - ``review`` (the same eight tracks, alone and back to back, no drop),
+       ``workload``
    * - R4
      - ``hit_eoe`` at cycles 0 and 10 puts two scans on port A at once. A
        ``hit_eoe`` held for 17 cycles lets event E+16 rewrite E's slot before E
@@ -53,8 +59,9 @@ implementation run that covers it.
      - Only a 32-word frame is accepted, so accepted events are 32 or more
        cycles apart. Any other frame writes no bank after rejection and gets an
        error word at cycle 64.
-     - ``review`` (short frame, long frame, ``hit_eoe`` on 17 cycles, two
-       frames 10 cycles apart, each with its neighbours checked)
+     - ``review`` (short frame, long frames of 40 and of 33 words, ``hit_eoe``
+       on 17 cycles with and without valid lanes, two frames 10 cycles apart,
+       each with its neighbours checked)
    * - R5
      - A configuration written during traffic and taken at E+1's frame start
        projects E's last chunks with the new offset, and E-1's threshold and
@@ -63,7 +70,7 @@ implementation run that covers it.
      - A set is bound to an event at its frame start, and every stage uses the
        set of the event it works on.
      - ``review`` (offsets, thresholds and cuts written during back-to-back
-       events, each event checked against one set)
+       events, each event checked against one set), ``random``
    * - R6
      - A core reset alone after two configuration writes leaves request and
        acknowledge equal, so the core runs on defaults while APB reads back the
@@ -71,10 +78,11 @@ implementation run that covers it.
        reset alone gives either outcome, depending on the acknowledge.
      - serious
      - A reset of either domain clears the handshakes on both sides, and a full
-       transfer follows each core initialization and each APB reset.
-     - ``review``, ``reset_core``, ``reset_apb`` (each reset alone in
-       mid-traffic, after an even and an odd number of writes, and an access in
-       the first cycle after the reset ends)
+       transfer follows each core initialization and each APB reset. The core
+       loads from a copy that the APB reset does not clear.
+     - ``reset_core``, ``reset_apb`` (each reset alone in mid-traffic, after an
+       even and an odd number of writes, and an access in the first cycle after
+       the reset ends)
    * - R7
      - BIST compare in the read cycle. Port B ``DOUT`` at 5.59 ns with derate
        at the slow corner leaves 1.44 ns for the XOR, a 32-input OR gathered
@@ -83,7 +91,8 @@ implementation run that covers it.
      - serious
      - Both ports' read data pass the read-word register and are compared one
        cycle later.
-     - placed timing of the bist mode at the slow corner, ``mbist``
+     - placed timing of the bist mode at the slow corner (compare path
+       +3.1 ns), ``mbist``
    * - R8
      - The 0.5 ns macro clock advance alone misses SRAM hold. A register-driven
        ``B_DIN`` tag bit arrives 0.5 + 0.39 ns after the macro clock against
@@ -94,22 +103,26 @@ implementation run that covers it.
        registers. The advance stays for the merge-fed data pins only, and hold
        cells at macro inputs are budgeted at 1,000.
      - hold at the slow and fast corners after the clock tree, with the count
-       of hold cells at macro inputs
+       of hold cells at macro inputs. Not run yet, since the clock tree is not
+       built. At placement with ideal clocks only merge-fed ``B_DIN`` pins miss
+       hold (185 of 512, worst -0.31 ns), which the advance is there to cover.
    * - R9
      - Eight tracks give eight pairs after pruning, and 8 in a 3-bit count
        reads 0. At a road depth of 12 the count reaches 12.
      - minor
-     - A 4-bit pair count, and no pruning flag, since both road counts above one
-       already say it.
-     - ``review`` (largest pair count), ``workload`` (eight tracks)
+     - A 4-bit pair count that saturates at 15, and no pruning flag, since both
+       road counts above one already say it.
+     - ``review`` (eight tracks giving eight pairs, and 64 crossings left,
+       where the count reads 15)
    * - R10
      - A 2% drop per rail at 1.08 V. At the centre of the macro array the two
        rails add to 43 mV, so the SRAMs see 1.037 V, below their 1.08 V slow
        corner.
      - minor
-     - The slow corner's 1.08 V is taken at the taps, the drop is reported at
-       each macro's pins, and the grid aims at 1% per rail there.
-     - the drop analysis, with per-macro and per-tap figures
+     - The slow corner's 1.08 V is taken at the taps, as the integration notes
+       state, the drop is reported at each macro's pins, and the grid aims at
+       1% per rail there.
+     - the drop analysis, with per-macro and per-tap figures. Not run yet.
    * - C1
      - After a core reset in mid-traffic the block becomes ready at word 12 of
        a frame, starts a frame there and sends its clusters to the banks under
@@ -118,8 +131,9 @@ implementation run that covers it.
        masks as its own, giving false roads with no flag.
      - serious
      - A frame rejected with four or more words burns its number. Its entries
-       are removed at rejection, and each burned number adds a refresh.
-     - ``frames``
+       are removed at rejection, and each burned number adds a refresh credit.
+     - ``frames`` (a frame joined at word 12 after a core reset, with hits that
+       reach the banks before its rejection, and the good events after it)
    * - C2
      - Two tracks at (200, 200) and (300, 300) give the same road lists as
        tracks at (200, 300) and (300, 200). The plan said ghosts are pruned but
@@ -130,7 +144,8 @@ implementation run that covers it.
      - A crossing is removed only if each of its roads has another crossing that
        is some road's only one. Pairs are reported in ascending u, then v, and
        the count saturates at 15.
-     - ``frames``
+     - ``frames`` (the two-track case and its mirror, three roads per view with
+       and without unique crossings), ``random``
    * - C3
      - Configuration programmed, then ``rst_n`` alone. A frame that starts right
        after the 256-cycle bank initialization binds the core's reset values
@@ -139,7 +154,8 @@ implementation run that covers it.
      - serious
      - The block is ready only after both the initialization and a full
        transfer, or with ``presetn`` asserted, on the reset values.
-     - ``frames``, ``reset_core``
+     - ``frames`` (hits in the first cycle of readiness after a core reset),
+       ``reset_core``
    * - C4
      - A bunch crossing with all ten planes empty. No lane is valid, so no
        frame starts, and the ``hit_eoe`` that follows closes a zero-word frame,
@@ -147,7 +163,7 @@ implementation run that covers it.
      - serious
      - A ``hit_eoe`` with no frame open is an empty event. It takes no number,
        scan or bank access, and its word has the bx and no error.
-     - ``frames``
+     - ``frames`` (empty events alone, after a frame and between frames)
    * - C5
      - BIST between events leaves a checkerboard. A word of 0x55555555 has good
        parity and reads as tag 0x555, so events 21,840 to 21,855 accept masks
@@ -155,4 +171,7 @@ implementation run that covers it.
      - serious
      - The 256-word bank initialization runs again whenever ``bist_en`` falls,
        and hit input is ignored until it ends.
-     - ``frames``, ``mbist``
+     - ``mbist`` and ``frames`` show that the initialization runs after BIST
+       and holds off hits, which are ignored and counted. No test can show
+       leftover patterns with this controller, because the BIST's last element
+       leaves every word at zero, which equals the initialization pattern.

@@ -9,168 +9,122 @@ exactly 64 cycles later. It is configured and read over APB on its own clock.
 Ports
 =====
 
-Every input is driven by an sg13g2_buf_4 and every output sees 10 fF, the
-trigger word 20 fF. Budgets are external delays on the named clock in the func
-and bist modes. In shift mode every port other than the clocks gets 40% of the
-40 ns period.
+Pin edges, port budgets and the electrical environment of the ports are given
+in the Olenek-RF integration notes.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 5 6 7 16 14 38
+   :widths: 22 6 8 18 46
 
    * - Port
      - Dir
      - Width
      - Clock
-     - Edge
-     - Budget
      - Function
    * - ``clk``
      - in
      - 1
-     -
-     - south, centre
      -
      - core clock, 140 MHz (7.142 ns)
    * - ``rst_n``
      - in
      - 1
      - async
-     - south, centre
-     -
      - core reset, active low
    * - ``pclk``
      - in
      - 1
-     -
-     - south, centre
      -
      - APB clock, 50 MHz, asynchronous to ``clk``
    * - ``presetn``
      - in
      - 1
      - async
-     - south, centre
-     -
      - APB reset, active low
    * - ``hit_data``
      - in
      - 160
      - ``clk``
-     - west, u lanes north, v lanes south
-     - input 2.9 ns
      - lane p is bits 16p+15 to 16p
    * - ``hit_valid``
      - in
      - 10
      - ``clk``
-     - west
-     - input 2.9 ns
      - lane p carries data
    * - ``hit_bx``
      - in
      - 12
      - ``clk``
-     - west
-     - input 2.9 ns
      - bunch-crossing stamp, sampled with ``hit_eoe``
    * - ``hit_eoe``
      - in
      - 1
      - ``clk``
-     - west
-     - input 2.9 ns
      - end of event
    * - ``trig_word``
      - out
      - 64
      - ``clk``
-     - east, centre
-     - output 3.2 ns
      - trigger word, meaningful only while ``trig_valid`` is 1
    * - ``trig_valid``
      - out
      - 1
      - ``clk``
-     - east, centre
-     - output 3.2 ns
      - one cycle per event
    * - ``paddr``
      - in
      - 12
      - ``pclk``
-     - south
-     - input 10 ns
      - byte address, bits 1:0 ignored
    * - ``psel``, ``penable``, ``pwrite``
      - in
      - 1 each
      - ``pclk``
-     - south
-     - input 10 ns
      - APB control
    * - ``pwdata``
      - in
      - 32
      - ``pclk``
-     - south
-     - input 10 ns
      - write data
    * - ``prdata``
      - out
      - 32
      - ``pclk``
-     - south
-     - output 10 ns
      - read data
    * - ``pready``, ``pslverr``
      - out
      - 1 each
      - ``pclk``
-     - south
-     - output 10 ns
      - transfer done, transfer failed
    * - ``scan_en``, ``test_mode``
      - in
      - 1 each
      - static
-     - south
-     - 40% of the period
      - scan shift enable, test mode (reset synchronizers bypassed)
    * - ``scan_in``
      - in
      - 9
      - ``clk``, chain 8 ``pclk``
-     - south
-     - 40% of the period
      - scan chain inputs, connected in layout
    * - ``scan_out``
      - out
      - 9
      - ``clk``, chain 8 ``pclk``
-     - south
-     - 40% of the period
      - scan chain outputs, low in the RTL
    * - ``bist_en``
      - in
      - 1
      - static
-     - south
-     -
      - memory BIST mode
    * - ``bist_start``
      - in
      - 1
      - async
-     - south
-     - 40% of the period
      - starts a BIST run, synchronized to ``clk``
    * - ``bist_done``, ``bist_fail``
      - out
      - 1 each
      - ``clk``
-     - south
-     - 40% of the period
      - BIST result
 
 The modes are set by the static pins.
@@ -232,8 +186,9 @@ ready (``STATUS`` bit 0, see Readiness).
 * ``hit_eoe`` in word 31 closes the frame and the event is accepted.
 * ``hit_eoe`` in words 0 to 30 closes a short frame, which is rejected.
 * A frame that reaches word 32 is a long frame. It is rejected in that cycle,
-  whether or not ``hit_eoe`` is set there, and it stays open and ignores its
-  data until a ``hit_eoe`` closes it.
+  whether or not ``hit_eoe`` is set there. If ``hit_eoe`` is set in that cycle,
+  it also closes the frame, and that ``hit_eoe`` gets one error word. Otherwise
+  the frame stays open and ignores its data until a ``hit_eoe`` closes it.
 * ``hit_eoe`` with no frame open is an empty event.
 
 Every closing ``hit_eoe`` and every empty event gets a trigger word. The word
@@ -255,6 +210,9 @@ carries ``hit_bx`` as sampled with that ``hit_eoe``.
    * - 40 valid words, ``hit_eoe`` in the last
      - rejected (long) at word 32
      - bx and error, 64 cycles after the ``hit_eoe``
+   * - 33 valid words, ``hit_eoe`` in the last
+     - rejected (long) and closed at word 32
+     - bx and error
    * - ``hit_eoe`` held for 16 more cycles after an accepted frame, lanes idle
      - 16 empty events
      - 16 words with bx only, in consecutive cycles
@@ -312,8 +270,8 @@ bins b-1, b and b+1 (bins outside 0 to 511 have empty masks). Bin b is a road
 bin when the window mask has at least 3 planes set, or 4 when the view's
 ``THRESH`` bit is 1. A maximal run of adjacent road bins from a to z gives one
 road at floor((a+z)/2). Roads are listed in ascending order, the first
-``ROAD_DEPTH`` (8 unless the block is built otherwise, 6 to 12) are kept, and any
-further road sets the overflow flag. The road count is the number kept.
+``ROAD_DEPTH`` (6 as built, legal from 6 to 12) are kept, and any further road
+sets the overflow flag. The road count is the number kept.
 
 A single straight track through all five planes of a view at bin 100, for
 example, sets bins 99 to 101 as road bins with 5 planes and gives one road at
@@ -547,7 +505,7 @@ BIST
 While ``bist_en`` is 1, a rising edge of ``bist_start`` starts a run on all
 sixteen macros. ``bist_start`` must stay high for at least three ``clk`` cycles,
 and it is ignored while ``bist_en`` is 0 or a run is going. A run takes about
-11,000 cycles. ``bist_done`` falls when a run starts and rises when it ends, and
+11,300 cycles. ``bist_done`` falls when a run starts and rises when it ends, and
 it then stays high until the next run or a core reset. ``bist_fail`` is the OR of
 the sixteen fail bits in ``BIST_FAIL``, which clear at the start of each run and
 at a core reset. ``STATUS`` bits 2 and 3 show the same two signals.
@@ -565,9 +523,17 @@ Requests that meet
      - Both bits are set, in either order. Each update sees the words written
        by the updates issued before it.
    * - Updates, a scan and a refresh at one bank
-     - The schedule is fixed. The scan of an event reads after every update of
-       that event that issued by its deadline has been written, and a refresh
-       never changes a word of a live event. No bit is lost to the order.
+     - The scan takes port A in its 16 cycles, updates take the remaining slots,
+       and a refresh takes only a port A cycle that neither needs. The scan of
+       an event reads after every update of that event that issued by its
+       deadline has been written, and a refresh never changes a word of a live
+       event. No bit is lost to the order.
+   * - A refresh written on the edge at which the scan reads the same word
+     - The scan sees the word as written, with every bit that the event set.
+   * - Deadline of one event and rejection of the next frame in the same cycle
+     - Both flushes apply. Only the updates removed from the event at its
+       deadline set its dropped flag, and the rejected frame gets its error
+       word as usual.
    * - Five planes at one bank in one cycle
      - All five are queued in that cycle, one queue per plane. They issue in a
        fixed order, the older frame first and then the lower plane index, and
@@ -640,7 +606,11 @@ rises. No port accepts a transfer while the logic behind it is in reset.
        initialization with the reset values.
      - A full transfer of the reset values follows. Frames that start before it
        arrives use the old set, and later frames the reset values. The core never
-       loads a mix of the two.
+       loads a mix of the two. If the core has run on its own reset values
+       since a core reset, because ``presetn`` was held through it, the block
+       is not ready from the release of ``presetn`` until that transfer
+       arrives, and a frame open at the release is dropped without a trigger
+       word.
    * - First access after release
      - Hit words are ignored and counted in ``IGNORED`` until the block is
        ready. An APB access to core state gets ``pslverr``.

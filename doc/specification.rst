@@ -6,9 +6,11 @@ Olenek-RF finds straight tracks in the ten strip planes of one Roman pot and
 sends one 64-bit trigger word per event, exactly 64 cycles after the event's last
 word. It is a flat block in IHP SG13G2 with sixteen two-port
 RM_IHPSG13_2P_256x32_c2_bm_bist macros, clocked at 140 MHz (7.142 ns). The top
-module is ``olenek_rf``, and its parameter ``ROAD_DEPTH`` (6 to 12, default 8)
-sets how many roads each view keeps. What is seen at the ports and registers is
-given in the Olenek-RF interface document.
+module is ``olenek_rf``. Its parameter ``ROAD_DEPTH`` sets how many roads each
+view keeps (6 to 12, built at 6), and ``QDEPTH`` sets the depth of every bank
+plane queue (built at 6). What is seen at the ports and registers is given in
+the Olenek-RF interface document, and what the chip top must provide in the
+Olenek-RF integration notes.
 
 Event flow
 ==========
@@ -127,8 +129,9 @@ event, which would read them as its own (case C1).
 A slot comes round again after 16 burned numbers. A burning frame lasts at least
 four cycles, so the fifteen numbers between E and E+16 take at least 60
 cycles, and E+16 starts after the scan of E has ended in its cycle 45. A tag
-comes round after 32,768 numbers, and the refresh rewrites every word once per
-256 numbers, so no stale word survives that long.
+comes round after 32,768 numbers, and every burned number gives each bank one
+refresh, so each word is rewritten about once per 256 numbers, long before its
+tag can come round.
 
 Each frame also takes a one-bit frame id f, which names its entries in every
 queue. At frame start the frame takes f_next and f_next toggles. When a frame
@@ -164,7 +167,8 @@ cycle 64.
    * - Input register holds the ``hit_eoe`` word
      -
      - 0
-   * - Cluster finder closes the runs of the word, orders and pushes them
+   * - Cluster finder closes the runs of the word, orders them and writes the
+       cluster queue
      - 2
      - 2
    * - Cluster queue pop and projection
@@ -176,38 +180,35 @@ cycle 64.
    * - Bank plane queue write
      - 1
      - 5
-   * - Issue, read address at the macro
+   * - Issue decision of the first update
      - 1
      - 6
-   * - SRAM read into the read-word register
-     - 1
-     - 7
-   * - Merge and port B write
-     - 1
-     - 8
-   * - Queueing allowance, last issue in cycle 27
+   * - Queueing allowance, last issue decision in cycle 27
      - 21
+     - 27
+   * - Deadline flush in cycle 28, and cycle 29, so that the event's last
+       write lands before the scan reads
+     - 2
      - 29
-   * - Scan, words 0 to 15 on port A
+   * - Scan decisions, words 0 to 15
      - 16
      - 45
-   * - Refresh read on port A
-     - 1
-     - 46
-   * - Last scan word registered and carried to the east strip
-     - 2
-     - 48
-   * - Road finder: window, majority, run merge, compaction
+   * - Last scan word: macro read, scan-data register, masks leave the bank
      - 3
-     - 51
-   * - Pairing: crossings and active-area cut
-     - 2
-     - 53
-   * - Pairing: ghost pruning, at most
+     - 48
+   * - Road finder after the last masks: input register, closing step,
+       window and majority, ranks, lists and centres
      - 6
+     - 54
+   * - Pairing: crossings in two halves, ghost pruning, row sums, count and
+       pairs
+     - 5
      - 59
+   * - Result register in event control
+     - 1
+     - 60
    * - Spare
-     - 4
+     - 3
      - 63
    * - Trigger word register
      - 1
@@ -216,18 +217,25 @@ cycle 64.
      - 64
      -
 
-An update of the last word that meets no queue issues in cycle 6 and is written
-at the end of cycle 8. Without the queueing allowance the path is 43 cycles, four
-of them spare, which is within the required 44, and the allowance is 21 cycles
-against the required 20. The deadline sits three cycles before the scan, so the
-last write of the event (end of cycle 29) lands before the scan's first read (end
-of cycle 30).
+A bank decides an access in cycle t, and the macro captures its address at the
+end of t+1. The extra cycle gives the issue logic a whole cycle behind the late
+schedule inputs, and since every access moves by the same cycle, the macro sees
+the accesses in the order of the schedule. An update of the last word that meets
+no queue is decided in cycle 6 and written at the end of cycle 9. The last
+update that an event may issue is decided in cycle 27 and written at the end of
+cycle 30, one edge before the macro reads scan word 0 (end of cycle 31).
 
-The steps after the scan are a budget. The bank's scan output has a fixed
-latency, given in the bank's header, and event control times the road finders
-from it. The pairing result
-must be ready before cycle 62, and event control loads the trigger word at the
-end of cycle 63.
+Without the queueing allowance the path is 43 cycles, three of them spare, which
+is within the required 44, and the allowance is 21 cycles against the required
+20.
+
+The masks of scan word w leave the bank in cycle 33+w, three cycles after the
+cycle in which ``scan_valid`` carries that word, so the last word leaves in
+cycle 48. The road finder times itself from the masks' valid and word index,
+and its done comes 21 cycles after its first masks (cycle 54). The pairing
+unit's done follows 5 cycles later (cycle 59), before the cycle 62 by which
+event control needs it, and event control loads the trigger word at the end of
+cycle 63. The testbench measures a latency of 64 on every trigger word.
 
 Pipeline timing in detail:
 
@@ -238,31 +246,25 @@ Pipeline timing in detail:
   pop cycle t and registers it at the end of t, the crossbar register loads at
   the end of t+1, and the plane queue at the bank is written at the end of t+2.
   The update can issue from t+3.
-* An update that issues (reads) in cycle t has its word in the read-word register
-  at the end of t+1 and is written on port B at the end of t+2.
+* An update decided in cycle t reaches the macro at the end of t+1, its word is
+  in the read-word register at the end of t+2, and it is written on port B at
+  the end of t+3.
 
 Bank schedule
 =============
 
-All sixteen banks run the same schedule in lockstep. For an event E accepted at
-cycle 0:
+All sixteen banks follow one schedule from event control, and each bank spends
+its own refresh credits. For an event E accepted at cycle 0:
 
 * E's updates may issue up to and including cycle 27. In cycle 28 every entry of
   E still anywhere in the pipeline (cluster finder, cluster queue, projection and
   crossbar registers, plane queues) is removed, and if any was, E's dropped flag
   is set.
-* The scan reads word w of E's slot on port A in cycle 30+w.
-* The refresh credit rises by one in cycle 45. A frame rejected with a burned
-  number adds one in its rejection cycle.
-* In a cycle with credit and no scan read, one refresh read issues on port A at
-  the refresh pointer (slot ptr[7:4], word ptr[3:0]), and the pointer and credit
-  step. No refresh read issues in cycles 28 and 29 of an accepted event. Its
-  write would land on the edge at which the scan reads word 0 or 1 of the same
-  slot, and the macro gives no defined data for a read of a word being written.
-
-The credit saturates at 7 but never gets there. Credits only pile up during a
-scan and the two cycles before it, and burning rejections are at least four
-cycles apart, so at most six are waiting when a scan ends.
+* The scan reads word w of E's slot on port A, decided in cycle 30+w.
+* Event control pulses ``refresh_credit`` to every bank in cycle 45. A frame
+  that burns its number without being accepted gives a pulse in the cycle in
+  which it is rejected or dropped. When two pulses fall in one cycle, one of
+  them follows a cycle later.
 
 .. list-table:: Update issue slots of a bank in cycle t
    :header-rows: 1
@@ -270,30 +272,59 @@ cycles apart, so at most six are waiting when a scan ends.
 
    * - Port A in cycle t
      - Update read
-   * - idle
+   * - no scan read
      - one, on port A
-   * - refresh read
-     - none
    * - scan word w with w[1] = 1 (w = 2, 3, 6, 7, 10, 11, 14, 15)
      - one, on port B
    * - scan word w with w[1] = 0
      - none, port B writes
 
-A read in scan word w writes in word w+2, and the reads just before the scan
-(cycles 28 and 29) write in words 0 and 1, so port B never reads and writes in
-one cycle. Among the eligible heads of the five plane queues the bank issues the
-one whose f equals ``prio_f`` (the oldest frame that still has entries allowed to
-issue), and among those the lowest plane index. A flush removes entries anywhere
+Among the eligible heads of the five plane queues the bank issues the one whose
+frame id equals ``prio_f`` (the oldest frame that still has entries allowed to
+issue), and among those the lowest plane index. A read in scan word w is written
+on the macro edge of scan word w+2, and the reads decided just before the scan
+(cycles 28 and 29) on the edges of words 0 and 1, so port B never reads and
+writes on one edge.
+
+Flushes are given per frame id. A deadline flush of one id and a rejection
+flush of the other can fall in the same cycle. Both apply, and only the entries
+that the deadline flush removes count as drops. A flush removes entries anywhere
 in a queue and leaves the rest in order.
+
+Refresh
+-------
+
+Each bank keeps its own refresh credit counter, which saturates at 7, and its
+own 8-bit refresh pointer (slot ptr[7:4], word ptr[3:0]), which starts at 0 after
+a reset. A credit added in cycle X can be spent from X+1. In a cycle with no scan
+read, no eligible update head and a credit, the bank issues one refresh read on
+port A at its pointer, spends the credit and steps the pointer. A refresh
+therefore never takes a slot that an update could use. While ``bank_hold`` is 1
+the bank issues no refresh and its credit is cleared. Event control holds it
+while ``bist_en`` is 1, during the initialization and for four cycles after it,
+so that no refresh read meets the last initialization writes.
+
+A credit waits only while its bank is busy. In the reference model's
+back-to-back workloads the counter never passed 4, even with a view's 40
+clusters in one bank. Lost credits would be harmless for a long time anyway,
+since the pointer passes every word once per 256 credits and a tag comes round
+only after 32,768 numbers.
+
+A refresh decided in cycle 28 or 29 is written on the edge at which the macro
+reads scan word 0 or 1, and it may write the very word being scanned. The macro
+gives no defined data for a read of a word being written, so the bank compares
+the two addresses and hands the scan the masks being written. The refresh wrote
+the live tag of its slot, which is the scanned event's tag, so the scan takes
+them as they are. No update can meet a scan in this way, because E's last update
+is written one edge before the scan starts and later frames write other slots.
 
 Read slots with back-to-back events
 -----------------------------------
 
 With back-to-back events, E+1's frame starts in E's cycle 1 and closes in E's
-cycle 32, which is E+1's cycle 0. E's scan then falls in E+1's cycles -2 to 13
-and E's refresh in E+1's cycle 14, right when E+1's last chunks reach the banks
-(finding R1). Counted in E+1's cycles, each bank offers these read slots to E+1
-after E's deadline:
+cycle 32, which is E+1's cycle 0. E's scan then falls in E+1's cycles -2 to 13,
+right when E+1's last chunks reach the banks (finding R1). Counted in E+1's
+cycles, each bank offers these update slots to E+1 after E's deadline:
 
 .. list-table::
    :header-rows: 1
@@ -301,32 +332,29 @@ after E's deadline:
 
    * - E+1 cycles
      - Port A
-     - Read slots for E+1
+     - Update slots for E+1
    * - -4 and -3
      - idle, E is past its deadline
      - 2 on port A
    * - -2 to 13
      - scan of E, words 0 to 15
      - 8 on port B
-   * - 14
-     - refresh of E
-     - 0
-   * - 15 to 27
-     - idle
-     - 13 on port A
+   * - 14 to 27
+     - idle, a refresh only when no update waits
+     - 14 on port A
    * - Total
      -
-     - 23
+     - 24
 
-From its cycle 0, when its last word is in the input register, E+1 keeps 21 read
-slots per bank before its deadline. With updates on port A alone it would keep
-only the 13 after the refresh, and twenty updates at one bank would lose seven.
-The
-last word's own clusters can issue from cycle 6 and find 17 slots (4 + 13),
-against 22 for an isolated event. Before E's deadline E+1's updates also use any
-slot that E leaves free, because the arbitration only prefers E. In steady state
-a bank offers 23 update slots in every 32 cycles, while a view's 40 clusters
-spread over eight banks need five on average.
+Before E's deadline E+1's updates also use any slot that E leaves free, because
+the arbitration only prefers E, so from its first possible issue in cycle -25
+E+1 has 42 slots. The clusters of word 29 can issue from cycle 4 and find 20
+slots (6 on port B, 14 on port A), and the last word's own clusters can issue
+from cycle 6 and find 18, against 22 for an isolated event. So the review's
+case of 20 last-chunk updates in one bank loses nothing, and with 21 such
+updates one per view misses the deadline. In steady state a bank offers 24
+update slots in every 32 cycles, while a view's 40 clusters spread over eight
+banks need five on average.
 
 Queue depths
 ============
@@ -335,31 +363,73 @@ Cluster queues
 --------------
 
 Each cluster queue holds 16 entries, because the clusters of two events can meet
-in it (finding R2). A plane keeps at most eight clusters of an event, and the
-queue pops one entry in every cycle in which it holds one. In the worst case E
-has eight clusters in its last word and E+1 eight in its first. E's eight are
-pushed at the end of cycle 2 and leave in cycles 3 to 10. E+1's word 0 is in the
-input register in cycle 1, so its eight are pushed at the end of cycle 3, when
-seven of E's are still queued, and the queue peaks at 15. No older event can
-still be there, and a rejected frame's entries go in the cycle after rejection,
-so the queue-full drop never fires in practice and stays only as a guard.
+in it (finding R2). It is built as two groups of eight, one for each frame id,
+and the queue pops one entry in every cycle in which it holds one. In the worst
+case E has eight clusters in its last word and E+1 eight in its first. E's eight
+are pushed at the end of cycle 2 and leave in cycles 3 to 10. E+1's word 0 is in
+the input register in cycle 1, so its eight are pushed at the end of cycle 3,
+when seven of E's are still queued, and the queue peaks at 15. A plane keeps at
+most eight clusters of an event, so neither group can overflow, and the
+queue-full drop stays only as a guard.
 
 Bank plane queues
 -----------------
 
-Each bank has five plane queues of ``QDEPTH`` entries, and an entry is the word,
-position and frame id of one update (7 bits). A plane gives at most eight
-updates per event and at most two frames have entries in flight, so 16 entries
-could never overflow. That bound costs 80 x 16 x 7 = 8,960 flip-flops, more than
-a quarter of the planned 32,000 cells, and a depth of 8 still costs 4,480. We
-therefore take the depth from the reference model, which replays the bank
-schedule above cycle by cycle. ``QDEPTH`` is the smallest depth at which the
-sustained workload and the directed cases of the review run lose no update at a
-full queue.
+Each bank has five plane queues of ``QDEPTH`` entries. An entry holds the word
+and position of one update (6 bits), and a queue keeps its entries in at most
+two groups, one for each frame id, so a flush of either frame moves one pointer.
+A plane gives at most eight updates per event and at most two frames have
+entries in flight, so 16 entries could never overflow. That bound costs
+80 x 16 x 6 = 7,680 flip-flops, so we took the depth from the reference model's
+queue study instead. It replays the bank schedule cycle by cycle over
+back-to-back events, 400 per workload and seed with three seeds.
 
-*Pending:* the reference model's queue study gives the largest plane-queue
-occupancy for the sustained workload and the directed cases, and the depth that
-follows from it.
+.. list-table:: Bank plane queues in the queue study
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Workload
+     - Deepest queue
+     - Smallest depth without a drop
+     - Updates lost at depth 6
+   * - peak, random clusters
+     - 4
+     - 4
+     - 0
+   * - all five planes of a view on the same bins
+     - 6
+     - 6
+     - 0
+   * - eight tracks at strips 496 to 510 (finding R3)
+     - 2
+     - 2
+     - 0
+   * - eight clusters at both chunk edges (finding R2)
+     - 2
+     - 2
+     - 0
+   * - 20 last-chunk updates in one bank (finding R1)
+     - 4
+     - 4
+     - 0
+   * - eight clusters of one plane in one bank
+     - 11
+     - 11
+     - 16
+   * - a view's 40 clusters in one bank
+     - 15
+     - none
+     - 8,300
+
+``QDEPTH`` is 6, the smallest depth at which the peak workload and every case
+with tracks drop nothing. The case that needs it puts all five planes of a view
+on the same bins, so that their clusters meet at the same bank. Eight clusters
+of one plane in one bank need 11 entries and lose 16 updates in 1,200 events at
+depth 6. A view's 40 clusters in one bank cannot be sustained at any depth,
+since a bank offers only 24 update slots in 32 cycles. The deepest cluster queue
+in the study is 15 of 16, in the chunk-edge case. The sustained workload drops
+nothing at depth 6, over 1,200 events in the study and 40 in the testbench's
+workload run. The plane queues then hold 80 x 6 x 6 = 2,880 flip-flops.
 
 Bank word, merge and refresh
 ============================
@@ -404,9 +474,10 @@ sets bit p of position q and writes the masks, T and the parity back. The macro
 has no collision handling, and a read of a word being written returns no defined
 data, so the merge forwards the word written by either of the two updates issued
 just before it, newest first, when it has the same slot and word. The forwarding
-select is decoded one cycle early. The merge path runs from the read-word
-register through the tag compare, the bit set, the forwarding mux and the parity
-to the write pins, all in one cycle.
+select is decoded from the addresses in the issue register, two cycles ahead of
+the merge. The merge path runs from the read-word register through the tag
+compare, the bit set, the forwarding mux and the parity to the write pins, all
+in one cycle.
 
 The refresh keeps tags from wrapping onto stale words. A refresh is an update
 that sets no bit. It reads (s, w), and if the tag differs from the live tag of
@@ -449,16 +520,25 @@ The core is ready, and processes hit input, when all of these hold:
   its synchronizer), in which case the core runs on its own reset values, equal
   to the APB reset values.
 
+The configuration condition keeps the first event after a core reset from
+running on reset values while the transfer is still on its way (case C3).
+
 The initialization writes every word of every macro as zero on port B, 256
 cycles, starting when the core reset is released and again whenever ``bist_en``
-falls. The last condition keeps the first event after a core reset from running
-on reset values while the transfer is still on its way (case C3). The
-initialization after BIST keeps March patterns from being read as masks, since a
-word of 0x55555555 has good parity and reads as tag 0x555 (case C5).
+falls. The initialization after BIST keeps test patterns from being read as
+masks, since a word of 0x55555555 has good parity and reads as tag 0x555 (case
+C5). With this controller a complete run ends with every word at zero, which is
+the initialization pattern already, so the rule matters for a run cut short by
+``bist_en`` and for any later change of the algorithm.
 
 While the core is not ready, no frame starts and ``hit_eoe`` is ignored. The
 ``IGNORED`` counter adds one for each such cycle with hit input, except during
-the core reset itself, when the counters are held in reset.
+the core reset itself, when the counters are held in reset. A frame that is open
+when the core stops being ready is dropped without a trigger word, and its
+entries are removed. Apart from ``bist_en`` rising (see Memory BIST), this
+happens only when ``presetn`` is released while the core still runs on its
+reset values and no transfer has arrived yet. Such a frame burns its number if
+it had four or more words.
 
 Resets
 ------
@@ -476,11 +556,10 @@ back, whatever the history of writes (finding R6).
 
 An APB reset alone returns the APB registers to their reset values and clears the
 handshakes on both sides. The core keeps running on its current set until the
-full transfer of the reset values that follows arrives. The data of a transfer
-must stay stable from its request until the core has loaded it, across an APB
-reset too, so the core never loads a mix of the old and reset values. A source
-copy that is loaded with the request and that ``presetn`` does not clear gives
-this.
+full transfer of the reset values that follows arrives. The APB side copies the
+configuration registers into a transfer source register when it starts a
+transfer, and the core loads from that copy. The copy has no reset, so an APB
+reset during a transfer cannot give the core a mix of old and reset values.
 
 Memory BIST
 -----------
@@ -489,7 +568,7 @@ The BIST runs on the macros' own BIST ports, so no test mux sits on the
 functional path. ``olenek_mbist_ctrl`` broadcasts address, operation and data
 background to a collar in each bank, which registers them at the macro and
 expands the data. The algorithm is March C- on each port with solid and
-checkerboard backgrounds plus one masked-write element, about 11,000 cycles at
+checkerboard backgrounds plus one masked-write element, about 11,300 cycles at
 core speed. Read data of either port is compared one cycle after it is
 registered in the read-word register, because the clock-to-``DOUT`` time leaves
 too little of the cycle for a 32-bit compare (finding R7). Each macro keeps a
@@ -500,9 +579,9 @@ taken whose trigger word has not left gets the error flag, and its word becomes
 bx and error only, at its usual cycle. Every entry in flight is removed, the
 scans of those events and any waiting refresh are cancelled, and the refresh
 credit clears, so no functional access reaches a bank during BIST or the
-initialization that follows. A frame open at that moment is dropped without a trigger word. The
-event number of a dropped frame is not visible, since the initialization rewrites
-every word. ``bist_start`` is ignored while ``bist_en`` is 0. ``bist_en`` is a
+initialization that follows. A frame open at that moment is dropped without a
+trigger word and gives its number back. That is safe, because the
+initialization rewrites every word before the next frame can start. ``bist_start`` is ignored while ``bist_en`` is 0. ``bist_en`` is a
 static mode pin, and the testbench raises it with events in flight only in one
 directed case.
 
@@ -517,39 +596,48 @@ These names are shared between units.
 
    * - From, to
      - Signals
-   * - Event control to the cluster finders
+   * - Event control to the cluster finders and projections
      - ``word_take``, ``word_first`` (k = 0), ``word_last`` (accepted
        ``hit_eoe`` word, close runs at strip 511), ``word_f``, combinational
        from the registered inputs
    * - Event control to every stage and bank
-     - ``flush_valid``, ``flush_f``, ``flush_drop`` (deadline, count as drop),
+     - ``flush_valid[1:0]`` and ``flush_drop[1:0]`` (one bit per frame id,
+       ``flush_drop`` marks a deadline flush whose removals count as drops),
        ``prio_f``, ``number_f0[14:0]``, ``number_f1[14:0]``,
        ``cur_number[14:0]``, ``scan_valid``, ``scan_word[3:0]``,
-       ``scan_slot[3:0]``, ``scan_tag[10:0]``, ``refresh_valid``,
-       ``refresh_addr[7:0]``, ``init_valid``, ``init_addr[7:0]``, all
-       registered
+       ``scan_slot[3:0]``, ``scan_tag[10:0]``, ``refresh_credit``,
+       ``bank_hold``, ``init_valid``, ``init_addr[7:0]``, all registered
    * - Cluster finder
-     - ``cl_valid``, ``cl_pos[8:0]``, ``cl_f`` to the projection, ``trunc`` and
-       ``qdrop`` pulses with f to event control
+     - ``cl_valid``, ``cl_pos[8:0]``, ``cl_f`` to the projection. ``trunc`` and
+       ``qdrop`` pulses with ``trunc_f`` and ``qdrop_f`` to event control
    * - Projection
      - ``pr_valid``, ``pr_bin[8:0]``, ``pr_f`` to the crossbar, ``range_drop`` to
        the counters
    * - Crossbar to bank k
      - ``up_valid[4:0]``, ``up_word[4:0][3:0]``, ``up_pos[4:0][1:0]``,
        ``up_f[4:0]``
-   * - Bank
-     - scan masks [19:0] (position 3 to 0 by plane) with valid, at a fixed
-       latency, to the road finder. Drop pulse with f and ``parity_err`` to event
-       control
+   * - Bank to road finder
+     - ``scan_masks[19:0]`` (position 3 to 0 by plane), ``scan_masks_valid``
+       and ``scan_masks_word[3:0]``, three cycles after the cycle in which
+       ``scan_valid`` carries the word
+   * - Bank to event control
+     - ``drop[1:0]`` (one bit per frame id, in the cycle after the discard) and
+       ``parity_err``
    * - Road finder to pairing
-     - ``roads[ROAD_DEPTH][8:0]``, ``count[3:0]``, ``overflow``, ``done``
+     - ``roads[ROAD_DEPTH][8:0]``, ``road_count[3:0]``, ``overflow``, ``done``
    * - Pairing to event control
      - ``fields[47:0]`` (trigger word bits 47:0), ``done``
    * - Event control to road finders and pairing
      - ``scan_thresh[1:0]``, ``cut_sum_min[9:0]``, ``cut_sum_max[9:0]``,
        ``cut_diff_min[9:0]``, ``cut_diff_max[9:0]``, loaded at scan start
-   * - BIST controller and banks
-     - a broadcast bus defined by the bank, and ``fail[15:0]``
+   * - BIST controller to banks
+     - ``mbist_run``, ``mbist_clear``, ``mbist_port``, ``mbist_read``,
+       ``mbist_write``, ``mbist_addr[7:0]``, ``mbist_checker``,
+       ``mbist_invert``, ``mbist_mask``, launched on the falling edge and
+       registered by each collar on the next one
+   * - Banks to BIST controller
+     - ``mbist_fail`` of each bank, gathered as ``bank_fail[15:0]`` (u banks in
+       bits 0 to 7, v banks in bits 8 to 15)
 
 Clocks, resets and modes
 ========================
@@ -660,12 +748,19 @@ gives their count.
 The advance costs the merge path 0.5 ns, which the macro's negative write setup
 (about -0.9 ns) covers. The falling-edge launch leaves half a period to the
 macro, 3.57 - 0.5 - 0.215 ns less the enable setup of about 0.45 ns, which is
-2.4 ns for clock-to-output and wire. The logic ahead of the falling-edge
-registers also has half a period, so the issue decision must come from
-rising-edge registers with little logic after them. The read path gains the
-advance. ``DOUT`` comes 5.3 ns after the macro clock at the slow corner, which
-leaves about 0.9 ns to the read-word register without the advance and 1.4 ns
-with it. The falling-edge flip-flops stand at the head of their scan chains.
+2.4 ns for clock-to-output and wire. The falling-edge registers copy the
+bank's issue register, so only wire sits in the half period ahead of them, and
+the issue decision has a whole cycle into the issue register. The read path
+gains the advance. ``DOUT`` comes 5.3 ns after the macro clock at the slow
+corner, which leaves about 0.9 ns to the read-word register without the advance
+and 1.4 ns with it. The falling-edge flip-flops stand at the head of their scan
+chains.
+
+Placement timing with ideal clocks, and so without the advance, shows the plan
+holding at the slow corner. Every falling-edge launched macro input has at least
+2.9 ns of hold slack, and the only misses are 185 of the 512 ``B_DIN`` pins, all
+merge-fed, by at most 0.31 ns. The advance is built with the clock tree, which
+does not exist yet.
 
 Floorplan
 =========
@@ -707,12 +802,14 @@ and the south strip the APB block, the BIST controller and the test logic.
 Sizes
 -----
 
-The plan's first estimate puts the standard cells at 0.75 mm2, and the sixteen
-macros take 16 x 702.83 x 136.97 um = 1.540 mm2. At 53% utilization the core is
-then 4.29 mm2, or 2,540 x 1,690 um at 1.5 to 1. The synthesized area replaces the
-estimate at RTL freeze, and the outline is set then. The channel height and the
-macro stack stay as derived here, and the strips and the south strip take the
-change.
+The synthesized netlist replaces the plan's estimate of 0.75 mm2 of standard
+cells. The flat build at ``ROAD_DEPTH`` 6 has 55,351 cells in 1.121 mm2, and the
+sixteen macros take 16 x 702.83 x 136.97 um = 1.540 mm2. At 53% utilization the
+core is then 5.02 mm2. The floorplan script derives the outline from the
+synthesized areas on every run, and the outline is fixed at RTL freeze. The
+macro rows, the column gap, the north margin and the south strip are set, and
+the channels and the west and east strips take any change of area. The figures
+below are those of the current netlist.
 
 .. list-table::
    :header-rows: 1
@@ -721,35 +818,33 @@ change.
    * - Item
      - Size
      - Derivation
-   * - Channel height
-     - 116 um
-     - 552 horizontal tracks on Metal3 and Metal5 (2 x 116 / 0.42) for about 230
-       through-wires and the local bank wiring
-   * - Macro stack height
-     - 1,589.8 um
-     - 8 x 136.97 + 4 x 116 + 3 x 10
+   * - Core
+     - 2,751.8 x 1,825.7 um
+     - 5.02 mm2 at 1.5 to 1, rounded to whole rows and sites
+   * - Die
+     - 2,772.0 x 1,848.4 um
+     - core with 10.08 um and 11.34 um margins
    * - North margin, south strip
-     - 20 um, 80 um
-     - the south strip holds about 2,000 cells along 1,450 um
-   * - Core height
-     - 1,689.8 um
-     - 20 + 1,589.8 + 80
+     - 10 um, 110 um
+     - set, the south strip holds the APB block, the BIST controller and
+       the test logic along the macro columns
+   * - Channel height
+     - 145.0 um
+     - (1,825.7 - 10 - 110 - 8 x 136.97 - 3 x 10) / 4, which gives 690
+       horizontal tracks on Metal3 and Metal5 (2 x 145 / 0.42)
    * - Macro block width
      - 1,445.7 um
      - 2 x 702.83 + 40 um column gap for the pipeline stage
    * - West and east strips
-     - 547 um each
-     - (2,540 - 1,445.7) / 2
-   * - Core width
-     - 2,540 um
-     - 1.5 x 1,690
+     - 653.1 um each
+     - (2,751.8 - 1,445.7) / 2
 
 The through-wires of one channel are the updates of the two far-column banks
 (2 x 40), the scan masks of the two near-column banks (2 x 21), and about 110
-wires of event-control and BIST broadcast, so about 230 in all. The channels
-hold the 13,000 or so cells of the bank logic and plane queues at about 42%
-density, and the strips and the south strip are near 25%, which leaves the
-crossbar fan-out and the 32-bin gather room to spread.
+wires of event-control and BIST broadcast, so about 230 in all, well within the
+channel's tracks. The bank logic is far larger than planned (see Size), so the
+channels no longer hold all of it, and the placer puts part of it in the strips
+beside the macro columns.
 
 .. list-table:: Pins by edge
    :header-rows: 1
@@ -763,7 +858,7 @@ crossbar fan-out and the 32-bin gather room to spread.
      - hit lanes, u lanes north, v lanes south, ``hit_bx`` and ``hit_eoe`` at
        the centre
      - 183
-     - 9.2 um
+     - 8.7 um
    * - East
      - ``trig_word``, ``trig_valid``, centre
      - 65
@@ -962,12 +1057,40 @@ model smooths out, and the uneven current inside each macro.
 Size
 ====
 
-The plan's first estimate by unit is 7,000 cells for the cluster finders with
+The plan's first estimate by unit was 7,000 cells for the cluster finders with
 their queues, 1,000 for projection, 6,000 for the crossbars and plane queues,
 9,000 for the banks, 3,000 for the road finders, 7,000 for pairing at a depth of
-8 and 2,000 for control, APB and BIST, or 35,000 in all. The pairing unit
-evaluates all ``ROAD_DEPTH`` x ``ROAD_DEPTH`` crossings in parallel, so it grows
-with the square of the depth. Trial synthesis replaces this estimate, and
-``ROAD_DEPTH`` is then set to come nearest to 32,000 cells. At a depth of 8 the
-plane queues alone are 4,480 flip-flops, most of the 6,000 cells estimated for
-the crossbars and plane queues, so we expect that line of the estimate to grow.
+8 and 2,000 for control, APB and BIST, or 35,000 in all, against a planned size
+of about 32,000. Synthesis of the complete RTL counts 57,722 cells at
+``ROAD_DEPTH`` 6, which is 1.8 times the plan. The banks are the main reason.
+After a second pass over their logic they have about 1,900 cells each, or about
+30,500 for the sixteen, against 9,000 planned for all of them. Each bank carries
+five plane queues, the issue, read and merge registers with the two forwarded
+words, the scan path and the BIST collar, and most of that is flip-flops that
+the estimate did not count.
+
+The pairing unit evaluates all ``ROAD_DEPTH`` x ``ROAD_DEPTH`` crossings in
+parallel, so it grows with the square of the depth, and the road finders'
+compaction grows with the depth as well. The depth is set to the legal value
+whose design comes nearest 32,000 cells.
+
+.. list-table:: Cells by road-list depth
+   :header-rows: 1
+   :widths: 30 30
+
+   * - ``ROAD_DEPTH``
+     - Cells
+   * - 6
+     - 57,722
+   * - 8
+     - 59,764
+   * - 10
+     - 62,621
+   * - 12
+     - 65,079
+
+No depth comes near 32,000, and depth 6 comes nearest, so the block is built at
+6. The cell-count run record gives the counts by unit. These counts keep every
+module for the table, and the flat build that the layout takes is slightly
+smaller (55,351 cells at depth 6). The outline is still set at RTL freeze from
+the synthesized area (see Sizes).

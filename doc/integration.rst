@@ -1,0 +1,280 @@
+============================
+Olenek-RF integration notes
+============================
+
+Olenek-RF is a hard block, ``olenek_rf``, that the ASIC top places as one piece.
+It holds its sixteen SRAM macros and its own power grid. Its signals use Metal1
+to Metal5 and its grid TopMetal1 and TopMetal2 over the whole outline, so the
+top routes nothing across the block. The outline is a 1.5 to 1 rectangle, long
+side west to east, derived from the synthesized area and fixed at RTL freeze.
+With the current netlist the die is 2,772.0 x 1,848.4 um. The behaviour at the
+ports is given in the Olenek-RF interface document.
+
+Ports
+=====
+
+Each interface has its own edge, placed from the data flow: hits enter on the
+west, trigger words leave on the east, and the slow interfaces sit on the south.
+The north edge carries supply taps only. Pins on the west and east edges are on
+Metal3, those on the south edge on Metal2. Positions are fractions of the edge,
+counted from its south or west end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 24 24
+
+   * - Interface
+     - Ports
+     - Edge and position
+     - Budget in func and bist
+   * - Hit lanes, u
+     - ``hit_data[79:0]``, ``hit_valid[4:0]``
+     - west, 0.55 to 0.95, lane by lane, each lane's 16 bits and its valid
+       together in bit order
+     - input 2.9 ns on ``clk``
+   * - Hit lanes, v
+     - ``hit_data[159:80]``, ``hit_valid[9:5]``
+     - west, 0.05 to 0.45, ordered as the u lanes
+     - input 2.9 ns on ``clk``
+   * - Hit control
+     - ``hit_bx[11:0]``, ``hit_eoe``
+     - west, 0.45 to 0.55
+     - input 2.9 ns on ``clk``
+   * - Trigger
+     - ``trig_word[63:0]``, ``trig_valid``
+     - east, 0.35 to 0.65, in bit order
+     - output 3.2 ns on ``clk``
+   * - APB
+     - ``paddr``, ``psel``, ``penable``, ``pwrite``, ``pwdata``, ``prdata``,
+       ``pready``, ``pslverr``
+     - south, 0.54 to 0.74
+     - 10 ns both ways on ``pclk``
+   * - Clocks and resets
+     - ``clk``, ``rst_n``, ``pclk``, ``presetn``
+     - south, 0.48 to 0.52
+     - none, see Clocks and resets
+   * - Scan
+     - ``scan_en``, ``test_mode``, ``scan_in[8:0]``, ``scan_out[8:0]``
+     - south, 0.30 to 0.46
+     - 40% of the period of the chain's clock (2.857 ns on ``clk``, 8 ns on
+       ``pclk`` for chain 8)
+   * - BIST
+     - ``bist_en``, ``bist_start``, ``bist_done``, ``bist_fail``
+     - south, 0.30 to 0.46
+     - 40% of the ``clk`` period, 2.857 ns
+
+A budget is the delay outside the block, counted from the clock edge as it
+arrives, on average, at the block's registers. An input must arrive within its
+budget after that edge and hold until the edge itself. An output leaves the
+block in time for the receiver to have its budget before the next edge. In
+shift mode every port except the clocks gets 40% of the 40 ns period, or 16 ns.
+
+The block's timing assumes that every input is driven by an sg13g2_buf_4 or a
+stronger cell and that every output sees 10 fF, except the trigger word, which
+sees 20 fF because the link serializer sits across the die. A top that differs
+needs the block's timing run again with its figures.
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - func
+     - bist
+     - shift
+   * - core
+     - ``clk``
+     - 7.142 ns
+     - 7.142 ns
+     - 40 ns
+   * - APB
+     - ``pclk``
+     - 20 ns
+     - 20 ns
+     - 40 ns
+
+The two clocks are asynchronous, and the block synchronizes every crossing
+itself, so the top needs no relation between them. The block builds its own
+clock trees from the two pins, and the timing model gives their insertion
+delay. Its timing assumes that jitter and other uncertainty from the top stay
+within 3% of each period (0.215 ns on ``clk``, 0.6 ns on ``pclk``, 1.2 ns in
+shift mode) for setup and 0.05 ns for hold.
+
+``rst_n`` resets the core and ``presetn`` the APB side, both active low. Each is
+asserted asynchronously and released through the block's own two-flop
+synchronizer, so the top may drive them from any source without synchronizing
+them. Either reset can be used alone. The clocks must run while a reset is released, because the
+synchronizers need two edges of their own clock to let it go. After a core
+reset the block is ready for hits once the banks are initialized (256 ``clk``
+cycles) and the configuration has crossed from the APB side, and ``STATUS``
+bit 0 then reads 1. Hits sent before that are ignored and counted.
+
+The mode pins are static and set by the top's test logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - ``bist_en``
+   * - func
+     - 0
+     - 0
+     - 0
+   * - bist
+     - 0
+     - 0
+     - 1
+   * - shift
+     - 1
+     - 1
+     - 0
+
+Supply
+======
+
+VDD and VSS each enter at four TopMetal2 taps at the die edge, at W/4 and 3W/4 on
+the north and south edges. At every position VDD lies west of VSS, so the top
+can bring a pair of straps to each. With the current outline the taps are
+centred as follows, and the abstract gives their exact shapes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - VDD
+     - VSS
+   * - south and north, near W/4
+     - x = 688.00 um
+     - x = 698.00 um
+   * - south and north, near 3W/4
+     - x = 2,073.98 um
+     - x = 2,083.98 um
+
+The taps are the only supply connections of the block. The slow corner's
+1.08 V is taken at the taps, so the top and the package must hold every tap at
+1.08 V or above at the slow corner, with their own drop counted up to the taps.
+The block's own drop adds to that inside it. Its limit is 2% per rail at 1.25
+times the peak workload's power, which is 21.6 mV per rail, and the grid aims at
+1% per rail at the macro pins, so that the SRAMs still see close to their rated
+supply. Because the levels' drops add, the chip's drop budget must leave the
+block its 2%.
+
+The drop analysis reports the drop at the supply pins of each macro and the
+current at each tap, and its run record gives both. It has not been run yet.
+Until it has, the plan's estimate stands: about 130 mW for the peak workload,
+90 mW of it in the macros, which at 1.25 times gives 135 mA per rail and about
+34 mA per tap. The top's connection to each tap must carry that current within
+its own electromigration rule.
+
+What the block expects of the top
+=================================
+
+* ``clk`` and ``pclk`` from free-running sources within the uncertainty above,
+  and both clocks from the tester at 25 MHz in shift mode.
+* Hit lane deserializers beside the west edge that meet the 2.9 ns budget, and
+  a link serializer that takes the trigger word with 3.2 ns outside the block.
+* An APB master on ``pclk`` that keeps to the 10 ns budgets and waits for
+  ``pready``.
+* Mode pins held at their mode's values, and ``bist_en`` changed only while no
+  hits are sent. Raising it with events in flight turns their trigger words
+  into error words.
+* No wires or cells of the top over the block.
+* The supply at the taps as above, with the top's own drop counted to the taps.
+* Hits sent only while ``STATUS`` bit 0 reads 1.
+
+Hand-off views
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - View
+     - Content
+     - State
+   * - GDS
+     - the block's layout with the SRAM macros merged
+     - needs the routed block
+   * - LEF abstract
+     - outline, signal pins, supply taps, obstructions on every layer
+     - needs the routed block
+   * - Liberty
+     - timing model at the slow and fast corners
+     - needs the routed block
+   * - Netlist
+     - gate-level Verilog with the scan chains stitched
+     - exists at placement, final after routing
+   * - SPEF
+     - parasitics of the routed block
+     - needs the routed block
+   * - SDC
+     - the block's constraints for func, bist and shift
+     - exists
+   * - Scan chains
+     - order of every chain from stitching
+     - exists at placement
+   * - Supply figures
+     - drop at each macro, current, drop and electromigration at each tap
+     - needs the drop analysis
+
+The views are to be built by make from the routed database. The block has not
+been routed yet, so only the constraints and the netlist and chain order of the
+placed block exist today.
+
+Scan
+====
+
+There are nine chains, each from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to
+7 run on ``clk`` and chain 8 on ``pclk``, and each stays in its own clock domain,
+so the block needs no lockup latch. The chains are stitched by location after
+the first global placement, and their lengths follow the netlist. In the
+current placement each ``clk`` chain has 1,783 or 1,784 flip-flops and the
+``pclk`` chain 372, so a full load takes 1,784 shift cycles, or 71.4 us at
+25 MHz.
+
+The falling-edge flip-flops at the macros stand at the head of each ``clk``
+chain, so ``scan_in[k]`` is first taken on a falling edge of ``clk``, and
+``scan_out[k]`` comes from a rising-edge flip-flop. Where the top joins a block
+chain to a chain on another clock or clock tree, it adds the lockup latch
+itself. Every clock gate has ``scan_en`` as its test enable, so all gated
+clocks run during shift. ``test_mode`` bypasses the reset synchronizers, so
+``rst_n`` and ``presetn`` reach the flip-flops directly and must be held high
+while patterns are shifted. In the RTL the scan ports are present and
+``scan_out`` is tied low, and the netlist of the hand-off has them connected.
+
+Memory BIST
+===========
+
+The BIST runs March C- on both ports of all sixteen macros at once, at core
+speed, in about 11,300 ``clk`` cycles (81 us). The top's test logic drives it
+through four pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Pin
+     - Use
+   * - ``bist_en``
+     - high for the whole BIST session, raised while no hits are sent. When it
+       falls the banks are initialized again (256 cycles) before the block is
+       ready.
+   * - ``bist_start``
+     - asynchronous, synchronized inside. A rising edge while ``bist_en`` is
+       high and no run is going starts a run. It must stay high for at least
+       three ``clk`` cycles.
+   * - ``bist_done``
+     - falls when a run starts and rises when it ends, then stays high until
+       the next run or a core reset
+   * - ``bist_fail``
+     - the OR of the sixteen fail bits, valid while ``bist_done`` is high
+
+The fail bit of each macro can be read over APB in ``BIST_FAIL``, where bit i
+belongs to the macro of ``u_bank[i]`` (the u banks are 0 to 7 and the v banks 8
+to 15). ``STATUS`` bits 2 and 3 mirror ``bist_done`` and ``bist_fail``. The
+fail bits clear at the start of each run and at a core reset.
