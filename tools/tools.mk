@@ -13,3 +13,6 @@ PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 
 # Equivalence of the stitched netlist with the RTL
 EQUIVALENCE_JOB = sh tools/equivalence.sh
+
+# Four-state simulation; the runner adds the file list, the top and plusargs.
+SIMULATOR = poppy sim --threads 4 --build-threads 4 -nospecify +define+FUNCTIONAL --timescale 1ns/1ps
