@@ -13,7 +13,7 @@ FLOW_DIR := build/flow
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 FLOW_ENV := FLOW_DIR=$(FLOW_DIR) NETLIST=$(NETLIST)
 
-.PHONY: synth cell-count floorplan gpl place pictures check-floorplan equivalence early function cases ci clean
+.PHONY: synth cell-count floorplan gpl place pictures check-floorplan check-floorplan-fails equivalence early function cases scan-shift scan-shift-fails four-state four-state-fails ci clean
 .DELETE_ON_ERROR:
 
 # Synthesis
@@ -129,6 +129,23 @@ cases:
 check-floorplan-fails: $(FLOW_DIR)/7_place.odb
 	! python3 scripts/check_floorplan.py --def $(FLOW_DIR)/7_place.def --floorplan $(FLOW_DIR)/1_floorplan.def \
 	    --settings flow/settings.tcl --mutate orientation
+
+# Scan shift through every chain of the stitched netlist
+SCAN_NETLIST ?= $(FLOW_DIR)/6_scan.v
+scan-shift: $(FLOW_DIR)/6_scan.checked
+	python3 scripts/scan_shift.py $(SCAN_NETLIST) --chains $(FLOW_DIR)/scan_chains.txt --out build/checks/scan
+
+# The scan shift must catch two chains that swap a link
+scan-shift-fails: $(FLOW_DIR)/6_scan.checked
+	python3 scripts/scan_shift.py $(SCAN_NETLIST) --chains $(FLOW_DIR)/scan_chains.txt --break \
+	    --out build/checks/scan_break; test $$? -eq 1
+
+# Four-state simulation of the RTL: no unknown control output after reset
+four-state:
+	SIMULATOR="$(SIMULATOR)" sh scripts/four_state.sh
+
+four-state-fails:
+	SIMULATOR="$(SIMULATOR)" sh scripts/four_state.sh --bad input; test $$? -eq 1
 
 ci: cases function gpl equivalence early check-floorplan check-floorplan-fails
 
