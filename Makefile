@@ -147,7 +147,7 @@ four-state:
 four-state-fails:
 	SIMULATOR="$(SIMULATOR)" sh scripts/four_state.sh --bad input; test $$? -eq 1
 
-ci: cases function gpl equivalence early check-floorplan check-floorplan-fails
+ci: cases function gpl equivalence early check-floorplan check-floorplan-fails scan-shift four-state four-state-fails
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) build/eqcheck build/signoff_early
