@@ -205,6 +205,8 @@ module olenek_bank #(
   logic        bist_din_odd;
   logic        bist_bm_even;
   logic        bist_bm_odd;
+  logic        bist_expect_even;
+  logic        bist_expect_odd;
   logic [31:0] bist_din;
   logic [31:0] bist_bm;
   logic        bist1_read;
@@ -439,21 +441,16 @@ module olenek_bank #(
 
   // Address, enables and tag launch on the falling edge, half a cycle ahead
   // of the macro's capture edge, to meet the macro's long input hold.
-  always_ff @(negedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      a_men <= 1'b0;
-      b_men <= 1'b0;
-      b_wen <= 1'b0;
-      b_ren <= 1'b0;
-    end else begin
-      a_men <= i_a_read;
-      b_men <= m_valid | i_b_read;
-      b_wen <= m_valid;
-      b_ren <= i_b_read;
-    end
-  end
-
+  // The enables have no reset, because the core reset is released at a
+  // rising edge and could not reach them across the die by the next falling
+  // edge. They copy reset registers, so they are low from the first falling
+  // edge of a reset, and at most the access already launched still reaches
+  // the macro, which the initialization after the reset overwrites.
   always_ff @(negedge clk) begin
+    a_men <= i_a_read;
+    b_men <= m_valid | i_b_read;
+    b_wen <= m_valid;
+    b_ren <= i_b_read;
     a_addr <= i_a_addr;
     b_addr <= m_valid ? m_addr : i_addr;
     b_tag <= m_tag;
@@ -650,21 +647,14 @@ module olenek_bank #(
   // The broadcast leaves the controller on a falling edge and is registered
   // here on the next one, so it has a whole cycle to cross the die. The macro
   // needs a cycle without access on either side of a change of its BIST
-  // enable, which the controller leaves.
-  always_ff @(negedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      bist_en <= 1'b0;
-      bist_clear <= 1'b0;
-      bist_port <= 1'b0;
-      bist_read <= 1'b0;
-      bist_write <= 1'b0;
-    end else begin
-      bist_en <= mbist_run;
-      bist_clear <= mbist_clear;
-      bist_port <= mbist_port;
-      bist_read <= mbist_run & mbist_read;
-      bist_write <= mbist_run & mbist_write;
-    end
+  // enable, which the controller leaves. Like the enables of the functional
+  // ports, these registers copy reset registers and have no reset.
+  always_ff @(negedge clk) begin
+    bist_en <= mbist_run;
+    bist_clear <= mbist_clear;
+    bist_port <= mbist_port;
+    bist_read <= mbist_run & mbist_read;
+    bist_write <= mbist_run & mbist_write;
   end
 
   assign bist_a_men = ~bist_port & (bist_read | bist_write);
@@ -677,13 +667,17 @@ module olenek_bank #(
   // Backgrounds are solid or alternating bits, inverted on odd addresses. A
   // masked write stores the inverse under a mask of alternating bits, and its
   // read expects the background with the masked bits flipped. Only the even
-  // and odd bit of each are registered, and the wires repeat them.
+  // and odd bit of each are registered, and the wires repeat them. The
+  // expected bits have registers of their own, because the data registers
+  // drive 64 macro pins and leave too little of the half cycle to the compare.
   always_ff @(negedge clk) begin
     bist_addr <= mbist_addr;
     bist_din_even <= mbist_invert ^ (mbist_checker & ~mbist_addr[0]) ^ mbist_mask;
     bist_din_odd <= mbist_invert ^ (mbist_checker & mbist_addr[0]) ^ mbist_mask;
     bist_bm_even <= ~mbist_mask | ~mbist_addr[0];
     bist_bm_odd <= ~mbist_mask | mbist_addr[0];
+    bist_expect_even <= mbist_invert ^ (mbist_checker & ~mbist_addr[0]) ^ (mbist_mask & ~mbist_addr[0]);
+    bist_expect_odd <= mbist_invert ^ (mbist_checker & mbist_addr[0]) ^ (mbist_mask & mbist_addr[0]);
   end
 
   assign bist_din = {16{bist_din_odd, bist_din_even}};
@@ -709,8 +703,8 @@ module olenek_bank #(
   end
 
   always_ff @(posedge clk) begin
-    bist1_expect_even <= bist_din_even ^ ~bist_bm_even;
-    bist1_expect_odd <= bist_din_odd ^ ~bist_bm_odd;
+    bist1_expect_even <= bist_expect_even;
+    bist1_expect_odd <= bist_expect_odd;
     bist2_expect_even <= bist1_expect_even;
     bist2_expect_odd <= bist1_expect_odd;
   end

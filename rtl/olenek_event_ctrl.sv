@@ -30,21 +30,25 @@ module olenek_event_ctrl (
   output logic            word_last,
   output logic            word_f,
 
-  // schedule, one bit of flush_valid and flush_drop per frame id
+  // schedule, one bit of flush_valid per frame id
   output logic [1:0]      flush_valid,
-  output logic [1:0]      flush_drop,
-  output logic            prio_f,
   output logic [14:0]     number_f0,
   output logic [14:0]     number_f1,
   output logic [14:0]     cur_number,
-  output logic            scan_valid,
-  output logic [3:0]      scan_word,
   output logic [3:0]      scan_slot,
   output logic [10:0]     scan_tag,
   output logic            refresh_credit,
-  output logic            bank_hold,
   output logic            init_valid,
   output logic [7:0]      init_addr,
+
+  // Schedule of the next cycle, which every bank registers into a copy of
+  // its own. flush_valid_next and flush_drop_next have one bit per frame id.
+  output logic [1:0]      flush_valid_next,
+  output logic [1:0]      flush_drop_next,
+  output logic            prio_f_next,
+  output logic            scan_valid_next,
+  output logic [3:0]      scan_word_next,
+  output logic            bank_hold_next,
 
   // flag reports with their frame ids
   input  logic [9:0]      trunc,
@@ -135,7 +139,6 @@ module olenek_event_ctrl (
       init_pending <= 1'b0;
       hold_count <= '0;
       core_up <= 1'b0;
-      bank_hold <= 1'b1;
     end else begin
       if (in_bist) begin
         init_valid <= 1'b0;
@@ -158,11 +161,11 @@ module olenek_event_ctrl (
       end
 
       core_up <= !init_valid && (in_bist || !init_pending);
-
-      // The hold takes bist_en from the pin, so that it rises together with in_bist.
-      bank_hold <= bist_en || in_bist || init_pending || init_valid || hold_count != '0;
     end
   end
+
+  // The hold takes bist_en from the pin, so that it rises together with in_bist.
+  assign bank_hold_next = bist_en || in_bist || init_pending || init_valid || hold_count != '0;
 
   // Readiness
   logic ready;
@@ -411,10 +414,9 @@ module olenek_event_ctrl (
   logic [1:0] at_credit;
   logic [1:0] at_trigger;
   logic [1:0] before_deadline;
-  logic [3:0] next_scan_word;
 
   always_comb begin
-    next_scan_word = '0;
+    scan_word_next = '0;
     for (int id = 0; id < 2; id++) begin
       at_deadline[id] = record_valid[id] && record_cycle[id] == CYCLE_DEADLINE - 6'd1;
       at_scan_load[id] = record_valid[id] && record_cycle[id] == CYCLE_SCAN - 6'd1;
@@ -423,7 +425,7 @@ module olenek_event_ctrl (
       at_trigger[id] = record_valid[id] && record_cycle[id] == CYCLE_TRIGGER;
       before_deadline[id] = record_valid[id] && record_cycle[id] < CYCLE_DEADLINE - 6'd1;
       if (in_scan[id]) begin
-        next_scan_word = next_scan_word | 4'(record_cycle[id] - (CYCLE_SCAN - 6'd1));
+        scan_word_next = scan_word_next | 4'(record_cycle[id] - (CYCLE_SCAN - 6'd1));
       end
     end
   end
@@ -438,13 +440,14 @@ module olenek_event_ctrl (
   assign reject_hit[0] = reject_flush && !frame_f;
   assign reject_hit[1] = reject_flush && frame_f;
 
+  assign flush_valid_next = in_bist ? 2'b11 : at_deadline | reject_hit;
+  assign flush_drop_next = in_bist ? 2'b00 : at_deadline;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       flush_valid <= '0;
-      flush_drop <= '0;
     end else begin
-      flush_valid <= in_bist ? 2'b11 : at_deadline | reject_hit;
-      flush_drop <= in_bist ? 2'b00 : at_deadline;
+      flush_valid <= flush_valid_next;
     end
   end
 
@@ -455,36 +458,23 @@ module olenek_event_ctrl (
   assign frame_f_next = new_frame ? f_next : frame_f;
   assign f_next_next = new_frame ? !f_next : (reject_flush ? frame_f : f_next);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      prio_f <= 1'b0;
-    end else if (accept) begin
-      prio_f <= frame_f;
+  always_comb begin
+    if (accept) begin
+      prio_f_next = frame_f;
     end else if (before_deadline != '0) begin
-      prio_f <= before_deadline[1];
+      prio_f_next = before_deadline[1];
     end else if (live_next) begin
-      prio_f <= frame_f_next;
+      prio_f_next = frame_f_next;
     end else begin
-      prio_f <= f_next_next;
+      prio_f_next = f_next_next;
     end
   end
 
   // Scan
-  logic scan_next;
   logic scan_id;
 
-  assign scan_next = in_scan != '0 && !in_bist;
+  assign scan_valid_next = in_scan != '0 && !in_bist;
   assign scan_id = at_scan_load[1];
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      scan_valid <= 1'b0;
-      scan_word <= '0;
-    end else begin
-      scan_valid <= scan_next;
-      scan_word <= next_scan_word;
-    end
-  end
 
   // Slot, tag and configuration of the scanning event, held until the next scan
   logic scan_clock;

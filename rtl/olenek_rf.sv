@@ -86,19 +86,20 @@ module olenek_rf #(
   logic         word_last;
   logic         word_f;
   logic [1:0]   flush_valid;
-  logic [1:0]   flush_drop;
-  logic         prio_f;
   logic [14:0]  number_f0;
   logic [14:0]  number_f1;
   logic [14:0]  cur_number;
-  logic         scan_valid;
-  logic [3:0]   scan_word;
   logic [3:0]   scan_slot;
   logic [10:0]  scan_tag;
   logic         refresh_credit;
-  logic         bank_hold;
   logic         init_valid;
   logic [7:0]   init_addr;
+  logic [1:0]   flush_valid_next;
+  logic [1:0]   flush_drop_next;
+  logic         prio_f_next;
+  logic         scan_valid_next;
+  logic [3:0]   scan_word_next;
+  logic         bank_hold_next;
   logic [1:0]   scan_thresh;
   logic [9:0]   cut_sum_min;
   logic [9:0]   cut_sum_max;
@@ -136,6 +137,13 @@ module olenek_rf #(
   logic [15:0]           bank_parity_err;
   logic [15:0]           bank_fail;
 
+  logic [15:0][1:0]      bank_flush_valid;
+  logic [15:0][1:0]      bank_flush_drop;
+  logic [15:0]           bank_prio_f;
+  logic [15:0]           bank_scan_valid;
+  logic [15:0][3:0]      bank_scan_word;
+  logic [15:0]           bank_hold;
+
   // Road lists, view v is index v
   logic [1:0][ROAD_DEPTH*9-1:0] roads;
   logic [1:0][3:0]              road_count;
@@ -157,57 +165,58 @@ module olenek_rf #(
   logic [15:0]  bist_fail_bits;
 
   olenek_event_ctrl u_event_ctrl (
-    .clk             (clk),
-    .rst_n           (core_rst_n),
-    .scan_en         (scan_en),
-    .hit_valid       (hit_valid),
-    .hit_bx          (hit_bx),
-    .hit_eoe         (hit_eoe),
-    .bist_en         (bist_en),
-    .config_valid    (config_valid),
-    .event_config    (core_config[141:100]),
-    .core_up         (core_up),
-    .core_ready      (core_ready),
-    .count_ignored   (count_ignored),
-    .word_take       (word_take),
-    .word_first      (word_first),
-    .word_last       (word_last),
-    .word_f          (word_f),
-    .flush_valid     (flush_valid),
-    .flush_drop      (flush_drop),
-    .prio_f          (prio_f),
-    .number_f0       (number_f0),
-    .number_f1       (number_f1),
-    .cur_number      (cur_number),
-    .scan_valid      (scan_valid),
-    .scan_word       (scan_word),
-    .scan_slot       (scan_slot),
-    .scan_tag        (scan_tag),
-    .refresh_credit  (refresh_credit),
-    .bank_hold       (bank_hold),
-    .init_valid      (init_valid),
-    .init_addr       (init_addr),
-    .trunc           (trunc),
-    .trunc_f         (trunc_f),
-    .qdrop           (qdrop),
-    .qdrop_f         (qdrop_f),
-    .bank_drop       (bank_drop),
-    .scan_thresh     (scan_thresh),
-    .cut_sum_min     (cut_sum_min),
-    .cut_sum_max     (cut_sum_max),
-    .cut_diff_min    (cut_diff_min),
-    .cut_diff_max    (cut_diff_max),
-    .road_done       (road_done),
-    .road_overflow   (road_overflow),
-    .pair_done       (pair_done),
-    .pair_fields     (pair_fields),
-    .trig_word       (trig_word),
-    .trig_valid      (trig_valid),
-    .count_trigger   (count_trigger),
-    .count_error     (count_error),
-    .count_truncated (count_truncated),
-    .count_dropped   (count_dropped),
-    .count_overflow  (count_overflow)
+    .clk              (clk),
+    .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
+    .hit_valid        (hit_valid),
+    .hit_bx           (hit_bx),
+    .hit_eoe          (hit_eoe),
+    .bist_en          (bist_en),
+    .config_valid     (config_valid),
+    .event_config     (core_config[141:100]),
+    .core_up          (core_up),
+    .core_ready       (core_ready),
+    .count_ignored    (count_ignored),
+    .word_take        (word_take),
+    .word_first       (word_first),
+    .word_last        (word_last),
+    .word_f           (word_f),
+    .flush_valid      (flush_valid),
+    .number_f0        (number_f0),
+    .number_f1        (number_f1),
+    .cur_number       (cur_number),
+    .scan_slot        (scan_slot),
+    .scan_tag         (scan_tag),
+    .refresh_credit   (refresh_credit),
+    .init_valid       (init_valid),
+    .init_addr        (init_addr),
+    .flush_valid_next (flush_valid_next),
+    .flush_drop_next  (flush_drop_next),
+    .prio_f_next      (prio_f_next),
+    .scan_valid_next  (scan_valid_next),
+    .scan_word_next   (scan_word_next),
+    .bank_hold_next   (bank_hold_next),
+    .trunc            (trunc),
+    .trunc_f          (trunc_f),
+    .qdrop            (qdrop),
+    .qdrop_f          (qdrop_f),
+    .bank_drop        (bank_drop),
+    .scan_thresh      (scan_thresh),
+    .cut_sum_min      (cut_sum_min),
+    .cut_sum_max      (cut_sum_max),
+    .cut_diff_min     (cut_diff_min),
+    .cut_diff_max     (cut_diff_max),
+    .road_done        (road_done),
+    .road_overflow    (road_overflow),
+    .pair_done        (pair_done),
+    .pair_fields      (pair_fields),
+    .trig_word        (trig_word),
+    .trig_valid       (trig_valid),
+    .count_trigger    (count_trigger),
+    .count_error      (count_error),
+    .count_truncated  (count_truncated),
+    .count_dropped    (count_dropped),
+    .count_overflow   (count_overflow)
   );
 
   olenek_cluster_finder u_cluster [9:0] (
@@ -261,6 +270,44 @@ module olenek_rf #(
     .up_f        (up_f)
   );
 
+  // Each bank takes the issue schedule from a copy of its own, registered from
+  // event control's next-state values. The wire across the die then ends at
+  // a register beside the bank instead of running into its issue logic, and
+  // every copy holds in each cycle what one register in event control would.
+  for (genvar bank = 0; bank < 16; bank++) begin : g_schedule
+    logic [1:0] flush_valid_copy;
+    logic [1:0] flush_drop_copy;
+    logic       prio_f_copy;
+    logic       scan_valid_copy;
+    logic [3:0] scan_word_copy;
+    logic       bank_hold_copy;
+
+    always_ff @(posedge clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        flush_valid_copy <= '0;
+        flush_drop_copy <= '0;
+        prio_f_copy <= 1'b0;
+        scan_valid_copy <= 1'b0;
+        scan_word_copy <= '0;
+        bank_hold_copy <= 1'b1;
+      end else begin
+        flush_valid_copy <= flush_valid_next;
+        flush_drop_copy <= flush_drop_next;
+        prio_f_copy <= prio_f_next;
+        scan_valid_copy <= scan_valid_next;
+        scan_word_copy <= scan_word_next;
+        bank_hold_copy <= bank_hold_next;
+      end
+    end
+
+    assign bank_flush_valid[bank] = flush_valid_copy;
+    assign bank_flush_drop[bank] = flush_drop_copy;
+    assign bank_prio_f[bank] = prio_f_copy;
+    assign bank_scan_valid[bank] = scan_valid_copy;
+    assign bank_scan_word[bank] = scan_word_copy;
+    assign bank_hold[bank] = bank_hold_copy;
+  end
+
   olenek_bank #(
     .QDEPTH (QDEPTH)
   ) u_bank [15:0] (
@@ -271,14 +318,14 @@ module olenek_rf #(
     .up_word          (up_word),
     .up_pos           (up_pos),
     .up_f             (up_f),
-    .flush_valid      (flush_valid),
-    .flush_drop       (flush_drop),
-    .prio_f           (prio_f),
+    .flush_valid      (bank_flush_valid),
+    .flush_drop       (bank_flush_drop),
+    .prio_f           (bank_prio_f),
     .number_f0        (number_f0),
     .number_f1        (number_f1),
     .cur_number       (cur_number),
-    .scan_valid       (scan_valid),
-    .scan_word        (scan_word),
+    .scan_valid       (bank_scan_valid),
+    .scan_word        (bank_scan_word),
     .scan_slot        (scan_slot),
     .scan_tag         (scan_tag),
     .refresh_credit   (refresh_credit),

@@ -163,14 +163,14 @@ module olenek_road_finder #(
 
   // Running start count
   // pair_total[t] counts the starts of the event up to the end of pair t.
-  // The count before the step enters at pair 0, so the prefix tree carries
-  // it to every pair.
+  // The prefix tree counts the starts of this step alone, and the count
+  // before the step is added to each sum behind it, so the count passes one
+  // adder instead of the depth of the tree.
   logic [4:0]   prefix_level [5][16];
   logic [4:0]   pair_total [16];
 
   always_comb begin
-    prefix_level[0][0] = 5'(base_count) + 5'(pair_start[0]);
-    for (int pair = 1; pair < 16; pair++) begin
+    for (int pair = 0; pair < 16; pair++) begin
       prefix_level[0][pair] = {4'd0, pair_start[pair]};
     end
     for (int level = 0; level < 4; level++) begin
@@ -185,7 +185,7 @@ module olenek_road_finder #(
       end
     end
     for (int pair = 0; pair < 16; pair++) begin
-      pair_total[pair] = prefix_level[4][pair];
+      pair_total[pair] = 5'(base_count) + prefix_level[4][pair];
     end
   end
 
