@@ -32,12 +32,14 @@ proc section {file title} {
 # Worst paths overall, then the paths that the floorplan was drawn for
 section $rpt "worst setup paths"
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {fanout cap slew} -digits 3 >> $rpt
+# Endpoints at data pins only, so that the scan inputs of these registers stay out
 set read_word [get_cells *.read_word*]
+set read_word_data [get_pins -of_objects $read_word -filter "lib_pin_name == D"]
 set write_data [get_pins -of_objects $macros -filter "lib_pin_name =~ B_DIN*"]
-set forwarded [get_cells *.w1_*]
-set bist_fail [get_cells *.mbist_fail*]
+set forwarded [get_pins -of_objects [get_cells *.w1_*] -filter "lib_pin_name == D"]
+set bist_fail [get_pins -of_objects [get_cells *.mbist_fail*] -filter "lib_pin_name == D"]
 section $rpt "SRAM read, from the macros to the read-word register"
-report_checks -path_delay max -from $macros -to $read_word -fields {fanout cap slew} -digits 3 >> $rpt
+report_checks -path_delay max -from $macros -to $read_word_data -fields {fanout cap slew} -digits 3 >> $rpt
 section $rpt "bank merge, to the macro write data"
 report_checks -path_delay max -to $write_data -fields {fanout cap slew} -digits 3 >> $rpt
 section $rpt "bank merge, to the newest forwarded word"
@@ -50,7 +52,7 @@ section $rpt "hold at the macro inputs"
 report_checks -path_delay min -to $macro_inputs -group_path_count 5 -digits 3 >> $rpt
 
 foreach {label paths} [list \
-        "SRAM read" [list -from $macros -to $read_word] \
+        "SRAM read" [list -from $macros -to $read_word_data] \
         "merge to write data" [list -to $write_data] \
         "merge to forwarding" [list -to $forwarded] \
         "BIST compare" [list -from $read_word -to $bist_fail]] {

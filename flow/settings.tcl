@@ -48,6 +48,17 @@ set tap_depth 8.0
 # Placement
 set placement_density 0.60
 
+# Repair at placement
+# The Liberty limits are the edges of the delay tables (2.5 ns, and 0.3 pF for
+# the smallest drivers). Repairs keep 60% of the slew limit and 20% of the load
+# limit in hand, so that no net reaches 1 ns of slew at the slow corner.
+set repair_slew_margin 60
+set repair_cap_margin 20
+# The repair finds 1472 um to be the wire length of least delay, but a wire that
+# long round a macro row still ends above 1 ns of slew behind a strong driver.
+set max_wire_length 1000
+set setup_margin 0.0
+
 # Scan
 set clk_chains 8
 set pclk_chains 1
