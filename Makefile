@@ -95,6 +95,7 @@ $(FLOW_DIR)/timing_%.rpt: $(FLOW_DIR)/7_place.odb flow/report_timing.tcl $(SDC)
 	grep "^timing" $(FLOW_DIR)/timing_$*.log
 
 pictures: $(FLOW_DIR)/olenek_rf_placed.png
+	convert $< -resize 720x -colors 64 $(FLOW_DIR)/olenek_rf_placed_small.png
 
 $(FLOW_DIR)/olenek_rf_placed.png: $(FLOW_DIR)/7_place.odb flow/pictures.tcl
 	$(FLOW_ENV) $(PICTURE) flow/pictures.tcl > $(FLOW_DIR)/pictures.log 2>&1 || { tail -20 $(FLOW_DIR)/pictures.log; exit 1; }
