@@ -1,5 +1,5 @@
 Cell count by unit and the choice of ROAD_DEPTH
-==============================================
+===============================================
 
 Run: ``make cell-count`` at commit 0fdaef8, with the slow library, the technology LEF
 and the registers kept as written. For the unit table every module is kept, with logic
