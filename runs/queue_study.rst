@@ -10,17 +10,17 @@ banks refresh.
 Depth
 -----
 
-=======================================  =============  ==========  ==============  ================
+=======================================  =============  ==========  ===============  ================
 Workload                                 Cluster queue  Bank queue  Least zero-drop  Drops at depth 6
-=======================================  =============  ==========  ==============  ================
-peak, random clusters                    4              4           4               0
-all five planes on the same bins         4              6           6               0
-eight clusters of a plane in one bank    1              11          11              16
-a view's 40 clusters in one bank         1              15          none            8,300
-eight tracks at strips 496 to 510        8              2           2               0
-eight clusters at both chunk edges (R2)  15             2           2               0
-20 last-chunk updates in one bank (R1)   2              4           4               0
-=======================================  =============  ==========  ==============  ================
+=======================================  =============  ==========  ===============  ================
+peak, random clusters                    4              4           4                0
+all five planes on the same bins         4              6           6                0
+eight clusters of a plane in one bank    1              11          11               16
+a view's 40 clusters in one bank         1              15          none             8,300
+eight tracks at strips 496 to 510        8              2           2                0
+eight clusters at both chunk edges (R2)  15             2           2                0
+20 last-chunk updates in one bank (R1)   2              4           4                0
+=======================================  =============  ==========  ===============  ================
 
 Straight tracks put all five planes of a view into the same bins, so that case sets
 the depth at 6. The first RTL had 8 entries per plane queue. Going to 6 saved about
