@@ -8,7 +8,7 @@ import sys
 import olenek_model as model
 from olenek_model import (
     ADDR_BIST_FAIL, ADDR_COUNT, ADDR_CUT_DIFF, ADDR_CUT_SUM, ADDR_ID, ADDR_OFFSET,
-    ADDR_STATUS, ADDR_THRESH, BANKS, CLUSTERS_KEPT, FRAME_WORDS, LANES, PLANES, STRIPS,
+    ADDR_STATUS, ADDR_THRESH, BANKS, CLUSTERS_KEPT, FRAME_WORDS, LANES, PLANES, STRIPS, VIEWS,
     ApbRead, ApbRegisters, ApbReset, ApbWrite, Bist, BistEnable, CoreReset, End, Event,
     Hits, Snapshot, Wait)
 
@@ -62,6 +62,12 @@ def add_track(planes, view, b, offsets, skip=(), width=1):
         if plane not in skip:
             lane = lane_of(view, plane)
             planes.add(lane, b - offsets[lane], width)
+
+
+def add_at_bin(planes, view, plane, b, offsets):
+    """One cluster of a plane at bin b."""
+    lane = lane_of(view, plane)
+    planes.add(lane, b - offsets[lane])
 
 
 def add_three_plane_tracks(planes, view, bins, offsets):
@@ -510,6 +516,68 @@ def case_review():
     return case
 
 
+def credit_collisions(case):
+    """Rejections that burn a number in or next to cycle 45 of the event before them.
+
+    Cycle 45 of an accepted event owes every bank a refresh credit, and a
+    rejection that burns its number owes another in the same cycle, so one of
+    the two must go out a cycle later. A short frame of 31 words and a long
+    frame of 40 are rejected in cycle 45, and a frame of 33 words whose
+    hit_eoe closes it as it is rejected falls in cycle 46.
+    """
+    for gap, words in ((14, 31), (12, 40), (13, 33)):
+        case.tracks_event([100, 300], [120, 280])
+        case.idle(gap)
+        case.tracks_event([110, 310], [130, 290], words=words)
+        case.tracks_event([120, 320], [140, 300])
+        case.idle(100)
+
+
+def chunk_crowd(offsets, chunks):
+    """Two clusters at the start of each listed chunk, on every plane.
+
+    They all go to bank 0 of each view from even chunks and to bank 4 from odd ones.
+    """
+    planes = Planes()
+    for lane in range(LANES):
+        for k in chunks:
+            planes.add(lane, 16 * k - offsets[lane])
+            planes.add(lane, 16 * k + 2 - offsets[lane])
+    return planes
+
+
+def rejected_frame_drops(case):
+    """Rejected frames that overfill a bank up to their rejection.
+
+    The queue-full drops of a rejected frame are reported in the cycle after
+    its rejection, which is also the first cycle in which the next frame can
+    take the same frame id, so that frame must start with clean flags. The
+    crowd moves a chunk at a time, so that the last queue-full drop falls in
+    the rejection cycle or up to three cycles before it.
+    """
+    for length in (20, 24):
+        for lead in range(11, 17):
+            case.tracks_event([100, 300], [120, 280])
+            case.idle(40)
+            case.event(chunk_crowd(case.offsets, range(length - lead, length - lead + 8, 2)), words=length)
+            case.tracks_event([110, 310], [130, 290])
+            case.idle(60)
+
+    # Rejected frames straight after a good event, short and long
+    for words, chunks in ((20, range(2, 19, 2)), (24, range(2, 23, 2)), (28, range(2, 27, 2)), (36, range(20, 32, 2))):
+        case.tracks_event([100, 300], [120, 280])
+        case.event(chunk_crowd(case.offsets, chunks), words=words)
+        case.tracks_event([110, 310], [130, 290])
+        case.idle(60)
+
+    # A good event that drops at its deadline, with a burning rejection in the deadline cycle
+    case.tracks_event([100, 300], [120, 280])
+    case.event(chunk_crowd(case.offsets, range(18, 31, 2)))
+    case.event(chunk_crowd(case.offsets, range(20, 27, 2)), words=27)
+    case.tracks_event([110, 310], [130, 290])
+    case.idle(100)
+
+
 def case_frames():
     case = Case("frames", seed=13)
 
@@ -579,6 +647,9 @@ def case_frames():
         else:
             case.peak_event()
     case.idle()
+
+    credit_collisions(case)
+    rejected_frame_drops(case)
     return case
 
 
@@ -840,6 +911,27 @@ def case_reset_apb():
     return case
 
 
+def bist_abort_at_scan(case):
+    """bist_en rising in the scan of an event with roads in every bank, and after it.
+
+    Both raise bist_en in the frame after the event, 35 and 52 cycles after
+    its hit_eoe, so the event's trigger word leaves with the error flag after
+    a scan that was cut short or had ended.
+    """
+    every_bank = list(range(20, 500, 40))
+    for delay in (35, 52):
+        case.tracks_event(every_bank, every_bank)
+        case.event(words=delay, eoe=False)
+        case.bist_enable(1)
+        case.event(words=10, first=delay)
+        case.idle(120)
+        case.bist_enable(0)
+        case.wait()
+        case.tracks_event([100, 300], [120, 280])
+        case.tracks_event([110, 310], [130, 290])
+        case.idle(100)
+
+
 def case_mbist():
     case = Case("mbist", seed=60)
     for index in range(3):
@@ -878,6 +970,178 @@ def case_mbist():
     for index in range(model.IGNORED):
         if index != model.RANGE:
             case.read(ADDR_COUNT + 4 * index)
+
+    bist_abort_at_scan(case)
+    return case
+
+
+# Bank queues
+
+def congested_bank(offsets, bank):
+    """More updates in one bank of each view than it can issue before the deadline.
+
+    Plane 0 puts two clusters into the bank from each of the last four
+    chunks that reach it, which arrive while the previous event's scan leaves
+    the updates half of the port cycles, and every other plane puts in four.
+    Plane 0 is served first, so it still holds entries when the next event's
+    first updates arrive, and plane 4 still holds some at the deadline flush.
+    """
+    planes = Planes()
+    for view in range(VIEWS):
+        for word in range(12, 16):
+            add_at_bin(planes, view, 0, 32 * word + 4 * bank, offsets)
+            add_at_bin(planes, view, 0, 32 * word + 4 * bank + 3, offsets)
+            for plane in range(1, PLANES):
+                add_at_bin(planes, view, plane, 32 * word + 4 * bank + 1, offsets)
+    return planes
+
+
+def tracks_behind(offsets, bank):
+    """Three-plane tracks in the first two words of one bank, and bait in its last four.
+
+    With a threshold of three every update of a track decides its road, and
+    these updates queue behind those of congested_bank() for the same bank.
+    The bait is two planes at each bin of congested_bank()'s plane 0, so an
+    update of the previous event written under this event's number shows as
+    a road. Plane 4 takes no bait, so that its track update is the event's
+    last in that queue and nothing later can bring it back if it is lost.
+    """
+    planes = Planes()
+    bait = ((1, 3), (1, 2), (2, 3))
+    for view in range(VIEWS):
+        for plane in (0, 1, 2):
+            add_at_bin(planes, view, plane, 4 * bank + 1, offsets)
+        for plane in (0, 3, 4):
+            add_at_bin(planes, view, plane, 32 + 4 * bank + 3, offsets)
+        spots = [32 * word + 4 * bank + position for word in range(12, 16) for position in (0, 3)]
+        for index, b in enumerate(spots):
+            for plane in bait[index % len(bait)]:
+                add_at_bin(planes, view, plane, b, offsets)
+    return planes
+
+
+def ring_rounds(offsets, rounds=6):
+    """Light traffic in which every plane queue of every bank takes one or two updates a round.
+
+    Each bank gets a three-plane track on planes 0 to 2 and another on planes
+    2 to 4, or 1, 3 and 4 in odd rounds, so that over six rounds the write
+    pointer of every queue passes each entry with an update at position 3 of
+    its word. Six tracks per view go into one event, which keeps them all in
+    the road list.
+    """
+    events = []
+    for index in range(rounds):
+        second = (2, 3, 4) if index % 2 == 0 else (1, 3, 4)
+        tracks = []
+        for bank in range(BANKS):
+            tracks.append((32 * 2 + 4 * bank + 3, (0, 1, 2)))
+            tracks.append((32 * 9 + 4 * bank + 3, second))
+        for first in range(0, len(tracks), 6):
+            planes = Planes()
+            for view in range(VIEWS):
+                for b, track_planes in tracks[first:first + 6]:
+                    for plane in track_planes:
+                        add_at_bin(planes, view, plane, b, offsets)
+            events.append(planes)
+    return events
+
+
+def case_queues():
+    case = Case("queues", seed=70)
+
+    # Every road pairs only with the road at the same bin in the other view,
+    # so the pair count shows a road that moves by one bin.
+    case.configure(thresh=0, sum_cut=(0, 1023), diff_cut=(0, 0))
+    case.wait()
+
+    # Two frames in every plane queue of every bank, once with each frame id in front
+    for lead in (1, 2):
+        for index in range(lead):
+            case.tracks_event([300 + 10 * index], [300 + 10 * index])
+        for bank in range(BANKS):
+            case.event(congested_bank(case.offsets, bank))
+            case.event(tracks_behind(case.offsets, bank))
+        case.idle(100)
+
+    for planes in ring_rounds(case.offsets):
+        case.event(planes)
+    case.idle()
+    return case
+
+
+# Cluster packing
+
+PACKING = [(lower, upper, index) for lower in range(5) for upper in range(5)
+           for index in range(lower + upper) if lower + upper <= 6]
+
+
+def packing_event(offsets, step):
+    """One word per plane with a given count of clusters in each half, one of them on a track.
+
+    Plane p of both views tests entry (step + 16p) of PACKING, a pair of
+    cluster counts in strips 0 to 7 and 8 to 15 of a word and the rank of the
+    cluster that the next two planes join in a three-plane track. Over
+    len(PACKING) events every plane meets every entry.
+    """
+    planes = Planes()
+    for view in range(VIEWS):
+        for plane in range(PLANES):
+            lower, upper, rank = PACKING[(step + 16 * plane) % len(PACKING)]
+            base = 16 * (2 + 6 * plane)
+            strips = [base + 2 * i for i in range(lower)] + [base + 8 + 2 * i for i in range(upper)]
+            for strip in strips:
+                add_at_bin(planes, view, plane, strip, offsets)
+            for helper in (1, 2):
+                add_at_bin(planes, view, (plane + helper) % PLANES, strips[rank], offsets)
+    return planes
+
+
+def case_clusters():
+    case = Case("clusters", seed=71)
+    case.configure(thresh=0, sum_cut=(0, 1023), diff_cut=(0, 0))
+    case.wait()
+    for step in range(len(PACKING)):
+        case.event(packing_event(case.offsets, step))
+    case.idle()
+    return case
+
+
+# Event numbers and refresh
+
+def case_numbers():
+    """Short frames that burn event numbers up to 4095, then an event with that number.
+
+    A four-word frame burns its number, gives every bank a refresh credit and
+    sends one cluster a lane into the projection, which an offset of -16
+    puts out of range. So 4095 of them leave every refresh pointer at word 15
+    of slot 15 and take RANGE past 32768. The frame after event 4095 burns
+    number 4096, and its credit refreshes word 15 of slot 15, which holds
+    that event's roads, while the event waits for its scan. The refresh must
+    then find the event's tag, 255, as the live tag of slot 15 from the
+    current number 4096, whose tag is 256.
+    """
+    case = Case("numbers", seed=72)
+    case.configure(offsets=(-16,) * LANES)
+    case.wait()
+
+    out_of_range = Planes()
+    for lane in range(LANES):
+        out_of_range.add(lane, 5)
+    for index in range(4095):
+        case.event(out_of_range, words=4)
+
+    last = Planes()
+    for view in range(VIEWS):
+        for b in (481, 486, 490, 494):
+            add_track(last, view, b, case.offsets)
+    case.event(last)
+
+    # The idle cycles let the event's last updates land before the refresh.
+    case.idle(12)
+    for index in range(6):
+        case.event(out_of_range, words=4)
+    case.idle()
+    case.read_counters()
     return case
 
 
@@ -890,6 +1154,9 @@ CASES = {
     "reset_core": case_reset_core,
     "reset_apb": case_reset_apb,
     "mbist": case_mbist,
+    "queues": case_queues,
+    "clusters": case_clusters,
+    "numbers": case_numbers,
 }
 
 

@@ -20,7 +20,7 @@ if ! verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j 4 \
 fi
 
 # runs
-runs=${*:-workload review frames random apb reset_core reset_apb mbist}
+runs=${*:-workload review frames random apb reset_core reset_apb mbist queues clusters numbers}
 failed=0
 for run in $runs; do
   "$out/obj/olenek_rf_tb" "+test=$run" +period_ns=7.142 > "$out/$run.log" 2>&1 || true
