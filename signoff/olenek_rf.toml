@@ -26,3 +26,49 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]", "pwdata"]
+reason = "registers are word aligned, and the register map uses only the low bits of each field"
+
+# asynchronous pins and resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.held", "u_core_reset_sync.meta"]
+reason = "core reset pin, released through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset_sync.held", "u_apb_reset_sync.meta"]
+reason = "APB reset pin, released through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_apb_reset_sync.held", "u_cdc.apb_active", "u_core_reset_sync.held"]
+reason = "a reset of either domain clears the handshake state on both sides, through a reset synchronizer in the other domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["bist_start"]
+reason = "asynchronous start request, synchronized in the BIST controller"
+
+# handshakes between clk and pclk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.config_ack", "u_cdc.config_request", "u_cdc.snap_ack", "u_cdc.snap_toggle", "u_event_ctrl.core_ready", "u_event_ctrl.core_up", "u_mbist.bist_done", "u_mbist.bist_fail", "u_mbist.fail"]
+reason = "toggle handshakes of the configuration and the counter snapshot, and quasi-static status bits"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.config_source"]
+to = ["u_cdc.core_config"]
+reason = "configuration set held stable from the request toggle until its acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_counters.snapshot"]
+to = ["u_apb_regs.prdata"]
+reason = "counter snapshot loaded on the request and read only after the acknowledge"
