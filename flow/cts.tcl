@@ -1,0 +1,119 @@
+# Clock tree, timing repair with the tree built, clock wire rule
+source flow/settings.tcl
+source flow/route_settings.tcl
+source flow/clock_network.tcl
+
+define_corners slow fast
+foreach lib $slow_libs { read_liberty -corner slow $lib }
+foreach lib $fast_libs { read_liberty -corner fast $lib }
+read_db $build_dir/7_place.odb
+set_mode func
+read_sdc constraints/func.sdc
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Macro clock advance
+# The macro clock pins are built earlier than the registers around them, so that
+# B_DIN, which the merge drives from rising-edge registers, meets the macro's long
+# input hold. The latency set on these pins is the tree's target for them.
+set macros [get_cells -filter "ref_name == $sram_master" *]
+set macro_clocks [get_pins -of_objects $macros -filter "is_clock == 1"]
+set macro_inputs [get_pins -of_objects $macros -filter "direction == input && is_clock == 0"]
+set_clock_latency -$macro_clock_advance $macro_clocks
+
+# Tree
+# The slew limit covers the whole clock path, so that the clock gates' CLK pins, which
+# hang on upper levels of the tree, also stay under 150 ps at the typical corner.
+# No distance between buffers is given, because a limit of 200 um made the tree 65
+# levels deep with 7 ns of latency, against 15 levels and 2.3 ns without. The tree
+# builder's own options, among them the one that builds pin latencies as skew, come
+# from the tool settings in CTS_OPTIONS.
+set_max_transition $clock_max_slew -clock_path [all_clocks]
+set tree_options [expr {[info exists ::env(CTS_OPTIONS)] ? $::env(CTS_OPTIONS) : {}}]
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -sink_clustering_size $sink_cluster_size -sink_clustering_max_diameter $sink_cluster_diameter \
+    -apply_ndr none {*}$tree_options
+report_cts -out_file $build_dir/8_cts_tree.rpt
+
+# Port budgets follow the built tree
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+estimate_parasitics -placement
+
+# The advance must be in the tree, since a tree builder may also ignore pin latencies.
+set advances [macro_clock_advance $macros slow]
+set least [tcl::mathfunc::min {*}[dict values $advances]]
+puts [format "cts: macro clock advance %.3f to %.3f ns at the slow corner" $least \
+    [tcl::mathfunc::max {*}[dict values $advances]]]
+if {$least < $macro_clock_advance - 0.15} {
+    error [format "the tree advances a macro clock by only %.3f ns of the %.1f ns asked" $least $macro_clock_advance]
+}
+
+proc report_slack {label scenes macro_inputs} {
+    foreach scene $scenes {
+        set macro_path [lindex [find_timing_paths -path_delay min -to $macro_inputs -scenes $scene] 0]
+        puts [format "cts %s, %s: worst setup %.3f ns, total negative %.3f ns, worst hold %.3f ns, at the macros %.3f ns" \
+            $label $scene [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
+            [worst_slack -min -scene $scene] [get_property $macro_path slack]]
+    }
+}
+report_slack "before repair" {slow fast} $macro_inputs
+
+set before [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    dict set before [$inst getName] 1
+}
+
+# Repair
+# Hold into the macros gets its own margin on top of the clock's hold uncertainty.
+set_clock_uncertainty -hold [expr {0.05 + $macro_hold_margin}] $macro_clocks
+repair_timing -setup -hold -hold_margin $hold_margin
+
+# Hold in scan shift at the fast corner, once the functional mode is repaired. The
+# shift mode is loaded only now so that setup repair never works on it.
+read_sdc -mode shift constraints/shift.sdc
+define_scene shift_fast -mode shift -liberty $fast_libs
+repair_timing -hold -hold_margin $hold_margin
+
+detailed_placement
+check_placement
+set_clock_uncertainty -hold 0.05 $macro_clocks
+estimate_parasitics -placement
+report_slack "after repair" {slow fast} $macro_inputs
+puts [format "cts after repair, shift_fast: worst hold %.3f ns" [worst_slack -min -scene shift_fast]]
+
+# Hold cells at the macro inputs: new cells met walking back from a macro input
+# through buffers and delay cells
+set at_macros [dict create]
+set pending $macro_inputs
+while {[llength $pending]} {
+    set load [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set net [get_nets -quiet -of_objects $load]
+    if {$net eq ""} {
+        continue
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        set cell [get_cells -of_objects $driver]
+        set name [get_full_name $cell]
+        set cell_type [get_property $cell ref_name]
+        if {[dict exists $before $name] || [dict exists $at_macros $name] ||
+            !([string match sg13g2_dlygate* $cell_type] || [string match sg13g2_buf_* $cell_type])} {
+            continue
+        }
+        dict set at_macros $name 1
+        lappend pending {*}[get_pins -of_objects $cell -filter "direction == input"]
+    }
+}
+puts "cts: [dict size $at_macros] hold cells at the macro inputs"
+
+# Clock wire rule
+# Every clock net above the leaf level is routed at twice the width and spacing.
+create_ndr -name $clock_rule -width *2 -spacing *2
+set ruled [clock_nets_above_leaf {clk pclk}]
+foreach net $ruled {
+    assign_ndr -ndr $clock_rule -net [$net getName]
+}
+puts "cts: rule $clock_rule on [llength $ruled] clock nets above the leaf level"
+
+write_db $build_dir/8_cts.odb
