@@ -16,3 +16,7 @@ EQUIVALENCE_JOB = sh tools/equivalence.sh
 
 # Four-state simulation; the runner adds the file list, the top and plusargs.
 SIMULATOR = poppy sim --threads 4 --build-threads 4 -nospecify +define+FUNCTIONAL --timescale 1ns/1ps
+
+# Netlists on the same simulator from an unknown start, with the kit's cell models;
+# GATE selects the benches' netlist settings.
+GATE_SIMULATOR = $(SIMULATOR) +define+GATE
