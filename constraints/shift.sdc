@@ -11,6 +11,11 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 # The memory BIST is off during scan.
 set_case_analysis 0 [get_ports bist_en]
+# Both resets stay released for the whole shift, since the bypass would clear every
+# chain. Without this the bypass makes rst_n a path into the pclk flops, which the
+# crossing bound of one core period can never meet from a 16 ns input budget.
+set_case_analysis 1 [get_ports rst_n]
+set_case_analysis 1 [get_ports presetn]
 
 source constraints/common.sdc
 

@@ -47,7 +47,7 @@ counted from its south or west end.
    * - APB
      - ``paddr``, ``psel``, ``penable``, ``pwrite``, ``pwdata``, ``prdata``,
        ``pready``, ``pslverr``
-     - south, 0.54 to 0.74
+     - south, 0.10 to 0.24
      - 10 ns both ways on ``pclk``
    * - Clocks and resets
      - ``clk``, ``rst_n``, ``pclk``, ``presetn``

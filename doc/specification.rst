@@ -781,10 +781,10 @@ Floorplan
    |         |  [ v row 2 R0 ]  :  [ v row 2 R0 ]   pins v | finder  |
    |         |  ===== channel D, v banks 4 to 7 =========> |         |
    |         |  [ v row 3 MX ]  :  [ v row 3 MX ]   pins ^ |         |
-   |         +---- APB, BIST controller, test logic -------+         |
+   |         +---------- BIST controller, test logic ------+         |
    +---------+---------------------------------------------+---------+
-      south     VDD VSS tap at W/4   pins: APB, scan,   VDD VSS tap at 3W/4
-                                     BIST, clocks, resets
+      south  pins: APB  VDD VSS tap    pins: scan, BIST,    VDD VSS tap at 3W/4
+                        at W/4         clocks, resets
 
 The macros stand in two columns of eight rows, long side west to east, the u
 view in the north half and the v view in the south half. Rows pair up across a
@@ -797,19 +797,21 @@ west end and scan words leave at its east end, so both buses run along the
 channels on Metal2 to Metal5 and none crosses a macro. A pipeline register stage
 sits in the gap between the two columns. The west strip holds the cluster
 finders, projection and crossbars, the east strip the road finders and pairing,
-and the south strip the APB block, the BIST controller and the test logic.
+and the south strip the BIST controller and the test logic. The APB block goes
+where its configuration and counter wires are shortest, which is the west strip
+beside the v banks, so its pins sit on the south edge under the west strip.
 
 Sizes
 -----
 
 The synthesized netlist replaces the plan's estimate of 0.75 mm2 of standard
-cells. The flat build at ``ROAD_DEPTH`` 6 has 55,351 cells in 1.121 mm2, and the
+cells. The flat build at ``ROAD_DEPTH`` 6 has 55,421 cells in 1.130 mm2, and the
 sixteen macros take 16 x 702.83 x 136.97 um = 1.540 mm2. At 53% utilization the
-core is then 5.02 mm2. The floorplan script derives the outline from the
+core is then 5.04 mm2. The floorplan script derives the outline from the
 synthesized areas on every run, and the outline is fixed at RTL freeze. The
 macro rows, the column gap, the north margin and the south strip are set, and
 the channels and the west and east strips take any change of area. The figures
-below are those of the current netlist.
+below are those of the frozen RTL.
 
 .. list-table::
    :header-rows: 1
@@ -819,25 +821,26 @@ below are those of the current netlist.
      - Size
      - Derivation
    * - Core
-     - 2,751.8 x 1,825.7 um
-     - 5.02 mm2 at 1.5 to 1, rounded to whole rows and sites
+     - 2,756.16 x 1,829.52 um
+     - 5.04 mm2 at 1.5 to 1, rounded to whole rows (484) and sites (5,742)
    * - Die
-     - 2,772.0 x 1,848.4 um
-     - core with 10.08 um and 11.34 um margins
+     - 2,776.32 x 1,852.20 um
+     - core with 10.08 um and 11.34 um margins, 5,142,300 um2
    * - North margin, south strip
-     - 10 um, 110 um
-     - set, the south strip holds the APB block, the BIST controller and
-       the test logic along the macro columns
+     - 10 um, 60 um
+     - set, the south strip holds the BIST controller and the test logic
+       along the macro columns
    * - Channel height
-     - 145.0 um
-     - (1,825.7 - 10 - 110 - 8 x 136.97 - 3 x 10) / 4, which gives 690
-       horizontal tracks on Metal3 and Metal5 (2 x 145 / 0.42)
+     - 158.4 um
+     - (1,829.5 - 10 - 60 - 8 x 136.97 - 3 x 10) / 4, which gives 754
+       horizontal tracks on Metal3 and Metal5 (2 x 158.4 / 0.42)
    * - Macro block width
-     - 1,445.7 um
-     - 2 x 702.83 + 40 um column gap for the pipeline stage
+     - 1,505.7 um
+     - 2 x 702.83 + 100 um column gap for the pipeline stage and the
+       north-south wires of reset, BIST and event control
    * - West and east strips
-     - 653.1 um each
-     - (2,751.8 - 1,445.7) / 2
+     - 625.2 um each
+     - (2,756.2 - 1,505.7) / 2
 
 The through-wires of one channel are the updates of the two far-column banks
 (2 x 40), the scan masks of the two near-column banks (2 x 21), and about 110

@@ -69,18 +69,21 @@ foreach inst [[ord::get_db_block] getInsts] {
 set_clock_uncertainty -hold [expr {0.05 + $macro_hold_margin}] $macro_clocks
 repair_timing -setup -hold -hold_margin $hold_margin
 
-# Hold in scan shift at the fast corner, once the functional mode is repaired. The
-# shift mode is loaded only now so that setup repair never works on it.
+# Scan shift, once the functional mode is repaired
+# Setup is repaired at the slow corner too, because a falling-edge chain head keeps
+# only 4 ns of the 40 ns period after the scan input's 16 ns budget.
 read_sdc -mode shift constraints/shift.sdc
 define_scene shift_fast -mode shift -liberty $fast_libs
-repair_timing -hold -hold_margin $hold_margin
+define_scene shift_slow -mode shift -liberty $slow_libs
+repair_timing -setup -hold -hold_margin $hold_margin
 
 detailed_placement
 check_placement
 set_clock_uncertainty -hold 0.05 $macro_clocks
 estimate_parasitics -placement
 report_slack "after repair" {slow fast} $macro_inputs
-puts [format "cts after repair, shift_fast: worst hold %.3f ns" [worst_slack -min -scene shift_fast]]
+puts [format "cts after repair, shift: worst setup %.3f ns, worst hold %.3f ns" \
+    [worst_slack -max -scene shift_slow] [worst_slack -min -scene shift_fast]]
 
 # Hold cells at the macro inputs: new cells met walking back from a macro input
 # through buffers and delay cells

@@ -4,6 +4,13 @@ source flow/settings.tcl
 foreach lib $slow_libs { read_liberty $lib }
 read_db $build_dir/6_scan.odb
 
+# Port buffers
+# Every data port meets a buffer beside its pin, so that the block's pin loads and
+# drives stay those of one cell whatever logic sits behind. They are inserted before
+# the constraints are read, because the buffering skips ports held by case analysis,
+# such as scan_en and test_mode.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
 # Setup repair sees the functional and the BIST mode at once.
 read_sdc -mode func constraints/func.sdc
 read_sdc -mode bist constraints/bist.sdc

@@ -24,6 +24,7 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 read_sdc -mode shift constraints/shift.sdc
 define_scene shift_fast -mode shift -liberty $fast_libs
+define_scene shift_slow -mode shift -liberty $slow_libs
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
 write_spef $build_dir/final.spef
 read_spef $build_dir/final.spef
@@ -36,7 +37,8 @@ foreach scene {slow fast} {
         $scene [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
         [worst_slack -min -scene $scene] [get_property $macro_path slack]]
 }
-puts [format "finish shift_fast: worst hold %.3f ns" [worst_slack -min -scene shift_fast]]
+puts [format "finish shift: worst setup %.3f ns, worst hold %.3f ns" [worst_slack -max -scene shift_slow] \
+    [worst_slack -min -scene shift_fast]]
 
 # Hold cells, which the repairs name hold*, in all and in the buffer chains that end
 # at a macro input

@@ -227,12 +227,16 @@ set_case_analysis 0 [get_ports scan_en]
 set_clock_uncertainty -hold [expr {0.05 + $macro_hold_margin}] $macro_clocks
 repair_timing -setup -hold -hold_margin $hold_margin
 
-# Hold in scan shift at the fast corner, after the functional repair
+# Scan shift, after the functional repair
+# Setup is repaired at the slow corner too, because a falling-edge chain head keeps
+# only 4 ns of the 40 ns period after the scan input's 16 ns budget.
 read_sdc -mode shift constraints/shift.sdc
 define_scene shift_fast -mode shift -liberty $fast_libs
-repair_timing -hold -hold_margin $hold_margin
+define_scene shift_slow -mode shift -liberty $slow_libs
+repair_timing -setup -hold -hold_margin $hold_margin
 
 set_clock_uncertainty -hold 0.05 $macro_clocks
+
 # Every clock net above the leaf level, the new ones among them, carries the wide rule.
 set missing 0
 foreach net [clock_nets_above_leaf {clk pclk}] {
@@ -277,7 +281,8 @@ puts "global route: $antenna_violations antenna violations left"
 # Timing on global-route parasitics
 estimate_parasitics -global_routing
 report_slack "after repair"
-puts [format "global route after repair, shift_fast: worst hold %.3f ns" [worst_slack -min -scene shift_fast]]
+puts [format "global route after repair, shift: worst setup %.3f ns, worst hold %.3f ns" \
+    [worst_slack -max -scene shift_slow] [worst_slack -min -scene shift_fast]]
 set slow_pins [slow_clock_pins $clock_max_slew]
 puts "global route after repair: [tcl::mathop::+ 0 {*}[lmap pins [dict values $slow_pins] { llength $pins }]]\
     clock pins over $clock_max_slew ns at the slow corner"

@@ -33,12 +33,15 @@ set_io_pin_constraint -pin_names {hit_bx[*] hit_eoe} -region [span left 0.45 0.5
 # Trigger word at the centre of the east edge
 set_io_pin_constraint -pin_names {trig_word[*] trig_valid} -region [span right 0.35 0.65 $die_h] -group -order
 
-# South edge: scan and BIST west of the clocks and resets, APB east of them
+# South edge: APB in the west quarter, scan and BIST west of the clocks and resets
+# The APB pins sit under the west strip, where the placer puts the register block
+# beside the configuration crossing and the counters. Pins east of the clocks sent
+# the whole APB bus up the column gap, its most crowded region at global route.
+set_io_pin_constraint -pin_names {paddr[*] psel penable pwrite pwdata[*] prdata[*] pready pslverr} \
+    -region [span bottom 0.10 0.24 $die_w]
 set_io_pin_constraint -pin_names {scan_en test_mode scan_in[*] scan_out[*] bist_en bist_start bist_done bist_fail} \
     -region [span bottom 0.30 0.46 $die_w]
 set_io_pin_constraint -pin_names {clk rst_n pclk presetn} -region [span bottom 0.48 0.52 $die_w]
-set_io_pin_constraint -pin_names {paddr[*] psel penable pwrite pwdata[*] prdata[*] pready pslverr} \
-    -region [span bottom 0.54 0.74 $die_w]
 
 place_pins -hor_layers $horizontal_pin_layer -ver_layers $vertical_pin_layer -corner_avoidance 20
 

@@ -22,9 +22,9 @@ set core_margin_y 11.34
 set site_width 0.48
 set row_height 3.78
 set north_margin 10.0
-set south_strip 110.0
+set south_strip 60.0
 set back_to_back_gap 10.0
-set column_gap 40.0
+set column_gap 100.0
 set west_share 0.5
 set macro_halo 5.0
 
@@ -58,6 +58,7 @@ set repair_cap_margin 20
 # long round a macro row still ends above 1 ns of slew behind a strong driver.
 set max_wire_length 1000
 set setup_margin 0.0
+set port_buffer sg13g2_buf_4
 
 # Scan
 set clk_chains 8
