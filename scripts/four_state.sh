@@ -1,5 +1,5 @@
 #!/bin/sh
-# Four-state simulation of the RTL from an unknown start, in which no control output may be unknown after reset.
+# Four-state simulation of the RTL or a netlist from an unknown start, in which no control output may be unknown after reset.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -9,31 +9,57 @@ if [ -z "${SIMULATOR:-}" ]; then
 fi
 
 plusargs=""
-out=build/checks/four_state
-if [ "${1:-}" = "--bad" ]; then
-  case "${2:-}" in
-    input | no_core_reset) ;;
+bad=""
+netlist=""
+while [ $# -gt 0 ]; do
+  case "$1" in
+    --bad)
+      case "${2:-}" in
+        input | no_core_reset) ;;
+        *)
+          echo "four-state: --bad takes input or no_core_reset" >&2
+          exit 2
+          ;;
+      esac
+      bad=$2
+      plusargs="+bad=$2"
+      shift 2
+      ;;
+    --netlist)
+      if [ ! -s "${2:-}" ]; then
+        echo "four-state: no netlist at ${2:-(none given)}" >&2
+        exit 2
+      fi
+      netlist=$2
+      shift 2
+      ;;
     *)
-      echo "four-state: --bad takes input or no_core_reset" >&2
+      echo "usage: $0 [--netlist FILE] [--bad input|no_core_reset]" >&2
       exit 2
       ;;
   esac
-  plusargs="+bad=$2"
-  out=build/checks/four_state_bad_$2
-elif [ $# -gt 0 ]; then
-  echo "usage: $0 [--bad input|no_core_reset]" >&2
-  exit 2
+done
+
+if [ -n "$netlist" ]; then
+  out=build/checks/four_state_gate/$(basename "$netlist" .v)
+else
+  out=build/checks/four_state
+fi
+if [ -n "$bad" ]; then
+  out=${out}_bad_$bad
 fi
 mkdir -p "$out"
 
-# RTL in the order of design.json, then the kit's models of the clock gate cell and the macro
+# RTL in the order of design.json, or the netlist, then the kit's models of the cells and the macro
 if [ -z "${PDK_ROOT:-}" ]; then
   echo "four-state: PDK_ROOT is not set" >&2
   exit 2
 fi
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 srams=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-if ! python3 -c "import json; print('\n'.join(json.load(open('design.json'))['files']))" > "$out/files.f"; then
+if [ -n "$netlist" ]; then
+  echo "$netlist" > "$out/files.f"
+elif ! python3 -c "import json; print('\n'.join(json.load(open('design.json'))['files']))" > "$out/files.f"; then
   echo "four-state: cannot read design.json" >&2
   exit 2
 fi

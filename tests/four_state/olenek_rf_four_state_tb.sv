@@ -108,6 +108,13 @@ module olenek_rf_four_state_tb;
   // Outputs are sampled at the rising edge of their own clock, before it acts, and
   // inputs change at falling edges.
   logic core_checks = 1'b0;
+`ifdef GATE
+  // In a netlist scan_out is the last register of each chain, which holds data while
+  // scan_en is low, so it is checked from the first ready on.
+  logic scan_checks = 1'b0;
+`else
+  logic scan_checks = 1'b1;
+`endif
   logic apb_checks = 1'b0;
   int unknown_count = 0;
   int core_samples = 0;
@@ -144,7 +151,7 @@ module olenek_rf_four_state_tb;
       if (bist_done === 1'b1) begin
         bist_done_samples++;
       end
-      if ($isunknown(scan_out)) begin
+      if (scan_checks && $isunknown(scan_out)) begin
         report_unknown("scan_out", $sformatf("%b", scan_out));
       end
     end
@@ -342,6 +349,7 @@ module olenek_rf_four_state_tb;
     rst_n = 1'b1;
     apb_read(ADDR_COUNT_0, data);
     wait_ready();
+    scan_checks = 1'b1;
     configure();
     wait_ready();
     read_all_registers();
