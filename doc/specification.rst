@@ -892,11 +892,12 @@ add, so we aim at 1% per rail (10.8 mV at 1.25 times) at the macro pins and
 report the drop at each macro (finding R10).
 
 Current density in every strap and via must stay at 70% of the DC limit of the
-kit's technology LEF or below, at 1.25 times the workload's current. The LEF
-gives a cut layer's limit per square micron of cut, and we size every via array
-for that reading. Read per cut instead, the limits would be 28 times (Via1 to
-Via4), 5.7 times (TopVia1) and 1.2 times (TopVia2) looser, so the grid holds
-under either reading.
+kit's technology LEF or below, at 1.25 times the workload's current. For a cut
+layer the LEF's figure is a current per cut, as the kit's process specification
+gives it (SG13G2 Process Specification, section 2.15), and the project's check
+reads it so. Read per square micron of cut instead, the limits would be 28 times
+(Via1 to Via4), 5.7 times (TopVia1) and 1.2 times (TopVia2) tighter, and the rail
+stacks of Via1 to Via4 would not hold.
 
 .. list-table:: DC limits
    :header-rows: 1
@@ -911,24 +912,24 @@ under either reading.
      - 0.70 mA/um
      - cell rails, 0.44 um
    * - Via1 to Via4
-     - 0.4 mA/um2, 0.014 mA per cut
-     - 0.010 mA per cut
+     - 0.4 mA per cut
+     - 0.28 mA per cut
      - rail stacks, macro pins
    * - Metal5
      - 2.0 mA/um
      - 1.4 mA/um
      - straps over the macros
    * - TopVia1
-     - 1.4 mA/um2, 0.25 mA per cut
-     - 0.17 mA per cut
+     - 1.4 mA per cut
+     - 0.98 mA per cut
      - Metal5 to TopMetal1
    * - TopMetal1
      - 15 mA/um
      - 10.5 mA/um
      - vertical straps
    * - TopVia2
-     - 10 mA/um2, 8.1 mA per cut
-     - 5.7 mA per cut
+     - 10 mA per cut
+     - 7.0 mA per cut
      - TopMetal1 to TopMetal2
    * - TopMetal2
      - 16 mA/um
@@ -999,8 +1000,8 @@ take a whole tap's current, 34 mA, for any strap.
      - 10%
    * - TopVia2 under a tap, about 100 cuts
      - 0.34 mA per cut
-     - 5.7 mA
-     - 6%
+     - 7.0 mA
+     - 5%
    * - TopMetal1 strap, 20 um
      - 34 mA
      - 210 mA
@@ -1011,20 +1012,20 @@ take a whole tap's current, 34 mA, for any strap.
      - 15%
    * - TopVia1 over a macro, about 4,800 cuts per net
      - 0.0012 mA per cut
-     - 0.17 mA
-     - 1%
+     - 0.98 mA
+     - 0.1%
    * - Metal5 strap over a macro, 5 um, a quarter of the macro's current
      - 1.5 mA
      - 7.0 mA
      - 21%
    * - Via4 to the macro pins, about 6,700 cuts in either band
      - 0.001 mA per cut
-     - 0.010 mA
-     - 10%
+     - 0.28 mA
+     - 0.4%
    * - Rail stack, 8 cuts, dense logic at twice the average activity
      - 0.027 mA
-     - 0.081 mA
-     - 33%
+     - 2.2 mA
+     - 1%
    * - Metal1 rail, 0.44 um
      - 0.03 mA
      - 0.31 mA

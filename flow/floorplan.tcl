@@ -41,7 +41,18 @@ set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
 set rows [expr {int(ceil(($die_height - 2.0 * $my) / $row_height))}]
 set sites [expr {int(ceil(($a * $die_height - 2.0 * $mx) / $site_width))}]
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, core needed %.0f um2" $cell_area $macro_area $core_needed]
-puts [format "floorplan: %d rows of %d sites" $rows $sites]
+puts [format "floorplan: %d rows of %d sites at %.0f%% utilization" $rows $sites [expr {100.0 * $utilization}]]
+
+# Outline fixed at RTL freeze
+# Later netlists keep the frozen outline, so the utilization may drift from 53%.
+if {[info exists frozen_rows]} {
+    if {$rows != $frozen_rows || $sites != $frozen_sites} {
+        puts "floorplan: this netlist would give $rows rows of $sites sites, the frozen outline is kept"
+    }
+    set rows $frozen_rows
+    set sites $frozen_sites
+}
+puts [format "floorplan: core of %d rows of %d sites" $rows $sites]
 
 set core_right [expr {$mx + $sites * $site_width}]
 set core_top [expr {$my + $rows * $row_height}]
@@ -140,7 +151,7 @@ for {set index 0} {$index < 16} {incr index} {
 }
 
 # Keep-outs round the macros, which also cover the back-to-back gaps
-cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 10.0
+cut_rows -halo_width_x $macro_halo_x -halo_width_y $macro_halo -row_min_width 10.0
 
 write_db $build_dir/1_floorplan.odb
 write_def $build_dir/1_floorplan.def

@@ -33,12 +33,16 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -spacing $strap_s
     -pitch $tm1_pitch -offset $tm1_offset -extend_to_boundary
 add_pdn_stripe -grid core -layer TopMetal2 -width $strap_width -spacing $strap_spacing \
     -pitch $strap_pitch -offset [expr {$strap_pitch / 2.0}]
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $rail_via_columns
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # SRAM grid
-# Metal5 straps cross the macro's Metal4 supply pins and reach up to TopMetal1.
-define_pdn_grid -name sram -macro -cells $sram_master -grid_over_boundary -starts_with POWER
+# Metal5 straps cross the macro's Metal4 supply pins and reach up to TopMetal1. A
+# strap runs on to the far edge of a TopMetal1 strap that crosses the macro's west or
+# east edge, so the core grid keeps one strap width clear there, where the rows also
+# stop. Otherwise the rail stacks under that TopMetal1 strap would put their TopVia1
+# cuts on the macro strap's.
+define_pdn_grid -name sram -macro -cells $sram_master -starts_with POWER -halo [list $macro_halo_x $macro_halo]
 add_pdn_stripe -grid sram -layer Metal5 -width $macro_strap_width -pitch $macro_strap_pitch \
     -offset [expr {$macro_strap_pitch / 4.0}]
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
@@ -54,6 +58,24 @@ set tm2 [[ord::get_db_tech] findLayer TopMetal2]
 set cut [[ord::get_db_tech] findLayer TopVia2]
 proc dbu {value} { expr {round($value * [[ord::get_db_tech] getDbUnitsPerMicron])} }
 
+# A tap keeps the layer's spacing from the first TopMetal2 strap inside the die,
+# which may belong to the other net.
+set tm2_spacing 2.0
+set first_strap [dict create south $die_h north 0.0]
+foreach net_name {VDD VSS} {
+    foreach box [[lindex [[$block findNet $net_name] getSWires] 0] getWires] {
+        if {[$box getTechLayer] eq $tm2 && [$box isVia] == 0} {
+            dict set first_strap south [expr {min([dict get $first_strap south], [$box yMin] / double($dbu))}]
+            dict set first_strap north [expr {max([dict get $first_strap north], [$box yMax] / double($dbu))}]
+        }
+    }
+}
+set depth [dict create \
+    south [expr {min($tap_depth, [dict get $first_strap south] - $tm2_spacing)}] \
+    north [expr {min($tap_depth, $die_h - [dict get $first_strap north] - $tm2_spacing)}]]
+puts [format "grid: taps %.2f um deep on the south edge, %.2f um on the north edge" \
+    [dict get $depth south] [dict get $depth north]]
+
 set params [odb::dbViaParams]
 $params setBottomLayer $tm1
 $params setCutLayer $cut
@@ -67,7 +89,8 @@ $params setYBottomEnclosure [dbu 0.5]
 $params setXTopEnclosure [dbu 0.5]
 $params setYTopEnclosure [dbu 0.5]
 $params setNumCutCols [expr {int(($strap_width - 1.0 + 1.06) / 1.96)}]
-$params setNumCutRows [expr {int(($tap_depth - 1.0 + 1.06) / 1.96)}]
+set via_depth [expr {min([dict get $depth south], [dict get $depth north])}]
+$params setNumCutRows [expr {int(($via_depth - 1.0 + 1.06) / 1.96)}]
 set tap_via [odb::dbVia_create $block tap_via]
 $tap_via setViaParams $params
 
@@ -90,9 +113,10 @@ foreach net_name {VDD VSS} {
             }
         }
         foreach edge {south north} {
-            set half [expr {$strap_width / 2.0 + 1.0}]
-            set y_low [expr {$edge eq "south" ? 0.0 : $die_h - $tap_depth}]
-            set y_high [expr {$y_low + $tap_depth}]
+            set half [expr {$tap_width / 2.0}]
+            set edge_depth [dict get $depth $edge]
+            set y_low [expr {$edge eq "south" ? 0.0 : $die_h - $edge_depth}]
+            set y_high [expr {$y_low + $edge_depth}]
             odb::dbSBox_create $wire $tm2 [dbu [expr {$centre_x - $half}]] [dbu $y_low] \
                 [dbu [expr {$centre_x + $half}]] [dbu $y_high] STRIPE
             odb::dbSBox_create $wire $tap_via [dbu $centre_x] [dbu [expr {($y_low + $y_high) / 2.0}]] STRIPE

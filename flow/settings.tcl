@@ -27,6 +27,12 @@ set back_to_back_gap 10.0
 set column_gap 100.0
 set west_share 0.5
 set macro_halo 5.0
+# West and east of a macro the rows stop one TopMetal1 strap width away, so that no
+# rail stack sits under a strap that also takes a macro's Metal5 straps.
+set macro_halo_x 20.0
+# Outline frozen with the RTL: 484 rows of 5742 sites, a core of 2756.16 x 1829.52 um
+set frozen_rows 484
+set frozen_sites 5742
 
 # Pins
 set horizontal_pin_layer Metal3
@@ -38,12 +44,16 @@ set clock_layers Metal3-Metal5
 
 # Power grid
 set rail_width 0.44
-set strap_width 4.0
-set strap_spacing 6.0
-set strap_pitch 60.0
+set strap_width 20.0
+set strap_spacing 20.0
+set strap_pitch 80.0
 set macro_strap_width 2.0
 set macro_strap_pitch 30.0
-set tap_depth 8.0
+set tap_width 30.0
+set tap_depth 30.0
+# Cut columns of a via stack from a cell rail to TopMetal1, about 3 um, so that a wide
+# strap blocks no more vertical tracks below it than that
+set rail_via_columns 8
 
 # Placement
 set placement_density 0.60
