@@ -1,4 +1,4 @@
-# Olenek-RF: synthesis and layout through detailed placement
+# Olenek-RF: synthesis, layout to GDS, hand-off views and sign-off
 
 include tools/tools.mk
 
@@ -13,13 +13,47 @@ FLOW_DIR := build/flow
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 FLOW_ENV := FLOW_DIR=$(FLOW_DIR) NETLIST=$(NETLIST)
 
-.PHONY: synth cell-count floorplan gpl place pictures check-floorplan check-floorplan-fails equivalence early function cases scan-shift scan-shift-fails four-state four-state-fails ci clean
+.PHONY: synth cell-count floorplan gpl place pictures check-floorplan check-floorplan-fails equivalence early function cases scan-shift scan-shift-fails four-state four-state-fails ci clean \
+    cts grt route final gds routed-picture clock-wires clock-wires-fails views handoff signoff coverage
 .DELETE_ON_ERROR:
+
+# Stage inputs by content
+# Each stage depends on a stamp that lists the checksums of its scripts, settings and
+# constraints. The stamp is rewritten only when a checksum changes, so a file that
+# only has a new date redoes nothing.
+SIGNATURE = sha256sum $(1) > $(2).new; if cmp -s $(2).new $(2); then rm $(2).new; else mv $(2).new $(2); fi
+STAGE_SETTINGS := flow/settings.tcl
+
+# Python with the klayout module
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+FUNC_SDC := constraints/func.sdc constraints/common.sdc constraints/core_ports.sdc
+
+$(SYNTH_DIR)/%.inputs: FORCE
+	@mkdir -p $(@D)
+	@$(call SIGNATURE,$(STAGE_INPUTS_$*),$@)
+
+$(FLOW_DIR)/%.inputs: FORCE
+	@mkdir -p $(@D)
+	@$(call SIGNATURE,$(STAGE_INPUTS_$*),$@)
+
+STAGE_INPUTS_synth := $(RTL) $(FUNC_SDC) tools/synthesis.tcl design.json
+STAGE_INPUTS_1_floorplan := flow/floorplan.tcl $(STAGE_SETTINGS)
+STAGE_INPUTS_2_pins := flow/pins.tcl $(STAGE_SETTINGS)
+STAGE_INPUTS_3_grid := flow/power_grid.tcl $(STAGE_SETTINGS)
+STAGE_INPUTS_4_scan_swap := flow/scan_swap.tcl $(STAGE_SETTINGS)
+STAGE_INPUTS_5_gpl := flow/global_place.tcl $(STAGE_SETTINGS)
+STAGE_INPUTS_6_scan := flow/scan_stitch.tcl $(STAGE_SETTINGS)
+STAGE_INPUTS_6_scan_checks := flow/check_constraints.tcl flow/check_layout.tcl $(SDC) $(STAGE_SETTINGS)
+STAGE_INPUTS_7_place := flow/detail_place.tcl $(STAGE_SETTINGS)
+STAGE_INPUTS_timing := flow/report_timing.tcl $(SDC) $(STAGE_SETTINGS)
+STAGE_INPUTS_pictures := flow/pictures.tcl $(STAGE_SETTINGS)
+
+FORCE:
 
 # Synthesis
 synth: $(NETLIST)
 
-$(NETLIST): $(RTL) $(SDC) tools/synthesis.tcl design.json
+$(NETLIST): $(SYNTH_DIR)/synth.inputs
 	mkdir -p $(SYNTH_DIR)
 	TOP=$(TOP) RTL_FILES="$(RTL)" OUT_DIR=$(SYNTH_DIR) SDC=constraints/func.sdc THREADS=$(THREADS) \
 	    PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) $(SYNTHESIS) > $(SYNTH_DIR)/synth.log 2>&1 \
@@ -46,29 +80,29 @@ $(SYNTH_DIR)/depth_%/cells_by_module.rpt: $(RTL) $(SDC) tools/synthesis.tcl
 # Layout, one database a stage
 floorplan: $(FLOW_DIR)/3_grid.odb
 
-$(FLOW_DIR)/1_floorplan.odb: $(NETLIST) flow/floorplan.tcl flow/settings.tcl
+$(FLOW_DIR)/1_floorplan.odb: $(NETLIST) $(FLOW_DIR)/1_floorplan.inputs
 	mkdir -p $(FLOW_DIR)
 	$(FLOW_ENV) $(LAYOUT) flow/floorplan.tcl > $(FLOW_DIR)/1_floorplan.log 2>&1 || { tail -20 $(FLOW_DIR)/1_floorplan.log; exit 1; }
 
-$(FLOW_DIR)/2_pins.odb: $(FLOW_DIR)/1_floorplan.odb flow/pins.tcl
+$(FLOW_DIR)/2_pins.odb: $(FLOW_DIR)/1_floorplan.odb $(FLOW_DIR)/2_pins.inputs
 	$(FLOW_ENV) $(LAYOUT) flow/pins.tcl > $(FLOW_DIR)/2_pins.log 2>&1 || { tail -20 $(FLOW_DIR)/2_pins.log; exit 1; }
 
-$(FLOW_DIR)/3_grid.odb: $(FLOW_DIR)/2_pins.odb flow/power_grid.tcl
+$(FLOW_DIR)/3_grid.odb: $(FLOW_DIR)/2_pins.odb $(FLOW_DIR)/3_grid.inputs
 	$(FLOW_ENV) $(LAYOUT) flow/power_grid.tcl > $(FLOW_DIR)/3_grid.log 2>&1 || { tail -20 $(FLOW_DIR)/3_grid.log; exit 1; }
 
-$(FLOW_DIR)/4_scan_swap.odb: $(FLOW_DIR)/3_grid.odb flow/scan_swap.tcl
+$(FLOW_DIR)/4_scan_swap.odb: $(FLOW_DIR)/3_grid.odb $(FLOW_DIR)/4_scan_swap.inputs
 	$(FLOW_ENV) $(LAYOUT) flow/scan_swap.tcl > $(FLOW_DIR)/4_scan_swap.log 2>&1 || { tail -20 $(FLOW_DIR)/4_scan_swap.log; exit 1; }
 
-$(FLOW_DIR)/5_gpl.odb: $(FLOW_DIR)/4_scan_swap.odb flow/global_place.tcl
+$(FLOW_DIR)/5_gpl.odb: $(FLOW_DIR)/4_scan_swap.odb $(FLOW_DIR)/5_gpl.inputs
 	$(FLOW_ENV) $(LAYOUT) flow/global_place.tcl > $(FLOW_DIR)/5_gpl.log 2>&1 || { tail -20 $(FLOW_DIR)/5_gpl.log; exit 1; }
 
-$(FLOW_DIR)/6_scan.odb: $(FLOW_DIR)/5_gpl.odb flow/scan_stitch.tcl
+$(FLOW_DIR)/6_scan.odb: $(FLOW_DIR)/5_gpl.odb $(FLOW_DIR)/6_scan.inputs
 	$(FLOW_ENV) $(LAYOUT) flow/scan_stitch.tcl > $(FLOW_DIR)/6_scan.log 2>&1 || { tail -20 $(FLOW_DIR)/6_scan.log; exit 1; }
 
 # Through global placement and stitching, with the stage checks; CI stops here.
 gpl: $(FLOW_DIR)/6_scan.checked
 
-$(FLOW_DIR)/6_scan.checked: $(FLOW_DIR)/6_scan.odb flow/check_constraints.tcl flow/check_layout.tcl $(SDC)
+$(FLOW_DIR)/6_scan.checked: $(FLOW_DIR)/6_scan.odb $(FLOW_DIR)/6_scan_checks.inputs
 	for mode in func bist shift; do \
 	    $(FLOW_ENV) STAGE=6_scan MODE=$$mode $(LAYOUT) flow/check_constraints.tcl > $(FLOW_DIR)/6_scan_$$mode.check 2>&1 \
 	        || { tail -30 $(FLOW_DIR)/6_scan_$$mode.check; exit 1; }; \
@@ -81,24 +115,107 @@ $(FLOW_DIR)/6_scan.checked: $(FLOW_DIR)/6_scan.odb flow/check_constraints.tcl fl
 
 place: $(FLOW_DIR)/7_place.checked $(FLOW_DIR)/timing_func.rpt $(FLOW_DIR)/timing_bist.rpt
 
-$(FLOW_DIR)/7_place.odb: $(FLOW_DIR)/6_scan.checked flow/detail_place.tcl
+$(FLOW_DIR)/7_place.odb: $(FLOW_DIR)/6_scan.checked $(FLOW_DIR)/7_place.inputs
 	$(FLOW_ENV) $(LAYOUT) flow/detail_place.tcl > $(FLOW_DIR)/7_place.log 2>&1 || { tail -20 $(FLOW_DIR)/7_place.log; exit 1; }
 
-$(FLOW_DIR)/7_place.checked: $(FLOW_DIR)/7_place.odb flow/check_layout.tcl
+$(FLOW_DIR)/7_place.checked: $(FLOW_DIR)/7_place.odb $(FLOW_DIR)/6_scan_checks.inputs
 	$(FLOW_ENV) STAGE=7_place $(LAYOUT) flow/check_layout.tcl > $(FLOW_DIR)/7_place_layout.check 2>&1 \
 	    || { tail -30 $(FLOW_DIR)/7_place_layout.check; exit 1; }
 	grep "^check:" $(FLOW_DIR)/7_place_layout.check
 	touch $@
 
-$(FLOW_DIR)/timing_%.rpt: $(FLOW_DIR)/7_place.odb flow/report_timing.tcl $(SDC)
+$(FLOW_DIR)/timing_%.rpt: $(FLOW_DIR)/7_place.odb $(FLOW_DIR)/timing.inputs
 	$(FLOW_ENV) MODE=$* $(LAYOUT) flow/report_timing.tcl > $(FLOW_DIR)/timing_$*.log 2>&1 || { tail -20 $(FLOW_DIR)/timing_$*.log; exit 1; }
 	grep "^timing" $(FLOW_DIR)/timing_$*.log
 
 pictures: $(FLOW_DIR)/olenek_rf_placed.png
 	convert $< -resize 720x -colors 64 $(FLOW_DIR)/olenek_rf_placed_small.png
 
-$(FLOW_DIR)/olenek_rf_placed.png: $(FLOW_DIR)/7_place.odb flow/pictures.tcl
+$(FLOW_DIR)/olenek_rf_placed.png: $(FLOW_DIR)/7_place.odb $(FLOW_DIR)/pictures.inputs
 	$(FLOW_ENV) $(PICTURE) flow/pictures.tcl > $(FLOW_DIR)/pictures.log 2>&1 || { tail -20 $(FLOW_DIR)/pictures.log; exit 1; }
+
+# Stages after placement
+STAGE_INPUTS_8_cts := flow/cts.tcl $(ROUTE_SETTINGS)
+STAGE_INPUTS_9_grt := flow/global_route.tcl $(ROUTE_SETTINGS)
+STAGE_INPUTS_10_route := flow/detail_route.tcl $(ROUTE_SETTINGS)
+STAGE_INPUTS_final := flow/finish.tcl $(ROUTE_SETTINGS)
+STAGE_INPUTS_gds := scripts/merge_gds.py
+STAGE_INPUTS_views := flow/views.tcl flow/views_corner.tcl constraints/views.sdc $(ROUTE_SETTINGS)
+
+cts: $(FLOW_DIR)/8_cts.odb
+grt: $(FLOW_DIR)/9_grt.odb
+route: $(FLOW_DIR)/10_route.odb
+final: $(FLOW_DIR)/final.odb
+gds: $(FLOW_DIR)/final.gds
+
+$(FLOW_DIR)/8_cts.odb: $(FLOW_DIR)/7_place.checked $(FLOW_DIR)/8_cts.inputs
+	$(FLOW_ENV) $(LAYOUT) flow/cts.tcl > $(FLOW_DIR)/8_cts.log 2>&1 || { tail -20 $(FLOW_DIR)/8_cts.log; exit 1; }
+	grep -E "^cts" $(FLOW_DIR)/8_cts.log
+
+$(FLOW_DIR)/9_grt.odb: $(FLOW_DIR)/8_cts.odb $(FLOW_DIR)/9_grt.inputs
+	$(FLOW_ENV) $(LAYOUT) flow/global_route.tcl > $(FLOW_DIR)/9_grt.log 2>&1 || { tail -20 $(FLOW_DIR)/9_grt.log; exit 1; }
+	grep -E "^global route" $(FLOW_DIR)/9_grt.log
+
+$(FLOW_DIR)/10_route.odb: $(FLOW_DIR)/9_grt.odb $(FLOW_DIR)/10_route.inputs
+	$(FLOW_ENV) $(LAYOUT) flow/detail_route.tcl > $(FLOW_DIR)/10_route.log 2>&1 || { tail -20 $(FLOW_DIR)/10_route.log; exit 1; }
+	grep -E "^detailed route" $(FLOW_DIR)/10_route.log
+
+# The final database, DEF, netlist and SPEF, written together
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/10_route.odb $(FLOW_DIR)/final.inputs
+	$(FLOW_ENV) $(LAYOUT) flow/finish.tcl > $(FLOW_DIR)/final.log 2>&1 || { tail -20 $(FLOW_DIR)/final.log; exit 1; }
+	grep -E "^finish" $(FLOW_DIR)/final.log
+$(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/final.spef: $(FLOW_DIR)/final.odb ;
+
+# GDS: the routed DEF with the kit's cell and macro layouts, merged by KLayout
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def $(FLOW_DIR)/gds.inputs
+	$(KLAYOUT_PYTHON) scripts/merge_gds.py --def $< \
+	    --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	    --lef $(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
+	    --gds $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds --gds $(SRAM_DIR)/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds \
+	    --map $(PLATFORM_DIR)/sg13g2.map --out $@
+
+routed-picture: $(FLOW_DIR)/olenek_rf_routed.png
+$(FLOW_DIR)/olenek_rf_routed.png: $(FLOW_DIR)/final.def flow/route_picture.tcl
+	$(FLOW_ENV) $(PICTURE) flow/route_picture.tcl > $(FLOW_DIR)/route_picture.log 2>&1 || { tail -20 $(FLOW_DIR)/route_picture.log; exit 1; }
+
+# Clock nets above the leaf level at double width and spacing, measured on the routed DEF
+CLOCK_WIRES = openroad -python -no_splash -exit scripts/check_clock_wires.py --def $(FLOW_DIR)/final.def \
+    --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+    --lef $(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef --clock clk --clock pclk
+clock-wires: $(FLOW_DIR)/final.def
+	mkdir -p build/checks
+	$(CLOCK_WIRES) --report build/checks/clock_wires.txt
+
+clock-wires-fails: $(FLOW_DIR)/final.def
+	mkdir -p build/checks
+	! $(CLOCK_WIRES) --mutate --report build/checks/clock_wires_mutated.txt
+
+# Hand-off views: each corner's SPEF and timing model in a session of its own, then
+# the abstract, the netlist and the constraints of each mode
+VIEWS_DIR := build/views
+VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+views: $(VIEWS_DIR)/views.done
+
+$(VIEWS_DIR)/%.lib: $(FLOW_DIR)/final.odb $(FLOW_DIR)/views.inputs
+	mkdir -p $(VIEWS_DIR)
+	$(FLOW_ENV) VIEWS_DIR=$(VIEWS_DIR) CORNER=$(patsubst olenek_rf_%,%,$*) $(LAYOUT) flow/views_corner.tcl \
+	    > $(VIEWS_DIR)/$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/$*.log; exit 1; }
+
+$(VIEWS_DIR)/views.done: $(foreach c,$(VIEW_CORNERS),$(VIEWS_DIR)/olenek_rf_$(c).lib)
+	$(FLOW_ENV) VIEWS_DIR=$(VIEWS_DIR) $(LAYOUT) flow/views.tcl > $(VIEWS_DIR)/views.log 2>&1 \
+	    || { tail -20 $(VIEWS_DIR)/views.log; exit 1; }
+	grep -E "^views" $(VIEWS_DIR)/views.log
+	touch $@
+
+# The hand-off set in one folder
+HANDOFF_DIR := build/handoff
+handoff: $(FLOW_DIR)/final.gds $(VIEWS_DIR)/views.done
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
+	cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/olenek_rf.gds
+	cp $(VIEWS_DIR)/olenek_rf.lef $(VIEWS_DIR)/olenek_rf.v $(VIEWS_DIR)/olenek_rf_*.lib $(VIEWS_DIR)/olenek_rf_*.spef \
+	    $(VIEWS_DIR)/olenek_rf_func.sdc $(VIEWS_DIR)/olenek_rf_bist.sdc $(VIEWS_DIR)/olenek_rf_shift.sdc $(HANDOFF_DIR)/
+	cd $(HANDOFF_DIR) && sha256sum * > SHA256SUMS && cat SHA256SUMS
+
 
 # Floorplan and scan targets held against the placed design
 check-floorplan: $(FLOW_DIR)/7_place.odb
@@ -147,6 +264,93 @@ four-state:
 
 four-state-fails:
 	SIMULATOR="$(SIMULATOR)" sh scripts/four_state.sh --bad input; test $$? -eq 1
+
+# The testbench on a netlist from an unknown start: the sustained workload and the
+# memory BIST, results in build/checks/gate_sim. Nothing here starts the layout flow,
+# and a missing netlist fails.
+GATE_NETLIST ?= $(FLOW_DIR)/final.v
+.PHONY: gate-sim gate-sim-fails four-state-gate four-state-gate-fails
+gate-sim:
+	SIMULATOR="$(GATE_SIMULATOR)" sh scripts/gate_sim.sh $(GATE_NETLIST)
+
+# The same runs must fail with one SRAM read data pin stuck at 0
+gate-sim-fails:
+	SIMULATOR="$(GATE_SIMULATOR)" sh scripts/gate_sim.sh --bad $(GATE_NETLIST); test $$? -eq 1
+
+# Four-state check of the netlist, and its run without the core reset
+four-state-gate:
+	SIMULATOR="$(GATE_SIMULATOR)" sh scripts/four_state.sh --netlist $(GATE_NETLIST)
+
+four-state-gate-fails:
+	SIMULATOR="$(GATE_SIMULATOR)" sh scripts/four_state.sh --netlist $(GATE_NETLIST) --bad no_core_reset; test $$? -eq 1
+
+# Line and branch coverage over every bench run, exclusions in signoff/olenek_rf.toml
+coverage:
+	signoff run signoff/olenek_rf.toml --only coverage --out build/checks/coverage
+
+# Power and drop at the peak workload, then the drop at the taps and macros and the
+# supply electromigration from that run's files. Nothing here starts the layout flow.
+POWER_DIR := build/signoff_power
+POWER_RUN := --def $(FLOW_DIR)/final.def --run $(POWER_DIR)/report.json
+# the typical corner's supply, at which the drop analysis runs
+DROP_REPORT = python3 scripts/drop_report.py $(POWER_RUN) --macro RM_IHPSG13_2P_256x32_c2_bm_bist --volts 1.2
+EM_CHECK = python3 scripts/em_check.py $(POWER_RUN) --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+    --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --lef $(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+.PHONY: power drop-report drop-report-fails em em-fails
+power:
+	signoff run signoff/olenek_rf.toml --only power,ir --out $(POWER_DIR) -j $(THREADS)
+
+drop-report:
+	mkdir -p build/checks
+	$(DROP_REPORT) $(POWER_DIR)/ir/VDD.voltage.csv $(POWER_DIR)/ir/VSS.voltage.csv > build/checks/drop_report.txt; \
+	    status=$$?; cat build/checks/drop_report.txt; exit $$status
+
+# The report must refuse a voltage file cut short
+drop-report-fails:
+	rm -rf build/checks/drop_fails && mkdir -p build/checks/drop_fails
+	head -c 4000000 $(POWER_DIR)/ir/VSS.voltage.csv > build/checks/drop_fails/VSS.voltage.csv
+	$(DROP_REPORT) $(POWER_DIR)/ir/VDD.voltage.csv build/checks/drop_fails/VSS.voltage.csv; test $$? -eq 2
+
+em:
+	mkdir -p build/checks
+	$(EM_CHECK) $(POWER_DIR)/ir/VDD.current.csv $(POWER_DIR)/ir/VSS.current.csv > build/checks/em.txt; \
+	    status=$$?; cat build/checks/em.txt; exit $$status
+
+# With every current at a tenth, one TopMetal2 strap segment at 1 A must be the one miss,
+# and a current file cut short must be refused.
+em-fails:
+	rm -rf build/checks/em_fails && mkdir -p build/checks/em_fails
+	awk -F, -v OFS=, 'NR > 1 { $$7 = $$7 / 10 } NR > 1 && $$1 == "TopMetal2" && $$4 == "TopMetal2" && !planted { $$7 = 1; planted = 1 } \
+	    { print }' $(POWER_DIR)/ir/VDD.current.csv > build/checks/em_fails/VDD.current.csv
+	$(EM_CHECK) build/checks/em_fails/VDD.current.csv > build/checks/em_fails/planted.txt; \
+	    status=$$?; cat build/checks/em_fails/planted.txt; test $$status -eq 1
+	grep -q "^worst strap: TopMetal2 VDD" build/checks/em_fails/planted.txt
+	grep -q "FAIL, .* 1 wire segments and 0 vias over" build/checks/em_fails/planted.txt
+	head -c 3000000 $(POWER_DIR)/ir/VSS.current.csv > build/checks/em_fails/VSS.current.csv
+	$(EM_CHECK) build/checks/em_fails/VSS.current.csv; test $$? -eq 2
+
+# Sign-off of the routed design
+# Every check of the sign-off command, then the project's own checks on the same
+# layout and on that run's drop analysis. Each own check runs even when another fails,
+# and the target fails when the verdict is FAIL or ERROR or any own check fails.
+SIGNOFF_DIR := build/signoff
+OWN_CHECKS := check-floorplan check-floorplan-fails clock-wires clock-wires-fails scan-shift scan-shift-fails \
+    gate-sim gate-sim-fails four-state four-state-fails four-state-gate four-state-gate-fails \
+    drop-report drop-report-fails em em-fails
+signoff: $(FLOW_DIR)/final.gds $(FLOW_DIR)/olenek_rf_routed.png
+	mkdir -p build/checks
+	signoff run signoff/olenek_rf.toml --out $(SIGNOFF_DIR) -j $(THREADS); echo $$? > build/checks/signoff.status
+	@failed=0; for check in $(OWN_CHECKS); do \
+	    if $(MAKE) --no-print-directory POWER_DIR=$(SIGNOFF_DIR) SCAN_NETLIST=$(FLOW_DIR)/final.v $$check \
+	        > build/checks/$$check.log 2>&1; then \
+	        echo "own check $$check: pass"; \
+	    else \
+	        echo "own check $$check: FAIL, see build/checks/$$check.log"; failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	verdict=$$(cat build/checks/signoff.status); \
+	echo "sign-off command exit status $$verdict, $$failed own checks failed"; \
+	test "$$verdict" -eq 0 && test "$$failed" -eq 0
 
 ci: cases function gpl equivalence early check-floorplan check-floorplan-fails scan-shift four-state four-state-fails
 
