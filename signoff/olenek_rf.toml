@@ -72,3 +72,20 @@ scheme = "qualified"
 from = ["u_counters.snapshot"]
 to = ["u_apb_regs.prdata"]
 reason = "counter snapshot loaded on the request and read only after the acknowledge"
+
+# power and drop at the peak workload, fed only at the eight TopMetal2 taps, each
+# source at its tap's centre (flow/power_grid.tcl prints the taps)
+[power]
+workload = "test=workload"
+# the back-to-back events alone, from the first trigger word to the last hit word,
+# so the configuration at the start and the idle end don't dilute the peak
+from_ns = 4200
+to_ns = 12600
+sources.VDD = [["TopMetal2", 674.08, 15.0], ["TopMetal2", 674.08, 1837.77], ["TopMetal2", 2062.30, 15.0], ["TopMetal2", 2062.30, 1837.77]]
+sources.VSS = [["TopMetal2", 714.08, 15.0], ["TopMetal2", 714.08, 1837.77], ["TopMetal2", 2102.30, 15.0], ["TopMetal2", 2102.30, 1837.77]]
+
+# coverage
+[[coverage.exclude]]
+module = "olenek_mbist_ctrl"
+text = ["default: begin"]
+reason = "the state register holds one of five codes from reset on, so no input leads to the three unused codes of its three bits"
