@@ -178,7 +178,8 @@ routed-picture: $(FLOW_DIR)/olenek_rf_routed.png
 $(FLOW_DIR)/olenek_rf_routed.png: $(FLOW_DIR)/final.def flow/route_picture.tcl
 	$(FLOW_ENV) $(PICTURE) flow/route_picture.tcl > $(FLOW_DIR)/route_picture.log 2>&1 || { tail -20 $(FLOW_DIR)/route_picture.log; exit 1; }
 
-# Clock nets above the leaf level at double width and spacing, measured on the routed DEF
+# Clock nets above the leaf level at double width and spacing, measured on the routed DEF.
+# Without the rule of one net the check must find more faults on that net.
 CLOCK_WIRES = openroad -python -no_splash -exit scripts/check_clock_wires.py --def $(FLOW_DIR)/final.def \
     --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
     --lef $(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef --clock clk --clock pclk
@@ -188,7 +189,15 @@ clock-wires: $(FLOW_DIR)/final.def
 
 clock-wires-fails: $(FLOW_DIR)/final.def
 	mkdir -p build/checks
-	! $(CLOCK_WIRES) --mutate --report build/checks/clock_wires_mutated.txt
+	$(CLOCK_WIRES) --report build/checks/clock_wires_base.txt > build/checks/clock_wires_base.log; \
+	    test $$? -le 1 || exit 1; \
+	$(CLOCK_WIRES) --mutate --report build/checks/clock_wires_mutated.txt > build/checks/clock_wires_mutated.log; \
+	    test $$? -eq 1 || exit 1; \
+	    net=$$(sed -n 's/^check_clock_wires: mutated copy drops the rule of //p' build/checks/clock_wires_mutated.log); \
+	    before=$$(grep -c "^$$net: " build/checks/clock_wires_base.txt); \
+	    after=$$(grep -c "^$$net: " build/checks/clock_wires_mutated.txt); \
+	    echo "$$net: $$before faults with its rule, $$after without"; \
+	    test -n "$$net" && test "$$after" -gt "$$before"
 
 # Hand-off views: each corner's SPEF and timing model in a session of its own, then
 # the abstract, the netlist and the constraints of each mode
@@ -270,7 +279,7 @@ four-state-fails:
 # and a missing netlist fails.
 GATE_NETLIST ?= $(FLOW_DIR)/final.v
 .PHONY: gate-sim gate-sim-fails four-state-gate four-state-gate-fails
-gate-sim:
+gate-sim: $(GATE_NETLIST)
 	SIMULATOR="$(GATE_SIMULATOR)" sh scripts/gate_sim.sh $(GATE_NETLIST)
 
 # The same runs must fail with one SRAM read data pin stuck at 0
@@ -278,7 +287,7 @@ gate-sim-fails:
 	SIMULATOR="$(GATE_SIMULATOR)" sh scripts/gate_sim.sh --bad $(GATE_NETLIST); test $$? -eq 1
 
 # Four-state check of the netlist, and its run without the core reset
-four-state-gate:
+four-state-gate: $(GATE_NETLIST)
 	SIMULATOR="$(GATE_SIMULATOR)" sh scripts/four_state.sh --netlist $(GATE_NETLIST)
 
 four-state-gate-fails:
@@ -352,7 +361,8 @@ signoff: $(FLOW_DIR)/final.gds $(FLOW_DIR)/olenek_rf_routed.png
 	echo "sign-off command exit status $$verdict, $$failed own checks failed"; \
 	test "$$verdict" -eq 0 && test "$$failed" -eq 0
 
-ci: cases function gpl equivalence early check-floorplan check-floorplan-fails scan-shift four-state four-state-fails
+ci: cases function gpl equivalence early check-floorplan check-floorplan-fails scan-shift four-state four-state-fails \
+    gds views gate-sim gate-sim-fails four-state-gate four-state-gate-fails clock-wires-fails
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) build/eqcheck build/signoff_early

@@ -177,9 +177,11 @@ def check_halos(boxes, rows, components, sizes, halo):
                 break
 
 
-def check_pins(pins, die):
+def check_pins(pins, die, settings):
     width, height = die[2], die[3]
     sides = {}
+    # A tap of each net sits on its TopMetal1 strap of the pair centred on W/4 or 3W/4.
+    tap_reach = (float(settings["strap_width"]) + float(settings["strap_spacing"])) / 2 + 0.5
     for name, (net, layer, where, _) in pins.items():
         if where is None:
             fault(f"pin {name} is not placed")
@@ -194,7 +196,7 @@ def check_pins(pins, die):
             if layer != "TopMetal2" or side not in ("north", "south"):
                 fault(f"supply tap {name} is not a TopMetal2 pin on the north or south edge")
             quarter = min(abs(x - width / 4), abs(x - 3 * width / 4))
-            if quarter > 10.0:
+            if quarter > tap_reach:
                 fault(f"supply tap {name} is {quarter:.1f} um from the W/4 or 3W/4 point")
             continue
         if layer not in SIGNAL_LAYERS:
@@ -218,13 +220,13 @@ def check_pins(pins, die):
         for fraction in (0.25, 0.75):
             for edge in ("north", "south"):
                 near = [name for name, (net, _, where, _) in pins.items()
-                        if net == rail and where and sides.get(name) == edge and abs(where[0] - fraction * width) < 10.0]
+                        if net == rail and where and sides.get(name) == edge and abs(where[0] - fraction * width) < tap_reach]
                 if len(near) != 1:
                     fault(f"{len(near)} {rail} taps at {fraction} W on the {edge} edge, not one")
     for fraction in (0.25, 0.75):
         for edge in ("north", "south"):
             xs = {net: where[0] for name, (net, _, where, _) in pins.items()
-                  if net in ("VDD", "VSS") and where and sides.get(name) == edge and abs(where[0] - fraction * width) < 10.0}
+                  if net in ("VDD", "VSS") and where and sides.get(name) == edge and abs(where[0] - fraction * width) < tap_reach}
             if len(xs) == 2 and xs["VDD"] > xs["VSS"]:
                 fault(f"at {fraction} W on the {edge} edge VSS lies west of VDD")
 
@@ -288,6 +290,9 @@ def check_chains(components, pins, nets, directions, settings):
                 found.append((component, pin))
             elif re.match(r"sg13g2_buf_", components[component][0]):
                 found += next_hops(pins_of[component]["X"])
+            elif re.match(r"sg13g2_inv_", components[component][0]):
+                # Timing repair may split a scan net with a pair of inverters.
+                found += next_hops(pins_of[component]["Y"])
         return found
 
     flops = {name for name, (master, _) in components.items() if master in scan_masters}
@@ -384,7 +389,7 @@ def main():
     check_outline(die, rows, components, sizes, floorplan, float(settings["row_height"]))
     check_macros(boxes, die, pin_edges)
     check_halos(boxes, rows, components, sizes, float(settings["macro_halo"]))
-    check_pins(pins, die)
+    check_pins(pins, die, settings)
     check_chains(components, pins, nets, directions, settings)
     if not set(nets.get("__layers__", set())) <= set(SIGNAL_LAYERS):
         fault(f"signal wires on {sorted(set(nets['__layers__']) - set(SIGNAL_LAYERS))}")
