@@ -78,6 +78,35 @@ proc may_end_chain {inst} {
     return 0
 }
 
+# A flop whose reset pin is tied off, through any buffers, keeps unknown data after
+# reset. Such a flop does not end a chain, so that every scan output is known once
+# the resets have acted, also in functional mode.
+proc has_reset {inst} {
+    set net [[$inst findITerm RESET_B] getNet]
+    while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]]} {
+            return 1
+        }
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set cell [[[$driver getInst] getMaster] getName]
+        switch -glob $cell {
+            sg13g2_buf_* - sg13g2_inv_* {
+                set net [[[$driver getInst] findITerm A] getNet]
+            }
+            sg13g2_tie* {
+                return 0
+            }
+            default {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
 # Flops by clock and edge
 set flops [dict create clk {} pclk {}]
 set falling [dict create]
@@ -181,9 +210,10 @@ foreach {clock count} [list clk $clk_chains pclk $pclk_chains] {
         }
         set chain [concat $head $tail]
 
-        # The rising-edge flop nearest the end that may end a chain moves to the end.
+        # The rising-edge flop with a reset nearest the end that may end a chain moves
+        # to the end.
         set end [expr {[llength $chain] - 1}]
-        while {$end >= [llength $head] && ![may_end_chain [lindex $chain $end]]} {
+        while {$end >= [llength $head] && !([may_end_chain [lindex $chain $end]] && [has_reset [lindex $chain $end]])} {
             incr end -1
         }
         if {$end < [llength $head]} {
