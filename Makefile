@@ -343,12 +343,14 @@ em-fails:
 # layout and on that run's drop analysis. Each own check runs even when another fails,
 # and the target fails when the verdict is FAIL or ERROR or any own check fails.
 SIGNOFF_DIR := build/signoff
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, to be committed.
+SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-floorplan check-floorplan-fails clock-wires clock-wires-fails scan-shift scan-shift-fails \
     gate-sim gate-sim-fails four-state four-state-fails four-state-gate four-state-gate-fails \
     drop-report drop-report-fails em em-fails
 signoff: $(FLOW_DIR)/final.gds $(FLOW_DIR)/olenek_rf_routed.png
 	mkdir -p build/checks
-	signoff run signoff/olenek_rf.toml --out $(SIGNOFF_DIR) -j $(THREADS); echo $$? > build/checks/signoff.status
+	signoff run signoff/olenek_rf.toml --out $(SIGNOFF_DIR) -j $(THREADS) $(SIGNOFF_FLAGS); echo $$? > build/checks/signoff.status
 	@failed=0; for check in $(OWN_CHECKS); do \
 	    if $(MAKE) --no-print-directory POWER_DIR=$(SIGNOFF_DIR) SCAN_NETLIST=$(FLOW_DIR)/final.v $$check \
 	        > build/checks/$$check.log 2>&1; then \
