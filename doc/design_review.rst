@@ -103,9 +103,10 @@ reference model.
        registers. The advance stays for the merge-fed data pins only, and hold
        cells at macro inputs are budgeted at 1,000.
      - hold at the slow and fast corners after the clock tree, with the count
-       of hold cells at macro inputs. Not run yet, since the clock tree is not
-       built. At placement with ideal clocks only merge-fed ``B_DIN`` pins miss
-       hold (185 of 512, worst -0.31 ns), which the advance is there to cover.
+       of hold cells at macro inputs. In run so-4 the tree advances the macro
+       clocks by 1.28 to 1.49 ns at the slow corner, the macro inputs keep
+       +0.17 ns of hold at the fast corner with 474 hold cells in front of them
+       (of 2,003 in all), and the block's worst hold is +0.028 ns.
    * - R9
      - Eight tracks give eight pairs after pruning, and 8 in a 3-bit count
        reads 0. At a road depth of 12 the count reaches 12.
@@ -122,7 +123,9 @@ reference model.
      - The slow corner's 1.08 V is taken at the taps, as the integration notes
        state, the drop is reported at each macro's pins, and the grid aims at
        1% per rail there.
-     - the drop analysis, with per-macro and per-tap figures. Not run yet.
+     - the drop analysis with ``make drop-report``, per macro and per tap. In
+       run so-4 the worst macro pin drops 3.5 mV on VSS at the workload's
+       power, 4.4 mV at 1.25 times, against the aim of 10.8 mV.
    * - C1
      - After a core reset in mid-traffic the block becomes ready at word 12 of
        a frame, starts a frame there and sends its clusters to the banks under

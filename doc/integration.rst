@@ -6,8 +6,9 @@ Olenek-RF is a hard block, ``olenek_rf``, that the ASIC top places as one piece.
 It holds its sixteen SRAM macros and its own power grid. Its signals use Metal1
 to Metal5 and its grid TopMetal1 and TopMetal2 over the whole outline, so the
 top routes nothing across the block. The outline is a 1.5 to 1 rectangle, long
-side west to east, derived from the synthesized area and fixed at RTL freeze.
-With the current netlist the die is 2,772.0 x 1,848.4 um. The behaviour at the
+side west to east, derived from the synthesized area and fixed at RTL freeze:
+the die is 2,776.32 x 1,852.20 um (5,142,300 um2) and the core, inset by 10.08 um
+and 11.34 um, is 2,756.16 x 1,829.52 um. The behaviour at the
 ports is given in the Olenek-RF interface document.
 
 Ports
@@ -149,11 +150,15 @@ centred as follows, and the abstract gives their exact shapes.
      - VDD
      - VSS
    * - south and north, near W/4
-     - x = 688.00 um
-     - x = 698.00 um
+     - x = 674.08 um
+     - x = 714.08 um
    * - south and north, near 3W/4
-     - x = 2,073.98 um
-     - x = 2,083.98 um
+     - x = 2,062.30 um
+     - x = 2,102.30 um
+
+Each tap is 30 um wide on TopMetal2 and reaches 30.00 um into the die on the
+south edge and 28.86 um on the north edge, where it keeps its spacing from the
+first TopMetal2 strap.
 
 The taps are the only supply connections of the block. The slow corner's
 1.08 V is taken at the taps, so the top and the package must hold every tap at
@@ -164,12 +169,11 @@ times the peak workload's power, which is 21.6 mV per rail, and the grid aims at
 supply. Because the levels' drops add, the chip's drop budget must leave the
 block its 2%.
 
-The drop analysis reports the drop at the supply pins of each macro and the
-current at each tap, and its run record gives both. It has not been run yet.
-Until it has, the plan's estimate stands: about 130 mW for the peak workload,
-90 mW of it in the macros, which at 1.25 times gives 135 mA per rail and about
-34 mA per tap. The top's connection to each tap must carry that current within
-its own electromigration rule.
+The drop analysis of run so-4 gives 114.8 mW for the peak workload, 27.4 mW of
+it in the macros. Each tap carries 23 to 26 mA, 28.5 to 32.4 mA at 1.25 times,
+and the block's own drop is at most 4.4 mV (0.37%) per rail. The top's connection
+to each tap must carry that current within its own electromigration rule.
+``make drop-report`` and ``make em`` give the figures at each tap and macro.
 
 What the block expects of the top
 =================================
@@ -196,35 +200,36 @@ Hand-off views
 
    * - View
      - Content
-     - State
+     - Built by
    * - GDS
      - the block's layout with the SRAM macros merged
-     - needs the routed block
+     - ``make handoff``
    * - LEF abstract
      - outline, signal pins, supply taps, obstructions on every layer
-     - needs the routed block
+     - ``make handoff``
    * - Liberty
-     - timing model at the slow and fast corners
-     - needs the routed block
+     - timing model at the slow, typical and fast corners, each written in a
+       session of its own
+     - ``make handoff``
    * - Netlist
      - gate-level Verilog with the scan chains stitched
-     - exists at placement, final after routing
+     - ``make handoff``
    * - SPEF
      - parasitics of the routed block
-     - needs the routed block
+     - ``make handoff``
    * - SDC
      - the block's constraints for func, bist and shift
-     - exists
+     - ``make handoff``
    * - Scan chains
      - order of every chain from stitching
-     - exists at placement
+     - ``build/flow/scan_chains.txt``
    * - Supply figures
      - drop at each macro, current, drop and electromigration at each tap
-     - needs the drop analysis
+     - ``make signoff`` (drop report and electromigration check)
 
-The views are to be built by make from the routed database. The block has not
-been routed yet, so only the constraints and the netlist and chain order of the
-placed block exist today.
+``make handoff`` builds the views from the routed database and collects them
+with their checksums. The Liberty models are written from constraints without
+the slow library's driving cells, so each corner's model holds the block alone.
 
 Scan
 ====

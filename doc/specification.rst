@@ -759,8 +759,9 @@ chains.
 Placement timing with ideal clocks, and so without the advance, shows the plan
 holding at the slow corner. Every falling-edge launched macro input has at least
 2.9 ns of hold slack, and the only misses are 185 of the 512 ``B_DIN`` pins, all
-merge-fed, by at most 0.31 ns. The advance is built with the clock tree, which
-does not exist yet.
+merge-fed, by at most 0.31 ns. The clock tree builds an advance of 1.28 to
+1.49 ns at the slow corner, and with hold cells in front of the merge-fed pins
+every macro input keeps at least 0.17 ns of hold at the fast corner (run so-4).
 
 Floorplan
 =========
@@ -1096,5 +1097,5 @@ whose design comes nearest 32,000 cells.
 No depth comes near 32,000, and depth 6 comes nearest, so the block is built at
 6. The cell-count run record gives the counts by unit. These counts keep every
 module for the table, and the flat build that the layout takes is slightly
-smaller (55,351 cells at depth 6). The outline is still set at RTL freeze from
-the synthesized area (see Sizes).
+smaller (55,421 cells at depth 6). The RTL is frozen at commit 379226c, and the
+outline of that netlist is fixed in the flow (see Sizes).

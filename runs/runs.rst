@@ -14,9 +14,29 @@ pl-1    bf4211a   detailed placement   -3.239      -58.46     -0.314      -     
 qs-1    bf4211a   reference model      -           -          -           -         -      -                                queue_study.rst
 syn-2   0fdaef8   synthesis            +0.03 (*)   -          -           -         -      cells 1,129,906 um2              cell_count.rst
 pl-2    0fdaef8   detailed placement   +0.599      0.000      -0.311      -         -      core 2756 x 1830 um, 59.1% util  placement_timing.rst (after)
+rt-1    504d95c+  GDS                  +0.500      0.000      +0.051      10,632    0      core 2756 x 1830 um              layout.rst
+so-1    504d95c+  sign-off (failed)    -           -          -           -         -      -                                layout.rst
+fp-1    504d95c+  global route         +0.180      0.000      +0.150      7,274     -      gap 100 um, south strip 60 um    layout.rst
+fp-2    504d95c+  global route         +0.511      0.000      +0.220      5,771     -      fp-1, APB pins west              layout.rst
+fp-3    504d95c+  global route         +0.368      0.000      +0.183      7,301     -      gap 140 um                       layout.rst
+fp-4    504d95c+  global route         +0.596      0.000      +0.218      5,976     -      fp-2, routability placement      layout.rst
+rt-2    8f9ba53   GDS, sign-off so-2   +0.553      0.000      +0.068      5,771     0      core 2756 x 1830 um              layout.rst
+pg-1    8f9ba53+  detailed route       +0.377      0.000      +0.062      3,010     452    grid of 20 um straps             layout.rst
+pg-3    f67cf95   GDS                  +0.497      0.000      +0.085      1,547     0      rows 20 um from macro ends       layout.rst
+so-3    b6b3ac3   sign-off             +0.308      0.000      +0.047      1,547     0      die 5.142 mm2                    layout.rst
+so-4    34b47ca   sign-off             +0.532      0.000      +0.028      2,478     0      die 5.142 mm2                    layout.rst
+ck-1    34b47ca+  GDS                  +0.525      0.000      +0.087      2,478     0      double-cut vias in the rule      layout.rst
 ======  ========  ===================  ==========  =========  ==========  ========  =====  ===============================  ====================================
 
 (*) synthesis's own estimate of the layout, not a placed figure.
+
+From rt-1 on, WNS and hold are the flow's own after extraction, setup at the slow
+corner and hold at the fast one; the sign-off runs give the sign-off command's
+figures. Overflow is the global router's tracks over its adjusted capacity, which
+always left free tracks; DRC is the detailed router's markers. A ``+`` marks a run
+on uncommitted changes of the commit named. ``runs/signoff.csv`` holds the
+sign-off figures that later runs are held to, written by the sign-off command
+(``make signoff SIGNOFF_FLAGS=--record``).
 
 Hold at placement is the merge-fed B_DIN pins of the macros, with ideal clocks
 (review finding R8); it is left to the macro clock advance in the clock tree.
