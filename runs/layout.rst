@@ -139,3 +139,16 @@ tapers, where a net lands on a via or leaves a pin's access area; 91 of the 108 
 vias named in the rule (ck-1, from the clock tree on) left the same picture, 122
 segments on 64 nets, so the rule stayed as it was. The item is open in
 ``signoff/pending``.
+
+mu-1: a BIST fault run, not kept
+--------------------------------
+
+The mutants stay at 25 of 30 against a bar of 26. Two survivors need a faulty
+macro. A twelfth testbench run bound a small module into every macro model that
+forced bit 0 of both read ports to 1 once the BIST started, and expected every
+bank's fail bit. It passed on the RTL and the final netlist (``BIST_FAIL`` read
+``ffff``), and the mutants check then caught the BIST fail-bit synchronizer mutant,
+26 of 30. The sign-off command's design check failed it, because a bench may not
+reach inside the design and the bind does. The run was taken out again, and the
+mutants item stays open.
+
