@@ -127,6 +127,61 @@ puts the worst strap, a Metal5 macro strap, at 0.40 of the DC limit at 1.25 time
 the current, the worst via (TopVia1 under a north tap's strap) at 0.12 and the
 worst Metal1 rail at 0.19. The taps carry 22.7 to 25.8 mA each.
 
+so-5: the recorded figures
+--------------------------
+
+``make signoff`` in a clean clone at commit 06aff23 took 53 min 32 s. Every check
+gave what so-4 gave, and every recorded figure matched exactly, but ``record``
+failed again: the record of the layout runs lacked the bench's figures and those of
+the constraint checks (``bench_cycles_per_event`` and seven more), since it came
+from a run that left those checks out. They were recorded with ``--only
+bench,exceptions,constrained --record`` on the same layout and committed at
+5b9526a.
+
+so-6: make signoff at the final commit
+--------------------------------------
+
+``make signoff`` in a clean clone at commit 5b9526a took 54 min 46 s and ended in
+SIGNOFF OPEN, with the figures of so-4 unchanged. Of the own checks only the clock
+wire check failed, and every failing run of an own check failed as it must. The
+sign-off command's summary::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   frozen       the configuration freezes nothing
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  design       14 of 14 items passed, 1 s
+  PASS  size         2 of 2 items passed, 11 s
+  PASS  bench        15 of 15 items passed, 25 s
+  PASS  structure    7 of 7 items passed, 41 s
+  PASS  placement    3 of 3 items passed, 47 s
+  PASS  antenna      1 of 1 items passed, 84 s
+  PASS  grid         7 of 7 items passed, 134 s
+  PASS  crossings    11 of 11 items passed, 139 s
+  PASS  equiv        6 of 6 items passed, 152 s
+  PASS  macros       7 of 7 items passed, 163 s
+  PASS  coverage     4 of 4 items passed, 210 s
+  PASS  parasitics   3 of 3 items passed, 222 s
+  PASS  electrical   28 of 28 items passed, 224 s
+  PASS  corners      15 of 15 items passed, 226 s
+  PASS  slack        57 of 57 items passed, 257 s
+  PASS  gatesim      22 of 22 items passed, 347 s
+  PASS  constrained  26 of 26 items passed, 421 s
+  PASS  clocks       24 of 24 items passed, 421 s
+  PASS  exceptions   3 of 3 items passed, 421 s
+  PASS  sdc          30 of 30 items passed, 422 s
+  PASS  power        4 of 4 items passed, 464 s
+  PASS  routing      6 of 6 items passed, 464 s
+  PASS  ir           2 of 2 items passed, 581 s
+  PASS  rtl          6 of 6 items passed, 730 s
+  PASS  lvs          10 of 10 items passed, 782 s
+  OPEN  mutants      1 of 2 items passed, 907 s
+  PASS  drc          3 of 3 items passed, 2861 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        4 of 4 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF OPEN olenek_rf (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults
+
 The clock wire check
 --------------------
 

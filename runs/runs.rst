@@ -26,7 +26,9 @@ pg-3    f67cf95   GDS                  +0.497      0.000      +0.085      1,547 
 so-3    b6b3ac3   sign-off             +0.308      0.000      +0.047      1,547     0      die 5.142 mm2                    layout.rst
 so-4    34b47ca   sign-off             +0.532      0.000      +0.028      2,478     0      die 5.142 mm2                    layout.rst
 ck-1    34b47ca+  GDS                  +0.525      0.000      +0.087      2,478     0      double-cut vias in the rule      layout.rst
+so-5    06aff23   sign-off             +0.532      0.000      +0.028      2,478     0      die 5.142 mm2                    layout.rst
 mu-1    06aff23+  bench and mutants    -           -          -           -         -      -                                layout.rst
+so-6    5b9526a   sign-off (OPEN)      +0.532      0.000      +0.028      2,478     0      die 5.142 mm2                    layout.rst
 ======  ========  ===================  ==========  =========  ==========  ========  =====  ===============================  ====================================
 
 (*) synthesis's own estimate of the layout, not a placed figure.
