@@ -234,7 +234,7 @@ check-floorplan: $(FLOW_DIR)/7_place.odb
 # Equivalence of the stitched netlist with the RTL
 equivalence: $(FLOW_DIR)/6_scan.checked
 	mkdir -p build
-	FLOW_DIR=$(FLOW_DIR) EQ_DIR=$$(cd build && pwd -P)/eqcheck TOP=$(TOP) RTL_FILES="$(RTL)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	FLOW_DIR=$(FLOW_DIR) EQ_DIR=$$(cd build && pwd -P)/equivalence TOP=$(TOP) RTL_FILES="$(RTL)" PLATFORM_DIR=$(PLATFORM_DIR) \
 	    SRAM_DIR=$(SRAM_DIR) STAGES_DIR=$(SYNTH_DIR)/stages THREADS=$(THREADS) $(EQUIVALENCE_JOB)
 
 # Constraints and taps before routing
@@ -367,4 +367,4 @@ ci: cases function gpl equivalence early check-floorplan check-floorplan-fails s
     gds views gate-sim gate-sim-fails four-state-gate four-state-gate-fails clock-wires-fails
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) build/eqcheck build/signoff_early
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) build/equivalence build/signoff_early
