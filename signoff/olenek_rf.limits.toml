@@ -95,3 +95,8 @@ max = 64
 [[goal]]
 figure = "bench_mbist_macros_passed"
 min = 16
+
+# outline at RTL freeze: 1.5 to 1 at 53% utilization of the frozen synthesis
+[[goal]]
+figure = "die_area_um2"
+max = 5142300
