@@ -1099,3 +1099,7 @@ No depth comes near 32,000, and depth 6 comes nearest, so the block is built at
 module for the table, and the flat build that the layout takes is slightly
 smaller (55,421 cells at depth 6). The RTL is frozen at commit 379226c, and the
 outline of that netlist is fixed in the flow (see Sizes).
+
+The planned size is therefore corrected to the trial synthesis: about 55,000
+cells at ``ROAD_DEPTH`` 6, in place of the first estimate of 32,000. The locked
+ceiling of 64,000 cells, twice the first estimate, still holds.
