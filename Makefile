@@ -338,6 +338,27 @@ em-fails:
 	head -c 3000000 $(POWER_DIR)/ir/VSS.current.csv > build/checks/em_fails/VSS.current.csv
 	$(EM_CHECK) build/checks/em_fails/VSS.current.csv; test $$? -eq 2
 
+# Current, drop and electromigration at each supply tap, and what the top's wire to
+# each tap must carry
+TAP_TABLE = python3 scripts/tap_table.py $(POWER_RUN) --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --volts 1.2
+.PHONY: tap-table tap-table-fails
+tap-table:
+	mkdir -p build/checks
+	$(TAP_TABLE) --voltage $(POWER_DIR)/ir/VDD.voltage.csv --current $(POWER_DIR)/ir/VDD.current.csv \
+	    --voltage $(POWER_DIR)/ir/VSS.voltage.csv --current $(POWER_DIR)/ir/VSS.current.csv > build/checks/tap_table.txt; \
+	    status=$$?; cat build/checks/tap_table.txt; exit $$status
+
+# The table must refuse a current file cut at a line end, and a missing voltage file
+tap-table-fails:
+	rm -rf build/checks/tap_fails && mkdir -p build/checks/tap_fails
+	head -n 300000 $(POWER_DIR)/ir/VSS.current.csv > build/checks/tap_fails/VSS.current.csv
+	$(TAP_TABLE) --voltage $(POWER_DIR)/ir/VDD.voltage.csv --current $(POWER_DIR)/ir/VDD.current.csv \
+	    --voltage $(POWER_DIR)/ir/VSS.voltage.csv --current build/checks/tap_fails/VSS.current.csv \
+	    > build/checks/tap_fails/cut.txt; status=$$?; cat build/checks/tap_fails/cut.txt; test $$status -eq 2
+	$(TAP_TABLE) --voltage $(POWER_DIR)/ir/VDD.voltage.csv --current $(POWER_DIR)/ir/VDD.current.csv \
+	    --voltage build/checks/tap_fails/VSS.voltage.csv --current $(POWER_DIR)/ir/VSS.current.csv \
+	    > build/checks/tap_fails/missing.txt; status=$$?; cat build/checks/tap_fails/missing.txt; test $$status -eq 2
+
 # Sign-off of the routed design
 # Every check of the sign-off command, then the project's own checks on the same
 # layout and on that run's drop analysis. Each own check runs even when another fails,
@@ -347,7 +368,7 @@ SIGNOFF_DIR := build/signoff
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-floorplan check-floorplan-fails clock-wires clock-wires-fails scan-shift scan-shift-fails \
     gate-sim gate-sim-fails four-state four-state-fails four-state-gate four-state-gate-fails \
-    drop-report drop-report-fails em em-fails
+    drop-report drop-report-fails em em-fails tap-table tap-table-fails
 signoff: $(FLOW_DIR)/final.gds $(FLOW_DIR)/olenek_rf_routed.png
 	mkdir -p build/checks
 	signoff run signoff/olenek_rf.toml --out $(SIGNOFF_DIR) -j $(THREADS) $(SIGNOFF_FLAGS); echo $$? > build/checks/signoff.status

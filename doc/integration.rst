@@ -6,63 +6,93 @@ Olenek-RF is a hard block, ``olenek_rf``, that the ASIC top places as one piece.
 It holds its sixteen SRAM macros and its own power grid. Its signals use Metal1
 to Metal5 and its grid TopMetal1 and TopMetal2 over the whole outline, so the
 top routes nothing across the block. The outline is a 1.5 to 1 rectangle, long
-side west to east, derived from the synthesized area and fixed at RTL freeze:
-the die is 2,776.32 x 1,852.20 um (5,142,300 um2) and the core, inset by 10.08 um
-and 11.34 um, is 2,756.16 x 1,829.52 um. The behaviour at the
-ports is given in the Olenek-RF interface document.
+side west to east, derived from the synthesized area and fixed at RTL freeze.
+The die is 2,776.32 x 1,852.20 um (5,142,300 um2), and the core, inset by
+10.08 um and 11.34 um, is 2,756.16 x 1,829.52 um. The behaviour at the ports is
+given in the Olenek-RF interface document.
+
+The figures below come from sign-off run so-6 (commit 5b9526a) and from the
+hand-off views built from its layout, unless a figure names another run.
 
 Ports
 =====
 
-Each interface has its own edge, placed from the data flow: hits enter on the
+Each interface has its own edge, placed from the data flow. Hits enter on the
 west, trigger words leave on the east, and the slow interfaces sit on the south.
-The north edge carries supply taps only. Pins on the west and east edges are on
-Metal3, those on the south edge on Metal2. Positions are fractions of the edge,
-counted from its south or west end.
+The north edge carries supply taps only. Pins on the west and east edges are
+0.72 x 0.2 um on Metal3, those on the south edge 0.2 x 0.72 um on Metal2. The
+abstract gives every pin, and the spans below are those of the so-6 layout,
+measured from the south or west end of the edge.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 30 24 24
+   :widths: 18 30 26 26
 
    * - Interface
      - Ports
-     - Edge and position
+     - Edge and span
      - Budget in func and bist
-   * - Hit lanes, u
-     - ``hit_data[79:0]``, ``hit_valid[4:0]``
-     - west, 0.55 to 0.95, lane by lane, each lane's 16 bits and its valid
-       together in bit order
-     - input 2.9 ns on ``clk``
-   * - Hit lanes, v
-     - ``hit_data[159:80]``, ``hit_valid[9:5]``
-     - west, 0.05 to 0.45, ordered as the u lanes
+   * - Hit lanes
+     - ``hit_data[16k+15:16k]``, ``hit_valid[k]`` for lane k
+     - west, lane by lane as below
      - input 2.9 ns on ``clk``
    * - Hit control
      - ``hit_bx[11:0]``, ``hit_eoe``
-     - west, 0.45 to 0.55
+     - west, 833.7 to 946.3 um
      - input 2.9 ns on ``clk``
    * - Trigger
      - ``trig_word[63:0]``, ``trig_valid``
-     - east, 0.35 to 0.65, in bit order
+     - east, 861.4 to 915.2 um, in bit order from the south, ``trig_valid``
+       last
      - output 3.2 ns on ``clk``
    * - APB
      - ``paddr``, ``psel``, ``penable``, ``pwrite``, ``pwdata``, ``prdata``,
        ``pready``, ``pslverr``
-     - south, 0.10 to 0.24
+     - south, 277.9 to 665.8 um
      - 10 ns both ways on ``pclk``
+   * - Scan and BIST
+     - ``scan_en``, ``test_mode``, ``scan_in[8:0]``, ``scan_out[8:0]``,
+       ``bist_en``, ``bist_start``, ``bist_done``, ``bist_fail``
+     - south, 833.8 to 1,276.3 um
+     - 40% of the period of the pin's clock (2.857 ns on ``clk``, 8 ns on
+       ``pclk`` for chain 8), none for the static mode pins
    * - Clocks and resets
-     - ``clk``, ``rst_n``, ``pclk``, ``presetn``
-     - south, 0.48 to 0.52
-     - none, see Clocks and resets
-   * - Scan
-     - ``scan_en``, ``test_mode``, ``scan_in[8:0]``, ``scan_out[8:0]``
-     - south, 0.30 to 0.46
-     - 40% of the period of the chain's clock (2.857 ns on ``clk``, 8 ns on
-       ``pclk`` for chain 8)
-   * - BIST
-     - ``bist_en``, ``bist_start``, ``bist_done``, ``bist_fail``
-     - south, 0.30 to 0.46
-     - 40% of the ``clk`` period, 2.857 ns
+     - ``pclk``, ``presetn``, ``rst_n``, ``clk``
+     - south, 1,333.0 to 1,335.8 um, in that order from the west
+     - none, see Clocks and Resets
+
+Each hit lane keeps its 16 data bits together in bit order from the south, with
+its valid above them. The u lanes sit in the north half and the v lanes in the
+south half. Within each half the pin placer put the lanes near the logic that
+they feed, so they are not in index order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Span on the west edge
+     - Lane
+     - Span on the west edge
+   * - 0 (u)
+     - 1,093.3 to 1,106.7 um
+     - 5 (v)
+     - 695.1 to 708.5 um
+   * - 1 (u)
+     - 1,019.3 to 1,032.8 um
+     - 6 (v)
+     - 454.9 to 468.3 um
+   * - 2 (u)
+     - 1,033.6 to 1,047.1 um
+     - 7 (v)
+     - 368.3 to 381.8 um
+   * - 3 (u)
+     - 1,250.3 to 1,263.8 um
+     - 8 (v)
+     - 249.9 to 263.3 um
+   * - 4 (u)
+     - 1,182.3 to 1,195.7 um
+     - 9 (v)
+     - 569.1 to 582.5 um
 
 A budget is the delay outside the block, counted from the clock edge as it
 arrives, on average, at the block's registers. An input must arrive within its
@@ -75,8 +105,8 @@ stronger cell and that every output sees 10 fF, except the trigger word, which
 sees 20 fF because the link serializer sits across the die. A top that differs
 needs the block's timing run again with its figures.
 
-Clocks and resets
-=================
+Clocks
+======
 
 .. list-table::
    :header-rows: 1
@@ -98,20 +128,131 @@ Clocks and resets
      - 40 ns
 
 The two clocks are asynchronous, and the block synchronizes every crossing
-itself, so the top needs no relation between them. The block builds its own
-clock trees from the two pins, and the timing model gives their insertion
-delay. Its timing assumes that jitter and other uncertainty from the top stay
-within 3% of each period (0.215 ns on ``clk``, 0.6 ns on ``pclk``, 1.2 ns in
-shift mode) for setup and 0.05 ns for hold.
+itself, so the top needs no relation between them. The block was signed off
+with the following uncertainty on each clock, which must cover the jitter and
+any other uncertainty that the top adds (``signoff/olenek_rf.limits.toml``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clocks
+     - Modes
+     - Setup
+     - Hold
+   * - ``clk``
+     - func, bist
+     - 0.215 ns (3%)
+     - 0.05 ns
+   * - ``pclk``
+     - func, bist
+     - 0.6 ns (3%)
+     - 0.05 ns
+   * - ``clk``, ``pclk``
+     - shift
+     - 1.2 ns (3%)
+     - 0.05 ns
+
+The block builds its own clock trees from the two pins. The timing model gives
+their insertion delay as clock tree path arcs on ``clk`` and ``pclk``, and the
+table lists them after a rising edge at the pin with a 0.097 ns input
+transition (one of the model's table points). With a 0.33 ns transition they
+are 0.05 to 0.09 ns later.
+
+.. list-table:: Clock insertion delay in the timing model, ns
+   :header-rows: 1
+   :widths: 22 18 18 24 18
+
+   * - Corner
+     - ``clk``, earliest (macro clock pins)
+     - ``clk``, latest (registers)
+     - ``clk``, falling-edge registers, after a falling edge
+     - ``pclk``
+   * - slow, 1.08 V, 125 C
+     - 1.573
+     - 2.614
+     - 2.124 to 2.452
+     - 1.307 to 1.413
+   * - typical, 1.2 V, 25 C
+     - 1.016
+     - 1.760
+     - 1.366 to 1.606
+     - 0.855 to 0.929
+   * - fast, 1.32 V, -40 C
+     - 0.692
+     - 1.246
+     - 0.928 to 1.109
+     - 0.590 to 0.644
+
+The spread on ``clk`` is by design. The tree taps every macro clock pin ahead
+of the bank registers so that the macros get their long input hold (the
+Olenek-RF specification, Hold and clock skew at the macros). Static timing of
+the so-6 layout finds a macro clock pin as the earliest sink and a bank
+register as the latest at every corner. A top that balances its own clock to
+the block should take the latest figure and must not treat the 1.0 ns (slow)
+between the two as skew to be repaired.
+
+There is one model for all three modes. Its arcs were written with the func
+periods and the mode pins free, so they cover func, bist and shift together.
+The clock trees have no mode multiplexer, and in shift every clock gate is
+enabled by ``scan_en``, so the insertion delay above holds in every mode. The
+bist mode runs on the func clocks, so the same arcs serve it, and in shift the
+top applies its own 40 ns clocks to them.
+
+Clock nets above the leaf level are routed at double width and double spacing,
+because the product's reliability rule covers signal electromigration that the
+flow does not check. In so-6 that rule covers 1,422 nets with 259.2 mm of wire.
+The router still narrows 122 segments on 64 of these nets to the default
+0.2 um, 95.7 um in all, on Metal4 and Metal5, where a net lands on a via or
+leaves a pin's access area. 107 of them are 0.5 um long or less and the longest
+is 9.7 um. These tapers are open in ``signoff/pending``, and ``make
+clock-wires`` lists them.
+
+Resets
+======
 
 ``rst_n`` resets the core and ``presetn`` the APB side, both active low. Each is
 asserted asynchronously and released through the block's own two-flop
 synchronizer, so the top may drive them from any source without synchronizing
-them. Either reset can be used alone. The clocks must run while a reset is released, because the
-synchronizers need two edges of their own clock to let it go. After a core
-reset the block is ready for hits once the banks are initialized (256 ``clk``
-cycles) and the configuration has crossed from the APB side, and ``STATUS``
-bit 0 then reads 1. Hits sent before that are ignored and counted.
+them. The clocks must run while a reset is released, because each synchronizer
+needs two edges of its own clock to let it go. The block is ready for hits when
+``STATUS`` bit 0 reads 1, and hits sent before that are ignored and counted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * -
+     - ``rst_n`` alone
+     - ``presetn`` alone
+     - Both together
+   * - Cleared
+     - every core register and counter, ``BIST_FAIL``, events in flight (no
+       trigger word)
+     - every APB register, back to its reset value
+     - both domains
+   * - Running on
+     - APB, with its registers kept
+     - the core, on its current configuration, with trigger words going on
+     - nothing
+   * - After release
+     - the banks are initialized (256 ``clk`` cycles) and the configuration
+       crosses from the APB side again
+     - the APB reset values cross to the core in one full transfer, and frames
+       that start before it arrives use the old set
+     - the banks are initialized and the APB reset values cross to the core
+   * - Ready
+     - after both steps, with exactly what APB reads back
+     - at once, since the core keeps running
+     - after both steps
+
+Both resets are best released together, or ``presetn`` first. If ``presetn``
+is still low when the core's initialization ends, the core becomes ready on its
+own reset values, and the release of ``presetn`` then takes it out of ready
+again until the transfer arrives. A frame open at that moment is dropped
+without a trigger word.
+
+Modes
+=====
 
 The mode pins are static and set by the top's test logic.
 
@@ -138,10 +279,11 @@ The mode pins are static and set by the top's test logic.
 Supply
 ======
 
-VDD and VSS each enter at four TopMetal2 taps at the die edge, at W/4 and 3W/4 on
-the north and south edges. At every position VDD lies west of VSS, so the top
-can bring a pair of straps to each. With the current outline the taps are
-centred as follows, and the abstract gives their exact shapes.
+VDD and VSS each enter at four TopMetal2 taps at the die edge, at W/4 and 3W/4
+on the north and south edges. At every position VDD lies west of VSS, so the top
+can bring a pair of straps to each. Each tap is a pin of its own in the abstract
+(``VDD_tap_1`` to ``VDD_tap_4`` and ``VSS_tap_1`` to ``VSS_tap_4``), so the
+top's supply connection must join all eight to its VDD and VSS.
 
 .. list-table::
    :header-rows: 1
@@ -149,31 +291,177 @@ centred as follows, and the abstract gives their exact shapes.
    * - Edge
      - VDD
      - VSS
-   * - south and north, near W/4
-     - x = 674.08 um
-     - x = 714.08 um
-   * - south and north, near 3W/4
-     - x = 2,062.30 um
-     - x = 2,102.30 um
+   * - south, near W/4
+     - ``VDD_tap_1``, x = 674.08 um
+     - ``VSS_tap_1``, x = 714.08 um
+   * - north, near W/4
+     - ``VDD_tap_2``, x = 674.08 um
+     - ``VSS_tap_2``, x = 714.08 um
+   * - south, near 3W/4
+     - ``VDD_tap_3``, x = 2,062.30 um
+     - ``VSS_tap_3``, x = 2,102.30 um
+   * - north, near 3W/4
+     - ``VDD_tap_4``, x = 2,062.30 um
+     - ``VSS_tap_4``, x = 2,102.30 um
 
-Each tap is 30 um wide on TopMetal2 and reaches 30.00 um into the die on the
-south edge and 28.86 um on the north edge, where it keeps its spacing from the
-first TopMetal2 strap.
+Each tap is 30 um wide and reaches 30.00 um into the die on the south edge and
+28.86 um on the north edge, where it keeps its spacing from the first TopMetal2
+strap. It sits over the TopMetal1 strap of its net and joins it through 140
+TopVia2 cuts.
 
-The taps are the only supply connections of the block. The slow corner's
-1.08 V is taken at the taps, so the top and the package must hold every tap at
-1.08 V or above at the slow corner, with their own drop counted up to the taps.
-The block's own drop adds to that inside it. Its limit is 2% per rail at 1.25
-times the peak workload's power, which is 21.6 mV per rail, and the grid aims at
-1% per rail at the macro pins, so that the SRAMs still see close to their rated
-supply. Because the levels' drops add, the chip's drop budget must leave the
-block its 2%.
+The slow corner's 1.08 V is taken at the taps, so the top and the package must
+hold every tap at 1.08 V or above at the slow corner, with their own drop
+counted up to the taps. The block's own drop adds to that inside it. Its limit
+is 2% per rail at 1.25 times the peak workload's power, which is 21.6 mV per
+rail, and the grid aims at 1% per rail at the macro pins, so that the SRAMs
+still see close to their rated supply. Because the levels' drops add, the
+chip's drop budget must leave the block its 2%.
 
-The drop analysis of run so-4 gives 114.8 mW for the peak workload, 27.4 mW of
-it in the macros. Each tap carries 23 to 26 mA, 28.5 to 32.4 mA at 1.25 times,
-and the block's own drop is at most 4.4 mV (0.37%) per rail. The top's connection
-to each tap must carry that current within its own electromigration rule.
-``make drop-report`` and ``make em`` give the figures at each tap and macro.
+The drop analysis of so-6 gives 114.8 mW for the peak workload, 27.4 mW of it
+in the macros, and 95.67 mA per rail at 1.2 V. It holds all eight taps at one
+voltage. The table gives each tap's current and, for the region that the tap
+feeds, the worst drop. A tap's region is the set of supply pins of its net that
+lie nearer to it than to any other tap of that net. Electromigration is given
+at 1.25 times the current, as a share of the technology's DC limit, against the
+allowed 0.70. The tap itself is the analysis's source, so its whole current is
+taken across its narrower side. The TopVia2 figure is the current per cut
+shared over the 140 cuts, and the TopMetal1 figure is the worst strap segment
+that touches the tap. Under each south tap, rail stacks join the core's cell
+rails to the same TopMetal1 strap, and the last column gives their worst via.
+
+.. list-table:: Supply taps at the peak workload, so-6
+   :header-rows: 1
+   :widths: 14 13 13 13 10 10 10 17
+
+   * - Tap
+     - Current, mA
+     - At 1.25 times, mA
+     - Region's worst drop at 1.25 times, mV
+     - TopMetal2 tap
+     - TopVia2
+     - TopMetal1 strap
+     - Rail stacks under the tap
+   * - ``VDD_tap_1``
+     - 22.20
+     - 27.75
+     - 3.88
+     - 0.058
+     - 0.020
+     - 0.086
+     - 0.021 (Via4)
+   * - ``VDD_tap_2``
+     - 25.77
+     - 32.21
+     - 3.98
+     - 0.070
+     - 0.023
+     - 0.072
+     - none
+   * - ``VDD_tap_3``
+     - 22.18
+     - 27.73
+     - 3.88
+     - 0.058
+     - 0.020
+     - 0.086
+     - 0.021 (Via4)
+   * - ``VDD_tap_4``
+     - 25.52
+     - 31.90
+     - 3.98
+     - 0.069
+     - 0.023
+     - 0.071
+     - none
+   * - ``VSS_tap_1``
+     - 22.82
+     - 28.52
+     - 5.48
+     - 0.059
+     - 0.020
+     - 0.094
+     - 0.035 (Via4)
+   * - ``VSS_tap_2``
+     - 25.24
+     - 31.56
+     - 5.08
+     - 0.068
+     - 0.023
+     - 0.092
+     - none
+   * - ``VSS_tap_3``
+     - 22.72
+     - 28.39
+     - 5.48
+     - 0.059
+     - 0.020
+     - 0.094
+     - 0.035 (Via4)
+   * - ``VSS_tap_4``
+     - 24.89
+     - 31.11
+     - 5.06
+     - 0.067
+     - 0.022
+     - 0.092
+     - none
+
+The worst region drop is 5.48 mV per rail at 1.25 times, a quarter of the
+21.6 mV limit, and the worst share of the DC limit at any tap is 0.094, in the
+TopMetal1 strap under a south VSS tap. The north taps carry 25 mA each and the
+south taps 22 to 23 mA. The worst element of the whole grid is a Metal5 strap
+over a macro at 0.40 (``make em``).
+
+The top's connection to each tap must carry the tap's current at 1.25 times,
+up to 32.2 mA, within its own electromigration rule. At 70% of the TopMetal2
+limit (11.2 mA/um) that needs 2.9 um of width, and a wire of the tap's full
+30 um keeps the current spread over the whole via array. Because the analysis
+holds every tap at one voltage, a top whose drop differs between taps shifts
+current towards the stronger ones, and each rail then still needs 119.6 mA in
+all at 1.25 times. ``make tap-table`` prints this table from a run's drop
+analysis (``POWER_DIR`` names the run's folder), and ``make drop-report`` the
+drop at each macro.
+
+Abstract
+========
+
+The abstract (``olenek_rf.lef``) is a block of 2,776.32 x 1,852.20 um with its
+origin at the south-west corner. It obstructs Metal1, Metal2, Metal3, Metal4,
+Metal5, TopMetal1 and TopMetal2 over the whole outline, so the top keeps every
+cell and wire off the block on these layers and reaches it only at the edge.
+The 357 signal pins are on Metal2 (109, south edge) and Metal3 (248, west and
+east edges), and the eight supply taps on TopMetal2. The abstract carries no
+halo.
+
+Timing model
+============
+
+The timing model (``olenek_rf_<corner>.lib``) holds the block's interface
+timing at the slow, typical and fast corners, with the 5% OCV of sign-off in
+its arcs, so the top must not derate the cell again. Its tables take the top's
+own input slews and output loads. Some of the block's timing is not in it.
+
+* The crossings between ``clk`` and ``pclk`` are inside the block and have no
+  arcs. The sign-off command's clock-domain crossing check covered them.
+  ``rst_n``, ``presetn`` and ``bist_start`` still have setup and hold arcs,
+  because they reach flip-flops, and with ``test_mode`` free the resets reach
+  flip-flops of both clocks through the reset bypass. Each of the three is
+  synchronized inside, so in func and bist the top treats them as
+  asynchronous, and in shift it holds both resets high.
+* The falling-edge chain heads are in the model. ``scan_in[0]`` to
+  ``scan_in[7]`` have setup and hold arcs to the falling edge of ``clk`` only,
+  and ``scan_en``, ``test_mode``, ``bist_en`` and ``rst_n`` to both edges. The
+  top's clock waveform sets the half period that a falling-edge head sees,
+  20 ns in shift, of which the 16 ns budget leaves 4 ns.
+* The macro clock advance shows only as the spread of the clock tree path arcs
+  above. The macros' input hold and the read path that the advance serves are
+  inside the block and were signed off there. The clock tree path arcs are
+  nominal, without the OCV. With it, static timing of the so-6 layout at the
+  slow corner puts the earliest macro clock pin at 1.44 ns and the latest
+  register at 2.69 ns.
+* With the mode pins free, the arcs of every mode appear together. A top that
+  times func alone may set its own case analysis or false paths on the scan and
+  BIST pins.
 
 What the block expects of the top
 =================================
@@ -187,8 +475,10 @@ What the block expects of the top
 * Mode pins held at their mode's values, and ``bist_en`` changed only while no
   hits are sent. Raising it with events in flight turns their trigger words
   into error words.
+* Resets released with the clocks running, ``presetn`` no later than ``rst_n``.
 * No wires or cells of the top over the block.
-* The supply at the taps as above, with the top's own drop counted to the taps.
+* All eight taps connected, with the supply at the taps as above and the top's
+  own drop counted to the taps.
 * Hits sent only while ``STATUS`` bit 0 reads 1.
 
 Hand-off views
@@ -231,26 +521,82 @@ Hand-off views
 with their checksums. The Liberty models are written from constraints without
 the slow library's driving cells, so each corner's model holds the block alone.
 
+
 Scan
 ====
 
 There are nine chains, each from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to
 7 run on ``clk`` and chain 8 on ``pclk``, and each stays in its own clock domain,
 so the block needs no lockup latch. The chains are stitched by location after
-the first global placement, and their lengths follow the netlist. In the
-current placement each ``clk`` chain has 1,783 or 1,784 flip-flops and the
-``pclk`` chain 372, so a full load takes 1,784 shift cycles, or 71.4 us at
-25 MHz.
+the first global placement, and their lengths follow the netlist. Each ``clk``
+chain begins with falling-edge flip-flops at the macros and ends on a
+rising-edge flip-flop with a reset.
 
-The falling-edge flip-flops at the macros stand at the head of each ``clk``
-chain, so ``scan_in[k]`` is first taken on a falling edge of ``clk``, and
-``scan_out[k]`` comes from a rising-edge flip-flop. Where the top joins a block
-chain to a chain on another clock or clock tree, it adds the lockup latch
-itself. Every clock gate has ``scan_en`` as its test enable, so all gated
-clocks run during shift. ``test_mode`` bypasses the reset synchronizers, so
-``rst_n`` and ``presetn`` reach the flip-flops directly and must be held high
-while patterns are shifted. In the RTL the scan ports are present and
-``scan_out`` is tied low, and the netlist of the hand-off has them connected.
+.. list-table:: Scan chains of the so-6 layout (``build/flow/scan_chains.txt``)
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flip-flops
+     - Falling-edge at the head
+   * - 0
+     - ``clk``
+     - 1,808
+     - 76
+   * - 1
+     - ``clk``
+     - 1,809
+     - 123
+   * - 2
+     - ``clk``
+     - 1,809
+     - 93
+   * - 3
+     - ``clk``
+     - 1,809
+     - 123
+   * - 4
+     - ``clk``
+     - 1,808
+     - 81
+   * - 5
+     - ``clk``
+     - 1,809
+     - 117
+   * - 6
+     - ``clk``
+     - 1,809
+     - 49
+   * - 7
+     - ``clk``
+     - 1,809
+     - 154
+   * - 8
+     - ``pclk``
+     - 372
+     - 0
+
+A full load takes 1,809 shift cycles, or 72.4 us at 25 MHz, and chain 8 is
+full after the first 372 of them. ``scan_in[0]`` to ``scan_in[7]`` are taken on
+a falling edge of ``clk`` and ``scan_in[8]`` on a rising edge of ``pclk``. Every ``scan_out`` comes from a rising-edge flip-flop.
+Where the top joins a block chain to a chain on another clock or clock tree, it
+adds the lockup latch itself.
+
+A scan test runs in this order:
+
+#. Hold ``bist_en`` low, ``test_mode`` high and both resets high, and drive both
+   clocks from the tester at 25 MHz. ``test_mode`` bypasses the reset
+   synchronizers, so a reset pulled low now would clear every chain at once.
+#. Raise ``scan_en`` and shift 1,809 cycles on both clocks to load.
+#. Lower ``scan_en`` for the capture cycles.
+#. Raise ``scan_en`` and shift out while the next pattern shifts in.
+
+Every clock gate has ``scan_en`` as its test enable, so all gated clocks run
+during shift. The block was signed off in the shift mode only. Capture cycles
+were not timed as a mode of their own, so the pattern generator must not
+capture across the asynchronous ``clk`` and ``pclk`` boundary. In the RTL the
+scan ports are present and ``scan_out`` is tied low, and the netlist of the
+hand-off has them connected.
 
 Memory BIST
 ===========
@@ -279,7 +625,18 @@ through four pins.
    * - ``bist_fail``
      - the OR of the sixteen fail bits, valid while ``bist_done`` is high
 
-The fail bit of each macro can be read over APB in ``BIST_FAIL``, where bit i
-belongs to the macro of ``u_bank[i]`` (the u banks are 0 to 7 and the v banks 8
-to 15). ``STATUS`` bits 2 and 3 mirror ``bist_done`` and ``bist_fail``. The
-fail bits clear at the start of each run and at a core reset.
+A BIST run takes these steps, with the block out of reset, ``scan_en`` and
+``test_mode`` low and both clocks running:
+
+#. Stop sending hits and raise ``bist_en``. The block leaves the ready state.
+#. Raise ``bist_start`` for three or more ``clk`` cycles. ``bist_done`` falls
+   when the run starts.
+#. Wait for ``bist_done`` to rise, about 11,300 ``clk`` cycles later.
+#. Read ``bist_fail``, or ``BIST_FAIL`` over APB for the macro that failed.
+#. Lower ``bist_en``, and send hits again once ``STATUS`` bit 0 reads 1, after
+   the 256 cycles of initialization.
+
+Bit i of ``BIST_FAIL`` belongs to the macro of ``u_bank[i]`` (the u banks are 0
+to 7 and the v banks 8 to 15). ``STATUS`` bits 2 and 3 mirror ``bist_done`` and
+``bist_fail``. The fail bits clear at the start of each run and at a core
+reset, and APB works normally during a run.

@@ -496,12 +496,15 @@ def check(arguments):
                                    f"{via['cuts']} cuts, {via['current'] * 1000 * scale:.3f} mA")
             over[key] += use > arguments.allowed
 
-        # Taps: the vias under each special pin of the net
+        # Taps: the vias of the cut layer just beneath each special pin of the net. The
+        # rail stacks that also lie under a south tap carry the strap's current, not the tap's.
         for pin in sorted((pin for pin in pins if pin["net"] == net_name), key=lambda pin: pin["name"]):
             x0, y0, x1, y1 = pin["box"]
-            under = [via for via in placed_vias if x0 <= via["at"][0] <= x1 and y0 <= via["at"][1] <= y1]
+            cut = order[position[pin["layer"]] - 1]
+            under = [via for via in placed_vias
+                     if via["cut"] == cut and x0 <= via["at"][0] <= x1 and y0 <= via["at"][1] <= y1]
             if not under:
-                raise InputError(f"tap {pin['name']} has no via under it")
+                raise InputError(f"tap {pin['name']} has no {cut} via under it")
             current = sum(via["current"] for via in under) * 1000
             cut_use = max(via["current"] * 1000 * scale / via["cuts"] / limit(via["cut"]) for via in under)
             pad_use = current * scale / limit(pin["layer"]) / min(x1 - x0, y1 - y0)
