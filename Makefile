@@ -216,7 +216,22 @@ $(VIEWS_DIR)/views.done: $(foreach c,$(VIEW_CORNERS),$(VIEWS_DIR)/olenek_rf_$(c)
 	grep -E "^views" $(VIEWS_DIR)/views.log
 	touch $@
 
-# The hand-off set in one folder
+# The committed views: abstract, timing models and the constraints of each mode.
+# views-commit copies the built ones into views/, views-check compares them.
+COMMITTED_VIEWS := olenek_rf.lef $(foreach c,$(VIEW_CORNERS),olenek_rf_$(c).lib) \
+    olenek_rf_func.sdc olenek_rf_bist.sdc olenek_rf_shift.sdc
+.PHONY: views-commit views-check intake intake-fails
+views-commit: $(VIEWS_DIR)/views.done
+	mkdir -p views
+	cd $(VIEWS_DIR) && cp $(COMMITTED_VIEWS) $(CURDIR)/views/
+
+views-check: $(VIEWS_DIR)/views.done
+	@failed=0; for view in $(COMMITTED_VIEWS); do \
+	    if cmp -s views/$$view $(VIEWS_DIR)/$$view; then echo "views-check $$view: equal"; \
+	    else echo "views-check $$view: DIFFERS from $(VIEWS_DIR)/$$view"; failed=1; fi; \
+	done; exit $$failed
+
+# The hand-off set in one folder, with the GDS, netlist and SPEF that are not committed
 HANDOFF_DIR := build/handoff
 handoff: $(FLOW_DIR)/final.gds $(VIEWS_DIR)/views.done
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
@@ -224,6 +239,49 @@ handoff: $(FLOW_DIR)/final.gds $(VIEWS_DIR)/views.done
 	cp $(VIEWS_DIR)/olenek_rf.lef $(VIEWS_DIR)/olenek_rf.v $(VIEWS_DIR)/olenek_rf_*.lib $(VIEWS_DIR)/olenek_rf_*.spef \
 	    $(VIEWS_DIR)/olenek_rf_func.sdc $(VIEWS_DIR)/olenek_rf_bist.sdc $(VIEWS_DIR)/olenek_rf_shift.sdc $(HANDOFF_DIR)/
 	cd $(HANDOFF_DIR) && sha256sum * > SHA256SUMS && cat SHA256SUMS
+
+# Intake of the views at a trial top: pins, routing round the block, supply straps on
+# the taps, and each port's slack on the timing model against the routed block's
+INTAKE_DIR := build/intake
+INTAKE_VIEWS := $(VIEWS_DIR)
+INTAKE_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+INTAKE_ENV = FLOW_DIR=$(FLOW_DIR) VIEWS_DIR=$(VIEWS_DIR) INTAKE_DIR=$(INTAKE_DIR) \
+    INTAKE_LEF=$(INTAKE_VIEWS)/olenek_rf.lef INTAKE_LIB_DIR=$(INTAKE_VIEWS)
+intake: $(VIEWS_DIR)/views.done
+	rm -rf $(INTAKE_DIR) && mkdir -p $(INTAKE_DIR)
+	$(INTAKE_ENV) $(LAYOUT) flow/intake.tcl > $(INTAKE_DIR)/layout.log 2>&1 || { tail -20 $(INTAKE_DIR)/layout.log; exit 1; }
+	for mode in func bist shift; do \
+	    python3 scripts/intake.py budgets --limits signoff/olenek_rf.limits.toml --sdc $(INTAKE_VIEWS)/olenek_rf_$$mode.sdc \
+	        --mode $$mode --out $(INTAKE_DIR)/top_$$mode.sdc || exit 1; \
+	    for corner in $(INTAKE_CORNERS); do \
+	        for side in flat model; do \
+	            $(INTAKE_ENV) MODE=$$mode CORNER=$$corner $(LAYOUT) flow/intake_$$side.tcl \
+	                > $(INTAKE_DIR)/$${side}_$${mode}_$$corner.log 2>&1 || { tail -20 $(INTAKE_DIR)/$${side}_$${mode}_$$corner.log; exit 1; }; \
+	        done; \
+	    done; \
+	done
+	python3 scripts/intake.py compare --dir $(INTAKE_DIR) --lef $(INTAKE_VIEWS)/olenek_rf.lef
+
+# The intake must fail on a copy of the abstract with one pin moved along its edge, and
+# on a copy of the timing models without the setup arc of one input.
+INTAKE_FAILS := build/intake_fails
+intake-fails: $(VIEWS_DIR)/views.done
+	rm -rf $(INTAKE_FAILS) && mkdir -p $(INTAKE_FAILS)/pin $(INTAKE_FAILS)/arc
+	cd $(VIEWS_DIR) && cp $(COMMITTED_VIEWS) $(CURDIR)/$(INTAKE_FAILS)/pin/ && cp $(COMMITTED_VIEWS) $(CURDIR)/$(INTAKE_FAILS)/arc/
+	python3 scripts/intake.py damage-lef --pin hit_eoe --move 400 $(VIEWS_DIR)/olenek_rf.lef $(INTAKE_FAILS)/pin/olenek_rf.lef
+	for corner in $(INTAKE_CORNERS); do \
+	    python3 scripts/intake.py damage-lib --pin hit_eoe --type setup_rising $(VIEWS_DIR)/olenek_rf_$$corner.lib \
+	        $(INTAKE_FAILS)/arc/olenek_rf_$$corner.lib || exit 1; \
+	done
+	$(MAKE) --no-print-directory intake INTAKE_VIEWS=$(INTAKE_FAILS)/pin INTAKE_DIR=$(INTAKE_FAILS)/pin/run \
+	    > $(INTAKE_FAILS)/pin.log 2>&1; test $$? -ne 0
+	grep "^intake" $(INTAKE_FAILS)/pin.log
+	grep -q "^intake pins: .*hit_eoe at west .*: FAIL" $(INTAKE_FAILS)/pin.log
+	$(MAKE) --no-print-directory intake INTAKE_VIEWS=$(INTAKE_FAILS)/arc INTAKE_DIR=$(INTAKE_FAILS)/arc/run \
+	    > $(INTAKE_FAILS)/arc.log 2>&1; test $$? -ne 0
+	grep "^intake" $(INTAKE_FAILS)/arc.log
+	grep -q "^intake timing func slow_1p08V_125C: .*FAIL" $(INTAKE_FAILS)/arc.log
+	grep -q "^  func slow_1p08V_125C setup hit_eoe: .*NOT LISTED" $(INTAKE_FAILS)/arc.log
 
 
 # Floorplan and scan targets held against the placed design

@@ -283,3 +283,22 @@ The fail bit of each macro can be read over APB in ``BIST_FAIL``, where bit i
 belongs to the macro of ``u_bank[i]`` (the u banks are 0 to 7 and the v banks 8
 to 15). ``STATUS`` bits 2 and 3 mirror ``bist_done`` and ``bist_fail``. The
 fail bits clear at the start of each run and at a core reset.
+
+Views
+=====
+
+The abstract, the timing models at the slow, typical and fast corners and the SDC of
+each mode are committed in ``views/``. Each starts with a line naming the make
+target and script that write it, and ``make views-check`` holds them equal to a
+fresh ``make views``. The models hold the functional arcs, written with ``scan_en``,
+``test_mode`` and ``bist_en`` at 0, and the top times the bist and shift modes on
+the same models with the budgets, exceptions and mode pins of that mode's SDC. In
+the intake (``runs/intake.rst``) every port's slack in all three modes came within
+10 ps of the routed block's, apart from a few listed causes, because the models keep
+the scan inputs' arcs and the mode pins change no other path at the ports. Paths
+that exist only inside the block in those modes are covered by the block's own
+sign-off. Note that a budget counts from the clock's arrival at the block's registers,
+which the model holds inside it, so the top adds that arrival to each budget (2.07
+to 2.29 ns on ``clk`` and 1.29 to 1.42 ns on ``pclk`` at the slow corner). The same
+holds for the reset bound of one core period, which must be tightened by the arrival
+when ``rst_n`` and ``presetn`` are timed on the model.

@@ -86,4 +86,58 @@ if {![regexp {Found 0 unannotated drivers} $annotation] || ![regexp {Found 0 par
 read_sdc constraints/views.sdc
 set model $views_dir/olenek_rf_$corner.lib
 write_timing_model -library_name olenek_rf_$corner -cell_name olenek_rf $model
+
+# Derate of the clock-to-output arcs
+# The writer leaves these arcs at nominal delay, while the setup and hold arcs carry
+# the derate of constraints/views.sdc. Every cell and wire on such a path is derated
+# alike, so the late tables are scaled by 1.05 and the early ones (the groups with an
+# sdf_cond) by 0.95. Without this the outputs read about 0.15 ns optimistic at the top.
+set channel [open $model]
+set lines {}
+set scaled 0
+set edge_arc 0
+set early 0
+set factor 1.0
+foreach line [split [read $channel] \n] {
+    if {[regexp {^\s*timing\(\)\s*\{} $line]} {
+        set edge_arc 0
+        set early 0
+        set factor 1.0
+    } elseif {[regexp {^\s*timing_type : (rising|falling)_edge;} $line]} {
+        set edge_arc 1
+    } elseif {[regexp {^\s*sdf_cond :} $line]} {
+        set early 1
+    } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table]} {
+        set factor 1.0
+        if {$edge_arc && $table in {cell_rise cell_fall}} {
+            set factor [expr {$early ? 0.95 : 1.05}]
+            incr scaled
+        }
+    } elseif {$factor != 1.0 && [regexp {^(\s*(?:values\()?")([^"]*)(".*)$} $line -> head numbers tail]} {
+        set numbers [join [lmap value [split $numbers ,] { format %.6g [expr {$value * $factor}] }] ,]
+        set line $head$numbers$tail
+    }
+    lappend lines $line
+}
+close $channel
+if {$scaled == 0} {
+    error "$model has no clock-to-output arc to derate"
+}
+set channel [open $model w]
+puts -nonewline $channel [join $lines \n]
+close $channel
+puts "views $corner: $scaled clock-to-output tables derated"
+
+# The writer's first line names the tool and its build. It is replaced by the make
+# target and script, so that the committed copies change only with the block.
+set channel [open $model]
+set lines [split [read $channel] \n]
+close $channel
+if {![string match "*generated-by:*" [lindex $lines 0]]} {
+    error "$model does not start with the writer's header line"
+}
+set channel [open $model w]
+puts $channel "/* olenek_rf hand-off view, written by make views (flow/views_corner.tcl, constraints/views.sdc) */"
+puts -nonewline $channel [join [lrange $lines 1 end] \n]
+close $channel
 puts "views $corner: $spef, $model"

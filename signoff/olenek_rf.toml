@@ -6,6 +6,19 @@ synth = "build/synth/olenek_rf.v"
 def = "build/flow/final.def"
 gds = "build/flow/final.gds"
 
+# hand-off views, committed in views/ by make views-commit
+[[rebuilt]]
+committed = "views/olenek_rf.lef"
+built = "build/views/olenek_rf.lef"
+
+[[rebuilt]]
+committed = "views/olenek_rf_*.lib"
+built = "build/views/olenek_rf_*.lib"
+
+[[rebuilt]]
+committed = "views/olenek_rf_*.sdc"
+built = "build/views/olenek_rf_*.sdc"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]

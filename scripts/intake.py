@@ -1,0 +1,468 @@
+"""Intake of the block's views at a trial top: budgets, abstract checks and the verdict."""
+
+import argparse
+import fnmatch
+import re
+import sys
+import tomllib
+
+CORNERS = ["slow_1p08V_125C", "fast_1p32V_m40C"]
+MODES = ["func", "bist", "shift"]
+TOLERANCE_NS = 0.010
+
+# Differences over the tolerance that the model cannot avoid: mode, check, ports, the
+# range of model minus flat slack in ns, and the cause
+OUTPUTS = ["trig_word*", "trig_valid", "prdata*", "pready", "pslverr", "bist_done", "bist_fail", "scan_out*"]
+EXPLAINED = [
+    ("*", "*", OUTPUTS, -0.16, 0.0,
+     "the routed block takes back the clock reconvergence pessimism between the output's register "
+     "and the reference register, which the model cannot see"),
+    ("*", "setup", ["hit_bx*"], -0.04, 0.0,
+     "long port net (0.18 pF): the model gives the pin the whole capacitance, so the driver is slower "
+     "than with the routed wire's resistance"),
+    ("*", "hold", ["hit_bx*"], 0.0, 0.06,
+     "long port net (0.18 pF): the model gives the pin the whole capacitance, so the driver is slower "
+     "than with the routed wire's resistance"),
+    ("*", "setup", ["rst_n", "presetn"], 0.5, 2.5,
+     "the assertion bound ignores clock latency, but the model's recovery arcs hold the capture latency "
+     "inside, so the model reads optimistic by the mean clock arrival"),
+]
+
+
+def sdc_commands(path):
+    text = open(path).read().replace("\\\n", " ")
+    return [line.strip() for line in text.splitlines() if line.strip() and not line.startswith("#")]
+
+
+def port_clocks(commands):
+    clocks = {}
+    for command in commands:
+        match = re.match(r"set_(input|output)_delay .*-clock \[get_clocks \{(\w+)\}\].*\[get_ports \{([^}]+)\}\]$", command)
+        if match:
+            clocks[match.group(3)] = (match.group(1), match.group(2))
+    return clocks
+
+
+def base_name(port):
+    return re.sub(r"\[\d+\]$", "", port)
+
+
+def port_rule(rules, mode, port, key):
+    """The first [[timing.port]] entry of the mode that names the port and gives key."""
+    for rule in rules:
+        if "modes" in rule and mode not in rule["modes"]:
+            continue
+        names = rule["name"] if isinstance(rule["name"], list) else [rule["name"]]
+        if not any(fnmatch.fnmatchcase(base_name(port), name) for name in names):
+            continue
+        if key in rule:
+            return rule[key]
+    return None
+
+
+def budgets(args):
+    limits = tomllib.load(open(args.limits, "rb"))
+    commands = sdc_commands(args.sdc)
+    out = []
+
+    # Clocks of the mode
+    periods = {}
+    for clock in limits["timing"]["clock"]:
+        if args.mode not in clock["modes"]:
+            continue
+        names = clock["name"] if isinstance(clock["name"], list) else [clock["name"]]
+        hold, setup = clock["uncertainty_ns"]
+        for name in names:
+            periods[name] = clock["period_ns"]
+            out.append(f"create_clock -name {name} -period {clock['period_ns']} [get_ports {name}]")
+            out.append(f"set_clock_uncertainty -setup {setup} [get_clocks {name}]")
+            out.append(f"set_clock_uncertainty -hold {hold} [get_clocks {name}]")
+    out.append("set_propagated_clock [all_clocks]")
+
+    # Exceptions and mode pins that name only ports and clocks
+    for command in commands:
+        if re.match(r"set_(max_delay|min_delay|false_path|multicycle_path|case_analysis) ", command) \
+                and "get_pins" not in command and "get_cells" not in command:
+            out.append(command)
+
+    # Budgets, counted from the reference register's arrival
+    rules = limits["timing"]["port"]
+    count = 0
+    for port, (direction, clock) in sorted(port_clocks(commands).items()):
+        key = "input" if direction == "input" else "output"
+        nanoseconds = port_rule(rules, args.mode, port, key + "_ns")
+        percent = port_rule(rules, args.mode, port, key + "_pct")
+        if nanoseconds is None and percent is None:
+            continue
+        if nanoseconds is None:
+            nanoseconds = [value / 100 * periods[clock] for value in percent]
+        for bound, value in zip(["min", "max"], nanoseconds):
+            offset = f"$::offset({clock},{key},{bound})"
+            out.append(f"set_{direction}_delay -clock {clock} -{bound} -add_delay "
+                       f"[expr {{{value:.4f} + {offset}}}] [get_ports {{{port}}}]")
+        count += 1
+
+    # Drivers and loads
+    for port, (direction, clock) in sorted(port_clocks(commands).items()):
+        if direction == "input":
+            driver = port_rule(rules, args.mode, port, "driver")
+            if driver:
+                out.append(f"set_driving_cell -lib_cell {driver} [get_ports {{{port}}}]")
+        else:
+            load = port_rule(rules, args.mode, port, "load_ff")
+            if load is not None:
+                out.append(f"set_load {load / 1000:.4f} [get_ports {{{port}}}]")
+    driver = port_rule(rules, args.mode, "clk", "driver")
+    for clock in periods:
+        out.append(f"set_driving_cell -lib_cell {driver} [get_ports {clock}]")
+
+    if count == 0:
+        sys.exit(f"intake: no port budget of mode {args.mode} in {args.limits}")
+    with open(args.out, "w") as handle:
+        handle.write(f"# Trial top around olenek_rf, mode {args.mode}\n")
+        handle.write("\n".join(out) + "\n")
+    print(f"intake budgets {args.mode}: {count} ports, clocks {' '.join(sorted(periods))}")
+
+
+# Edges, layers and positions of the pins, as fractions of the edge from its south or
+# west end, and the supply taps' centres and depths
+EDGE_PINS = {"west": 183, "east": 65, "south": 109, "north": 0}
+EDGE_LAYERS = {"west": "Metal3", "east": "Metal3", "south": "Metal2"}
+SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+BLOCKED_LAYERS = SIGNAL_LAYERS + ["TopMetal1"]
+INTERFACES = [
+    ("hit lanes u", "west", 0.55, 0.95, lambda base, index: base == "hit_data" and index < 80 or base == "hit_valid" and index < 5),
+    ("hit lanes v", "west", 0.05, 0.45, lambda base, index: base in ("hit_data", "hit_valid")),
+    ("hit control", "west", 0.45, 0.55, lambda base, index: base in ("hit_bx", "hit_eoe")),
+    ("trigger", "east", 0.35, 0.65, lambda base, index: base in ("trig_word", "trig_valid")),
+    ("APB", "south", 0.10, 0.24, lambda base, index: base in ("paddr", "psel", "penable", "pwrite", "pwdata", "prdata", "pready", "pslverr")),
+    ("clocks and resets", "south", 0.48, 0.52, lambda base, index: base in ("clk", "rst_n", "pclk", "presetn")),
+    ("scan and BIST", "south", 0.30, 0.46, lambda base, index: base in ("scan_en", "test_mode", "scan_in", "scan_out", "bist_en", "bist_start", "bist_done", "bist_fail")),
+]
+TAPS = {"VDD": [674.08, 2062.30], "VSS": [714.08, 2102.30]}
+TAP_WIDTH = 30.0
+TAP_DEPTH = {"south": 30.0, "north": 28.86}
+
+
+def read_lef(path):
+    """Size, pins {name: (use, [(layer, rect)])} and obstructions [(layer, rect)] of the macro."""
+    size = None
+    pins = {}
+    obstructions = []
+    pin = None
+    layer = None
+    in_obs = False
+    for line in open(path):
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "SIZE":
+            size = (float(words[1]), float(words[3]))
+        elif words[0] == "PIN":
+            pin = words[1]
+            pins[pin] = ["SIGNAL", []]
+        elif words[0] == "USE" and pin:
+            pins[pin][0] = words[1]
+        elif words[0] == "OBS":
+            in_obs = True
+            pin = None
+        elif words[0] == "LAYER":
+            layer = words[1]
+        elif words[0] == "RECT":
+            rect = tuple(float(word) for word in words[1:5])
+            if in_obs:
+                obstructions.append((layer, rect))
+            elif pin:
+                pins[pin][1].append((layer, rect))
+        elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+            pin = None
+        elif words[0] == "END" and in_obs and len(words) == 1:
+            in_obs = False
+    if size is None or not pins:
+        sys.exit(f"intake: no macro size or pins in {path}")
+    return size, pins, obstructions
+
+
+def edge_of(rect, size):
+    left, bottom, right, top = rect
+    if left == 0:
+        return "west"
+    if right == size[0]:
+        return "east"
+    if bottom == 0:
+        return "south"
+    if top == size[1]:
+        return "north"
+    return None
+
+
+def covered(rects, area):
+    """Whether the rectangles cover the area, by cells between all their edges."""
+    xs = sorted({area[0], area[2]} | {x for rect in rects for x in (rect[0], rect[2]) if area[0] < x < area[2]})
+    ys = sorted({area[1], area[3]} | {y for rect in rects for y in (rect[1], rect[3]) if area[1] < y < area[3]})
+    for left, right in zip(xs, xs[1:]):
+        for bottom, top in zip(ys, ys[1:]):
+            x, y = (left + right) / 2, (bottom + top) / 2
+            if not any(rect[0] <= x <= rect[2] and rect[1] <= y <= rect[3] for rect in rects):
+                return False
+    return True
+
+
+def abstract_checks(lef):
+    size, pins, obstructions = read_lef(lef)
+    lines = []
+
+    # Signal pins
+    counts = dict.fromkeys(EDGE_PINS, 0)
+    faults = []
+    for name, (use, shapes) in sorted(pins.items()):
+        if use not in ("SIGNAL", "CLOCK"):
+            continue
+        match = re.match(r"(\w+)(?:\[(\d+)\])?$", name)
+        base, index = match.group(1), int(match.group(2) or 0)
+        if len(shapes) != 1:
+            faults.append(f"{name} has {len(shapes)} shapes")
+            continue
+        layer, rect = shapes[0]
+        edge = edge_of(rect, size)
+        if edge is None:
+            faults.append(f"{name} on no edge")
+            continue
+        counts[edge] += 1
+        if layer not in SIGNAL_LAYERS or layer != EDGE_LAYERS.get(edge):
+            faults.append(f"{name} on {layer} at the {edge} edge")
+        interface = next((item for item in INTERFACES if item[4](base, index)), None)
+        if interface is None:
+            faults.append(f"{name} belongs to no interface")
+            continue
+        label, side, low, high, _ = interface
+        along = (rect[1] + rect[3]) / 2 / size[1] if edge in ("west", "east") else (rect[0] + rect[2]) / 2 / size[0]
+        if edge != side or not low <= along <= high:
+            faults.append(f"{name} at {edge} {along:.3f}, {label} belong at {side} {low:.2f} to {high:.2f}")
+    faults += [f"{counts[edge]} pins on the {edge} edge, not {count}" for edge, count in EDGE_PINS.items() if counts[edge] != count]
+    lines.append(("pins", not faults, f"{sum(counts.values())} signal pins, " + ", ".join(f"{edge} {count}" for edge, count in counts.items())
+                  + "".join(f"; {fault}" for fault in faults[:6]) + (f"; {len(faults) - 6} more" if len(faults) > 6 else "")))
+
+    # Obstructions
+    outline = (0.0, 0.0, size[0], size[1])
+    open_layers = [layer for layer in BLOCKED_LAYERS if not covered([rect for name, rect in obstructions if name == layer], outline)]
+    taps = [rect for name, (use, shapes) in pins.items() if use in ("POWER", "GROUND") for layer, rect in shapes if layer == "TopMetal2"]
+    top_rects = [rect for name, rect in obstructions if name == "TopMetal2"] + taps
+    top_metal2 = "TopMetal2 blocked except the taps" if covered(top_rects, outline) else "TopMetal2 partly open"
+    blocked = f"{', '.join(BLOCKED_LAYERS)} blocked over the whole outline" if not open_layers else f"open on {', '.join(open_layers)}"
+    lines.append(("obstructions", not open_layers, f"{blocked}, {top_metal2}"))
+
+    # Supply taps
+    faults = []
+    found = 0
+    for net, centres in TAPS.items():
+        use = "POWER" if net == "VDD" else "GROUND"
+        shapes = [(name, layer, rect) for name, (pin_use, pin_shapes) in pins.items() if pin_use == use for layer, rect in pin_shapes]
+        for centre in centres:
+            for edge in ("south", "north"):
+                hits = [(name, layer, rect) for name, layer, rect in shapes
+                        if abs((rect[0] + rect[2]) / 2 - centre) < 0.005 and edge_of(rect, size) == edge]
+                if len(hits) != 1:
+                    faults.append(f"{len(hits)} {net} taps at {edge} x = {centre}")
+                    continue
+                name, layer, rect = hits[0]
+                depth = rect[3] - rect[1]
+                if layer != "TopMetal2" or abs(rect[2] - rect[0] - TAP_WIDTH) > 0.005 or abs(depth - TAP_DEPTH[edge]) > 0.005:
+                    faults.append(f"{name} is {rect[2] - rect[0]:.2f} x {depth:.2f} um on {layer}")
+                    continue
+                found += 1
+        if len(shapes) != 2 * len(centres):
+            faults.append(f"{len(shapes)} {net} tap shapes, not {2 * len(centres)}")
+    lines.append(("taps", not faults and found == 8, f"{found} of 8 taps where the integration notes put them"
+                  + "".join(f"; {fault}" for fault in faults)))
+    return lines, size, pins
+
+
+def wires_over_block(def_path, size, pins):
+    """Nets of the trial top with wire or via over the block, inside the depth of its pins."""
+    text = open(def_path).read()
+    scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    place = re.search(r"- u_block olenek_rf \+ \w+ \( (-?\d+) (-?\d+) \) N ;", text)
+    if not place:
+        sys.exit(f"intake: no unmirrored u_block in {def_path}")
+    depth = max(max(rect[2] - rect[0], rect[3] - rect[1]) for use, shapes in pins.values() if use in ("SIGNAL", "CLOCK") for layer, rect in shapes)
+    x0, y0 = int(place.group(1)) / scale, int(place.group(2)) / scale
+    inner = (x0 + depth, y0 + depth, x0 + size[0] - depth, y0 + size[1] - depth)
+    nets = text[text.index("\nNETS "):text.index("END NETS")]
+    over = []
+    count = 0
+    for statement in nets.split(";"):
+        match = re.search(r"-\s+(\S+)", statement)
+        if not match or "ROUTED" not in statement:
+            continue
+        count += 1
+        name = match.group(1)
+        for segment in re.split(r"\+ ROUTED|\bNEW\b", statement)[1:]:
+            layer = segment.split()[0]
+            points = []
+            for x, y in re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", segment):
+                point_x = points[-1][0] if x == "*" else int(x) / scale
+                point_y = points[-1][1] if y == "*" else int(y) / scale
+                points.append((point_x, point_y))
+            for (ax, ay), (bx, by) in zip(points, points[1:] or points):
+                if max(ax, bx) > inner[0] and min(ax, bx) < inner[2] and max(ay, by) > inner[1] and min(ay, by) < inner[3]:
+                    over.append(f"{name} on {layer}")
+                    break
+    if count == 0:
+        sys.exit(f"intake: no routed net in {def_path}")
+    over = sorted(set(over))
+    return ("over the block", not over, f"{count} routed nets, {len(over)} with wire over the block deeper than {depth:.2f} um"
+            + "".join(f"; {item}" for item in over[:5]))
+
+
+def read_slacks(path):
+    slacks = {}
+    for line in open(path):
+        fields = line.split()
+        if fields[0] == "port":
+            if len(fields) != 5:
+                sys.exit(f"intake: unparsed line in {path}: {line.strip()}")
+            slacks[fields[1]] = (fields[3], fields[4])
+    if not slacks:
+        sys.exit(f"intake: no port slack in {path}")
+    return slacks
+
+
+def explained(mode, check, port, difference):
+    for rule_mode, rule_check, patterns, low, high, cause in EXPLAINED:
+        if rule_mode in (mode, "*") and rule_check in (check, "*") and low <= difference <= high \
+                and any(fnmatch.fnmatchcase(port, pattern) for pattern in patterns):
+            return cause
+    return None
+
+
+def compare(args):
+    failed = 0
+    rows = []
+
+    # Abstract, trial top layout
+    lines, size, pins = abstract_checks(args.lef)
+    for line in open(f"{args.dir}/layout.txt"):
+        name, verdict, text = line.rstrip("\n").split("|")
+        if verdict not in ("pass", "FAIL"):
+            sys.exit(f"intake: unparsed line in {args.dir}/layout.txt: {line.strip()}")
+        lines.append((name, verdict == "pass", text))
+    names = [line[0] for line in lines]
+    for needed in ("straps", "routing"):
+        if needed not in names:
+            lines.append((needed, False, "no result from the trial top"))
+    lines.append(wires_over_block(f"{args.dir}/intake_top.def", size, pins))
+    for name, passed, text in lines:
+        print(f"intake {name}: {text}: {'pass' if passed else 'FAIL'}")
+        failed += not passed
+
+    # Port slacks
+    for mode in MODES:
+        for corner in CORNERS:
+            flat = read_slacks(f"{args.dir}/flat_{mode}_{corner}.txt")
+            model = read_slacks(f"{args.dir}/model_{mode}_{corner}.txt")
+            worst = (0.0, "")
+            over = 0
+            listed = 0
+            missing = sorted(set(flat) ^ set(model))
+            for port in sorted(set(flat) & set(model)):
+                for index, check in enumerate(["setup", "hold"]):
+                    left, right = flat[port][index], model[port][index]
+                    if left == "INF" and right == "INF":
+                        continue
+                    if "INF" in (left, right):
+                        difference = float("inf")
+                    else:
+                        difference = float(right) - float(left)
+                    if abs(difference) <= TOLERANCE_NS:
+                        if abs(difference) > abs(worst[0]):
+                            worst = (difference, f"{port} {check}")
+                        continue
+                    cause = explained(mode, check, port, difference)
+                    rows.append(f"{mode} {corner} {check} {port}: flat {left}, model {right}, "
+                                f"{'listed: ' + cause if cause else 'NOT LISTED'}")
+                    if cause:
+                        listed += 1
+                    else:
+                        over += 1
+            status = "pass" if not over and not missing else "FAIL"
+            print(f"intake timing {mode} {corner}: {len(flat)} ports, worst difference within 10 ps "
+                  f"{worst[0] * 1000:+.1f} ps ({worst[1] or 'none'}), {listed} listed, {over} unlisted over 10 ps, "
+                  f"{len(missing)} ports on one side only: {status}")
+            failed += status != "pass"
+    with open(f"{args.dir}/port_differences.txt", "w") as handle:
+        handle.write("\n".join(rows) + "\n")
+    for cause in sorted({cause for *_, cause in EXPLAINED}):
+        count = sum(row.endswith("listed: " + cause) for row in rows)
+        print(f"  {count} differences listed: {cause}")
+    unlisted = [row for row in rows if row.endswith("NOT LISTED")]
+    for row in unlisted[:args.show]:
+        print("  " + row)
+    if len(unlisted) > args.show:
+        print(f"  ... {len(unlisted) - args.show} more in {args.dir}/port_differences.txt")
+    return failed
+
+
+def damage_lef(args):
+    """Moves one pin along its edge in a copy of the abstract."""
+    text = open(args.source).read()
+    match = re.search(rf"(  PIN {re.escape(args.pin)}\n.*?RECT\s+)(\S+) (\S+) (\S+) (\S+)( ;)", text, re.S)
+    if not match:
+        sys.exit(f"intake: no pin {args.pin} in {args.source}")
+    left, bottom, right, top = (float(match.group(index)) for index in range(2, 6))
+    moved = f"{left:g} {bottom + args.move:g} {right:g} {top + args.move:g}"
+    open(args.out, "w").write(text[:match.start(2)] + moved + text[match.end(5):])
+    print(f"intake damage: {args.pin} moved by {args.move} um in {args.out}")
+
+
+def damage_lib(args):
+    """Removes the timing group of one pin and type in a copy of a timing model."""
+    text = open(args.source).read()
+    pin = text.index(f'pin("{args.pin}")')
+    kind = text.index(f"timing_type : {args.type};", pin)
+    start = text.rindex("timing()", pin, kind)
+    depth = 0
+    for end in range(text.index("{", start), len(text)):
+        depth += {"{": 1, "}": -1}.get(text[end], 0)
+        if depth == 0:
+            break
+    open(args.out, "w").write(text[:start] + text[end + 1:])
+    print(f"intake damage: {args.type} arc of {args.pin} removed in {args.out}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    commands = parser.add_subparsers(dest="command", required=True)
+    budget = commands.add_parser("budgets")
+    budget.add_argument("--limits", required=True)
+    budget.add_argument("--sdc", required=True)
+    budget.add_argument("--mode", required=True)
+    budget.add_argument("--out", required=True)
+    check = commands.add_parser("compare")
+    check.add_argument("--dir", required=True)
+    check.add_argument("--lef", required=True)
+    check.add_argument("--show", type=int, default=20)
+    lef = commands.add_parser("damage-lef")
+    lef.add_argument("--pin", required=True)
+    lef.add_argument("--move", type=float, required=True)
+    lib = commands.add_parser("damage-lib")
+    lib.add_argument("--pin", required=True)
+    lib.add_argument("--type", required=True)
+    for damage in (lef, lib):
+        damage.add_argument("source")
+        damage.add_argument("out")
+    args = parser.parse_args()
+    if args.command == "budgets":
+        budgets(args)
+    elif args.command == "damage-lef":
+        damage_lef(args)
+    elif args.command == "damage-lib":
+        damage_lib(args)
+    else:
+        failed = compare(args)
+        print(f"intake: {'FAIL' if failed else 'PASS'}")
+        sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()
