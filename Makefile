@@ -135,7 +135,8 @@ $(FLOW_DIR)/olenek_rf_placed.png: $(FLOW_DIR)/7_place.odb $(FLOW_DIR)/pictures.i
 	$(FLOW_ENV) $(PICTURE) flow/pictures.tcl > $(FLOW_DIR)/pictures.log 2>&1 || { tail -20 $(FLOW_DIR)/pictures.log; exit 1; }
 
 # Stages after placement
-STAGE_INPUTS_8_cts := flow/cts.tcl $(ROUTE_SETTINGS)
+ROUTE_SETTINGS := $(STAGE_SETTINGS) flow/route_settings.tcl flow/clock_network.tcl
+STAGE_INPUTS_8_cts := flow/cts.tcl flow/clock_rule.tcl $(ROUTE_SETTINGS)
 STAGE_INPUTS_9_grt := flow/global_route.tcl $(ROUTE_SETTINGS)
 STAGE_INPUTS_10_route := flow/detail_route.tcl $(ROUTE_SETTINGS)
 STAGE_INPUTS_final := flow/finish.tcl $(ROUTE_SETTINGS)

@@ -111,12 +111,6 @@ while {[llength $pending]} {
 puts "cts: [dict size $at_macros] hold cells at the macro inputs"
 
 # Clock wire rule
-# Every clock net above the leaf level is routed at twice the width and spacing.
-create_ndr -name $clock_rule -width *2 -spacing *2
-set ruled [clock_nets_above_leaf {clk pclk}]
-foreach net $ruled {
-    assign_ndr -ndr $clock_rule -net [$net getName]
-}
-puts "cts: rule $clock_rule on [llength $ruled] clock nets above the leaf level"
+source flow/clock_rule.tcl
 
 write_db $build_dir/8_cts.odb

@@ -17,6 +17,7 @@ set clock_max_slew 0.18
 set clock_repair_buffer sg13g2_buf_8
 set macro_clock_advance 0.5
 set clock_rule clock_double
+set clock_rule_layers Metal3-Metal4
 
 # Repair after the tree
 set hold_margin 0.03

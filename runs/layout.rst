@@ -192,8 +192,9 @@ tapers, where a net lands on a via or leaves a pin's access area; 91 of the 108 
 0.5 um long or less, and the longest is 10.2 um. In so-4 it found 122 segments on
 64 of 1,422 nets, 95.7 um in all of 259.2 mm of such wire. A trial with double-cut
 vias named in the rule (ck-1, from the clock tree on) left the same picture, 122
-segments on 64 nets, so the rule stayed as it was. The item is open in
-``signoff/pending``.
+segments on 64 nets, so the rule stayed as it was. Holding these nets to Metal3
+and Metal4 left 5 segments on 4 nets (``runs/clock_wires.rst``). The item is open
+in ``signoff/pending``.
 
 mu-1: a BIST fault run, not kept
 --------------------------------

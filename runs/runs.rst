@@ -28,6 +28,8 @@ so-4    34b47ca   sign-off             +0.532      0.000      +0.028      2,478 
 ck-1    34b47ca+  GDS                  +0.525      0.000      +0.087      2,478     0      double-cut vias in the rule      layout.rst
 so-5    06aff23   sign-off             +0.532      0.000      +0.028      2,478     0      die 5.142 mm2                    layout.rst
 mu-1    06aff23+  bench and mutants    -           -          -           -         -      -                                layout.rst
+ck-2    05c4abe+  finish               +0.589      0.000      +0.085      2,475     0      clock rule on Metal3-Metal4      clock_wires.rst
+ck-3    05c4abe+  finish               +0.162      0.000      +0.077      3,470     0      clock layers Metal3-Metal4       clock_wires.rst
 so-6    5b9526a   sign-off (OPEN)      +0.532      0.000      +0.028      2,478     0      die 5.142 mm2                    layout.rst
 ======  ========  ===================  ==========  =========  ==========  ========  =====  ===============================  ====================================
 
