@@ -14,7 +14,7 @@ NETLIST := $(SYNTH_DIR)/$(TOP).v
 FLOW_ENV := FLOW_DIR=$(FLOW_DIR) NETLIST=$(NETLIST)
 
 .PHONY: synth cell-count floorplan gpl place pictures check-floorplan check-floorplan-fails equivalence early function cases scan-shift scan-shift-fails four-state four-state-fails ci clean \
-    cts grt route final gds routed-picture clock-wires clock-wires-fails views handoff signoff coverage
+    cts grt route eco final gds routed-picture clock-wires clock-wires-fails views handoff signoff coverage
 .DELETE_ON_ERROR:
 
 # Stage inputs by content
@@ -138,6 +138,8 @@ $(FLOW_DIR)/olenek_rf_placed.png: $(FLOW_DIR)/7_place.odb $(FLOW_DIR)/pictures.i
 STAGE_INPUTS_8_cts := flow/cts.tcl $(ROUTE_SETTINGS)
 STAGE_INPUTS_9_grt := flow/global_route.tcl $(ROUTE_SETTINGS)
 STAGE_INPUTS_10_route := flow/detail_route.tcl $(ROUTE_SETTINGS)
+ECO_EDITS ?= flow/eco_edits.tcl
+STAGE_INPUTS_11_eco := flow/eco.tcl $(ECO_EDITS) flow/clock_network.tcl flow/route_settings.tcl $(STAGE_SETTINGS) $(SDC)
 STAGE_INPUTS_final := flow/finish.tcl $(ROUTE_SETTINGS)
 STAGE_INPUTS_gds := scripts/merge_gds.py
 STAGE_INPUTS_views := flow/views.tcl flow/views_corner.tcl constraints/views.sdc $(ROUTE_SETTINGS)
@@ -145,6 +147,7 @@ STAGE_INPUTS_views := flow/views.tcl flow/views_corner.tcl constraints/views.sdc
 cts: $(FLOW_DIR)/8_cts.odb
 grt: $(FLOW_DIR)/9_grt.odb
 route: $(FLOW_DIR)/10_route.odb
+eco: $(FLOW_DIR)/11_eco.odb
 final: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
 
@@ -160,8 +163,14 @@ $(FLOW_DIR)/10_route.odb: $(FLOW_DIR)/9_grt.odb $(FLOW_DIR)/10_route.inputs
 	$(FLOW_ENV) $(LAYOUT) flow/detail_route.tcl > $(FLOW_DIR)/10_route.log 2>&1 || { tail -20 $(FLOW_DIR)/10_route.log; exit 1; }
 	grep -E "^detailed route" $(FLOW_DIR)/10_route.log
 
+# Repairs on extracted wires and the hand edits of ECO_EDITS, then fill. A trial edit
+# list goes in with ECO_EDITS=FILE and a FLOW_DIR of its own.
+$(FLOW_DIR)/11_eco.odb: $(FLOW_DIR)/10_route.odb $(FLOW_DIR)/11_eco.inputs
+	$(FLOW_ENV) ECO_EDITS=$(ECO_EDITS) $(LAYOUT) flow/eco.tcl > $(FLOW_DIR)/11_eco.log 2>&1 || { tail -20 $(FLOW_DIR)/11_eco.log; exit 1; }
+	grep -E "^eco" $(FLOW_DIR)/11_eco.log
+
 # The final database, DEF, netlist and SPEF, written together
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/10_route.odb $(FLOW_DIR)/final.inputs
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/11_eco.odb $(FLOW_DIR)/final.inputs
 	$(FLOW_ENV) $(LAYOUT) flow/finish.tcl > $(FLOW_DIR)/final.log 2>&1 || { tail -20 $(FLOW_DIR)/final.log; exit 1; }
 	grep -E "^finish" $(FLOW_DIR)/final.log
 $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/final.spef: $(FLOW_DIR)/final.odb ;

@@ -1,16 +1,11 @@
-# Fill, supply connections, final views, timing on extracted wires
+# Final views, timing on extracted wires
 source flow/settings.tcl
 source flow/route_settings.tcl
 
 define_corners slow fast
 foreach lib $slow_libs { read_liberty -corner slow $lib }
 foreach lib $fast_libs { read_liberty -corner fast $lib }
-read_db $build_dir/10_route.odb
-
-# Fill
-# Only true fill cells: the kit's decap cells next to routed Metal1 break its M1.b rule.
-filler_placement $fill_cells
-global_connect
+read_db $build_dir/11_eco.odb
 check_placement
 
 # The views are written before extraction, which drops the router's patches.

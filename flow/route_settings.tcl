@@ -28,5 +28,10 @@ set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_diode sg13g2_antennanp
 set antenna_margin 30
 
+# ECO on the routed database
+# Only misses on extracted wires are repaired, so a clean database passes unchanged.
+set eco_setup_margin 0.0
+set eco_hold_margin 0.0
+
 # Detailed route and finish
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

@@ -29,6 +29,8 @@ ck-1    34b47ca+  GDS                  +0.525      0.000      +0.087      2,478 
 so-5    06aff23   sign-off             +0.532      0.000      +0.028      2,478     0      die 5.142 mm2                    layout.rst
 mu-1    06aff23+  bench and mutants    -           -          -           -         -      -                                layout.rst
 so-6    5b9526a   sign-off (OPEN)      +0.532      0.000      +0.028      2,478     0      die 5.142 mm2                    layout.rst
+eco-1   05c4abe+  ECO stage, GDS       +0.525      0.000      +0.087      2,478     0      nothing to fix, fill only        eco.rst
+eco-2   05c4abe+  ECO trial, finish    +0.525      0.000      +0.134      -         0      1,573 hold cells, 1 resize       eco.rst
 ======  ========  ===================  ==========  =========  ==========  ========  =====  ===============================  ====================================
 
 (*) synthesis's own estimate of the layout, not a placed figure.

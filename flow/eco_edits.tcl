@@ -1,0 +1,8 @@
+# Hand edits for the ECO stage, made before its timing repairs
+#
+# One edit a line, applied in order:
+#   resize INSTANCE CELL         another cell of the same function
+#   buffer NET CELL [LOAD ...]   a buffer after the driver, or before the given load pins
+#   reroute NET                  wires destroyed and routed again, such as a clock net
+# Edited cells are kept out of the repairs, so that these do not undo them.
+set eco_edits {}
