@@ -31,6 +31,8 @@ mu-1    06aff23+  bench and mutants    -           -          -           -     
 ck-2    05c4abe+  finish               +0.589      0.000      +0.085      2,475     0      clock rule on Metal3-Metal4      clock_wires.rst
 ck-3    05c4abe+  finish               +0.162      0.000      +0.077      3,470     0      clock layers Metal3-Metal4       clock_wires.rst
 so-6    5b9526a   sign-off (OPEN)      +0.532      0.000      +0.028      2,478     0      die 5.142 mm2                    layout.rst
+eco-1   05c4abe+  ECO stage, GDS       +0.525      0.000      +0.087      2,478     0      nothing to fix, fill only        eco.rst
+eco-2   05c4abe+  ECO trial, finish    +0.525      0.000      +0.134      -         0      1,573 hold cells, 1 resize       eco.rst
 ======  ========  ===================  ==========  =========  ==========  ========  =====  ===============================  ====================================
 
 (*) synthesis's own estimate of the layout, not a placed figure.
