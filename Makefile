@@ -275,7 +275,7 @@ four-state-fails:
 	SIMULATOR="$(SIMULATOR)" sh scripts/four_state.sh --bad input; test $$? -eq 1
 
 # The testbench on a netlist from an unknown start: the sustained workload and the
-# memory BIST, results in build/checks/gate_sim. Nothing here starts the layout flow,
+# memory BIST, clean and with stuck cells, results in build/checks/gate_sim. Nothing here starts the layout flow,
 # and a missing netlist fails.
 GATE_NETLIST ?= $(FLOW_DIR)/final.v
 .PHONY: gate-sim gate-sim-fails four-state-gate four-state-gate-fails

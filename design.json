@@ -62,6 +62,7 @@
       "+test=reset_core",
       "+test=reset_apb",
       "+test=mbist",
+      "+test=mbist_fault +stuck_banks=8421",
       "+test=queues",
       "+test=clusters",
       "+test=numbers"

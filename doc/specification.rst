@@ -585,6 +585,32 @@ initialization rewrites every word before the next frame can start. ``bist_start
 static mode pin, and the testbench raises it with events in flight only in one
 directed case.
 
+The fail path is tested with a bank model that holds one cell stuck in each bank
+that a run names. The model (``tb/sram_2p_fault.sv``) wraps the kit's behavioural
+core unchanged and finds its bank number in its own instance path, so the testbench
+never reaches into the design. Without ``+stuck_banks`` it passes every read through
+as the kit's model does. In bank N the stuck cell is at address ``stuck_addr`` + 16N
+(default ``3c``) and bit ``stuck_bit`` + 3N modulo 32 (default 7), and it reads as
+N modulo 2, so every faulty bank fails on its own cell and both stuck values are
+seen. A plain read shows the stuck bit, while a write with read returns the written
+data, as the macro does. The testbench runs these cases for the BIST:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Run
+     - Checks
+   * - ``+test=mbist``
+     - every macro passes, ``BIST_FAIL`` reads 0, the initialization follows,
+       ``bist_en`` rising with events in flight
+   * - ``+test=mbist_fault +stuck_banks=8421``
+     - banks 0, 5, 10 and 15 hold a stuck cell, ``bist_done`` still rises,
+       ``bist_fail`` and ``STATUS`` bit 3 are set, and each ``BIST_FAIL`` bit
+       equals the bank's entry in the mask
+
+The same model serves the gate-level runs.
+
 Unit interfaces
 ===============
 

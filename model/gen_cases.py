@@ -206,8 +206,8 @@ class Case:
         self.registers.reset()
         self.ops.append(ApbReset(cycles))
 
-    def bist(self):
-        self.ops.append(Bist(0))
+    def bist(self, fail=0):
+        self.ops.append(Bist(fail))
 
     def bist_enable(self, value):
         self.ops.append(BistEnable(value))
@@ -975,6 +975,19 @@ def case_mbist():
     return case
 
 
+def case_mbist_fault():
+    """A BIST that fails, for runs whose macro model has stuck cells.
+
+    The testbench checks the fail bits against the banks that the run names.
+    The stuck cells stay after the BIST, so no event follows it.
+    """
+    case = Case("mbist_fault", seed=61)
+    case.idle()
+    case.bist(fail=1)
+    case.wait()
+    return case
+
+
 # Bank queues
 
 def congested_bank(offsets, bank):
@@ -1154,6 +1167,7 @@ CASES = {
     "reset_core": case_reset_core,
     "reset_apb": case_reset_apb,
     "mbist": case_mbist,
+    "mbist_fault": case_mbist_fault,
     "queues": case_queues,
     "clusters": case_clusters,
     "numbers": case_numbers,

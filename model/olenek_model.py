@@ -797,6 +797,7 @@ class Model:
         self.result = Result()
         self.bist_en = 0
         self.bist_ran = False
+        self.bist_failed = False
         self.snapshot = None
         self.uncertain = set()
         self.reset_release = None
@@ -894,6 +895,8 @@ class Model:
             if addr == ADDR_SNAP:
                 raise CaseError("read of the write-only SNAP register")
             if addr == ADDR_BIST_FAIL:
+                if self.bist_failed:
+                    raise CaseError("the fail bits of a failing BIST depend on the run's faulty banks")
                 return 0, False
             index = (addr - ADDR_COUNT) // 4
             if self.snapshot is None:
@@ -962,9 +965,8 @@ class Model:
                 self.snapshot = None
                 self._config_access()
             elif isinstance(op, Bist):
-                if op.fail:
-                    raise CaseError("the model expects every macro to pass")
                 self._require_idle("BIST")
+                self.bist_failed = bool(op.fail)
                 core.ready = False
                 core.hold_banks()
                 core.initialize_banks()

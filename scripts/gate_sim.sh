@@ -1,5 +1,5 @@
 #!/bin/sh
-# Testbench runs on a netlist in four states: the sustained workload and the memory BIST.
+# Testbench runs on a netlist in four states: the sustained workload and the memory BIST, passing and with stuck cells.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -76,10 +76,10 @@ if [ "$bad" -eq 1 ]; then
   netlist=$out/$name.v
 fi
 
-# Netlist, the kit's cell and macro models, then the testbench
+# Netlist, the kit's cell models, the bank model around the kit's core, then the testbench
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 srams=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-for file in "$netlist" "$srams/RM_IHPSG13_2P_256x32_c2_bm_bist.v" "$srams/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
+for file in "$netlist" tb/sram_2p_fault.sv "$srams/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
     "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" tb/olenek_rf_tb.sv; do
   if [ ! -f "$file" ]; then
     echo "gate-sim: missing $file" >&2
@@ -92,15 +92,21 @@ done > "$out/files.f"
 # The bench itself fails a latency other than 64 cycles and a BIST fail bit, but only
 # prints the spacing of events, so the figures are compared here as well.
 status=0
-for run in workload mbist; do
+for run in workload mbist mbist_fault; do
+  plusargs=+test=$run
   case $run in
     workload) figures="cycles_per_event=32 latency_min_cycles=64 latency_max_cycles=64" ;;
     mbist) figures="mbist_macros_passed=16" ;;
+    mbist_fault)
+      # the banks with stuck cells, which the bench expects in BIST_FAIL
+      plusargs="+test=$run +stuck_banks=8421"
+      figures=""
+      ;;
   esac
 
   start=$(date +%s)
   # shellcheck disable=SC2086
-  $SIMULATOR -f "$out/files.f" --top olenek_rf_tb "+test=$run" +period_ns=7.142 > "$out/$run.log" 2>&1
+  $SIMULATOR -f "$out/files.f" --top olenek_rf_tb $plusargs +period_ns=7.142 > "$out/$run.log" 2>&1
   exit_code=$?
   seconds=$(( $(date +%s) - start ))
 

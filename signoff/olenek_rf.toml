@@ -18,8 +18,10 @@ sdc = ["constraints/bist.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# The bank model is the kit's behavioural core, with stuck cells for the BIST fault run.
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/sram_2p_fault.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -78,9 +80,10 @@ reason = "counter snapshot loaded on the request and read only after the acknowl
 [power]
 workload = "test=workload"
 # the back-to-back events alone, from the first trigger word to the last hit word,
-# so the configuration at the start and the idle end don't dilute the peak
-from_ns = 4200
-to_ns = 12600
+# so the configuration at the start and the idle end don't dilute the peak.
+# The testbench prints both ends as figures.
+from_ns = "burst_start_ns"
+to_ns = "burst_end_ns"
 sources.VDD = [["TopMetal2", 674.08, 15.0], ["TopMetal2", 674.08, 1837.77], ["TopMetal2", 2062.30, 15.0], ["TopMetal2", 2062.30, 1837.77]]
 sources.VSS = [["TopMetal2", 714.08, 15.0], ["TopMetal2", 714.08, 1837.77], ["TopMetal2", 2102.30, 15.0], ["TopMetal2", 2102.30, 1837.77]]
 

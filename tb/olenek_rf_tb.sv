@@ -98,6 +98,7 @@ module olenek_rf_tb;
   string test_name = "";
   string case_dir = "tests/cases";
   real period_ns = 7.142;
+  logic [15:0] stuck_banks = '0;
 
   // case data
   logic [191:0] stim [STIM_DEPTH];
@@ -116,8 +117,11 @@ module olenek_rf_tb;
   bit stream_ready = 1'b0;
   int edge_count = 0;
   int eoe_edges [$];
+  realtime eoe_times [$];
   bit eoe_accepted [$];
   int accepted_word_edges [$];
+  realtime accepted_word_times [$];
+  realtime accepted_eoe_times [$];
   int word_index = 0;
   int received_count = 0;
   int latency_count = 0;
@@ -212,6 +216,11 @@ module olenek_rf_tb;
       spacing = (span + best_count - 2) / (best_count - 1);
       $display("NOTE sustained run of %0d accepted events over %0d cycles", best_count, span);
       $display("FIGURE cycles_per_event %0d", spacing);
+
+      // These two ends give the power window. From the first trigger word out to
+      // the last hit word in, every stage of the pipeline is busy.
+      $display("FIGURE burst_start_ns %0d", $rtoi(accepted_word_times[best_first]));
+      $display("FIGURE burst_end_ns %0d", $rtoi(accepted_eoe_times[best_first + best_count - 1]));
     end
   endtask
 
@@ -248,6 +257,7 @@ module olenek_rf_tb;
       report_error($sformatf("no trigger word for the hit_eoe at clk edge %0d", eoe_edges[0]));
     end
     void'(eoe_edges.pop_front());
+    void'(eoe_times.pop_front());
     void'(eoe_accepted.pop_front());
     word_index = word_index + 1;
   endfunction
@@ -288,8 +298,11 @@ module olenek_rf_tb;
     end
     if (eoe_accepted[0] && word[51] === 1'b0) begin
       accepted_word_edges.push_back(edge_count);
+      accepted_word_times.push_back($realtime);
+      accepted_eoe_times.push_back(eoe_times[0]);
     end
     void'(eoe_edges.pop_front());
+    void'(eoe_times.pop_front());
     void'(eoe_accepted.pop_front());
 
     if (word_index >= expected_count) begin
@@ -383,6 +396,7 @@ module olenek_rf_tb;
       end
       if (hit_eoe) begin
         eoe_edges.push_back(edge_count);
+        eoe_times.push_back($realtime);
         eoe_accepted.push_back(frame_open && frame_word == 31);
         frame_open = 1'b0;
       end
@@ -414,6 +428,7 @@ module olenek_rf_tb;
     end
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("case_dir=%s", case_dir));
+    void'($value$plusargs("stuck_banks=%h", stuck_banks));
     stim_file = {case_dir, "/", test_name, ".stim"};
     exp_file = {case_dir, "/", test_name, ".exp"};
     $display("RUN %s", test_name);
@@ -596,6 +611,7 @@ module olenek_rf_tb;
 
     // events in flight are lost with the reset
     eoe_edges.delete();
+    eoe_times.delete();
     eoe_accepted.delete();
     rst_n = 1'b0;
     repeat (cycles) @(negedge clk);
@@ -656,6 +672,9 @@ module olenek_rf_tb;
       end
     end
     $display("NOTE BIST done after %0d cycles", cycles + 4);
+    if (expected_fail !== (stuck_banks != '0)) begin
+      report_error($sformatf("the case expects bist_fail %b, but +stuck_banks names %04h", expected_fail, stuck_banks));
+    end
     if (bist_fail !== expected_fail) begin
       report_error($sformatf("bist_fail is %b, expected %b", bist_fail, expected_fail));
     end
@@ -676,6 +695,14 @@ module olenek_rf_tb;
       end
       if (fail_bits[15:0] != '0) begin
         $display("NOTE BIST fail bits %04h", fail_bits[15:0]);
+      end
+
+      // each bank on its own, so that a clean bank reading 1 or a faulty one reading 0 shows
+      for (int bank = 0; bank < 16; bank++) begin
+        if (fail_bits[bank] !== stuck_banks[bank]) begin
+          report_error($sformatf("BIST_FAIL bit %0d is %b, but bank %0d %s", bank, fail_bits[bank], bank,
+                                 stuck_banks[bank] ? "has a stuck cell" : "is clean"));
+        end
       end
     end
     apb_read(ADDR_STATUS, status, error);
