@@ -33,6 +33,7 @@ ck-3    05c4abe+  finish               +0.162      0.000      +0.077      3,470 
 so-6    5b9526a   sign-off (OPEN)      +0.532      0.000      +0.028      2,478     0      die 5.142 mm2                    layout.rst
 eco-1   05c4abe+  ECO stage, GDS       +0.525      0.000      +0.087      2,478     0      nothing to fix, fill only        eco.rst
 eco-2   05c4abe+  ECO trial, finish    +0.525      0.000      +0.134      -         0      1,573 hold cells, 1 resize       eco.rst
+bf-1    05c4abe+  bench and mutants    -           -          -           -         -      -                                bist_fault.rst
 ======  ========  ===================  ==========  =========  ==========  ========  =====  ===============================  ====================================
 
 (*) synthesis's own estimate of the layout, not a placed figure.
