@@ -135,7 +135,7 @@ $(FLOW_DIR)/olenek_rf_placed.png: $(FLOW_DIR)/7_place.odb $(FLOW_DIR)/pictures.i
 	$(FLOW_ENV) $(PICTURE) flow/pictures.tcl > $(FLOW_DIR)/pictures.log 2>&1 || { tail -20 $(FLOW_DIR)/pictures.log; exit 1; }
 
 # Stages after placement
-STAGE_INPUTS_8_cts := flow/cts.tcl $(ROUTE_SETTINGS)
+STAGE_INPUTS_8_cts := flow/cts.tcl flow/clock_trunk.tcl flow/clock_network.tcl flow/route_settings.tcl $(ROUTE_SETTINGS)
 STAGE_INPUTS_9_grt := flow/global_route.tcl $(ROUTE_SETTINGS)
 STAGE_INPUTS_10_route := flow/detail_route.tcl $(ROUTE_SETTINGS)
 STAGE_INPUTS_final := flow/finish.tcl $(ROUTE_SETTINGS)
@@ -177,6 +177,17 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def $(FLOW_DIR)/gds.inputs
 routed-picture: $(FLOW_DIR)/olenek_rf_routed.png
 $(FLOW_DIR)/olenek_rf_routed.png: $(FLOW_DIR)/final.def flow/route_picture.tcl
 	$(FLOW_ENV) $(PICTURE) flow/route_picture.tcl > $(FLOW_DIR)/route_picture.log 2>&1 || { tail -20 $(FLOW_DIR)/route_picture.log; exit 1; }
+
+# Clock figures of a stage (levels, insertion, skew, nets above the leaf level, hold
+# cells, clock power), on the stage's SPEF where it has one. It builds no stage, so a
+# missing database fails it.
+CLOCK_STAGE ?= final
+.PHONY: clock-report
+clock-report:
+	mkdir -p build/checks
+	$(FLOW_ENV) STAGE=$(CLOCK_STAGE) $(LAYOUT) flow/clock_report.tcl > build/checks/clock_report.log 2>&1 \
+	    || { tail -20 build/checks/clock_report.log; exit 1; }
+	grep "^clock report" build/checks/clock_report.log | tee build/checks/clock_report.txt
 
 # Clock nets above the leaf level at double width and spacing, measured on the routed DEF.
 # Without the rule of one net the check must find more faults on that net.

@@ -709,6 +709,61 @@ Clock nets above the leaf level are routed at double width and double spacing,
 because the product's reliability rule covers signal electromigration that the
 flow does not check.
 
+The upper levels of the clock trees are designed from the floorplan. ``clk`` enters
+at the south end of the column gap, and its port buffer drives a root buffer in the
+gap at the middle of the array. The root drives a spine buffer in the gap at each
+channel, a chain to the south strip and the inverter of the falling-edge registers.
+Each spine drives chains of equal length to the branch buffers of its channel, of
+the strips beside the channel and of the macros, so that every branch buffer is five
+buffers (``sg13g2_buf_16``) from the port buffer and no step is longer than 1,100 um.
+The macros of each channel and column hang on their branch buffer directly, which
+gives them their clock advance. ``pclk`` has one branch buffer at the middle of its
+sinks. While the tree is built, each branch net stands in for its port clock, so
+that the tree builder builds and balances the leaf levels below it, clock gates
+included. The branch points are found by query and are, on the current floorplan:
+
+.. list-table:: Branch points of ``clk`` and ``pclk``
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Branch
+     - Fed from
+     - Sinks
+     - Buffer at (um)
+   * - channel A, B, C, D
+     - spine of the channel
+     - 462, 531, 524, 508
+     - 1388 (gap), at the channel
+   * - west strip beside channel A, B, C, D
+     - spine of the channel
+     - 292, 662, 372, 544
+     - 396, 282, 218, 304, at the channel
+   * - east strip beside channel A, B, C, D
+     - spine of the channel
+     - 179, 267, 345, 497
+     - 2247, 2267, 2414, 2330, at the channel
+   * - macros of a channel, west and east column
+     - spine of the channel
+     - 8 clock pins each
+     - 987 and 1789, at the channel
+   * - south strip
+     - root
+     - 69
+     - 1429, 42
+   * - falling-edge registers (inverter)
+     - root
+     - 816
+     - 1388, 951
+   * - ``pclk``
+     - port buffer
+     - 102
+     - 607, 538
+
+A clock gate counts as one sink of its branch. The channels lie at y = 1614, 1172,
+730 and 288 um. ``clock_structure stock`` in ``flow/route_settings.tcl`` gives the
+tree builder's own tree from the ports instead, which has half the register skew
+and less clock power but needs more hold cells (``runs/clock_structure.rst``).
+
 Hold and clock skew at the macros
 =================================
 

@@ -57,6 +57,18 @@ proc clock_arrival {pin scene {clock clk}} {
     expr {($early + $late) / 2.0}
 }
 
+# Clock latency at a register or macro clock pin, from the rising edge at the port or,
+# behind the inverter of the falling-edge registers, from the falling edge
+proc clock_insertion {pin scene clock} {
+    with_output_to_variable text { report_arrival -scene $scene -digits 4 $pin }
+    foreach {edge offset} [list {\^} 0.0 v [expr {[get_property [get_clocks $clock] period] / 2.0}]] {
+        if {[regexp "\\($clock $edge\\) r (-?\[0-9.\]*\[0-9\]):(-?\[0-9.\]*\[0-9\])" $text -> early late]} {
+            return [expr {($early + $late) / 2.0 - $offset}]
+        }
+    }
+    error "no clock arrival of $clock at [get_full_name $pin]"
+}
+
 # How far each macro's B_CLK is ahead of the mean arrival at the registers of its
 # own bank, as a dict of macro name and advance in ns
 proc macro_clock_advance {macros scene} {
@@ -79,4 +91,68 @@ proc macro_clock_advance {macros scene} {
         dict set advances $name [expr {$mean - [clock_arrival [get_pins $name/B_CLK] $scene]}]
     }
     return $advances
+}
+
+# Register and macro clock pins of a clock, as a dict of pin name and level, the level
+# being the count of buffers, inverters and clock gates between the port and the pin
+proc clock_sinks_by_level {port} {
+    set block [ord::get_db_block]
+    set term [$block findBTerm $port]
+    if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+        error "clock port $port has no net"
+    }
+    set sinks [dict create]
+    set pending [list [list [$term getNet] 0]]
+    while {[llength $pending]} {
+        lassign [lindex $pending 0] net level
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            set cell [$master getName]
+            set pin [[$iterm getMTerm] getName]
+            if {[string match sg13g2_buf_* $cell] || [string match sg13g2_inv_* $cell] ||
+                ([string match sg13g2_*lgcp_* $cell] && $pin eq "CLK")} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend pending [list [$output getNet] [expr {$level + 1}]]
+                    }
+                }
+            } elseif {[$iterm isClocked] || ([$master isBlock] && [string match *CLK $pin])} {
+                dict set sinks [get_full_name [sta::db_to_sta_pin $iterm]] $level
+            }
+        }
+    }
+    return $sinks
+}
+
+# Register clock pins below a net, through buffers, inverters and clock gates
+proc clock_registers_below {net} {
+    set registers {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set cell [[$inst getMaster] getName]
+            if {[string match sg13g2_buf_* $cell] || [string match sg13g2_inv_* $cell] ||
+                ([string match sg13g2_*lgcp_* $cell] && [[$iterm getMTerm] getName] eq "CLK")} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend pending [$output getNet]
+                    }
+                }
+            } elseif {[$iterm isClocked]} {
+                lappend registers [sta::db_to_sta_pin $iterm]
+            }
+        }
+    }
+    return $registers
 }

@@ -1,4 +1,4 @@
-# Clock tree figures of a stage: slew at the clock pins, skew, macro clock advance
+# Clock figures of a stage, per clock and corner
 source flow/settings.tcl
 source flow/route_settings.tcl
 source flow/clock_network.tcl
@@ -13,64 +13,104 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
-if {[info exists ::env(ROUTED)]} {
-    extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-    write_spef $build_dir/${stage}_clock.spef
-    read_spef $build_dir/${stage}_clock.spef
-} elseif {[info exists ::env(GLOBAL_ROUTED)]} {
-    estimate_parasitics -global_routing
+
+# Extracted wires where the stage has its SPEF, placement estimates before routing
+set spef $build_dir/$stage.spef
+if {[file exists $spef]} {
+    read_spef $spef
+    set wires "extracted ($spef)"
 } else {
     estimate_parasitics -placement
+    set wires "placement estimates"
+}
+puts "clock report $stage: wires from $wires"
+
+proc spread {values} {
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    list $low $high [expr {$high - $low}]
 }
 
-# Slew at every register and macro clock pin
-set clock_pins [get_pins -of_objects [get_cells -filter "is_sequential == 1 || is_macro == 1" *] -filter "is_clock == 1"]
-if {![llength $clock_pins]} {
-    error "no clock pins found"
-}
-foreach corner {typical slow} {
-    set worst 0.0
-    set worst_pin ""
-    foreach pin $clock_pins {
-        with_output_to_variable text { report_slews -scenes $corner -digits 4 $pin }
-        set slew [tcl::mathfunc::max {*}[regexp -all -inline {[0-9]+\.[0-9]+} [lrange $text 1 end]]]
-        if {$slew > $worst} {
-            set worst $slew
-            set worst_pin [get_full_name $pin]
+set hold_cells [llength [get_cells -quiet hold*]]
+foreach clock {clk pclk} {
+    set sinks [clock_sinks_by_level $clock]
+    if {![dict size $sinks]} {
+        error "no sinks found on $clock"
+    }
+    set nets [llength [clock_nets_above_leaf $clock]]
+
+    # Levels: cells of the clock network between the port and a sink
+    set register_levels {}
+    set macro_levels {}
+    set register_pins {}
+    set macro_pins {}
+    dict for {name level} $sinks {
+        set pin [get_pins $name]
+        if {[get_property [get_cells -of_objects $pin] ref_name] eq $sram_master} {
+            lappend macro_levels $level
+            lappend macro_pins $pin
+        } else {
+            lappend register_levels $level
+            lappend register_pins $pin
         }
     }
-    puts [format "clock %s %s: largest clock pin slew %.0f ps at %s" $stage $corner [expr {1000.0 * $worst}] $worst_pin]
-}
+    lassign [spread $register_levels] low high
+    set line [format "clock report %s %s: %d registers at %d to %d levels" $stage $clock [llength $register_pins] $low $high]
+    if {[llength $macro_pins]} {
+        lassign [spread $macro_levels] macro_low macro_high
+        append line [format ", %d macro clock pins at %d to %d levels" [llength $macro_pins] $macro_low $macro_high]
+    }
+    puts "$line, $nets nets above the leaf level"
 
-# Spread of the arrivals at the registers, clock gates and macros left out. The timer's
-# own skew report also counts the clock gates, which the tree feeds early on purpose.
-set registers [get_cells -filter "is_sequential == 1 && is_macro == 0" *]
-set registers [lmap cell $registers { expr {[string match *lgcp* [get_property $cell ref_name]] ? [continue] : $cell} }]
-foreach clock {clk pclk} {
+    # Insertion and skew at the registers and at the macros
     foreach corner {slow fast} {
-        set times {}
-        foreach pin [get_pins -of_objects $registers -filter "is_clock == 1"] {
-            if {![catch { clock_arrival $pin $corner $clock } time]} {
-                lappend times $time
-            }
+        lassign [spread [lmap pin $register_pins { clock_insertion $pin $corner $clock }]] low high skew
+        set line [format "clock report %s %s %s: insertion at the registers %.3f to %.3f ns, skew %.3f ns" \
+            $stage $clock $corner $low $high $skew]
+        if {[llength $macro_pins]} {
+            lassign [spread [lmap pin $macro_pins { clock_insertion $pin $corner $clock }]] low high skew
+            append line [format ", at the macros %.3f to %.3f ns, skew %.3f ns" $low $high $skew]
         }
-        if {![llength $times]} {
-            error "no register arrivals found for $clock"
-        }
-        set low [tcl::mathfunc::min {*}$times]
-        set high [tcl::mathfunc::max {*}$times]
-        puts [format "clock %s %s %s: %d registers, arrival %.3f to %.3f ns, spread %.3f ns" $stage $clock $corner \
-            [llength $times] $low $high [expr {$high - $low}]]
+        puts $line
     }
 }
 
 # Macro clock advance over the registers of its own bank
 set macros [get_cells -filter "ref_name == $sram_master" *]
 foreach corner {slow fast} {
-    set advances [macro_clock_advance $macros $corner]
-    dict for {name advance} $advances {
-        puts [format "clock %s %s: %-26s clock %.3f ns ahead of its bank registers" $stage $corner $name $advance]
-    }
-    puts [format "clock %s %s: macro clock advance %.3f to %.3f ns" $stage $corner \
-        [tcl::mathfunc::min {*}[dict values $advances]] [tcl::mathfunc::max {*}[dict values $advances]]]
+    set advances [dict values [macro_clock_advance $macros $corner]]
+    puts [format "clock report %s %s: macro clock advance %.3f to %.3f ns" $stage $corner \
+        [tcl::mathfunc::min {*}$advances] [tcl::mathfunc::max {*}$advances]]
 }
+
+# Largest slew at a clock pin
+set clock_pins [get_pins -of_objects [get_cells -filter "is_sequential == 1 || is_macro == 1" *] -filter "is_clock == 1"]
+foreach corner {slow typical} {
+    set worst 0.0
+    foreach pin $clock_pins {
+        with_output_to_variable text { report_slews -scenes $corner -digits 4 $pin }
+        set values [regexp -all -inline {[0-9]+\.[0-9]+} [lrange $text 1 end]]
+        if {![llength $values]} {
+            error "no slew reported at [get_full_name $pin]"
+        }
+        set slew [tcl::mathfunc::max {*}$values]
+        if {$slew > $worst} {
+            set worst $slew
+            set worst_pin [get_full_name $pin]
+        }
+    }
+    puts [format "clock report %s %s: largest clock pin slew %.3f ns at %s" $stage $corner $worst $worst_pin]
+}
+
+# Clock power at the typical corner
+# Both clocks run at their full rate with every clock gate open, and data nets keep the
+# timer's default activity, so the clock figure is an upper bound for the workload.
+with_output_to_variable text { report_power -corner typical -digits 4 }
+if {![regexp -line {^Clock\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $text -> internal switching leakage clock_total] ||
+    ![regexp -line {^Total\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $text -> internal switching leakage total]} {
+    puts $text
+    error "the power report has no Clock or Total row"
+}
+puts [format "clock report %s typical: clock network %.2f mW of %.2f mW, clocks at full rate" $stage \
+    [expr {1000.0 * $clock_total}] [expr {1000.0 * $total}]]
+puts "clock report $stage: $hold_cells hold cells"

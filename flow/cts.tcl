@@ -28,17 +28,43 @@ set_clock_latency -$macro_clock_advance $macro_clocks
 # levels deep with 7 ns of latency, against 15 levels and 2.3 ns without. The tree
 # builder's own options, among them the one that builds pin latencies as skew, come
 # from the tool settings in CTS_OPTIONS.
+#
+# With the designed structure every branch net stands in for its port clock while the
+# tree is built. Given as -clk_nets instead, the branch nets got trees, but the trees
+# behind the clock gates were not balanced against them (1.7 ns of skew).
+if {$clock_structure eq "designed"} {
+    source flow/clock_trunk.tcl
+    set periods [dict create]
+    foreach clock {clk pclk} {
+        dict set periods $clock [get_property [get_clocks $clock] period]
+    }
+    delete_clock -all
+    dict for {name clock} $::clock_tree_roots {
+        set driver [lindex [lmap iterm [[[ord::get_db_block] findNet $name] getITerms] {
+            expr {[$iterm isOutputSignal] ? $iterm : [continue]}
+        }] 0]
+        create_clock -name $name -period [dict get $periods $clock] [sta::db_to_sta_pin $driver]
+    }
+} elseif {$clock_structure ne "stock"} {
+    error "clock_structure is $clock_structure, not designed or stock"
+}
 set_max_transition $clock_max_slew -clock_path [all_clocks]
 set tree_options [expr {[info exists ::env(CTS_OPTIONS)] ? $::env(CTS_OPTIONS) : {}}]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -sink_clustering_size $sink_cluster_size -sink_clustering_max_diameter $sink_cluster_diameter \
     -apply_ndr none {*}$tree_options
 report_cts -out_file $build_dir/8_cts_tree.rpt
+if {$clock_structure eq "designed"} {
+    delete_clock -all
+}
 
 # Port budgets follow the built tree
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 estimate_parasitics -placement
+if {$clock_structure eq "designed"} {
+    balance_branches [lmap name [dict keys $::clock_tree_roots] { expr {[string match clk_* $name] ? $name : [continue]} }]
+}
 
 # The advance must be in the tree, since a tree builder may also ignore pin latencies.
 set advances [macro_clock_advance $macros slow]

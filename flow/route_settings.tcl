@@ -17,6 +17,17 @@ set clock_max_slew 0.18
 set clock_repair_buffer sg13g2_buf_8
 set macro_clock_advance 0.5
 set clock_rule clock_double
+# designed: root, spines and branch buffers from flow/clock_trunk.tcl, leaf levels from
+# the tree builder; stock: the tree builder's own tree from the ports
+set clock_structure designed
+set clock_trunk_buffer sg13g2_buf_16
+set clock_trunk_inverter sg13g2_inv_16
+# Longest step between two trunk buffers
+set clock_trunk_span 1100.0
+# Buffers put ahead of an early branch, at most this many a branch. Balancing is off
+# (0): on trial it gained 0.04 ns of setup and cost 700 more hold cells.
+set clock_balance_buffer sg13g2_buf_4
+set clock_balance_limit 0
 
 # Repair after the tree
 set hold_margin 0.03

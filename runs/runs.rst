@@ -29,6 +29,11 @@ ck-1    34b47ca+  GDS                  +0.525      0.000      +0.087      2,478 
 so-5    06aff23   sign-off             +0.532      0.000      +0.028      2,478     0      die 5.142 mm2                    layout.rst
 mu-1    06aff23+  bench and mutants    -           -          -           -         -      -                                layout.rst
 so-6    5b9526a   sign-off (OPEN)      +0.532      0.000      +0.028      2,478     0      die 5.142 mm2                    layout.rst
+cs-1    05c4abe+  clock tree           -1.860      -1513.09   +0.030      -         -      clock branches by -clk_nets      clock_structure.rst (attempt 1)
+cs-2    05c4abe+  final database       +0.370      0.000      +0.049      1,834     0      gates on branches of their own   clock_structure.rst (attempt 2)
+cs-3    05c4abe+  final database       +0.390      0.000      +0.092      1,833     0      branch nets as clocks in CTS     clock_structure.rst (attempt 3)
+cs-4    05c4abe+  final database       +0.553      0.000      +0.057      2,372     0      cs-3, spines at every channel    clock_structure.rst (attempt 4)
+cs-5    05c4abe+  final database       +0.592      0.000      +0.079      1,992     0      cs-4, branches balanced          clock_structure.rst (attempt 5)
 ======  ========  ===================  ==========  =========  ==========  ========  =====  ===============================  ====================================
 
 (*) synthesis's own estimate of the layout, not a placed figure.
