@@ -34,6 +34,11 @@ so-6    5b9526a   sign-off (OPEN)      +0.532      0.000      +0.028      2,478 
 eco-1   05c4abe+  ECO stage, GDS       +0.525      0.000      +0.087      2,478     0      nothing to fix, fill only        eco.rst
 eco-2   05c4abe+  ECO trial, finish    +0.525      0.000      +0.134      -         0      1,573 hold cells, 1 resize       eco.rst
 bf-1    05c4abe+  bench and mutants    -           -          -           -         -      -                                bist_fault.rst
+cs-1    05c4abe+  clock tree           -1.860      -1513.09   +0.030      -         -      clock branches by -clk_nets      clock_structure.rst (attempt 1)
+cs-2    05c4abe+  final database       +0.370      0.000      +0.049      1,834     0      gates on branches of their own   clock_structure.rst (attempt 2)
+cs-3    05c4abe+  final database       +0.390      0.000      +0.092      1,833     0      branch nets as clocks in CTS     clock_structure.rst (attempt 3)
+cs-4    05c4abe+  final database       +0.553      0.000      +0.057      2,372     0      cs-3, spines at every channel    clock_structure.rst (attempt 4)
+cs-5    05c4abe+  final database       +0.592      0.000      +0.079      1,992     0      cs-4, branches balanced          clock_structure.rst (attempt 5)
 ======  ========  ===================  ==========  =========  ==========  ========  =====  ===============================  ====================================
 
 (*) synthesis's own estimate of the layout, not a placed figure.
