@@ -59,7 +59,7 @@ proc nearest_channel {y} {
 
 proc add_buffer {name x y input_net {master ""}} {
     set dbu $::dbu
-    set inst [odb::dbInst_create $::block [expr {$master eq "" ? $::trunk_master : $master}] $name]
+    set inst [odb::dbInst_create $::block [expr {$master eq "" ? $::trunk_master : $master}] ${name}_buffer]
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $input_net
@@ -272,7 +272,7 @@ proc balance_branches {names} {
     }
     set latest [tcl::mathfunc::max {*}[dict values $medians]]
     dict for {name median} $medians {
-        set branch [$::block findInst $name]
+        set branch [$::block findInst ${name}_buffer]
         set step 0.0
         set added 0
         while {$latest - $median > max(0.03, $step / 2.0) && $added < $::clock_balance_limit} {
