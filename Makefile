@@ -14,7 +14,7 @@ NETLIST := $(SYNTH_DIR)/$(TOP).v
 FLOW_ENV := FLOW_DIR=$(FLOW_DIR) NETLIST=$(NETLIST)
 
 .PHONY: synth cell-count floorplan gpl place pictures check-floorplan check-floorplan-fails equivalence early function cases scan-shift scan-shift-fails four-state four-state-fails ci clean \
-    cts grt route final gds routed-picture clock-wires clock-wires-fails views handoff signoff coverage
+    cts grt congestion-picture route final gds routed-picture clock-wires clock-wires-fails views handoff signoff coverage
 .DELETE_ON_ERROR:
 
 # Stage inputs by content
@@ -135,6 +135,7 @@ $(FLOW_DIR)/olenek_rf_placed.png: $(FLOW_DIR)/7_place.odb $(FLOW_DIR)/pictures.i
 	$(FLOW_ENV) $(PICTURE) flow/pictures.tcl > $(FLOW_DIR)/pictures.log 2>&1 || { tail -20 $(FLOW_DIR)/pictures.log; exit 1; }
 
 # Stages after placement
+ROUTE_SETTINGS := $(STAGE_SETTINGS) flow/route_settings.tcl
 STAGE_INPUTS_8_cts := flow/cts.tcl $(ROUTE_SETTINGS)
 STAGE_INPUTS_9_grt := flow/global_route.tcl $(ROUTE_SETTINGS)
 STAGE_INPUTS_10_route := flow/detail_route.tcl $(ROUTE_SETTINGS)
@@ -155,6 +156,13 @@ $(FLOW_DIR)/8_cts.odb: $(FLOW_DIR)/7_place.checked $(FLOW_DIR)/8_cts.inputs
 $(FLOW_DIR)/9_grt.odb: $(FLOW_DIR)/8_cts.odb $(FLOW_DIR)/9_grt.inputs
 	$(FLOW_ENV) $(LAYOUT) flow/global_route.tcl > $(FLOW_DIR)/9_grt.log 2>&1 || { tail -20 $(FLOW_DIR)/9_grt.log; exit 1; }
 	grep -E "^global route" $(FLOW_DIR)/9_grt.log
+
+# Gcells over the adjusted capacity after global routing, drawn on the placed design
+congestion-picture: $(FLOW_DIR)/olenek_rf_congestion.png
+$(FLOW_DIR)/olenek_rf_congestion.png: $(FLOW_DIR)/9_grt.odb scripts/congestion_picture.py
+	python3 scripts/congestion_picture.py --def $(FLOW_DIR)/7_place.def \
+	    --macro-lef $(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
+	    --report $(FLOW_DIR)/9_congestion.rpt --log $(FLOW_DIR)/9_grt.log --out $@
 
 $(FLOW_DIR)/10_route.odb: $(FLOW_DIR)/9_grt.odb $(FLOW_DIR)/10_route.inputs
 	$(FLOW_ENV) $(LAYOUT) flow/detail_route.tcl > $(FLOW_DIR)/10_route.log 2>&1 || { tail -20 $(FLOW_DIR)/10_route.log; exit 1; }

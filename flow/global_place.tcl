@@ -7,6 +7,37 @@ read_sdc constraints/func.sdc
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Channel mouths
+# Each channel lies between two macro rows that are further apart than a back-to-back
+# gap. Its east end is held to a lower density, so that the wires that leave the channel
+# for the east strip do not have to pass the densest logic as well.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+            expr {$value / double($dbu)}
+        }]
+    }
+}
+set array_east [tcl::mathfunc::max {*}[lmap box $macro_boxes { lindex $box 2 }]]
+set row_bottoms [lsort -real -decreasing -unique [lmap box $macro_boxes { lindex $box 1 }]]
+set row_tops [lsort -real -decreasing -unique [lmap box $macro_boxes { lindex $box 3 }]]
+set mouths 0
+for {set row 0} {$row < [llength $row_bottoms] - 1} {incr row} {
+    set top [expr {[lindex $row_bottoms $row] - $macro_halo}]
+    set bottom [expr {[lindex $row_tops [expr {$row + 1}]] + $macro_halo}]
+    if {$top - $bottom <= 2.0 * $back_to_back_gap} {
+        continue
+    }
+    create_blockage -region [list [expr {$array_east - $mouth_length}] $bottom [expr {$array_east + $mouth_reach}] $top] \
+        -max_density $mouth_density
+    incr mouths
+}
+puts "global place: $mouths channel mouths held to $mouth_density% density"
+
 global_placement -timing_driven -density $placement_density
 
 write_db $build_dir/5_gpl.odb

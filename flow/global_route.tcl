@@ -109,7 +109,9 @@ proc count_region_gcells {} {
 
 proc route_and_report {label file args} {
     file delete -force $file
-    with_output_to_variable text { global_route -verbose -congestion_report_file $file {*}$args }
+    with_output_to_variable text {
+        global_route -verbose -congestion_iterations $::congestion_iterations -congestion_report_file $file {*}$args
+    }
     puts $text
     if {![regexp {\nTotal\s+\d+\s+\d+\s+[\d.]+%\s+\d+ / +\d+ / +(\d+)} $text -> total]} {
         error "global route $label: the router's congestion table was not found"

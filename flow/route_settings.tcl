@@ -25,6 +25,9 @@ set hold_buffer sg13g2_dlygate4sd3_1
 
 # Global route
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# Rounds against overflow, given so that the router does not end them early on a
+# crowded die
+set congestion_iterations 100
 set antenna_diode sg13g2_antennanp
 set antenna_margin 30
 

@@ -57,6 +57,11 @@ set rail_via_columns 8
 
 # Placement
 set placement_density 0.60
+# Cell density in percent at the channel mouths on the east edge of the macro array,
+# over a length into each channel and a reach into the east strip
+set mouth_density 25
+set mouth_length 100.0
+set mouth_reach 60.0
 
 # Repair at placement
 # The Liberty limits are the edges of the delay tables (2.5 ns, and 0.3 pF for

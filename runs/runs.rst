@@ -29,6 +29,8 @@ ck-1    34b47ca+  GDS                  +0.525      0.000      +0.087      2,478 
 so-5    06aff23   sign-off             +0.532      0.000      +0.028      2,478     0      die 5.142 mm2                    layout.rst
 mu-1    06aff23+  bench and mutants    -           -          -           -         -      -                                layout.rst
 so-6    5b9526a   sign-off (OPEN)      +0.532      0.000      +0.028      2,478     0      die 5.142 mm2                    layout.rst
+g-5     05c4abe+  global route         +0.512      0.000      +0.189      1,874     -      mouths 150 um at 25%             congestion.rst
+g-13    05c4abe+  global route         +0.540      0.000      +0.275      538       -      mouths 100 um at 25%             congestion.rst
 ======  ========  ===================  ==========  =========  ==========  ========  =====  ===============================  ====================================
 
 (*) synthesis's own estimate of the layout, not a placed figure.
