@@ -39,6 +39,8 @@ cs-2    05c4abe+  final database       +0.370      0.000      +0.049      1,834 
 cs-3    05c4abe+  final database       +0.390      0.000      +0.092      1,833     0      branch nets as clocks in CTS     clock_structure.rst (attempt 3)
 cs-4    05c4abe+  final database       +0.553      0.000      +0.057      2,372     0      cs-3, spines at every channel    clock_structure.rst (attempt 4)
 cs-5    05c4abe+  final database       +0.592      0.000      +0.079      1,992     0      cs-4, branches balanced          clock_structure.rst (attempt 5)
+g-5     05c4abe+  global route         +0.512      0.000      +0.189      1,874     -      mouths 150 um at 25%             congestion.rst
+g-13    05c4abe+  global route         +0.540      0.000      +0.275      538       -      mouths 100 um at 25%             congestion.rst
 ======  ========  ===================  ==========  =========  ==========  ========  =====  ===============================  ====================================
 
 (*) synthesis's own estimate of the layout, not a placed figure.
