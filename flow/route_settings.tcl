@@ -45,8 +45,11 @@ set antenna_margin 30
 
 # ECO on the routed database
 # Only misses on extracted wires are repaired, so a clean database passes unchanged.
-set eco_setup_margin 0.0
-set eco_hold_margin 0.0
+# The flow's extraction reads setup about 0.45 ns better than the sign-off timing on
+# the paths between clock branches of the designed tree, so setup is repaired up to
+# 0.4 ns and hold up to 0.05 ns.
+set eco_setup_margin 0.4
+set eco_hold_margin 0.05
 
 # Detailed route and finish
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
