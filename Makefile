@@ -455,7 +455,7 @@ SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-floorplan check-floorplan-fails clock-wires clock-wires-fails scan-shift scan-shift-fails \
     gate-sim gate-sim-fails four-state four-state-fails four-state-gate four-state-gate-fails \
     drop-report drop-report-fails em em-fails tap-table tap-table-fails
-signoff: $(FLOW_DIR)/final.gds $(FLOW_DIR)/olenek_rf_routed.png
+signoff: $(FLOW_DIR)/final.gds $(FLOW_DIR)/olenek_rf_routed.png $(VIEWS_DIR)/views.done
 	mkdir -p build/checks
 	signoff run signoff/olenek_rf.toml --out $(SIGNOFF_DIR) -j $(THREADS) $(SIGNOFF_FLAGS); echo $$? > build/checks/signoff.status
 	@failed=0; for check in $(OWN_CHECKS); do \
