@@ -840,9 +840,11 @@ chains.
 Placement timing with ideal clocks, and so without the advance, shows the plan
 holding at the slow corner. Every falling-edge launched macro input has at least
 2.9 ns of hold slack, and the only misses are 185 of the 512 ``B_DIN`` pins, all
-merge-fed, by at most 0.31 ns. The clock tree builds an advance of 1.28 to
-1.49 ns at the slow corner, and with hold cells in front of the merge-fed pins
-every macro input keeps at least 0.17 ns of hold at the fast corner (run so-4).
+merge-fed, by at most 0.31 ns. With the macros hung on their branch buffers, the
+designed tree gives an advance of 0.85 to 1.38 ns at the slow corner and 0.37 to
+0.60 ns at the fast one, measured on the routed layout of the closing run
+(``make clock-report``), and every macro input keeps at least 0.265 ns of hold at
+the fast corner with no hold cell in front of it.
 
 Floorplan
 =========
@@ -929,7 +931,10 @@ The through-wires of one channel are the updates of the two far-column banks
 wires of event-control and BIST broadcast, so about 230 in all, well within the
 channel's tracks. The bank logic is far larger than planned (see Size), so the
 channels no longer hold all of it, and the placer puts part of it in the strips
-beside the macro columns.
+beside the macro columns. Through traffic then crowds the east end of every
+channel, where it meets the east strip, so global placement holds the last 100 um
+of each channel and the first 60 um of the east strip beside it to 25% cell
+density (``runs/congestion.rst``).
 
 .. list-table:: Pins by edge
    :header-rows: 1
