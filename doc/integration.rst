@@ -11,8 +11,9 @@ The die is 2,776.32 x 1,852.20 um (5,142,300 um2), and the core, inset by
 10.08 um and 11.34 um, is 2,756.16 x 1,829.52 um. The behaviour at the ports is
 given in the Olenek-RF interface document.
 
-The figures below come from sign-off run so-6 (commit 5b9526a) and from the
-hand-off views built from its layout, unless a figure names another run.
+The figures below come from sign-off run so-7 (commit 69e8cf0) and from the
+hand-off views built from its layout, the closing layout of the block, unless a
+figure names another run.
 
 Ports
 =====
@@ -21,8 +22,8 @@ Each interface has its own edge, placed from the data flow. Hits enter on the
 west, trigger words leave on the east, and the slow interfaces sit on the south.
 The north edge carries supply taps only. Pins on the west and east edges are
 0.72 x 0.2 um on Metal3, those on the south edge 0.2 x 0.72 um on Metal2. The
-abstract gives every pin, and the spans below are those of the so-6 layout,
-measured from the south or west end of the edge.
+abstract gives every pin, and the spans below are those of the so-7 layout,
+measured between pin centres from the south or west end of the edge.
 
 .. list-table::
    :header-rows: 1
@@ -42,8 +43,9 @@ measured from the south or west end of the edge.
      - input 2.9 ns on ``clk``
    * - Trigger
      - ``trig_word[63:0]``, ``trig_valid``
-     - east, 861.4 to 915.2 um, in bit order from the south, ``trig_valid``
-       last
+     - east, 861.4 to 915.2 um, in the text order of the port names from
+       the south (``trig_word[0]``, ``[10]`` to ``[19]``, ``[1]``, ``[20]``
+       and so on to ``[9]``), ``trig_valid`` last
      - output 3.2 ns on ``clk``
    * - APB
      - ``paddr``, ``psel``, ``penable``, ``pwrite``, ``pwdata``, ``prdata``,
@@ -168,28 +170,31 @@ are 0.05 to 0.09 ns later.
      - ``clk``, falling-edge registers, after a falling edge
      - ``pclk``
    * - slow, 1.08 V, 125 C
-     - 1.573
-     - 2.614
-     - 2.124 to 2.452
-     - 1.307 to 1.413
+     - 1.032
+     - 2.743
+     - 1.575 to 1.774
+     - 1.517 to 1.670
    * - typical, 1.2 V, 25 C
-     - 1.016
-     - 1.760
-     - 1.366 to 1.606
-     - 0.855 to 0.929
+     - 0.690
+     - 1.810
+     - 1.034 to 1.179
+     - 0.992 to 1.090
    * - fast, 1.32 V, -40 C
-     - 0.692
-     - 1.246
-     - 0.928 to 1.109
-     - 0.590 to 0.644
+     - 0.488
+     - 1.275
+     - 0.704 to 0.828
+     - 0.684 to 0.755
 
 The spread on ``clk`` is by design. The tree taps every macro clock pin ahead
 of the bank registers so that the macros get their long input hold (the
-Olenek-RF specification, Hold and clock skew at the macros). Static timing of
-the so-6 layout finds a macro clock pin as the earliest sink and a bank
-register as the latest at every corner. A top that balances its own clock to
-the block should take the latest figure and must not treat the 1.0 ns (slow)
-between the two as skew to be repaired.
+Olenek-RF specification, Hold and clock skew at the macros). In the so-7
+layout the macros hang directly on the branch buffers of the designed tree,
+which gives them an advance of 0.85 to 1.38 ns over their bank registers at the
+slow corner and 0.37 to 0.60 ns at the fast one (``make clock-report``). The
+macro clock pins are the earliest sinks and a bank register is the latest at
+both corners. A top that balances its own clock to the block should take the
+latest figure and must not treat the 1.7 ns (slow) between the two as skew to
+be repaired.
 
 There is one model for all three modes. Its arcs were written with the func
 periods and the mode pins free, so they cover func, bist and shift together.
@@ -198,13 +203,24 @@ enabled by ``scan_en``, so the insertion delay above holds in every mode. The
 bist mode runs on the func clocks, so the same arcs serve it, and in shift the
 top applies its own 40 ns clocks to them.
 
-Clock nets above the leaf level are routed at double width and double spacing,
-because the product's reliability rule covers signal electromigration that the
-flow does not check. In so-6 that rule covers 1,422 nets with 259.2 mm of wire.
-The router still narrows 122 segments on 64 of these nets to the default
-0.2 um, 95.7 um in all, on Metal4 and Metal5, where a net lands on a via or
-leaves a pin's access area. 107 of them are 0.5 um long or less and the longest
-is 9.7 um. These tapers are open in ``signoff/pending``, and ``make
+The upper levels of both trees are designed from the floorplan (the Olenek-RF
+specification, Clocks, resets and modes). ``clk`` goes from its port buffer
+through a root buffer and a spine buffer at each channel to the branch buffers,
+every one of them five ``sg13g2_buf_16`` from the port buffer, and ``pclk`` has
+one branch buffer at the middle of its sinks. The tree builder balances the
+levels below the branch buffers.
+
+Clock nets above the leaf level are routed at double width and double spacing
+on Metal3 and Metal4, because the product's reliability rule covers signal
+electromigration that the flow does not check. In so-7 that rule covers 2,045
+nets (1,996 on ``clk`` and 49 on ``pclk``) with 297.4 mm of wire. Within 2 um
+of a pin the wire narrows to reach the pin. Elsewhere the router still narrows
+11 segments on 6 of these nets to the default 0.2 um, 32.4 um in all, where a
+via or wire lands beside a fixed shape within the doubled spacing. Three of
+them are on the route from the ``clk`` port at the south die edge, and the
+rest are Metal3 pieces of gated branches 2 to 23 um from their pins, apart from
+two 0.2 um pieces farther out. Six are 0.5 um long or less and the longest is
+10.6 um. These tapers are open in ``signoff/pending``, and ``make
 clock-wires`` lists them.
 
 Resets
@@ -317,8 +333,8 @@ rail, and the grid aims at 1% per rail at the macro pins, so that the SRAMs
 still see close to their rated supply. Because the levels' drops add, the
 chip's drop budget must leave the block its 2%.
 
-The drop analysis of so-6 gives 114.8 mW for the peak workload, 27.4 mW of it
-in the macros, and 95.67 mA per rail at 1.2 V. It holds all eight taps at one
+The drop analysis of so-7 gives 125.2 mW for the peak workload, 27.5 mW of it
+in the macros, and 104.31 mA per rail at 1.2 V. It holds all eight taps at one
 voltage. The table gives each tap's current and, for the region that the tap
 feeds, the worst drop. A tap's region is the set of supply pins of its net that
 lie nearer to it than to any other tap of that net. Electromigration is given
@@ -329,7 +345,7 @@ shared over the 140 cuts, and the TopMetal1 figure is the worst strap segment
 that touches the tap. Under each south tap, rail stacks join the core's cell
 rails to the same TopMetal1 strap, and the last column gives their worst via.
 
-.. list-table:: Supply taps at the peak workload, so-6
+.. list-table:: Supply taps at the peak workload, so-7
    :header-rows: 1
    :widths: 14 13 13 13 10 10 10 17
 
@@ -342,82 +358,82 @@ rails to the same TopMetal1 strap, and the last column gives their worst via.
      - TopMetal1 strap
      - Rail stacks under the tap
    * - ``VDD_tap_1``
-     - 22.20
-     - 27.75
-     - 3.88
-     - 0.058
-     - 0.020
-     - 0.086
-     - 0.021 (Via4)
+     - 24.13
+     - 30.17
+     - 4.09
+     - 0.063
+     - 0.022
+     - 0.094
+     - 0.025 (Via4)
    * - ``VDD_tap_2``
-     - 25.77
-     - 32.21
-     - 3.98
-     - 0.070
-     - 0.023
-     - 0.072
+     - 28.17
+     - 35.22
+     - 4.92
+     - 0.076
+     - 0.025
+     - 0.079
      - none
    * - ``VDD_tap_3``
-     - 22.18
-     - 27.73
-     - 3.88
-     - 0.058
-     - 0.020
-     - 0.086
-     - 0.021 (Via4)
+     - 24.15
+     - 30.19
+     - 4.26
+     - 0.063
+     - 0.022
+     - 0.094
+     - 0.034 (Via4)
    * - ``VDD_tap_4``
-     - 25.52
-     - 31.90
-     - 3.98
-     - 0.069
-     - 0.023
-     - 0.071
+     - 27.85
+     - 34.81
+     - 4.92
+     - 0.075
+     - 0.025
+     - 0.078
      - none
    * - ``VSS_tap_1``
-     - 22.82
-     - 28.52
-     - 5.48
-     - 0.059
-     - 0.020
-     - 0.094
-     - 0.035 (Via4)
+     - 24.82
+     - 31.03
+     - 5.42
+     - 0.065
+     - 0.022
+     - 0.102
+     - 0.042 (Via4)
    * - ``VSS_tap_2``
-     - 25.24
-     - 31.56
-     - 5.08
-     - 0.068
-     - 0.023
-     - 0.092
+     - 27.60
+     - 34.50
+     - 6.34
+     - 0.075
+     - 0.025
+     - 0.101
      - none
    * - ``VSS_tap_3``
-     - 22.72
-     - 28.39
-     - 5.48
-     - 0.059
-     - 0.020
-     - 0.094
-     - 0.035 (Via4)
-   * - ``VSS_tap_4``
-     - 24.89
-     - 31.11
-     - 5.06
-     - 0.067
+     - 24.75
+     - 30.93
+     - 5.40
+     - 0.064
      - 0.022
-     - 0.092
+     - 0.102
+     - 0.044 (Via4)
+   * - ``VSS_tap_4``
+     - 27.15
+     - 33.93
+     - 6.34
+     - 0.073
+     - 0.024
+     - 0.100
      - none
 
-The worst region drop is 5.48 mV per rail at 1.25 times, a quarter of the
-21.6 mV limit, and the worst share of the DC limit at any tap is 0.094, in the
-TopMetal1 strap under a south VSS tap. The north taps carry 25 mA each and the
-south taps 22 to 23 mA. The worst element of the whole grid is a Metal5 strap
-over a macro at 0.40 (``make em``).
+The worst region drop is 6.34 mV per rail at 1.25 times, under a third of the
+21.6 mV limit, and the worst share of the DC limit at any tap is 0.102, in the
+TopMetal1 strap under a south VSS tap. The north taps carry 27 to 28 mA each and
+the south taps 24 to 25 mA. The worst element of the whole grid is a 2 um
+piece of Metal5 VSS strap just south of ``VSS_tap_4``, at 0.43 (``make em``).
 
 The top's connection to each tap must carry the tap's current at 1.25 times,
-up to 32.2 mA, within its own electromigration rule. At 70% of the TopMetal2
-limit (11.2 mA/um) that needs 2.9 um of width, and a wire of the tap's full
+up to 35.2 mA, within its own electromigration rule. At 70% of the TopMetal2
+limit (11.2 mA/um) that needs 3.1 um of width, and a wire of the tap's full
 30 um keeps the current spread over the whole via array. Because the analysis
 holds every tap at one voltage, a top whose drop differs between taps shifts
-current towards the stronger ones, and each rail then still needs 119.6 mA in
+current towards the stronger ones, and each rail then still needs 130.4 mA in
 all at 1.25 times. ``make tap-table`` prints this table from a run's drop
 analysis (``POWER_DIR`` names the run's folder), and ``make drop-report`` the
 drop at each macro.
@@ -456,9 +472,10 @@ own input slews and output loads. Some of the block's timing is not in it.
 * The macro clock advance shows only as the spread of the clock tree path arcs
   above. The macros' input hold and the read path that the advance serves are
   inside the block and were signed off there. The clock tree path arcs are
-  nominal, without the OCV. With it, static timing of the so-6 layout at the
-  slow corner puts the earliest macro clock pin at 1.44 ns and the latest
-  register at 2.69 ns.
+  nominal, without the OCV. With it, the sign-off timing of so-7 at the slow
+  corner puts the registers' clock arrivals at 1.56 to 2.71 ns. The macro
+  clock pins arrive at 0.94 to 0.95 ns in the flow's clock report, which has
+  no OCV.
 * With the mode pins free, the arcs of every mode appear together. A top that
   times func alone may set its own case analysis or false paths on the scan and
   BIST pins.
@@ -532,7 +549,7 @@ the first global placement, and their lengths follow the netlist. Each ``clk``
 chain begins with falling-edge flip-flops at the macros and ends on a
 rising-edge flip-flop with a reset.
 
-.. list-table:: Scan chains of the so-6 layout (``build/flow/scan_chains.txt``)
+.. list-table:: Scan chains of the so-7 layout (``build/flow/scan_chains.txt``)
    :header-rows: 1
 
    * - Chain
@@ -542,23 +559,23 @@ rising-edge flip-flop with a reset.
    * - 0
      - ``clk``
      - 1,808
-     - 76
+     - 73
    * - 1
      - ``clk``
      - 1,809
-     - 123
+     - 124
    * - 2
      - ``clk``
      - 1,809
-     - 93
+     - 107
    * - 3
      - ``clk``
      - 1,809
-     - 123
+     - 112
    * - 4
      - ``clk``
      - 1,808
-     - 81
+     - 82
    * - 5
      - ``clk``
      - 1,809
@@ -566,11 +583,11 @@ rising-edge flip-flop with a reset.
    * - 6
      - ``clk``
      - 1,809
-     - 49
+     - 51
    * - 7
      - ``clk``
      - 1,809
-     - 154
+     - 150
    * - 8
      - ``pclk``
      - 372
@@ -650,12 +667,15 @@ target and script that write it, and ``make views-check`` holds them equal to a
 fresh ``make views``. The models hold the functional arcs, written with ``scan_en``,
 ``test_mode`` and ``bist_en`` at 0, and the top times the bist and shift modes on
 the same models with the budgets, exceptions and mode pins of that mode's SDC. In
-the intake (``runs/intake.rst``) every port's slack in all three modes came within
-10 ps of the routed block's, apart from a few listed causes, because the models keep
-the scan inputs' arcs and the mode pins change no other path at the ports. Paths
-that exist only inside the block in those modes are covered by the block's own
-sign-off. Note that a budget counts from the clock's arrival at the block's registers,
-which the model holds inside it, so the top adds that arrival to each budget (2.07
-to 2.29 ns on ``clk`` and 1.29 to 1.42 ns on ``pclk`` at the slow corner). The same
-holds for the reset bound of one core period, which must be tightened by the arrival
-when ``rst_n`` and ``presetn`` are timed on the model.
+the intake (``runs/intake.rst``) each port's slack in all three modes agrees with
+the routed block's within 10 ps or within one of a few listed causes, because the
+models keep the scan inputs' arcs and the mode pins change no other path at the
+ports. On the so-7 views four ports at the slow corner (``hit_bx[5]``,
+``hit_bx[10]``, ``hit_bx[11]`` and ``scan_out[5]``) lie 4 to 14 ps outside their
+causes' ranges, each on the side that its cause predicts, so that intake ends in
+FAIL. Paths that exist only inside the block in those modes are covered by the
+block's own sign-off. Note that a budget counts from the clock's arrival at the
+block's registers, which the model holds inside it, so the top adds that arrival
+to each budget (2.21 to 2.44 ns on ``clk`` and 1.49 to 1.65 ns on ``pclk`` at the
+slow corner). The same holds for the reset bound of one core period, which must be
+tightened by the arrival when ``rst_n`` and ``presetn`` are timed on the model.

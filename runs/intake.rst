@@ -5,8 +5,9 @@ Intake of the hand-off views
 from the views alone (the kit's technology LEF, the block's abstract and its timing
 models), routes it, and times the models with the port budgets of each mode. The
 routed block's own timing at the same corner and with the same budgets is the
-reference for every port. The run below is on the layout of so-6 (commit 05c4abe)
-with the view changes described here.
+reference for every port. The run below is on the closing layout, that of sign-off
+run so-7 (commit 69e8cf0), with the views built from its ``final.odb``. The two faults
+further down were found and mended on the so-6 views.
 
 The trial top
 -------------
@@ -42,8 +43,8 @@ adds that arrival to each budget. The intake takes it from the routed block's ru
 ===========  =====================  =====================
 Corner       ``clk``, early / late  ``pclk``, early / late
 ===========  =====================  =====================
-slow         2.070 / 2.288 ns       1.288 / 1.423 ns
-fast         0.884 / 0.977 ns       0.562 / 0.622 ns
+slow         2.207 / 2.439 ns       1.494 / 1.652 ns
+fast         0.988 / 1.092 ns       0.666 / 0.736 ns
 ===========  =====================  =====================
 
 A port passes when the model's slack lies within 10 ps of the routed block's, or when
@@ -84,39 +85,61 @@ Result
   intake straps: 8 of 8 taps on a TopMetal2 strap of their own net: pass
   intake routing: 357 block pins to ports on their die edges and 4 nets across, 361 nets, 0 unrouted, 0 markers: pass
   intake over the block: 361 routed nets, 0 with wire over the block deeper than 0.72 um: pass
-  intake timing func slow_1p08V_125C: 355 ports, worst difference within 10 ps +8.9 ps (hit_bx[11] hold), 241 listed, 0 unlisted over 10 ps, 0 ports on one side only: pass
-  intake timing func fast_1p32V_m40C: 355 ports, worst difference within 10 ps -9.5 ps (hit_bx[3] setup), 241 listed, 0 unlisted over 10 ps, 0 ports on one side only: pass
-  intake timing bist slow_1p08V_125C: 355 ports, worst difference within 10 ps +8.9 ps (hit_bx[11] hold), 241 listed, 0 unlisted over 10 ps, 0 ports on one side only: pass
-  intake timing bist fast_1p32V_m40C: 355 ports, worst difference within 10 ps -9.5 ps (hit_bx[3] setup), 241 listed, 0 unlisted over 10 ps, 0 ports on one side only: pass
-  intake timing shift slow_1p08V_125C: 355 ports, worst difference within 10 ps +9.7 ps (trig_word[51] setup), 174 listed, 0 unlisted over 10 ps, 0 ports on one side only: pass
-  intake timing shift fast_1p32V_m40C: 355 ports, worst difference within 10 ps -9.5 ps (hit_bx[3] setup), 174 listed, 0 unlisted over 10 ps, 0 ports on one side only: pass
-  intake: PASS
+  intake timing func slow_1p08V_125C: 355 ports, worst difference within 10 ps -8.8 ps (pwrite hold), 239 listed, 6 unlisted over 10 ps, 0 ports on one side only: FAIL
+  intake timing func fast_1p32V_m40C: 355 ports, worst difference within 10 ps +7.5 ps (hit_bx[7] hold), 244 listed, 0 unlisted over 10 ps, 0 ports on one side only: pass
+  intake timing bist slow_1p08V_125C: 355 ports, worst difference within 10 ps -8.8 ps (pwrite hold), 239 listed, 6 unlisted over 10 ps, 0 ports on one side only: FAIL
+  intake timing bist fast_1p32V_m40C: 355 ports, worst difference within 10 ps +7.5 ps (hit_bx[7] hold), 244 listed, 0 unlisted over 10 ps, 0 ports on one side only: pass
+  intake timing shift slow_1p08V_125C: 355 ports, worst difference within 10 ps -8.8 ps (pwrite hold), 178 listed, 6 unlisted over 10 ps, 0 ports on one side only: FAIL
+  intake timing shift fast_1p32V_m40C: 355 ports, worst difference within 10 ps -8.9 ps (trig_word[60] setup), 178 listed, 0 unlisted over 10 ps, 0 ports on one side only: pass
+  intake: FAIL
 
-Every input except ``hit_bx`` and the two resets agrees within 10 ps in every mode and corner. The 1,312
-listed differences fall into three causes, all of them setup or hold at the ports
-named, over the three modes.
+The abstract passes every check, and the trial top routes clean. The timing fails at
+the slow corner in all three modes on the same six port checks, which lie just
+outside the ranges that ``scripts/intake.py`` gives their causes:
+
+::
+
+  func slow_1p08V_125C setup hit_bx[10]: flat 2.487784, model 2.435298, NOT LISTED
+  func slow_1p08V_125C hold hit_bx[10]: flat 0.647608, model 0.722044, NOT LISTED
+  func slow_1p08V_125C hold hit_bx[11]: flat 1.026724, model 1.095005, NOT LISTED
+  func slow_1p08V_125C setup hit_bx[5]: flat 2.249495, model 2.201998, NOT LISTED
+  func slow_1p08V_125C hold hit_bx[5]: flat 0.839036, model 0.904198, NOT LISTED
+  func slow_1p08V_125C setup scan_out[5]: flat 2.089606, model 1.926060, NOT LISTED
+
+The ``hit_bx`` setup differences reach -52 ps against a listed floor of -40 ps, the
+hold differences +74 ps against a ceiling of +60 ps, and ``scan_out[5]`` reads
+-164 ps against the outputs' floor of -160 ps. Each has the sign of its cause and
+lies within 14 ps of its range. The ranges were set on the so-6 views, and the
+designed clock tree moved the clock arrivals under them (the reference register's
+late arrival at the slow corner went from 2.288 to 2.439 ns). We have not checked
+that this accounts for the extra 4 to 14 ps, and the ranges were not widened, so the
+intake of the closing views stands at FAIL until they are reviewed.
+
+Every input except ``hit_bx`` and the two resets agrees within 10 ps in every mode
+and corner. The 1,340 differences over 10 ps (1,322 listed, 18 not) fall into the
+causes below, all of them setup or hold at the ports named, over the three modes.
 
 ==========================  =====  ===================  ===================  ==========================================
 Ports                       Count  Slow, model - flat   Fast, model - flat   Cause
 ==========================  =====  ===================  ===================  ==========================================
-outputs on ``clk``          75     -0.150 to -0.037 ns  -0.065 to -0.015 ns  the routed block takes back the clock
+outputs on ``clk``          75     -0.164 to -0.013 ns  -0.068 to -0.016 ns  the routed block takes back the clock
                                                                              reconvergence pessimism between the
                                                                              output's register and the reference
                                                                              register, the model cannot
-outputs on ``pclk``         35     -0.100 to -0.074 ns  -0.018 to -0.013 ns  as above
-``hit_bx``                  10     setup -0.031 to      setup -0.025 to      a 0.18 pF port net, which the model gives
-                                   -0.013, hold +0.026  -0.013, hold +0.015  the pin as one capacitance, so the top's
-                                   to +0.058 ns         to +0.031 ns         driver is slower than with the routed RC
-``rst_n``, ``presetn``      2      +1.303 to +2.110 ns  +0.567 to +0.881 ns  the assertion bound ignores clock latency,
+outputs on ``pclk``         35     -0.082 to -0.076 ns  -0.037 to -0.034 ns  as above
+``hit_bx``                  12     setup -0.052 to      setup -0.032 to      a 0.18 pF port net, which the model gives
+                                   -0.011, hold +0.015  -0.011, hold +0.016  the pin as one capacitance, so the top's
+                                   to +0.074 ns         to +0.035 ns         driver is slower than with the routed RC
+``rst_n``, ``presetn``      2      +1.457 to +2.421 ns  +0.661 to +1.028 ns  the assertion bound ignores clock latency,
 (setup, func and bist)                                                       but the model's recovery arcs hold the
                                                                              capture latency inside
 ==========================  =====  ===================  ===================  ==========================================
 
 Only the last two read optimistic at the top. The ``hit_bx`` hold slack is at least
-0.27 ns at the fast corner and 0.78 ns at the slow one, against differences of 31 and
-58 ps, so these are harmless. The reset bound is not. A top that times ``rst_n`` and
+0.11 ns at the fast corner and 0.59 ns at the slow one, against differences of 35 and
+74 ps, so these are harmless. The reset bound is not. A top that times ``rst_n`` and
 ``presetn`` on the model must tighten their 7.142 ns bound by the clock arrival at the
-synchronizers (2.11 ns and 1.30 ns at the slow corner), or time the resets on the
+synchronizers (2.42 ns and 1.46 ns at the slow corner), or time the resets on the
 netlist with its SPEF.
 
 Damaged views
@@ -126,15 +149,21 @@ Damaged views
 moved 400 um north along the west edge, the pin check fails on it
 (``hit_eoe at west 0.669, hit control belong at west 0.45 to 0.55: FAIL``) and the
 intake ends in FAIL. With the ``setup_rising`` arc of ``hit_eoe`` taken out of the
-slow and fast models, its setup slack reads unconstrained (``flat 2.428878, model
-INF, NOT LISTED``), every timing line fails and the intake ends in FAIL.
+slow and fast models, its setup slack reads unconstrained (``flat 2.042661, model
+INF, NOT LISTED`` at the slow corner), every timing line fails, the fast ones included,
+and the intake ends in FAIL. Note that on the so-7 views the slow timing lines fail
+on the undamaged copy as well, so in the moved pin's run only the pin line tells the
+damage apart, and in the missing arc's run the fast lines and the ``hit_eoe`` rows do.
+``make intake-fails`` passed.
 
 Determinism
 -----------
 
-Three builds of the views from the same ``final.odb``, two with one thread a session
-and one with three, gave the same LEF, Liberty, SDC, SPEF and netlist byte for byte.
-``signoff run --only rebuilt`` passed its 7 items on the committed copies.
+On the so-6 layout, three builds of the views from the same ``final.odb``, two with
+one thread a session and one with three, gave the same LEF, Liberty, SDC, SPEF and
+netlist byte for byte, and ``signoff run --only rebuilt`` passed its 7 items on the
+committed copies. Neither was repeated on the so-7 views. The views that this intake
+read are equal byte for byte to the committed ones in ``views/``.
 
 Not checked
 -----------
