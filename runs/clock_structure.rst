@@ -139,7 +139,13 @@ on ruled nets.
 Not checked
 -----------
 
-* No sign-off run was made on the designed structure, and no GDS was written.
+* None of these attempts went through sign-off. The closing layout (so-7,
+  ``runs/closure.rst``) is attempt 4 with the channel mouths and the ECO stage, and
+  passed it: at the slow corner its registers see 1.42 to 2.43 ns of insertion
+  (skew 1.01 ns), the macros 0.94 to 0.95 ns, the macro clock advance is 0.85 to
+  1.38 ns, 2,045 nets lie above the leaf level (clk 1,996, pclk 49), 2,421 hold
+  cells were added, and the clock takes 32.2 mW of the 125.2 mW workload power
+  (36.4 mW of 227.1 mW with the clocks at full rate).
 * Clock power used no workload activity. The so-6 activity is keyed by net names,
   and those of the clock nets change with the tree.
 * The settings as they stand (attempt 4, balancing off) were rerun from placement to the

@@ -41,6 +41,13 @@ cs-4    05c4abe+  final database       +0.553      0.000      +0.057      2,372 
 cs-5    05c4abe+  final database       +0.592      0.000      +0.079      1,992     0      cs-4, branches balanced          clock_structure.rst (attempt 5)
 g-5     05c4abe+  global route         +0.512      0.000      +0.189      1,874     -      mouths 150 um at 25%             congestion.rst
 g-13    05c4abe+  global route         +0.540      0.000      +0.275      538       -      mouths 100 um at 25%             congestion.rst
+cl-1    64a320a   sign-off timing      +0.238      0.000      +0.016      2,487     0      designed tree, rule, ECO stage   closure.rst
+cl-2    017443d   sign-off timing      -0.260      -          +0.066      1,640     0      cl-1 with channel mouths         closure.rst
+cl-3    017443d+  sign-off timing      -0.295      -          -           1,050     0      cl-2 with the stock tree         closure.rst
+cl-4    017443d+  sign-off timing      +0.299      0.000      +0.066      1,640     0      cl-2, ECO to 0.4 ns setup        closure.rst
+cl-5    041d7ce   sign-off timing      +0.299      0.000      +0.066      1,640     0      cl-4 with two ECO buffers        closure.rst
+so-7    69e8cf0   sign-off (PASS)      +0.299      0.000      +0.066      1,640     0      die 5.142 mm2                    closure.rst
+rl-1    69e8cf0   release (PASS)       +0.299      0.000      +0.066      1,640     0      die 5.142 mm2                    release.rst
 ======  ========  ===================  ==========  =========  ==========  ========  =====  ===============================  ====================================
 
 (*) synthesis's own estimate of the layout, not a placed figure.
