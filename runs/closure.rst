@@ -98,6 +98,14 @@ Global-route overflow (tracks)              2,478                 1,640
 Detailed-route markers                      0                     0
 Mutants, all and control                    25 of 30, 15 of 20    26 of 30, 16 of 20
 Coverage, lines and branches                99.84%, 99.56%        100%, 99.78%
+Latency, throughput, BIST, RTL and gates    64, 32, 16            64, 32, 16
+BIST fault run, banks found                 -                     0, 5, 10, 15
+DRC and LVS                                 drc 3/3, lvs 10/10    drc 3/3, lvs 10/10
+Worst EM at a tap (TopMetal1 beside it)     -                     0.102
+Utilization, floorplan and placed           53.0%, -              53.0%, 59.2%
+Die area (um2)                              5,142,300             5,142,300
+Synthesized cells, sign-off's count         55,405                55,405
+Intake of the views, slow-corner misses     -                     6 ports
 ==========================================  ====================  ====================
 
 What is still open
