@@ -178,3 +178,89 @@ reference model.
        and holds off hits, which are ignored and counted. No test can show
        leftover patterns with this controller, because the BIST's last element
        leaves every word at zero, which equals the initialization pattern.
+
+Release 1.1 changes
+-------------------
+
+The changes after release 1.0 touch the clock structure, the supply grid under the
+clock wires and the flow's timing estimates, so they were reviewed the same way before
+their runs. P1 to P5 are the faults found, and P6 and P7 two disagreements in the
+hand-off records noted at the same reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 27 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A clock wire fix aimed at the trunk. In the 1.0 layout 3 of the 11 tapered
+       segments lie on the ``clk`` port's route and 8 are Metal3 pieces of gated
+       branches 2 to 23 um from their pins, so a drawn trunk of about 73 nets can
+       clear 3 at most.
+     - serious
+     - Start from the layout's segment list (net, layer, distance from the pin,
+       nearest fixed shape). Keep clock gates and ruled drivers out of the stack
+       columns or cut the stacks' middle landings, and put the port buffer at its
+       pin.
+     - clock wire check on each attempt (ck-4 to ck-6 in ``runs/clock_wires.rst``),
+       with segments, nets, length, overflow, timing, hold cells and clock power
+   * - P2
+     - Thinner rail stacks under the other reading of the cut limits. The stacks'
+       worst EM is 0.044 of the limit read per cut. Read per square micron of cut
+       it is about 16 times higher, and fewer stacks raise each cut's current in
+       proportion.
+     - serious
+     - Move or cut landings within the strap rather than remove cuts, give EM stack
+       by stack before and after, and cite the section of the kit's process
+       specification that gives the per-cut limit.
+     - EM per stack on each attempt that touches the grid (``runs/clock_wires.rst``),
+       and the supply check's citation
+   * - P3
+     - Balancing on the clock stage's estimates. The stage printed a macro clock
+       advance of 1.28 to 1.47 ns where the routed tree measured 0.13 to 0.60 ns,
+       because it estimates ruled nets at default width on other layers.
+     - serious
+     - Correlate the flow with the sign-off first (extraction scale, ruled nets on
+       their layers and width), hold the stage to the advance that the
+       read-modify-write needs, and judge on the routed clock report.
+     - correlation table of branch arrivals and macro advance, stage against the
+       routed clock report (``runs/correlation.rst``)
+   * - P4
+     - Lifting the early branches to 0.5 ns of skew. The early end is the
+       falling-edge registers (from 1.48 ns) and the south strip (median 1.70 ns),
+       and moving them later shifts the mean arrival of the port budgets, the BIST
+       broadcast's half-cycle paths, the shift chain heads and the falling-edge
+       paths into the macros.
+     - serious
+     - Balance the rising and falling trees together. Record func, bist and shift
+       at both corners for each attempt, with those paths named and the hold cells
+       by cause, and keep cs-5 in the comparison.
+     - clock structure table per attempt, every mode and corner
+       (``runs/clock_structure.rst``)
+   * - P5
+     - A correlation over the flow's worst 100 endpoints misses the paths that the
+       flow reads well and the sign-off does not. In cl-2 one path read +0.254 ns in
+       the flow and -0.260 ns at sign-off.
+     - serious
+     - Take the union of each side's worst 100 endpoints, setup at slow and hold at
+       fast, in each mode, and set the ECO's setup and hold margins apart, each from
+       the worst difference.
+     - correlation table (``runs/correlation.rst``) and the ECO margins in
+       ``flow/route_settings.tcl``
+   * - P6
+     - The integration notes say the timing model was written with the mode pins
+       free, while ``constraints/views.sdc`` sets them to func.
+     - minor
+     - Make the notes and the views' constraints agree.
+     - ``doc/integration.rst`` and the rebuilt views
+   * - P7
+     - The reset ports read looser at the top than in the block, by 1.4 to 2.4 ns,
+       because the top's bound ignores the clock latency inside the block.
+     - minor
+     - State the bound the top must meet, and let the model carry it or list the
+       port with the exact correction.
+     - ``make intake`` on the release views (``runs/intake.rst``)
