@@ -208,24 +208,55 @@ clock-report:
 
 # Clock nets above the leaf level at double width and spacing, measured on the routed DEF.
 # Without the rule of one net the check must find more faults on that net.
-CLOCK_WIRES = openroad -python -no_splash -exit scripts/check_clock_wires.py --def $(FLOW_DIR)/final.def \
-    --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-    --lef $(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef --clock clk --clock pclk
+CLOCK_WIRES = DEF_FILE=$(FLOW_DIR)/final.def CLOCK_PORTS="clk pclk" \
+    LEF_FILES="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef" \
+    $(LAYOUT) flow/check_clock_wires.tcl
 clock-wires: $(FLOW_DIR)/final.def
 	mkdir -p build/checks
-	$(CLOCK_WIRES) --report build/checks/clock_wires.txt
+	REPORT=build/checks/clock_wires.txt $(CLOCK_WIRES)
 
 clock-wires-fails: $(FLOW_DIR)/final.def
 	mkdir -p build/checks
-	$(CLOCK_WIRES) --report build/checks/clock_wires_base.txt > build/checks/clock_wires_base.log; \
+	REPORT=build/checks/clock_wires_base.txt $(CLOCK_WIRES) > build/checks/clock_wires_base.log; \
 	    test $$? -le 1 || exit 1; \
-	$(CLOCK_WIRES) --mutate --report build/checks/clock_wires_mutated.txt > build/checks/clock_wires_mutated.log; \
+	MUTATE=1 REPORT=build/checks/clock_wires_mutated.txt $(CLOCK_WIRES) > build/checks/clock_wires_mutated.log; \
 	    test $$? -eq 1 || exit 1; \
 	    net=$$(sed -n 's/^check_clock_wires: mutated copy drops the rule of //p' build/checks/clock_wires_mutated.log); \
 	    before=$$(grep -c "^$$net: " build/checks/clock_wires_base.txt); \
 	    after=$$(grep -c "^$$net: " build/checks/clock_wires_mutated.txt); \
 	    echo "$$net: $$before faults with its rule, $$after without"; \
 	    test -n "$$net" && test "$$after" -gt "$$before"
+
+# The three worst paths per mode at the slow corner (setup) and the fast corner (hold) of
+# a sign-off run, and the clock report of its layout, in one file to keep with a release,
+# for example EXCERPT_RUN=build/signoff_release EXCERPT_NAME=rl-1 EXCERPT_FILE=runs/timing_1.0.txt
+EXCERPT_RUN ?= $(SIGNOFF_DIR)
+EXCERPT_NAME ?= $(notdir $(EXCERPT_RUN))
+EXCERPT_FILE ?= build/checks/timing_excerpts.txt
+TIMING_EXCERPTS = python3 scripts/timing_excerpts.py --def $(FLOW_DIR)/final.def --clock-report build/checks/clock_report.txt
+.PHONY: timing-excerpts timing-excerpts-fails
+timing-excerpts: clock-report
+	$(TIMING_EXCERPTS) $(EXCERPT_RUN) --name "$(EXCERPT_NAME)" --out $(EXCERPT_FILE)
+
+# A copy of the run's reports must pass, and fail with one report cut short or missing.
+EXCERPT_FAILS := build/checks/excerpt_fails
+timing-excerpts-fails: clock-report
+	rm -rf $(EXCERPT_FAILS)
+	for copy in whole cut missing; do \
+	    for mode in func bist shift; do \
+	        mkdir -p $(EXCERPT_FAILS)/$$copy/timing/$$mode/slow_1p08V_125C $(EXCERPT_FAILS)/$$copy/timing/$$mode/fast_1p32V_m40C; \
+	        cp $(EXCERPT_RUN)/timing/$$mode/slow_1p08V_125C/setup.rpt $(EXCERPT_FAILS)/$$copy/timing/$$mode/slow_1p08V_125C/ || exit 1; \
+	        cp $(EXCERPT_RUN)/timing/$$mode/fast_1p32V_m40C/hold.rpt $(EXCERPT_FAILS)/$$copy/timing/$$mode/fast_1p32V_m40C/ || exit 1; \
+	    done; \
+	    cp $(EXCERPT_RUN)/report.json $(EXCERPT_FAILS)/$$copy/ || exit 1; \
+	done
+	head -c 20000 $(EXCERPT_RUN)/timing/bist/fast_1p32V_m40C/hold.rpt > $(EXCERPT_FAILS)/cut/timing/bist/fast_1p32V_m40C/hold.rpt
+	rm $(EXCERPT_FAILS)/missing/timing/shift/slow_1p08V_125C/setup.rpt
+	$(TIMING_EXCERPTS) $(EXCERPT_FAILS)/whole --name whole --out $(EXCERPT_FAILS)/whole.txt
+	for copy in cut missing; do \
+	    $(TIMING_EXCERPTS) $(EXCERPT_FAILS)/$$copy --name $$copy --out $(EXCERPT_FAILS)/$$copy.txt; \
+	    test $$? -eq 2 || exit 1; \
+	done
 
 # Hand-off views: each corner's SPEF and timing model in a session of its own, then
 # the abstract, the netlist and the constraints of each mode

@@ -197,11 +197,12 @@ latest figure and must not treat the 1.7 ns (slow) between the two as skew to
 be repaired.
 
 There is one model for all three modes. Its arcs were written with the func
-periods and the mode pins free, so they cover func, bist and shift together.
-The clock trees have no mode multiplexer, and in shift every clock gate is
-enabled by ``scan_en``, so the insertion delay above holds in every mode. The
-bist mode runs on the func clocks, so the same arcs serve it, and in shift the
-top applies its own 40 ns clocks to them.
+periods and with ``scan_en``, ``test_mode`` and ``bist_en`` held at 0
+(``constraints/views.sdc``), so they are the functional arcs, and the scan
+chains' heads and tails keep theirs. The clock trees have no mode multiplexer,
+and in shift every clock gate is enabled by ``scan_en``, so the insertion delay
+above holds in every mode. The bist mode runs on the func clocks, so the same
+arcs serve it, and in shift the top applies its own 40 ns clocks to them.
 
 The upper levels of both trees are designed from the floorplan (the Olenek-RF
 specification, Clocks, resets and modes). ``clk`` goes from its port buffer
@@ -460,14 +461,14 @@ own input slews and output loads. Some of the block's timing is not in it.
 * The crossings between ``clk`` and ``pclk`` are inside the block and have no
   arcs. The sign-off command's clock-domain crossing check covered them.
   ``rst_n``, ``presetn`` and ``bist_start`` still have setup and hold arcs,
-  because they reach flip-flops, and with ``test_mode`` free the resets reach
-  flip-flops of both clocks through the reset bypass. Each of the three is
-  synchronized inside, so in func and bist the top treats them as
-  asynchronous, and in shift it holds both resets high.
+  because they reach flip-flops. With ``test_mode`` at 0 in the model the reset
+  bypass is off, so ``rst_n`` has arcs to the rising edge of ``clk`` only and
+  ``presetn`` to ``pclk`` only. Each of the three is synchronized inside, so in
+  func and bist the top treats them as asynchronous, and in shift it holds both
+  resets high.
 * The falling-edge chain heads are in the model. ``scan_in[0]`` to
-  ``scan_in[7]`` have setup and hold arcs to the falling edge of ``clk`` only,
-  and ``scan_en``, ``test_mode``, ``bist_en`` and ``rst_n`` to both edges. The
-  top's clock waveform sets the half period that a falling-edge head sees,
+  ``scan_in[7]`` have setup and hold arcs to the falling edge of ``clk`` only.
+  The top's clock waveform sets the half period that a falling-edge head sees,
   20 ns in shift, of which the 16 ns budget leaves 4 ns.
 * The macro clock advance shows only as the spread of the clock tree path arcs
   above. The macros' input hold and the read path that the advance serves are
@@ -476,9 +477,9 @@ own input slews and output loads. Some of the block's timing is not in it.
   corner puts the registers' clock arrivals at 1.56 to 2.71 ns. The macro
   clock pins arrive at 0.94 to 0.95 ns in the flow's clock report, which has
   no OCV.
-* With the mode pins free, the arcs of every mode appear together. A top that
-  times func alone may set its own case analysis or false paths on the scan and
-  BIST pins.
+* ``scan_en``, ``test_mode`` and ``bist_en`` have no arcs, because the model
+  holds them at 0. The paths that they enable in bist and shift run inside the
+  block and were signed off there.
 
 What the block expects of the top
 =================================

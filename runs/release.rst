@@ -1,13 +1,32 @@
+Releases
+========
+
+A release is named by the commit whose layout it hands off, and no tag marks it. Its
+runs are made in one clean checkout of that commit, on one build.
+
+=======  ===========  ==================  ================================================
+Release  Commit       Runs                Open items
+=======  ===========  ==================  ================================================
+1.0      69e8cf0      so-7, rl-1, rl-2    clock wires (11 segments on 6 nets), global
+                                          routing over capacity (1,640 tracks), intake
+                                          at the slow corner (6 ports)
+1.1      in progress  in progress         in progress
+=======  ===========  ==================  ================================================
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 is the layout of commit 69e8cf0. The three runs below were made in one
-clean checkout of that commit, on one build. The commits after it, up to the one
-tagged ``v1.0``, change only documents, run records, pictures and the open-items
-list, none of which any stage reads.
+clean checkout of that commit, on one build. The commits after it up to d837df0
+change only documents, run records, pictures and the open-items list, none of which
+any stage reads.
 
-rl-1 to rl-3
-------------
+The sign-off command's verdict on it is SIGNOFF PASS, but the project's clock wire
+check fails, and the design is not signed off while any of the project's own checks
+fails. Release 1.0 is therefore not signed off.
+
+Runs
+~~~~
 
 ============  =============================================  ===========================
 Run           Command                                        Result
@@ -41,12 +60,26 @@ hand-off folder ``build/handoff`` holds these files, with their SHA-256 sums::
   f6d4096647801a6e4d8bf7ef15eda3bcb25cdf4736d5ba55abb7aad9f07e52be  olenek_rf_typ_1p20V_25C.lib
   71a8d76834704692413089b8e18faba8956454c25383911da176fd4388a026dc  olenek_rf_typ_1p20V_25C.spef
 
-The GDS, the final netlist and the SPEF files are not committed; ``make handoff``
+The GDS, the final netlist and the SPEF files are not committed. ``make handoff``
 rebuilds them, and a rebuild from a clean checkout gave the same netlist and DEF
 as the build of the ECO and closure runs.
 
-Open at the release
--------------------
+The GDS of 1.0 carries its build date in the library record and in every structure
+record, so a rebuild from 69e8cf0 gives a GDS checksum other than the one above
+while every other view matches. The GDS merge now writes these dates as zero, so a
+rebuild from a release commit gives the recorded checksum from the next release on.
+At commit d837df0 with uncommitted changes, the merge of the 1.0 DEF gave the same
+file twice, a minute apart, and that file equals the 1.0 GDS with its dates set to
+zero::
+
+  93990dcd8775e23e41bf4b735a0f4c875f2b56f109108501c95bf806e40d4c80  olenek_rf.gds (dates zero)
+
+The three worst paths per mode of rl-1, at the slow corner for setup and the fast
+corner for hold, and the clock report of the same layout are kept in
+``runs/timing_1.0.txt`` (``make timing-excerpts``).
+
+Open at release 1.0
+~~~~~~~~~~~~~~~~~~~
 
 * The clock wire check: 11 tapered segments on 6 of 2,045 clock nets above the leaf
   level, 32.4 um of 297.4 mm (``runs/clock_wires.rst``, ``signoff/pending``).
@@ -54,3 +87,8 @@ Open at the release
   routing (``runs/congestion.rst``); detailed routing leaves no marker.
 * The intake of the views fails at the slow corner on six port differences
   4 to 14 ps past their listed ranges (``runs/intake.rst``).
+
+Release 1.1
+-----------
+
+In progress.

@@ -406,9 +406,10 @@ def check(arguments):
             raise InputError(f"{arguments.tech_lef} gives no DC limit for {layer}")
         return layers[layer]["limit"]
 
-    # The kit's LEF carries the process specification's per-via limits in the cut
-    # layers' DCCURRENTDENSITY field, whose LEF unit would be mA/um2, so a cut layer's
-    # figure is taken per cut.
+    # The kit's LEF carries the per-via limits of the SG13G2 Process Specification
+    # (Rev. 1.2, section 2.15, Maximum Current Densities) in the cut layers'
+    # DCCURRENTDENSITY field, whose LEF unit would be mA/um2, so a cut layer's figure
+    # is taken per cut.
     order = list(layers)
     position = {name: number for number, name in enumerate(order)}
     scale = arguments.scale

@@ -64,7 +64,12 @@ def main():
     if shapes == 0:
         sys.exit("merge_gds: the top cell holds no wires")
 
-    layout.write(args.out)
+    # Dates in the library and structure records would change the checksum of every
+    # rebuild, so they are written as zero.
+    save_options = db.SaveLayoutOptions()
+    save_options.format = "GDS2"
+    save_options.gds2_write_timestamps = False
+    layout.write(args.out, save_options)
     box = top.dbbox()
     print(f"merge_gds: {args.out}: top cell {top.name}, {box.width():.2f} x {box.height():.2f} um, "
           f"{sum(used.values())} instances of {len(used)} cells, {vias} via instances, {shapes} shapes in the top cell")
