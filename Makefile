@@ -44,7 +44,7 @@ STAGE_INPUTS_4_scan_swap := flow/scan_swap.tcl $(STAGE_SETTINGS)
 STAGE_INPUTS_5_gpl := flow/global_place.tcl $(STAGE_SETTINGS)
 STAGE_INPUTS_6_scan := flow/scan_stitch.tcl $(STAGE_SETTINGS)
 STAGE_INPUTS_6_scan_checks := flow/check_constraints.tcl flow/check_layout.tcl $(SDC) $(STAGE_SETTINGS)
-STAGE_INPUTS_7_place := flow/detail_place.tcl $(STAGE_SETTINGS)
+STAGE_INPUTS_7_place := flow/detail_place.tcl flow/port_cells.tcl $(STAGE_SETTINGS)
 STAGE_INPUTS_timing := flow/report_timing.tcl $(SDC) $(STAGE_SETTINGS)
 STAGE_INPUTS_pictures := flow/pictures.tcl $(STAGE_SETTINGS)
 
@@ -309,7 +309,7 @@ intake-fails: $(VIEWS_DIR)/views.done
 	    > $(INTAKE_FAILS)/arc.log 2>&1; test $$? -ne 0
 	grep "^intake" $(INTAKE_FAILS)/arc.log
 	grep -q "^intake timing func slow_1p08V_125C: .*FAIL" $(INTAKE_FAILS)/arc.log
-	grep -q "^  func slow_1p08V_125C setup hit_eoe: .*NOT LISTED" $(INTAKE_FAILS)/arc.log
+	grep -q "^  func slow_1p08V_125C setup hit_eoe: flat .*, model INF, .*FAIL" $(INTAKE_FAILS)/arc.log
 
 
 # Floorplan and scan targets held against the placed design

@@ -107,6 +107,13 @@ stronger cell and that every output sees 10 fF, except the trigger word, which
 sees 20 fF because the link serializer sits across the die. A top that differs
 needs the block's timing run again with its figures.
 
+Every input except ``clk`` and ``pclk`` drives exactly one sg13g2_buf_4, fixed at
+placement on the core edge beside its pin, so the top sees that cell's input (5 to
+10 fF in the timing model) and a port net of a few microns. This matters most for
+``hit_bx``, the stamp that all lanes share. In so-7, before the buffers were fixed,
+its port nets ran up to 1.3 mm into the block and carried up to 0.24 pF, which the model can
+only show as one capacitance at the pin.
+
 Clocks
 ======
 
@@ -266,6 +273,25 @@ is still low when the core's initialization ends, the core becomes ready on its
 own reset values, and the release of ``presetn`` then takes it out of ready
 again until the transfer arrives. A frame open at that moment is dropped
 without a trigger word.
+
+Reset timing
+------------
+
+The block holds each reset to one bound: from its pin to the reset pins of its
+synchronizer within one core period (7.142 ns), recovery time included, whatever
+the clock latency (``set_max_delay -ignore_clock_latency`` in the block's SDC).
+Release needs no more, since the synchronizer lets the reset go on its own clock.
+This is the bound that the top must meet, with its own path from the reset source
+added. The removal side is not checked at the pins.
+
+The timing model carries the bound. The model writer turns the reset paths into
+setup arcs against ``clk`` and ``pclk`` and subtracts the clock's arrival at the
+synchronizer from them, 2.35 to 2.83 ns for ``rst_n`` and 1.44 to 1.91 ns for
+``presetn`` at the slow corner over the tables' clock transitions (run in-2).
+``flow/views_corner.tcl`` adds that arrival back, row by row, so a top that times both resets with
+the same ``set_max_delay -ignore_clock_latency`` on the model reads the block's
+own slack (within 1 ps in the intake). A top that times them against its clock
+instead reads them pessimistic by the arrival.
 
 Modes
 =====
@@ -463,7 +489,8 @@ own input slews and output loads. Some of the block's timing is not in it.
   because they reach flip-flops, and with ``test_mode`` free the resets reach
   flip-flops of both clocks through the reset bypass. Each of the three is
   synchronized inside, so in func and bist the top treats them as
-  asynchronous, and in shift it holds both resets high.
+  asynchronous and holds the resets to the bound under Reset timing, and in
+  shift it holds both resets high.
 * The falling-edge chain heads are in the model. ``scan_in[0]`` to
   ``scan_in[7]`` have setup and hold arcs to the falling edge of ``clk`` only,
   and ``scan_en``, ``test_mode``, ``bist_en`` and ``rst_n`` to both edges. The
@@ -668,14 +695,12 @@ fresh ``make views``. The models hold the functional arcs, written with ``scan_e
 ``test_mode`` and ``bist_en`` at 0, and the top times the bist and shift modes on
 the same models with the budgets, exceptions and mode pins of that mode's SDC. In
 the intake (``runs/intake.rst``) each port's slack in all three modes agrees with
-the routed block's within 10 ps or within one of a few listed causes, because the
-models keep the scan inputs' arcs and the mode pins change no other path at the
-ports. On the so-7 views four ports at the slow corner (``hit_bx[5]``,
-``hit_bx[10]``, ``hit_bx[11]`` and ``scan_out[5]``) lie 4 to 14 ps outside their
-causes' ranges, each on the side that its cause predicts, so that intake ends in
-FAIL. Paths that exist only inside the block in those modes are covered by the
-block's own sign-off. Note that a budget counts from the clock's arrival at the
-block's registers, which the model holds inside it, so the top adds that arrival
-to each budget (2.21 to 2.44 ns on ``clk`` and 1.49 to 1.65 ns on ``pclk`` at the
-slow corner). The same holds for the reset bound of one core period, which must be
-tightened by the arrival when ``rst_n`` and ``presetn`` are timed on the model.
+the routed block's within 10 ps, once the clock reconvergence credit of the port's
+own path is counted. The routed block takes back the pessimism of the clock path
+that an output's register shares with the reference register, which lies inside the
+model, so each output reads pessimistic on the model by its credit (19 to 158 ps in
+run in-2). The inputs take no credit. Paths that exist only inside the block in
+those modes are covered by the block's own sign-off. Note that a budget counts from
+the clock's arrival at the block's registers, which the model holds inside it, so
+the top adds that arrival to each budget (2.19 to 2.42 ns on ``clk`` and 1.56 to
+1.72 ns on ``pclk`` at the slow corner in run in-2).

@@ -23,6 +23,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # back-to-back macros, and legalization moves them by up to 160 um, which would
 # undo any buffering planned for their nets.
 detailed_placement
+source flow/port_cells.tcl
 
 # Slew, load, fanout and long wires. The mode pins are constant in both
 # modes, so -case_ports is needed to buffer scan_en and bist_en too.

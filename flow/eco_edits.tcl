@@ -5,9 +5,7 @@
 #   buffer NET CELL [LOAD ...]   a buffer after the driver, or before the given load pins
 #   reroute NET                  wires destroyed and routed again, such as a clock net
 # Edited cells are kept out of the repairs, so that these do not undo them.
-# rst_n: the timing repair after the tree left one reset flop on the port itself.
 # _000427_: A_DOUT[24] of bank 9's macro reads 64.7 fF at sign-off against its 64 fF.
 set eco_edits {
-    {buffer rst_n sg13g2_buf_4}
     {buffer _000427_ sg13g2_buf_4}
 }

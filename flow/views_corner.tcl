@@ -87,6 +87,58 @@ read_sdc constraints/views.sdc
 set model $views_dir/olenek_rf_$corner.lib
 write_timing_model -library_name olenek_rf_$corner -cell_name olenek_rf $model
 
+# Reset bound carried by the model
+# The resets are held to a bound that ignores clock latency, but the model's recovery
+# arcs (written as setup) take the capture clock's arrival at the synchronizers off
+# the data delay. On the model the bound would read too loose by that arrival, 2.4 ns
+# for rst_n at the slow corner. Each row of their setup tables is raised by the
+# arrival at its clock transition, so that the top meets the block's own bound. A top
+# that times the resets against its clock instead reads them pessimistic by as much.
+set channel [open $model]
+set text [read $channel]
+close $channel
+set reset_raise {}
+foreach {reset clock} {rst_n clk presetn pclk} {
+    set first [string first "pin(\"$reset\")" $text]
+    set last [string first "pin(\"" $text [expr {$first + 1}]]
+    set pin_text [string range $text $first [expr {$last < 0 ? "end" : $last}]]
+    set pattern "related_pin : \"$clock\";\\s*timing_type : setup_rising;\\s*rise_constraint\\((\\w+)\\)"
+    if {$first < 0 || ![regexp $pattern $pin_text -> template]} {
+        error "$model has no setup arc of $reset on $clock"
+    }
+    set pattern [string map [list TEMPLATE $template] \
+        {lu_table_template\(TEMPLATE\) \{\s*variable_1 : related_pin_transition;[^\}]*index_1\("([^"]+)"\)}]
+    if {![regexp $pattern $text -> transitions]} {
+        error "$model: template $template of $reset does not start with the clock transition"
+    }
+    set port [get_ports $reset]
+    set period [get_property [get_clocks $clock] period]
+    set_input_delay 0 -clock $clock $port
+    set endpoints {}
+    set clocked {}
+    foreach transition [split $transitions ,] {
+        set_input_transition $transition [get_ports $clock]
+        set paths [find_timing_paths -from $port -path_delay max -group_path_count 1000 -endpoint_path_count 1]
+        if {![llength $paths]} {
+            error "no recovery path from $reset at $corner"
+        }
+        lappend endpoints {*}[lmap path $paths { get_property $path endpoint }]
+        lappend clocked [tcl::mathfunc::min {*}[lmap path $paths { get_property $path slack }]]
+    }
+    set_max_delay $period -ignore_clock_latency -from $port
+    set raise {}
+    foreach transition [split $transitions ,] slack $clocked {
+        set_input_transition $transition [get_ports $clock]
+        set bounded [lmap path [find_timing_paths -from $port -to [lsort -unique $endpoints] -path_delay max \
+            -group_path_count 1000 -endpoint_path_count 1] { get_property $path slack }]
+        lappend raise [expr {$slack - [tcl::mathfunc::min {*}$bounded]}]
+    }
+    set_input_transition 0 [get_ports $clock]
+    dict set reset_raise $reset $raise
+    puts [format "views %s: %s recovery arcs raised by %.4f to %.4f ns over %d clock transitions" \
+        $corner $reset [tcl::mathfunc::min {*}$raise] [tcl::mathfunc::max {*}$raise] [llength $raise]]
+}
+
 # Derate of the clock-to-output arcs
 # The writer leaves these arcs at nominal delay, while the setup and hold arcs carry
 # the derate of constraints/views.sdc. Every cell and wire on such a path is derated
@@ -95,26 +147,48 @@ write_timing_model -library_name olenek_rf_$corner -cell_name olenek_rf $model
 set channel [open $model]
 set lines {}
 set scaled 0
+set raised {}
+set pin ""
 set edge_arc 0
+set setup_arc 0
 set early 0
 set factor 1.0
+set addend {}
 foreach line [split [read $channel] \n] {
-    if {[regexp {^\s*timing\(\)\s*\{} $line]} {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    } elseif {[regexp {^\s*timing\(\)\s*\{} $line]} {
         set edge_arc 0
+        set setup_arc 0
         set early 0
         set factor 1.0
+        set addend {}
     } elseif {[regexp {^\s*timing_type : (rising|falling)_edge;} $line]} {
         set edge_arc 1
+    } elseif {[regexp {^\s*timing_type : (setup|recovery)_(rising|falling);} $line]} {
+        set setup_arc 1
     } elseif {[regexp {^\s*sdf_cond :} $line]} {
         set early 1
-    } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table]} {
+    } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition|rise_constraint|fall_constraint)\(} \
+            $line -> table]} {
         set factor 1.0
+        set addend {}
         if {$edge_arc && $table in {cell_rise cell_fall}} {
             set factor [expr {$early ? 0.95 : 1.05}]
             incr scaled
+        } elseif {$setup_arc && [dict exists $reset_raise $pin]} {
+            set addend [dict get $reset_raise $pin]
+            set row 0
+            dict incr raised $pin
         }
-    } elseif {$factor != 1.0 && [regexp {^(\s*(?:values\()?")([^"]*)(".*)$} $line -> head numbers tail]} {
-        set numbers [join [lmap value [split $numbers ,] { format %.6g [expr {$value * $factor}] }] ,]
+    } elseif {[llength $addend] && [regexp {^\s*index_1\(} $line]} {
+        error "$model: a setup table of $pin has its own clock transitions"
+    } elseif {($factor != 1.0 || [llength $addend]) && [regexp {^(\s*(?:values\()?")([^"]*)(".*)$} $line -> head numbers tail]} {
+        set add 0.0
+        if {[llength $addend]} {
+            set add [lindex $addend $row]
+            incr row
+        }
+        set numbers [join [lmap value [split $numbers ,] { format %.6g [expr {$value * $factor + $add}] }] ,]
         set line $head$numbers$tail
     }
     lappend lines $line
@@ -122,6 +196,11 @@ foreach line [split [read $channel] \n] {
 close $channel
 if {$scaled == 0} {
     error "$model has no clock-to-output arc to derate"
+}
+foreach reset [dict keys $reset_raise] {
+    if {![dict exists $raised $reset]} {
+        error "$model has no setup arc of $reset to raise"
+    }
 }
 set channel [open $model w]
 puts -nonewline $channel [join $lines \n]

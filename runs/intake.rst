@@ -34,11 +34,14 @@ Timing
 ------
 
 Each mode is timed at the slow and fast corners, setup and hold, on both sides. At
-the top the clocks, uncertainties, budgets, driver and loads come from the
+the top the clocks, uncertainties, budgets, drivers and loads come from the
 specification's limits, and the exceptions and mode pins from the committed SDC of
-the mode wherever they name only ports and clocks. A budget counts from the clock's
-arrival at the block's reference register, which lies inside the model, so the top
-adds that arrival to each budget. The intake takes it from the routed block's run.
+the mode wherever they name only ports and clocks. Every input gets its driver,
+those without a budget included, and the routed block is timed with the top's
+drivers and loads too, so that the model is the only difference. A budget counts
+from the clock's arrival at the block's reference register, which lies inside the
+model, so the top adds that arrival to each budget. The intake takes it from the
+routed block's run. The arrivals below are those of so-7.
 
 ===========  =====================  =====================
 Corner       ``clk``, early / late  ``pclk``, early / late
@@ -47,9 +50,14 @@ slow         2.207 / 2.439 ns       1.494 / 1.652 ns
 fast         0.988 / 1.092 ns       0.666 / 0.736 ns
 ===========  =====================  =====================
 
-A port passes when the model's slack lies within 10 ps of the routed block's, or when
-the difference falls in one of the listed causes with its range. An arc missing from
-the model leaves that port unconstrained, which never passes.
+The routed block takes back the clock reconvergence pessimism of the clock path that
+a port's register shares with the reference register, and the model cannot, since
+that path lies inside it. The routed block's run therefore reads the credit of each
+port's worst setup and hold path from its own report (the ``clock reconvergence
+pessimism`` line). A port passes when the model's slack minus the routed block's,
+plus that credit, lies within 10 ps. The outputs take credits of 20 to 160 ps, the
+inputs none. An arc missing from the model leaves that port unconstrained, which
+never passes.
 
 Two faults found and mended
 ---------------------------
@@ -74,8 +82,11 @@ Port, func, slow       Model minus flat,     Model minus flat,
 TopMetal2 markers      8                     0
 =====================  ====================  ====================
 
-Result
-------
+Result on the so-7 views
+------------------------
+
+These views were judged by the earlier rule, which passed a difference over 10 ps
+only inside a fixed range listed for its cause.
 
 ::
 
@@ -165,6 +176,125 @@ netlist byte for byte, and ``signoff run --only rebuilt`` passed its 7 items on 
 committed copies. Neither was repeated on the so-7 views. The views that this intake
 read are equal byte for byte to the committed ones in ``views/``.
 
+Runs in-1 to in-3: the abstract accepted
+----------------------------------------
+
+These runs are at commit d837df0 with uncommitted changes. Each reruns the layout
+from detailed placement on a copy of the 1.0 build, then builds the views and runs
+``make intake`` and ``make intake-fails`` on them. In-1 found the faults below one
+after another, and in-2 is the same layout (the same final DEF, netlist and views
+byte for byte) built with the scripts in their final form.
+
+**The hit_bx port nets.** The bunch-crossing stamp is shared by all ten hit
+lanes. After global placement each ``hit_bx`` pin drove a single buffer deep inside
+the block (for ``hit_bx[3]`` 1,725 um away), and the port buffering left it alone.
+In so-7 the first cell of each bit sat 562 to 1,305 um from its pin behind 65 to 239 fF
+of port net. The model shows that net as one capacitance at the pin (0.213 pF on
+``hit_bx[5]``), so the top's driver came out slower than with the routed RC. The new
+``flow/port_cells.tcl``, sourced in ``flow/detail_place.tcl`` right after the first
+legalization, gives every input except ``clk`` and ``pclk`` exactly one cell at its
+pin. The port buffer stays where it is the port's only load, and any other port
+(the twelve ``hit_bx`` bits and ``rst_n``) gets a new sg13g2_buf_4. The cell is put
+on the core edge in line with the pin, legalized, and then set FIRM and dont_touch
+together with its port net, so that no later repair moves, sizes, bypasses or
+removes it. In in-2 all 231 inputs that drive logic have their one cell within
+28.4 um of the pin centre (the core edge lies 10 um inside the die edge), the
+``hit_bx`` port nets carry 1.4 to 2.6 fF, and the model gives their pins 5 fF.
+
+The ECO stage then stopped on its hand edit that buffered ``rst_n``, because the
+router does not buffer a dont_touch net. That edit was there because the repair
+after the tree had left a reset flop on the port itself, which the fixed port cell
+now rules out, so it is taken out of ``flow/eco_edits.tcl``.
+
+**Outputs.** The outputs read pessimistic on the model by the clock reconvergence
+credit of their own paths, 43.5 to 158.3 ps at the slow corner and 19.0 to 70.8 ps
+at the fast one in in-2. The credit now comes from the routed block's report of each
+port's path instead of a fixed range for all outputs. What is left after it is -4.8
+to +4.3 ps in in-2, and -9.0 to +4.6 ps on the so-7 views.
+
+Judged this way the so-7 views also showed the trigger word in shift mode off its
+credit by 43 ps, setup and hold in opposite directions. The limits give
+``trig_word`` and ``trig_valid`` 20 fF in func and bist only, while the block's SDC
+keeps 20 fF in shift too. The routed block is now timed with the top's drivers and
+loads.
+
+**Resets.** Both resets are held by ``set_max_delay 7.142 -ignore_clock_latency``
+from their pins. That bound is on the data path alone (pin to the synchronizer's
+reset pins, recovery time included) and it is the bound that the top must meet. The
+model writer turns these paths into setup arcs against the clock pin, which subtract
+the clock's arrival at the synchronizer, so the same bound at the top read 2.39 ns
+(``rst_n``) and 1.42 ns (``presetn``) looser than in the block. ``flow/views_corner.tcl``
+now measures that arrival once the model is written and adds it back into the resets'
+setup tables. A single figure per corner left the top 63 ps optimistic, because the
+arrival grows with the clock's transition at the pin (by 0.47 ns over the table), so
+each row now gets the arrival at its own clock transition: 2.355 to 2.828 ns for
+``rst_n`` and 1.442 to 1.908 ns for ``presetn`` at the slow corner, 1.009 to 1.257 ns
+and 0.682 to 0.930 ns at the fast one. The last 30 ps came from the trial top, which
+gave no driver to inputs without a budget while the block drives every input with
+sg13g2_buf_4. With drivers on every input the resets agree within 0.2 ps.
+
+=========================  ====================  ====================
+Slow corner, func          so-7 views            in-2 views
+                           (model - flat         (model - flat
+                           + credit)             + credit)
+=========================  ====================  ====================
+``hit_bx`` setup           -52.5 to -3.3 ps      +4.4 to +4.5 ps
+``hit_bx`` hold            +14.6 to +74.4 ps     -1.7 to -1.5 ps
+outputs                    -9.0 to +4.6 ps       -4.8 to +4.3 ps
+other inputs               -8.8 to +5.1 ps       -8.7 to +4.6 ps
+``rst_n`` setup            +2,389 ps             +0.2 ps
+``presetn`` setup          +1,424 ps             +0.2 ps
+``hit_bx`` port nets       65 to 239 fF          1.4 to 2.6 fF
+intake                     FAIL                  PASS
+=========================  ====================  ====================
+
+The so-7 column is the new intake run on the committed views. The fast corner
+agrees likewise (``hit_bx`` within 2.5 ps, outputs within 3.2 ps of their credit,
+resets 0.1 ps), and bist and shift give the same figures. The reference arrivals of
+in-2 are 2.193 / 2.423 ns on ``clk`` and 1.555 / 1.719 ns on ``pclk`` at the slow
+corner, and 0.978 / 1.081 ns and 0.713 / 0.788 ns at the fast one.
+
+::
+
+  intake pins: 357 signal pins, west 183, east 65, south 109, north 0: pass
+  intake routing: 357 block pins to ports on their die edges and 4 nets across, 361 nets, 0 unrouted, 0 markers: pass
+  intake timing func slow_1p08V_125C: 355 ports, worst model minus flat plus credit -8.7 ps (pwrite hold), 220 checks with a credit over 10 ps, 0 over 10 ps, 0 ports on one side only: pass
+  intake timing func fast_1p32V_m40C: 355 ports, worst model minus flat plus credit -4.1 ps (paddr[9] setup), 220 checks with a credit over 10 ps, 0 over 10 ps, 0 ports on one side only: pass
+  intake timing shift slow_1p08V_125C: 355 ports, worst model minus flat plus credit -8.7 ps (pwrite hold), 220 checks with a credit over 10 ps, 0 over 10 ps, 0 ports on one side only: pass
+  intake: PASS
+
+The other abstract checks, the bist lines and the shift fast line pass as well.
+``make intake-fails`` passed on the in-2 views. The moved pin fails the pin check
+(``hit_eoe at west 0.669, hit control belong at west 0.45 to 0.55: FAIL``), and the
+removed arc leaves ``hit_eoe`` unconstrained (``func slow_1p08V_125C setup hit_eoe:
+flat 2.240843, model INF, credit 0.000000, FAIL``), which fails every timing line. On
+these views the undamaged copy passes, so each damaged copy fails on its damage
+alone.
+
+**The layout.** The port cells cost some hold margin at the ports. Sign-off's
+timing of the in-2 layout (``signoff run --only slack`` on a copy of the
+configuration naming the in-1 files, which are the same) passed 57 of 57 items.
+
+======================  ============  ============
+Figure                  so-7          in-2
+======================  ============  ============
+setup slack, slow       0.299 ns      0.255 ns
+hold slack, fast        0.066 ns      0.043 ns
+shift setup, slow       0.946 ns      0.797 ns
+hold cells (flow)       2,421         2,807
+design area (flow)      3,119,311     3,120,106 um2
+======================  ============  ============
+
+The worst setup path is inside the banks (``u_bank[10].b_tag[2]`` to
+``u_bank[13].r_addr[2]``) and moved with the new placement. The worst hold path is
+now ``hit_valid[4]`` into ``u_event_ctrl.in_valid[4]`` (43 ps), where so-7 had
+``hit_bx[2]`` (66 ps). In so-7 the hold repair had turned 74 port buffers into delay
+cells and put 4 more delay cells first on port nets, which a fixed cell no longer
+allows. The delay now sits behind the port cells, and there are 386 more hold
+cells. In-3 left the port cells free to be sized (dont_touch on the port net only)
+and gave the same DEF byte for byte, so FIRM placement and the port net's dont_touch
+already keep the repairs off them. In-2's form stays, with the cell marked as well.
+
 Not checked
 -----------
 
@@ -175,3 +305,9 @@ not held against circuit simulation, and the typical corner is timed by neither 
 The reference timing uses the views' SPEF, the same extraction as the models, not the
 sign-off command's parasitics. Paths inside the block in bist and shift mode stay the
 block's own sign-off, since the model holds only the functional arcs.
+
+The in-2 layout had only sign-off's timing, not the full ``make signoff``, and its
+views are not in ``views/``, so ``make views-check`` differs until they are committed.
+The ``clk`` and ``pclk`` port buffers (26.8 and 17.6 um from their pins in in-2) are
+placed by the clock trunk and were not fixed here. We have not checked why the
+flow's hold figure at the fast corner (0.110 ns) is 67 ps above sign-off's.

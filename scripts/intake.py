@@ -8,25 +8,12 @@ import tomllib
 
 CORNERS = ["slow_1p08V_125C", "fast_1p32V_m40C"]
 MODES = ["func", "bist", "shift"]
-TOLERANCE_NS = 0.010
 
-# Differences over the tolerance that the model cannot avoid: mode, check, ports, the
-# range of model minus flat slack in ns, and the cause
-OUTPUTS = ["trig_word*", "trig_valid", "prdata*", "pready", "pslverr", "bist_done", "bist_fail", "scan_out*"]
-EXPLAINED = [
-    ("*", "*", OUTPUTS, -0.16, 0.0,
-     "the routed block takes back the clock reconvergence pessimism between the output's register "
-     "and the reference register, which the model cannot see"),
-    ("*", "setup", ["hit_bx*"], -0.04, 0.0,
-     "long port net (0.18 pF): the model gives the pin the whole capacitance, so the driver is slower "
-     "than with the routed wire's resistance"),
-    ("*", "hold", ["hit_bx*"], 0.0, 0.06,
-     "long port net (0.18 pF): the model gives the pin the whole capacitance, so the driver is slower "
-     "than with the routed wire's resistance"),
-    ("*", "setup", ["rst_n", "presetn"], 0.5, 2.5,
-     "the assertion bound ignores clock latency, but the model's recovery arcs hold the capture latency "
-     "inside, so the model reads optimistic by the mean clock arrival"),
-]
+# Model minus flat slack must lie within this of minus the clock reconvergence credit
+# that the flat run took on the port's own path. The model has no credit to take, since
+# the reference register's clock path lies inside it, and 10 ps covers the
+# interpolation of its tables and the scaling of its clock-to-output arcs.
+TOLERANCE_NS = 0.010
 
 
 def sdc_commands(path):
@@ -102,8 +89,14 @@ def budgets(args):
                        f"[expr {{{value:.4f} + {offset}}}] [get_ports {{{port}}}]")
         count += 1
 
-    # Drivers and loads
-    for port, (direction, clock) in sorted(port_clocks(commands).items()):
+    # Drivers and loads of every port that the block's SDC drives or loads, those
+    # without a budget (the resets and mode pins) included
+    environment = {}
+    for command in commands:
+        match = re.match(r"set_(driving_cell|load) .*\[get_ports \{([^}]+)\}\]$", command)
+        if match and match.group(2) not in periods:
+            environment[match.group(2)] = "input" if match.group(1) == "driving_cell" else "output"
+    for port, direction in sorted(environment.items()):
         if direction == "input":
             driver = port_rule(rules, args.mode, port, "driver")
             if driver:
@@ -316,24 +309,21 @@ def wires_over_block(def_path, size, pins):
 
 
 def read_slacks(path):
+    """Setup and hold slack of each port, and the credit taken on the path of each."""
     slacks = {}
+    credits = {}
     for line in open(path):
         fields = line.split()
-        if fields[0] == "port":
-            if len(fields) != 5:
+        if fields[0] in ("port", "credit"):
+            if len(fields) != (5 if fields[0] == "port" else 4):
                 sys.exit(f"intake: unparsed line in {path}: {line.strip()}")
+        if fields[0] == "port":
             slacks[fields[1]] = (fields[3], fields[4])
+        elif fields[0] == "credit":
+            credits[fields[1]] = (float(fields[2]), float(fields[3]))
     if not slacks:
         sys.exit(f"intake: no port slack in {path}")
-    return slacks
-
-
-def explained(mode, check, port, difference):
-    for rule_mode, rule_check, patterns, low, high, cause in EXPLAINED:
-        if rule_mode in (mode, "*") and rule_check in (check, "*") and low <= difference <= high \
-                and any(fnmatch.fnmatchcase(port, pattern) for pattern in patterns):
-            return cause
-    return None
+    return slacks, credits
 
 
 def compare(args):
@@ -359,47 +349,46 @@ def compare(args):
     # Port slacks
     for mode in MODES:
         for corner in CORNERS:
-            flat = read_slacks(f"{args.dir}/flat_{mode}_{corner}.txt")
-            model = read_slacks(f"{args.dir}/model_{mode}_{corner}.txt")
+            flat, credits = read_slacks(f"{args.dir}/flat_{mode}_{corner}.txt")
+            model, _ = read_slacks(f"{args.dir}/model_{mode}_{corner}.txt")
+            if set(credits) != set(flat):
+                sys.exit(f"intake: flat_{mode}_{corner}.txt gives no credit for "
+                         + ", ".join(sorted(set(flat) - set(credits))[:5]))
             worst = (0.0, "")
             over = 0
-            listed = 0
+            credited = 0
             missing = sorted(set(flat) ^ set(model))
             for port in sorted(set(flat) & set(model)):
                 for index, check in enumerate(["setup", "hold"]):
                     left, right = flat[port][index], model[port][index]
                     if left == "INF" and right == "INF":
                         continue
+                    credit = credits[port][index]
                     if "INF" in (left, right):
                         difference = float("inf")
                     else:
                         difference = float(right) - float(left)
-                    if abs(difference) <= TOLERANCE_NS:
-                        if abs(difference) > abs(worst[0]):
-                            worst = (difference, f"{port} {check}")
+                    residual = difference + credit
+                    if abs(residual) > abs(worst[0]):
+                        worst = (residual, f"{port} {check}")
+                    if abs(residual) <= TOLERANCE_NS:
+                        credited += credit > TOLERANCE_NS
                         continue
-                    cause = explained(mode, check, port, difference)
                     rows.append(f"{mode} {corner} {check} {port}: flat {left}, model {right}, "
-                                f"{'listed: ' + cause if cause else 'NOT LISTED'}")
-                    if cause:
-                        listed += 1
-                    else:
-                        over += 1
+                                f"credit {credit:.6f}, FAIL")
+                    over += 1
             status = "pass" if not over and not missing else "FAIL"
-            print(f"intake timing {mode} {corner}: {len(flat)} ports, worst difference within 10 ps "
-                  f"{worst[0] * 1000:+.1f} ps ({worst[1] or 'none'}), {listed} listed, {over} unlisted over 10 ps, "
-                  f"{len(missing)} ports on one side only: {status}")
+            worst_text = f"{worst[0] * 1000:+.1f} ps" if abs(worst[0]) != float("inf") else "unconstrained"
+            print(f"intake timing {mode} {corner}: {len(flat)} ports, worst model minus flat plus credit "
+                  f"{worst_text} ({worst[1] or 'none'}), {credited} checks with a credit over 10 ps, "
+                  f"{over} over 10 ps, {len(missing)} ports on one side only: {status}")
             failed += status != "pass"
     with open(f"{args.dir}/port_differences.txt", "w") as handle:
         handle.write("\n".join(rows) + "\n")
-    for cause in sorted({cause for *_, cause in EXPLAINED}):
-        count = sum(row.endswith("listed: " + cause) for row in rows)
-        print(f"  {count} differences listed: {cause}")
-    unlisted = [row for row in rows if row.endswith("NOT LISTED")]
-    for row in unlisted[:args.show]:
+    for row in rows[:args.show]:
         print("  " + row)
-    if len(unlisted) > args.show:
-        print(f"  ... {len(unlisted) - args.show} more in {args.dir}/port_differences.txt")
+    if len(rows) > args.show:
+        print(f"  ... {len(rows) - args.show} more in {args.dir}/port_differences.txt")
     return failed
 
 
