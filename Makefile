@@ -227,6 +227,45 @@ clock-wires-fails: $(FLOW_DIR)/final.def
 	    echo "$$net: $$before faults with its rule, $$after without"; \
 	    test -n "$$net" && test "$$after" -gt "$$before"
 
+# Stages that time on wire parasitics read the sign-off's capacitance scale per corner
+STAGE_INPUTS_8_cts += flow/parasitics.tcl
+STAGE_INPUTS_9_grt += flow/parasitics.tcl
+STAGE_INPUTS_11_eco += flow/parasitics.tcl
+STAGE_INPUTS_final += flow/parasitics.tcl
+STAGE_INPUTS_timing += flow/parasitics.tcl
+
+# Flow timing against the sign-off's on the routed design: slack on the union of each
+# side's worst endpoints (setup at slow, hold at fast, every mode), and the clock stage's
+# branch arrivals and macro clock advance against the routed tree. It needs a sign-off
+# run with its slack item in CORRELATION_SIGNOFF and starts neither the flow nor that run.
+CORRELATION_DIR = $(FLOW_DIR)/correlation
+CORRELATION_SIGNOFF ?= build/so_slack
+CORRELATION_COUNT ?= 100
+TIMING_CORRELATION = python3 scripts/timing_correlation.py --flow $(CORRELATION_DIR)/flow.tsv \
+    --cts-log $(FLOW_DIR)/8_cts.log --clock-report build/checks/clock_report.txt --count $(CORRELATION_COUNT)
+.PHONY: timing-correlation timing-correlation-fails
+timing-correlation: clock-report
+	mkdir -p $(CORRELATION_DIR)
+	$(FLOW_ENV) CORRELATION_DIR=$(CORRELATION_DIR) $(LAYOUT) flow/timing_correlation.tcl > $(CORRELATION_DIR)/flow.log 2>&1 \
+	    || { tail -20 $(CORRELATION_DIR)/flow.log; exit 1; }
+	grep "^timing correlation" $(CORRELATION_DIR)/flow.log
+	$(TIMING_CORRELATION) --signoff $(CORRELATION_SIGNOFF) --out $(CORRELATION_DIR)/table.tsv > $(CORRELATION_DIR)/summary.txt; \
+	    status=$$?; cat $(CORRELATION_DIR)/summary.txt; exit $$status
+
+# The table must refuse a sign-off timing file cut short.
+CORRELATION_FAILS = $(CORRELATION_DIR)/fails
+timing-correlation-fails:
+	rm -rf $(CORRELATION_FAILS)
+	for mode in func bist shift; do for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	    mkdir -p $(CORRELATION_FAILS)/timing/$$mode/$$corner; \
+	    ln -s $(abspath $(CORRELATION_SIGNOFF))/timing/$$mode/$$corner/sta.tsv $(CORRELATION_FAILS)/timing/$$mode/$$corner/; \
+	done; done
+	rm $(CORRELATION_FAILS)/timing/func/slow_1p08V_125C/sta.tsv
+	head -n 20000 $(CORRELATION_SIGNOFF)/timing/func/slow_1p08V_125C/sta.tsv > $(CORRELATION_FAILS)/timing/func/slow_1p08V_125C/sta.tsv
+	$(TIMING_CORRELATION) --signoff $(CORRELATION_FAILS) --out $(CORRELATION_FAILS)/table.tsv > $(CORRELATION_FAILS)/cut.txt; \
+	    status=$$?; cat $(CORRELATION_FAILS)/cut.txt; test $$status -eq 2
+	grep -q "FAIL, .*func/slow_1p08V_125C/sta.tsv: no worst max slack" $(CORRELATION_FAILS)/cut.txt
+
 # Hand-off views: each corner's SPEF and timing model in a session of its own, then
 # the abstract, the netlist and the constraints of each mode
 VIEWS_DIR := build/views

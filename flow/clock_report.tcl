@@ -13,11 +13,13 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
+source flow/parasitics.tcl
 
-# Extracted wires where the stage has its SPEF, placement estimates before routing
+# Extracted wires where the stage has its SPEF, placement estimates before routing,
+# each at the corner's capacitance scale
 set spef $build_dir/$stage.spef
 if {[file exists $spef]} {
-    read_spef $spef
+    read_scaled_parasitics $build_dir/$stage
     set wires "extracted ($spef)"
 } else {
     estimate_parasitics -placement

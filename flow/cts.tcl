@@ -10,6 +10,7 @@ read_db $build_dir/7_place.odb
 set_mode func
 read_sdc constraints/func.sdc
 source $platform_dir/setRC.tcl
+source flow/parasitics.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Macro clock advance
@@ -57,6 +58,10 @@ report_cts -out_file $build_dir/8_cts_tree.rpt
 if {$clock_structure eq "designed"} {
     delete_clock -all
 }
+# The latency on the macro clock pins is only the tree's target. Left in, the timer
+# takes it as the early arrival there (-0.5 ns against about 1 ns propagated), which
+# put the printed advance 0.7 ns high and setup into the macros 1.4 ns low.
+unset_clock_latency $macro_clocks
 
 # Port budgets follow the built tree
 set ::clock_tree_built 1

@@ -22,10 +22,10 @@ define_scene shift_slow -mode shift -liberty $slow_libs
 define_scene shift_fast -mode shift -liberty $fast_libs
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
+source flow/parasitics.tcl
 
 set block [ord::get_db_block]
 set scenes {slow fast bist_slow bist_fast shift_slow shift_fast}
-set rules $platform_dir/IHP_rcx_patterns.rules
 
 proc report_slack {label scenes} {
     foreach scene $scenes {
@@ -34,6 +34,16 @@ proc report_slack {label scenes} {
     }
     puts [format "eco %s: %d slew, %d capacitance and %d fanout violations" $label \
         [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+}
+
+# Port budgets count from the mean clock arrival at the registers, which the
+# constraints look up when they are read. They are read again on extracted wires, or
+# the budgets keep the registers picked on the estimates of the stage before.
+proc read_constraints {} {
+    set_mode func
+    read_sdc constraints/func.sdc
+    read_sdc -mode bist constraints/bist.sdc
+    read_sdc -mode shift constraints/shift.sdc
 }
 
 proc worst {kind scenes} {
@@ -88,8 +98,9 @@ proc report_changes {label changes} {
         [llength [dict get $changes removed]]]
 }
 
-# Timing on extracted wires
-extract_parasitics -for_timing -ext_model_file $rules
+# Timing on extracted wires, scaled for each corner
+read_extracted_parasitics $build_dir/11_eco_before
+read_constraints
 report_slack before $scenes
 
 # Every change from here on is recorded for the incremental global route.
@@ -271,7 +282,8 @@ global_connect
 check_placement
 
 if {[llength $changed] || [llength $changed_nets] || [llength $rerouted]} {
-    extract_parasitics -for_timing -ext_model_file $rules
+    read_extracted_parasitics $build_dir/11_eco_after
+    read_constraints
     report_slack after $scenes
 }
 puts "eco: done in [expr {[clock seconds] - $start_time}] s"

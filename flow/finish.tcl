@@ -13,16 +13,19 @@ write_db $build_dir/final.odb
 write_def $build_dir/final.def
 write_verilog -remove_cells $fill_cells $build_dir/final.v
 
-# Timing on extracted wires
+# Timing on extracted wires, scaled for each corner
 set_mode func
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 read_sdc -mode shift constraints/shift.sdc
 define_scene shift_fast -mode shift -liberty $fast_libs
 define_scene shift_slow -mode shift -liberty $slow_libs
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-write_spef $build_dir/final.spef
-read_spef $build_dir/final.spef
+source flow/parasitics.tcl
+read_extracted_parasitics $build_dir/final
+# Port budgets look up the mean clock arrival when read, so on extracted wires again
+set_mode func
+read_sdc constraints/func.sdc
+read_sdc -mode shift constraints/shift.sdc
 
 set macros [get_cells -filter "ref_name == $sram_master" *]
 set macro_inputs [get_pins -of_objects $macros -filter "direction == input && is_clock == 0"]

@@ -11,6 +11,7 @@ set_mode func
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 source $platform_dir/setRC.tcl
+source flow/parasitics.tcl
 
 # Tracks on the cell grid
 # The kit's own tracks miss the cells' pins and make detailed routing about three times

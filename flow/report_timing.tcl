@@ -2,11 +2,13 @@
 source flow/settings.tcl
 
 set mode $::env(MODE)
+define_corners slow
 foreach lib $slow_libs { read_liberty $lib }
 read_db $build_dir/7_place.odb
 read_sdc constraints/$mode.sdc
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
+source flow/parasitics.tcl
 estimate_parasitics -placement
 
 set macros [get_cells -filter "ref_name == $sram_master" *]

@@ -45,11 +45,12 @@ set antenna_margin 30
 
 # ECO on the routed database
 # Only misses on extracted wires are repaired, so a clean database passes unchanged.
-# The flow's extraction reads setup about 0.45 ns better than the sign-off timing on
-# the paths between clock branches of the designed tree, so setup is repaired up to
-# 0.4 ns and hold up to 0.05 ns.
-set eco_setup_margin 0.4
-set eco_hold_margin 0.05
+# Each margin is the most that the flow's extraction read better than the sign-off on
+# the union of each side's worst 100 endpoints in any mode (make timing-correlation),
+# over the closing layout and this flow's own, rounded up to 10 ps: +0.035 ns for
+# setup at the slow corner and +0.034 ns for hold at the fast one.
+set eco_setup_margin 0.04
+set eco_hold_margin 0.04
 
 # Detailed route and finish
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
