@@ -136,7 +136,7 @@ $(FLOW_DIR)/olenek_rf_placed.png: $(FLOW_DIR)/7_place.odb $(FLOW_DIR)/pictures.i
 
 # Stages after placement
 ROUTE_SETTINGS := $(STAGE_SETTINGS) flow/route_settings.tcl flow/clock_network.tcl
-STAGE_INPUTS_8_cts := flow/cts.tcl flow/clock_rule.tcl flow/clock_trunk.tcl $(ROUTE_SETTINGS)
+STAGE_INPUTS_8_cts := flow/cts.tcl flow/clock_rule.tcl flow/clock_trunk.tcl flow/clock_keepout.tcl $(ROUTE_SETTINGS)
 STAGE_INPUTS_9_grt := flow/global_route.tcl $(ROUTE_SETTINGS)
 STAGE_INPUTS_10_route := flow/detail_route.tcl $(ROUTE_SETTINGS)
 ECO_EDITS ?= flow/eco_edits.tcl

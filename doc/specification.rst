@@ -733,7 +733,12 @@ RTL with ``scan_out`` tied low until stitching.
 
 Clock nets above the leaf level are routed at double width and double spacing,
 because the product's reliability rule covers signal electromigration that the
-flow does not check.
+flow does not check. The router may narrow such a wire to the default width only
+within 2 um of the net's own pins. Beside a rail stack column it cannot keep the
+rule on the wires into a pin, so every cell that drives one of these nets or passes
+its clock on is moved to the nearest free site at least 1 um clear of the columns
+once the tree is repaired. The port buffers are the exception, since they sit with
+their input over the pin.
 
 The upper levels of the clock trees are designed from the floorplan. ``clk`` enters
 at the south end of the column gap, and its port buffer drives a root buffer in the
@@ -1063,11 +1068,16 @@ layers.
      - at the edge, over a TopMetal1 strap of their own net, with the first
        TopMetal2 strap inside them
 
-At every crossing of a TopMetal1 strap with a cell rail of its net, two via
-stacks (one near each edge of the strap) join the rail to the strap, with eight
-cuts on each of Via1 to Via4 and two on TopVia1. Via arrays at the crossings
-above are as large as the overlap allows. The straps over the macros are found by
-querying the macros' supply pins, so the MX rows get them over the right bands.
+At every crossing of a TopMetal1 strap with a cell rail of its net, a via stack
+in the middle of the strap joins the rail to the strap, with eight cuts on each of
+Via1 to Via4 and on TopVia1. The stacks of one strap stand in a column about 3 um
+wide. Their Metal2, Metal3 and Metal4 landings all reach 0.005 um past the outer
+cuts along the rail and 0.05 um across it (3.07 by 0.29 um), which the grid script
+sets for Metal3 because the generated array has it the other way round. A wire
+that clears one landing of a stack then clears the others, which the clock wire
+rule relies on. Via arrays at the crossings above are as large as the overlap
+allows. The straps over the macros are found by querying the macros' supply pins,
+so the MX rows get them over the right bands.
 
 Each tap feeds about a quarter of the core, and the drop model below puts at most
 20 mA in a TopMetal2 strap and 12 mA in a TopMetal1 strap away from the taps. We

@@ -136,6 +136,8 @@ while {[llength $pending]} {
 }
 puts "cts: [dict size $at_macros] hold cells at the macro inputs"
 
+source flow/clock_keepout.tcl
+
 # Clock wire rule
 source flow/clock_rule.tcl
 

@@ -50,6 +50,32 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen -dont_add_pins
 
+# Metal3 landings of the rail stacks
+# The grid generator draws the Metal3 landing 0.05 um past the outer cuts along the
+# rail and 0.005 um across it, the other way round from the Metal2 and Metal4 landings.
+# We give it their outline. A Metal4 clock wire that keeps its doubled spacing from a
+# stack then keeps it from the Metal3 landing too, and its Via3 gets a full pad. The
+# taller landing also closes the Metal3 tracks next to the rail across the column, so
+# a clock wire is not tapered to squeeze along them.
+set rail_height [expr {round($rail_width * $dbu)}]
+set landings 0
+foreach via [$block getVias] {
+    if {![regexp "^via(\[23\])_\[34\]_\[0-9\]+_${rail_height}_1_" [$via getName] -> bottom] || ![$via hasParams]} {
+        continue
+    }
+    set params [$via getViaParams]
+    if {$bottom == 2} {
+        $params setXTopEnclosure [expr {round(0.005 * $dbu)}]
+        $params setYTopEnclosure [expr {round(0.05 * $dbu)}]
+    } else {
+        $params setXBottomEnclosure [expr {round(0.005 * $dbu)}]
+        $params setYBottomEnclosure [expr {round(0.05 * $dbu)}]
+    }
+    $via setViaParams $params
+    incr landings
+}
+puts "grid: Metal3 landings of $landings rail stack via arrays reshaped"
+
 # Supply taps
 # Each tap is a TopMetal2 pin at the die edge over the TopMetal1 strap of its net,
 # joined to it by an array of TopVia2 cuts. VDD lies west of VSS at each tap.

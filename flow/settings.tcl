@@ -54,6 +54,8 @@ set tap_depth 30.0
 # Cut columns of a via stack from a cell rail to TopMetal1, about 3 um, so that a wide
 # strap blocks no more vertical tracks below it than that
 set rail_via_columns 8
+# Clear gap between a clock cell of the upper tree levels and a rail stack column
+set clock_keepout_clearance 1.0
 
 # Placement
 set placement_density 0.60

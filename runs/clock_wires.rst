@@ -135,3 +135,172 @@ clock's way, or a different place for the ``clk`` port's route. The item stays o
 in ``signoff/pending`` with these figures. Neither ck-2 nor ck-3 went through the
 sign-off command. The GDS was merged again from ck-2, but the routed picture and
 the hand-off views were not rebuilt.
+
+ck-4 to ck-6: the geometry beside the clock wires
+-------------------------------------------------
+
+The release layout (so-7) still had 11 narrow segments on 6 of the 2,045 nets above
+the leaf level, 32.4 um in all::
+
+  check_clock_wires: 4966 clock nets, 2045 above the leaf level, 26370 wire segments of 297.4 mm, 9831 tapered within 2.0 um of a pin, 32.4 um narrow elsewhere
+
+Since no router setting had moved them, these runs change the shapes that the
+wires meet instead. They are at commit d837df0 with uncommitted changes, each
+taken through ``make FLOW_DIR=build/ckN THREADS=3 final`` (ck-4 and ck-5 from the
+floorplan on, because the settings changed, ck-6 from the clock tree on) and
+``make clock-wires``. We first traced every piece of so-7's list to the fixed
+shapes around it.
+
+==========================  =================  ==========  ==================================================
+Net                         Pieces             From a pin  What the piece meets
+==========================  =================  ==========  ==================================================
+``clk``                     3, Metal3 and 4    3.8-11.3    the port's route along the south die edge, 12 um
+                                                           to a port buffer that sits west of the pin
+``clknet_0__001355_``       2, Metal3          2.3         its driver, an ``sg13g2_buf_16``, stands over a
+                                                           stack column (x 304.2 to 307.4 um)
+``clknet_0__001861_``       2, Metal3          3.1-3.4     its load, an ``sg13g2_buf_16``, stands over a
+                                                           column, and the wire passes the column on the
+                                                           Metal3 track next to the rail
+``clknet_0__001898_``       2, Metal3          23.3        a jog past a column on the second track from the
+                                                           rail, with a signal wire on the third
+``clknet_2_0__f__001179_``  1 each, Metal3     156, 191    the Via3 at the foot of a Metal4 trunk that runs
+``clknet_5_0__f__038319_``                                 0.40 um from the column at x 630.8 to 634.0 um
+==========================  =================  ==========  ==================================================
+
+The stack geometry explains most of them. The generated via arrays of a rail stack
+give the Metal2 and Metal4 landings 0.005 um past the outer cuts along the rail and
+0.05 um across it (3.07 by 0.29 um), but the Metal3 and Metal5 landings the other
+way round (3.16 by 0.20 um). A Metal4 trunk that keeps the doubled spacing of
+0.42 um from the Metal4 landing is then only 0.40 um from the Metal3 landing below
+it, so its Via3 there gets the default pad. A Metal3 wire on the track next to a
+rail keeps the default 0.21 um from the low Metal3 landing but not 0.42 um, so
+the router runs it across the column as a taper. Cells of the tree that stand over
+a column put their pins and the first microns of their wires into the same corners.
+
+ck-4: keep-out, and the Metal4 landings made like the Metal3 ones (worse)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The new ``flow/clock_keepout.tcl``, sourced by ``flow/cts.tcl`` after the repair,
+moves every cell that drives a ruled net or passes its clock on (4,963 cells) to
+1 um clear of the columns, with a detailed placement after each of two passes. The
+grid gave the Metal4 landings the Metal3 outline. This made it worse, 43 pieces on
+19 nets (53.1 um). The low Metal4 landing opened the track next to the rail to
+Via3 drops over the column, and their Metal3 pads came 0.12 um from the Metal3
+landing::
+
+  clknet_1_0__f_pclk_branch_1: 0.200 um wide for 0.81 um on Metal4 at (1002.19, 703.40), 38.77 um from a pin
+
+(the column there spans x 999.14 to 1002.30 um). The keep-out also left 468 of its
+cells within a column, because the detailed placement put them back.
+
+ck-5: the Metal3 landings made like the Metal2 and Metal4 ones
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid now gives the Metal3 landings the Metal2 and Metal4 outline, so that a
+wire that clears one landing of a stack clears all three. The taller landing also
+closes the track next to the rail across a column to every net (a default wire
+there would be 0.175 um from it), so a clock wire cannot squeeze along it. The
+keep-out now puts each cell at the nearest site west or east of its column that no
+other clock cell, macro or blockage takes, and holds every clock cell firm while
+the other cells are legalized round them::
+
+  cts: 4963 clock cells, 1532 moved out of 70 stack columns, 2 without a free place, 2 within 1.00 um of a column
+  check_clock_wires: 4966 clock nets, 2045 above the leaf level, 24315 wire segments of 303.7 mm, 7388 tapered within 2.0 um of a pin, 0.3 um narrow elsewhere
+  clk: 0.200 um wide for 0.28 um on Metal4 at (1331.42, 0.74), 4.12 um from a pin
+
+Every column piece is gone. The one left is the port's route, where the keep-out had
+moved the port buffer, which stood over a column, to x = 1330.08 um. Its input is
+then 4 um west of the pin, and the route runs 4.5 um along the die edge on Metal3
+at 0.2 um before it climbs to the buffer.
+
+ck-6: the port buffers at their pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port buffers are to be placed with their input over the pin by the trunk script
+(``flow/clock_trunk.tcl``), so the keep-out now leaves them where they are. For this
+run we put that placement (the procedure that places the port buffers and its two
+calls) into our copy of the trunk script, and took it out again afterwards. It left
+4 pieces on 3 nets (1.2 um)::
+
+  pclk: 0.200 um wide for 0.28 um on Metal4 at (1328.38, 0.74), 4.28 um from a pin
+  clk: 0.200 um wide for 0.28 um on Metal4 at (1339.59, 0.74), 3.65 um from a pin
+  clknet_2_1__f__001857_: 0.200 um wide for 0.36 um on Metal3 at (2022.62, 752.54), 209.05 um from a pin
+  clknet_2_1__f__001857_: 0.200 um wide for 0.27 um on Metal3 at (2022.62, 752.54), 208.98 um from a pin
+
+The pins of ``clk`` and ``pclk`` are 2.88 um apart, and both buffers are 12 um wide
+``sg13g2_buf_16`` cells in the row's own orientation, so they cannot both have the
+input over the pin. The detailed placement put them at x = 1329.12 and 1317.12 um,
+and both routes narrow along the die edge as in ck-5. The third net turns from the
+track next to a rail to a free track just east of a column, and the corner of its
+wire comes within 0.42 um of the corner of the Metal3 landing.
+
+Results
+~~~~~~~
+
+Segments, nets and length are the check's. Setup and hold are the sign-off
+command's figures (``signoff run --only slack``), overflow is the global router's
+final count, hold cells and clock power (typical corner, clocks at full rate) come
+from ``make clock-report``. The detailed router left no violations in any run.
+
+========  ========  ====  ===========  ========  ======  ======  ==========  ===========
+Run       Segments  Nets  Length (um)  Overflow  Setup   Hold    Hold cells  Clock (mW)
+========  ========  ====  ===========  ========  ======  ======  ==========  ===========
+so-7      11        6     32.4         1,640     +0.299  +0.066  2,421       36.44
+ck-4      43        19    53.1         1,807     +0.354  +0.069  2,405       36.45
+ck-5      1         1     0.3          1,881     +0.285  +0.014  2,460       36.60
+ck-6      4         3     1.2          2,006     +0.371  +0.055  2,448       36.49
+========  ========  ====  ===========  ========  ======  ======  ==========  ===========
+
+The overflow rises by 10 to 22%. ck-4 rose by 10% without the taller Metal3
+landings, so both the moved cells and the closed tracks add to it. The hold of ck-5
+at the fast corner is the input path from ``hit_bx[3]`` to ``u_event_ctrl.in_bx[3]``.
+
+Electromigration of the rail stacks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The Metal3 landing lies between cuts that are stacked on each other, so its shape
+carries no current across it, and every stack keeps its eight cuts on each of Via1
+to Via4. The current through each stack, from so-7's drop analysis and from one of
+ck-6 (``signoff run --only power,ir``), is given as a share of the DC limit of eight
+cuts at 1.25 times the workload's current:
+
+======  ===================  ======  ======
+Rail    Stack at (um)        so-7    ck-6
+======  ===================  ======  ======
+VDD     (1408.47, 952.56)    0.0377  0.0382
+VDD     (2062.30, 22.68)     0.0342  0.0340
+VDD     (2062.30, 30.24)     0.0313  0.0311
+VDD     median of 5,402      0.0057  0.0057
+VDD     99th percentile      0.0170  0.0171
+VSS     (2102.30, 18.90)     0.0444  0.0445
+VSS     (2102.30, 26.46)     0.0441  0.0440
+VSS     (714.08, 11.34)      0.0380  0.0419
+VSS     (714.08, 18.90)      0.0415  0.0373
+VSS     median of 5,436      0.0058  0.0058
+VSS     99th percentile      0.0167  0.0165
+======  ===================  ======  ======
+
+Both layouts have the same stacks at the same places, and no stack changed by more
+than 0.008 of the limit. ``make em`` on
+ck-6 passes with the same worst figures as so-7 (Via1 to Via3 at 0.04 of the limit,
+worst strap 0.43), and the static drop is 0.33% on VDD and 0.43% on VSS (0.33% and
+0.42% in so-7).
+
+What is left
+~~~~~~~~~~~~
+
+The item stays pending. The best figure is ck-5's single piece of 0.28 um on the
+``clk`` port's route, and with the port buffers at their pins (ck-6) both port
+routes narrow for 0.28 um. What limits it is the two port buffers at adjacent pins.
+With ``pclk``'s buffer west of its pin in the row's orientation and ``clk``'s
+mirrored east of its pin, both inputs would lie over their pins without an overlap
+(x = 1322.1 to 1334.1 um and 1334.7 to 1346.7 um). That was not run. Jog corners
+beside a column, as on the third net of ck-6, are still the router's choice.
+
+Not checked: the sign-off's DRC and LVS of the reshaped Metal3 landings (they have
+the outline of the Metal2 and Metal4 landings of the same arrays, which so-7's DRC
+passed), the rest of the sign-off, the views, the pictures and the intake. ck-4 to
+ck-6 started from the release 1.0 build and did not include the other changes made beside
+them. The flow as left is ck-6's without the trunk script's port buffer placement,
+and the keep-out now also holds the port buffers firm while the other cells are
+legalized, which was run through the clock tree stage only.
