@@ -736,17 +736,18 @@ because the product's reliability rule covers signal electromigration that the
 flow does not check.
 
 The upper levels of the clock trees are designed from the floorplan. ``clk`` enters
-at the south end of the column gap, and its port buffer drives a root buffer in the
-gap at the middle of the array. The root drives a spine buffer in the gap at each
-channel, a chain to the south strip and the inverter of the falling-edge registers.
-Each spine drives chains of equal length to the branch buffers of its channel, of
-the strips beside the channel and of the macros, so that every branch buffer is five
-buffers (``sg13g2_buf_16``) from the port buffer and no step is longer than 1,100 um.
-The macros of each channel and column hang on their branch buffer directly, which
-gives them their clock advance. ``pclk`` has one branch buffer at the middle of its
-sinks. While the tree is built, each branch net stands in for its port clock, so
-that the tree builder builds and balances the leaf levels below it, clock gates
-included. The branch points are found by query and are, on the current floorplan:
+at the south end of the column gap, and its port buffer sits in the row next to the
+pin, so that the wide route from the pin is a short drop. The port buffer drives a
+root buffer in the gap at the middle of the array. The root drives a spine buffer in
+the gap at each channel, a chain to the south strip and the inverter of the
+falling-edge registers. Each spine drives a branch buffer for each half of its
+channel, for the strips beside the channel and for the macros of each column. A
+chain has as few ``sg13g2_buf_16`` as its distance needs, with no step longer than
+1,100 um, so most branch buffers are one buffer from their spine. ``pclk`` has one
+branch buffer at the middle of its sinks. While the tree is built, each branch net
+stands in for its port clock, so that the tree builder builds and balances the leaf
+levels below it, clock gates included. The branch points are found by query and
+are, on the current floorplan:
 
 .. list-table:: Branch points of ``clk`` and ``pclk``
    :header-rows: 1
@@ -756,26 +757,30 @@ included. The branch points are found by query and are, on the current floorplan
      - Fed from
      - Sinks
      - Buffer at (um)
-   * - channel A, B, C, D
+   * - west half of channel A, B, C, D
      - spine of the channel
-     - 462, 531, 524, 508
-     - 1388 (gap), at the channel
+     - 276, 274, 271, 306
+     - 941, 958, 1057, 1056, at the channel
+   * - east half of channel A, B, C, D
+     - spine of the channel
+     - 183, 208, 129, 159
+     - 1722, 1698, 1542, 1585, at the channel
    * - west strip beside channel A, B, C, D
      - spine of the channel
-     - 292, 662, 372, 544
-     - 396, 282, 218, 304, at the channel
+     - 341, 659, 372, 560
+     - 388, 285, 217, 293, at the channel
    * - east strip beside channel A, B, C, D
      - spine of the channel
-     - 179, 267, 345, 497
-     - 2247, 2267, 2414, 2330, at the channel
+     - 209, 260, 451, 537
+     - 2279, 2300, 2392, 2335, at the channel
    * - macros of a channel, west and east column
      - spine of the channel
      - 8 clock pins each
      - 987 and 1789, at the channel
    * - south strip
      - root
-     - 69
-     - 1429, 42
+     - 57
+     - 1598, 42
    * - falling-edge registers (inverter)
      - root
      - 816
@@ -783,12 +788,34 @@ included. The branch points are found by query and are, on the current floorplan
    * - ``pclk``
      - port buffer
      - 102
-     - 607, 538
+     - 600, 540
 
 A clock gate counts as one sink of its branch. The channels lie at y = 1614, 1172,
-730 and 288 um. ``clock_structure stock`` in ``flow/route_settings.tcl`` gives the
-tree builder's own tree from the ports instead, which has half the register skew
-and less clock power but needs more hold cells (``runs/clock_structure.rst``).
+730 and 288 um.
+
+The leaf trees do not come out equally deep. Their insertion delay grows with the
+size and spread of the region, from 0.8 to 1.5 ns at the slow corner, far more than
+a trunk buffer, so the branches are balanced by measured delay and not by stage
+count. Once the tree stands, ``sg13g2_buf_2`` cells go ahead of each branch buffer,
+and ahead of the inverter of the falling-edge registers, until the median arrival
+at the branch's registers is within half a buffer of the latest branch at the slow
+corner. The falling-edge registers thus sit at the same arrival as the rising-edge
+ones. The macro branches are balanced in the same way to 1.0 ns
+(``macro_clock_lead``) ahead of that arrival, which sets the macro clock advance of
+the next section. The balance uses placement estimates, which put the strips with
+the longest trunk wires up to 0.19 ns later, relative to the channels, than the
+extracted layout does. The branch medians of the routed layout therefore still
+spread over about 0.2 ns. For example, on run cb-3 the latest branch (falling-edge
+registers) has its median at 2.45 ns and the earliest (west strip beside channel A)
+at 2.22 ns, and the register arrivals spread over 0.31 ns in all. Above the leaf level the tree builder uses
+``sg13g2_buf_8`` (``clock_tree_buffer``), which costs 0.19 ns of insertion delay
+and saves clock power.
+
+``clock_structure stock`` in ``flow/route_settings.tcl`` gives the tree builder's
+own tree from the ports instead, which spreads the register arrivals by 0.46 ns and
+takes less clock power but needs more hold cells (``runs/clock_structure.rst``). Its
+macro clocks lead the registers by only 0.13 ns at the slow corner, so the clock
+stage stops there at its check of the macro clock advance.
 
 Hold and clock skew at the macros
 =================================
@@ -796,7 +823,7 @@ Hold and clock skew at the macros
 The macros need a long input hold at the slow corner, 0.85 ns at the address
 pins and 1.04 ns at the data and mask pins, and about 0.35 ns at the fast
 corner. We meet it by design and not by mass hold repair (finding R8). Every
-clock pin of a macro is tapped from the tree about 0.5 ns (slow corner) ahead of
+clock pin of a macro is tapped from the tree at least 0.5 ns (slow corner) ahead of
 the bank registers, and every macro input that does not come from the merge is
 launched on the falling edge.
 
@@ -834,17 +861,21 @@ bank's issue register, so only wire sits in the half period ahead of them, and
 the issue decision has a whole cycle into the issue register. The read path
 gains the advance. ``DOUT`` comes 5.3 ns after the macro clock at the slow
 corner, which leaves about 0.9 ns to the read-word register without the advance
-and 1.4 ns with it. The falling-edge flip-flops stand at the head of their scan
-chains.
+and 1.4 ns with it. The tree is built to a lead of 1.0 ns, which costs the merge
+path 1.0 ns, leaves 1.9 ns to the falling-edge launch and gives the read 1.9 ns. The
+falling-edge flip-flops stand at the head of their scan chains.
 
 Placement timing with ideal clocks, and so without the advance, shows the plan
 holding at the slow corner. Every falling-edge launched macro input has at least
 2.9 ns of hold slack, and the only misses are 185 of the 512 ``B_DIN`` pins, all
-merge-fed, by at most 0.31 ns. With the macros hung on their branch buffers, the
-designed tree gives an advance of 0.85 to 1.38 ns at the slow corner and 0.37 to
-0.60 ns at the fast one, measured on the routed layout of the closing run
-(``make clock-report``), and every macro input keeps at least 0.265 ns of hold at
-the fast corner with no hold cell in front of it.
+merge-fed, by at most 0.31 ns. The balanced tree places the macro clocks 1.0 ns ahead
+of the registers on placement estimates. On the routed layout of run cb-3 this is an
+advance of 0.89 to 1.00 ns at the slow corner and 0.38 to 0.43 ns at the fast one
+(``make clock-report``). The merge-fed ``B_DIN`` pins keep at least 0.26 ns of hold
+at the fast corner, with three hold cells in front of macro inputs in all. The
+falling-edge registers start at the bank arrival, so the half period from them into
+the macros keeps about 0.48 ns of setup slack at the slow corner (``bist_read`` to
+``B_BIST_MEN``). On release 1.0, where they started 0.9 ns early, it kept 1.31 ns.
 
 Floorplan
 =========

@@ -1,12 +1,12 @@
 # Upper levels of both clock trees, placed by floorplan query. Sets ::clock_tree_roots,
 # a dict of branch net and port clock, for the tree builder, which builds only the leaf
 # levels below the branch buffers.
-# clk: the port buffer feeds a root buffer in the column gap at the middle of the array,
-# which feeds a spine buffer in the gap at each channel, the inverter of the
-# falling-edge registers and a chain to the south strip. Each spine feeds, through
-# chains of equal length, a branch buffer for its channel, one for each strip beside
-# it and a buffer for the macros of each column. pclk: one chain from its port buffer
-# to a branch buffer at the middle of its sinks.
+# clk: the port buffer at the pin feeds a root buffer in the column gap at the middle
+# of the array, which feeds a spine buffer in the gap at each channel, the inverter of
+# the falling-edge registers and a chain to the south strip. Each spine feeds a branch
+# buffer for each half of its channel, one for each strip beside it and one for the
+# macros of each column, each through as few buffers as the distance needs. pclk: one chain from its
+# port buffer to a branch buffer at the middle of its sinks.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -114,6 +114,49 @@ proc port_sinks {port} {
     list $buffer $root $sinks
 }
 
+# The port buffer goes into the row next to its pin, with its input above the pin, so
+# that the wide route from the pin is a short straight drop. The clk and pclk pins
+# stand closer together than a buffer is wide, so a buffer that would overlap one
+# placed before is mirrored, or else goes one row further in.
+set ::port_buffer_boxes {}
+proc place_at_pin {buffer port} {
+    set pin_box [[lindex [[$::block findBTerm $port] getBPins] 0] getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set rows [lsort -integer -index 0 [lmap row [$::block getRows] {
+        list [expr {abs([lindex [$row getOrigin] 1] - $pin_y)}] $row
+    }]]
+    set master [$buffer getMaster]
+    set width [$master getWidth]
+    set input_box [[$master findMTerm A] getBBox]
+    set offset [expr {([$input_box xMin] + [$input_box xMax]) / 2}]
+    foreach entry [lrange $rows 0 1] {
+        set row [lindex $entry 1]
+        lassign [$row getOrigin] row_x row_y
+        set site [[$row getSite] getWidth]
+        set orient [$row getOrient]
+        set mirrored [dict get {R0 MY MX R180 MY R0 R180 MX} $orient]
+        foreach {choice input_x} [list $orient $offset $mirrored [expr {$width - $offset}]] {
+            set x [expr {$row_x + round(($pin_x - $input_x - $row_x) / double($site)) * $site}]
+            set free 1
+            foreach box $::port_buffer_boxes {
+                lassign $box low high y
+                if {$y == $row_y && $x < $high && $x + $width > $low} {
+                    set free 0
+                }
+            }
+            if {$free} {
+                $buffer setOrient $choice
+                $buffer setLocation $x $row_y
+                $buffer setPlacementStatus FIRM
+                lappend ::port_buffer_boxes [list $x [expr {$x + $width}] $row_y]
+                return
+            }
+        }
+    }
+    error "no free place for the $port port buffer next to its pin"
+}
+
 proc location_of {iterm} {
     set box [[$iterm getInst] getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
@@ -139,10 +182,11 @@ proc move_sinks {iterms net} {
 
 # clk sinks by region
 # Macro clock pins go to the buffer of their channel and column, every other sink to
-# the branch of the region that holds it: a channel (with the gap and the north
-# margin next to it), the part of the west or east strip beside a channel, or the south
-# strip. Strip branches of about the size of a channel keep the leaf trees about as
-# deep as the channels' own.
+# the branch of the region that holds it: the west or east half of a channel (with
+# the gap and the north margin next to it), the part of the west or east strip beside
+# a channel, or the south strip. A whole channel spans the array, and its leaf tree
+# from the gap was the deepest of all (1.45 ns at the slow corner), so each half has
+# a branch of its own.
 lassign [port_sinks clk] clock_port_buffer clock_root_net clock_sinks
 set regions [dict create]
 set inverters {}
@@ -162,18 +206,17 @@ foreach iterm $clock_sinks {
     } elseif {$y < $array_y_min} {
         set region south
     } else {
-        set region "channel_$channel"
+        set region "channel_${channel}_[expr {$x < $gap_x ? "west" : "east"}]"
     }
     dict lappend regions $region $iterm
 }
 
-# Branch points: in the gap for a channel, at the middle of the sinks along the
-# channel for the macros and the strips, at the middle of the south strip
+# Branch points: at the middle of the sinks along the channel, at the middle of the
+# south strip
 set targets [dict create]
 dict for {region iterms} $regions {
     lassign [centroid $iterms] x y
     switch -glob $region {
-        channel_* { set target [list $gap_x $y] }
         south { set target [list $x $south_y] }
         default { set target [list $x [lindex $channels [expr {[lindex [split $region _] 1] - 1}]]] }
     }
@@ -182,8 +225,9 @@ dict for {region iterms} $regions {
 
 # Root and spines
 set root_location [list $gap_x $middle_y]
-lassign [location_of [$clock_port_buffer findITerm A]] port_x port_y
 $clock_port_buffer swapMaster $trunk_master
+place_at_pin $clock_port_buffer clk
+lassign [location_of [$clock_port_buffer findITerm A]] port_x port_y
 set root_stages [expr {max(1, int(ceil([path_length [list $port_x $port_y] $root_location] / $clock_trunk_span)))}]
 set root_net [add_chain clk_root $clock_root_net [list $port_x $port_y] $root_location $root_stages 0 y]
 
@@ -203,8 +247,9 @@ for {set channel 1} {$channel <= [llength $channels]} {incr channel} {
     dict set spines $channel [list $location [add_chain clk_spine_$channel $root_net $root_location $location 1 0 y]]
 }
 
-# Chains of equal stage count from the spines, so that every branch point is as many
-# buffers from the root; the south strip's chain starts at the root and is one longer.
+# Chains from the spines, each as long as its distance needs. The branches are not
+# matched by stage count, because their leaf trees differ far more than a trunk
+# buffer, so they are balanced by measured delay once the tree stands.
 set feeds [dict create]
 dict for {region target} $targets {
     if {$region eq "south"} {
@@ -213,35 +258,33 @@ dict for {region target} $targets {
         dict set feeds $region [dict get $spines [lindex [split $region _] 1]]
     }
 }
-set stages 1
-dict for {region feed} $feeds {
-    set stages [expr {max($stages, 1 + int(ceil([path_length [lindex $feed 0] [dict get $targets $region]] / $clock_trunk_span)))}]
-}
 set ::clock_tree_roots [dict create]
 set macro_nets {}
 dict for {region iterms} $regions {
     lassign [dict get $feeds $region] start net
-    set count [expr {$region eq "south" ? $stages + 1 : $stages}]
     set target [dict get $targets $region]
-    set branch [add_chain clk_$region $net $start $target $count 1 y]
+    set count [expr {max(1, int(ceil([path_length $start $target] / $clock_trunk_span)))}]
+    set branch [add_chain clk_$region $net $start $target $count 0 y]
     move_sinks $iterms $branch
     if {[string match macros_* $region]} {
         lappend macro_nets $branch
     } else {
         dict set ::clock_tree_roots [$branch getName] clk
     }
-    puts [format "clock trunk: clk %-15s %5d sinks, branch buffer at %.0f %.0f um" $region [llength $iterms] {*}$target]
+    puts [format "clock trunk: clk %-15s %5d sinks, branch buffer at %.0f %.0f um, %d buffers from the spine" \
+        $region [llength $iterms] {*}$target $count]
 }
 foreach iterm $inverters {
     dict set ::clock_tree_roots [[[[$iterm getInst] findITerm Y] getNet] getName] clk
 }
-puts "clock trunk: clk has [dict size $regions] branches, [expr {$root_stages + 1 + $stages}] buffers from the port buffer to each"
+puts "clock trunk: clk has [dict size $regions] branches"
 
 # pclk: one chain, along the south strip first
 lassign [port_sinks pclk] pclk_port_buffer pclk_root_net pclk_sinks
-lassign [location_of [$pclk_port_buffer findITerm A]] port_x port_y
 set target [centroid $pclk_sinks]
 $pclk_port_buffer swapMaster $trunk_master
+place_at_pin $pclk_port_buffer pclk
+lassign [location_of [$pclk_port_buffer findITerm A]] port_x port_y
 set count [expr {max(1, int(ceil([path_length [list $port_x $port_y] $target] / $clock_trunk_span)))}]
 set branch [add_chain pclk_branch $pclk_root_net [list $port_x $port_y] $target $count 0 x]
 move_sinks $pclk_sinks $branch
@@ -253,9 +296,12 @@ puts "clock trunk: [dict size $::clock_tree_roots] branch nets for the tree buil
 detailed_placement
 
 # Branch balance, once the tree stands
-# The leaf trees are balanced each in itself only. A branch whose registers are
-# reached early gets buffers ahead of its branch buffer, one at a time, until its
-# median arrival at the slow corner is within half a buffer of the latest branch.
+# The leaf trees are balanced each in itself only, and their insertion delay grows
+# with the size and spread of the region (0.8 to 1.5 ns at the slow corner). Every
+# register branch, the falling-edge tree included, gets buffers ahead of its branch
+# buffer or inverter until its median arrival at the slow corner is within half a
+# buffer of the latest branch. The macros are held the same way to their lead over
+# that arrival, so that their clock advance is designed and not left to the trunk.
 proc median_arrival {net} {
     set times [lsort -real [lmap pin [clock_registers_below $net] { clock_insertion $pin slow clk }]]
     if {![llength $times]} {
@@ -264,31 +310,59 @@ proc median_arrival {net} {
     lindex $times [expr {[llength $times] / 2}]
 }
 
-proc balance_branches {names} {
+proc delay_branch {net label target} {
     set master [[ord::get_db] findMaster $::clock_balance_buffer]
-    set medians [dict create]
-    foreach name $names {
-        dict set medians $name [median_arrival [$::block findNet $name]]
-    }
-    set latest [tcl::mathfunc::max {*}[dict values $medians]]
-    dict for {name median} $medians {
-        set branch [$::block findInst ${name}_buffer]
-        set step 0.0
-        set added 0
-        while {$latest - $median > max(0.03, $step / 2.0) && $added < $::clock_balance_limit} {
-            set input [$branch findITerm A]
-            set above [$input getNet]
-            lassign [$branch getLocation] x y
-            set delayed [add_buffer ${name}_delay_$added [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}] $above $master]
+    set driver [lindex [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }] 0]
+    set input [lindex [lmap iterm [$driver getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0]
+    lassign [$driver getLocation] x y
+    set median [median_arrival $net]
+    set step $::clock_balance_step
+    set added {}
+    while {[llength $added] < $::clock_balance_limit && $target - $median > max(0.03, $step / 2.0)} {
+        set count [expr {max(1, min(int(round(($target - $median) / $step)), $::clock_balance_limit - [llength $added]))}]
+        for {set index 0} {$index < $count} {incr index} {
+            set delayed [add_buffer ${label}_delay_[llength $added] [expr {$x / double($::dbu)}] \
+                [expr {$y / double($::dbu)}] [$input getNet] $master]
             $input disconnect
             $input connect $delayed
-            estimate_parasitics -placement
-            set later [median_arrival [$::block findNet $name]]
-            set step [expr {$later - $median}]
-            set median $later
-            incr added
+            lappend added [$::block findInst [$delayed getName]_buffer]
         }
-        puts [format "cts: branch %-14s median register arrival %.3f ns at the slow corner, %d buffers added" \
-            $name $median $added]
+        estimate_parasitics -placement
+        set later [median_arrival $net]
+        set step [expr {($later - $median) / $count}]
+        set median $later
+        if {$step <= 0.0} {
+            break
+        }
+    }
+
+    # A buffer that overshoots by more than it closes comes out again.
+    if {[llength $added] && $step > 0.0 && $median - $target > $step / 2.0} {
+        set last [lindex $added end]
+        set above [[$last findITerm A] getNet]
+        set below [[$last findITerm X] getNet]
+        $input disconnect
+        odb::dbInst_destroy $last
+        odb::dbNet_destroy $below
+        $input connect $above
+        set added [lrange $added 0 end-1]
+        estimate_parasitics -placement
+        set median [median_arrival $net]
+    }
+    puts [format "cts: branch %-18s median arrival %.3f ns at the slow corner, target %.3f ns, %d buffers added" \
+        $label $median $target [llength $added]]
+}
+
+proc balance_branches {register_nets macro_nets} {
+    set medians [dict create]
+    foreach net $register_nets {
+        dict set medians $net [median_arrival $net]
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $medians]]
+    foreach net $register_nets {
+        delay_branch $net [expr {[string match clk_* [$net getName]] ? [$net getName] : "clk_falling"}] $latest
+    }
+    foreach net $macro_nets {
+        delay_branch $net [$net getName] [expr {$latest - $::macro_clock_lead}]
     }
 }

@@ -50,7 +50,7 @@ if {$clock_structure eq "designed"} {
 }
 set_max_transition $clock_max_slew -clock_path [all_clocks]
 set tree_options [expr {[info exists ::env(CTS_OPTIONS)] ? $::env(CTS_OPTIONS) : {}}]
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -tree_buf $clock_tree_buffer \
     -sink_clustering_size $sink_cluster_size -sink_clustering_max_diameter $sink_cluster_diameter \
     -apply_ndr none {*}$tree_options
 report_cts -out_file $build_dir/8_cts_tree.rpt
@@ -58,12 +58,18 @@ if {$clock_structure eq "designed"} {
     delete_clock -all
 }
 
+# The pin latency goes once the tree stands. Left in place, it overrides the built
+# macro clock in this session (1.3 ns early at the slow corner), so the balance, the
+# advance check and the repairs below would all see a macro clock that is not there.
+unset_clock_latency $macro_clocks
+
 # Port budgets follow the built tree
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 estimate_parasitics -placement
 if {$clock_structure eq "designed"} {
-    balance_branches [lmap name [dict keys $::clock_tree_roots] { expr {[string match clk_* $name] ? $name : [continue]} }]
+    set register_nets [lmap {name clock} $::clock_tree_roots { expr {$clock eq "clk" ? [[ord::get_db_block] findNet $name] : [continue]} }]
+    balance_branches $register_nets $macro_nets
 }
 
 # The advance must be in the tree, since a tree builder may also ignore pin latencies.

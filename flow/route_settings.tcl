@@ -9,6 +9,9 @@ set typical_libs [list $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 # Clock tree
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
+# Above the leaf level the tree builder otherwise takes sg13g2_buf_16 for most of its
+# buffers, which costs clock power for little delay.
+set clock_tree_buffer sg13g2_buf_8
 set sink_cluster_size 8
 # A leaf cluster stays within one channel, since a leaf net across a macro row is
 # routed round the whole array.
@@ -25,10 +28,14 @@ set clock_trunk_buffer sg13g2_buf_16
 set clock_trunk_inverter sg13g2_inv_16
 # Longest step between two trunk buffers
 set clock_trunk_span 1100.0
-# Buffers put ahead of an early branch, at most this many a branch. Balancing is off
-# (0): on trial it gained 0.04 ns of setup and cost 700 more hold cells.
-set clock_balance_buffer sg13g2_buf_4
-set clock_balance_limit 0
+# Buffers put ahead of an early branch, at most this many a branch
+set clock_balance_buffer sg13g2_buf_2
+set clock_balance_limit 16
+# Expected delay of one such buffer at the slow corner, until one is measured
+set clock_balance_step 0.1
+# How far the macro clock pins are balanced ahead of the latest register branch, on
+# placement estimates at the slow corner
+set macro_clock_lead 1.0
 
 # Repair after the tree
 set hold_margin 0.03

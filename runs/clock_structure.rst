@@ -153,3 +153,184 @@ Not checked
 * The stock figures are from the baseline copy of so-6. The stock path of
   ``flow/cts.tcl`` was rerun after the change up to the tree and printed the same
   figures as the baseline.
+
+Branches balanced by delay
+==========================
+
+Runs cb-1 to cb-3: ``make FLOW_DIR=build/cbN THREADS=4 final`` at commit d837df0
+with uncommitted changes, each from a copy of the release 1.0 build (the layout of
+69e8cf0, so the tree and everything after it are rebuilt), then ``make clock-report``
+on the final database with its SPEF and ``signoff run --only slack`` on its DEF. The
+baseline is release 1.0 (so-7). Workload power comes from ``signoff run --only
+power``. Hold cells are counted by cause with the clock report: each cell is traced
+forward to the nearest register, macro or port that it delays and back to the one
+that launches the path, and a register stands for its branch.
+
+Cause
+-----
+
+On 1.0 every branch buffer was five buffers from the port, but the leaf trees below
+them took 0.80 ns (west strip beside channel A) to 1.49 ns (channel C) at the slow
+corner, so the branch medians lay from 1.79 to 2.39 ns and the falling-edge registers
+at 1.50 ns. Their spread, and not the spread inside a branch (0.06 to 0.17 ns),
+made the 1.01 ns of register skew. The channel trees were the deepest because a
+channel branch spans the whole array from its buffer in the gap::
+
+  clock report final clk slow: insertion at the registers 1.420 to 2.432 ns, skew 1.012 ns, at the macros 0.939 to 0.949 ns, skew 0.010 ns
+  clock report final: hold cells scan chain, between branches                   1022
+  clock report final: hold cells between two branches                            966
+
+The earlier record left open why ``flow/cts.tcl`` printed a macro clock advance of
+1.66 to 2.20 ns for a tree that has 0.85 to 1.38 ns once routed. The cause is the
+``set_clock_latency`` of -0.5 ns on the macro clock pins, which the script sets as
+the tree's target. It stays in the session after the tree is built, and the timer
+then reads the built macro clocks 1.3 ns early. The advance check, the balance of
+cs-5 and the repairs after the tree all saw those early macro clocks. The latency
+is now removed as soon as the tree stands.
+
+Fixes
+-----
+
+1. cb-1: the trunk chains have as many buffers as their distance needs (31
+   ``sg13g2_buf_16`` against 71), and once the tree stands every branch, including
+   the falling-edge tree, gets ``sg13g2_buf_2`` cells ahead of its branch buffer or
+   inverter until its median arrival at the slow corner is within half a buffer of
+   the latest. The macro branches are balanced to 1.0 ns ahead of that arrival
+   (``macro_clock_lead``). The pin latency goes after the tree. The port buffers of
+   ``clk`` and ``pclk`` are placed in the row at their pins.
+2. cb-2: as cb-1, with each channel cut at the column gap into a west and an east
+   branch, each with its buffer at the middle of its sinks.
+3. cb-3: as cb-2, with ``sg13g2_buf_8`` above the leaf level (``-tree_buf``), where
+   the tree builder had put 897 ``sg13g2_buf_16``. A balance buffer that overshoots
+   the target by more than half a buffer comes out again. The first cb-3 run left the
+   two port buffers overlapping, since their pins lie 2.9 um apart, so the
+   legalizer moved them and the ``clk`` route kept a jog along the die edge. The
+   second buffer now goes one row further in, both are fixed there, and cb-3 was
+   run again. The table gives that run. The first one differed little (1,983 hold
+   cells, 0.30 ns of skew, 31.78 mW of clock at the workload, setup 0.239 ns).
+
+Results
+-------
+
+Clock power at full rate is at the typical corner with every gate open (``make
+clock-report``), at the workload from sign-off. Named paths are on the flow's own
+extraction, the other slacks from sign-off. Setup is at the slow corner, hold at the
+fast one.
+
+==============================================  ===============  ===============  ===============  ===============  ===============
+Item                                            1.0 (so-7)       cs-5             cb-1             cb-2             cb-3
+==============================================  ===============  ===============  ===============  ===============  ===============
+Trunk ``sg13g2_buf_16``, balance buffers        71, 0            71, 33           31, 87           35, 83           35, 120
+Levels, clk registers                           9 to 16          10 to 16         11 to 17         11 to 15         12 to 17
+Insertion at registers, slow (ns)               1.420 - 2.432    1.482 - 2.449    2.134 - 2.476    1.984 - 2.304    2.183 - 2.493
+Skew at registers, slow / fast (ns)             1.012 / 0.446    0.968 / 0.415    0.342 / 0.128    0.319 / 0.119    0.310 / 0.121
+Branch medians, rising, slow (ns)               1.79 - 2.39      -                2.18 - 2.38      2.05 - 2.21      2.22 - 2.39
+Falling-edge registers, median slow (ns)        1.50             -                2.34             2.22             2.45
+Macro clock advance, slow (ns)                  0.847 - 1.378    1.308 - 1.402    0.832 - 1.037    0.897 - 1.005    0.892 - 1.002
+Macro clock advance, fast (ns)                  0.365 - 0.604    -                0.378 - 0.439    0.387 - 0.432    0.383 - 0.427
+Clock power at full rate (mW)                   36.44 of 227.14  36.3 of 217.5    35.40 of 224.47  36.16 of 224.93  34.66 of 223.13
+Clock power at the workload (mW)                32.22 of 125.17  -                -                32.38 of 125.03  31.87 of 124.54
+Hold cells                                      2,421            1,968            2,398            1,672            1,976
+Hold cells, scan, across branches               1,022            -                1,192            955              1,209
+Hold cells, scan, in one branch                 76               -                80               49               54
+Hold cells, across branches                     966              -                579              383              526
+Hold cells, in one branch                       98               -                86               140              16
+Hold cells, input port to reg.                  243              -                393              69               148
+Hold cells, register to output                  13               -                24               75               20
+Hold cells, into the macros                     2                -                44               1                3
+Hold cells, falling-edge tree                   1                -                0                0                0
+Global-route overflow, first / final            1,775 / 1,640    1,992            809 / 859        707 / 780        667 / 721
+Setup func, slow / typical                      0.299 / 1.425    0.592 (flow)     0.569 / 1.595    0.435 / 1.546    0.098 / 1.555
+Setup bist, slow                                0.299            -                0.569            0.120            0.098
+Setup shift, slow                               0.946            -                0.459            0.456            0.755
+Hold, fast (every mode)                         0.066            0.079 (flow)     0.063            0.060            0.089
+Hold, slow (every mode)                         0.341            -                0.286            0.315            0.302
+Falling-edge registers to macros, setup         1.313            -                0.646            0.477            0.477
+Merge to ``B_DIN``, hold                        0.265            -                0.256            0.252            0.259
+SRAM read to read word, setup                   0.787            -                0.837            0.909            0.911
+Into the BIST falling-edge registers, setup     0.503            -                0.911            0.429            1.011
+Shift chain heads from ``scan_in``, setup       0.771            -                0.726            0.581            0.980
+Input ports, hold                               0.242            -                0.091            0.121            0.097
+Output ports, setup / hold                      1.487 / 0.223    -                1.180 / 0.181    1.357 / 0.136    1.128 / 0.164
+Clock wire check, nets / faults / narrow um     6 / 11 / 32.4    -                -                -                2 / 3 / 1.2
+==============================================  ===============  ===============  ===============  ===============  ===============
+
+The falling-edge tree now gets its own chain of balance buffers from the root
+(five on cb-3), so its registers sit with the rest. The cb-3 report lines::
+
+  clock report final clk slow: insertion at the registers 2.183 to 2.493 ns, skew 0.310 ns, at the macros 1.288 to 1.370 ns, skew 0.082 ns
+  clock report final slow: macro clock advance 0.892 to 1.002 ns
+  clock report final typical: clock network 34.66 mW of 223.13 mW, clocks at full rate
+  clock report final: 1976 hold cells
+  figures: period_ns=7.142 setup_slack_ns=0.098442 hold_slack_ns=0.08935
+  figures: power_mw=124.54
+
+The register skew at the slow corner is 0.31 ns, against the aim of 0.5 ns, and
+the clock takes 31.87 mW of the workload power, against 32.22 mW on 1.0. The
+macro clock advance stays at 0.89 ns or more at the slow corner, above the 0.5 ns
+that the read-modify-write needs, and ``flow/cts.tcl`` holds it at the tree. The
+channel halves (cb-2) take the most hold cells away: the leaf trees get shallower,
+so the latest branch and with it the whole tree comes 0.17 ns earlier, and the 5%
+derate on the unshared part of the clock paths costs less hold. ``sg13g2_buf_8``
+above the leaf level (cb-3) saves 1.5 mW of clock power at full rate but adds 0.19
+ns of insertion, and with it 304 hold cells against cb-2. Both stay under the 2,421
+of 1.0, but only cb-3 brings the clock under 1.0's at the workload (31.87 mW, where
+cb-2 takes 32.38 mW), so the settings of cb-3 are kept. Without
+``clock_tree_buffer`` the tree would keep 300 fewer hold cells for 0.5 mW more.
+
+Moving the falling-edge registers to the bank arrival costs the half period from
+them into the macros about 0.8 ns (``bist_read`` to ``B_BIST_MEN``, 0.48 ns left)
+and gains the paths into them from rising-edge registers. The BIST broadcast inside
+``u_mbist`` reads 0.12 ns at the slow corner on cb-2 in sign-off
+(``u_start_sync.q`` to ``mbist_clear``, a weak ``nor2b_1`` driving 108 fF), and
+1.01 ns on cb-3 in the flow's extraction. The shift chain heads keep 0.46 to 0.76 ns in sign-off. The input
+ports lose hold margin, since the registers behind them no longer sit earlier than
+the mean arrival that the port budgets count from. The hold cells at the inputs
+rise on cb-1 and fall below 1.0's count once the tree is shallower.
+
+The worst setup of cb-3 in sign-off is 0.098 ns, against 0.299 ns on 1.0, on the
+read-port select of bank 7 (``r_from_b`` to ``read_word``), where the repair strung
+eleven ``inv_1`` rebuffers on the select's fanout. Its launch and capture clocks are
+0.05 ns apart, so the clock is not the cause. The flow's own extraction reads 0.46 ns
+there (2.04 ns on 1.0), so the repair at the ECO stage left it alone.
+
+What is missed
+--------------
+
+* Clock power at the workload is 31.87 mW on cb-3, only 0.35 mW under the 32.22 mW
+  of 1.0, though the aim is met. At full rate with every gate open cb-3 takes
+  34.66 mW against 36.44 mW. The leaf levels and the tree builder's upper levels
+  take 32 of the 36 mW, the trunk 1.3 mW and the balance buffers 0.4 mW (cb-2, by
+  instance), so the designed levels cannot save much more. The rest is in the leaf
+  trees, whose fanout the kit's limit of 8 sets.
+* The balance uses placement estimates. They read every branch 0.15 to 0.35 ns
+  later than the routed layout, and the strips with long trunk wires by up to 0.19
+  ns more than the channels (east strip beside channel C: 2.52 ns estimated, 2.18 ns
+  routed on cb-1), so the routed branch medians still spread by about 0.2 ns. A flow
+  estimate of the clock wires on their real layers and width would close most of
+  it.
+* Most hold cells are now on scan paths that cross from one branch into another
+  (1,209 on cb-3). Those pairs share only the trunk, and at the fast corner the
+  derates on about 0.9 ns of unshared clock path alone take about 0.09 ns of hold.
+  Fewer cells would need fewer crossings in the chain order, or a shallower tree.
+  Of the functional ones, 229 sit on paths from the west strip beside channel C
+  into the one beside channel D, so the cut between those two strip branches
+  probably runs through connected logic. This was not looked into further::
+
+    clock report final: hold cell pair clk_west_3_1 register -> clk_west_4 register         229
+
+* ``clock_structure stock`` now stops in ``flow/cts.tcl`` at the check of the macro
+  clock advance (0.134 to 0.566 ns, against at least 0.35 ns). The stock tree
+  builder ignores the pin latency, and its advance is what the routed so-6 layout
+  had (0.130 ns). The check passed before only because it read the macro clocks
+  1.3 ns early.
+
+Not checked
+-----------
+
+* Only the slack and power checks of sign-off were run. The full ``make signoff``,
+  the clock wire check of cb-1 and cb-2 and the workload power of cb-1 were not.
+* The stock structure was run only up to its stop in the clock stage.
+* The named paths come from the flow's extraction. Sign-off reads the worst setup
+  up to 0.37 ns lower on some paths (``r_from_b`` above, the BIST broadcast on
+  cb-2).
