@@ -58,11 +58,6 @@ report_cts -out_file $build_dir/8_cts_tree.rpt
 if {$clock_structure eq "designed"} {
     delete_clock -all
 }
-# The latency on the macro clock pins is only the tree's target. Left in, the timer
-# takes it as the early arrival there (-0.5 ns against about 1 ns propagated), which
-# put the printed advance 0.7 ns high and setup into the macros 1.4 ns low.
-unset_clock_latency $macro_clocks
-
 # The pin latency goes once the tree stands. Left in place, it overrides the built
 # macro clock in this session (1.3 ns early at the slow corner), so the balance, the
 # advance check and the repairs below would all see a macro clock that is not there.

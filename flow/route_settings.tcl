@@ -22,7 +22,9 @@ set macro_clock_advance 0.5
 set clock_rule clock_double
 set clock_rule_layers Metal3-Metal4
 # designed: root, spines and branch buffers from flow/clock_trunk.tcl, leaf levels from
-# the tree builder; stock: the tree builder's own tree from the ports
+# the tree builder; stock: the tree builder's own tree from the ports. The stock tree
+# advances the macro clocks by only 0.13 to 0.57 ns at the slow corner, so the clock
+# stage stops on it at the advance check; it is kept to compare trees up to that point.
 set clock_structure designed
 set clock_trunk_buffer sg13g2_buf_16
 set clock_trunk_inverter sg13g2_inv_16
