@@ -117,8 +117,15 @@ proc port_sinks {port} {
 # The port buffer goes into the row next to its pin, with its input above the pin, so
 # that the wide route from the pin is a short straight drop. The clk and pclk pins
 # stand closer together than a buffer is wide, so a buffer that would overlap one
-# placed before is mirrored, or else goes one row further in.
+# placed before is mirrored, or else goes one row further in. The input port cells
+# are already fixed at their own pins, and one of them may stand over a clock pin.
 set ::port_buffer_boxes {}
+foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] in {FIRM LOCKED FIXED} && [[$inst getMaster] getType] eq "CORE"} {
+        set box [$inst getBBox]
+        lappend ::port_buffer_boxes [list [$box xMin] [$box xMax] [$box yMin]]
+    }
+}
 proc place_at_pin {buffer port} {
     set pin_box [[lindex [[$::block findBTerm $port] getBPins] 0] getBBox]
     set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
@@ -130,7 +137,7 @@ proc place_at_pin {buffer port} {
     set width [$master getWidth]
     set input_box [[$master findMTerm A] getBBox]
     set offset [expr {([$input_box xMin] + [$input_box xMax]) / 2}]
-    foreach entry [lrange $rows 0 1] {
+    foreach entry [lrange $rows 0 2] {
         set row [lindex $entry 1]
         lassign [$row getOrigin] row_x row_y
         set site [[$row getSite] getWidth]
