@@ -5,8 +5,11 @@ THREADS ?= 8
 # Synthesis: tools/synthesis.tcl reads its inputs from the environment.
 SYNTHESIS = gatesyn tools/synthesis.tcl
 
-# Layout: OpenROAD-compatible Tcl, one script a stage.
-LAYOUT = laypnr -threads $(THREADS) -no_splash -exit
+# Layout: OpenROAD-compatible Tcl, one script a stage. Another PLACEMENT_SEED draws
+# another global placement, 1 being laypnr's default, and flow/global_place.tcl passes
+# PLACEMENT_OPTIONS on to the placer.
+PLACEMENT_SEED ?= 1
+LAYOUT = PLACEMENT_OPTIONS="-random_seed $(PLACEMENT_SEED)" laypnr -threads $(THREADS) -no_splash -exit
 
 # Layout pictures come from OpenROAD itself, which reads the stage's DEF.
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
