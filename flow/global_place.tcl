@@ -38,6 +38,43 @@ for {set row 0} {$row < [llength $row_bottoms] - 1} {incr row} {
 }
 puts "global place: $mouths channel mouths held to $mouth_density% density"
 
-global_placement -timing_driven -density $placement_density
+# Units in the east strip
+# The event controller and the v road finder were drawn into channel 3 and its east
+# mouth, where their wires add to those of the banks, and the u road finder at times
+# into channels 1 and 2. The registers of each unit get a box in the east strip, level
+# with the pair of macro rows between two channels, and their logic follows them.
+set groups {}
+foreach {unit pattern rows width} $strip_units {
+    set x_min [expr {$array_east + $mouth_reach}]
+    set x_max [expr {$x_min + $width}]
+    set y_min [tcl::mathfunc::min {*}[lmap row $rows { lindex $row_bottoms $row }]]
+    set y_max [tcl::mathfunc::max {*}[lmap row $rows { lindex $row_tops $row }]]
+    set region [odb::dbRegion_create $block $unit]
+    odb::dbBox_create $region [expr {round($x_min * $dbu)}] [expr {round($y_min * $dbu)}] \
+        [expr {round($x_max * $dbu)}] [expr {round($y_max * $dbu)}]
+    set group [odb::dbGroup_create $region $unit]
+    lappend groups $group $region
+    set members 0
+    foreach inst [$block getInsts] {
+        if {[regexp $pattern [string map {\\ {}} [$inst getName]]]} {
+            $group addInst $inst
+            incr members
+        }
+    }
+    if {$members == 0} {
+        error "global place: no register matches $pattern"
+    }
+    puts [format "global place: %d registers of %s kept to (%.1f, %.1f) (%.1f, %.1f)" $members $unit \
+        $x_min $y_min $x_max $y_max]
+}
+
+global_placement -timing_driven -density $placement_density {*}$placement_options
+
+# The boxes only shape global placement. They are removed again, because the router
+# keeps them closed to the clock tree and repair buffers that their registers need.
+foreach {group region} $groups {
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+}
 
 write_db $build_dir/5_gpl.odb

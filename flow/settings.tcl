@@ -62,6 +62,16 @@ set placement_density 0.60
 set mouth_density 25
 set mouth_length 100.0
 set mouth_reach 60.0
+# Units whose registers are kept to a box in the east strip during global placement:
+# a name, a pattern of register names, the two macro rows that the box is level with
+# (0 is the north row) and the box width from the mouth reach
+set strip_units {
+    u_road_finder_0 {^u_road_finder\[0\]\.} {1 2} 200.0
+    u_event_ctrl {^u_event_ctrl\.} {3 4} 450.0
+    u_road_finder_1 {^u_road_finder\[1\]\.} {5 6} 200.0
+}
+# Options that only the placer of tools/tools.mk takes, such as its seed
+set placement_options [expr {[info exists ::env(PLACEMENT_OPTIONS)] ? $::env(PLACEMENT_OPTIONS) : ""}]
 
 # Repair at placement
 # The Liberty limits are the edges of the delay tables (2.5 ns, and 0.3 pF for

@@ -135,3 +135,190 @@ spread between draws (538 to 1,036 tracks for one setting) is larger than what a
 further placement setting is likely to gain. The next step is to take traffic off the
 mouths rather than cells out of them, for instance by keeping the v road finder out of
 channel 3 with a region of its own, and to judge each change over three or more seeds.
+
+Units out of the channels
+-------------------------
+
+The runs below start from the closing layout of release 1.0 (commit 69e8cf0, with the
+designed clock tree and the ECO stage), at commit d837df0 with uncommitted changes.
+Global routing of that layout ends 1,640 tracks over its adjusted capacity, 764 of
+them in channel 3 and 437 in the column gap, against 64 to 109 in each of the other
+channels. Each change was judged over three placement draws at global route
+(``make FLOW_DIR=... THREADS=3 PLACEMENT_SEED=N grt``, two to three minutes a draw
+from the floorplan). ``PLACEMENT_SEED`` in ``tools/tools.mk`` selects the draw, and
+1, the placer's default, is the draw that the flow builds. The second and third draws
+of the closing layout ran from a copy of commit d837df0 with only the seed added.
+
+We first counted the cells of each unit in every channel. The netlist is flat, so each
+unnamed logic cell was given the unit of the registers that it connects to. The
+channels of the u view hold the logic of their own four banks and little else. Channel
+3 also holds the event controller, the v road finder, the BIST controller and the
+configuration crossing:
+
+=======  ======  ====================================================================
+Channel  Cells   Largest units
+=======  ======  ====================================================================
+1        6,125   banks 1, 3, 0 and 2 (1,565, 1,552, 1,295, 1,287), u road finder 56
+3        6,378   banks 8 and 10 (1,336, 1,111), event controller 1,044, banks 11 and
+                 9 (723, 693), v road finder 465, BIST 255, crossing 141
+=======  ======  ====================================================================
+
+The register ``input_masks`` of the u road finder lies east of the array, but 139 of
+the 160 of the v road finder lay inside channels 3 and 4, with the window and majority
+logic behind them. The event controller had its event numbers, bounds and cut
+registers in channel 3, since they feed every bank and the pairing unit. Of the 421
+nets that cross the east mouth of channel 3, 108 are driven by the event controller
+and 40 by the v road finder. The bank logic that these units displaced went east
+through the mouth instead, and banks 9 and 11 kept only about 700 of their 2,500
+cells in their own channel.
+
+The overflow lies in two kinds of place. At the east mouths it sits in the columns of
+gcells under the TopMetal1 straps, where the rail via stacks leave 19 or 20 horizontal
+tracks instead of 22 to 24. In the column gap it sits beside a pair of back-to-back
+rows, where the logic of one channel's banks has been placed in the neighbouring
+channel and its wires go back round the macro row. Both come from the size of the
+bank logic. A bank has about 52,000 um2 of cells, so the four banks of a channel need
+about 350,000 um2 at the placement density of 0.6, and the channel rows offer 223,000
+um2. The channels carry 107,000 to 132,000 um2 of cells, and only 48% of the bank
+logic lies in its own channel (49% in cg-25 below).
+
+Runs
+----
+
+Each box holds the registers of a unit, found by their hierarchical names, in the
+east strip from the mouth reach on, level with the two macro rows between two channels
+(``strip_units`` in ``flow/settings.tcl``, the boxes in ``flow/global_place.tcl``).
+The router's placer closes a box to every cell outside the group, so a box must leave
+room round it for the unit's logic cells, which follow the registers.
+
+=====  =================================================================
+Run    Change
+=====  =================================================================
+cg-22  none, the closing layout of so-7
+cg-23  v road finder in a box of 200 um by rows 5 and 6
+cg-24  cg-23, u road finder in a box of 200 um by rows 1 and 2, event
+       controller in a box of 450 um by rows 3 and 4
+cg-25  cg-24 with the boxes removed after global placement
+cg-26  cg-25 with the boxes 40 um clear of the mouth reach and of the
+       channels, 280 um wide, and the delay line of the event controller
+       left free
+cg-27  cg-25 at placement density 0.70
+cg-28  cg-25, each crossbar in a box of 100 um in the west strip, level
+       with the rows between the two channels of its view
+=====  =================================================================
+
+cg-25 came from cg-24, where the clock tree and the repairs could not place buffers
+inside the boxes and 16 clock pins ended over the 0.18 ns slew limit in two draws.
+cg-26 kept the logic round the boxes away from the mouths. cg-27 let the channels
+hold more of their bank logic. cg-28 was to keep the update queues of banks 8 and 10,
+which follow the v crossbar into channel 4 (316 of their 360 queue entries in cg-27),
+in channel 3. Overflow is in tracks, "Other" counts the south strip, the
+back-to-back gaps, the west strip and the macros. Setup is at the slow corner and
+hold at the fast corner, on global-route parasitics, and "Clock" counts the clock
+pins over the slew limit after repair.
+
+=====  ====  =====  =====  =====  =====  =====  =====  =====  =====  ======  ======  =====  ======  =====
+Run    Seed  Final  Ch. 1  Ch. 2  Ch. 3  Ch. 4  Gap    East   Other  Setup   Setup   Hold   Shift   Clock
+                                                                     before  after          setup
+=====  ====  =====  =====  =====  =====  =====  =====  =====  =====  ======  ======  =====  ======  =====
+cg-22  1     1,640  109    64     764    69     437    91     106    +0.170  +0.252  0.077  +0.863  0
+cg-22  2     1,628  4      17     1,101  64     309    108    25     +0.411  +0.784  0.079  +1.004  2
+cg-22  3     1,447  10     37     542    80     686    76     16     +0.687  +0.814  0.076  +1.145  0
+cg-23  1     1,522  1      298    279    431    398    90     25     +0.283  +0.599  0.067  -0.339  0
+cg-23  2     1,975  53     113    810    95     707    167    30     +0.462  +0.066  0.078  +1.081  3
+cg-23  3     1,006  5      7      275    196    432    81     10     +0.223  +0.780  0.089  -0.464  0
+cg-24  1     121    1      18     49     2      5      46     0      +0.084  +0.802  0.087  +1.143  16
+cg-24  2     952    4      30     55     116    619    97     31     +0.603  +0.835  0.067  +1.055  16
+cg-24  3     286    3      0      59     73     68     83     0      +0.121  +0.737  0.078  -0.009  1
+cg-25  1     222    4      15     191    1      3      8      0      -0.036  +0.819  0.056  +1.291  0
+cg-25  2     1,015  10     94     85     206    579    15     26     +0.507  +0.880  0.064  +1.174  0
+cg-25  3     596    10     25     182    289    52     29     9      +0.320  +0.590  0.074  +1.390  1
+cg-26  1     779    14     128    112    37     464    19     5      +0.536  +0.556  0.060  +1.822  0
+cg-26  2     596    0      103    108    30     334    20     1      +0.354  +0.727  0.082  +1.190  0
+cg-26  3     1,048  4      13     23     153    220    24     611    -0.127  +0.454  0.089  -0.025  0
+cg-27  1     342    2      142    140    16     22     14     6      +0.434  +0.772  0.071  +1.165  0
+cg-27  2     1,297  28     277    722    82     67     99     22     +0.410  +1.006  0.045  +1.082  0
+cg-27  3     730    0      142    95     89     362    13     29     +0.443  +0.799  0.053  +1.312  0
+cg-28  1     3,190  13     44     370    1,276  1,128  120    239    +0.436  +0.607  0.064  +1.314  0
+cg-28  2     928    2      3      95     6      695    4      123    +0.092  +0.093  0.078  +1.176  0
+cg-28  3     583    7      19     182    91     266    15     3      +0.635  +0.637  0.082  +1.365  0
+=====  ====  =====  =====  =====  =====  =====  =====  =====  =====  ======  ======  =====  ======  =====
+
+Over the three draws the closing layout ends 1,572 tracks over on the mean, and its
+channel 3 542 to 1,101. The v road finder alone (cg-23) left the mean at 1,501. The
+event controller and the BIST controller stayed in channel 3, the u road finder moved
+into channels 1 and 2 (446 and 426 cells in the first draw), and the mouth of channel
+4 overflowed with the logic round the new box. With all three units in boxes (cg-24
+and cg-25) channel 3 ends at 49 to 191 tracks in every draw, and the mean falls to
+453 and 611 tracks. Removing the boxes after placement costs some of that, but no
+clock pin is left over its limit. The second draw of cg-24 and cg-25 places most of
+the update queues of banks 8 and 10 in channel 4, and the wires back to their macros
+overflow the column gap beside rows 5 and 6 (619 and 579 tracks).
+
+None of the later changes did better on the mean: 808 tracks for cg-26, 790 for
+cg-27 and 1,567 for cg-28. Boxes further from the mouths (cg-26) moved the logic of
+the east banks, and once the south strip, into the space that they left. A density of
+0.70 kept more bank logic in the channels (6,238 to 7,601 cells against 5,547 to
+6,519), but the channels themselves then overflowed in the second draw. The crossbar
+boxes drew the queues of both channels of a view to the west end of the array, and
+the first draw ended 3,190 tracks over. We did not give the long channel-to-strip
+nets Metal5, because Metal5 at the mouths is already over its capacity in the kept
+run (51 of its 222 tracks), so moving nets there from Metal3 cannot remove overflow.
+
+Kept
+----
+
+cg-25 is kept. In the flow's own draw it ends 222 tracks over on 210 gcell edges,
+191 of them in channel 3, and the router puts its tightest area at 97% of what
+detailed routing can fill (118% before the mouth blockages, 99% in cg-22)::
+
+  global place: 558 registers of u_road_finder_0 kept to (2200.9, 1251.2) (2400.9, 1535.6)
+  global place: 1293 registers of u_event_ctrl kept to (2200.9, 808.9) (2650.9, 1093.3)
+  global place: 558 registers of u_road_finder_1 kept to (2200.9, 366.7) (2400.9, 651.0)
+  global route final: 222 tracks over the adjusted capacity
+  global route final: channel 3            163 of  4290 gcells ( 3.8%) over the adjusted capacity,    191 tracks over
+  global route final: column gap             2 of  3416 gcells ( 0.1%) over the adjusted capacity,      3 tracks over
+
+Of the 222 tracks, 156 are on Metal3, 51 on Metal5, 12 on Metal2 and 3 on Metal4.
+They lie at the east mouth of channel 3 and in the west half of that channel
+(``doc/images/olenek_rf_congestion.png``). cg-29 is the same flow written in its kept
+form, and it gives the same placement and a final DEF and netlist identical to those
+of cg-25. The layout was taken through ``make final`` and checked by the sign-off
+command (``signoff run ... --only slack``, then ``--only
+clocks,electrical,placement,routing,antenna``):
+
+==========================================  ==================  ==================
+Figure                                      cg-22 (so-7)        cg-25
+==========================================  ==================  ==================
+Global-route overflow (tracks)              1,640               222
+Detailed-route markers                      0                   0
+Setup, sign-off timing (ns)                 +0.299              +0.467
+Hold, sign-off timing (ns)                  +0.066              +0.063
+Placed cells, without fill and diodes       75,595              73,502
+Hold cells                                  2,421               968
+Clock wire check, faults                    11 on 6 nets        2 on 2 nets
+==========================================  ==================  ==================
+
+The ECO stage found nothing to repair (setup +0.675 ns and hold +0.069 ns on its own
+extraction) and only applied its two hand edits. Clocks, placement, routing and
+antennas passed. The electrical check failed on one port::
+
+  FAIL  electrical   27 of 28 items passed, 514 s
+        fail port_buffers: 1 ports meet logic with no buffer or pad between: presetn
+
+This is the fault that cl-5 mended on ``rst_n``. The repair after the tree left the
+first flop of the APB reset synchronizer on ``presetn`` beside its port buffer. cg-30
+is cg-29 with a third hand edit, ``{buffer presetn sg13g2_buf_4}``, given to the ECO
+stage as a trial list (``ECO_EDITS=...``). It passed electrical (28 of 28) and slack
+(setup +0.467 ns, hold +0.063 ns). The edit belongs in ``flow/eco_edits.tcl``. The two
+clock wire faults are 0.28 um of Metal4 at the ``clk`` and ``pclk`` pins.
+
+Open
+----
+
+No change reached zero overflow at global route, so the item stays open with 222
+tracks as its best figure. What is left is the bank logic that does not fit in its
+own channel and leaves it through the nearest mouth or the column gap, and the draws
+move that logic from one channel to another. The crossings, structure, DRC, LVS,
+power, drop and rebuilt checks were not run on cg-25 or cg-30, and neither were the
+equivalence check and the gate-level runs on their netlists.
