@@ -12,7 +12,9 @@ MODES = ["func", "bist", "shift"]
 # Model minus flat slack must lie within this of minus the clock reconvergence credit
 # that the flat run took on the port's own path. The model has no credit to take, since
 # the reference register's clock path lies inside it, and 10 ps covers the
-# interpolation of its tables and the scaling of its clock-to-output arcs.
+# interpolation of its tables and the scaling of its clock-to-output arcs. A model
+# that reads less slack than the flat run is pessimistic at the top and safe, so a
+# difference past 10 ps on that side is listed with its size but does not fail.
 TOLERANCE_NS = 0.010
 
 
@@ -356,6 +358,7 @@ def compare(args):
                          + ", ".join(sorted(set(flat) - set(credits))[:5]))
             worst = (0.0, "")
             over = 0
+            pessimistic = (0, 0.0, "")
             credited = 0
             missing = sorted(set(flat) ^ set(model))
             for port in sorted(set(flat) & set(model)):
@@ -374,6 +377,13 @@ def compare(args):
                     if abs(residual) <= TOLERANCE_NS:
                         credited += credit > TOLERANCE_NS
                         continue
+                    if residual < 0:
+                        count, most, name = pessimistic
+                        pessimistic = (count + 1, min(most, residual),
+                                       name if residual > most else f"{port} {check}")
+                        rows.append(f"{mode} {corner} {check} {port}: flat {left}, model {right}, "
+                                    f"credit {credit:.6f}, pessimistic")
+                        continue
                     rows.append(f"{mode} {corner} {check} {port}: flat {left}, model {right}, "
                                 f"credit {credit:.6f}, FAIL")
                     over += 1
@@ -381,7 +391,9 @@ def compare(args):
             worst_text = f"{worst[0] * 1000:+.1f} ps" if abs(worst[0]) != float("inf") else "unconstrained"
             print(f"intake timing {mode} {corner}: {len(flat)} ports, worst model minus flat plus credit "
                   f"{worst_text} ({worst[1] or 'none'}), {credited} checks with a credit over 10 ps, "
-                  f"{over} over 10 ps, {len(missing)} ports on one side only: {status}")
+                  f"{over} over 10 ps, {pessimistic[0]} pessimistic past 10 ps"
+                  + (f" (worst {pessimistic[1] * 1000:+.1f} ps, {pessimistic[2]})" if pessimistic[0] else "")
+                  + f", {len(missing)} ports on one side only: {status}")
             failed += status != "pass"
     with open(f"{args.dir}/port_differences.txt", "w") as handle:
         handle.write("\n".join(rows) + "\n")
