@@ -48,6 +48,16 @@ cl-4    017443d+  sign-off timing      +0.299      0.000      +0.066      1,640 
 cl-5    041d7ce   sign-off timing      +0.299      0.000      +0.066      1,640     0      cl-4 with two ECO buffers        closure.rst
 so-7    69e8cf0   sign-off (PASS)      +0.299      0.000      +0.066      1,640     0      die 5.142 mm2                    closure.rst
 rl-1    69e8cf0   release (PASS)       +0.299      0.000      +0.066      1,640     0      die 5.142 mm2                    release.rst
+tc-3    d837df0+  sign-off timing      +0.416      0.000      +0.055      885       0      flow at the sign-off's RC scale  correlation.rst
+ck-4    d837df0+  finish               +0.635      0.000      +0.117      1,807     0      keep-out, Metal4 landings        clock_wires.rst
+ck-5    d837df0+  finish               +0.391      0.000      +0.114      1,881     0      keep-out, Metal3 landings        clock_wires.rst
+ck-6    d837df0+  finish               +0.489      0.000      +0.113      2,006     0      ck-5, port buffers at pins       clock_wires.rst
+in-2    d837df0+  sign-off timing      +0.255      0.000      +0.043      1,637     0      input cells fixed at their pins  intake.rst
+cb-1    d837df0+  sign-off timing      +0.459      0.000      +0.063      859       0      branches balanced by delay       clock_structure.rst
+cb-2    d837df0+  sign-off timing      +0.120      0.000      +0.060      780       0      cb-1, channels split at the gap  clock_structure.rst
+cb-3    d837df0+  sign-off timing      +0.098      0.000      +0.089      721       0      cb-2, upper levels on buf_8      clock_structure.rst
+cg-24   d837df0+  global route         +0.084      -          +0.087      121       -      unit boxes kept through layout   congestion.rst
+cg-25   d837df0+  sign-off timing      +0.467      0.000      +0.063      222       0      unit boxes for placement only    congestion.rst
 ======  ========  ===================  ==========  =========  ==========  ========  =====  ===============================  ====================================
 
 (*) synthesis's own estimate of the layout, not a placed figure.
