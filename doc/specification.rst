@@ -970,7 +970,13 @@ channels no longer hold all of it, and the placer puts part of it in the strips
 beside the macro columns. Through traffic then crowds the east end of every
 channel, where it meets the east strip, so global placement holds the last 100 um
 of each channel and the first 60 um of the east strip beside it to 25% cell
-density (``runs/congestion.rst``).
+density (``runs/congestion.rst``). The event controller and the v road finder were
+also drawn into channel C and its east mouth, and the u road finder at times into
+channels A and B. During global placement the registers of each road finder and of
+the event controller are therefore held in a box in the east strip, level with the
+pair of macro rows that its channel lies between, and their logic follows them. The
+boxes are removed before the clock tree, which needs to place buffers among those
+registers.
 
 .. list-table:: Pins by edge
    :header-rows: 1
