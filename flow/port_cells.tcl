@@ -28,9 +28,12 @@ foreach port [$port_block getBTerms] {
             set cell $inst
         }
     }
+    # Bus bits lose their brackets in the new names, which would otherwise be escaped
+    # one way in the netlist and another in the parasitics.
     if {$cell eq "NULL"} {
-        set cell [odb::dbInst_create $port_block [[ord::get_db] findMaster $port_buffer] port_cell_$name]
-        set inner [odb::dbNet_create $port_block port_net_$name]
+        set plain [string map {[ _ ] {}} $name]
+        set cell [odb::dbInst_create $port_block [[ord::get_db] findMaster $port_buffer] port_cell_$plain]
+        set inner [odb::dbNet_create $port_block port_net_$plain]
         foreach load $loads {
             $load disconnect
             $load connect $inner

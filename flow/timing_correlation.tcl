@@ -56,7 +56,7 @@ foreach {mode prefix} {func "" bist bist_ shift shift_} {
 set branches 0
 foreach net [[ord::get_db_block] getNets] {
     set name [$net getName]
-    if {![regexp {^clk_(channel|east|west|south)_[0-9_]+$} $name]} {
+    if {![regexp {^clk_(channel_[0-9]+_(east|west)|(east|west)_[0-9]+(_[0-9]+)?|south|falling)$} $name]} {
         continue
     }
     set trunk_loads [lmap iterm [$net getITerms] {

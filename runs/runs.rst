@@ -58,6 +58,9 @@ cb-2    d837df0+  sign-off timing      +0.120      0.000      +0.060      780   
 cb-3    d837df0+  sign-off timing      +0.098      0.000      +0.089      721       0      cb-2, upper levels on buf_8      clock_structure.rst
 cg-24   d837df0+  global route         +0.084      -          +0.087      121       -      unit boxes kept through layout   congestion.rst
 cg-25   d837df0+  sign-off timing      +0.467      0.000      +0.063      222       0      unit boxes for placement only    congestion.rst
+int-1   27c63f0   sign-off timing      +0.188      0.000      +0.096      1,213     0      intake, correlation, wires       release.rst
+int-2   4e9ec20   sign-off timing      +0.364      0.000      +0.073      1,780     0      int-1 with the balanced clock    release.rst
+int-3   b742127   sign-off timing      +0.178      0.000      +0.034      438       0      int-2 with the unit boxes        release.rst
 ======  ========  ===================  ==========  =========  ==========  ========  =====  ===============================  ====================================
 
 (*) synthesis's own estimate of the layout, not a placed figure.

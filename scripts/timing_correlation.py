@@ -94,7 +94,7 @@ def read_clock_stage(path):
     branches = {}
     advance = None
     for line in path.read_text().splitlines():
-        found = re.match(r"cts: branch (\S+)\s+median register arrival (-?[0-9.]+) ns at the slow corner", line)
+        found = re.match(r"cts: branch (clk_(?!macros_)\S+)\s+median (?:register )?arrival (-?[0-9.]+) ns at the slow corner", line)
         if found:
             branches[found[1]] = float(found[2])
         found = re.match(r"cts: macro clock advance (-?[0-9.]+) to (-?[0-9.]+) ns at the slow corner", line)
