@@ -72,6 +72,20 @@ foreach net [[ord::get_db_block] getNets] {
     puts $channel [join [list branch $name [format %.6f [lindex $times [expr {[llength $times] / 2}]]] [llength $times]] \t]
     incr branches
 }
+
+# The falling-edge tree hangs on the trunk inverters at the root, which the clock stage
+# reports as one branch
+set times {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $clock_trunk_inverter} {
+        lappend times {*}[lmap pin [clock_registers_below [[$inst findITerm Y] getNet]] { clock_insertion $pin slow clk }]
+    }
+}
+if {[llength $times]} {
+    set times [lsort -real $times]
+    puts $channel [join [list branch clk_falling [format %.6f [lindex $times [expr {[llength $times] / 2}]]] [llength $times]] \t]
+    incr branches
+}
 if {!$branches} {
     error "no clock branch nets found"
 }

@@ -225,6 +225,51 @@ check in tc-2 and tc-3, rounded up to 10 ps: ``eco_setup_margin`` 0.04 ns (from
 +0.035 ns) and ``eco_hold_margin`` 0.04 ns (from +0.034 ns). They were 0.4 and
 0.05 ns.
 
+Release 1.1 layout (tc-5)
+-------------------------
+
+tc-5 is ``make timing-correlation`` on the release 1.1 layout (commit 38d48a9), against
+the slack item of the sign-off run that recorded its figures. The flow reads setup at
+most +0.040 ns and hold at most +0.017 ns better than the sign-off, so both ECO
+margins of 0.04 ns still cover the difference, and they were left as set from tc-2 and
+tc-3. The clock stage now reads every register branch 0.08 to 0.18 ns later than the
+routed tree, because the estimates cannot take the ruled nets' own wire values, but
+the spread between branches agrees within 0.1 ns, and the macro clock advance at the
+slow corner within 0.07 ns::
+
+  mode   check   ends  flow worst  sign-off  difference, least    most    mean
+  func   setup    105      +0.100    +0.178             -0.120  +0.038  -0.064
+  func   hold     111      +0.040    +0.034             -0.006  +0.017  +0.000
+  bist   setup    117      +0.077    +0.178             -0.475  +0.038  -0.127
+  bist   hold     111      +0.040    +0.034             -0.006  +0.017  +0.000
+  shift  setup    101      +0.674    +0.662             -0.026  +0.040  -0.000
+  shift  hold     111      +0.040    +0.034             -0.006  +0.017  +0.000
+  timing correlation setup: the flow reads at most +0.040 ns against the sign-off over the worst 100 endpoints of each side
+  timing correlation hold: the flow reads at most +0.017 ns against the sign-off over the worst 100 endpoints of each side
+  branch            clock stage   routed  difference
+  clk_channel_1_east        2.346    2.201      +0.145
+  clk_channel_1_west        2.353    2.245      +0.108
+  clk_channel_2_east        2.315    2.238      +0.077
+  clk_channel_2_west        2.350    2.263      +0.087
+  clk_channel_3_east        2.296    2.183      +0.113
+  clk_channel_3_west        2.290    2.202      +0.088
+  clk_channel_4_east        2.349    2.239      +0.110
+  clk_channel_4_west        2.305    2.155      +0.150
+  clk_east_1              2.313    2.168      +0.145
+  clk_east_2              2.340    2.243      +0.097
+  clk_east_3              2.315    2.180      +0.135
+  clk_east_4              2.315    2.178      +0.137
+  clk_falling             2.329    2.177      +0.152
+  clk_south               2.277    2.125      +0.152
+  clk_west_1              2.285    2.157      +0.128
+  clk_west_2              2.305    2.182      +0.123
+  clk_west_3_1            2.307    2.165      +0.142
+  clk_west_4_1            2.250    2.074      +0.176
+  macro clock advance, slow: clock stage 0.844 to 0.991 ns, clock report 0.911 to 1.064 ns, routed here 0.911 to 1.064 ns
+  macro clock advance, fast: clock report 0.387 to 0.457 ns
+  timing correlation: 656 endpoint rows in build/flow/correlation/table.tsv
+
+
 Not checked
 -----------
 
