@@ -11,9 +11,9 @@ The die is 2,776.32 x 1,852.20 um (5,142,300 um2), and the core, inset by
 10.08 um and 11.34 um, is 2,756.16 x 1,829.52 um. The behaviour at the ports is
 given in the Olenek-RF interface document.
 
-The figures below come from sign-off run so-7 (commit 69e8cf0) and from the
-hand-off views built from its layout, the closing layout of the block, unless a
-figure names another run.
+The figures below come from sign-off run so-8 (commit 38d48a9) and from the
+hand-off views built from its layout, that of release 1.1, unless a figure names
+another run.
 
 Ports
 =====
@@ -22,7 +22,7 @@ Each interface has its own edge, placed from the data flow. Hits enter on the
 west, trigger words leave on the east, and the slow interfaces sit on the south.
 The north edge carries supply taps only. Pins on the west and east edges are
 0.72 x 0.2 um on Metal3, those on the south edge 0.2 x 0.72 um on Metal2. The
-abstract gives every pin, and the spans below are those of the so-7 layout,
+abstract gives every pin, and the spans below are those of the so-8 layout,
 measured between pin centres from the south or west end of the edge.
 
 .. list-table::
@@ -107,12 +107,14 @@ stronger cell and that every output sees 10 fF, except the trigger word, which
 sees 20 fF because the link serializer sits across the die. A top that differs
 needs the block's timing run again with its figures.
 
-Every input except ``clk`` and ``pclk`` drives exactly one sg13g2_buf_4, fixed at
-placement on the core edge beside its pin, so the top sees that cell's input (5 to
-10 fF in the timing model) and a port net of a few microns. This matters most for
-``hit_bx``, the stamp that all lanes share. In so-7, before the buffers were fixed,
-its port nets ran up to 1.3 mm into the block and carried up to 0.24 pF, which the model can
-only show as one capacitance at the pin.
+Every input that the logic reads, except ``clk`` and ``pclk``, drives exactly one
+sg13g2_buf_4, fixed at placement on the core edge beside its pin, so the top sees
+that cell's input (4.9 to 10.5 fF in the timing model) and a port net of a few
+microns. The 14 inputs that nothing reads (``paddr[1:0]`` and 12 ``pwdata`` bits)
+show 0.1 fF. This matters most for
+``hit_bx``, the stamp that all lanes share. In release 1.0 (so-7), before the
+buffers were fixed, its port nets ran up to 1.3 mm into the block and carried up
+to 0.24 pF, which the model can only show as one capacitance at the pin.
 
 Clocks
 ======
@@ -165,7 +167,7 @@ The block builds its own clock trees from the two pins. The timing model gives
 their insertion delay as clock tree path arcs on ``clk`` and ``pclk``, and the
 table lists them after a rising edge at the pin with a 0.097 ns input
 transition (one of the model's table points). With a 0.33 ns transition they
-are 0.05 to 0.09 ns later.
+are 0.04 to 0.09 ns later.
 
 .. list-table:: Clock insertion delay in the timing model, ns
    :header-rows: 1
@@ -177,31 +179,31 @@ are 0.05 to 0.09 ns later.
      - ``clk``, falling-edge registers, after a falling edge
      - ``pclk``
    * - slow, 1.08 V, 125 C
-     - 1.032
-     - 2.743
-     - 1.575 to 1.774
-     - 1.517 to 1.670
+     - 1.135
+     - 2.375
+     - 2.133 to 2.233
+     - 1.288 to 1.376
    * - typical, 1.2 V, 25 C
-     - 0.690
-     - 1.810
-     - 1.034 to 1.179
-     - 0.992 to 1.090
+     - 0.774
+     - 1.558
+     - 1.363 to 1.424
+     - 0.835 to 0.887
    * - fast, 1.32 V, -40 C
-     - 0.488
-     - 1.275
-     - 0.704 to 0.828
-     - 0.684 to 0.755
+     - 0.553
+     - 1.078
+     - 0.922 to 0.965
+     - 0.577 to 0.604
 
 The spread on ``clk`` is by design. The tree taps every macro clock pin ahead
 of the bank registers so that the macros get their long input hold (the
-Olenek-RF specification, Hold and clock skew at the macros). In the so-7
-layout the macros hang directly on the branch buffers of the designed tree,
-which gives them an advance of 0.85 to 1.38 ns over their bank registers at the
-slow corner and 0.37 to 0.60 ns at the fast one (``make clock-report``). The
-macro clock pins are the earliest sinks and a bank register is the latest at
-both corners. A top that balances its own clock to the block should take the
-latest figure and must not treat the 1.7 ns (slow) between the two as skew to
-be repaired.
+Olenek-RF specification, Hold and clock skew at the macros). In the so-8
+layout the macros of each column at a channel have a branch of their own,
+balanced to 1.0 ns ahead of the registers, which gives them an advance of 0.91
+to 1.06 ns over their bank registers at the slow corner and 0.39 to 0.46 ns at
+the fast one (``make clock-report``). The macro clock pins are the earliest
+sinks and a bank register is the latest at both corners. A top that balances
+its own clock to the block should take the latest figure and must not treat the
+1.24 ns (slow) between the two as skew to be repaired.
 
 There is one model for all three modes. Its arcs were written with the func
 periods and with ``scan_en``, ``test_mode`` and ``bist_en`` held at 0
@@ -214,22 +216,22 @@ arcs serve it, and in shift the top applies its own 40 ns clocks to them.
 The upper levels of both trees are designed from the floorplan (the Olenek-RF
 specification, Clocks, resets and modes). ``clk`` goes from its port buffer
 through a root buffer and a spine buffer at each channel to the branch buffers,
-every one of them five ``sg13g2_buf_16`` from the port buffer, and ``pclk`` has
-one branch buffer at the middle of its sinks. The tree builder balances the
-levels below the branch buffers.
+each chain with as few ``sg13g2_buf_16`` as its distance needs, and ``pclk``
+has one branch buffer at the middle of its sinks. The tree builder builds the
+levels below the branch buffers, with ``sg13g2_buf_8`` above the leaf level.
+``sg13g2_buf_2`` cells ahead of each branch buffer then balance the branches by
+their measured delay, so the falling-edge registers sit with the rest.
 
 Clock nets above the leaf level are routed at double width and double spacing
 on Metal3 and Metal4, because the product's reliability rule covers signal
-electromigration that the flow does not check. In so-7 that rule covers 2,045
-nets (1,996 on ``clk`` and 49 on ``pclk``) with 297.4 mm of wire. Within 2 um
+electromigration that the flow does not check. In so-8 that rule covers 2,040
+nets (1,965 on ``clk`` and 75 on ``pclk``) with 261.3 mm of wire. Within 2 um
 of a pin the wire narrows to reach the pin. Elsewhere the router still narrows
-11 segments on 6 of these nets to the default 0.2 um, 32.4 um in all, where a
-via or wire lands beside a fixed shape within the doubled spacing. Three of
-them are on the route from the ``clk`` port at the south die edge, and the
-rest are Metal3 pieces of gated branches 2 to 23 um from their pins, apart from
-two 0.2 um pieces farther out. Six are 0.5 um long or less and the longest is
-10.6 um. These tapers are open in ``signoff/pending``, and ``make
-clock-wires`` lists them.
+2 segments on one of these nets to the default 0.2 um, 0.52 um in all. Both
+are at one Metal3 via of the ``pclk`` branch net (``clknet_0_pclk_branch_1``),
+70 um from its nearest pin. The via lands 0.6 um west of a VSS rail stack at
+(548.5, 668.5) um, within the doubled spacing. This taper is open in
+``signoff/pending``, and ``make clock-wires`` lists it.
 
 Resets
 ======
@@ -287,8 +289,8 @@ added. The removal side is not checked at the pins.
 
 The timing model carries the bound. The model writer turns the reset paths into
 setup arcs against ``clk`` and ``pclk`` and subtracts the clock's arrival at the
-synchronizer from them, 2.35 to 2.83 ns for ``rst_n`` and 1.44 to 1.91 ns for
-``presetn`` at the slow corner over the tables' clock transitions (run in-2).
+synchronizer from them, 2.00 to 2.47 ns for ``rst_n`` and 1.17 to 1.64 ns for
+``presetn`` at the slow corner over the tables' clock transitions.
 ``flow/views_corner.tcl`` adds that arrival back, row by row, so a top that times both resets with
 the same ``set_max_delay -ignore_clock_latency`` on the model reads the block's
 own slack (within 1 ps in the intake). A top that times them against its clock
@@ -360,8 +362,8 @@ rail, and the grid aims at 1% per rail at the macro pins, so that the SRAMs
 still see close to their rated supply. Because the levels' drops add, the
 chip's drop budget must leave the block its 2%.
 
-The drop analysis of so-7 gives 125.2 mW for the peak workload, 27.5 mW of it
-in the macros, and 104.31 mA per rail at 1.2 V. It holds all eight taps at one
+The drop analysis of so-8 gives 124.2 mW for the peak workload, 27.5 mW of it
+in the macros, and 103.48 mA per rail at 1.2 V. It holds all eight taps at one
 voltage. The table gives each tap's current and, for the region that the tap
 feeds, the worst drop. A tap's region is the set of supply pins of its net that
 lie nearer to it than to any other tap of that net. Electromigration is given
@@ -372,7 +374,7 @@ shared over the 140 cuts, and the TopMetal1 figure is the worst strap segment
 that touches the tap. Under each south tap, rail stacks join the core's cell
 rails to the same TopMetal1 strap, and the last column gives their worst via.
 
-.. list-table:: Supply taps at the peak workload, so-7
+.. list-table:: Supply taps at the peak workload, so-8
    :header-rows: 1
    :widths: 14 13 13 13 10 10 10 17
 
@@ -385,82 +387,82 @@ rails to the same TopMetal1 strap, and the last column gives their worst via.
      - TopMetal1 strap
      - Rail stacks under the tap
    * - ``VDD_tap_1``
-     - 24.13
-     - 30.17
-     - 4.09
-     - 0.063
-     - 0.022
-     - 0.094
-     - 0.025 (Via4)
+     - 23.76
+     - 29.70
+     - 4.14
+     - 0.062
+     - 0.021
+     - 0.092
+     - 0.024 (Via4)
    * - ``VDD_tap_2``
-     - 28.17
-     - 35.22
-     - 4.92
-     - 0.076
-     - 0.025
-     - 0.079
-     - none
-   * - ``VDD_tap_3``
-     - 24.15
-     - 30.19
-     - 4.26
-     - 0.063
-     - 0.022
-     - 0.094
-     - 0.034 (Via4)
-   * - ``VDD_tap_4``
-     - 27.85
-     - 34.81
-     - 4.92
+     - 27.87
+     - 34.84
+     - 5.03
      - 0.075
      - 0.025
      - 0.078
      - none
-   * - ``VSS_tap_1``
-     - 24.82
-     - 31.03
-     - 5.42
-     - 0.065
-     - 0.022
-     - 0.102
-     - 0.042 (Via4)
-   * - ``VSS_tap_2``
-     - 27.60
-     - 34.50
-     - 6.34
-     - 0.075
+   * - ``VDD_tap_3``
+     - 23.92
+     - 29.90
+     - 4.14
+     - 0.062
+     - 0.021
+     - 0.093
+     - 0.022 (Via4)
+   * - ``VDD_tap_4``
+     - 27.93
+     - 34.91
+     - 5.03
+     - 0.076
      - 0.025
+     - 0.078
+     - none
+   * - ``VSS_tap_1``
+     - 24.48
+     - 30.60
+     - 5.38
+     - 0.064
+     - 0.022
      - 0.101
+     - 0.041 (Via4)
+   * - ``VSS_tap_2``
+     - 27.31
+     - 34.14
+     - 5.66
+     - 0.074
+     - 0.024
+     - 0.100
      - none
    * - ``VSS_tap_3``
-     - 24.75
-     - 30.93
+     - 24.51
+     - 30.64
      - 5.40
      - 0.064
      - 0.022
-     - 0.102
-     - 0.044 (Via4)
+     - 0.101
+     - 0.037 (Via4)
    * - ``VSS_tap_4``
-     - 27.15
-     - 33.93
-     - 6.34
-     - 0.073
+     - 27.17
+     - 33.97
+     - 5.66
+     - 0.074
      - 0.024
      - 0.100
      - none
 
-The worst region drop is 6.34 mV per rail at 1.25 times, under a third of the
-21.6 mV limit, and the worst share of the DC limit at any tap is 0.102, in the
-TopMetal1 strap under a south VSS tap. The north taps carry 27 to 28 mA each and
-the south taps 24 to 25 mA. The worst element of the whole grid is a 2 um
+The worst region drop is 5.66 mV per rail at 1.25 times, about a quarter of the
+21.6 mV limit, and the worst share of the DC limit at any tap is 0.101, in the
+TopMetal1 strap under a south VSS tap. The north taps carry 27.2 to 27.9 mA each
+and the south taps 23.8 to 24.5 mA. The worst element of the whole grid is a 2 um
 piece of Metal5 VSS strap just south of ``VSS_tap_4``, at 0.43 (``make em``).
 
 The top's connection to each tap must carry the tap's current at 1.25 times,
-up to 35.2 mA, within its own electromigration rule. At 70% of the TopMetal2
+up to 34.9 mA, within its own electromigration rule. At 70% of the TopMetal2
 limit (11.2 mA/um) that needs 3.1 um of width, and a wire of the tap's full
 30 um keeps the current spread over the whole via array. Because the analysis
 holds every tap at one voltage, a top whose drop differs between taps shifts
-current towards the stronger ones, and each rail then still needs 130.4 mA in
+current towards the stronger ones, and each rail then still needs 129.4 mA in
 all at 1.25 times. ``make tap-table`` prints this table from a run's drop
 analysis (``POWER_DIR`` names the run's folder), and ``make drop-report`` the
 drop at each macro.
@@ -499,9 +501,9 @@ own input slews and output loads. Some of the block's timing is not in it.
 * The macro clock advance shows only as the spread of the clock tree path arcs
   above. The macros' input hold and the read path that the advance serves are
   inside the block and were signed off there. The clock tree path arcs are
-  nominal, without the OCV. With it, the sign-off timing of so-7 at the slow
-  corner puts the registers' clock arrivals at 1.56 to 2.71 ns. The macro
-  clock pins arrive at 0.94 to 0.95 ns in the flow's clock report, which has
+  nominal, without the OCV. With it, the sign-off timing of so-8 at the slow
+  corner puts the registers' clock arrivals at 1.96 to 2.33 ns. The macro
+  clock pins arrive at 1.13 to 1.24 ns in the flow's clock report, which has
   no OCV.
 * ``scan_en``, ``test_mode`` and ``bist_en`` have no arcs, because the model
   holds them at 0. The paths that they enable in bist and shift run inside the
@@ -576,7 +578,7 @@ the first global placement, and their lengths follow the netlist. Each ``clk``
 chain begins with falling-edge flip-flops at the macros and ends on a
 rising-edge flip-flop with a reset.
 
-.. list-table:: Scan chains of the so-7 layout (``build/flow/scan_chains.txt``)
+.. list-table:: Scan chains of the so-8 layout (``build/flow/scan_chains.txt``)
    :header-rows: 1
 
    * - Chain
@@ -586,35 +588,35 @@ rising-edge flip-flop with a reset.
    * - 0
      - ``clk``
      - 1,808
-     - 73
+     - 104
    * - 1
      - ``clk``
      - 1,809
-     - 124
+     - 107
    * - 2
      - ``clk``
      - 1,809
-     - 107
+     - 73
    * - 3
      - ``clk``
      - 1,809
-     - 112
+     - 133
    * - 4
      - ``clk``
      - 1,808
-     - 82
+     - 56
    * - 5
      - ``clk``
      - 1,809
-     - 117
+     - 143
    * - 6
      - ``clk``
      - 1,809
-     - 51
+     - 46
    * - 7
      - ``clk``
      - 1,809
-     - 150
+     - 154
    * - 8
      - ``pclk``
      - 372
@@ -694,13 +696,15 @@ target and script that write it, and ``make views-check`` holds them equal to a
 fresh ``make views``. The models hold the functional arcs, written with ``scan_en``,
 ``test_mode`` and ``bist_en`` at 0, and the top times the bist and shift modes on
 the same models with the budgets, exceptions and mode pins of that mode's SDC. In
-the intake (``runs/intake.rst``) each port's slack in all three modes agrees with
-the routed block's within 10 ps, once the clock reconvergence credit of the port's
-own path is counted. The routed block takes back the pessimism of the clock path
-that an output's register shares with the reference register, which lies inside the
-model, so each output reads pessimistic on the model by its credit (19 to 158 ps in
-run in-2). The inputs take no credit. Paths that exist only inside the block in
-those modes are covered by the block's own sign-off. Note that a budget counts from
-the clock's arrival at the block's registers, which the model holds inside it, so
-the top adds that arrival to each budget (2.19 to 2.42 ns on ``clk`` and 1.56 to
-1.72 ns on ``pclk`` at the slow corner in run in-2).
+the intake of the so-8 views (``make intake``, ``runs/intake.rst``) each port's
+slack in all three modes agrees with the routed block's within 10 ps, once the
+clock reconvergence credit of the port's own path is counted, except the setup of
+``paddr[9]`` at the slow corner, which reads 11.7 ps pessimistic on the model. The
+routed block takes back the pessimism of the clock path that an output's register
+shares with the reference register, which lies inside the model, so each output
+reads pessimistic on the model by its credit (19 to 69 ps). The inputs take no
+credit. Paths that exist only inside the block in those modes are covered by the
+block's own sign-off. Note that a budget counts from the clock's arrival at the
+block's registers, which the model holds inside it, so the top adds that arrival to
+each budget (2.07 to 2.29 ns on ``clk`` and 1.29 to 1.42 ns on ``pclk`` at the slow
+corner).

@@ -334,3 +334,42 @@ Not checked
 * The named paths come from the flow's extraction. Sign-off reads the worst setup
   up to 0.37 ns lower on some paths (``r_from_b`` above, the BIST broadcast on
   cb-2).
+
+Release 1.1 layout
+------------------
+
+The release 1.1 layout (commit 38d48a9) takes the settings of cb-3 together with the
+flow's timing at the sign-off's scale (``runs/correlation.rst``), the fixed cells at
+the input pins (``runs/intake.rst``), the clock cells kept off the rail stacks
+(``runs/clock_wires.rst``) and the unit boxes of global placement
+(``runs/congestion.rst``). On that placement the tree is shallower again, and with
+repairs that no longer chase the flow's old optimism the hold cells fall to 652::
+
+  clock report final clk: 14470 registers at 10 to 14 levels, 64 macro clock pins at 5 to 6 levels, 1965 nets above the leaf level
+  clock report final clk slow: insertion at the registers 1.991 to 2.372 ns, skew 0.381 ns, at the macros 1.132 to 1.235 ns, skew 0.103 ns
+  clock report final slow: macro clock advance 0.911 to 1.064 ns
+  clock report final typical: clock network 35.64 mW of 247.61 mW, clocks at full rate
+  clock report final: 652 hold cells
+
+==============================================  ===============  ===============
+Item                                            1.0 (so-7)       1.1 (38d48a9)
+==============================================  ===============  ===============
+Skew at registers, slow / fast (ns)             1.012 / 0.446    0.381 / 0.165
+Macro clock advance, slow / fast (ns)           0.85-1.38 /      0.91-1.06 /
+                                                0.37-0.60        0.39-0.46
+Clock power at full rate (mW)                   36.44            35.64
+Clock power at the workload (mW)                32.22            30.98
+Hold cells                                      2,421            652
+Hold cells, scan, across / in one branch        1,022 / 76       390 / 2
+Hold cells, across / in one branch              966 / 98         105 / 2
+Hold cells, input port / output port            243 / 13         4 / 148
+Hold cells, into the macros                     2                1
+Setup func and bist / shift, slow (ns)          0.299 / 0.946    0.178 / 0.662
+Hold, fast (ns)                                 0.066            0.034
+==============================================  ===============  ===============
+
+All three aims are met on the release layout: 0.38 ns of register skew at the slow
+corner, 30.98 mW of clock at the workload and 652 hold cells. The register to
+output port count rises from 13 to 148, since the output registers no longer sit
+early against the mean arrival that the output budgets count from. The setup and
+hold figures are those that the sign-off recorded for this layout.

@@ -2,8 +2,9 @@ Clock wires above the leaf level
 ================================
 
 Every clock net above the leaf level carries the rule ``clock_double``, twice the
-width and spacing of each layer, and ``scripts/check_clock_wires.py`` measures each
-of its segments on the final DEF (``make clock-wires``). The router may narrow a
+width and spacing of each layer, and the clock wire check (``scripts/check_clock_wires.py``
+in OpenROAD's Python up to ck-6, ``flow/check_clock_wires.tcl`` in the layout tool
+since, with the same report on so-7's DEF) measures each of its segments on the final DEF (``make clock-wires``). The router may narrow a
 wire to the default 0.2 um within 2 um of the net's own pins, and it marks such
 pieces as tapers. These runs are about the tapers that it wrote further away. Each
 run below started from the same placement (commit 05c4abe) and was taken through
@@ -304,3 +305,21 @@ ck-6 started from the release 1.0 build and did not include the other changes ma
 them. The flow as left is ck-6's without the trunk script's port buffer placement,
 and the keep-out now also holds the port buffers firm while the other cells are
 legalized, which was run through the clock tree stage only.
+
+Release 1.1 layout
+------------------
+
+On the release 1.1 layout (commit 38d48a9), which carries ck-5's geometry, the port
+buffers of both clocks at their pins and the balanced tree, ``make clock-wires``
+(now ``flow/check_clock_wires.tcl`` in the layout tool, which gives the same report as
+the former script on so-7's DEF) leaves 2 segments on 1 net::
+
+  check_clock_wires: 5192 clock nets, 2040 above the leaf level, 24221 wire segments of 261.3 mm, 8189 tapered within 2.0 um of a pin, 0.5 um narrow elsewhere
+  clknet_0_pclk_branch_1: 0.200 um wide for 0.29 um on Metal3 at (548.54, 668.45), 70.20 um from a pin
+  clknet_0_pclk_branch_1: 0.200 um wide for 0.23 um on Metal3 at (548.51, 668.54), 70.21 um from a pin
+
+Both lie at one via of the ``pclk`` branch net, 0.6 um west of the VSS rail stack
+under the TopMetal1 strap at x = 550.76 um, beside the Metal1 rail at y = 668.84 um.
+No route from either clock port narrows any more. A trial reroute of the net in the
+ECO stage drew the same via, so the item stays open at 2 segments and 0.52 um on 1
+of 2,040 nets, against 11 segments and 32.4 um on 6 nets in 1.0.

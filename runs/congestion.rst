@@ -322,3 +322,20 @@ own channel and leaves it through the nearest mouth or the column gap, and the d
 move that logic from one channel to another. The crossings, structure, DRC, LVS,
 power, drop and rebuilt checks were not run on cg-25 or cg-30, and neither were the
 equivalence check and the gate-level runs on their netlists.
+
+Release 1.1 layout
+------------------
+
+The release 1.1 layout (commit 38d48a9) places with seed 1 and cg-25's boxes, but on
+a netlist with fixed cells at the input pins and with the other 1.1 changes after
+placement. Its global route ends 462 tracks over the adjusted capacity after the
+first pass and 438 after repair, 225 of them in channel 3 and 101 in channel 2::
+
+  global route final: 438 tracks over the adjusted capacity
+  global route final: channel 2             88 of  4290 gcells ( 2.1%) over the adjusted capacity,    101 tracks over
+  global route final: channel 3            188 of  4290 gcells ( 4.4%) over the adjusted capacity,    225 tracks over
+  global route final: column gap            30 of  3416 gcells ( 0.9%) over the adjusted capacity,     45 tracks over
+
+Detailed routing ends with 0 markers. Overflow stays open at 438 tracks on this
+layout, against 1,640 in 1.0. Its best figure over the attempts is cg-25's 222 on
+the flow's own draw.

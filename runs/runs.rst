@@ -61,6 +61,9 @@ cg-25   d837df0+  sign-off timing      +0.467      0.000      +0.063      222   
 int-1   27c63f0   sign-off timing      +0.188      0.000      +0.096      1,213     0      intake, correlation, wires       release.rst
 int-2   4e9ec20   sign-off timing      +0.364      0.000      +0.073      1,780     0      int-1 with the balanced clock    release.rst
 int-3   b742127   sign-off timing      +0.178      0.000      +0.034      438       0      int-2 with the unit boxes        release.rst
+tc-5    38d48a9   correlation          +0.178      0.000      +0.034      438       0      flow within 0.040/0.017 ns       correlation.rst
+so-8    38d48a9   sign-off (PASS)      +0.178      0.000      +0.034      438       0      die 5.142 mm2                    release.rst
+rl-3    38d48a9   release (PASS)       +0.178      0.000      +0.034      438       0      die 5.142 mm2                    release.rst
 ======  ========  ===================  ==========  =========  ==========  ========  =====  ===============================  ====================================
 
 (*) synthesis's own estimate of the layout, not a placed figure.

@@ -31,6 +31,8 @@ CLOCK_REPORT_LINES = [
     re.compile(rf"^clock report \S+ \S+: largest clock pin slew {NUMBER} ns at \S+$"),
     re.compile(rf"^clock report \S+ \S+: clock network {NUMBER} mW of {NUMBER} mW.*$"),
     re.compile(r"^clock report \S+: \d+ hold cells$"),
+    re.compile(r"^clock report \S+: hold cells \S.*\S\s+\d+$"),
+    re.compile(r"^clock report \S+: hold cell pair \S.* -> \S.*\S\s+\d+$"),
 ]
 
 
