@@ -20,8 +20,9 @@ Release 1.1
 Release 1.1 is the layout of commit 38d48a9. The runs below were made in one clean
 checkout of that commit (``git clone`` of the repository, ``build`` a link to an
 empty folder), on one build. The commits after it change only documents, run
-records, pictures and the timing excerpt script's reading of the clock report, none
-of which any stage reads.
+records, pictures, and two report scripts (the correlation's flow side and the timing
+excerpts, which now read the balanced tree's falling-edge branch and the clock
+report's hold-cell lines), none of which any stage or ``make signoff`` reads.
 
 The sign-off command's verdict is SIGNOFF PASS in so-8 and in rl-3. Of the project's
 own checks only the clock wire check fails, on 2 segments of 1 net, so release 1.1 is
