@@ -150,7 +150,7 @@ grt: $(FLOW_DIR)/9_grt.odb
 route: $(FLOW_DIR)/10_route.odb
 eco: $(FLOW_DIR)/11_eco.odb
 final: $(FLOW_DIR)/final.odb
-gds: $(FLOW_DIR)/final.gds
+gds: $(LAYOUT_DIR)/final.gds
 
 $(FLOW_DIR)/8_cts.odb: $(FLOW_DIR)/7_place.checked $(FLOW_DIR)/8_cts.inputs
 	$(FLOW_ENV) $(LAYOUT) flow/cts.tcl > $(FLOW_DIR)/8_cts.log 2>&1 || { tail -20 $(FLOW_DIR)/8_cts.log; exit 1; }
@@ -184,38 +184,69 @@ $(FLOW_DIR)/final.odb: $(FLOW_DIR)/11_eco.odb $(FLOW_DIR)/final.inputs
 $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/final.spef: $(FLOW_DIR)/final.odb ;
 
 # GDS: the routed DEF with the kit's cell and macro layouts, merged by KLayout
+MERGE_GDS = $(KLAYOUT_PYTHON) scripts/merge_gds.py --def $< \
+    --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+    --lef $(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
+    --gds $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds --gds $(SRAM_DIR)/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds \
+    --map $(PLATFORM_DIR)/sg13g2.map --out $@
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def $(FLOW_DIR)/gds.inputs
-	$(KLAYOUT_PYTHON) scripts/merge_gds.py --def $< \
-	    --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-	    --lef $(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
-	    --gds $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds --gds $(SRAM_DIR)/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds \
-	    --map $(PLATFORM_DIR)/sg13g2.map --out $@
+	$(MERGE_GDS)
 
-routed-picture: $(FLOW_DIR)/olenek_rf_routed.png
-$(FLOW_DIR)/olenek_rf_routed.png: $(FLOW_DIR)/final.def flow/route_picture.tcl
-	$(FLOW_ENV) $(PICTURE) flow/route_picture.tcl > $(FLOW_DIR)/route_picture.log 2>&1 || { tail -20 $(FLOW_DIR)/route_picture.log; exit 1; }
+# Metal-only ECO on the flow's final database
+# eco/metal_eco.tcl redraws the wiring of the nets that ECO_LIST names, and the finish
+# stage writes the ECO's database, DEF, netlist and SPEF in ECO_DIR. The ECO's layout is
+# the released one: the views, the hand-off set and the sign-off read LAYOUT_DIR.
+ECO_DIR := build/eco
+ECO_LIST ?= eco/release_1_2.tcl
+LAYOUT_DIR := $(ECO_DIR)
+STAGE_INPUTS_metal_eco := eco/metal_eco.tcl $(ECO_LIST)
+.PHONY: metal-eco
+metal-eco: $(ECO_DIR)/final.gds
+
+$(ECO_DIR)/%.inputs: FORCE
+	@mkdir -p $(@D)
+	@$(call SIGNATURE,$(STAGE_INPUTS_$*),$@)
+
+$(ECO_DIR)/11_eco.odb: $(FLOW_DIR)/final.odb $(ECO_DIR)/metal_eco.inputs
+	ECO_START=$(FLOW_DIR)/final.odb ECO_LIST=$(ECO_LIST) ECO_DIR=$(ECO_DIR) $(LAYOUT) eco/metal_eco.tcl \
+	    > $(ECO_DIR)/metal_eco.log 2>&1 || { tail -20 $(ECO_DIR)/metal_eco.log; exit 1; }
+	grep -E "^metal_eco" $(ECO_DIR)/metal_eco.log
+
+$(ECO_DIR)/final.odb: $(ECO_DIR)/11_eco.odb $(ECO_DIR)/final.inputs
+	FLOW_DIR=$(ECO_DIR) NETLIST=$(NETLIST) $(LAYOUT) flow/finish.tcl > $(ECO_DIR)/final.log 2>&1 \
+	    || { tail -20 $(ECO_DIR)/final.log; exit 1; }
+	grep -E "^finish" $(ECO_DIR)/final.log
+$(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/final.spef: $(ECO_DIR)/final.odb ;
+
+$(ECO_DIR)/final.gds: $(ECO_DIR)/final.def $(ECO_DIR)/gds.inputs
+	$(MERGE_GDS)
+
+routed-picture: $(LAYOUT_DIR)/olenek_rf_routed.png
+$(LAYOUT_DIR)/olenek_rf_routed.png: $(LAYOUT_DIR)/final.def flow/route_picture.tcl
+	FLOW_DIR=$(LAYOUT_DIR) $(PICTURE) flow/route_picture.tcl > $(FLOW_DIR)/route_picture.log 2>&1 || { tail -20 $(FLOW_DIR)/route_picture.log; exit 1; }
 
 # Clock figures of a stage (levels, insertion, skew, nets above the leaf level, hold
 # cells, clock power), on the stage's SPEF where it has one. It builds no stage, so a
 # missing database fails it.
 CLOCK_STAGE ?= final
+CLOCK_DIR = $(if $(filter final,$(CLOCK_STAGE)),$(LAYOUT_DIR),$(FLOW_DIR))
 .PHONY: clock-report
 clock-report:
 	mkdir -p build/checks
-	$(FLOW_ENV) STAGE=$(CLOCK_STAGE) $(LAYOUT) flow/clock_report.tcl > build/checks/clock_report.log 2>&1 \
+	FLOW_DIR=$(CLOCK_DIR) NETLIST=$(NETLIST) STAGE=$(CLOCK_STAGE) $(LAYOUT) flow/clock_report.tcl > build/checks/clock_report.log 2>&1 \
 	    || { tail -20 build/checks/clock_report.log; exit 1; }
 	grep "^clock report" build/checks/clock_report.log | tee build/checks/clock_report.txt
 
 # Clock nets above the leaf level at double width and spacing, measured on the routed DEF.
 # Without the rule of one net the check must find more faults on that net.
-CLOCK_WIRES = DEF_FILE=$(FLOW_DIR)/final.def CLOCK_PORTS="clk pclk" \
+CLOCK_WIRES = DEF_FILE=$(LAYOUT_DIR)/final.def CLOCK_PORTS="clk pclk" \
     LEF_FILES="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef" \
     $(LAYOUT) flow/check_clock_wires.tcl
-clock-wires: $(FLOW_DIR)/final.def
+clock-wires: $(LAYOUT_DIR)/final.def
 	mkdir -p build/checks
 	REPORT=build/checks/clock_wires.txt $(CLOCK_WIRES)
 
-clock-wires-fails: $(FLOW_DIR)/final.def
+clock-wires-fails: $(LAYOUT_DIR)/final.def
 	mkdir -p build/checks
 	REPORT=build/checks/clock_wires_base.txt $(CLOCK_WIRES) > build/checks/clock_wires_base.log; \
 	    test $$? -le 1 || exit 1; \
@@ -233,7 +264,7 @@ clock-wires-fails: $(FLOW_DIR)/final.def
 EXCERPT_RUN ?= $(SIGNOFF_DIR)
 EXCERPT_NAME ?= $(notdir $(EXCERPT_RUN))
 EXCERPT_FILE ?= build/checks/timing_excerpts.txt
-TIMING_EXCERPTS = python3 scripts/timing_excerpts.py --def $(FLOW_DIR)/final.def --clock-report build/checks/clock_report.txt
+TIMING_EXCERPTS = python3 scripts/timing_excerpts.py --def $(LAYOUT_DIR)/final.def --clock-report build/checks/clock_report.txt
 .PHONY: timing-excerpts timing-excerpts-fails
 timing-excerpts: clock-report
 	$(TIMING_EXCERPTS) $(EXCERPT_RUN) --name "$(EXCERPT_NAME)" --out $(EXCERPT_FILE)
@@ -303,13 +334,13 @@ VIEWS_DIR := build/views
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 views: $(VIEWS_DIR)/views.done
 
-$(VIEWS_DIR)/%.lib: $(FLOW_DIR)/final.odb $(FLOW_DIR)/views.inputs
+$(VIEWS_DIR)/%.lib: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/views.inputs
 	mkdir -p $(VIEWS_DIR)
-	$(FLOW_ENV) VIEWS_DIR=$(VIEWS_DIR) CORNER=$(patsubst olenek_rf_%,%,$*) $(LAYOUT) flow/views_corner.tcl \
+	FLOW_DIR=$(LAYOUT_DIR) NETLIST=$(NETLIST) VIEWS_DIR=$(VIEWS_DIR) CORNER=$(patsubst olenek_rf_%,%,$*) $(LAYOUT) flow/views_corner.tcl \
 	    > $(VIEWS_DIR)/$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/$*.log; exit 1; }
 
 $(VIEWS_DIR)/views.done: $(foreach c,$(VIEW_CORNERS),$(VIEWS_DIR)/olenek_rf_$(c).lib)
-	$(FLOW_ENV) VIEWS_DIR=$(VIEWS_DIR) $(LAYOUT) flow/views.tcl > $(VIEWS_DIR)/views.log 2>&1 \
+	FLOW_DIR=$(LAYOUT_DIR) NETLIST=$(NETLIST) VIEWS_DIR=$(VIEWS_DIR) $(LAYOUT) flow/views.tcl > $(VIEWS_DIR)/views.log 2>&1 \
 	    || { tail -20 $(VIEWS_DIR)/views.log; exit 1; }
 	grep -E "^views" $(VIEWS_DIR)/views.log
 	touch $@
@@ -331,9 +362,9 @@ views-check: $(VIEWS_DIR)/views.done
 
 # The hand-off set in one folder, with the GDS, netlist and SPEF that are not committed
 HANDOFF_DIR := build/handoff
-handoff: $(FLOW_DIR)/final.gds $(VIEWS_DIR)/views.done
+handoff: $(LAYOUT_DIR)/final.gds $(VIEWS_DIR)/views.done
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
-	cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/olenek_rf.gds
+	cp $(LAYOUT_DIR)/final.gds $(HANDOFF_DIR)/olenek_rf.gds
 	cp $(VIEWS_DIR)/olenek_rf.lef $(VIEWS_DIR)/olenek_rf.v $(VIEWS_DIR)/olenek_rf_*.lib $(VIEWS_DIR)/olenek_rf_*.spef \
 	    $(VIEWS_DIR)/olenek_rf_func.sdc $(VIEWS_DIR)/olenek_rf_bist.sdc $(VIEWS_DIR)/olenek_rf_shift.sdc $(HANDOFF_DIR)/
 	cd $(HANDOFF_DIR) && sha256sum * > SHA256SUMS && cat SHA256SUMS
@@ -343,7 +374,7 @@ handoff: $(FLOW_DIR)/final.gds $(VIEWS_DIR)/views.done
 INTAKE_DIR := build/intake
 INTAKE_VIEWS := $(VIEWS_DIR)
 INTAKE_CORNERS := slow_1p08V_125C fast_1p32V_m40C
-INTAKE_ENV = FLOW_DIR=$(FLOW_DIR) VIEWS_DIR=$(VIEWS_DIR) INTAKE_DIR=$(INTAKE_DIR) \
+INTAKE_ENV = FLOW_DIR=$(LAYOUT_DIR) VIEWS_DIR=$(VIEWS_DIR) INTAKE_DIR=$(INTAKE_DIR) \
     INTAKE_LEF=$(INTAKE_VIEWS)/olenek_rf.lef INTAKE_LIB_DIR=$(INTAKE_VIEWS)
 intake: $(VIEWS_DIR)/views.done
 	rm -rf $(INTAKE_DIR) && mkdir -p $(INTAKE_DIR)
@@ -433,7 +464,7 @@ four-state-fails:
 # The testbench on a netlist from an unknown start: the sustained workload and the
 # memory BIST, clean and with stuck cells, results in build/checks/gate_sim. Nothing here starts the layout flow,
 # and a missing netlist fails.
-GATE_NETLIST ?= $(FLOW_DIR)/final.v
+GATE_NETLIST ?= $(LAYOUT_DIR)/final.v
 .PHONY: gate-sim gate-sim-fails four-state-gate four-state-gate-fails
 gate-sim: $(GATE_NETLIST)
 	SIMULATOR="$(GATE_SIMULATOR)" sh scripts/gate_sim.sh $(GATE_NETLIST)
@@ -456,14 +487,14 @@ coverage:
 # Power and drop at the peak workload, then the drop at the taps and macros and the
 # supply electromigration from that run's files. Nothing here starts the layout flow.
 POWER_DIR := build/signoff_power
-POWER_RUN := --def $(FLOW_DIR)/final.def --run $(POWER_DIR)/report.json
+POWER_RUN := --def $(LAYOUT_DIR)/final.def --run $(POWER_DIR)/report.json
 # the typical corner's supply, at which the drop analysis runs
 DROP_REPORT = python3 scripts/drop_report.py $(POWER_RUN) --macro RM_IHPSG13_2P_256x32_c2_bm_bist --volts 1.2
 EM_CHECK = python3 scripts/em_check.py $(POWER_RUN) --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
     --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --lef $(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 .PHONY: power drop-report drop-report-fails em em-fails
 power:
-	signoff run signoff/olenek_rf.toml --only power,ir --out $(POWER_DIR) -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --only power,ir --out $(POWER_DIR) -j $(THREADS)
 
 drop-report:
 	mkdir -p build/checks
@@ -515,7 +546,9 @@ tap-table-fails:
 	    --voltage build/checks/tap_fails/VSS.voltage.csv --current $(POWER_DIR)/ir/VSS.current.csv \
 	    > build/checks/tap_fails/missing.txt; status=$$?; cat build/checks/tap_fails/missing.txt; test $$status -eq 2
 
-# Sign-off of the routed design
+# Sign-off of the released layout, the ECO's, with its frozen check against the
+# flow's final database
+SIGNOFF_CONFIG := signoff/olenek_rf_eco.toml
 # Every check of the sign-off command, then the project's own checks on the same
 # layout and on that run's drop analysis. Each own check runs even when another fails,
 # and the target fails when the verdict is FAIL or ERROR or any own check fails.
@@ -525,11 +558,11 @@ SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-floorplan check-floorplan-fails clock-wires clock-wires-fails scan-shift scan-shift-fails \
     gate-sim gate-sim-fails four-state four-state-fails four-state-gate four-state-gate-fails \
     drop-report drop-report-fails em em-fails tap-table tap-table-fails
-signoff: $(FLOW_DIR)/final.gds $(FLOW_DIR)/olenek_rf_routed.png $(VIEWS_DIR)/views.done
+signoff: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/olenek_rf_routed.png $(VIEWS_DIR)/views.done
 	mkdir -p build/checks
-	signoff run signoff/olenek_rf.toml --out $(SIGNOFF_DIR) -j $(THREADS) $(SIGNOFF_FLAGS); echo $$? > build/checks/signoff.status
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR) -j $(THREADS) $(SIGNOFF_FLAGS); echo $$? > build/checks/signoff.status
 	@failed=0; for check in $(OWN_CHECKS); do \
-	    if $(MAKE) --no-print-directory POWER_DIR=$(SIGNOFF_DIR) SCAN_NETLIST=$(FLOW_DIR)/final.v $$check \
+	    if $(MAKE) --no-print-directory POWER_DIR=$(SIGNOFF_DIR) SCAN_NETLIST=$(LAYOUT_DIR)/final.v $$check \
 	        > build/checks/$$check.log 2>&1; then \
 	        echo "own check $$check: pass"; \
 	    else \
@@ -544,4 +577,4 @@ ci: cases function gpl equivalence early check-floorplan check-floorplan-fails s
     gds views gate-sim gate-sim-fails four-state-gate four-state-gate-fails clock-wires-fails
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) build/equivalence build/signoff_early
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(ECO_DIR) build/equivalence build/signoff_early

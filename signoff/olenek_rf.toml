@@ -1,107 +1,7 @@
-include = "signoff/olenek_rf.limits.toml"
-design = "design.json"
+# The flow's layout: release 1.1, the start of the metal-only ECO
+include = ["signoff/olenek_rf.limits.toml", "signoff/olenek_rf_design.toml"]
 
 [files]
 synth = "build/synth/olenek_rf.v"
 def = "build/flow/final.def"
 gds = "build/flow/final.gds"
-
-# hand-off views, committed in views/ by make views-commit
-[[rebuilt]]
-committed = "views/olenek_rf.lef"
-built = "build/views/olenek_rf.lef"
-
-[[rebuilt]]
-committed = "views/olenek_rf_*.lib"
-built = "build/views/olenek_rf_*.lib"
-
-[[rebuilt]]
-committed = "views/olenek_rf_*.sdc"
-built = "build/views/olenek_rf_*.sdc"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "bist"
-sdc = ["constraints/bist.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-# The bank model is the kit's behavioural core, with stuck cells for the BIST fault run.
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-model = ["tb/sram_2p_fault.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan chains are stitched by location after the first global placement"
-
-[[allow]]
-what = "unread_input"
-names = ["paddr[0]", "paddr[1]", "pwdata"]
-reason = "registers are word aligned, and the register map uses only the low bits of each field"
-
-# asynchronous pins and resets
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-to = ["u_core_reset_sync.held", "u_core_reset_sync.meta"]
-reason = "core reset pin, released through its own two-flop synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["presetn"]
-to = ["u_apb_reset_sync.held", "u_apb_reset_sync.meta"]
-reason = "APB reset pin, released through its own two-flop synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["u_apb_reset_sync.held", "u_cdc.apb_active", "u_core_reset_sync.held"]
-reason = "a reset of either domain clears the handshake state on both sides, through a reset synchronizer in the other domain"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["bist_start"]
-reason = "asynchronous start request, synchronized in the BIST controller"
-
-# handshakes between clk and pclk
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_cdc.config_ack", "u_cdc.config_request", "u_cdc.snap_ack", "u_cdc.snap_toggle", "u_event_ctrl.core_ready", "u_event_ctrl.core_up", "u_mbist.bist_done", "u_mbist.bist_fail", "u_mbist.fail"]
-reason = "toggle handshakes of the configuration and the counter snapshot, and quasi-static status bits"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_cdc.config_source"]
-to = ["u_cdc.core_config"]
-reason = "configuration set held stable from the request toggle until its acknowledge"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_counters.snapshot"]
-to = ["u_apb_regs.prdata"]
-reason = "counter snapshot loaded on the request and read only after the acknowledge"
-
-# power and drop at the peak workload, fed only at the eight TopMetal2 taps, each
-# source at its tap's centre (flow/power_grid.tcl prints the taps)
-[power]
-workload = "test=workload"
-# the back-to-back events alone, from the first trigger word to the last hit word,
-# so the configuration at the start and the idle end don't dilute the peak.
-# The testbench prints both ends as figures.
-from_ns = "burst_start_ns"
-to_ns = "burst_end_ns"
-sources.VDD = [["TopMetal2", 674.08, 15.0], ["TopMetal2", 674.08, 1837.77], ["TopMetal2", 2062.30, 15.0], ["TopMetal2", 2062.30, 1837.77]]
-sources.VSS = [["TopMetal2", 714.08, 15.0], ["TopMetal2", 714.08, 1837.77], ["TopMetal2", 2102.30, 15.0], ["TopMetal2", 2102.30, 1837.77]]
-
-# coverage
-[[coverage.exclude]]
-module = "olenek_mbist_ctrl"
-text = ["default: begin"]
-reason = "the state register holds one of five codes from reset on, so no input leads to the three unused codes of its three bits"
