@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Worst paths of a sign-off run and the clock report's summary, as a text file to keep with a release.
+"""Worst paths of a sign-off run with every pin, and the clock report's summary, as a text file to keep with a release.
 
 Exit 2 when a report is missing or has a line that can't be read.
 """
@@ -16,13 +16,10 @@ CHECKS = (("setup", "slow_1p08V_125C", "max"), ("hold", "fast_1p32V_m40C", "min"
 PATHS = 3
 
 NUMBER = r"-?\d+(?:\.\d+)?"
-TIMING_LINE = re.compile(rf"^\s*(?:{NUMBER}\s+)+(?:[v^]\s+)?(?P<description>\S.*)$")
+TIMING_LINE = re.compile(rf"^\s*(?P<numbers>(?:{NUMBER}\s+)+)(?:[v^]\s+)?(?P<description>\S.*)$")
 SUMMARY_LINE = re.compile(rf"^\s*(?P<value>{NUMBER})\s+(?P<what>data required time|data arrival time)$")
 SLACK_LINE = re.compile(rf"^\s*(?P<value>{NUMBER})\s+slack \((?P<status>MET|VIOLATED)\)$")
-CLOCK_EDGE = re.compile(r"^clock \S+ \((rise|fall) edge\)$")
-ADJUSTMENTS = ("clock uncertainty", "clock reconvergence pessimism", "library setup time", "library hold time",
-               "library recovery time", "library removal time", "max_delay", "min_delay",
-               "output external delay", "input external delay")
+COLUMNS = ["Fanout", "Cap", "Slew", "Delay", "Time", "Description"]
 CLOCK_REPORT_LINES = [
     re.compile(r"^clock report \S+: wires from extracted \(.*\)$"),
     re.compile(r"^clock report \S+ \S+: \d+ registers at \d+ to \d+ levels, .*nets above the leaf level$"),
@@ -59,7 +56,11 @@ def read_lines(path):
 
 
 def read_paths(path, path_type):
-    """Each path of a timing report as its kept lines, slack, group and end points."""
+    """Each path of a timing report as all its lines, with its slack, group and end points.
+
+    Every timing line must add its delay to the time above it, and the data path must end
+    at the endpoint, so a path with a line missing is refused.
+    """
     paths = []
     current = None
     for number, line in enumerate(read_lines(path), 1):
@@ -68,69 +69,74 @@ def read_paths(path, path_type):
         if line.startswith("Startpoint: "):
             if current is not None:
                 raise InputError(f"{where}: a path starts before the last one has a slack")
-            current = {"lines": [line], "start": line.split()[1], "section": "launch", "summary": [],
-                       "kept_end_pin": False, "previous": None}
+            current = {"lines": [line], "start": line.split()[1], "section": "header", "summary": [],
+                       "time": None, "last_pin": None, "start_seen": False}
             continue
         if current is None:
             if stripped:
                 raise InputError(f"{where}: line outside a path: {stripped[:60]}")
             continue
 
+        current["lines"].append(line)
         section = current["section"]
-        if line.startswith("Endpoint: "):
+        if line.startswith("Endpoint: ") and section == "header":
             current["end"] = line.split()[1]
-            current["lines"].append(line)
-        elif stripped.startswith("(") and stripped.endswith(")") and section == "launch" and "arrival" not in current:
-            current["lines"].append(line)
-        elif line.startswith("Path Group: "):
+        elif stripped.startswith("(") and stripped.endswith(")") and section == "header":
+            pass
+        elif line.startswith("Path Group: ") and section == "header":
             current["group"] = line[len("Path Group: "):]
-            current["lines"].append(line)
-        elif line.startswith("Path Type: "):
+        elif line.startswith("Path Type: ") and section == "header":
             if line.split()[2] != path_type:
                 raise InputError(f"{where}: path type {line.split()[2]} in a report of {path_type} paths")
-            current["lines"].append(line)
-        elif not stripped or set(stripped) == {"-"} or stripped.split()[:2] == ["Fanout", "Cap"]:
+        elif stripped.split() == COLUMNS and section == "header":
+            current["section"] = "launch"
+        elif not stripped or set(stripped) == {"-"}:
             continue
         elif SLACK_LINE.match(line):
             if section != "summary" or len(current["summary"]) != 2:
                 raise InputError(f"{where}: slack before the required and arrival times")
             current["slack"] = float(SLACK_LINE.match(line)["value"])
             current["status"] = SLACK_LINE.match(line)["status"]
-            current["lines"].append(line)
             paths.append(close_path(current, where, path_type))
             current = None
         elif SUMMARY_LINE.match(line):
             match = SUMMARY_LINE.match(line)
             value = float(match["value"])
+            if section in ("launch", "capture") and current["time"] is None:
+                raise InputError(f"{where}: {match['what']} with no path above it")
+            if section in ("launch", "capture") and abs(value - current["time"]) > 1e-4:
+                raise InputError(f"{where}: {match['what']} {value} is not the time of the line above it")
             if section == "launch" and match["what"] == "data arrival time":
+                pin = current["last_pin"]
+                if pin is None or not (pin == current["end"] or pin.startswith(current["end"] + "/")):
+                    raise InputError(f"{where}: the data path ends at {pin}, not at {current['end']}")
+                if not current["start_seen"]:
+                    raise InputError(f"{where}: the data path does not pass {current['start']}")
                 current["arrival"] = value
                 current["section"] = "capture"
-                current["lines"].append(line)
+                current["time"] = None
             elif section == "capture" and match["what"] == "data required time":
                 current["required"] = value
                 current["section"] = "summary"
-                current["lines"].append(line)
             elif section == "summary":
                 current["summary"].append((match["what"], value))
             else:
                 raise InputError(f"{where}: {match['what']} out of order")
         elif TIMING_LINE.match(line) and section in ("launch", "capture"):
-            description = TIMING_LINE.match(line)["description"]
-            pin = description.split(" (")[0]
-            keep = description in ADJUSTMENTS or CLOCK_EDGE.match(description)
-            keep = keep or (section == "launch" and (pin == current["start"] or pin.startswith(current["start"] + "/")))
-            if section == "capture" and "end" in current and pin.startswith(current["end"] + "/") \
-                    and not current["kept_end_pin"]:
-                keep = current["kept_end_pin"] = True
-            if section == "launch" and "end" in current and (pin == current["end"] or pin.startswith(current["end"] + "/")):
-                keep = True
-            # An external delay counts from the clock pin just above it, which is kept with it.
-            if description in ("input external delay", "output external delay") and current["previous"] \
-                    and current["lines"][-1] != current["previous"]:
-                current["lines"].append(current["previous"])
-            if keep:
-                current["lines"].append(line)
-            current["previous"] = line
+            match = TIMING_LINE.match(line)
+            numbers = [float(item) for item in match["numbers"].split()]
+            if not 2 <= len(numbers) <= 5:
+                raise InputError(f"{where}: {len(numbers)} figures on a timing line")
+            delay, time = numbers[-2:]
+            expected = delay if current["time"] is None else current["time"] + delay
+            if abs(time - expected) > 2e-4:
+                raise InputError(f"{where}: time {time} is not the last time plus the delay {delay}")
+            current["time"] = time
+            pin = match["description"].split(" (")[0]
+            if "/" in pin or match["description"].endswith((" (in)", " (out)")):
+                current["last_pin"] = pin
+                if section == "launch" and (pin == current["start"] or pin.startswith(current["start"] + "/")):
+                    current["start_seen"] = True
         else:
             raise InputError(f"{where}: line not understood: {stripped[:60]}")
     if current is not None:
