@@ -10,6 +10,9 @@ SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
 SYNTH_DIR := build/synth
 FLOW_DIR := build/flow
+# The metal-only ECO's folder, whose layout is the released one
+ECO_DIR := build/eco
+LAYOUT_DIR := $(ECO_DIR)
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 FLOW_ENV := FLOW_DIR=$(FLOW_DIR) NETLIST=$(NETLIST)
 
@@ -196,9 +199,7 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def $(FLOW_DIR)/gds.inputs
 # eco/metal_eco.tcl redraws the wiring of the nets that ECO_LIST names, and the finish
 # stage writes the ECO's database, DEF, netlist and SPEF in ECO_DIR. The ECO's layout is
 # the released one: the views, the hand-off set and the sign-off read LAYOUT_DIR.
-ECO_DIR := build/eco
 ECO_LIST ?= eco/release_1_2.tcl
-LAYOUT_DIR := $(ECO_DIR)
 STAGE_INPUTS_metal_eco := eco/metal_eco.tcl $(ECO_LIST)
 .PHONY: metal-eco
 metal-eco: $(ECO_DIR)/final.gds

@@ -323,3 +323,52 @@ under the TopMetal1 strap at x = 550.76 um, beside the Metal1 rail at y = 668.84
 No route from either clock port narrows any more. A trial reroute of the net in the
 ECO stage drew the same via, so the item stays open at 2 segments and 0.52 um on 1
 of 2,040 nets, against 11 segments and 32.4 um on 6 nets in 1.0.
+
+ck-7: a metal-only ECO on release 1.1 (release 1.2)
+---------------------------------------------------
+
+Reading the net's routing statement in the release 1.1 DEF shows that the two
+pieces are not at a via. They are the corner of a Metal3 jog. The net runs east on
+Metal3 at y = 668.64 um, steps down at x = 548.64 um to y = 667.80 um and goes on
+east to its Metal4 via at x = 555.84 um::
+
+  NEW Metal3 ( 486720 668640 ) ( 548615 * )
+  NEW Metal3 TAPER ( 548615 668640 ) ( 548640 * )
+  NEW Metal3 TAPER ( 548640 668550 ) ( * 668640 )
+  NEW Metal3 ( 548640 667800 ) ( * 668550 )
+  NEW Metal3 ( 548640 667800 ) ( 555840 * )
+
+The step passes the VSS rail stack under the TopMetal1 strap at x = 550.76 um. The
+stack's Metal3 landing covers x = 549.225 to 552.295 um and y = 668.915 to
+669.205 um, over the cell rail. A 0.4 um wire at the upper track reaches
+y = 668.84 um, 0.075 um below the landing, so the upper wire must end 0.42 um west
+of it, and its corner at x = 548.64 um came within 0.385 um. The router kept the
+default spacing by drawing the last 0.025 um of the upper wire and 0.09 um of the
+step at 0.2 um (``TAPER``). The step cannot go far west either, because another
+net's Via2 and Via3 at (547.68, 667.38) um have a Metal3 pad 0.115 um below the
+lower wire. The doubled spacing from both leaves x = 548.43 to 548.61 um for the
+step's centre.
+
+The fix is a metal-only ECO on the release 1.1 database (``eco/``, ``make
+metal-eco``). ``eco/release_1_2.tcl`` takes the five paths out and puts in three at
+double width, with the step at x = 548.52 um, 0.505 um from the landing and 0.495 um
+from the pad::
+
+  NEW Metal3 ( 486720 668640 ) ( 548520 * )
+  NEW Metal3 ( 548520 667800 ) ( * 668640 )
+  NEW Metal3 ( 548520 667800 ) ( 555840 * )
+
+Both vias at the step's ends stay, so the ECO changes Metal3 only. The script
+draws every path of the net again with the net's rule and compares the written
+wiring with its list. Only this net's statement differs between the two final
+DEFs. Before the sign-off, the kit's DRC deck was run on a 60 x 60 um window round
+the spot, cut from both GDS files. Both windows gave the same markers, all of them
+cut cells at the window's edge.
+
+==================================  ==============================  ============================
+Figure                              Release 1.1 (so-8, 38d48a9)     Release 1.2 (ck-7)
+==================================  ==============================  ============================
+Clock wire check                    2 segments on 1 net, 0.52 um    pass, no segment
+Wire segments above the leaf level  24,221 (261.3 mm)               24,219 (261.3 mm)
+Frozen check against release 1.1    (the start)                     21 of 21, 1 net rerouted
+==================================  ==============================  ============================
