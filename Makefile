@@ -290,6 +290,32 @@ timing-excerpts-fails: clock-report
 	    test $$? -eq 2 || exit 1; \
 	done
 
+# One setup path of the final layout stage by stage, with each stage's routed wire,
+# timed on a sign-off run's SPEF of the slow corner and again on pin loads alone. The
+# default is the worst setup path of releases 1.1 and 1.2 (runs/release.rst).
+PATH_FROM ?= u_bank[1].bist1_from_b$$_DFF_PP0_/CLK
+PATH_TO ?= u_bank[1].read_word[29]$$_DFF_P_/D
+PATH_SPEF ?= $(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef
+PATH_WIRES = FLOW_DIR=$(LAYOUT_DIR) NETLIST=$(NETLIST) $(LAYOUT) flow/path_wires.tcl
+.PHONY: path-wires path-wires-fails
+path-wires: $(LAYOUT_DIR)/final.odb
+	mkdir -p build/checks
+	SPEF=$(PATH_SPEF) PATH_FROM='$(PATH_FROM)' PATH_TO='$(PATH_TO)' $(PATH_WIRES) > build/checks/path_wires_extracted.log 2>&1 \
+	    || { tail -5 build/checks/path_wires_extracted.log; exit 1; }
+	SPEF=none PATH_FROM='$(PATH_FROM)' PATH_TO='$(PATH_TO)' $(PATH_WIRES) > build/checks/path_wires_pins.log 2>&1 \
+	    || { tail -5 build/checks/path_wires_pins.log; exit 1; }
+	grep -h "^path_wires" build/checks/path_wires_extracted.log build/checks/path_wires_pins.log \
+	    | tee build/checks/path_wires.txt
+
+# It must refuse a SPEF that is not there and a capture pin that the path does not reach.
+path-wires-fails: $(LAYOUT_DIR)/final.odb
+	mkdir -p build/checks
+	! SPEF=build/checks/missing.spef PATH_FROM='$(PATH_FROM)' PATH_TO='$(PATH_TO)' $(PATH_WIRES) > build/checks/path_wires_fails.log 2>&1
+	grep -q "no SPEF at" build/checks/path_wires_fails.log
+	! SPEF=none PATH_FROM='$(PATH_TO)' PATH_TO='$(PATH_FROM)' $(PATH_WIRES) > build/checks/path_wires_fails.log 2>&1
+	grep -q "0 paths from" build/checks/path_wires_fails.log
+	echo "path-wires-fails: both bad inputs refused"
+
 # Stages that time on wire parasitics read the sign-off's capacitance scale per corner
 STAGE_INPUTS_8_cts += flow/parasitics.tcl
 STAGE_INPUTS_9_grt += flow/parasitics.tcl
@@ -575,7 +601,7 @@ signoff: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/olenek_rf_routed.png $(VIEWS_DIR)
 	test "$$verdict" -eq 0 && test "$$failed" -eq 0
 
 ci: cases function gpl equivalence early check-floorplan check-floorplan-fails scan-shift four-state four-state-fails \
-    gds views gate-sim gate-sim-fails four-state-gate four-state-gate-fails clock-wires-fails
+    gds views gate-sim gate-sim-fails four-state-gate four-state-gate-fails clock-wires-fails path-wires-fails
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(ECO_DIR) build/equivalence build/signoff_early
