@@ -270,7 +270,8 @@ TIMING_EXCERPTS = python3 scripts/timing_excerpts.py --def $(LAYOUT_DIR)/final.d
 timing-excerpts: clock-report
 	$(TIMING_EXCERPTS) $(EXCERPT_RUN) --name "$(EXCERPT_NAME)" --out $(EXCERPT_FILE)
 
-# A copy of the run's reports must pass, and fail with one report cut short or missing.
+# A copy of the run's reports must pass, and fail with one report cut short or missing,
+# or with the ECO's frozen start given as its layout.
 EXCERPT_FAILS := build/checks/excerpt_fails
 timing-excerpts-fails: clock-report
 	rm -rf $(EXCERPT_FAILS)
@@ -281,6 +282,7 @@ timing-excerpts-fails: clock-report
 	        cp $(EXCERPT_RUN)/timing/$$mode/fast_1p32V_m40C/hold.rpt $(EXCERPT_FAILS)/$$copy/timing/$$mode/fast_1p32V_m40C/ || exit 1; \
 	    done; \
 	    cp $(EXCERPT_RUN)/report.json $(EXCERPT_FAILS)/$$copy/ || exit 1; \
+	    ln -s $(abspath $(EXCERPT_RUN))/layout $(EXCERPT_FAILS)/$$copy/layout || exit 1; \
 	done
 	head -c 20000 $(EXCERPT_RUN)/timing/bist/fast_1p32V_m40C/hold.rpt > $(EXCERPT_FAILS)/cut/timing/bist/fast_1p32V_m40C/hold.rpt
 	rm $(EXCERPT_FAILS)/missing/timing/shift/slow_1p08V_125C/setup.rpt
@@ -289,6 +291,9 @@ timing-excerpts-fails: clock-report
 	    $(TIMING_EXCERPTS) $(EXCERPT_FAILS)/$$copy --name $$copy --out $(EXCERPT_FAILS)/$$copy.txt; \
 	    test $$? -eq 2 || exit 1; \
 	done
+	# The flow's final DEF, which the ECO's run reads as its frozen start, is not its layout
+	python3 scripts/timing_excerpts.py --def $(FLOW_DIR)/final.def --clock-report build/checks/clock_report.txt \
+	    $(EXCERPT_FAILS)/whole --name start --out $(EXCERPT_FAILS)/start.txt; test $$? -eq 2
 
 # One setup path of the final layout stage by stage, with each stage's routed wire,
 # timed on a sign-off run's SPEF of the slow corner and again on pin loads alone. The

@@ -175,6 +175,14 @@ def read_clock_report(path):
     return lines
 
 
+def sha256_of(path):
+    try:
+        with open(path, "rb") as handle:
+            return hashlib.sha256(handle.read()).hexdigest()
+    except OSError as error:
+        raise InputError(f"cannot read {path}: {error.strerror}")
+
+
 def excerpts(arguments):
     report = os.path.join(arguments.run, "report.json")
     try:
@@ -183,16 +191,20 @@ def excerpts(arguments):
     except (OSError, ValueError) as error:
         raise InputError(f"cannot read {report}: {error}")
     figures = run.get("figures", {})
-    layouts = [digest for name, digest in run.get("inputs", {}).items() if name.endswith("final.def")]
-    if len(layouts) != 1:
-        raise InputError(f"{report} names {len(layouts)} final DEF files among its inputs")
-    try:
-        with open(arguments.def_file, "rb") as handle:
-            digest = hashlib.sha256(handle.read()).hexdigest()
-    except OSError as error:
-        raise InputError(f"cannot read {arguments.def_file}: {error.strerror}")
-    if digest != layouts[0]:
-        raise InputError(f"{arguments.def_file} is not the layout of the run ({digest[:12]} against {layouts[0][:12]})")
+    # The DEF given must equal one of the run's inputs. A run that reads more than one final
+    # DEF (an ECO's layout and its frozen start) keeps a copy of the layout it judged in
+    # its layout folder, and the DEF given must equal that copy.
+    finals = {name: digest for name, digest in run.get("inputs", {}).items() if name.endswith("final.def")}
+    digest = sha256_of(arguments.def_file)
+    if digest not in finals.values():
+        listed = ", ".join(f"{name} {value[:12]}" for name, value in sorted(finals.items()))
+        raise InputError(f"{arguments.def_file} ({digest[:12]}) is none of the final DEF files that "
+                         f"the run read ({listed or 'none'})")
+    if len(finals) > 1:
+        judged = sha256_of(os.path.join(arguments.run, "layout", "final.def"))
+        if digest != judged:
+            raise InputError(f"{arguments.def_file} is not the layout that the run judged "
+                             f"({digest[:12]} against {judged[:12]} in its layout folder)")
 
     kind = "release run" if run.get("release") else "sign-off run"
     text = [f"Timing of {kind} {arguments.name}: verdict {run.get('verdict', 'missing')}, "
