@@ -11,8 +11,8 @@ The die is 2,776.32 x 1,852.20 um (5,142,300 um2), and the core, inset by
 10.08 um and 11.34 um, is 2,756.16 x 1,829.52 um. The behaviour at the ports is
 given in the Olenek-RF interface document.
 
-The figures below come from sign-off run so-8 (commit 38d48a9) and from the
-hand-off views built from its layout, that of release 1.1, unless a figure names
+The figures below come from sign-off run so-10 (commit d3dceb6) and from the
+hand-off views built from its layout, that of release 1.2, unless a figure names
 another run.
 
 Ports
@@ -22,7 +22,7 @@ Each interface has its own edge, placed from the data flow. Hits enter on the
 west, trigger words leave on the east, and the slow interfaces sit on the south.
 The north edge carries supply taps only. Pins on the west and east edges are
 0.72 x 0.2 um on Metal3, those on the south edge 0.2 x 0.72 um on Metal2. The
-abstract gives every pin, and the spans below are those of the so-8 layout,
+abstract gives every pin, and the spans below are those of the so-10 layout,
 measured between pin centres from the south or west end of the edge.
 
 .. list-table::
@@ -196,7 +196,7 @@ are 0.04 to 0.09 ns later.
 
 The spread on ``clk`` is by design. The tree taps every macro clock pin ahead
 of the bank registers so that the macros get their long input hold (the
-Olenek-RF specification, Hold and clock skew at the macros). In the so-8
+Olenek-RF specification, Hold and clock skew at the macros). In the so-10
 layout the macros of each column at a channel have a branch of their own,
 balanced to 1.0 ns ahead of the registers, which gives them an advance of 0.91
 to 1.06 ns over their bank registers at the slow corner and 0.39 to 0.46 ns at
@@ -224,14 +224,13 @@ their measured delay, so the falling-edge registers sit with the rest.
 
 Clock nets above the leaf level are routed at double width and double spacing
 on Metal3 and Metal4, because the product's reliability rule covers signal
-electromigration that the flow does not check. In so-8 that rule covers 2,040
+electromigration that the flow does not check. In so-10 that rule covers 2,040
 nets (1,965 on ``clk`` and 75 on ``pclk``) with 261.3 mm of wire. Within 2 um
-of a pin the wire narrows to reach the pin. Elsewhere the router still narrows
-2 segments on one of these nets to the default 0.2 um, 0.52 um in all. Both
-are at one Metal3 via of the ``pclk`` branch net (``clknet_0_pclk_branch_1``),
-70 um from its nearest pin. The via lands 0.6 um west of a VSS rail stack at
-(548.5, 668.5) um, within the doubled spacing. This taper is open in
-``signoff/pending``, and ``make clock-wires`` lists it.
+of a pin the wire narrows to reach the pin, and nowhere else (``make
+clock-wires``). In release 1.1 the router had narrowed one Metal3 jog of the
+``pclk`` branch net ``clknet_0_pclk_branch_1`` beside a VSS rail stack at
+(548.5, 668.5) um. Release 1.2 redraws that jog 0.12 um further west by a
+metal-only ECO (``eco/``), and nothing else in the layout differs.
 
 Resets
 ======
@@ -362,7 +361,7 @@ rail, and the grid aims at 1% per rail at the macro pins, so that the SRAMs
 still see close to their rated supply. Because the levels' drops add, the
 chip's drop budget must leave the block its 2%.
 
-The drop analysis of so-8 gives 124.2 mW for the peak workload, 27.5 mW of it
+The drop analysis of so-10 gives 124.2 mW for the peak workload, 27.5 mW of it
 in the macros, and 103.48 mA per rail at 1.2 V. It holds all eight taps at one
 voltage. The table gives each tap's current and, for the region that the tap
 feeds, the worst drop. A tap's region is the set of supply pins of its net that
@@ -374,7 +373,7 @@ shared over the 140 cuts, and the TopMetal1 figure is the worst strap segment
 that touches the tap. Under each south tap, rail stacks join the core's cell
 rails to the same TopMetal1 strap, and the last column gives their worst via.
 
-.. list-table:: Supply taps at the peak workload, so-8
+.. list-table:: Supply taps at the peak workload, so-10
    :header-rows: 1
    :widths: 14 13 13 13 10 10 10 17
 
@@ -501,7 +500,7 @@ own input slews and output loads. Some of the block's timing is not in it.
 * The macro clock advance shows only as the spread of the clock tree path arcs
   above. The macros' input hold and the read path that the advance serves are
   inside the block and were signed off there. The clock tree path arcs are
-  nominal, without the OCV. With it, the sign-off timing of so-8 at the slow
+  nominal, without the OCV. With it, the sign-off timing of so-10 at the slow
   corner puts the registers' clock arrivals at 1.96 to 2.33 ns. The macro
   clock pins arrive at 1.13 to 1.24 ns in the flow's clock report, which has
   no OCV.
@@ -578,7 +577,7 @@ the first global placement, and their lengths follow the netlist. Each ``clk``
 chain begins with falling-edge flip-flops at the macros and ends on a
 rising-edge flip-flop with a reset.
 
-.. list-table:: Scan chains of the so-8 layout (``build/flow/scan_chains.txt``)
+.. list-table:: Scan chains of the so-10 layout (``build/flow/scan_chains.txt``)
    :header-rows: 1
 
    * - Chain
@@ -696,7 +695,7 @@ target and script that write it, and ``make views-check`` holds them equal to a
 fresh ``make views``. The models hold the functional arcs, written with ``scan_en``,
 ``test_mode`` and ``bist_en`` at 0, and the top times the bist and shift modes on
 the same models with the budgets, exceptions and mode pins of that mode's SDC. In
-the intake of the so-8 views (``make intake``, ``runs/intake.rst``) each port's
+the intake of the so-10 views (``make intake``, ``runs/intake.rst``) each port's
 slack in all three modes agrees with the routed block's within 10 ps, once the
 clock reconvergence credit of the port's own path is counted, except the setup of
 ``paddr[9]`` at the slow corner, which reads 11.7 ps pessimistic on the model. The

@@ -350,7 +350,8 @@ lower wire. The doubled spacing from both leaves x = 548.43 to 548.61 um for the
 step's centre.
 
 The fix is a metal-only ECO on the release 1.1 database (``eco/``, ``make
-metal-eco``). ``eco/release_1_2.tcl`` takes the five paths out and puts in three at
+metal-eco``), run ck-7 at commit 8fb17c7 on a build of release 1.1 whose final DEF
+has release 1.1's checksum. ``eco/release_1_2.tcl`` takes the five paths out and puts in three at
 double width, with the step at x = 548.52 um, 0.505 um from the landing and 0.495 um
 from the pad::
 
@@ -372,3 +373,8 @@ Clock wire check                    2 segments on 1 net, 0.52 um    pass, no seg
 Wire segments above the leaf level  24,221 (261.3 mm)               24,219 (261.3 mm)
 Frozen check against release 1.1    (the start)                     21 of 21, 1 net rerouted
 ==================================  ==============================  ============================
+
+The frozen check (``signoff run signoff/olenek_rf_eco.toml --only frozen,lock``)
+passed 21 of 21 items with 1 net rerouted. The release 1.2 runs so-9 and so-10 give
+the same clock wire report on their own builds, and the sign-off's routing, DRC and
+LVS pass on the new wiring (``runs/release.rst``).

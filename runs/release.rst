@@ -4,15 +4,171 @@ Releases
 A release is named by the commit whose layout it hands off, and no tag marks it. Its
 runs are made in one clean checkout of that commit, on one build.
 
-=======  ===========  ==================  ================================================
-Release  Commit       Runs                Open items
-=======  ===========  ==================  ================================================
-1.0      69e8cf0      so-7, rl-1, rl-2    clock wires (11 segments on 6 nets), global
-                                          routing over capacity (1,640 tracks), intake
-                                          at the slow corner (6 ports)
-1.1      38d48a9      so-8, rl-3, rl-4    clock wires (2 segments on 1 net, 0.52 um),
-                                          global routing over capacity (438 tracks)
-=======  ===========  ==================  ================================================
+=======  ===========  ===================  ==========  ==========================================
+Release  Commit       Runs                 Signed off  Open items
+=======  ===========  ===================  ==========  ==========================================
+1.0      69e8cf0      so-7, rl-1, rl-2     no          clock wires (11 segments on 6 nets), global
+                                                       routing over capacity (1,640 tracks),
+                                                       intake at the slow corner (6 ports)
+1.1      38d48a9      so-8, rl-3, rl-4     no          clock wires (2 segments on 1 net,
+                                                       0.52 um), global routing over capacity
+                                                       (438 tracks)
+1.2      d3dceb6      so-10, rl-6, rl-7    yes         global routing over capacity (438 tracks),
+                                                       a flow goal and not a target of the
+                                                       specification
+=======  ===========  ===================  ==========  ==========================================
+
+A release is signed off only where one run of ``make signoff`` from a clean checkout
+of its commit gives SIGNOFF PASS and every one of the project's own checks passes.
+
+Release 1.2
+-----------
+
+Release 1.2 is the layout of commit d3dceb6: release 1.1's final database, which
+the unchanged layout scripts rebuild, with the metal-only ECO of
+``eco/release_1_2.tcl`` (``eco/README.rst``, ``runs/clock_wires.rst``, ck-7). The
+ECO moves one Metal3 jog of the ``pclk`` branch net ``clknet_0_pclk_branch_1``
+0.12 um west, clear of a VSS rail stack, and changes nothing else. The runs below
+were made in one clean checkout of that commit with the locked copies beside it, as
+CI's checkout has them, on one build. The final DEF of the flow in that build is
+release 1.1's (SHA-256 684e2b452e34).
+
+The sign-off command's verdict is SIGNOFF PASS in so-10 and in rl-6, and every one
+of the project's own checks passes, so release 1.2 is signed off. Global routing
+still ends 438 tracks over its adjusted capacity, which no metal-only change can
+move.
+
+Runs
+~~~~
+
+============  =============================================  ===========================
+Run           Command                                        Result
+============  =============================================  ===========================
+so-10         ``make signoff``                               SIGNOFF PASS, 32 checks;
+                                                             18 of 18 own checks pass
+rl-6          ``signoff run signoff/olenek_rf_eco.toml       SIGNOFF PASS, 32 checks
+              --release --out build/signoff_release``
+rl-7          ``make handoff``, ``make intake``,             every view built; intake
+              ``make intake-fails``                          PASS, and it fails on a
+                                                             moved pin and a removed arc
+============  =============================================  ===========================
+
+so-10 took 53 min from the clean checkout: 4 min to the final database, the ECO and
+the views, and 45 min of the sign-off in its DRC item. rl-6 went beside it on the same
+build with its own output folder, started once the views were built, and took 22 min.
+The summary lines of so-10::
+
+  SIGNOFF PASS olenek_rf: 32 passed; not applicable: levels, faults
+  sign-off command exit status 0, 0 own checks failed
+
+and of rl-6::
+
+  SIGNOFF PASS olenek_rf: 32 passed; not applicable: levels, faults
+
+Both runs give the same figures, and the same worst slack for each clock, mode and
+corner (below). The committed views in ``views/`` equal the built ones (rebuilt, 7 of 7
+items), and the recorded figures in ``runs/signoff.csv`` equal the runs' (record, 21
+of 21). The ECO's final DEF has SHA-256 da54f9f42274.
+
+The commits after d3dceb6 change documents, run records and pictures, and two report
+scripts with their make targets (the timing excerpts and a new path wire report), which
+no stage and no part of ``make signoff`` reads. At d3dceb6 ``make
+timing-excerpts`` stopped on rl-6, because a run of the ECO's configuration reads two
+final DEF files, the ECO's layout and its frozen start. Commit 10932e0 takes the copy
+of the layout that the run judged, and the excerpts of rl-6 were written with the
+script of that commit on this build. ``make path-wires`` (commit f49814b) takes the
+worst setup path apart on the same build (Worst paths of release 1.1, below).
+
+A first clean checkout at commit fc0d393 gave the same verdict and figures in
+``make signoff`` (so-9: SIGNOFF PASS, 32 checks, 18 of 18 own checks). Its release
+run rl-5 was stopped by the kernel for want of memory, while CI and a record run went
+on beside it, and was not repeated at that commit. ``make ci`` failed at fc0d393,
+because its ``gds`` target named the ECO's folder before the Makefile set it.
+Commit d3dceb6 sets the folders with the flow's, and CI passed on it.
+
+The lock item now judges the project's copies, since the locked files stand beside
+the checkout. The frozen check compares the ECO's DEF with release 1.1's final DEF
+and keeps ports, netlist, logic, clock tree, placement, base layers, pins, pin order,
+outline and every routing and cut layer but Metal3. Its figures meet the ECO's own
+goals::
+
+  figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=1
+
+The committed views were rebuilt from the ECO's layout. The abstract and the
+constraints are unchanged, and the timing models differ from 1.1's by at most
+0.02 ps. The recorded figures in ``runs/signoff.csv`` were written again from this
+build by ``signoff run signoff/olenek_rf_eco.toml --record`` with the groups that
+give them (``--only`` design, size, bench, placement, parasitics, electrical, slack,
+corners, exceptions, constrained, power and frozen, 6 min, SIGNOFF PARTIAL by
+design), and the file did not change. The wire length, which the routing group
+gives, was not written again; so-10's record item holds it equal.
+
+Timing, drop and electromigration against release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The net clocks the APB side, so the worst slack of each check was read for each
+clock's registers from the sign-off's timing tables of so-8, and of so-10 and rl-6,
+which agree to the last digit (so-9 gave the same). No figure
+moved by 0.1 ps, and the largest change of a register's clock arrival is 0.010 ps
+(``u_cdc.u_core_up_sync.meta``, slow corner):
+
+=====  ========================  ==============  ==============  ==============  ==============
+Mode   Check, corner             clk, 1.1        clk, 1.2        pclk, 1.1       pclk, 1.2
+=====  ========================  ==============  ==============  ==============  ==============
+func   setup, slow_1p08V_125C    +0.178 ns       +0.178 ns       +5.192 ns       +5.192 ns
+func   hold, fast_1p32V_m40C     +0.034 ns       +0.034 ns       +0.071 ns       +0.071 ns
+bist   setup, slow_1p08V_125C    +0.178 ns       +0.178 ns       +5.192 ns       +5.192 ns
+bist   hold, fast_1p32V_m40C     +0.034 ns       +0.034 ns       +0.071 ns       +0.071 ns
+shift  setup, slow_1p08V_125C    +0.662 ns       +0.662 ns       +5.193 ns       +5.193 ns
+shift  hold, fast_1p32V_m40C     +0.034 ns       +0.034 ns       +0.071 ns       +0.071 ns
+=====  ========================  ==============  ==============  ==============  ==============
+
+Setup at the fast corner and hold at the slow corner are unchanged as well (clk
+setup +2.435 ns in func, hold +0.189 ns). The ECO touches no supply shape, which the
+frozen layers show, and the drop report, the electromigration check and the tap
+table of so-10 are equal to those of so-8 line for line: drop 0.38% (4.53 mV on
+VSS) at 124.2 mW, worst supply segment 0.43 of the DC limit, worst tap 0.101.
+
+Hand-off
+~~~~~~~~
+
+The hand-off folder ``build/handoff`` holds these files, with their SHA-256 sums::
+
+  c339537b159da31e31f9e047cf58a3e545f9b17d3a6566353a185ab7c6473829  olenek_rf.gds
+  60efc6a4a65214e18dd2288977fc9e3dabb2f8e160fadafbca8ea79c60111f07  olenek_rf.lef
+  7e64e6529396b50c6520a0f29a901372e3172191e75de1e45e092ba399b40838  olenek_rf.v
+  f344d1d2b7b783ba1f75f1241ddd776a7116c3947c9c64b20b7364fc90d8c6b6  olenek_rf_bist.sdc
+  be3dca09469b49a4ae972ba5c4f67b2fb44a5a931b81459bba84db9ac784d7e9  olenek_rf_fast_1p32V_m40C.lib
+  6c14e4d80a4c26436b7ef5e20d2b9e183f8a4f0621a6ed1d86f5db938970a05f  olenek_rf_fast_1p32V_m40C.spef
+  9cc01607209f45a21bb726bb7c54b04759b47240eb53f8e5d6734a59e229044a  olenek_rf_func.sdc
+  a2626606de1225c3a86f34c655e7d2c52a9b88152cc6db98d58a9e557c9d9eff  olenek_rf_shift.sdc
+  64da35258cdca534de8aeecd653d25ad31f6b238a80a9bd909d621b110b1597c  olenek_rf_slow_1p08V_125C.lib
+  ef27fcd339339fb0c5ca93e991c7b1d62e35ed4142312863779e75aec2c938d5  olenek_rf_slow_1p08V_125C.spef
+  f77fc7136953fbbc03248c47abcb4520dfea8c643aca6dd0025de5a0be0d03bf  olenek_rf_typ_1p20V_25C.lib
+  9e3a139bef8b1d66a72c3908347331fc7df549d2b020119dad3d251e5bb3c4aa  olenek_rf_typ_1p20V_25C.spef
+
+The abstract, the netlist and the three SDC files have release 1.1's sums. The GDS, the
+timing models and the SPEF files differ from 1.1's by the redrawn net.
+
+rl-7's intake, on the views of this build::
+
+  intake pins: 357 signal pins, west 183, east 65, south 109, north 0: pass
+  intake routing: 357 block pins to ports on their die edges and 4 nets across, 361 nets, 0 unrouted, 0 markers: pass
+  intake timing func slow_1p08V_125C: 355 ports, worst model minus flat plus credit -11.7 ps (paddr[9] setup), 220 checks with a credit over 10 ps, 0 over 10 ps, 1 pessimistic past 10 ps (worst -11.7 ps, paddr[9] setup), 0 ports on one side only: pass
+  intake timing func fast_1p32V_m40C: 355 ports, worst model minus flat plus credit -7.4 ps (pwrite hold), 220 checks with a credit over 10 ps, 0 over 10 ps, 0 pessimistic past 10 ps, 0 ports on one side only: pass
+  intake: PASS
+
+The three worst paths per mode of rl-6 with every pin, and the clock report of the
+same layout, are kept in ``runs/timing_1.2.txt`` (``make timing-excerpts``). They are
+release 1.1's paths, which the release 1.1 section below takes apart. The layout and
+congestion pictures in ``doc/images`` come from this build.
+
+Open at release 1.2
+~~~~~~~~~~~~~~~~~~~
+
+* Global routing ends 438 tracks over its adjusted capacity before detailed
+  routing (``runs/congestion.rst``, ``signoff/pending``); detailed routing leaves no
+  marker. The ECO cannot move cells, so the figure is release 1.1's.
 
 Release 1.1
 -----------
@@ -83,9 +239,92 @@ rl-4's intake, on the views of this build::
   intake: PASS
 
 The three worst paths per mode of rl-3, at the slow corner for setup and the fast
-corner for hold, and the clock report of the same layout are kept in
-``runs/timing_1.1.txt`` (``make timing-excerpts``). The layout and congestion
-pictures in ``doc/images`` come from this build.
+corner for hold, with every pin of each path, and the clock report of the same
+layout are kept in ``runs/timing_1.1.txt`` (``make timing-excerpts``). The layout
+and congestion pictures of release 1.1 came from this build.
+
+Worst paths of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The worst setup path of rl-3 is the port select of the read-word register in bank 1.
+That register loads the output of either port of the bank's macro
+(``read_word <= read_from_b ? b_dout : a_dout`` in ``rtl/olenek_bank.sv``), and the
+select ``read_from_b`` is the OR of two registered bits. ``r_from_b`` is set when the
+read of a read-modify-write comes from port B, and ``bist1_from_b`` does the same for a
+BIST read of port B. In func mode at slow_1p08V_125C the path from
+``u_bank[1].bist1_from_b`` to ``u_bank[1].read_word[29]`` has 0.178 ns of slack, and
+5.954 ns pass between the launch register's Q and the capture D. The functional bit
+``u_bank[1].r_from_b`` reaches the same D through the same cells with 0.182 ns. The
+path does not run through the macro. B_DOUT[29] joins the mux of bit 29 at
+``_079734_/B_N`` with 1.54 ns of slack, and the macro's own B_CLK to B_DOUT arc
+(5.62 ns) lies on that path only.
+
+Most of the time goes into the buffering of the select net. The OR gate drives 64 mux
+pins of the 32 bits, and the repair inside timing-driven global placement turned that
+net into a chain of 20 inverters and buffers (``rebuffer`` cells, which the synthesized
+netlist does not have and the netlist of stage 6 does). The bits hang off
+the chain one after another instead of from a tree, and bit 29 sits 12 stages deep, on
+11 inverters (inv_1, one inv_2) and one buf_1 that each drive four to eight loads. The
+mux cells are spread over 520 um along the macro's pin edge and past its east end
+(x 1688 to 2208 um, with the macro at x 1438 to 2141 um). The first six stages stay
+between 20 and 125 um west of the launch register. Stages 6, 8 and 9 drive nets of 378
+to 519 um routed length that reach mux cells at both ends of the row, and bit 29 is
+placed at the east end, just beyond the macro. The path's nets carry 2,405 um of routed
+wire from Q to D, 2,302 um of it on the 12 chain nets.
+
+``make path-wires`` separates the wire from the cells. It times the path on the final
+database with the func constraints at the slow corner, once on the sign-off run's SPEF
+and once on the pin loads alone (no wires), and prints each stage with its net's load
+and routed length. On so-10's build of release 1.2, where the path is the same, it
+gives 0.177 ns of slack on the SPEF (the sign-off's 0.178 ns) and 2.109 ns from Q to D
+on pin loads instead of 5.954 ns. So 3.85 ns (65%) of the path is wire. Very little of
+that is delay along the wires themselves (0.076 ns over all the nets of the path). The
+rest is wire capacitance on weak drivers, because the 12 chain nets carry 526 fF of
+wire against 196 fF of pins. Their slews reach 0.2 to 0.63 ns, and each chain stage
+takes 0.28 to 0.75 ns where the same cell takes 0.10 to 0.21 ns on its pin load. The
+chain takes 5.41 ns (91% of Q to D), of which 1.69 ns would remain without the wires.
+The OR gate and the two mux cells take 0.55 ns.
+
+============================================  ===========  =======  ========  ==============
+Stage                                         Routed wire  Load     Delay     Pin loads only
+============================================  ===========  =======  ========  ==============
+Launch register, clock to Q (sdfrbpq_1)       26 um        9.8 fF   0.395 ns  0.348 ns
+Select OR ``_079664_`` (or2_1)                48 um        15.2 fF  0.245 ns  0.175 ns
+Chain, 6 stages ``rebuffer7033`` to ``7040``  1,109 um     342 fF   2.544 ns  0.782 ns
+Chain, 3 stages ``rebuffer7042`` to ``7046``  1,051 um     288 fF   1.813 ns  0.370 ns
+Chain, 3 stages ``rebuffer7049`` to ``7054``  143 um       92 fF    1.052 ns  0.534 ns
+Mux of bit 29 (nor2b_1, a21o_1) and D pin     29 um        9.7 fF   0.302 ns  0.249 ns
+Q to D                                        2,405 um     757 fF   5.954 ns  2.109 ns
+============================================  ===========  =======  ========  ==============
+
+Routed wire and load are those of the nets that the stage drives, the wire's length as
+the database gives it. A delay includes the wire delay to the next pin, as the
+sign-off report counts it. The stage lines are kept in ``runs/path_wires_1.2.txt``.
+
+The clock side costs 0.053 ns net. The capture register is clocked through the bank's
+read clock gate (``u_bank[1].u_read_gate``), so its clock arrives 0.121 ns before the
+launch clock (2.099 against 2.220 ns), and 0.068 ns of that returns as common-path
+pessimism. With 0.215 ns of uncertainty and 0.348 ns of setup time, 6.527 ns of the
+7.142 ns period are left for clock to Q and data, and the path uses 6.349 ns. The 32
+read_word endpoints of bank 1 have 0.178 to 1.693 ns of slack. The slack is positive,
+so release 1.1 keeps this chain. A tree on the select would be the first change to
+make if the path ever limits.
+
+In bist mode the worst setup path is the same path with the same 0.178 ns, because
+BIST runs at core speed. In shift mode the worst is ``scan_in[7]`` to the scan input of
+``u_bank[3].b_addr[2]``, a falling-edge register, with 0.662 ns. The port has 16.0 ns
+of input delay in the 40 ns shift period, counted from a core register's clock pin at
+2.254 ns. It must arrive by the falling edge (20 ns plus 2.025 ns of insertion) less
+1.2 ns of uncertainty and 0.535 ns of setup. Of its 1.374 ns inside the block,
+0.993 ns is one buf_1 slew repair buffer (``load_slew16312``) driving 135 fF behind the
+input buffer.
+
+The worst hold path is ``hit_data[148]`` to ``u_cluster[9].hits[4]`` (the plane's
+registered hit word, ``hit_data & hit_valid``) with 0.034 ns at fast_1p32V_m40C, the
+same in all three modes. Its input delay of 0 ns counts from a core register's clock
+pin at 0.930 ns. The data takes 0.090 ns through the input buffer (buf_4) and an and2_1,
+while the capture clock arrives 0.096 ns after the reference pin, and the 0.050 ns hold
+uncertainty with the register's hold time of -0.090 ns leaves 0.034 ns.
 
 Open at the release
 ~~~~~~~~~~~~~~~~~~~
@@ -158,8 +397,10 @@ zero::
   93990dcd8775e23e41bf4b735a0f4c875f2b56f109108501c95bf806e40d4c80  olenek_rf.gds (dates zero)
 
 The three worst paths per mode of rl-1, at the slow corner for setup and the fast
-corner for hold, and the clock report of the same layout are kept in
-``runs/timing_1.0.txt`` (``make timing-excerpts``).
+corner for hold, with every pin of each path, and the clock report of the same
+layout are kept in ``runs/timing_1.0.txt`` (``make timing-excerpts``). The rl-1
+reports were read again for the pins, and the clock report lines were taken over
+from the earlier version of the file, since that build's clock report file is gone.
 
 Open at release 1.0
 ~~~~~~~~~~~~~~~~~~~
@@ -170,8 +411,3 @@ Open at release 1.0
   routing (``runs/congestion.rst``); detailed routing leaves no marker.
 * The intake of the views fails at the slow corner on six port differences
   4 to 14 ps past their listed ranges (``runs/intake.rst``).
-
-Release 1.1
------------
-
-In progress.

@@ -64,6 +64,11 @@ int-3   b742127   sign-off timing      +0.178      0.000      +0.034      438   
 tc-5    38d48a9   correlation          +0.178      0.000      +0.034      438       0      flow within 0.040/0.017 ns       correlation.rst
 so-8    38d48a9   sign-off (PASS)      +0.178      0.000      +0.034      438       0      die 5.142 mm2                    release.rst
 rl-3    38d48a9   release (PASS)       +0.178      0.000      +0.034      438       0      die 5.142 mm2                    release.rst
+ck-7    8fb17c7   metal-only ECO       +0.100      0.000      +0.040      438       0      1 net redrawn on Metal3          clock_wires.rst
+so-9    fc0d393   sign-off (PASS)      +0.178      0.000      +0.034      438       0      die 5.142 mm2                    release.rst
+rl-5    fc0d393   release (killed)     -           -          -           -         -      out of memory beside CI          release.rst
+so-10   d3dceb6   sign-off (PASS)      +0.178      0.000      +0.034      438       0      die 5.142 mm2                    release.rst
+rl-6    d3dceb6   release (PASS)       +0.178      0.000      +0.034      438       0      die 5.142 mm2                    release.rst
 ======  ========  ===================  ==========  =========  ==========  ========  =====  ===============================  ====================================
 
 (*) synthesis's own estimate of the layout, not a placed figure.
