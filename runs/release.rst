@@ -107,27 +107,39 @@ Timing, drop and electromigration against release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The net clocks the APB side, so the worst slack of each check was read for each
-clock's registers from the sign-off's timing tables of so-8, and of so-10 and rl-6,
-which agree to the last digit (so-9 gave the same). No figure
-moved by 0.1 ps, and the largest change of a register's clock arrival is 0.010 ps
-(``u_cdc.u_core_up_sync.meta``, slow corner):
+clock's registers from the sign-off's timing tables. For release 1.1 the slack group
+ran on the flow's final DEF of the same build, which is release 1.1's (run sl-1,
+``signoff run signoff/olenek_rf.toml --only slack``, 5 min, SIGNOFF PARTIAL by
+design), and for release 1.2 the tables of so-10 and rl-6 agree to the last digit.
+Over all 467,042 slacks of the two corners in the three modes, the largest change of
+an endpoint's slack is 0.008 ps (a recovery check of an APB register at the slow
+corner), and so-9 gave the largest change of a register's clock arrival against so-8
+as 0.010 ps (``u_cdc.u_core_up_sync.meta``, slow corner). Every figure of the table is
+the same in 1.1 and 1.2:
 
-=====  ========================  ==============  ==============  ==============  ==============
-Mode   Check, corner             clk, 1.1        clk, 1.2        pclk, 1.1       pclk, 1.2
-=====  ========================  ==============  ==============  ==============  ==============
-func   setup, slow_1p08V_125C    +0.178 ns       +0.178 ns       +5.192 ns       +5.192 ns
-func   hold, fast_1p32V_m40C     +0.034 ns       +0.034 ns       +0.071 ns       +0.071 ns
-bist   setup, slow_1p08V_125C    +0.178 ns       +0.178 ns       +5.192 ns       +5.192 ns
-bist   hold, fast_1p32V_m40C     +0.034 ns       +0.034 ns       +0.071 ns       +0.071 ns
-shift  setup, slow_1p08V_125C    +0.662 ns       +0.662 ns       +5.193 ns       +5.193 ns
-shift  hold, fast_1p32V_m40C     +0.034 ns       +0.034 ns       +0.071 ns       +0.071 ns
-=====  ========================  ==============  ==============  ==============  ==============
+=====  =======================  ==========  ==========  ==========================
+Mode   Check, corner            clk         pclk        Other endpoints (ports,
+                                                        macros)
+=====  =======================  ==========  ==========  ==========================
+func   setup, slow_1p08V_125C   +0.178 ns   +5.192 ns   +0.385 ns
+func   hold, fast_1p32V_m40C    +0.034 ns   +0.071 ns   +0.242 ns
+func   setup, fast_1p32V_m40C   +2.435 ns   +6.401 ns   +2.326 ns
+func   hold, slow_1p08V_125C    +0.189 ns   +0.282 ns   +0.630 ns
+bist   setup, slow_1p08V_125C   +0.178 ns   +5.192 ns   +0.385 ns
+bist   hold, fast_1p32V_m40C    +0.034 ns   +0.071 ns   +0.242 ns
+bist   setup, fast_1p32V_m40C   +2.334 ns   +6.401 ns   +2.326 ns
+bist   hold, slow_1p08V_125C    +0.189 ns   +0.282 ns   +0.630 ns
+shift  setup, slow_1p08V_125C   +0.662 ns   +5.193 ns   +16.253 ns
+shift  hold, fast_1p32V_m40C    +0.034 ns   +0.071 ns   +0.242 ns
+shift  setup, fast_1p32V_m40C   +1.942 ns   +6.401 ns   +17.770 ns
+shift  hold, slow_1p08V_125C    +0.189 ns   +0.282 ns   +0.630 ns
+=====  =======================  ==========  ==========  ==========================
 
-Setup at the fast corner and hold at the slow corner are unchanged as well (clk
-setup +2.435 ns in func, hold +0.189 ns). The ECO touches no supply shape, which the
-frozen layers show, and the drop report, the electromigration check and the tap
-table of so-10 are equal to those of so-8 line for line: drop 0.38% (4.53 mV on
-VSS) at 124.2 mW, worst supply segment 0.43 of the DC limit, worst tap 0.101.
+An endpoint counts under the clock of its register's clock pin. The ECO touches no
+supply shape, which the frozen layers show. The drop report, the electromigration
+check and the tap table of so-9 were equal to those of so-8 byte for byte, and so-10
+gives the same figures: drop 0.38% (4.53 mV on VSS) at 124.2 mW, worst supply
+segment 0.43 of the DC limit, worst tap 0.101 of it.
 
 Hand-off
 ~~~~~~~~

@@ -69,6 +69,7 @@ so-9    fc0d393   sign-off (PASS)      +0.178      0.000      +0.034      438   
 rl-5    fc0d393   release (killed)     -           -          -           -         -      out of memory beside CI          release.rst
 so-10   d3dceb6   sign-off (PASS)      +0.178      0.000      +0.034      438       0      die 5.142 mm2                    release.rst
 rl-6    d3dceb6   release (PASS)       +0.178      0.000      +0.034      438       0      die 5.142 mm2                    release.rst
+sl-1    d3dceb6   sign-off timing      +0.178      0.000      +0.034      438       0      release 1.1's DEF, slack only    release.rst
 ======  ========  ===================  ==========  =========  ==========  ========  =====  ===============================  ====================================
 
 (*) synthesis's own estimate of the layout, not a placed figure.
