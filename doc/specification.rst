@@ -96,8 +96,8 @@ the active-area cut, prunes ghosts and formats the trigger word.
        ``test_mode`` bypass
 
 A straight track puts the clusters of all five planes of a view into one bin, so
-all five planes want the same bank in the same cycle. We therefore give every
-bank one queue per plane of its view, so that all five enqueue at once and every
+all five planes want the same bank in the same cycle. Every bank therefore has
+one queue per plane of its view, so that all five enqueue at once and every
 wait happens at the bank (finding R3 of the design review). The bank is the
 hardest unit and the pairing unit the next.
 
@@ -380,7 +380,7 @@ and position of one update (6 bits), and a queue keeps its entries in at most
 two groups, one for each frame id, so a flush of either frame moves one pointer.
 A plane gives at most eight updates per event and at most two frames have
 entries in flight, so 16 entries could never overflow. That bound costs
-80 x 16 x 6 = 7,680 flip-flops, so we took the depth from the reference model's
+80 x 16 x 6 = 7,680 flip-flops, so the depth comes from the reference model's
 queue study instead. It replays the bank schedule cycle by cycle over
 back-to-back events, 400 per workload and seed with three seeds.
 
@@ -827,7 +827,7 @@ Hold and clock skew at the macros
 
 The macros need a long input hold at the slow corner, 0.85 ns at the address
 pins and 1.04 ns at the data and mask pins, and about 0.35 ns at the fast
-corner. We meet it by design and not by mass hold repair (finding R8). Every
+corner. The design meets it by construction and not by mass hold repair (finding R8). Every
 clock pin of a macro is tapped from the tree at least 0.5 ns (slow corner) ahead of
 the bank registers, and every macro input that does not come from the merge is
 launched on the falling edge.
@@ -1017,7 +1017,7 @@ The drop limit is 2% per rail at 1.25 times the workload's power, which is 1.6%
 at the workload's power, of the 1.08 V slow-corner supply taken at the taps. That
 is the block's share of the chip's drop. The ASIC top and the package take their
 own share up to the taps. At the centre of the macro array the two rails' drops
-add, so we aim at 1% per rail (10.8 mV at 1.25 times) at the macro pins and
+add, so the grid aims at 1% per rail (10.8 mV at 1.25 times) at the macro pins and
 report the drop at each macro (finding R10).
 
 Current density in every strap and via must stay at 70% of the DC limit of the
@@ -1069,7 +1069,7 @@ Grid
 ----
 
 Signals stop at Metal5, so TopMetal1 and TopMetal2 carry nothing but the grid and
-we can make them wide. Density stays well inside the 25% to 70% window of both
+can be wide. Density stays well inside the 25% to 70% window of both
 layers.
 
 .. list-table::
