@@ -333,3 +333,20 @@ optimistic one. The cause of the APB inputs' few picoseconds was not found::
 the fixed port cells. The earlier note on the flow's fast-corner hold figure is
 settled by the flow's timing at the sign-off's scale (``runs/correlation.rst``), which
 reads hold at most 17 ps better than the sign-off on this layout.
+
+Release 1.2 views (rl-7)
+------------------------
+
+On the views of release 1.2 (commit d3dceb6, ``make intake`` in the release build of
+so-10 and rl-6) the intake passes in every mode and at both corners with the same
+figures as release 1.1. The ECO redraws one ``pclk`` clock net inside the block, and
+the abstract and the SDC files keep 1.1's checksums (``runs/release.rst``)::
+
+  intake pins: 357 signal pins, west 183, east 65, south 109, north 0: pass
+  intake routing: 357 block pins to ports on their die edges and 4 nets across, 361 nets, 0 unrouted, 0 markers: pass
+  intake timing func slow_1p08V_125C: 355 ports, worst model minus flat plus credit -11.7 ps (paddr[9] setup), 220 checks with a credit over 10 ps, 0 over 10 ps, 1 pessimistic past 10 ps (worst -11.7 ps, paddr[9] setup), 0 ports on one side only: pass
+  intake timing func fast_1p32V_m40C: 355 ports, worst model minus flat plus credit -7.4 ps (pwrite hold), 220 checks with a credit over 10 ps, 0 over 10 ps, 0 pessimistic past 10 ps, 0 ports on one side only: pass
+  intake: PASS
+
+``make intake-fails`` on the same views fails the copy with ``hit_eoe`` moved 400 um
+and the copy without its setup arc, as it must.
