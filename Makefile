@@ -45,6 +45,7 @@ STAGE_INPUTS_2_pins := flow/pins.tcl $(STAGE_SETTINGS)
 STAGE_INPUTS_3_grid := flow/power_grid.tcl $(STAGE_SETTINGS)
 STAGE_INPUTS_4_scan_swap := flow/scan_swap.tcl $(STAGE_SETTINGS)
 STAGE_INPUTS_5_gpl := flow/global_place.tcl $(STAGE_SETTINGS)
+STAGE_INPUTS_5_spares := flow/spares.tcl $(STAGE_SETTINGS)
 STAGE_INPUTS_6_scan := flow/scan_stitch.tcl $(STAGE_SETTINGS)
 STAGE_INPUTS_6_scan_checks := flow/check_constraints.tcl flow/check_layout.tcl $(SDC) $(STAGE_SETTINGS)
 STAGE_INPUTS_7_place := flow/detail_place.tcl flow/port_cells.tcl $(STAGE_SETTINGS)
@@ -99,7 +100,11 @@ $(FLOW_DIR)/4_scan_swap.odb: $(FLOW_DIR)/3_grid.odb $(FLOW_DIR)/4_scan_swap.inpu
 $(FLOW_DIR)/5_gpl.odb: $(FLOW_DIR)/4_scan_swap.odb $(FLOW_DIR)/5_gpl.inputs
 	$(FLOW_ENV) $(LAYOUT) flow/global_place.tcl > $(FLOW_DIR)/5_gpl.log 2>&1 || { tail -20 $(FLOW_DIR)/5_gpl.log; exit 1; }
 
-$(FLOW_DIR)/6_scan.odb: $(FLOW_DIR)/5_gpl.odb $(FLOW_DIR)/6_scan.inputs
+$(FLOW_DIR)/5_spares.odb: $(FLOW_DIR)/5_gpl.odb $(FLOW_DIR)/5_spares.inputs
+	$(FLOW_ENV) $(LAYOUT) flow/spares.tcl > $(FLOW_DIR)/5_spares.log 2>&1 || { tail -20 $(FLOW_DIR)/5_spares.log; exit 1; }
+	grep -E "^spares: [0-9]+ (clusters|bins)" $(FLOW_DIR)/5_spares.log
+
+$(FLOW_DIR)/6_scan.odb: $(FLOW_DIR)/5_spares.odb $(FLOW_DIR)/6_scan.inputs
 	$(FLOW_ENV) $(LAYOUT) flow/scan_stitch.tcl > $(FLOW_DIR)/6_scan.log 2>&1 || { tail -20 $(FLOW_DIR)/6_scan.log; exit 1; }
 
 # Through global placement and stitching, with the stage checks; CI stops here.

@@ -73,8 +73,8 @@ proc column_of {inst columns clearance} {
 # Every clock cell clear of the columns stays where it is, and a cell in a column goes
 # to the nearest place beside it, west or east, that no other clock cell takes. All of
 # them are held firm while the other cells are legalized round them. Blockages, which
-# include the low-density mouths of the macro channels, and the macros take no clock
-# cell that is moved.
+# include the low-density mouths of the macro channels, the macros and the fixed
+# cells (port cells and spares) take no clock cell that is moved.
 set site [expr {round($site_width * $dbu)}]
 set rows [dict create]
 foreach row [$block getRows] {
@@ -84,7 +84,7 @@ foreach row [$block getRows] {
 set taken [dict create]
 set obstacles [lmap blockage [$block getBlockages] { $blockage getBBox }]
 foreach inst [$block getInsts] {
-    if {[$inst isBlock]} {
+    if {[$inst isBlock] || ([$inst getPlacementStatus] in {FIRM LOCKED FIXED} && ![dict exists $clock_cells [$inst getName]])} {
         lappend obstacles [$inst getBBox]
     }
 }

@@ -116,12 +116,18 @@ proc read_scaled_parasitics {file} {
         }
         read_spef -corner $scene $scaled
     }
+    # An output on no net, such as a spare cell's, has no wire to annotate.
     with_output_to_variable annotation {
-        report_parasitic_annotation
+        report_parasitic_annotation -report_unannotated
     }
-    if {![regexp {Found 0 unannotated drivers} $annotation] || ![regexp {Found 0 partially unannotated drivers} $annotation]} {
+    if {![regexp {Found ([0-9]+) unannotated drivers\.\s*(.*?)\s*Found 0 partially unannotated drivers} $annotation -> count pins]} {
         puts $annotation
-        error "$file.spef leaves drivers unannotated"
+        error "$file.spef leaves drivers partly annotated, or the annotation report could not be read"
+    }
+    set on_nets [lmap pin $pins { expr {[get_nets -quiet -of_objects [get_pins $pin]] in {"" NULL} ? [continue] : $pin} }]
+    if {[llength $pins] != $count || [llength $on_nets]} {
+        puts $annotation
+        error "$file.spef leaves [llength $on_nets] drivers on nets unannotated"
     }
 }
 

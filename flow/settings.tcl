@@ -87,6 +87,43 @@ set max_wire_length 1000
 set setup_margin 0.0
 set port_buffer sg13g2_buf_4
 
+# Spare cells
+# One cluster: cell type and count. The logic inputs and the flops' D pins are held
+# by tie cells of at most spare_tie_pins pins each.
+set spare_cluster {
+    inv_2 2 nand2_1 2 nor2_1 2 and2_1 1 or2_1 1 xor2_1 1 xnor2_1 1 mux2_1 1
+    a21oi_1 1 o21ai_1 1 buf_4 1 dlygate4sd3_1 1 antennanp 1 sdfrbpq_1 2
+}
+set spare_tie tielo
+set spare_tie_pins 8
+# Units where the foreseen changes land: a region name, a pattern of instance names,
+# the clusters given to the unit and the clock of its spare flops. The pairing unit
+# repeats its cut logic in three bound units and eighteen window tests, and the
+# counters their increment in eight copies.
+set spare_units {
+    pairing {^u_pairing\.} 3 clk
+    counters {^u_counters\.} 3 clk
+    apb {^u_apb_regs\.} 2 pclk
+    eventctrl {^u_event_ctrl\.} 2 clk
+    bist {^u_mbist\.} 1 clk
+}
+# A register of a unit in each domain, from which its reset tree is found
+set spare_reset_units {clk {^u_counters\.} pclk {^u_apb_regs\.}}
+# Pin-edge clusters stand this far into the channel from the macro's pin edge, level
+# with the middle of the macro's read-word registers.
+set spare_pin_edge_offset 12.0
+set spare_read_word {^u_bank\[%d\]\.read_word}
+# Every standard cell within this distance of a cluster's centre. It is 5 um short of
+# the 150 um asked, for the cells that repair and the clock tree add later.
+set spare_reach 145.0
+set spare_row_width 24.0
+# Farthest that a unit's or a macro's cluster, and a fill cluster, may stand from its
+# target
+set spare_unit_reach 100.0
+set spare_fill_shift 30.0
+# Clusters keep clear of the die edge, where the port cells are fixed at their pins.
+set spare_edge_clearance 20.0
+
 # Scan
 set clk_chains 8
 set pclk_chains 1
