@@ -10,9 +10,9 @@ SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
 SYNTH_DIR := build/synth
 FLOW_DIR := build/flow
-# The metal-only ECO's folder, whose layout is the released one
+# The released layout is the flow's own. A metal-only ECO writes its layout into ECO_DIR.
 ECO_DIR := build/eco
-LAYOUT_DIR := $(ECO_DIR)
+LAYOUT_DIR := $(FLOW_DIR)
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 FLOW_ENV := FLOW_DIR=$(FLOW_DIR) NETLIST=$(NETLIST)
 
@@ -202,8 +202,9 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def $(FLOW_DIR)/gds.inputs
 
 # Metal-only ECO on the flow's final database
 # eco/metal_eco.tcl redraws the wiring of the nets that ECO_LIST names, and the finish
-# stage writes the ECO's database, DEF, netlist and SPEF in ECO_DIR. The ECO's layout is
-# the released one: the views, the hand-off set and the sign-off read LAYOUT_DIR.
+# stage writes the ECO's database, DEF, netlist and SPEF in ECO_DIR. An edit list fits
+# only the database that it was written for: eco/release_1_2.tcl is release 1.1's
+# (commit d3dceb6). Release 1.3 needs none, so nothing in make signoff runs it.
 ECO_LIST ?= eco/release_1_2.tcl
 STAGE_INPUTS_metal_eco := eco/metal_eco.tcl $(ECO_LIST)
 .PHONY: metal-eco
@@ -276,7 +277,7 @@ timing-excerpts: clock-report
 	$(TIMING_EXCERPTS) $(EXCERPT_RUN) --name "$(EXCERPT_NAME)" --out $(EXCERPT_FILE)
 
 # A copy of the run's reports must pass, and fail with one report cut short or missing,
-# or with the ECO's frozen start given as its layout.
+# or with a DEF that the run did not judge.
 EXCERPT_FAILS := build/checks/excerpt_fails
 timing-excerpts-fails: clock-report
 	rm -rf $(EXCERPT_FAILS)
@@ -296,9 +297,9 @@ timing-excerpts-fails: clock-report
 	    $(TIMING_EXCERPTS) $(EXCERPT_FAILS)/$$copy --name $$copy --out $(EXCERPT_FAILS)/$$copy.txt; \
 	    test $$? -eq 2 || exit 1; \
 	done
-	# The flow's final DEF, which the ECO's run reads as its frozen start, is not its layout
-	python3 scripts/timing_excerpts.py --def $(FLOW_DIR)/final.def --clock-report build/checks/clock_report.txt \
-	    $(EXCERPT_FAILS)/whole --name start --out $(EXCERPT_FAILS)/start.txt; test $$? -eq 2
+	# The placed DEF is not a layout that the run judged
+	python3 scripts/timing_excerpts.py --def $(FLOW_DIR)/7_place.def --clock-report build/checks/clock_report.txt \
+	    $(EXCERPT_FAILS)/whole --name placed --out $(EXCERPT_FAILS)/placed.txt; test $$? -eq 2
 
 # One setup path of the final layout stage by stage, with each stage's routed wire,
 # timed on a sign-off run's SPEF of the slow corner and again on pin loads alone. The
@@ -450,6 +451,26 @@ intake-fails: $(VIEWS_DIR)/views.done
 	grep -q "^  func slow_1p08V_125C setup hit_eoe: flat .*, model INF, .*FAIL" $(INTAKE_FAILS)/arc.log
 
 
+# Spare cells of the released layout: count, places, reach, connections and the gates
+# near each unit where changes are foreseen
+SPARE_REPORT = python3 scripts/spare_report.py --def $(LAYOUT_DIR)/final.def --settings flow/settings.tcl
+.PHONY: spares spares-fails
+spares: $(LAYOUT_DIR)/final.def
+	mkdir -p build/checks
+	$(SPARE_REPORT) --out build/checks/spares.txt
+
+# The report must fail a tie cell over its pin limit, a connected logic output and a
+# cluster short of a cell.
+SPARE_FAILS := build/checks/spare_fails
+spares-fails: $(LAYOUT_DIR)/final.def
+	mkdir -p $(SPARE_FAILS)
+	$(SPARE_REPORT) --mutate tie-load --out $(SPARE_FAILS)/tie-load.txt > /dev/null; test $$? -eq 1
+	grep "^FAULT tie .* holds [0-9]* pins, over [0-9]*$$" $(SPARE_FAILS)/tie-load.txt
+	$(SPARE_REPORT) --mutate output --out $(SPARE_FAILS)/output.txt > /dev/null; test $$? -eq 1
+	grep "^FAULT spare output .* is on net " $(SPARE_FAILS)/output.txt
+	$(SPARE_REPORT) --mutate missing-type --out $(SPARE_FAILS)/missing-type.txt > /dev/null; test $$? -eq 1
+	grep "^FAULT cluster .* lacks " $(SPARE_FAILS)/missing-type.txt
+
 # Floorplan and scan targets held against the placed design
 check-floorplan: $(FLOW_DIR)/7_place.odb
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/7_place.def --floorplan $(FLOW_DIR)/1_floorplan.def \
@@ -583,16 +604,15 @@ tap-table-fails:
 	    --voltage build/checks/tap_fails/VSS.voltage.csv --current $(POWER_DIR)/ir/VSS.current.csv \
 	    > build/checks/tap_fails/missing.txt; status=$$?; cat build/checks/tap_fails/missing.txt; test $$status -eq 2
 
-# Sign-off of the released layout, the ECO's, with its frozen check against the
-# flow's final database
-SIGNOFF_CONFIG := signoff/olenek_rf_eco.toml
+# Sign-off of the released layout, the flow's final one
+SIGNOFF_CONFIG := signoff/olenek_rf.toml
 # Every check of the sign-off command, then the project's own checks on the same
 # layout and on that run's drop analysis. Each own check runs even when another fails,
 # and the target fails when the verdict is FAIL or ERROR or any own check fails.
 SIGNOFF_DIR := build/signoff
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, to be committed.
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := check-floorplan check-floorplan-fails clock-wires clock-wires-fails scan-shift scan-shift-fails \
+OWN_CHECKS := check-floorplan check-floorplan-fails clock-wires clock-wires-fails spares spares-fails scan-shift scan-shift-fails \
     gate-sim gate-sim-fails four-state four-state-fails four-state-gate four-state-gate-fails \
     drop-report drop-report-fails em em-fails tap-table tap-table-fails
 signoff: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/olenek_rf_routed.png $(VIEWS_DIR)/views.done
@@ -611,7 +631,7 @@ signoff: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/olenek_rf_routed.png $(VIEWS_DIR)
 	test "$$verdict" -eq 0 && test "$$failed" -eq 0
 
 ci: cases function gpl equivalence early check-floorplan check-floorplan-fails scan-shift four-state four-state-fails \
-    gds views gate-sim gate-sim-fails four-state-gate four-state-gate-fails clock-wires-fails path-wires-fails
+    gds views gate-sim gate-sim-fails four-state-gate four-state-gate-fails clock-wires-fails path-wires-fails spares-fails
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(ECO_DIR) build/equivalence build/signoff_early

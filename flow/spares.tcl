@@ -436,11 +436,22 @@ foreach inst [$block getInsts] {
     lappend design_cells [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
         [string map {\\ {}} [$inst getName]]]
 }
+# The port cells and buffers that the next stages put at each pin count as cells
+# there.
+foreach port [$block getBTerms] {
+    if {[$port getNet] eq "NULL" || [[$port getNet] getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set box [$port getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+    lappend design_cells [list $x $y [$port getName]]
+}
 set centres {}
 
 # Unit clusters
-# The unit's cells are cut into equal groups along its longer side, and each group's
-# median point is a target.
+# Every cluster of a unit goes as near the unit's median cell as a free place allows,
+# so that all of them are within reach of the unit's logic.
 foreach {region pattern count clock} $spare_units {
     set points [lmap cell $design_cells { expr {[regexp $pattern [lindex $cell 2]] ? [lrange $cell 0 1] : [continue]} }]
     if {[llength $points] < $count} {
@@ -448,15 +459,9 @@ foreach {region pattern count clock} $spare_units {
     }
     set xs [lsort -integer [lmap point $points { lindex $point 0 }]]
     set ys [lsort -integer [lmap point $points { lindex $point 1 }]]
-    set axis [expr {[lindex $xs end] - [lindex $xs 0] > [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
-    set sorted [lsort -integer -index $axis $points]
+    set target_x [lindex $xs [expr {[llength $xs] / 2}]]
+    set target_y [lindex $ys [expr {[llength $ys] / 2}]]
     for {set part 0} {$part < $count} {incr part} {
-        set group [lrange $sorted [expr {$part * [llength $sorted] / $count}] [expr {($part + 1) * [llength $sorted] / $count - 1}]]
-        set gx [lsort -integer [lmap point $group { lindex $point 0 }]]
-        set gy [lsort -integer [lmap point $group { lindex $point 1 }]]
-        set middle [expr {[llength $group] / 2}]
-        set target_x [lindex $gx $middle]
-        set target_y [lindex $gy $middle]
         set place [find_place $target_x $target_y [expr {$spare_unit_reach * $dbu}]]
         if {$place eq ""} {
             error [format "no free place for a cluster of %s near (%.1f, %.1f)" $region [um $target_x] [um $target_y]]
@@ -513,7 +518,17 @@ set reach [expr {$spare_reach * $dbu}]
 set bin [expr {round(10.0 * $dbu)}]
 set lattice [expr {round(25.0 * $dbu)}]
 set place_reach [expr {$spare_fill_shift * $dbu}]
+# Every bin of row area counts, empty or not, since repair and the clock tree put
+# cells where global placement left none. A bin's weight is one more than its cells.
 set bins [dict create]
+dict for {y pieces} $rows {
+    set j [expr {($y + $row_step / 2) / $bin}]
+    foreach piece $pieces {
+        for {set i [expr {[lindex $piece 0] / $bin}]} {$i <= ([lindex $piece 1] - 1) / $bin} {incr i} {
+            dict set bins [list $i $j] 1
+        }
+    }
+}
 foreach cell $design_cells {
     dict incr bins [list [expr {[lindex $cell 0] / $bin}] [expr {[lindex $cell 1] / $bin}]]
 }
@@ -570,9 +585,9 @@ dict for {key count} $bins {
 
 set fill 0
 
-# Channels first, west to east: at the first uncovered bin the next cluster goes on
-# the channel's middle line, as far east as still covers that bin. Where the mouth
-# leaves no place, the general fill below takes over.
+# Channels first, west to east: at the first uncovered column of bins the next
+# cluster goes on the channel's middle line, as far east as still covers that column.
+# Where the mouth leaves no place, the general fill below takes over.
 set channel_index 1
 foreach channel $channels {
     lassign $channel low high
@@ -592,8 +607,22 @@ foreach channel $channels {
         if {!$gap} {
             continue
         }
-        set target_x [expr {min(($i + 0.5) * $bin + $chord - 0.71 * $bin, $array_x_max - $chord / 2)}]
-        set place [find_place $target_x $middle $place_reach]
+        # The nearest free place may lie off the target, so the target steps back
+        # west until the cluster covers the whole column.
+        set column [lmap key [dict keys $open] { expr {[lindex $key 0] == $i && [lindex $key 1] >= $low / $bin &&
+            [lindex $key 1] <= $high / $bin ? $key : [continue]} }]
+        for {set shift [expr {$chord - 0.71 * $bin}]} {$shift >= 0} {set shift [expr {$shift - $bin}]} {
+            set target_x [expr {($i + 0.5) * $bin + $shift}]
+            set place [find_place $target_x $middle [expr {$bin + $cluster_height}]]
+            if {$place eq ""} {
+                continue
+            }
+            set centre [place_centre $place]
+            if {[llength [lmap key $column { expr {[covers $centre $key] ? [continue] : $key} }]] == 0} {
+                break
+            }
+            set place ""
+        }
         if {$place eq ""} {
             continue
         }
@@ -685,6 +714,30 @@ while {[dict size $open] && [dict size $candidates]} {
                 }
             }
         }
+    }
+}
+# Bins left open, where no lattice point found a place near it, get a cluster at the
+# free place nearest to the bin with the most cells.
+set last_reach [expr {$reach - 0.71 * $bin - $cluster_height}]
+while {[dict size $open]} {
+    set best {}
+    dict for {key count} $open {
+        if {$best eq "" || $count > [lindex $best 1]} {
+            set best [list $key $count]
+        }
+    }
+    set key [lindex $best 0]
+    set target_x [expr {([lindex $key 0] + 0.5) * $bin}]
+    set target_y [expr {([lindex $key 1] + 0.5) * $bin}]
+    set place [find_place $target_x $target_y $last_reach]
+    if {$place eq ""} {
+        break
+    }
+    set centre [plan_cluster fill $place $target_x $target_y clk fill]
+    lappend centres $centre
+    incr fill
+    foreach covered [open_bins_of $centre] {
+        dict unset open $covered
     }
 }
 set beyond 0

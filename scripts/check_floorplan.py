@@ -113,7 +113,14 @@ def check_outline(die, rows, components, sizes, floorplan, row_height):
             fault(f"floorplan utilization {100 * area / core_area:.1f}%, the target is {100 * UTILIZATION:.0f}%")
         print(f"utilization at the floorplan: {100 * area / core_area:.1f}%")
     area = sum(sizes[master][0] * sizes[master][1] for master, _ in components.values())
-    print(f"utilization as placed: {100 * area / core_area:.1f}% of a {core[2] - core[0]:.1f} x {core[3] - core[1]:.1f} um core")
+    spare_area = sum(sizes[master][0] * sizes[master][1] for name, (master, _) in components.items()
+                     if name.startswith("spare_"))
+    print(f"utilization as placed: {100 * area / core_area:.1f}% of a {core[2] - core[0]:.1f} x {core[3] - core[1]:.1f} um core, "
+          f"{100 * (area - spare_area) / core_area:.1f}% without the spare cells")
+    if floorplan:
+        floorplan_area = sum(sizes[master][0] * sizes[master][1] for master, _ in floorplan.values())
+        print(f"spare cells: {spare_area:.0f} um2, so {100 * (floorplan_area + spare_area) / core_area:.1f}% "
+              f"at the floorplan with them")
     return core
 
 
@@ -336,7 +343,8 @@ def check_chains(components, pins, nets, directions, settings):
             fault(f"chain {chain - 1} has a falling-edge flop after a rising-edge one")
         if not may_end(order[-1]):
             fault(f"chain {chain - 1} ends on {order[-1]}, whose data comes straight from a flop, a tie or a port")
-        print(f"chain {chain - 1}: {source}, {len(order)} flops, {sum(edges)} falling-edge at the head")
+        spares = sum(flop.startswith("spare_") for flop in order)
+        print(f"chain {chain - 1}: {source}, {len(order)} flops ({spares} spare), {sum(edges)} falling-edge at the head")
     for source, expected in CHAINS.items():
         if count[source] != expected:
             fault(f"{count[source]} chains on {source}, not {expected}")

@@ -1,4 +1,4 @@
-# The flow's layout: release 1.1, the start of the metal-only ECO
+# The released layout, the flow's final database
 include = ["signoff/olenek_rf.limits.toml", "signoff/olenek_rf_design.toml"]
 
 [files]
