@@ -103,9 +103,10 @@ dict for {name inst} $clock_cells {
     set box [$inst getBBox]
     if {$name ni $port_buffers && [column_of $inst $columns $clearance] ne ""} {
         lappend inside $inst
-    } else {
-        dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
     }
+    # A cell in a column keeps its place taken too, since it stays there when no
+    # free place is found for it.
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
 }
 
 # Nearest free place from x on, in steps of a site west (step < 0) or east, on the
