@@ -228,6 +228,48 @@ $(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/final.spef: $(ECO_DIR)/final.
 $(ECO_DIR)/final.gds: $(ECO_DIR)/final.def $(ECO_DIR)/gds.inputs
 	$(MERGE_GDS)
 
+# Trial rewire of spare cells, metal only, on the flow's final database. It is not
+# released, and make signoff does not run it: its netlist has connections that the
+# synthesized one lacks.
+TRIAL_DIR := build/trial
+TRIAL_LIST ?= eco/trial_1_3.tcl
+TRIAL_PIN ?= spare_pairing_0_sdfrbpq_1_0/D
+STAGE_INPUTS_spare_rewire := eco/spare_rewire.tcl $(TRIAL_LIST) flow/route_settings.tcl $(STAGE_SETTINGS)
+.PHONY: trial-rewire trial-signoff
+trial-rewire: $(TRIAL_DIR)/final.gds $(TRIAL_DIR)/spare_timing.checked
+
+$(TRIAL_DIR)/%.inputs: FORCE
+	@mkdir -p $(@D)
+	@$(call SIGNATURE,$(STAGE_INPUTS_$*),$@)
+
+$(TRIAL_DIR)/11_eco.odb: $(FLOW_DIR)/final.odb $(TRIAL_DIR)/spare_rewire.inputs
+	ECO_START=$(FLOW_DIR)/final.odb ECO_LIST=$(TRIAL_LIST) ECO_DIR=$(TRIAL_DIR) $(LAYOUT) eco/spare_rewire.tcl \
+	    > $(TRIAL_DIR)/spare_rewire.log 2>&1 || { tail -20 $(TRIAL_DIR)/spare_rewire.log; exit 1; }
+	grep -E "^spare_rewire" $(TRIAL_DIR)/spare_rewire.log
+
+$(TRIAL_DIR)/final.odb: $(TRIAL_DIR)/11_eco.odb $(TRIAL_DIR)/final.inputs
+	FLOW_DIR=$(TRIAL_DIR) NETLIST=$(NETLIST) $(LAYOUT) flow/finish.tcl > $(TRIAL_DIR)/final.log 2>&1 \
+	    || { tail -20 $(TRIAL_DIR)/final.log; exit 1; }
+	grep -E "^finish" $(TRIAL_DIR)/final.log
+$(TRIAL_DIR)/final.def $(TRIAL_DIR)/final.v $(TRIAL_DIR)/final.spef: $(TRIAL_DIR)/final.odb ;
+
+$(TRIAL_DIR)/final.gds: $(TRIAL_DIR)/final.def $(TRIAL_DIR)/gds.inputs
+	$(MERGE_GDS)
+
+# Hold at the fast corner and setup at the slow one into the spare flop's D, on the
+# trial's extracted wires
+$(TRIAL_DIR)/spare_timing.checked: $(TRIAL_DIR)/final.odb eco/spare_timing.tcl
+	ECO_DIR=$(TRIAL_DIR) TIMING_PIN=$(TRIAL_PIN) $(LAYOUT) eco/spare_timing.tcl > $(TRIAL_DIR)/spare_timing.log 2>&1 \
+	    || { tail -5 $(TRIAL_DIR)/spare_timing.log; exit 1; }
+	grep -E "^spare_timing" $(TRIAL_DIR)/spare_timing.log
+	touch $@
+
+# The frozen check against the flow's layout, routing, antennas and DRC of the trial;
+# bench and placement give the figures that the locked goals read.
+trial-signoff: trial-rewire
+	signoff run signoff/olenek_rf_trial.toml --only frozen,routing,antenna,drc,bench,placement,goals \
+	    --out build/signoff_trial -j $(THREADS)
+
 routed-picture: $(LAYOUT_DIR)/olenek_rf_routed.png
 $(LAYOUT_DIR)/olenek_rf_routed.png: $(LAYOUT_DIR)/final.def flow/route_picture.tcl
 	FLOW_DIR=$(LAYOUT_DIR) $(PICTURE) flow/route_picture.tcl > $(FLOW_DIR)/route_picture.log 2>&1 || { tail -20 $(FLOW_DIR)/route_picture.log; exit 1; }
@@ -634,4 +676,4 @@ ci: cases function gpl equivalence early check-floorplan check-floorplan-fails s
     gds views gate-sim gate-sim-fails four-state-gate four-state-gate-fails clock-wires-fails path-wires-fails spares-fails
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(ECO_DIR) build/equivalence build/signoff_early
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(ECO_DIR) $(TRIAL_DIR) build/equivalence build/signoff_early

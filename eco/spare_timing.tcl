@@ -1,0 +1,70 @@
+# Hold and setup into one pin of an ECO's final layout, on its extracted wires
+source flow/settings.tcl
+source flow/route_settings.tcl
+
+proc fail {message} {
+    puts stderr "spare_timing: $message"
+    exit 1
+}
+
+foreach name {ECO_DIR TIMING_PIN} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        fail "$name is not set"
+    }
+}
+set eco_dir $::env(ECO_DIR)
+foreach file [list $eco_dir/final.odb $eco_dir/final.spef] {
+    if {![file exists $file]} {
+        fail "no $file, run the finish stage first"
+    }
+}
+
+define_corners slow fast
+foreach lib $slow_libs { read_liberty -corner slow $lib }
+foreach lib $fast_libs { read_liberty -corner fast $lib }
+read_db $eco_dir/final.odb
+set_mode func
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+read_sdc -mode bist constraints/bist.sdc
+define_scene bist_slow -mode bist -liberty $slow_libs
+define_scene bist_fast -mode bist -liberty $fast_libs
+source flow/parasitics.tcl
+read_scaled_parasitics $eco_dir/final
+# Port budgets look up the mean clock arrival when read, so on extracted wires again
+set_mode func
+read_sdc constraints/func.sdc
+read_sdc -mode bist constraints/bist.sdc
+
+set pin [get_pins -quiet $::env(TIMING_PIN)]
+if {$pin in {"" NULL}} {
+    fail "no pin $::env(TIMING_PIN)"
+}
+
+# Hold at the fast corner must keep the ECO's margin, by which the flow's extraction
+# can read hold better than the sign-off does. Setup must not fail.
+set failures {}
+foreach {kind scenes margin} [list min {fast bist_fast} $eco_hold_margin max {slow bist_slow} 0.0] {
+    foreach scene $scenes {
+        set path [lindex [find_timing_paths -path_delay $kind -to $pin -scenes $scene] 0]
+        if {$path in {"" NULL}} {
+            lappend failures "no $kind path to $::env(TIMING_PIN) in $scene"
+            continue
+        }
+        set slack [get_property $path slack]
+        set check [expr {$kind eq "min" ? "hold" : "setup"}]
+        puts [format "spare_timing %s, %s: %s slack %.3f ns at %s, from %s" $scene $check $check $slack \
+            $::env(TIMING_PIN) [get_full_name [get_property $path startpoint]]]
+        if {$slack < $margin} {
+            lappend failures [format "%s slack %.3f ns in %s, below %.3f ns" $check $slack $scene $margin]
+        }
+    }
+}
+report_checks -path_delay min -to $pin -scenes {fast bist_fast} -format full_clock_expanded -digits 3 \
+    -fields {slew cap input_pin}
+report_checks -path_delay max -to $pin -scenes slow -format full_clock_expanded -digits 3
+
+if {[llength $failures]} {
+    fail [join $failures "; "]
+}
+puts "spare_timing: $::env(TIMING_PIN) meets hold and setup"
