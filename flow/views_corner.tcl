@@ -74,12 +74,19 @@ close $channel
 unset text
 
 read_spef $spef
+
+# Every driver on a net carries parasitics. The spare cells' outputs are on no net.
 with_output_to_variable annotation {
-    report_parasitic_annotation
+    report_parasitic_annotation -report_unannotated
 }
-if {![regexp {Found 0 unannotated drivers} $annotation] || ![regexp {Found 0 partially unannotated drivers} $annotation]} {
+if {![regexp {Found ([0-9]+) unannotated drivers\.\s*(.*?)\s*Found 0 partially unannotated drivers} $annotation -> count pins]} {
     puts $annotation
-    error "$spef leaves drivers unannotated"
+    error "$spef leaves drivers partly annotated, or the annotation report could not be read"
+}
+set on_nets [lmap pin $pins { expr {[get_nets -quiet -of_objects [get_pins $pin]] in {"" NULL} ? [continue] : $pin} }]
+if {[llength $pins] != $count || [llength $on_nets]} {
+    puts $annotation
+    error "$spef leaves [llength $on_nets] drivers on nets unannotated"
 }
 
 # Timing model
