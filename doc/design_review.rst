@@ -264,3 +264,103 @@ hand-off records noted at the same reading.
      - State the bound the top must meet, and let the model carry it or list the
        port with the exact correction.
      - ``make intake`` on the release views (``runs/intake.rst``)
+
+Release 1.3 changes
+-------------------
+
+In release 1.3 the base layers gain spare cells, which let a later change of
+function be made in metal only. The plan was reviewed the same way, by working later
+metal-only changes, the mode changes and the budgets through it. S1 to S5 are the
+faults found, and M1 to M3 smaller points of the same reading. The figures under
+Covered by are those of the release layout (run sp-4) and of the trial rewire (run
+tr-1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 27 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Spares spread by cell area. The banks hold 57% of it, so about 40 of 70
+       clusters would land there, about 2 in the pairing unit and 1 in the
+       counters. Yet making the eight 16-bit counters saturate needs at least 16
+       gates, and a cut change is repeated in 3 bound units or 18 window tests.
+     - serious
+     - Clusters go first to the units where changes are foreseen, sized for their
+       copies (pairing 3, counters 3, APB 2, event control 2, BIST 1), then one to
+       each macro's pin edge, and then the channels and strips until every cell
+       is within 150 um of one.
+     - ``make spares``, its unit table and foreseen changes (52 gates within reach
+       of the pairing unit and of the counters against 36 and 16 needed),
+       ``runs/spares.rst``
+   * - S2
+     - Spare flops off the chains, with their reset, scan enable and scan data
+       tied. A new flag would need RESET_B on the core reset tree, which is
+       buffered to a fanout of 8, SE on ``scan_en`` and a splice into a chain
+       across clock branches, where release 1.1 needed 390 hold cells. A
+       metal-only change can add neither buffers nor hold cells.
+     - serious
+     - The spare flops get clock, reset and scan enable like the other registers
+       and are stitched by location. Only D is tied, and the flow buffers and
+       hold-repairs them as it does every register.
+     - scan shift through all nine chains with the 314 spare flops (``make
+       scan-shift``, SCAN PASS), chain lengths of 1,847 or 1,848 flops on ``clk``
+       and 376 on ``pclk``, and the floorplan-and-scan check (``make
+       check-floorplan``)
+   * - S3
+     - Clusters without a delay cell or an antenna diode. With hold at +0.034 ns
+       and 0.165 ns of skew at the fast corner, a single gate driving a spare flop
+       that sits on another clock branch can fail hold. An ECO net of 100 to
+       300 um can break an antenna rule, and a diode would be a new cell.
+     - serious
+     - One ``dlygate4sd3_1`` and one ``antennanp`` in every cluster.
+     - spare report by type (157 of each), and the hold and antenna figures of
+       the trial rewire (+0.205 ns at the fast corner without the delay cell, no
+       antenna violation, ``make trial-rewire``, ``runs/trial_rewire.rst``)
+   * - S4
+     - Every spare flop on ``clk``, while a change of the APB decode is expected.
+       A register bit that APB can write must be clocked by ``pclk``. Written
+       from ``pclk``, a ``clk`` spare is caught by the crossings check, and moving
+       a flop onto a ``pclk`` leaf is a change of the frozen clock tree.
+     - serious
+     - The two APB clusters have their flops clocked from ``pclk`` leaves and
+       reset by the APB reset, and chain 8 takes them.
+     - spare report (4 ``pclk`` flops on the APB reset tree), chain 8 in the scan
+       shift (376 flops, 4 of them spare), the sign-off's crossings check
+   * - S5
+     - A reach of 150 um is too long for the bank's one-cycle paths, and no
+       spares are planned at the channels' east ends. Two nets of 100 to 150 um
+       (23 to 34 fF) driven by _1 cells add about 0.4 ns, while the read-word
+       select has 0.178 ns of slack. Banks 9 and 11 have logic at the east end of
+       channel C.
+     - serious
+     - A cluster at the pin edge of every macro, those at the east ends too. The
+       specification lists the changes that metal alone cannot make.
+     - spare report per macro (16 pin-edge clusters, 22.7 to 58.0 um from their
+       macro), the specification's section Metal-only changes
+   * - M1
+     - Two tie cells per cluster would each hold 16 of the cluster's 32 tied pins,
+       past the kit's fanout limit.
+     - minor
+     - Four tie cells per cluster, each holding at most 8 pins.
+     - spare report (628 tie cells, largest load 8 pins)
+   * - M2
+     - The first estimate put utilization with the spares at 53.9%. Counted with
+       the macros, as the floorplan counts it, about 80 clusters give about 53.5%.
+     - minor
+     - The floorplan check gives utilization with the macros counted, with and
+       without the spares.
+     - floorplan check (53.0% at the floorplan, 54.0% with the 157 clusters)
+   * - M3
+     - Overflow from a single placement draw is not a fair measure. Three draws
+       with the same settings ran 222, 1,015 and 596 tracks over, and some of it
+       lay in the west half of channel C and in the column gap.
+     - minor
+     - Overflow is judged over three placement draws, with the spares' area
+       counted in the channels.
+     - global routing of three placement draws of the spare layout
+       (``runs/spares.rst``)

@@ -1192,6 +1192,166 @@ power figure, and the drop analysis of the routed grid replaces them.
 The margin covers an error in the power estimate, current crowding that the
 model smooths out, and the uneven current inside each macro.
 
+Metal-only changes
+==================
+
+From release 1.3 the base layers carry spare cells, so that a small change of
+function found after tape-out can be made in the metal layers alone. The
+synthesized netlist does not change. The layout flow places the spares in a stage
+of its own after global placement (``flow/spares.tcl``), ahead of scan stitching,
+timing repair and the clock tree. The figures below are those of the release
+layout (run sp-4, ``make spares``, ``make check-floorplan`` and ``make
+scan-shift``).
+
+Spare clusters
+--------------
+
+Every cluster holds the same 22 cells in a box of 24.0 x 15.12 um. Leaving out the
+buffer, the delay cell and the diode, that is 13 logic gates and 2 flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Cell
+     - Per cluster
+   * - ``inv_2``, ``nand2_1``, ``nor2_1``
+     - 2 each
+   * - ``a21oi_1``, ``and2_1``, ``antennanp`` (diode), ``buf_4``,
+       ``dlygate4sd3_1`` (hold delay), ``mux2_1``, ``o21ai_1``, ``or2_1``,
+       ``xnor2_1``, ``xor2_1``
+     - 1 each
+   * - ``sdfrbpq_1``
+     - 2
+   * - ``tielo``, at most 8 pins each
+     - 4
+
+Every logic input and every flop's D pin is held by a tie cell of its own
+cluster, and every output but the flops' Q is open. The spare flops are clocked, reset and
+scanned like the registers around them, on ``clk`` with the core reset, or on
+``pclk`` with the APB reset in the two APB clusters. Scan stitching puts them into
+the chain of their clock by location, so each ``clk`` chain carries 22 to 55 of
+them and chain 8 carries 4, and repair buffers and hold-fixes them like any
+register. The spare logic and tie cells are marked so that no repair removes,
+resizes or uses them.
+
+The 157 clusters hold 3,454 cells and 50,136 um2, which moves utilization at the
+floorplan from 53.0% to 54.0% with the macros counted, inside the same outline.
+Cells are named ``spare_<region>_<n>_<type>``, and a type that occurs twice in a
+cluster has a copy suffix (``spare_pairing_0_nand2_1_0`` and ``_1``). The region
+is ``pairing``, ``counters``, ``apb``, ``eventctrl`` or ``bist`` for a unit's
+clusters, ``bank0`` to ``bank15`` at the pin edges, and ``west``, ``east``,
+``south``, ``gap`` or ``channel1`` to ``channel4`` (channels A to D) for the rest.
+``n`` counts the clusters of a region from 0.
+
+The stage places the clusters in this order:
+
+1. as near the median cell of the units where changes are foreseen as a free
+   place allows, 3 at the pairing unit, 3 at the counters, 2 at the APB
+   registers, 2 at event control and 1 at the BIST controller,
+2. one at each macro's pin edge, in the channel level with the middle of the
+   bank's read-word registers, the channels' east ends included (22.7 to 25.6 um
+   from the macro's outline, 58.0 um at bank 1),
+3. along the middle of each channel, west to east, and then over the strips and
+   the column gap, until every placement site lies within reach of a cluster
+   (40 in the channels, 39 in the west strip, 38 in the east strip, 10 in the
+   south strip and 3 in the gap).
+
+The reach is 150 um, measured from a cell's centre to the cluster's centre. The
+stage works to 145 um to leave room for the cells that repair and the clock tree
+add later, and the farthest of the 75,182 cells of the release layout is 138.8 um
+from its cluster. Clusters stay 1 um clear of the rail stack columns, as clock
+cells do, and keep out of the density blockages at the channels' east mouths and
+of the 20 um along the core edge where the port cells stand.
+
+Making a change
+---------------
+
+A change is a list of pin edits on the routed release database
+(``eco/README.rst``). Each spare input to be used is freed from its tie and then
+connected in metal to the net it needs, and a spare output gets a new net. The
+router draws only the changed nets, with every cell locked. The change's sign-off
+configuration freezes ports, clock tree, placement, base layers, pins, pin order
+and outline against the release layout, and holds cells added, removed, resized
+and moved at 0. Where hold into a spare flop misses at the fast corner, the
+cluster's delay cell goes in front of D. Where a new net breaks an antenna rule,
+the cluster's diode goes on that net.
+
+For example, the trial rewire (run tr-1, ``make trial-rewire``) puts the inputs
+of ``spare_pairing_0_nand2_1_0`` on the Q nets ``u_pairing.match_valid`` and
+``u_pairing.fields[9]`` and its output on D of ``spare_pairing_0_sdfrbpq_1_0``.
+Hold at D keeps more than the ECO's hold margin of 0.04 ns, so the delay cell was
+not needed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 65 35
+
+   * - Trial rewire
+     - Result
+   * - Nets routed
+     - 5
+   * - Longest, ``match_valid`` with its other loads
+     - 181.5 um
+   * - Cells changed, other nets rerouted
+     - 0, 0
+   * - Routing and antenna violations
+     - 0, 0
+   * - Hold at D, fast corner
+     - +0.205 ns
+   * - Setup at D, slow corner
+     - +5.822 ns
+
+Out of reach
+------------
+
+These changes cannot be made in metal only:
+
+* a change to the paths that a bank must close in one cycle (the read-word select
+  and the merge into the write port) that needs more than the pin-edge cluster
+  beside the macro (13 gates, 2 flops), because a net to the next clusters, 100 to
+  150 um away, costs more than these paths' slack (finding S5 of the design
+  review),
+* a change that needs more gates or flops than the clusters within reach of its
+  unit (table below),
+* any change that needs a new clock gate, a new reset or a new port.
+
+A new ``pclk`` register must use a flop of an APB cluster, because a ``clk`` flop
+written from ``pclk`` would be a new crossing. The spare report counts the
+clusters whose centre lies within 150 um of each unit's median cell. The foreseen
+changes take 2 gates in each copy of the logic they touch, which is each of the
+eight counters to saturate them, and each of the 3 bound units or of the 18 window
+tests for a change of one compare in the active-area cut.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 18 50
+
+   * - Unit
+     - Clusters
+     - Gates, flops
+     - Foreseen change, gates needed
+   * - pairing
+     - 4
+     - 52, 8
+     - cut change, 6 in the bound units or 36 in the window tests
+   * - counters
+     - 4
+     - 52, 8
+     - saturating counters, 16
+   * - APB registers
+     - 3
+     - 39, 6
+     -
+   * - event control
+     - 3
+     - 39, 6
+     -
+   * - BIST controller
+     - 1
+     - 13, 2
+     -
+
 Size
 ====
 

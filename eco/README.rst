@@ -8,16 +8,20 @@ and layout scripts stay as they are, so ``make`` first rebuilds the released fin
 database in ``build/flow``. ``make metal-eco`` then runs ``eco/metal_eco.tcl`` on
 ``build/flow/final.odb`` with the edit list in ``ECO_LIST`` and writes the ECO's
 database, DEF, netlist, SPEF and GDS in ``build/eco`` through the flow's own finish
-stage. The hand-off views, the sign-off run (``signoff/olenek_rf_eco.toml``) and the
-project's own checks read that layout.
+stage.
 
 An edit list holds one ``eco_net`` call per net. It gives the net's DEF path
 statements to take out, exactly as ``write_def`` prints them without ``NEW``, and the
 statements to put in. The script stops when a statement to take out is not in the
 net's wiring, and after drawing it writes the net again and compares every path with
-the list. A new ECO is a new edit list, for example
-``make metal-eco ECO_LIST=eco/release_1_3.tcl``, and its own ``[frozen]`` layers and
-``nets_rerouted`` goal in the sign-off configuration.
+the list. An edit list fits only the database that it was written for. A new ECO is
+a new list, run with ``make metal-eco ECO_LIST=FILE``, and needs a sign-off
+configuration of its own with its ``[frozen]`` layers and ``nets_rerouted`` goal.
+
+Release 1.3 needs no metal-only ECO. It is a new layout, and its own flow keeps the
+clock wire rule on every clock net above the leaf level. ``eco/release_1_2.tcl``
+fits release 1.1's database only, and commit d3dceb6 rebuilds release 1.2 with it.
+``make signoff`` no longer runs ``make metal-eco``.
 
 Release 1.2
 -----------
@@ -48,3 +52,84 @@ Before and after, as the DEF gives the net's Metal3 paths at the step:
     Metal3 TAPER ( 548640 668550 ) ( * 668640 )   Metal3 ( 548520 667800 ) ( 555840 * )
     Metal3 ( 548640 667800 ) ( * 668550 )
     Metal3 ( 548640 667800 ) ( 555840 * )
+
+Spare rewire trial
+------------------
+
+A change of function on release 1.3 is made with the spare cells in the base layers
+(the specification's section Metal-only changes). ``eco/spare_rewire.tcl`` makes
+such a change on the routed database in ``ECO_START``. It frees and connects spare
+pins as the edit list in ``ECO_LIST`` says, routes only the nets that the edits
+touch with every cell locked, and writes ``11_eco.odb`` in ``ECO_DIR``. The spare
+cells and their tie nets are held from every repair, and a held pin cannot be
+connected, so the script releases each one for its edit and holds it again
+afterwards.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Edit
+     - Effect
+   * - ``eco_free INST PIN``
+     - takes the pin off its net, for example a spare input off its tie
+   * - ``eco_connect INST PIN NET``
+     - puts a free input pin on the named net
+   * - ``eco_connect INST PIN INST/PIN``
+     - puts a free input pin on the net of that pin. An output pin on no net (an
+       open spare output) gets a new net named after it, so
+       ``spare_pairing_0_nand2_1_0/Y`` gives ``spare_pairing_0_nand2_1_0_y``
+
+The edits run in list order, and a pin must be freed earlier in the list than it
+is connected. Instance names are written without the escapes that the netlist puts
+before brackets, and a name with brackets or ``$`` goes in braces
+(``{u_pairing.fields[9]$_DFF_PP0_/Q}``). The script stops and writes no database
+when:
+
+* the list is empty, or names an instance or pin that does not exist,
+* ``eco_free`` names a pin that is on no net,
+* ``eco_connect`` names a pin that is still on a net or is not an input, a source
+  pin on no net that is not an output, or a new net whose name is taken,
+* a touched net ends with other than exactly one driver (a cell output or an
+  input port),
+* detailed routing leaves a violation, or the antenna check finds one. An antenna
+  fault on a new net can be mended by putting the cluster's ``antennanp`` on it
+  in the list,
+* any cell is added, removed, resized or moved, a net outside the list gains or
+  loses a pin, or the wires of a net outside the list change,
+* a touched net with more than one pin is left without wires.
+
+``eco/trial_1_3.tcl`` is a trial list on release 1.3. It wires the first nand2 of
+the pairing unit's first cluster between two pairing registers, with its output on
+D of the cluster's first spare flop. Its comment gives the edits that would put
+the cluster's delay cell in front of D if hold missed. ``eco/spare_timing.tcl``
+then times that D pin on the trial's extracted wires. Hold at the fast corner, in
+func and bist, must keep the ECO's hold margin (``eco_hold_margin`` in
+``flow/route_settings.tcl``), and setup at the slow corner must not fail. The
+results of run tr-1 are in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Target
+     - Runs
+   * - ``make trial-rewire``
+     - ``eco/spare_rewire.tcl`` with ``TRIAL_LIST`` (default
+       ``eco/trial_1_3.tcl``) on ``build/flow/final.odb``, the finish stage and
+       the GDS merge into ``build/trial``, and ``eco/spare_timing.tcl`` on
+       ``TRIAL_PIN`` (default ``spare_pairing_0_sdfrbpq_1_0/D``)
+   * - ``make trial-signoff``
+     - ``make trial-rewire``, then the sign-off command on
+       ``signoff/olenek_rf_trial.toml`` with the frozen, routing, antenna, DRC,
+       bench, placement and goal checks only, into ``build/signoff_trial``
+
+``signoff/olenek_rf_trial.toml`` freezes ports, clock tree, placement, base layers,
+pins, pin order and outline against ``build/flow/final.def``, and holds cells
+added, removed, resized and moved at 0 and rerouted nets at 5 or fewer (the two Q
+nets, the two tie nets and the nand's output).
+
+The trial is not released. Its netlist has connections that the synthesized
+netlist and the RTL lack, so equivalence and the RTL checks would fail by design
+and are not run. ``make signoff`` does not run the trial, and ``make clean``
+removes ``build/trial``.
