@@ -70,6 +70,13 @@ rl-5    fc0d393   release (killed)     -           -          -           -     
 so-10   d3dceb6   sign-off (PASS)      +0.178      0.000      +0.034      438       0      die 5.142 mm2                    release.rst
 rl-6    d3dceb6   release (PASS)       +0.178      0.000      +0.034      438       0      die 5.142 mm2                    release.rst
 sl-1    d3dceb6   sign-off timing      +0.178      0.000      +0.034      438       0      release 1.1's DEF, slack only    release.rst
+gd-1    07401ab   global route         +0.328      0.000      +0.069      438       -      release 1.1, seeds 1 to 3        spares.rst
+sp-1    97e0c62+  final database       +0.069      0.000      +0.081      889       0      135 spare clusters               spares.rst
+sp-2    97e0c62+  final database       +0.428      0.000      +0.072      738       0      channel pass, 135 clusters       spares.rst
+sp-3    97e0c62+  final database       +0.258      0.000      +0.062      471       0      unit clusters at the median      spares.rst
+sp-4    51e23c2+  final database       +0.469      0.000      +0.072      489       0      157 clusters, every row bin      spares.rst
+rc-1    37b37de+  sign-off record      +0.522      0.000      +0.062      489       -      sp-4, figures recorded           release.rst
+tr-1    21bcee7+  trial rewire         +0.469      0.000      +0.072      -         0      1 nand2, 1 spare flop wired      trial_rewire.rst
 ======  ========  ===================  ==========  =========  ==========  ========  =====  ===============================  ====================================
 
 (*) synthesis's own estimate of the layout, not a placed figure.
