@@ -16,10 +16,169 @@ Release  Commit       Runs                 Signed off  Open items
 1.2      d3dceb6      so-10, rl-6, rl-7    yes         global routing over capacity (438 tracks),
                                                        a flow goal and not a target of the
                                                        specification
+1.3      e765c10      so-11, rl-8, rl-9    yes         global routing over capacity (489 tracks),
+                                                       a flow goal and not a target of the
+                                                       specification
 =======  ===========  ===================  ==========  ==========================================
 
 A release is signed off only where one run of ``make signoff`` from a clean checkout
 of its commit gives SIGNOFF PASS and every one of the project's own checks passes.
+
+Release 1.3
+-----------
+
+Release 1.3 is the layout of commit e765c10. It is a new layout of the whole block
+with spare cells in the base layers (``runs/spares.rst``): the stage
+``flow/spares.tcl`` places 157 clusters, 3,454 cells, after global placement. The RTL
+(379226c), the synthesized netlist and the testbench are unchanged, and so is the
+outline. The flow's own layout keeps every clock net above the leaf level at the clock
+rule, so release 1.3 needs no metal-only ECO. ``make signoff`` judges the flow's
+layout with ``signoff/olenek_rf.toml``, and the ECO's configuration of release 1.2
+is retired. Release 1.2 still builds from commit d3dceb6.
+
+The runs were made in one clean checkout of e765c10 with the locked copies beside
+it, on one build. so-11 (``make signoff``) took 50 min 34 s, 42 min of it in the
+sign-off's DRC item, and rl-8 (``signoff run signoff/olenek_rf.toml --release``) ran
+on the same build with its own output folder once so-11's views stood. Their summary
+lines::
+
+  SIGNOFF PASS olenek_rf: 31 passed; not applicable: frozen, levels, faults
+  sign-off command exit status 0, 0 own checks failed
+
+and of rl-8::
+
+  SIGNOFF PASS olenek_rf: 31 passed; not applicable: frozen, levels, faults
+
+Both runs give the same figures, and the same slack for each clock, mode and corner.
+The frozen item has nothing to judge, since the layout is not an ECO. The committed
+views equal the built ones (rebuilt, 7 of 7 items), and the figures recorded in
+``runs/signoff.csv`` equal the runs' (record, 21 of 21). They were written by run
+rc-1 (``signoff run signoff/olenek_rf.toml --record`` with the groups design, size,
+bench, placement, parasitics, electrical, slack, corners, exceptions, constrained,
+power and routing) on the development build of the same layout, whose final DEF
+(SHA-256 5150a8cf8d1a) equals so-11's. The 20 own checks of ``make signoff`` pass,
+the new spare report and its bad-input run among them.
+
+The commits after e765c10 change documents, run records, the pictures and the
+routed picture's script, which now draws a box round each spare cluster. No stage
+and no part of ``make signoff`` reads them. The picture in the README is so-11's
+final DEF drawn with that script.
+
+Timing against release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Worst slack per clock from the sign-off's timing tables of so-11, against release
+1.2's (so-10). An endpoint counts under the clock of its register's clock pin:
+
+=====  =======================  ====================  ====================  ====================
+Mode   Check, corner            clk, 1.2 / 1.3        pclk, 1.2 / 1.3       Other, 1.2 / 1.3
+=====  =======================  ====================  ====================  ====================
+func   setup, slow_1p08V_125C   +0.178 / +0.524 ns    +5.192 / +5.016 ns    +0.385 / +0.522 ns
+func   hold, fast_1p32V_m40C    +0.034 / +0.087 ns    +0.071 / +0.062 ns    +0.242 / +0.200 ns
+func   setup, fast_1p32V_m40C   +2.435 / +2.454 ns    +6.401 / +6.344 ns    +2.326 / +2.310 ns
+func   hold, slow_1p08V_125C    +0.189 / +0.300 ns    +0.282 / +0.279 ns    +0.630 / +0.605 ns
+bist   setup, slow_1p08V_125C   +0.178 / +0.524 ns    +5.192 / +5.016 ns    +0.385 / +0.522 ns
+bist   hold, fast_1p32V_m40C    +0.034 / +0.087 ns    +0.071 / +0.062 ns    +0.242 / +0.200 ns
+bist   setup, fast_1p32V_m40C   +2.334 / +2.439 ns    +6.401 / +6.344 ns    +2.326 / +2.310 ns
+bist   hold, slow_1p08V_125C    +0.189 / +0.300 ns    +0.282 / +0.279 ns    +0.630 / +0.605 ns
+shift  setup, slow_1p08V_125C   +0.662 / +0.633 ns    +5.193 / +5.017 ns    +16.253 / +16.225 ns
+shift  hold, fast_1p32V_m40C    +0.034 / +0.087 ns    +0.071 / +0.062 ns    +0.242 / +0.200 ns
+shift  setup, fast_1p32V_m40C   +1.942 / +1.939 ns    +6.401 / +6.344 ns    +17.770 / +17.754 ns
+shift  hold, slow_1p08V_125C    +0.189 / +0.300 ns    +0.282 / +0.279 ns    +0.630 / +0.605 ns
+=====  =======================  ====================  ====================  ====================
+
+The worst setup path is now the merge into a macro's write port, bank 5's tag
+register ``m_tag[3]`` to ``B_DIN[9]`` (+0.522 ns), followed within 11 ps by the event
+controller's ``init_valid`` to bank 0's address registers. Release 1.2's worst path,
+the select of bank 1's read word through a chain of repair inverters (+0.178 ns), is
+no longer among the three worst: its endpoint ``u_bank[1].read_word[29]`` keeps
+1.493 ns, its worst path now coming from the macro's read data. The new path was
+not taken apart with ``make path-wires``. The worst hold is now an APB input, ``pwdata[6]`` into an offset register
+(+0.062 ns), where release 1.2's was a ``clk`` register at +0.034 ns. The spares
+themselves add no timed path but the scan links through the spare flops, which
+shift setup and hold cover. The three worst paths of each mode with every pin, and
+the clock report, are in ``runs/timing_1.3.txt`` (``make timing-excerpts`` on rl-8).
+
+The clock report against 1.1 and 1.2 (``runs/spares.rst``): register skew 0.418 ns
+at the slow corner and 0.211 ns at the fast one (0.381 and 0.165 before), 30.99 mW
+of clock power at the workload (30.98) and 34.98 mW at full rate (35.64), 15,156
+clock sinks (14,842) and 1,309 hold cells (652).
+
+Drop and electromigration against release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 126.0 mW (124.2 mW in 1.2) the sign-off's drop is 0.386% on VSS (4.63 mV, 4.53 mV
+in 1.2). ``make drop-report`` puts the worst macro pin at 4.74 mV at 1.25 times (4.67
+mV), ``make em`` the worst supply segment at 0.44 of the DC limit (0.43), and ``make
+tap-table`` the taps at 24.1 to 28.3 mA, 35.40 mA at most at 1.25 times (34.9), with
+the worst tap electromigration 0.103 of the limit (0.101)::
+
+  VDD_tap_1  south  W/4     674.08  24.10  30.12  57965  3.27  4.09 0.063 0.022 0.094 0.024 Via4       2.69
+  VDD_tap_2  north  W/4     674.08  28.30  35.37  55969  4.16  5.21 0.077 0.025 0.079 0.000 -          3.16
+  VDD_tap_3  south  3W/4   2062.30  24.32  30.39  56874  3.48  4.36 0.063 0.022 0.095 0.022 Via4       2.71
+  VDD_tap_4  north  3W/4   2062.30  28.32  35.40  53219  4.16  5.21 0.077 0.025 0.079 0.000 -          3.16
+  VSS_tap_1  south  W/4     714.08  24.82  31.03  60734  4.38  5.48 0.065 0.022 0.102 0.041 Via4       2.77
+  VSS_tap_2  north  W/4     714.08  27.72  34.65  58318  4.63  5.79 0.075 0.025 0.101 0.000 -          3.09
+  VSS_tap_3  south  3W/4   2102.30  24.91  31.14  54330  4.44  5.55 0.065 0.022 0.103 0.038 Via4       2.78
+  VSS_tap_4  north  3W/4   2102.30  27.57  34.46  50629  4.63  5.79 0.075 0.025 0.102 0.000 -          3.08
+  tap table: PASS, worst electromigration 0.103 of the DC limit, worst drop 5.79 mV at 1.25 times, 0 misses
+
+Scan, equivalence and crossings
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The shift through every chain passes on the final netlist with the spare flops in
+(15,156 flops in 9 chains, chains of 1,848 flops on ``clk`` and 376 on ``pclk``, 4
+spare flops in chain 8), and the floorplan and scan check counts the spare flops of
+each chain. The sign-off's equivalence of the final netlist with the synthesized one
+(equiv, 6 of 6) and with the RTL (rtl, 6 of 6), and its crossings check (11 of 11),
+pass with the spares and need no entry for them. The project's own equivalence job
+(``make equivalence``, on the stitched netlist) passes too, and lets the 157 diodes
+off as cells that only load a net.
+
+Hand-off
+~~~~~~~~
+
+The hand-off folder ``build/handoff`` holds these files, with their SHA-256 sums::
+
+  19c5a0fc27f514b54169307c53b1f09a4a778aba5b86ce2f885da3b3a227a532  olenek_rf.gds
+  11bcbaf0683653968132606f97c63befe8bca8816ebced061253d24c662386c8  olenek_rf.lef
+  e4678f928dc7736ea1cb3cbc9c17a4ca3c9d4b95d03cf18be77ddb2487dca354  olenek_rf.v
+  5e0564c8eb29202fe97a1e317a8b4f0f5b043dcf4b4095a23dc65fc01f9ec469  olenek_rf_bist.sdc
+  ec5088336032c0ce0556f6cb728c9acd7ef90572409c041cb46576d436306dcb  olenek_rf_fast_1p32V_m40C.lib
+  b0c2b498d52d435742b5a31e06e3b9b9d7c68268a1e55765afa14536d6b2450d  olenek_rf_fast_1p32V_m40C.spef
+  0ec5036daa0ad6808f00affd6e8e7e6d2c2f66c84aaac4c66661f1c01b3904b5  olenek_rf_func.sdc
+  e1ca42bf7e7414e3891176d3ae209149fe4e576f9b903b9bca7e931008918641  olenek_rf_shift.sdc
+  66439690ee759975ef6bd7e4e6405d6f34cf2bae7ed806e3782e5e2111bb5f1b  olenek_rf_slow_1p08V_125C.lib
+  c0d177137bd665995c53ffb3f95a9d3ec614f1d95addb71e1851f650a075b4e8  olenek_rf_slow_1p08V_125C.spef
+  97173b59731efd38197d21fae0190c15f2b0b8867e3a0b4ab8e04cad3dd3ae24  olenek_rf_typ_1p20V_25C.lib
+  6c3402d0e478071ed09bf5d7c8db78e2a936eaf16e9466ed5639c1945fdfae94  olenek_rf_typ_1p20V_25C.spef
+
+rl-9's intake, on the views of this build, passes, and ``make intake-fails`` fails on
+the damaged abstract and timing models as it must::
+
+  intake pins: 357 signal pins, west 183, east 65, south 109, north 0: pass
+  intake routing: 357 block pins to ports on their die edges and 4 nets across, 361 nets, 0 unrouted, 0 markers: pass
+  intake timing func slow_1p08V_125C: 355 ports, worst model minus flat plus credit -33.4 ps (pwrite hold), 220 checks with a credit over 10 ps, 0 over 10 ps, 4 pessimistic past 10 ps (worst -33.4 ps, pwrite hold), 0 ports on one side only: pass
+  intake timing func fast_1p32V_m40C: 355 ports, worst model minus flat plus credit -16.6 ps (pwrite hold), 220 checks with a credit over 10 ps, 0 over 10 ps, 1 pessimistic past 10 ps (worst -16.6 ps, pwrite hold), 0 ports on one side only: pass
+  intake: PASS
+
+The model is pessimistic for ``pwrite`` hold by up to 33.4 ps at the slow corner,
+where release 1.2's largest was ``paddr[9]`` setup at 11.7 ps. The cause was not
+followed.
+
+Open at release 1.3
+~~~~~~~~~~~~~~~~~~~
+
+* Global routing ends 489 tracks over its adjusted capacity before detailed routing,
+  268 of them in channel 3 (``runs/spares.rst``, ``signoff/pending``); detailed
+  routing leaves no marker. Over three placement draws the mean is 709 tracks, against
+  708 for the same draws without spares.
+* The spares took 157 clusters against the plan's estimate of about 80, and
+  utilization at the floorplan moved to 54.0% against the estimated 53.5%
+  (``runs/spares.rst``).
+* The hold cells doubled to 1,309, most of them on scan links across branches and on
+  the hit inputs into the ``clk_west_2`` branch; the input port figure was not
+  followed to its cause.
 
 Release 1.2
 -----------
