@@ -77,6 +77,9 @@ sp-3    97e0c62+  final database       +0.258      0.000      +0.062      471   
 sp-4    51e23c2+  final database       +0.469      0.000      +0.072      489       0      157 clusters, every row bin      spares.rst
 rc-1    37b37de+  sign-off record      +0.522      0.000      +0.062      489       -      sp-4, figures recorded           release.rst
 tr-1    21bcee7+  trial rewire         +0.469      0.000      +0.072      -         0      1 nand2, 1 spare flop wired      trial_rewire.rst
+so-11   e765c10   sign-off (PASS)      +0.522      0.000      +0.062      489       0      die 5.142 mm2, 157 clusters      release.rst
+rl-8    e765c10   release (PASS)       +0.522      0.000      +0.062      489       0      die 5.142 mm2                    release.rst
+rl-9    e765c10   hand-off, intake     -           -          -           -         -      views of so-11                   release.rst
 ======  ========  ===================  ==========  =========  ==========  ========  =====  ===============================  ====================================
 
 (*) synthesis's own estimate of the layout, not a placed figure.
