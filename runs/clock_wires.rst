@@ -378,3 +378,17 @@ The frozen check (``signoff run signoff/olenek_rf_eco.toml --only frozen,lock``)
 passed 21 of 21 items with 1 net rerouted. The release 1.2 runs so-9 and so-10 give
 the same clock wire report on their own builds, and the sign-off's routing, DRC and
 LVS pass on the new wiring (``runs/release.rst``).
+
+Release 1.3
+-----------
+
+Release 1.3 is a new layout, and its flow keeps the rule on its own, so no metal-only
+ECO is needed. The clock cells of the upper levels are moved out of the rail stack
+columns as before, and the spare clusters, which are fixed before the tree, keep
+1 um clear of the columns too. Eight clock cells found no free place beside their
+column and stay in it; the check shows no narrowed wire at them. Commit 51e23c2 keeps
+the place of such a cell taken, so that a cell moved out of another column cannot land
+on it. ``make clock-wires`` on so-11's layout::
+
+  check_clock_wires: 5101 clock nets, 1871 above the leaf level, 24122 wire segments of 267.7 mm, 8112 tapered within 2.0 um of a pin, 0.0 um narrow elsewhere
+  check_clock_wires: PASS

@@ -350,3 +350,23 @@ the abstract and the SDC files keep 1.1's checksums (``runs/release.rst``)::
 
 ``make intake-fails`` on the same views fails the copy with ``hit_eoe`` moved 400 um
 and the copy without its setup arc, as it must.
+
+Release 1.3 views (rl-9)
+------------------------
+
+Release 1.3 is a new layout, so its abstract, timing models and SDC files are new
+(commit 37b37de, rebuilt equal in so-11). In the release build of so-11 and rl-8
+(commit e765c10) the intake passes in every mode and at both corners. The pins, the
+obstructions, the taps and the routing round the block are as in 1.2. The largest
+difference between the model and the flat block is now ``pwrite`` hold, which the
+model reads 33.4 ps pessimistic at the slow corner (16.6 ps at the fast one), where
+1.2's largest was ``paddr[9]`` setup at 11.7 ps. Its cause was not followed::
+
+  intake pins: 357 signal pins, west 183, east 65, south 109, north 0: pass
+  intake routing: 357 block pins to ports on their die edges and 4 nets across, 361 nets, 0 unrouted, 0 markers: pass
+  intake timing func slow_1p08V_125C: 355 ports, worst model minus flat plus credit -33.4 ps (pwrite hold), 220 checks with a credit over 10 ps, 0 over 10 ps, 4 pessimistic past 10 ps (worst -33.4 ps, pwrite hold), 0 ports on one side only: pass
+  intake timing func fast_1p32V_m40C: 355 ports, worst model minus flat plus credit -16.6 ps (pwrite hold), 220 checks with a credit over 10 ps, 0 over 10 ps, 1 pessimistic past 10 ps (worst -16.6 ps, pwrite hold), 0 ports on one side only: pass
+  intake: PASS
+
+``make intake-fails`` on the same views fails the copy with ``hit_eoe`` moved 400 um
+and the copy without its setup arc, as it must.
