@@ -11,9 +11,9 @@ The die is 2,776.32 x 1,852.20 um (5,142,300 um2), and the core, inset by
 10.08 um and 11.34 um, is 2,756.16 x 1,829.52 um. The behaviour at the ports is
 given in the Olenek-RF interface document.
 
-The figures below come from sign-off run so-10 (commit d3dceb6) and from the
-hand-off views built from its layout, that of release 1.2, unless a figure names
-another run.
+The figures below come from sign-off run so-11 (commit e765c10) and from the
+hand-off views built from its layout, that of release 1.3, with their intake in
+run rl-9, unless a figure names another run.
 
 Ports
 =====
@@ -22,7 +22,7 @@ Each interface has its own edge, placed from the data flow. Hits enter on the
 west, trigger words leave on the east, and the slow interfaces sit on the south.
 The north edge carries supply taps only. Pins on the west and east edges are
 0.72 x 0.2 um on Metal3, those on the south edge 0.2 x 0.72 um on Metal2. The
-abstract gives every pin, and the spans below are those of the so-10 layout,
+abstract gives every pin, and the spans below are those of the so-11 layout,
 measured between pin centres from the south or west end of the edge.
 
 .. list-table::
@@ -109,7 +109,7 @@ needs the block's timing run again with its figures.
 
 Every input that the logic reads, except ``clk`` and ``pclk``, drives exactly one
 sg13g2_buf_4, fixed at placement on the core edge beside its pin, so the top sees
-that cell's input (4.9 to 10.5 fF in the timing model) and a port net of a few
+that cell's input (4.9 to 10.3 fF in the timing model) and a port net of a few
 microns. The 14 inputs that nothing reads (``paddr[1:0]`` and 12 ``pwdata`` bits)
 show 0.1 fF. This matters most for
 ``hit_bx``, the stamp that all lanes share. In release 1.0 (so-7), before the
@@ -179,31 +179,31 @@ are 0.04 to 0.09 ns later.
      - ``clk``, falling-edge registers, after a falling edge
      - ``pclk``
    * - slow, 1.08 V, 125 C
-     - 1.135
-     - 2.375
-     - 2.133 to 2.233
-     - 1.288 to 1.376
+     - 0.982
+     - 2.310
+     - 2.140 to 2.299
+     - 1.609 to 1.750
    * - typical, 1.2 V, 25 C
-     - 0.774
-     - 1.558
-     - 1.363 to 1.424
-     - 0.835 to 0.887
+     - 0.673
+     - 1.529
+     - 1.352 to 1.472
+     - 1.039 to 1.143
    * - fast, 1.32 V, -40 C
-     - 0.553
-     - 1.078
-     - 0.922 to 0.965
-     - 0.577 to 0.604
+     - 0.487
+     - 1.076
+     - 0.901 to 0.999
+     - 0.725 to 0.791
 
 The spread on ``clk`` is by design. The tree taps every macro clock pin ahead
 of the bank registers so that the macros get their long input hold (the
-Olenek-RF specification, Hold and clock skew at the macros). In the so-10
+Olenek-RF specification, Hold and clock skew at the macros). In the so-11
 layout the macros of each column at a channel have a branch of their own,
-balanced to 1.0 ns ahead of the registers, which gives them an advance of 0.91
-to 1.06 ns over their bank registers at the slow corner and 0.39 to 0.46 ns at
+balanced to 1.0 ns ahead of the registers, which gives them an advance of 0.92
+to 1.05 ns over their bank registers at the slow corner and 0.40 to 0.44 ns at
 the fast one (``make clock-report``). The macro clock pins are the earliest
 sinks and a bank register is the latest at both corners. A top that balances
 its own clock to the block should take the latest figure and must not treat the
-1.24 ns (slow) between the two as skew to be repaired.
+1.33 ns (slow) between the two as skew to be repaired.
 
 There is one model for all three modes. Its arcs were written with the func
 periods and with ``scan_en``, ``test_mode`` and ``bist_en`` held at 0
@@ -224,13 +224,12 @@ their measured delay, so the falling-edge registers sit with the rest.
 
 Clock nets above the leaf level are routed at double width and double spacing
 on Metal3 and Metal4, because the product's reliability rule covers signal
-electromigration that the flow does not check. In so-10 that rule covers 2,040
-nets (1,965 on ``clk`` and 75 on ``pclk``) with 261.3 mm of wire. Within 2 um
+electromigration that the flow does not check. In so-11 that rule covers 1,871
+nets (1,789 on ``clk`` and 82 on ``pclk``) with 267.7 mm of wire. Within 2 um
 of a pin the wire narrows to reach the pin, and nowhere else (``make
-clock-wires``). In release 1.1 the router had narrowed one Metal3 jog of the
-``pclk`` branch net ``clknet_0_pclk_branch_1`` beside a VSS rail stack at
-(548.5, 668.5) um. Release 1.2 redraws that jog 0.12 um further west by a
-metal-only ECO (``eco/``), and nothing else in the layout differs.
+clock-wires``). The layout that the flow writes keeps the rule by itself, and
+release 1.3 needs no metal-only ECO for it. Release 1.2 had needed one to move
+a single Metal3 jog of a ``pclk`` branch net.
 
 Resets
 ======
@@ -288,7 +287,7 @@ added. The removal side is not checked at the pins.
 
 The timing model carries the bound. The model writer turns the reset paths into
 setup arcs against ``clk`` and ``pclk`` and subtracts the clock's arrival at the
-synchronizer from them, 2.00 to 2.47 ns for ``rst_n`` and 1.17 to 1.64 ns for
+synchronizer from them, 1.90 to 2.37 ns for ``rst_n`` and 1.48 to 1.94 ns for
 ``presetn`` at the slow corner over the tables' clock transitions.
 ``flow/views_corner.tcl`` adds that arrival back, row by row, so a top that times both resets with
 the same ``set_max_delay -ignore_clock_latency`` on the model reads the block's
@@ -361,19 +360,19 @@ rail, and the grid aims at 1% per rail at the macro pins, so that the SRAMs
 still see close to their rated supply. Because the levels' drops add, the
 chip's drop budget must leave the block its 2%.
 
-The drop analysis of so-10 gives 124.2 mW for the peak workload, 27.5 mW of it
-in the macros, and 103.48 mA per rail at 1.2 V. It holds all eight taps at one
+The drop analysis of so-11 gives 126.0 mW for the peak workload, 27.5 mW of it
+in the macros, and 105.03 mA per rail at 1.2 V. It holds all eight taps at one
 voltage. The table gives each tap's current and, for the region that the tap
 feeds, the worst drop. A tap's region is the set of supply pins of its net that
 lie nearer to it than to any other tap of that net. Electromigration is given
 at 1.25 times the current, as a share of the technology's DC limit, against the
 allowed 0.70. The tap itself is the analysis's source, so its whole current is
-taken across its narrower side. The TopVia2 figure is the current per cut
-shared over the 140 cuts, and the TopMetal1 figure is the worst strap segment
-that touches the tap. Under each south tap, rail stacks join the core's cell
+taken across its narrower side. The TopVia2 figure takes the tap's current as
+spread evenly over the 140 cuts, and the TopMetal1 figure is the worst strap
+segment that touches the tap. Under each south tap, rail stacks join the core's cell
 rails to the same TopMetal1 strap, and the last column gives their worst via.
 
-.. list-table:: Supply taps at the peak workload, so-10
+.. list-table:: Supply taps at the peak workload, so-11
    :header-rows: 1
    :widths: 14 13 13 13 10 10 10 17
 
@@ -386,82 +385,82 @@ rails to the same TopMetal1 strap, and the last column gives their worst via.
      - TopMetal1 strap
      - Rail stacks under the tap
    * - ``VDD_tap_1``
-     - 23.76
-     - 29.70
-     - 4.14
-     - 0.062
-     - 0.021
-     - 0.092
+     - 24.10
+     - 30.12
+     - 4.09
+     - 0.063
+     - 0.022
+     - 0.094
      - 0.024 (Via4)
    * - ``VDD_tap_2``
-     - 27.87
-     - 34.84
-     - 5.03
-     - 0.075
+     - 28.30
+     - 35.37
+     - 5.21
+     - 0.077
      - 0.025
-     - 0.078
+     - 0.079
      - none
    * - ``VDD_tap_3``
-     - 23.92
-     - 29.90
-     - 4.14
-     - 0.062
-     - 0.021
-     - 0.093
+     - 24.32
+     - 30.39
+     - 4.36
+     - 0.063
+     - 0.022
+     - 0.095
      - 0.022 (Via4)
    * - ``VDD_tap_4``
-     - 27.93
-     - 34.91
-     - 5.03
-     - 0.076
+     - 28.32
+     - 35.40
+     - 5.21
+     - 0.077
      - 0.025
-     - 0.078
+     - 0.079
      - none
    * - ``VSS_tap_1``
-     - 24.48
-     - 30.60
-     - 5.38
-     - 0.064
+     - 24.82
+     - 31.03
+     - 5.48
+     - 0.065
      - 0.022
-     - 0.101
+     - 0.102
      - 0.041 (Via4)
    * - ``VSS_tap_2``
-     - 27.31
-     - 34.14
-     - 5.66
-     - 0.074
-     - 0.024
-     - 0.100
+     - 27.72
+     - 34.65
+     - 5.79
+     - 0.075
+     - 0.025
+     - 0.101
      - none
    * - ``VSS_tap_3``
-     - 24.51
-     - 30.64
-     - 5.40
-     - 0.064
+     - 24.91
+     - 31.14
+     - 5.55
+     - 0.065
      - 0.022
-     - 0.101
-     - 0.037 (Via4)
+     - 0.103
+     - 0.038 (Via4)
    * - ``VSS_tap_4``
-     - 27.17
-     - 33.97
-     - 5.66
-     - 0.074
-     - 0.024
-     - 0.100
+     - 27.57
+     - 34.46
+     - 5.79
+     - 0.075
+     - 0.025
+     - 0.102
      - none
 
-The worst region drop is 5.66 mV per rail at 1.25 times, about a quarter of the
-21.6 mV limit, and the worst share of the DC limit at any tap is 0.101, in the
-TopMetal1 strap under a south VSS tap. The north taps carry 27.2 to 27.9 mA each
-and the south taps 23.8 to 24.5 mA. The worst element of the whole grid is a 2 um
-piece of Metal5 VSS strap just south of ``VSS_tap_4``, at 0.43 (``make em``).
+The worst region drop is 5.79 mV per rail at 1.25 times, about a quarter of the
+21.6 mV limit, and the worst share of the DC limit at any tap is 0.103, in the
+TopMetal1 strap under a south VSS tap. The north taps carry 27.6 to 28.3 mA each
+and the south taps 24.1 to 24.9 mA. The worst element of the whole grid is a 2 um
+piece of Metal5 VSS strap just south of ``VSS_tap_4``, at 0.44 (``make em``).
 
 The top's connection to each tap must carry the tap's current at 1.25 times,
-up to 34.9 mA, within its own electromigration rule. At 70% of the TopMetal2
-limit (11.2 mA/um) that needs 3.1 um of width, and a wire of the tap's full
+up to 35.4 mA, within its own electromigration rule. At 70% of the TopMetal2
+limit (11.2 mA/um) that needs 3.2 um of width, and a wire of the tap's full
 30 um keeps the current spread over the whole via array. Because the analysis
 holds every tap at one voltage, a top whose drop differs between taps shifts
-current towards the stronger ones, and each rail then still needs 129.4 mA in
+current towards the stronger ones, and each rail then still needs 131.3 mA in
 all at 1.25 times. ``make tap-table`` prints this table from a run's drop
 analysis (``POWER_DIR`` names the run's folder), and ``make drop-report`` the
 drop at each macro.
@@ -471,11 +470,29 @@ Abstract
 
 The abstract (``olenek_rf.lef``) is a block of 2,776.32 x 1,852.20 um with its
 origin at the south-west corner. It obstructs Metal1, Metal2, Metal3, Metal4,
-Metal5, TopMetal1 and TopMetal2 over the whole outline, so the top keeps every
-cell and wire off the block on these layers and reaches it only at the edge.
+Metal5 and TopMetal1 over the whole outline, and TopMetal2 over all of it but the
+eight supply taps, so the top keeps every cell and wire off the block on these
+layers and reaches it only at the edge and at the taps.
 The 357 signal pins are on Metal2 (109, south edge) and Metal3 (248, west and
 east edges), and the eight supply taps on TopMetal2. The abstract carries no
 halo.
+
+Spare cells
+===========
+
+From release 1.3 the block carries spare cells in its base layers, so that a
+small change of function can later be made in the metal layers alone (the
+Olenek-RF specification, Metal-only changes, and ``runs/spares.rst``). There are
+157 clusters of spare gates and flops spread over the core. Their logic inputs
+and the flops' D pins are held by tie cells inside the block, and no output but a
+flop's Q is connected. They add nothing at the ports and need nothing from the
+top. The spare flops are stitched into the scan chains of their clock, and the
+chain lengths under Scan include them.
+
+A later metal-only change of the block is signed off with its ports, pins, pin
+order and outline frozen against the release layout. Such a change keeps the
+abstract's pins, outline and obstructions, and the top's floorplan and routing
+to the block stay as they are.
 
 Timing model
 ============
@@ -500,9 +517,9 @@ own input slews and output loads. Some of the block's timing is not in it.
 * The macro clock advance shows only as the spread of the clock tree path arcs
   above. The macros' input hold and the read path that the advance serves are
   inside the block and were signed off there. The clock tree path arcs are
-  nominal, without the OCV. With it, the sign-off timing of so-10 at the slow
-  corner puts the registers' clock arrivals at 1.96 to 2.33 ns. The macro
-  clock pins arrive at 1.13 to 1.24 ns in the flow's clock report, which has
+  nominal, without the OCV. With it, the sign-off timing of so-11 at the slow
+  corner puts the registers' clock arrivals at 1.87 to 2.27 ns. The macro
+  clock pins arrive at 0.98 to 1.19 ns in the flow's clock report, which has
   no OCV.
 * ``scan_en``, ``test_mode`` and ``bist_en`` have no arcs, because the model
   holds them at 0. The paths that they enable in bist and shift run inside the
@@ -577,7 +594,7 @@ the first global placement, and their lengths follow the netlist. Each ``clk``
 chain begins with falling-edge flip-flops at the macros and ends on a
 rising-edge flip-flop with a reset.
 
-.. list-table:: Scan chains of the so-10 layout (``build/flow/scan_chains.txt``)
+.. list-table:: Scan chains of the so-11 layout (``build/flow/scan_chains.txt``)
    :header-rows: 1
 
    * - Chain
@@ -586,43 +603,43 @@ rising-edge flip-flop with a reset.
      - Falling-edge at the head
    * - 0
      - ``clk``
-     - 1,808
+     - 1,847
      - 104
    * - 1
      - ``clk``
-     - 1,809
+     - 1,848
      - 107
    * - 2
      - ``clk``
-     - 1,809
+     - 1,847
      - 73
    * - 3
      - ``clk``
-     - 1,809
+     - 1,848
      - 133
    * - 4
      - ``clk``
-     - 1,808
-     - 56
+     - 1,847
+     - 58
    * - 5
      - ``clk``
-     - 1,809
-     - 143
+     - 1,848
+     - 141
    * - 6
      - ``clk``
-     - 1,809
-     - 46
+     - 1,847
+     - 50
    * - 7
      - ``clk``
-     - 1,809
-     - 154
+     - 1,848
+     - 150
    * - 8
      - ``pclk``
-     - 372
+     - 376
      - 0
 
-A full load takes 1,809 shift cycles, or 72.4 us at 25 MHz, and chain 8 is
-full after the first 372 of them. ``scan_in[0]`` to ``scan_in[7]`` are taken on
+A full load takes 1,848 shift cycles, or 73.9 us at 25 MHz, and chain 8 is
+full after the first 376 of them. ``scan_in[0]`` to ``scan_in[7]`` are taken on
 a falling edge of ``clk`` and ``scan_in[8]`` on a rising edge of ``pclk``. Every ``scan_out`` comes from a rising-edge flip-flop.
 Where the top joins a block chain to a chain on another clock or clock tree, it
 adds the lockup latch itself.
@@ -632,7 +649,7 @@ A scan test runs in this order:
 #. Hold ``bist_en`` low, ``test_mode`` high and both resets high, and drive both
    clocks from the tester at 25 MHz. ``test_mode`` bypasses the reset
    synchronizers, so a reset pulled low now would clear every chain at once.
-#. Raise ``scan_en`` and shift 1,809 cycles on both clocks to load.
+#. Raise ``scan_en`` and shift 1,848 cycles on both clocks to load.
 #. Lower ``scan_en`` for the capture cycles.
 #. Raise ``scan_en`` and shift out while the next pattern shifts in.
 
@@ -695,15 +712,18 @@ target and script that write it, and ``make views-check`` holds them equal to a
 fresh ``make views``. The models hold the functional arcs, written with ``scan_en``,
 ``test_mode`` and ``bist_en`` at 0, and the top times the bist and shift modes on
 the same models with the budgets, exceptions and mode pins of that mode's SDC. In
-the intake of the so-10 views (``make intake``, ``runs/intake.rst``) each port's
+the intake of these views in rl-9 (``make intake``, ``runs/intake.rst``) each port's
 slack in all three modes agrees with the routed block's within 10 ps, once the
-clock reconvergence credit of the port's own path is counted, except the setup of
-``paddr[9]`` at the slow corner, which reads 11.7 ps pessimistic on the model. The
-routed block takes back the pessimism of the clock path that an output's register
-shares with the reference register, which lies inside the model, so each output
-reads pessimistic on the model by its credit (19 to 69 ps). The inputs take no
-credit. Paths that exist only inside the block in those modes are covered by the
-block's own sign-off. Note that a budget counts from the clock's arrival at the
-block's registers, which the model holds inside it, so the top adds that arrival to
-each budget (2.07 to 2.29 ns on ``clk`` and 1.29 to 1.42 ns on ``pclk`` at the slow
+clock reconvergence credit of the port's own path is counted, except for a few APB
+inputs that read pessimistic on the model, which is safe at the top. The setup of
+``paddr[9]`` to ``paddr[11]`` reads 12.4 to 15.1 ps pessimistic at the slow corner,
+and the hold of ``pwrite`` 33.4 ps at the slow corner and 16.6 ps at the fast one.
+The routed block takes back the pessimism of the clock path that an output's
+register shares with the reference register, which lies inside the model, so each
+output reads pessimistic on the model by its credit (43 to 145 ps at the slow
+corner and 19 to 57 ps at the fast one). The inputs take no credit. Paths that
+exist only inside the block in those modes are covered by the block's own
+sign-off. Note that a budget counts from the clock's arrival at the block's
+registers, which the model holds inside it, so the top adds that arrival to each
+budget (2.00 to 2.21 ns on ``clk`` and 1.63 to 1.80 ns on ``pclk`` at the slow
 corner).
