@@ -10,9 +10,10 @@ SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
 SYNTH_DIR := build/synth
 FLOW_DIR := build/flow
-# The released layout is the flow's own. A metal-only ECO writes its layout into ECO_DIR.
+# The released layout is release 1.3's flow layout with the metal-only ECO of release
+# 1.4, which writes its layout into ECO_DIR.
 ECO_DIR := build/eco
-LAYOUT_DIR := $(FLOW_DIR)
+LAYOUT_DIR := $(ECO_DIR)
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 FLOW_ENV := FLOW_DIR=$(FLOW_DIR) NETLIST=$(NETLIST)
 
@@ -200,32 +201,124 @@ MERGE_GDS = $(KLAYOUT_PYTHON) scripts/merge_gds.py --def $< \
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def $(FLOW_DIR)/gds.inputs
 	$(MERGE_GDS)
 
-# Metal-only ECO on the flow's final database
-# eco/metal_eco.tcl redraws the wiring of the nets that ECO_LIST names, and the finish
-# stage writes the ECO's database, DEF, netlist and SPEF in ECO_DIR. An edit list fits
-# only the database that it was written for: eco/release_1_2.tcl is release 1.1's
-# (commit d3dceb6). Release 1.3 needs none, so nothing in make signoff runs it.
-ECO_LIST ?= eco/release_1_2.tcl
-STAGE_INPUTS_metal_eco := eco/metal_eco.tcl $(ECO_LIST)
-.PHONY: metal-eco
-metal-eco: $(ECO_DIR)/final.gds
+# Release 1.4: saturating error counters, a metal-only ECO on release 1.3
+# The patches of eco/ go into a copy of the RTL, the model, the case generator and the
+# cases in PATCHED_DIR. The generator remakes every case there, and each committed case
+# must come out unchanged. The copy is synthesized with the frozen synthesis script,
+# which gives the equivalence reference, and PATCHED_DIR/design.json names the copy.
+PATCHED_DIR := build/release_1_4
+PATCHES := eco/saturation_rtl.patch eco/saturation_model.patch eco/saturation_cases.patch
+PATCHED_RTL := $(addprefix $(PATCHED_DIR)/,$(RTL))
+PATCHED_NETLIST := $(PATCHED_DIR)/synth/$(TOP).v
+STAGE_INPUTS_patched := $(PATCHES) $(RTL) model/olenek_model.py model/gen_cases.py tests/cases/*.stim tests/cases/*.exp design.json
+.PHONY: patched patched-synth
+patched: $(PATCHED_DIR)/patched.done
+patched-synth: $(PATCHED_NETLIST)
+
+$(PATCHED_DIR)/%.inputs: FORCE
+	@mkdir -p $(@D)
+	@$(call SIGNATURE,$(STAGE_INPUTS_$*),$@)
+
+$(PATCHED_DIR)/patched.done: $(PATCHED_DIR)/patched.inputs
+	rm -rf $(PATCHED_DIR)/rtl $(PATCHED_DIR)/model $(PATCHED_DIR)/tests
+	mkdir -p $(PATCHED_DIR)/tests
+	cp -r rtl model $(PATCHED_DIR)/
+	cp -r tests/cases $(PATCHED_DIR)/tests/
+	for patch in $(PATCHES); do patch -d $(PATCHED_DIR) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	cd $(PATCHED_DIR) && python3 model/gen_cases.py > gen_cases.log
+	@changed=0; for case in tests/cases/*.stim tests/cases/*.exp; do \
+	    cmp -s $$case $(PATCHED_DIR)/$$case || { echo "patched: $$case changed under the patched model"; changed=1; }; \
+	done; test $$changed -eq 0
+	python3 -c 'import json, sys; design = json.load(open("design.json")); \
+	    design["files"] = ["$(PATCHED_DIR)/" + name for name in design["files"]]; \
+	    design["model"] = "$(PATCHED_DIR)/" + design["model"]; \
+	    design["bench"]["data"].append("$(PATCHED_DIR)/tests/cases"); \
+	    json.dump(design, open("$(PATCHED_DIR)/design.json", "w"), indent=2)'
+	diff -r rtl $(PATCHED_DIR)/rtl || true
+	touch $@
+
+$(PATCHED_NETLIST): $(PATCHED_DIR)/patched.done $(SYNTH_DIR)/synth.inputs
+	mkdir -p $(PATCHED_DIR)/synth
+	TOP=$(TOP) RTL_FILES="$(PATCHED_RTL)" OUT_DIR=$(PATCHED_DIR)/synth SDC=constraints/func.sdc THREADS=$(THREADS) \
+	    PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) $(SYNTHESIS) > $(PATCHED_DIR)/synth/synth.log 2>&1 \
+	    || { tail -20 $(PATCHED_DIR)/synth/synth.log; exit 1; }
+	grep -E "^(cells|registers|area|worst slack)" $(PATCHED_DIR)/synth/synth.log
+
+# The edit list eco/release_1_4.tcl wires spare gates of the counters' clusters into
+# the counters' clock enables on the flow's final database, through eco/spare_rewire.tcl,
+# and the finish stage writes the ECO's database, DEF, netlist and SPEF in ECO_DIR.
+ECO_LIST ?= eco/release_1_4.tcl
+STAGE_INPUTS_spare_eco := eco/spare_rewire.tcl $(ECO_LIST) flow/route_settings.tcl $(STAGE_SETTINGS)
+.PHONY: counters-eco eco-timing
+counters-eco: $(ECO_DIR)/final.gds
 
 $(ECO_DIR)/%.inputs: FORCE
 	@mkdir -p $(@D)
 	@$(call SIGNATURE,$(STAGE_INPUTS_$*),$@)
 
-$(ECO_DIR)/11_eco.odb: $(FLOW_DIR)/final.odb $(ECO_DIR)/metal_eco.inputs
-	ECO_START=$(FLOW_DIR)/final.odb ECO_LIST=$(ECO_LIST) ECO_DIR=$(ECO_DIR) $(LAYOUT) eco/metal_eco.tcl \
-	    > $(ECO_DIR)/metal_eco.log 2>&1 || { tail -20 $(ECO_DIR)/metal_eco.log; exit 1; }
-	grep -E "^metal_eco" $(ECO_DIR)/metal_eco.log
+$(ECO_DIR)/11_eco.odb: $(FLOW_DIR)/final.odb $(ECO_DIR)/spare_eco.inputs
+	ECO_START=$(FLOW_DIR)/final.odb ECO_LIST=$(ECO_LIST) ECO_DIR=$(ECO_DIR) $(LAYOUT) eco/spare_rewire.tcl \
+	    > $(ECO_DIR)/spare_rewire.log 2>&1 || { tail -20 $(ECO_DIR)/spare_rewire.log; exit 1; }
+	grep -E "^spare_rewire" $(ECO_DIR)/spare_rewire.log
 
 $(ECO_DIR)/final.odb: $(ECO_DIR)/11_eco.odb $(ECO_DIR)/final.inputs
-	FLOW_DIR=$(ECO_DIR) NETLIST=$(NETLIST) $(LAYOUT) flow/finish.tcl > $(ECO_DIR)/final.log 2>&1 \
+	FLOW_DIR=$(ECO_DIR) NETLIST=$(PATCHED_NETLIST) $(LAYOUT) flow/finish.tcl > $(ECO_DIR)/final.log 2>&1 \
 	    || { tail -20 $(ECO_DIR)/final.log; exit 1; }
 	grep -E "^finish" $(ECO_DIR)/final.log
 $(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/final.spef: $(ECO_DIR)/final.odb ;
 
 $(ECO_DIR)/final.gds: $(ECO_DIR)/final.def $(ECO_DIR)/gds.inputs
+	$(MERGE_GDS)
+
+# Setup at the slow corner and hold at the fast one, with the ECO stage's margins, at
+# the enable pins of the counters' clock gates, RANGE and PARITY first
+ECO_TIMING_PINS := $(foreach i,6 5 1 2 3 4 7,u_counters.g_counter[$(i)].u_count_gate.u_cell/GATE)
+eco-timing: $(ECO_DIR)/final.odb eco/spare_timing.tcl
+	ECO_DIR=$(ECO_DIR) TIMING_PINS="$(ECO_TIMING_PINS)" $(LAYOUT) eco/spare_timing.tcl > $(ECO_DIR)/spare_timing.log 2>&1 \
+	    || { grep -E "^spare_timing" $(ECO_DIR)/spare_timing.log; tail -5 $(ECO_DIR)/spare_timing.log; exit 1; }
+	grep -E "^spare_timing" $(ECO_DIR)/spare_timing.log
+
+# Saturation of counters 1 to 7 and the wrap of TRIGGERS, from preloaded registers,
+# against the patched model: on the patched RTL and the ECO's netlist, and failing on
+# release 1.3's RTL and netlist
+.PHONY: saturation saturation-fails saturation-gate saturation-gate-fails
+saturation: $(PATCHED_DIR)/patched.done
+	SIMULATOR="$(SIMULATOR)" sh scripts/saturation_sim.sh --model $(PATCHED_DIR)/model --rtl $(PATCHED_DIR)/rtl
+
+saturation-fails: $(PATCHED_DIR)/patched.done
+	SIMULATOR="$(SIMULATOR)" sh scripts/saturation_sim.sh --model $(PATCHED_DIR)/model --rtl rtl; test $$? -eq 1
+
+saturation-gate: $(PATCHED_DIR)/patched.done
+	SIMULATOR="$(GATE_SIMULATOR)" sh scripts/saturation_sim.sh --model $(PATCHED_DIR)/model --netlist $(ECO_DIR)/final.v
+
+saturation-gate-fails: $(PATCHED_DIR)/patched.done
+	SIMULATOR="$(GATE_SIMULATOR)" sh scripts/saturation_sim.sh --model $(PATCHED_DIR)/model --netlist $(FLOW_DIR)/final.v; test $$? -eq 1
+
+# Release 1.2's metal-only ECO on release 1.1's final database. eco/metal_eco.tcl redraws
+# the wiring of the nets that METAL_ECO_LIST names. The list fits only the database that
+# it was written for (commit d3dceb6), so nothing in make signoff runs it.
+METAL_ECO_DIR := build/metal_eco
+METAL_ECO_LIST ?= eco/release_1_2.tcl
+STAGE_INPUTS_metal_eco := eco/metal_eco.tcl $(METAL_ECO_LIST)
+.PHONY: metal-eco
+metal-eco: $(METAL_ECO_DIR)/final.gds
+
+$(METAL_ECO_DIR)/%.inputs: FORCE
+	@mkdir -p $(@D)
+	@$(call SIGNATURE,$(STAGE_INPUTS_$*),$@)
+
+$(METAL_ECO_DIR)/11_eco.odb: $(FLOW_DIR)/final.odb $(METAL_ECO_DIR)/metal_eco.inputs
+	ECO_START=$(FLOW_DIR)/final.odb ECO_LIST=$(METAL_ECO_LIST) ECO_DIR=$(METAL_ECO_DIR) $(LAYOUT) eco/metal_eco.tcl \
+	    > $(METAL_ECO_DIR)/metal_eco.log 2>&1 || { tail -20 $(METAL_ECO_DIR)/metal_eco.log; exit 1; }
+	grep -E "^metal_eco" $(METAL_ECO_DIR)/metal_eco.log
+
+$(METAL_ECO_DIR)/final.odb: $(METAL_ECO_DIR)/11_eco.odb $(METAL_ECO_DIR)/final.inputs
+	FLOW_DIR=$(METAL_ECO_DIR) NETLIST=$(NETLIST) $(LAYOUT) flow/finish.tcl > $(METAL_ECO_DIR)/final.log 2>&1 \
+	    || { tail -20 $(METAL_ECO_DIR)/final.log; exit 1; }
+	grep -E "^finish" $(METAL_ECO_DIR)/final.log
+$(METAL_ECO_DIR)/final.def: $(METAL_ECO_DIR)/final.odb ;
+
+$(METAL_ECO_DIR)/final.gds: $(METAL_ECO_DIR)/final.def $(METAL_ECO_DIR)/gds.inputs
 	$(MERGE_GDS)
 
 # Trial rewire of spare cells, metal only, on the flow's final database. It is not
@@ -555,11 +648,13 @@ scan-shift-fails: $(FLOW_DIR)/6_scan.checked
 	    --out build/checks/scan_break; test $$? -eq 1
 
 # Four-state simulation of the RTL: no unknown control output after reset
+# The RTL of a design file; make signoff gives the patched copy's.
+FOUR_STATE_DESIGN ?= design.json
 four-state:
-	SIMULATOR="$(SIMULATOR)" sh scripts/four_state.sh
+	DESIGN_JSON=$(FOUR_STATE_DESIGN) SIMULATOR="$(SIMULATOR)" sh scripts/four_state.sh
 
 four-state-fails:
-	SIMULATOR="$(SIMULATOR)" sh scripts/four_state.sh --bad input; test $$? -eq 1
+	DESIGN_JSON=$(FOUR_STATE_DESIGN) SIMULATOR="$(SIMULATOR)" sh scripts/four_state.sh --bad input; test $$? -eq 1
 
 # The testbench on a netlist from an unknown start: the sustained workload and the
 # memory BIST, clean and with stuck cells, results in build/checks/gate_sim. Nothing here starts the layout flow,
@@ -646,8 +741,9 @@ tap-table-fails:
 	    --voltage build/checks/tap_fails/VSS.voltage.csv --current $(POWER_DIR)/ir/VSS.current.csv \
 	    > build/checks/tap_fails/missing.txt; status=$$?; cat build/checks/tap_fails/missing.txt; test $$status -eq 2
 
-# Sign-off of the released layout, the flow's final one
-SIGNOFF_CONFIG := signoff/olenek_rf.toml
+# Sign-off of the released layout, release 1.4's ECO on release 1.3's flow layout.
+# Release 1.3's own configuration, signoff/olenek_rf.toml, judges the flow's layout.
+SIGNOFF_CONFIG := signoff/olenek_rf_eco.toml
 # Every check of the sign-off command, then the project's own checks on the same
 # layout and on that run's drop analysis. Each own check runs even when another fails,
 # and the target fails when the verdict is FAIL or ERROR or any own check fails.
@@ -655,13 +751,15 @@ SIGNOFF_DIR := build/signoff
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, to be committed.
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-floorplan check-floorplan-fails clock-wires clock-wires-fails spares spares-fails scan-shift scan-shift-fails \
+    saturation saturation-fails saturation-gate saturation-gate-fails eco-timing \
     gate-sim gate-sim-fails four-state four-state-fails four-state-gate four-state-gate-fails \
     drop-report drop-report-fails em em-fails tap-table tap-table-fails
-signoff: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/olenek_rf_routed.png $(VIEWS_DIR)/views.done
+signoff: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/olenek_rf_routed.png $(VIEWS_DIR)/views.done $(PATCHED_NETLIST)
 	mkdir -p build/checks
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR) -j $(THREADS) $(SIGNOFF_FLAGS); echo $$? > build/checks/signoff.status
 	@failed=0; for check in $(OWN_CHECKS); do \
-	    if $(MAKE) --no-print-directory POWER_DIR=$(SIGNOFF_DIR) SCAN_NETLIST=$(LAYOUT_DIR)/final.v $$check \
+	    if $(MAKE) --no-print-directory POWER_DIR=$(SIGNOFF_DIR) SCAN_NETLIST=$(LAYOUT_DIR)/final.v \
+	        FOUR_STATE_DESIGN=$(PATCHED_DIR)/design.json $$check \
 	        > build/checks/$$check.log 2>&1; then \
 	        echo "own check $$check: pass"; \
 	    else \

@@ -50,7 +50,9 @@ if [ -n "$bad" ]; then
 fi
 mkdir -p "$out"
 
-# RTL in the order of design.json, or the netlist, then the kit's models of the cells and the macro
+# RTL in the order of the design file (DESIGN_JSON, design.json by default), or the
+# netlist, then the kit's models of the cells and the macro
+design=${DESIGN_JSON:-design.json}
 if [ -z "${PDK_ROOT:-}" ]; then
   echo "four-state: PDK_ROOT is not set" >&2
   exit 2
@@ -59,8 +61,8 @@ cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 srams=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 if [ -n "$netlist" ]; then
   echo "$netlist" > "$out/files.f"
-elif ! python3 -c "import json; print('\n'.join(json.load(open('design.json'))['files']))" > "$out/files.f"; then
-  echo "four-state: cannot read design.json" >&2
+elif ! python3 -c "import json, sys; print('\n'.join(json.load(open(sys.argv[1]))['files']))" "$design" > "$out/files.f"; then
+  echo "four-state: cannot read $design" >&2
   exit 2
 fi
 for file in "$srams/RM_IHPSG13_2P_256x32_c2_bm_bist.v" "$srams/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \

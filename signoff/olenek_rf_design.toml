@@ -1,6 +1,5 @@
-# Olenek-RF: the design, its modes, crossings and power, shared by the flow's layout
-# and the released one
-design = "design.json"
+# Olenek-RF: modes, crossings and power, shared by every layout's configuration, each
+# of which names its design
 
 # hand-off views, committed in views/ by make views-commit
 [[rebuilt]]

@@ -5,6 +5,7 @@
 # routing, antenna, drc, and bench and placement for the locked goals' figures; make
 # trial-rewire times the spare flop's D pin with eco/spare_timing.tcl.
 include = ["signoff/olenek_rf.limits.toml", "signoff/olenek_rf_design.toml"]
+design = "design.json"
 name = "olenek_rf"
 
 [files]
