@@ -588,16 +588,17 @@ intake-fails: $(VIEWS_DIR)/views.done
 
 # Spare cells of the released layout: count, places, reach, connections and the gates
 # near each unit where changes are foreseen
-SPARE_REPORT = python3 scripts/spare_report.py --def $(LAYOUT_DIR)/final.def --settings flow/settings.tcl
+SPARE_REPORT = python3 scripts/spare_report.py --def $(LAYOUT_DIR)/final.def --settings flow/settings.tcl \
+    --edit-list $(ECO_LIST)
 .PHONY: spares spares-fails
-spares: $(LAYOUT_DIR)/final.def
+spares: $(LAYOUT_DIR)/final.def $(ECO_LIST)
 	mkdir -p build/checks
 	$(SPARE_REPORT) --out build/checks/spares.txt
 
-# The report must fail a tie cell over its pin limit, a connected logic output and a
-# cluster short of a cell.
+# The report must fail a tie cell over its pin limit, a connected logic output, a
+# cluster short of a cell and a spare in use that the edit list does not name.
 SPARE_FAILS := build/checks/spare_fails
-spares-fails: $(LAYOUT_DIR)/final.def
+spares-fails: $(LAYOUT_DIR)/final.def $(ECO_LIST)
 	mkdir -p $(SPARE_FAILS)
 	$(SPARE_REPORT) --mutate tie-load --out $(SPARE_FAILS)/tie-load.txt > /dev/null; test $$? -eq 1
 	grep "^FAULT tie .* holds [0-9]* pins, over [0-9]*$$" $(SPARE_FAILS)/tie-load.txt
@@ -605,6 +606,9 @@ spares-fails: $(LAYOUT_DIR)/final.def
 	grep "^FAULT spare output .* is on net " $(SPARE_FAILS)/output.txt
 	$(SPARE_REPORT) --mutate missing-type --out $(SPARE_FAILS)/missing-type.txt > /dev/null; test $$? -eq 1
 	grep "^FAULT cluster .* lacks " $(SPARE_FAILS)/missing-type.txt
+	$(SPARE_REPORT) --mutate unlisted-use --out $(SPARE_FAILS)/unlisted-use.txt > /dev/null; test $$? -eq 1
+	spare=$$(sed -n "s/^mutation unlisted-use: .* name \(spare_[^ ]*\) dropped .*/\1/p" $(SPARE_FAILS)/unlisted-use.txt); \
+	    grep "^FAULT spare $$spare is wired as a used spare (.*), but no edit list names it$$" $(SPARE_FAILS)/unlisted-use.txt
 
 # Floorplan and scan targets held against the placed design
 check-floorplan: $(FLOW_DIR)/7_place.odb
@@ -623,8 +627,9 @@ early: $(FLOW_DIR)/6_scan.checked
 	signoff run signoff/olenek_rf.toml --early $(EARLY_DEF) --out build/signoff_early
 
 # Testbench, mutants and the lock, as the sign-off command judges them
-function:
-	signoff run signoff/olenek_rf.toml --only lock,design,bench,mutants --out build/signoff_function
+# The released design, release 1.4's patched copy, with its extra bench
+function: $(PATCHED_DIR)/patched.done
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff_function
 
 # The committed cases must be what the generator writes now
 cases:
@@ -770,8 +775,9 @@ signoff: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/olenek_rf_routed.png $(VIEWS_DIR)
 	echo "sign-off command exit status $$verdict, $$failed own checks failed"; \
 	test "$$verdict" -eq 0 && test "$$failed" -eq 0
 
-ci: cases function gpl equivalence early check-floorplan check-floorplan-fails scan-shift four-state four-state-fails \
-    gds views gate-sim gate-sim-fails four-state-gate four-state-gate-fails clock-wires-fails path-wires-fails spares-fails
+ci: cases patched function saturation saturation-fails gpl equivalence early check-floorplan check-floorplan-fails scan-shift \
+    four-state four-state-fails gds views gate-sim gate-sim-fails four-state-gate four-state-gate-fails clock-wires-fails \
+    path-wires-fails spares-fails
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(ECO_DIR) $(TRIAL_DIR) build/equivalence build/signoff_early
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(ECO_DIR) $(METAL_ECO_DIR) $(PATCHED_DIR) $(TRIAL_DIR) build/equivalence build/signoff_early

@@ -22,7 +22,7 @@ set start [setting ECO_START]
 set edit_list [setting ECO_LIST]
 set eco_dir [setting ECO_DIR]
 file mkdir $eco_dir
-file delete -force $eco_dir/11_eco.odb $eco_dir/11_eco_drc.rpt $eco_dir/11_eco_antenna.rpt
+file delete -force $eco_dir/11_eco.odb $eco_dir/11_eco_refused.odb $eco_dir/11_eco_drc.rpt $eco_dir/11_eco_antenna.rpt
 
 # Edit list
 # eco_free INST PIN takes a pin off its net. eco_connect INST PIN SOURCE puts a free
@@ -147,6 +147,7 @@ global_route -start_incremental
 # connect a held pin, so each edited cell and net is freed for the edit and held again
 # after it.
 set touched [dict create]
+set gained [dict create]
 set held_cells [dict create]
 set held_nets [dict create]
 proc release {object kind} {
@@ -203,6 +204,7 @@ foreach edit $edits {
             release $target nets
             $iterm connect $target
             dict set touched [$target getName] 1
+            dict set gained [$target getName] 1
             puts "spare_rewire: $inst_name/$pin put on [$target getName]"
         }
     }
@@ -244,10 +246,14 @@ foreach edit $edits {
 }
 
 # Route the touched nets
+# A net that gained a pin keeps its wires, and the router adds the branch to the new
+# pin and trims the one to a pin that left. Rerouted whole, the long enables found new
+# tracks across the die and pushed other nets aside. A net that only lost pins (a tie
+# net) is routed anew.
 set destroyed 0
 dict for {name unused} $touched {
     set wire [[$block findNet $name] getWire]
-    if {![null $wire]} {
+    if {![null $wire] && ![dict exists $gained $name]} {
         odb::dbWire_destroy $wire
         incr destroyed
     }
@@ -303,8 +309,19 @@ dict for {name shapes} [wire_shapes] {
         lappend rerouted $name
     }
 }
+# Where each such net changed: the box around the shapes that it lost or gained
 foreach name [lrange $rerouted 0 19] {
-    puts "spare_rewire: wires of $name changed"
+    set before [dict get $first_wires $name]
+    set after [net_shapes [$block findNet $name]]
+    set changed [concat [lmap item $before { expr {$item in $after ? [continue] : $item} }] \
+        [lmap item $after { expr {$item in $before ? [continue] : $item} }]]
+    set layers [lsort -unique [lmap item $changed { lindex $item 0 }]]
+    set xs [concat [lmap item $changed { lindex $item 1 }] [lmap item $changed { lindex $item 3 }]]
+    set ys [concat [lmap item $changed { lindex $item 2 }] [lmap item $changed { lindex $item 4 }]]
+    puts [format "spare_rewire: wires of %s changed, %d shapes on %s within (%.1f %.1f) (%.1f %.1f) um" $name \
+        [llength $changed] $layers [expr {[tcl::mathfunc::min {*}$xs] / double($dbu)}] \
+        [expr {[tcl::mathfunc::min {*}$ys] / double($dbu)}] [expr {[tcl::mathfunc::max {*}$xs] / double($dbu)}] \
+        [expr {[tcl::mathfunc::max {*}$ys] / double($dbu)}]]
 }
 
 dict for {name unused} $touched {
@@ -329,8 +346,11 @@ if {[llength $changed_cells]} {
 if {[llength $stray_nets]} {
     lappend failures "pins changed on nets outside the edits: [lrange $stray_nets 0 9]"
 }
+# The router may move a net outside the list to clear a short with a new wire. That
+# changes no connection, so it is reported and counted against the ECO's rerouting
+# goal at sign-off, not refused here.
 if {[llength $rerouted]} {
-    lappend failures "[llength $rerouted] nets outside the edits rerouted"
+    puts "spare_rewire: [llength $rerouted] nets outside the edits rerouted by the router: [lrange $rerouted 0 19]"
 }
 dict for {name unused} $touched {
     set net [$block findNet $name]
@@ -338,7 +358,9 @@ dict for {name unused} $touched {
         lappend failures "$name has no wires"
     }
 }
+# A refused result is kept for a look at what the router did, never as the ECO's.
 if {[llength $failures]} {
+    write_db $eco_dir/11_eco_refused.odb
     fail [join $failures "; "]
 }
 

@@ -1,4 +1,4 @@
-# Hold and setup into one pin of an ECO's final layout, on its extracted wires
+# Hold and setup into the pins of an ECO's final layout, on its extracted wires
 source flow/settings.tcl
 source flow/route_settings.tcl
 
@@ -7,12 +7,20 @@ proc fail {message} {
     exit 1
 }
 
-foreach name {ECO_DIR TIMING_PIN} {
-    if {![info exists ::env($name)] || $::env($name) eq ""} {
-        fail "$name is not set"
-    }
+if {![info exists ::env(ECO_DIR)] || $::env(ECO_DIR) eq ""} {
+    fail "ECO_DIR is not set"
 }
 set eco_dir $::env(ECO_DIR)
+# TIMING_PINS lists the pins, TIMING_PIN gives one.
+set pin_names {}
+foreach name {TIMING_PINS TIMING_PIN} {
+    if {[info exists ::env($name)]} {
+        lappend pin_names {*}$::env($name)
+    }
+}
+if {![llength $pin_names]} {
+    fail "neither TIMING_PINS nor TIMING_PIN is set"
+}
 foreach file [list $eco_dir/final.odb $eco_dir/final.spef] {
     if {![file exists $file]} {
         fail "no $file, run the finish stage first"
@@ -36,35 +44,38 @@ set_mode func
 read_sdc constraints/func.sdc
 read_sdc -mode bist constraints/bist.sdc
 
-set pin [get_pins -quiet $::env(TIMING_PIN)]
-if {$pin in {"" NULL}} {
-    fail "no pin $::env(TIMING_PIN)"
-}
-
-# Hold at the fast corner must keep the ECO's margin, by which the flow's extraction
-# can read hold better than the sign-off does. Setup must not fail.
+# Hold at the fast corner and setup at the slow one must keep the ECO stage's margins,
+# by which the flow's extraction can read better than the sign-off does.
 set failures {}
-foreach {kind scenes margin} [list min {fast bist_fast} $eco_hold_margin max {slow bist_slow} 0.0] {
-    foreach scene $scenes {
-        set path [lindex [find_timing_paths -path_delay $kind -to $pin -scenes $scene] 0]
-        if {$path in {"" NULL}} {
-            lappend failures "no $kind path to $::env(TIMING_PIN) in $scene"
-            continue
-        }
-        set slack [get_property $path slack]
-        set check [expr {$kind eq "min" ? "hold" : "setup"}]
-        puts [format "spare_timing %s, %s: %s slack %.3f ns at %s, from %s" $scene $check $check $slack \
-            $::env(TIMING_PIN) [get_full_name [get_property $path startpoint]]]
-        if {$slack < $margin} {
-            lappend failures [format "%s slack %.3f ns in %s, below %.3f ns" $check $slack $scene $margin]
+foreach pin_name $pin_names {
+    set pin [get_pins -quiet $pin_name]
+    if {$pin in {"" NULL}} {
+        lappend failures "no pin $pin_name"
+        continue
+    }
+    foreach {kind scenes margin} [list min {fast bist_fast} $eco_hold_margin max {slow bist_slow} $eco_setup_margin] {
+        foreach scene $scenes {
+            set path [lindex [find_timing_paths -path_delay $kind -to $pin -scenes $scene] 0]
+            if {$path in {"" NULL}} {
+                lappend failures "no $kind path to $pin_name in $scene"
+                continue
+            }
+            set slack [get_property $path slack]
+            set check [expr {$kind eq "min" ? "hold" : "setup"}]
+            puts [format "spare_timing %s, %s: %s slack %.3f ns at %s, from %s" $scene $check $check $slack \
+                $pin_name [get_full_name [get_property $path startpoint]]]
+            if {$slack < $margin} {
+                lappend failures [format "%s slack %.3f ns at %s in %s, below %.3f ns" $check $slack $pin_name $scene $margin]
+            }
         }
     }
+    report_checks -path_delay min -to $pin -scenes {fast bist_fast} -format full_clock_expanded -digits 3 \
+        -fields {slew cap input_pin}
+    report_checks -path_delay max -to $pin -scenes slow -format full_clock_expanded -digits 3 \
+        -fields {slew cap input_pin}
 }
-report_checks -path_delay min -to $pin -scenes {fast bist_fast} -format full_clock_expanded -digits 3 \
-    -fields {slew cap input_pin}
-report_checks -path_delay max -to $pin -scenes slow -format full_clock_expanded -digits 3
 
 if {[llength $failures]} {
     fail [join $failures "; "]
 }
-puts "spare_timing: $::env(TIMING_PIN) meets hold and setup"
+puts "spare_timing: [llength $pin_names] pins meet hold and setup"

@@ -25,11 +25,21 @@ save_image -area [list $x0 $y0 $x1 $y1] -width 1600 $picture
 # The picture tool draws no highlight outside its window, so each cluster's box is
 # drawn over the picture, at least 10 pixels wide so that it shows at this scale.
 set boxes [dict create]
+set used {}
 foreach inst [$block getInsts] {
     if {![regexp {^(spare_[a-z]+[0-9]*_[0-9]+)_} [$inst getName] -> cluster]} {
         continue
     }
     set box [$inst getBBox]
+
+    # A spare that an ECO has put to use drives a net with a load.
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] > 1} {
+            lappend used [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            break
+        }
+    }
     if {[dict exists $boxes $cluster]} {
         lassign [dict get $boxes $cluster] a b c d
         dict set boxes $cluster [list [expr {min($a, [$box xMin])}] [expr {min($b, [$box yMin])}] \
@@ -52,4 +62,16 @@ dict for {cluster box} $boxes {
     lappend draws -draw [format "rectangle %.0f,%.0f %.0f,%.0f" $left $top $right $bottom]
 }
 exec convert $picture -fill none -stroke white -strokewidth 3 {*}$draws $picture
-puts "route picture: [dict size $boxes] spare clusters marked"
+
+# Used spares in red, each at least 8 pixels
+set draws {}
+foreach box $used {
+    lassign $box a b c d
+    set x [expr {(($a + $c) / 2.0 - [$die xMin]) * $scale_x}]
+    set y [expr {$height - (($b + $d) / 2.0 - [$die yMin]) * $scale_y}]
+    lappend draws -draw [format "rectangle %.0f,%.0f %.0f,%.0f" [expr {$x - 4}] [expr {$y - 4}] [expr {$x + 4}] [expr {$y + 4}]]
+}
+if {[llength $draws]} {
+    exec convert $picture -fill red -stroke red -strokewidth 1 {*}$draws $picture
+}
+puts "route picture: [dict size $boxes] spare clusters marked, [llength $used] used spares in red"

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Spare cells of a routed DEF, held to the rules of their count, place, connections and reach."""
+"""Spare cells of a routed DEF, held to the rules of their count, place, connections and reach, and told apart
+into the spares that an ECO's edit lists use and the free ones."""
 
 import argparse
 import math
@@ -15,8 +16,8 @@ REACH = 150.0
 UNIT_REACH = 150.0
 
 # Foreseen changes, as logic gates needed within reach of a unit
-# A saturating counter takes 2 gates in each of the eight 16-bit counters
-SATURATE_GATES = 2 * 8
+# Saturation takes 3 gates in each of counters 1 to 7
+SATURATE_GATES = 3 * 7
 # A one-compare change of the active-area cut takes 2 gates in each of the 3 bound units
 CUT_BOUND_GATES = 2 * 3
 # The same cut change takes 2 gates in each of the 18 window tests
@@ -42,10 +43,19 @@ TERM = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 BUFFERS = [(re.compile(r"^sg13g2_(buf|inv)_"), "A")]
 CLOCK_CELLS = BUFFERS + [(re.compile(r"^sg13g2_s?lgcp_"), "CLK")]
 
-MUTATIONS = ("tie-load", "output", "missing-type")
+MUTATIONS = ("tie-load", "output", "missing-type", "unlisted-use")
+
+# Edit lists
+# A bare word may hold a bus index such as [3], which the router's Tcl keeps as
+# written. Tcl would substitute any other bracket, a dollar, quote or backslash, or
+# split the line at a semicolon, so a word with one is refused.
+BARE_WORD = re.compile(r"(?:[^\s\[\]{}$\\\";]|\[[0-9]+\])+")
+PIN_NAME = re.compile(r"^[A-Za-z_][A-Za-z0-9_]*$")
+EDIT_WORDS = {"eco_free": 3, "eco_connect": 4}
 
 Master = namedtuple("Master", "width height kind pins")
 Component = namedtuple("Component", "master x y orient status")
+Edit = namedtuple("Edit", "kind inst pin source where")
 
 
 class InputError(Exception):
@@ -58,6 +68,10 @@ def read_text(path):
             return handle.read()
     except OSError as error:
         raise InputError(f"cannot read {path}: {error.strerror}")
+
+
+def plural(count, word):
+    return f"{count} {word}" if count == 1 else f"{count} {word}s"
 
 
 def natural(name):
@@ -122,6 +136,91 @@ def setting(settings, name, group=1):
     if isinstance(value, str) or len(value) % group:
         raise InputError(f"{name} is not a list of {group}-word items")
     return [value[index:index + group] for index in range(0, len(value), group)]
+
+
+# Edit lists
+def list_words(line):
+    """Words of one edit-list line, or None where Tcl would read the line otherwise."""
+    words = []
+    index = 0
+    while index < len(line):
+        if line[index].isspace():
+            index += 1
+            continue
+        if line[index] == "{":
+            end = line.find("}", index)
+            if end < 0 or re.search(r"[{\\]", line[index + 1:end]):
+                return None
+            words.append(line[index + 1:end])
+            index = end + 1
+        else:
+            match = BARE_WORD.match(line, index)
+            if not match:
+                return None
+            words.append(match[0])
+            index = match.end()
+        if index < len(line) and not line[index].isspace():
+            return None
+    return words
+
+
+def source_pin(source):
+    """The (instance, pin) of an INST/PIN source, or None for a net name."""
+    if source is None or "/" not in source:
+        return None
+    inst, _, pin = source.rpartition("/")
+    return inst, pin
+
+
+def read_edit_list(path):
+    edits = []
+    for number, line in enumerate(read_text(path).split("\n"), 1):
+        line = line.rstrip("\r")
+        text = line.strip()
+        # A trailing backslash carries a Tcl line, a comment included, on to the next.
+        if (len(line) - len(line.rstrip("\\"))) % 2:
+            raise InputError(f"{path} line {number} ends in a backslash, which joins it to the next line")
+        if not text or text.startswith("#"):
+            continue
+        words = list_words(text)
+        form = words and words[0] in EDIT_WORDS and len(words) == EDIT_WORDS[words[0]] and all(words) \
+            and PIN_NAME.match(words[2])
+        source = words[3] if form and len(words) == 4 else None
+        if form and source_pin(source):
+            inst, pin = source_pin(source)
+            form = inst and PIN_NAME.match(pin)
+        if not form:
+            raise InputError(f"{path} line {number} is no eco_free INST PIN or eco_connect INST PIN SOURCE: {text}")
+        edits.append(Edit(words[0][len("eco_"):], words[1], words[2], source, f"{path} line {number}"))
+    if not edits:
+        raise InputError(f"{path} holds no edit")
+    return edits
+
+
+def edit_instances(edit):
+    pin = source_pin(edit.source)
+    return [edit.inst] + ([pin[0]] if pin else [])
+
+
+def edit_nets(edits):
+    """Where the edits leave each pin that they name: None for no net, or a key that the pins ending on one
+    net share. The key is ("net", NAME) for a net given by name, ("pin", INST, PIN) for the net that the
+    pin stood on before the edits, and ("new", INST, PIN) for the net made for a source pin on no net."""
+    state = {}
+    for edit in edits:
+        if edit.kind == "free":
+            state[(edit.inst, edit.pin)] = None
+            continue
+        pin = source_pin(edit.source)
+        if pin is None:
+            key = ("net", edit.source)
+        elif pin in state:
+            key = state[pin] or ("new",) + pin
+            state[pin] = key
+        else:
+            key = ("pin",) + pin
+        state[(edit.inst, edit.pin)] = key
+    return state
 
 
 # LEF
@@ -270,6 +369,9 @@ def report(args):
     units = [(region, pattern, clock) for region, pattern, _, clock in setting(settings, "spare_units", 4)]
     unit_clock = {region: clock for region, _, clock in units}
     reset_units = setting(settings, "spare_reset_units", 2)
+    edits = [edit for path in args.edit_list or [] for edit in read_edit_list(path)]
+    if args.mutate == "unlisted-use" and not edits:
+        raise InputError("the mutation unlisted-use needs an edit list")
 
     lefs = args.lef
     if not lefs:
@@ -288,7 +390,15 @@ def report(args):
     unknown = {component.master for component in components.values()} - set(masters)
     if unknown:
         raise InputError(f"{len(unknown)} masters of the DEF are in no LEF file, such as {sorted(unknown)[0]}")
-    if args.mutate:
+    if args.mutate == "unlisted-use":
+        dropped = next((name for edit in edits for name in edit_instances(edit)
+                        if name.startswith("spare_") and name in components), None)
+        if dropped is None:
+            raise InputError("mutation unlisted-use: the edit list names no spare cell of the layout")
+        kept = [edit for edit in edits if dropped not in edit_instances(edit)]
+        say(f"mutation unlisted-use: the {len(edits) - len(kept)} edits that name {dropped} dropped from the edit list")
+        edits = kept
+    elif args.mutate:
         say(f"mutation {args.mutate}: {mutate(args.mutate, components, nets, masters, tie_master)}")
     net_of = {}
     for net, items in nets.items():
@@ -319,6 +429,13 @@ def report(args):
     design = {name: component for name, component in components.items()
               if name not in spares and masters[component.master].kind.startswith("CORE")
               and "SPACER" not in masters[component.master].kind and not FILL.match(component.master)}
+
+    named = set()
+    for edit in edits:
+        named.add((edit.inst, edit.pin))
+        if source_pin(edit.source):
+            named.add(source_pin(edit.source))
+    used = sorted({name for edit in edits for name in edit_instances(edit) if name in spares}, key=natural)
 
     clusters = defaultdict(list)
     cluster_of = {}
@@ -440,12 +557,14 @@ def report(args):
     farthest = None
     beyond = []
     not_placed = 0
+    nearest = {}
     for name, component in design.items():
         if component.x is None:
             not_placed += 1
             continue
         x, y = centre_of(component, masters[component.master])
         distance, index = min((math.hypot(x - cx, y - cy), index) for index, (cx, cy) in enumerate(points))
+        nearest[name] = (distance, index, x, y)
         item = (distance, name, x, y, names[index])
         if farthest is None or distance > farthest[0]:
             farthest = item
@@ -490,13 +609,19 @@ def report(args):
         if tie_loads[name] > tie_limit:
             fault(f"tie {name} holds {tie_loads[name]} pins, over {tie_limit}")
     held_count = 0
+    listed_inputs = 0
     for name in spares:
         master_name = spares[name].master
         if master_name == tie_master or name not in cluster_of:
             continue
         for pin in held_pins(master_name):
-            held_count += 1
             net = net_of.get((name, pin))
+            if (name, pin) in named:
+                listed_inputs += 1
+                if net is None:
+                    fault(f"used spare input {name} {pin} is left open")
+                continue
+            held_count += 1
             if net is None:
                 fault(f"spare input {name} {pin} is open, not on a tie")
                 continue
@@ -511,20 +636,28 @@ def report(args):
         say("  ties by load: " + ", ".join(f"{load} pins {count}" for load, count in
                                              sorted(Counter(tie_loads.values()).items(), reverse=True)))
     say(f"  {held_count} logic inputs and flop D pins checked for a tie of their own cluster")
+    if listed_inputs:
+        say(f"  {plural(listed_inputs, 'input')} of used spares named by the edit list, held to the list instead")
     say()
 
     # 5. Outputs
     outputs = 0
+    listed_outputs = 0
     for name in spares:
         master = masters[spares[name].master]
         if kind_of(spares[name].master) != "logic":
             continue
         for pin, (direction, use) in master.pins.items():
             if direction in ("OUTPUT", "INOUT") and use == "SIGNAL":
+                if (name, pin) in named:
+                    listed_outputs += 1
+                    continue
                 outputs += 1
                 if (name, pin) in net_of:
                     fault(f"spare output {name} {pin} is on net {net_of[(name, pin)]}")
     say(f"Logic outputs: {outputs} checked to be on no net")
+    if listed_outputs:
+        say(f"  {plural(listed_outputs, 'output')} of used spares named by the edit list, held to the list instead")
     say()
 
     # 6. Mix
@@ -641,11 +774,152 @@ def report(args):
     say(f"  SCD and Q stitched: {scan_ok} of {len(flops)}")
     say()
 
-    # 8. Units
-    say(f"Spares within reach of each unit: logic gates (no buffers, delay cells or diodes) and flops of the clusters "
-        f"whose centre lies within {UNIT_REACH:g} um of the unit's median cell position (median x and median y of "
-        f"its standard cells)")
-    say(f"  {'unit':<10} {'cells':>6} {'median x':>9} {'median y':>9} {'clusters':>9} {'gates':>6} {'flops':>6}")
+    # 8. Used spares
+    def is_gate(name):
+        return kind_of(spares[name].master) == "logic" and not NOT_GATES.match(type_of(spares[name].master))
+
+    def signal_pins(name):
+        return [pin for pin, (_, use) in masters[spares[name].master].pins.items() if use == "SIGNAL"]
+
+    def use_of(name):
+        """How a spare is wired as a used one, or None where it is wired as a free one."""
+        master_name = spares[name].master
+        if kind_of(master_name) == "logic":
+            for pin, (direction, use) in masters[master_name].pins.items():
+                net = net_of.get((name, pin))
+                if direction in ("OUTPUT", "INOUT") and use == "SIGNAL" and net and len(nets[net]) > 1:
+                    return f"{pin} drives {net}, which has {plural(len(nets[net]) - 1, 'other pin')}"
+        if kind_of(master_name) != "tie":
+            for pin in held_pins(master_name):
+                net = net_of.get((name, pin))
+                if net and not tied(net):
+                    return f"{pin} is on {net}, which no tie cell drives"
+        return None
+
+    used_set = set(used)
+    for name in sorted(spares, key=natural):
+        wiring = None if name in used_set else use_of(name)
+        if wiring:
+            fault(f"spare {name} is wired as a used spare ({wiring}), but no edit list names it")
+
+    # The layout must hold each pin where the edits leave it.
+    missing = set()
+    for edit in edits:
+        terms = [(edit.inst, edit.pin)] + ([source_pin(edit.source)] if source_pin(edit.source) else [])
+        for inst, pin in terms:
+            if inst in missing:
+                continue
+            if inst not in components:
+                fault(f"{edit.where} names {inst}, which is no cell of the layout")
+                missing.add(inst)
+            elif pin not in masters[components[inst].master].pins:
+                fault(f"{edit.where} names pin {pin} of {inst}, which its {components[inst].master} lacks")
+                missing.add(inst)
+        if edit.source and not source_pin(edit.source) and edit.source not in nets:
+            fault(f"{edit.where} names the net {edit.source}, which the layout lacks")
+    state = edit_nets(edits)
+    groups = defaultdict(list)
+    for term, key in state.items():
+        if term[0] in missing:
+            continue
+        if key is None:
+            if term in net_of:
+                fault(f"{term[0]} {term[1]} is on {net_of[term]}, but the edit list leaves it on no net")
+        else:
+            groups[key].append(term)
+    followed = 0
+    for key, terms in groups.items():
+        if key[0] == "pin" and key[1:] not in state:
+            terms.append(key[1:])
+        if any(inst in missing for inst, _ in terms):
+            continue
+        found = {net_of.get(term) for term in terms}
+        wanted = key[1] if key[0] == "net" else None
+        if None in found or len(found) > 1 or (wanted and found != {wanted}):
+            pins = " and ".join(f"{inst} {pin}" for inst, pin in terms)
+            places = " and ".join(net_of.get(term, "no net") for term in terms)
+            fault(f"the edit list puts {pins} on {wanted or 'one net'}, but the layout has them on {places}")
+        else:
+            followed += len(terms)
+
+    if not args.edit_list:
+        say("Used spares: no edit list given, so every spare is held to the rules of a free one")
+        say()
+    else:
+        say(f"Used spares: {len(used)} named by the edit list ({', '.join(args.edit_list)}, {len(edits)} edits), "
+            f"{sum(is_gate(name) for name in used)} of them logic gates")
+        say(f"  {followed} pins found where the edits leave them")
+        for prefix in ordered:
+            found = Counter(type_of(spares[name].master) for name in clusters[prefix] if name in used_set)
+            if found:
+                say(f"  {prefix:<20} {sum(found.values()):>3}   "
+                    + ", ".join(f"{count} {word}" for word, count in sorted(found.items())))
+        say(f"  {'spare':<32} {'type':<14} pins and their nets")
+        for name in used:
+            pins_on = ", ".join(f"{pin} {net_of.get((name, pin), 'open')}" for pin in signal_pins(name))
+            say(f"  {name:<32} {type_of(spares[name].master):<14} {pins_on}")
+        say()
+
+        # 9. Free spares
+        say("Free spares by region")
+        say(f"  {'region':<12} {'clusters':>8} {'cells':>6} {'used':>6} {'free':>6} {'free gates':>11}")
+        for region in sorted(by_region, key=region_key):
+            cells = [name for prefix in by_region[region] for name in clusters[prefix]]
+            taken = sum(name in used_set for name in cells)
+            gates = sum(is_gate(name) and name not in used_set for name in cells)
+            say(f"  {region:<12} {len(by_region[region]):>8} {len(cells):>6} {taken:>6} {len(cells) - taken:>6} "
+                f"{gates:>11}")
+        free_gates = sum(is_gate(name) and name not in used_set for name in spares)
+        say(f"  {'total':<12} {len(clusters):>8} {len(spares):>6} {len(used):>6} {len(spares) - len(used):>6} "
+            f"{free_gates:>11}")
+        for region in sorted(by_region, key=region_key):
+            cells = [name for prefix in by_region[region] for name in clusters[prefix]]
+            if not used_set.intersection(cells):
+                continue
+            say(f"  {region}: cells by type")
+            say(f"    {'type':<16} {'cells':>6} {'used':>6} {'free':>6}")
+            for word in sorted({type_of(spares[name].master) for name in cells}):
+                of_type = [name for name in cells if type_of(spares[name].master) == word]
+                taken = sum(name in used_set for name in of_type)
+                say(f"    {word:<16} {len(of_type):>6} {taken:>6} {len(of_type) - taken:>6}")
+        say()
+
+        # A cluster that has lost every cell of a type moves only the cells that it was nearest to.
+        say(f"Reach by type: largest distance from a standard cell of the design to the nearest cluster centre that "
+            f"still holds a free cell of the type")
+        say(f"  {'type':<16} {'clusters':>8} {'reach um':>9}   farthest")
+        unchanged = []
+        for word in sorted(by_type):
+            if by_type[word] and spares[by_type[word][0]].master == tie_master:
+                continue
+            holding = {index for index, prefix in enumerate(names)
+                       if any(type_of(spares[name].master) == word and name not in used_set
+                              for name in clusters[prefix])}
+            if len(holding) == len(names):
+                unchanged.append(word)
+                continue
+            if not holding:
+                say(f"  {word:<16} {0:>8} {'-':>9}   no free cell left")
+                continue
+            worst = None
+            for name, (distance, index, x, y) in nearest.items():
+                if index not in holding:
+                    distance, index = min((math.hypot(x - centres[names[other]][0], y - centres[names[other]][1]),
+                                           other) for other in holding)
+                if worst is None or distance > worst[0]:
+                    worst = (distance, name, names[index])
+            say(f"  {word:<16} {len(holding):>8} {worst[0]:>9.1f}   {worst[1]} from {worst[2]}")
+        if unchanged:
+            say(f"  {len(names)} clusters, {farthest[0]:.1f} um as above: {', '.join(unchanged)}")
+        say()
+
+    # 10. Units
+    say(f"Spares within reach of each unit: {'free ' if args.edit_list else ''}logic gates (no buffers, delay cells "
+        f"or diodes) and flops of the clusters whose centre lies within {UNIT_REACH:g} um of the unit's median cell "
+        f"position (median x and median y of its standard cells)")
+    used_column = f" {'used':>5}" if args.edit_list else ""
+    say(f"  {'unit':<10} {'cells':>6} {'median x':>9} {'median y':>9} {'clusters':>9} {'gates':>6} {'flops':>6}"
+        f"{used_column}")
     gates_near = {}
     for region, pattern, _ in units:
         members = [design[name] for name in design if re.search(pattern, name) and design[name].x is not None]
@@ -657,11 +931,12 @@ def report(args):
         x, y = xs[len(xs) // 2], ys[len(ys) // 2]
         near = [prefix for prefix, (cx, cy) in centres.items() if math.hypot(cx - x, cy - y) <= UNIT_REACH]
         cells = [name for prefix in near for name in clusters[prefix]]
-        gates = sum(kind_of(spares[name].master) == "logic" and not NOT_GATES.match(type_of(spares[name].master))
-                    for name in cells)
-        flop_count = sum(kind_of(spares[name].master) == "flop" for name in cells)
+        gates = sum(is_gate(name) and name not in used_set for name in cells)
+        flop_count = sum(kind_of(spares[name].master) == "flop" and name not in used_set for name in cells)
         gates_near[region] = gates
-        say(f"  {region:<10} {len(members):>6} {x:>9.1f} {y:>9.1f} {len(near):>9} {gates:>6} {flop_count:>6}")
+        used_column = f" {sum(name in used_set for name in cells):>5}" if args.edit_list else ""
+        say(f"  {region:<10} {len(members):>6} {x:>9.1f} {y:>9.1f} {len(near):>9} {gates:>6} {flop_count:>6}"
+            f"{used_column}")
     say("Foreseen changes")
     say(f"  {'change':<26} {'unit':<10} {'needed':>7} {'available':>10}")
     for change, region, need in CHANGES:
@@ -675,7 +950,7 @@ def report(args):
                   f"{need} needed")
     say()
 
-    # 9. Utilization
+    # 11. Utilization
     x0, y0 = min(row[0] for row in rows), min(row[1] for row in rows)
     x1 = max(row[2] for row in rows)
     missing_sites = {row[3] for row in rows} - set(sites)
@@ -704,9 +979,13 @@ def main():
     parser.add_argument("--lef", action="append",
                         help="LEF file, once each; the technology, cell and SRAM LEF of the kit by default")
     parser.add_argument("--out", help="file for a copy of the report")
+    parser.add_argument("--edit-list", action="append",
+                        help="ECO edit list (eco_free and eco_connect lines), once each; the spares that it names "
+                             "are used, all others free")
     parser.add_argument("--mutate", choices=MUTATIONS,
                         help="spoil the parsed layout in one place (a tie given a second tie's pins, a logic output "
-                             "put on a net, or one cell taken from a cluster) to see the report fail")
+                             "put on a net, or one cell taken from a cluster), or drop the edits that name the edit "
+                             "list's first spare (unlisted-use), to see the report fail")
     args = parser.parse_args()
     try:
         lines, status = report(args)
