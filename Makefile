@@ -469,11 +469,11 @@ STAGE_INPUTS_11_eco += flow/parasitics.tcl
 STAGE_INPUTS_final += flow/parasitics.tcl
 STAGE_INPUTS_timing += flow/parasitics.tcl
 
-# Flow timing against the sign-off's on the routed design: slack on the union of each
+# Flow timing against the sign-off's on the released layout: slack on the union of each
 # side's worst endpoints (setup at slow, hold at fast, every mode), and the clock stage's
 # branch arrivals and macro clock advance against the routed tree. It needs a sign-off
 # run with its slack item in CORRELATION_SIGNOFF and starts neither the flow nor that run.
-CORRELATION_DIR = $(FLOW_DIR)/correlation
+CORRELATION_DIR = $(LAYOUT_DIR)/correlation
 CORRELATION_SIGNOFF ?= build/so_slack
 CORRELATION_COUNT ?= 100
 TIMING_CORRELATION = python3 scripts/timing_correlation.py --flow $(CORRELATION_DIR)/flow.tsv \
@@ -481,7 +481,8 @@ TIMING_CORRELATION = python3 scripts/timing_correlation.py --flow $(CORRELATION_
 .PHONY: timing-correlation timing-correlation-fails
 timing-correlation: clock-report
 	mkdir -p $(CORRELATION_DIR)
-	$(FLOW_ENV) CORRELATION_DIR=$(CORRELATION_DIR) $(LAYOUT) flow/timing_correlation.tcl > $(CORRELATION_DIR)/flow.log 2>&1 \
+	FLOW_DIR=$(LAYOUT_DIR) NETLIST=$(NETLIST) CORRELATION_DIR=$(CORRELATION_DIR) $(LAYOUT) flow/timing_correlation.tcl \
+	    > $(CORRELATION_DIR)/flow.log 2>&1 \
 	    || { tail -20 $(CORRELATION_DIR)/flow.log; exit 1; }
 	grep "^timing correlation" $(CORRELATION_DIR)/flow.log
 	$(TIMING_CORRELATION) --signoff $(CORRELATION_SIGNOFF) --out $(CORRELATION_DIR)/table.tsv > $(CORRELATION_DIR)/summary.txt; \
