@@ -364,3 +364,103 @@ tr-1).
        counted in the channels.
      - global routing of three placement draws of the spare layout
        (``runs/spares.rst``)
+
+Release 1.4 changes
+-------------------
+
+Release 1.4 makes the error counters 1 to 7 saturate by a metal-only change on
+release 1.3's spares. The plan was reviewed the same way, in ordinary operation, at
+the counters' limits and mode changes, and against the spares within reach. C1 to C4
+are the faults found and M4 to M6 smaller points of the same reading. These rows
+keep the names of that reading, so C1 to C4 here are not the C rows of the first
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 27 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - No test reaches the new function. The locked bench holds at most 16,384
+       trigger words and 65,536 stimulus cycles a run, so six of the seven
+       counters never get near 65,535. A patch that took the carry into bit 15,
+       and so stopped at 32,767, would pass every existing test, equivalence and
+       the RTL checks alike.
+     - serious
+     - Short simulations of our own take every error counter past its limit and
+       ``TRIGGERS`` past its wrap, ``RANGE`` from 65,520 with each increment size
+       and a snapshot in a refused cycle, against the patched model, at RTL and on
+       the ECO's netlist. A generated case saturates ``RANGE`` at the top level.
+     - the saturation runs of ``tests/saturation`` (``make saturation`` and
+       ``make saturation-gate``, 23 checks), each seen to fail on release 1.3's
+       RTL and netlist (``make saturation-fails``, ``make
+       saturation-gate-fails``), and the case ``range_saturate`` as the ECO
+       configuration's extra bench (820 events with every cluster out of range
+       leave ``RANGE`` at 65,530, where a wrapping block reads 64)
+   * - C2
+     - A saturated counter stays saturated until a core reset. ``DROPPED``
+       reaches 65,535 in one run, the next run's 10,000 drops read as a
+       difference of 0, and every later run reads clean.
+     - serious
+     - The interface gives the reading rule. The counters count from the last
+       core reset, a saturated reading means "at least", a difference is not used
+       once the later snapshot is saturated, and a core reset re-arms them. A
+       clear on snapshot would need a gate at each of the 112 D pins and is not
+       provided.
+     - the interface's section Counters and the model's ``counter_saturated``.
+       Checks 20 to 22 of the saturation runs read a snapshot after saturation,
+       clear the counters with a core reset and count again
+   * - C3
+     - A carry net built from spares does not fit. The six unit counters map
+       alike, so an adder carry net is there in all of them or in none, and
+       building it takes about 17 gates a counter, about 100 against 52 within
+       reach.
+     - serious
+     - Take the carry out at each counter's own bit-15 flop as Q15 and not D15,
+       which needs no adder net, and name the nets from release 1.3's netlist.
+     - the edit list ``eco/release_1_4.tcl`` (21 gates against 31 free within
+       reach), the spare report's used and free spares (``make spares``, and
+       ``make spares-fails`` with an unlisted use), and the sign-off's equiv and
+       rtl checks against the resynthesized patched RTL (``files.synth``) in the
+       release 1.4 sign-off run (``make signoff``)
+   * - C4
+     - ``RANGE`` stops below 65,535 and can read like an exact count. With every
+       cluster out of range the increments are 10, at 65,530 every increment of 6
+       or more is refused, and a reader who tests for 65,535 takes 65,530 as
+       exact.
+     - moderate
+     - The interface, the model and the cases treat ``RANGE`` at 65,526 or more
+       as saturated. Clamping to 65,535 would need 16 D-pin gates.
+     - the interface's section Counters, ``counter_saturated``, and checks 8 to
+       17 of the saturation runs (``RANGE`` from 65,520 with each increment size
+       from 1 to 10)
+   * - M4
+     - The interface's row on a snapshot during an increment does not say what
+       happens to a refused increment.
+     - minor
+     - The row says that a refused increment never shows.
+     - the interface's table Requests that meet, and check 18 of the saturation
+       runs (snapshots in an added, a refused and a following cycle)
+   * - M5
+     - A ``nets_rerouted`` goal set from the number of edits. The sign-off
+       counts nets, and the trial made 6 edits on 5 nets.
+     - minor
+     - The goal is the number of nets that the edit list touches, 50 for the 84
+       edits.
+     - ``signoff/olenek_rf_eco.toml`` and its goals in the release 1.4 sign-off
+       run (``make signoff``)
+   * - M6
+     - A popcount and an adder come before D15 of ``RANGE``, and 16 bank bits from
+       across the die before the enable of ``PARITY``, ahead of a clock gate that
+       is clocked before its flops.
+     - minor
+     - Time the ``RANGE`` and ``PARITY`` enables first. Setup at the slow corner
+       and hold at the fast corner at each enable pin must keep the ECO stage's
+       margins of 0.04 ns, and a cluster's delay cell goes in front where hold
+       asks.
+     - ``make eco-timing``, one of the own checks of the release 1.4 sign-off run
+       (``make signoff``)

@@ -461,11 +461,13 @@ or an APB reset, and exactly the new set after that.
 Counters
 --------
 
-The eight counters are 16 bits wide, wrap, and clear on a core reset. A write to
-``SNAP`` copies all eight, in one core cycle, into the registers that ``COUNT_i``
-reads, and the write completes when the copy is taken. After a core reset the
-``COUNT`` registers read 0 until the next snapshot. Unless stated otherwise a
-counter adds one in the cycle in which the trigger word is loaded.
+The eight counters are 16 bits wide and clear on a core reset. ``TRIGGERS``
+(counter 0) wraps, and from release 1.4 the error counters 1 to 7 saturate.
+Releases 1.0 to 1.3 wrap all eight. A write to ``SNAP`` copies all eight, in one
+core cycle, into the registers that ``COUNT_i`` reads, and the write completes when
+the copy is taken. After a core reset the ``COUNT`` registers read 0 until the next
+snapshot. Unless stated otherwise a counter adds one in the cycle in which the
+trigger word is loaded.
 
 .. list-table::
    :header-rows: 1
@@ -498,6 +500,27 @@ counter adds one in the cycle in which the trigger word is loaded.
    * - 7
      - ``IGNORED``
      - every cycle with hit input while the block is not ready
+
+An error counter does not add an increment that would carry it past 65,535. Such
+an increment is refused whole, not clamped, so counters 1 to 5 and 7, which add one
+at a time, stop at exactly 65,535. ``RANGE`` takes the clusters that fall out of
+range in one cycle as one increment, up to 10 (one per lane), so it stops anywhere
+from 65,526 to 65,535 and still adds a later increment that fits. At 65,530, for
+example, an increment of 5 takes it to 65,535, and one of 6 or more is refused.
+``TRIGGERS`` passes 65,535 about every 15 ms at one event per 32 cycles and is read
+modulo 2\ :sup:`16`.
+
+The error counters count from the last core reset, and ``SNAP`` does not clear
+them. A reading of 65,535, or of 65,526 and above for ``RANGE``, is saturated and
+means "at least this many". Once the later of two snapshots is saturated, their
+difference is not used. A core reset re-arms the counters, and run control resets
+the core at the start of a run. For example, if ``DROPPED`` reaches 65,535 in one
+run and the core is not reset, the next run reads 65,535 in its first and last
+snapshot and shows a difference of 0, however many updates it dropped. The
+reference model applies the same rule in ``counter_saturated``.
+
+A clear on snapshot is not provided. It would need a gate at each of the 112 D pins
+of counters 1 to 7.
 
 BIST
 ----
@@ -546,8 +569,9 @@ Requests that meet
        the core in its own transfer, in order, so a frame that starts between
        the two loads binds the set with only the first write.
    * - Counter snapshot during an increment
-     - The snapshot takes the values before that cycle's increments. The
-       increment shows in the next snapshot.
+     - The snapshot takes the values before that cycle's increments, and the
+       increment shows in the next snapshot. An increment refused at saturation
+       never shows.
    * - APB access during a core reset or initialization
      - Core-state accesses complete with ``pslverr``. ``ID``, ``STATUS`` and the
        configuration registers work normally, and configuration written then

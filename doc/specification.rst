@@ -1352,6 +1352,158 @@ tests for a change of one compare in the active-area cut.
      - 13, 2
      -
 
+Release 1.4: saturating error counters
+--------------------------------------
+
+Release 1.4 makes the error counters 1 to 7 saturate (the interface document,
+Counters) by a metal-only change on release 1.3's routed database (commit e765c10).
+``TRIGGERS`` still wraps. In the RTL only the enable of each error counter's clock
+gate changes, and it becomes
+
+    enable = old enable and not (Q15 and not D15)
+
+where the old enable is increment != 0, and Q15 and D15 are the output and data
+pins of the counter's own bit-15 flop. D15 is bit 15 of value + increment. An
+increment below 2\ :sup:`15` can clear bit 15 only by carrying out of it, so
+Q15 and not D15 is the carry out, and the change needs no net inside the adder,
+which synthesis may not have kept. A refused increment leaves the counter unclocked,
+so its value holds. The patched RTL, synthesized with the frozen synthesis script, is the
+equivalence reference of the change (``eco/README.rst``).
+
+Each counter takes three spare gates of a counters' cluster beside its clock gate,
+in one of three forms.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - Form
+     - Gates
+     - Counters
+   * - and2
+     - D15n = inv(D15), keep = nand2(Q15, D15n), enable = and2(old, keep)
+     - ``TRUNCATED``, ``OVERFLOW``
+   * - mux2
+     - inv and nand2 as above, enable = mux2(S = keep, A1 = old, A0 on its tie)
+     - ``DROPPED``, ``PARITY``, ``IGNORED``
+   * - a21oi
+     - D15n = xnor2(D15, 0), old_n = nor2(old, 0), enable = a21oi(Q15, D15n,
+       old_n)
+     - ``FRAME_ERRORS``, ``RANGE``
+
+The old enable goes to the mux's data input, the quicker one, because it comes
+from far across the die. The a21oi form makes its two inversions from an xnor2 and a
+nor2 whose second input stays on its tie (logic 0), since the clusters hold only
+``tielo``. It puts one gate more after the old enable, so it goes to the counter
+with the most setup slack at its cluster's clock gates. Cluster ``counters_1``
+holds one and2 and one mux2 for three counters, and ``FRAME_ERRORS`` takes the
+a21oi form there. In cluster ``counters_2`` the and2's output pin lies under a
+Metal2 wire of a scan-enable net, which the router moved to reach it, so ``RANGE``
+takes the a21oi form and that and2 stays free.
+
+.. list-table:: Spare gates used
+   :header-rows: 1
+   :widths: 20 30 12 38
+
+   * - Cluster
+     - Counters
+     - Gates
+     - Types
+   * - ``counters_0``
+     - ``OVERFLOW``, ``PARITY``
+     - 6
+     - 2 ``inv_2``, 2 ``nand2_1``, ``and2_1``, ``mux2_1``
+   * - ``counters_1``
+     - ``FRAME_ERRORS``, ``TRUNCATED``, ``DROPPED``
+     - 9
+     - 2 ``inv_2``, 2 ``nand2_1``, ``and2_1``, ``mux2_1``, ``xnor2_1``,
+       ``nor2_1``, ``a21oi_1``
+   * - ``counters_2``
+     - ``RANGE``, ``IGNORED``
+     - 6
+     - ``inv_2``, ``nand2_1``, ``mux2_1``, ``xnor2_1``, ``nor2_1``, ``a21oi_1``
+
+The nets are named as in release 1.3's netlist. The old enable of counter i is the
+net on the GATE pin of ``u_counters.g_counter[i].u_count_gate.u_cell`` before the
+change, and D15 and Q15 are on the pins of the flop
+``u_counters.g_counter[i].value[15]$_DFF_PP0_``.
+
+.. list-table:: Nets used
+   :header-rows: 1
+   :widths: 4 16 11 30 11 10 18
+
+   * - i
+     - Counter
+     - D15 net
+     - Q15 net
+     - Old enable
+     - Form
+     - Cluster
+   * - 1
+     - ``FRAME_ERRORS``
+     - ``_024496_``
+     - ``u_counters.g_counter[1].value[15]``
+     - ``net18400``
+     - a21oi
+     - ``counters_1``
+   * - 2
+     - ``TRUNCATED``
+     - ``_024548_``
+     - ``u_counters.g_counter[2].value[15]``
+     - ``net9423``
+     - and2
+     - ``counters_1``
+   * - 3
+     - ``DROPPED``
+     - ``_024581_``
+     - ``u_counters.g_counter[3].value[15]``
+     - ``net21572``
+     - mux2
+     - ``counters_1``
+   * - 4
+     - ``OVERFLOW``
+     - ``_024614_``
+     - ``u_counters.g_counter[4].value[15]``
+     - ``net9421``
+     - and2
+     - ``counters_0``
+   * - 5
+     - ``PARITY``
+     - ``_024649_``
+     - ``u_counters.g_counter[5].value[15]``
+     - ``net8836``
+     - mux2
+     - ``counters_0``
+   * - 6
+     - ``RANGE``
+     - ``_024720_``
+     - ``u_counters.g_counter[6].value[15]``
+     - ``_023366_``
+     - a21oi
+     - ``counters_2``
+   * - 7
+     - ``IGNORED``
+     - ``_024752_``
+     - ``u_counters.g_counter[7].value[15]``
+     - ``net18456``
+     - mux2
+     - ``counters_2``
+
+The change takes 21 gates, three a counter, where release 1.3 foresaw two, because
+the carry is built from the flop's pins. The new enables are timed at the clock
+gates' GATE pins, ``RANGE`` and ``PARITY`` first (``make eco-timing``). The gate is
+clocked ahead of its flops and D15 now feeds its enable, so setup at the slow corner
+and hold at the fast corner must each keep the ECO stage's margin of 0.04 ns.
+
+Afterwards the counters region keeps 45 of its 66 spare cells free, 18 of them
+logic gates: 4 ``nor2_1``, 3 each of ``xor2_1``, ``or2_1`` and ``o21ai_1``, and one
+each of ``inv_2``, ``nand2_1``, ``and2_1``, ``a21oi_1`` and ``xnor2_1``. No
+``mux2_1`` is left there. The buffers, delay cells, diodes and the 6 flops are all
+free, and every other region is unchanged. Within 150 um of the counters' median
+cell 31 free gates remain. Counted over the clusters that still hold a free
+``mux2_1``, the reach is 184.6 um, so a later change near the counters that needs
+a multiplexer must build it from other gates.
+
 Size
 ====
 

@@ -1,27 +1,32 @@
 Metal-only ECOs
 ===============
 
-A metal-only ECO changes the wiring of a few named nets on a released, routed
-database and keeps everything else: netlist, cells and their places, clock tree,
-pins, outline, base layers and every other net's wires. The released design's RTL
-and layout scripts stay as they are, so ``make`` first rebuilds the released final
-database in ``build/flow``. ``make metal-eco`` then runs ``eco/metal_eco.tcl`` on
-``build/flow/final.odb`` with the edit list in ``ECO_LIST`` and writes the ECO's
-database, DEF, netlist, SPEF and GDS in ``build/eco`` through the flow's own finish
-stage.
+A metal-only ECO changes the connections or wiring of a few named nets on a
+released, routed database and keeps everything else: cells and their places, clock
+tree, pins, outline, base layers and the wires of every other net. The released
+design's RTL and layout scripts stay as they are, so ``make`` first rebuilds
+release 1.3's final database in ``build/flow``. Two scripts make such changes.
+``eco/metal_eco.tcl`` redraws the wires of named nets, as release 1.2 did, and
+``eco/spare_rewire.tcl`` puts spare cells of the base layers into the logic, as
+release 1.4 does. Each ECO needs a sign-off configuration of its own with its
+``[frozen]`` layers and ``nets_rerouted`` goal.
 
-An edit list holds one ``eco_net`` call per net. It gives the net's DEF path
-statements to take out, exactly as ``write_def`` prints them without ``NEW``, and the
-statements to put in. The script stops when a statement to take out is not in the
-net's wiring, and after drawing it writes the net again and compares every path with
-the list. An edit list fits only the database that it was written for. A new ECO is
-a new list, run with ``make metal-eco ECO_LIST=FILE``, and needs a sign-off
-configuration of its own with its ``[frozen]`` layers and ``nets_rerouted`` goal.
+``make metal-eco`` runs ``eco/metal_eco.tcl`` on ``build/flow/final.odb`` with the
+edit list in ``METAL_ECO_LIST`` and writes the ECO's database, DEF, netlist, SPEF
+and GDS in ``build/metal_eco`` through the flow's own finish stage. Such an edit
+list holds one ``eco_net`` call per net. It gives the net's DEF path statements to
+take out, exactly as ``write_def`` prints them without ``NEW``, and the statements
+to put in. The script stops when a statement to take out is not in the net's
+wiring, and after drawing it writes the net again and compares every path with the
+list. An edit list fits only the database that it was written for, and a new one
+is run with ``make metal-eco METAL_ECO_LIST=FILE``.
 
-Release 1.3 needs no metal-only ECO. It is a new layout, and its own flow keeps the
-clock wire rule on every clock net above the leaf level. ``eco/release_1_2.tcl``
-fits release 1.1's database only, and commit d3dceb6 rebuilds release 1.2 with it.
-``make signoff`` no longer runs ``make metal-eco``.
+Release 1.3 is a new layout, and its own flow keeps the clock wire rule on every
+clock net above the leaf level, so it needed no metal-only ECO.
+``eco/release_1_2.tcl`` fits release 1.1's database only, and commit d3dceb6
+rebuilds release 1.2 with it. ``make signoff`` does not run ``make metal-eco``.
+Release 1.4 is a spare rewire on release 1.3's database, and its layout in
+``build/eco`` is the one that ``make signoff`` judges.
 
 Release 1.2
 -----------
@@ -65,6 +70,10 @@ cells and their tie nets are held from every repair, and a held pin cannot be
 connected, so the script releases each one for its edit and holds it again
 afterwards.
 
+A net that gains a pin keeps its wires, and the router only adds the branch to the
+new pin and trims the branch to a pin that left. A net that only loses pins, such
+as a tie net, is routed anew.
+
 .. list-table::
    :header-rows: 1
    :widths: 35 65
@@ -83,8 +92,8 @@ afterwards.
 The edits run in list order, and a pin must be freed earlier in the list than it
 is connected. Instance names are written without the escapes that the netlist puts
 before brackets, and a name with brackets or ``$`` goes in braces
-(``{u_pairing.fields[9]$_DFF_PP0_/Q}``). The script stops and writes no database
-when:
+(``{u_pairing.fields[9]$_DFF_PP0_/Q}``). The script stops without writing
+``11_eco.odb`` when:
 
 * the list is empty, or names an instance or pin that does not exist,
 * ``eco_free`` names a pin that is on no net,
@@ -95,9 +104,15 @@ when:
 * detailed routing leaves a violation, or the antenna check finds one. An antenna
   fault on a new net can be mended by putting the cluster's ``antennanp`` on it
   in the list,
-* any cell is added, removed, resized or moved, a net outside the list gains or
-  loses a pin, or the wires of a net outside the list change,
+* any cell is added, removed, resized or moved, or a net outside the list gains
+  or loses a pin,
 * a touched net with more than one pin is left without wires.
+
+A result refused after routing is written to ``11_eco_refused.odb`` so that we can
+see what the router did. The router may also move a net outside the list to clear
+a short with a new wire. That changes no connection, so the script only names the
+net and the box in which its wires changed, and the sign-off counts it against the
+ECO's ``nets_rerouted`` goal.
 
 ``eco/trial_1_3.tcl`` is a trial list on release 1.3. It wires the first nand2 of
 the pairing unit's first cluster between two pairing registers, with its output on
@@ -133,3 +148,90 @@ The trial is not released. Its netlist has connections that the synthesized
 netlist and the RTL lack, so equivalence and the RTL checks would fail by design
 and are not run. ``make signoff`` does not run the trial, and ``make clean``
 removes ``build/trial``.
+
+Release 1.4
+-----------
+
+Release 1.4 makes the error counters 1 to 7 saturate with 21 spare gates of the
+counters' three clusters (the specification's section Metal-only changes gives the
+gates and nets, and the interface's section Counters the function). ``rtl/``, the
+model, the case generator and the frozen flow scripts stay as release 1.3 has them,
+so ``make`` still rebuilds release 1.3's database. The change to each lives in a
+patch here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Patch
+     - Change
+   * - ``saturation_rtl.patch``
+     - ``rtl/olenek_counters.sv``: the clock gate of counters 1 to 7 is not
+       enabled for an increment that would carry out of bit 15
+   * - ``saturation_model.patch``
+     - ``model/olenek_model.py``: ``counter_step`` and ``counter_saturated``, and
+       the clusters that fall out of range in one cycle counted as one ``RANGE``
+       increment
+   * - ``saturation_cases.patch``
+     - ``model/gen_cases.py``: the case ``range_saturate``, in which ``RANGE``
+       stops at 65,530 after 820 events
+
+``make patched`` copies ``rtl/``, ``model/`` and ``tests/cases`` into
+``build/release_1_4``, applies the three patches there and regenerates every case.
+Each committed case must come out unchanged under the patched model. It then writes
+``build/release_1_4/design.json``, which names the patched RTL and model and adds
+the patched cases to the bench data. ``make patched-synth`` synthesizes the patched
+RTL with the frozen synthesis script into ``build/release_1_4/synth``, and that
+netlist is the equivalence reference of the ECO's sign-off (``files.synth``).
+
+The edit list ``release_1_4.tcl`` holds 84 edits, and its header gives the three
+gate forms. ``make counters-eco`` runs ``eco/spare_rewire.tcl`` with it on
+``build/flow/final.odb`` into ``build/eco``, then the finish stage with the patched
+netlist and the GDS merge. The database, DEF, netlist, SPEF and GDS in
+``build/eco`` are the released layout.
+
+A first version of the rewire took the wires off every touched net and routed it
+whole. The long enables then found new tracks across the die, and in its repair the
+router moved 3 to 4 other nets, which the ECO's goals do not allow, because
+``nets_rerouted`` counts only the touched nets. The rewire now keeps the wires of
+nets that gain a pin, so the router redraws only their ends, and no other net
+moves. One spare is left out for the same reason. The and2 of cluster
+``counters_2`` has its output pin under a Metal2 wire of a scan-enable net, and
+wiring it made the router move that net once. ``RANGE`` therefore takes the a21oi
+form there and leaves the and2 free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Target
+     - Runs
+   * - ``make patched``
+     - the patched copy and its cases in ``build/release_1_4``
+   * - ``make patched-synth``
+     - synthesis of the patched copy, the equivalence reference
+   * - ``make counters-eco``
+     - ``eco/spare_rewire.tcl`` with ``ECO_LIST`` (default
+       ``eco/release_1_4.tcl``) on ``build/flow/final.odb``, the finish stage and
+       the GDS merge into ``build/eco``
+   * - ``make eco-timing``
+     - ``eco/spare_timing.tcl`` on the seven enable pins of the counters' clock
+       gates, ``RANGE`` and ``PARITY`` first. Hold at the fast corner and setup
+       at the slow corner, in func and bist, must keep the ECO stage's margins
+       (``eco_hold_margin`` and ``eco_setup_margin``, 0.04 ns each)
+   * - ``make spares``
+     - the spare report on ``build/eco/final.def``, with the spares that the edit
+       list uses told from the free ones (``build/checks/spares.txt``).
+       ``make spares-fails`` must see it fail on a spare in use that the list
+       does not name
+
+``signoff/olenek_rf_eco.toml`` judges the layout in ``build/eco`` with the patched
+design and its synthesized netlist, and ``make signoff`` uses it. Its ``[frozen]``
+table keeps ports, clock tree, placement, base layers, pins, pin order and outline
+against release 1.3's ``build/flow/final.def``. Its goals hold cells added,
+removed, resized and moved at 0, and rerouted nets at 50 or fewer, which are the
+nets that the list touches: the D15 and Q15 nets and the old enables (21), the
+gates' new outputs (21) and the tie nets that lose pins (8). The case
+``range_saturate`` runs as an extra bench, because the bench already has its
+twelve runs. The saturation runs of ``tests/saturation`` and ``make eco-timing``
+are among the own checks of ``make signoff``.
