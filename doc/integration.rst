@@ -13,7 +13,9 @@ given in the Olenek-RF interface document.
 
 The figures below come from sign-off run so-11 (commit e765c10) and from the
 hand-off views built from its layout, that of release 1.3, with their intake in
-run rl-9, unless a figure names another run.
+run rl-9, unless a figure names another run. Release 1.4 is that layout with a
+metal-only change inside the counters, and what it changes for the top is listed
+under Release 1.4 below.
 
 Ports
 =====
@@ -493,6 +495,21 @@ A later metal-only change of the block is signed off with its ports, pins, pin
 order and outline frozen against the release layout. Such a change keeps the
 abstract's pins, outline and obstructions, and the top's floorplan and routing
 to the block stay as they are.
+
+Release 1.4
+-----------
+
+Release 1.4 makes the error counters saturate (the Olenek-RF interface, Counters)
+by wiring 21 spare gates of the counters' clusters in metal only. No cell is added,
+moved or resized, and the ports, pins, clock tree and outline are frozen against
+release 1.3's layout, so the abstract is the same file as release 1.3's and the top
+needs no change of floorplan or routing. The clock insertion, the scan chains, the
+taps and their currents are those given here for so-11. In the timing models only
+the internal paths moved: the minimum ``clk`` period that the models state goes
+from 6.46 ns to 6.86 ns at the slow corner, because a counter's new enable is now
+the block's worst internal path (+0.124 ns at 7.142 ns). Some arcs of the APB pins
+(``psel``, ``penable``, ``pwrite``, ``paddr``, ``pwdata``, ``prdata``, ``pslverr``)
+move by up to 14 ps at the slow corner, and the cause was not followed. The intake of release 1.4's views is in ``runs/release.rst``.
 
 Timing model
 ============
