@@ -32,12 +32,16 @@ foreach inst [$block getInsts] {
     }
     set box [$inst getBBox]
 
-    # A spare that an ECO has put to use drives a net with a load.
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] > 1} {
-            lappend used [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-            break
+    # A spare gate that an ECO has put to use drives a net with a load. Tie cells and
+    # the spare flops, whose Q is on a scan chain, drive loads from the start.
+    set master [[$inst getMaster] getName]
+    if {![string match *tie* $master] && ![string match *dfr* $master]} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] > 1} {
+                lappend used [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                break
+            }
         }
     }
     if {[dict exists $boxes $cluster]} {
@@ -63,7 +67,7 @@ dict for {cluster box} $boxes {
 }
 exec convert $picture -fill none -stroke white -strokewidth 3 {*}$draws $picture
 
-# Used spares in red, each at least 8 pixels
+# Used spares in cyan, each at least 8 pixels
 set draws {}
 foreach box $used {
     lassign $box a b c d
@@ -72,6 +76,6 @@ foreach box $used {
     lappend draws -draw [format "rectangle %.0f,%.0f %.0f,%.0f" [expr {$x - 4}] [expr {$y - 4}] [expr {$x + 4}] [expr {$y + 4}]]
 }
 if {[llength $draws]} {
-    exec convert $picture -fill red -stroke red -strokewidth 1 {*}$draws $picture
+    exec convert $picture -fill cyan -stroke black -strokewidth 1 {*}$draws $picture
 }
-puts "route picture: [dict size $boxes] spare clusters marked, [llength $used] used spares in red"
+puts "route picture: [dict size $boxes] spare clusters marked, [llength $used] used spares in cyan"
