@@ -49,7 +49,7 @@ ec-3    as ec-2 without that option, wires of nets that gain a    51         1  
 ec-4    as ec-3, RANGE in the a21oi form in cluster counters_2    50         0            +0.068 ns
 ======  =======================================================  =========  ===========  ===========
 
-ec-1 was refused by the rewire script, and the sign-off's frozen goal read 55
+ec-1 was refused by the rewire script of that time, and the sign-off's frozen goal read 55
 rerouted nets against 51 (``signoff run`` with frozen, routing, antenna and goals).
 The four nets that the router moved lay along the new routes of the long enables
 (three at x = 850 to 1,350 um) and beside cluster counters_2. Every touched net was
@@ -127,8 +127,8 @@ out of reach of a metal-only change.
 Timing correlation
 ------------------
 
-``make timing-correlation`` on the ECO's layout, against the slack item of a sign-off
-run on the same DEF (worst 100 endpoints of each side)::
+``make timing-correlation`` on the ECO's layout (run tc-6), against the slack item of a
+sign-off run on the same DEF (worst 100 endpoints of each side)::
 
   mode   check   ends  flow worst  sign-off  difference, least    most    mean
   func   setup    103      +0.068    +0.124             -0.118  +0.025  -0.069

@@ -19,10 +19,156 @@ Release  Commit       Runs                 Signed off  Open items
 1.3      e765c10      so-11, rl-8, rl-9    yes         global routing over capacity (489 tracks),
                                                        a flow goal and not a target of the
                                                        specification
+1.4      e3cf5d5      so-12, rl-10, rl-11  yes         as 1.3, the base layers being 1.3's
 =======  ===========  ===================  ==========  ==========================================
 
 A release is signed off only where one run of ``make signoff`` from a clean checkout
 of its commit gives SIGNOFF PASS and every one of the project's own checks passes.
+
+Release 1.4
+-----------
+
+Release 1.4 is the layout of commit e3cf5d5: release 1.3's final database with a
+metal-only ECO in which the error counters 1 to 7 saturate (``runs/eco_1_4.rst``).
+``make signoff`` builds release 1.3's layout from the unchanged RTL, flow and
+settings (its final DEF, SHA-256 5150a8cf8d1a, equals so-11's), applies the patches
+of ``eco/`` to a copy of the RTL, model and cases and synthesizes it, applies the edit
+list ``eco/release_1_4.tcl`` with ``eco/spare_rewire.tcl`` and the finish stage, and
+judges the ECO's layout (final DEF 7a05a5f7899c) with ``signoff/olenek_rf_eco.toml``
+and every own check. Release 1.3 still builds from commit e765c10.
+
+The runs were made in one clean checkout of e3cf5d5 with the locked copies beside
+it, on one build. so-12 (``make signoff``) took 66 min 11 s, with rl-10 (``signoff run
+signoff/olenek_rf_eco.toml --release``) running beside it on the same build once the
+views stood, and then rl-11 (``make handoff``, ``make intake``, ``make
+intake-fails``). A first checkout of df5c140 was stopped during its DRC item, because
+its record item would have read the 1.3 figures; its own checks all passed. The
+summary lines of so-12::
+
+  SIGNOFF PASS olenek_rf: 32 passed; not applicable: levels, faults
+  sign-off command exit status 0, 0 own checks failed
+
+and of rl-10::
+
+  SIGNOFF PASS olenek_rf: 32 passed; not applicable: levels, faults
+
+The frozen item (7 of 7) finds ports, clock tree, placement, base layers, pins, pin
+order and outline equal to release 1.3's DEF, and the goals hold: no cell added,
+removed, resized or moved, and 50 nets rerouted, those that the edit list touches.
+equiv (6 of 6) proves the ECO's netlist equal to the patched RTL synthesized anew,
+and rtl (6 of 6) equal to the patched RTL. The bench runs the twelve runs of the
+design and the range_saturate case as a bench of its own (RANGE reads 65,530 after
+820 events, where release 1.3 reads 64). Mutants catch 27 of 30 and 16 of 20 in
+control logic in both runs; at release the extra bench does not count, and the
+count stays at 27. Release 1.3's RTL gave 26 of 30 and 16 of 20 in a run on the same
+day, and coverage is 100% of lines and 99.78% of branches in both. No survivor lies
+in the counters. The figures recorded in ``runs/signoff.csv`` were renewed for slack
+and size by run rc-2 (``signoff run signoff/olenek_rf_eco.toml --only slack,size
+--record``) on the development build of the same layout, and the record item passes
+(21 of 21).
+
+The 25 own checks of ``make signoff`` pass, among them the saturation runs on the
+patched RTL and the ECO's netlist (23 checks each) with their failing runs on release
+1.3's RTL and netlist, the timing of the seven enables, and the spare report with the
+edit list and its failing run on an unlisted use.
+
+Timing against release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Worst slack per clock from the sign-off's timing tables of so-12, against so-11's. An
+endpoint counts under the clock of its register's clock pin, and the clock gates'
+enable pins count under Other:
+
+=====  =======================  ====================  ====================  ====================
+Mode   Check, corner            clk, 1.3 / 1.4        pclk, 1.3 / 1.4       Other, 1.3 / 1.4
+=====  =======================  ====================  ====================  ====================
+func   setup, slow_1p08V_125C   +0.524 / +0.524 ns    +5.016 / +5.016 ns    +0.522 / +0.124 ns
+func   hold, fast_1p32V_m40C    +0.087 / +0.087 ns    +0.062 / +0.062 ns    +0.200 / +0.200 ns
+func   setup, fast_1p32V_m40C   +2.454 / +2.454 ns    +6.344 / +6.344 ns    +2.310 / +2.310 ns
+func   hold, slow_1p08V_125C    +0.300 / +0.300 ns    +0.279 / +0.279 ns    +0.605 / +0.605 ns
+bist   setup, slow_1p08V_125C   +0.524 / +0.524 ns    +5.016 / +5.016 ns    +0.522 / +0.124 ns
+bist   hold, fast_1p32V_m40C    +0.087 / +0.087 ns    +0.062 / +0.062 ns    +0.200 / +0.200 ns
+bist   setup, fast_1p32V_m40C   +2.439 / +2.439 ns    +6.344 / +6.344 ns    +2.310 / +2.310 ns
+bist   hold, slow_1p08V_125C    +0.300 / +0.300 ns    +0.279 / +0.279 ns    +0.605 / +0.605 ns
+shift  setup, slow_1p08V_125C   +0.633 / +0.633 ns    +5.017 / +5.017 ns    +16.225 / +16.225 ns
+shift  hold, fast_1p32V_m40C    +0.087 / +0.087 ns    +0.062 / +0.062 ns    +0.200 / +0.200 ns
+shift  setup, fast_1p32V_m40C   +1.939 / +1.939 ns    +6.344 / +6.344 ns    +17.754 / +17.754 ns
+shift  hold, slow_1p08V_125C    +0.300 / +0.300 ns    +0.279 / +0.279 ns    +0.605 / +0.605 ns
+=====  =======================  ====================  ====================  ====================
+
+Only the setup of the clock gates' enables moved. The worst setup path is now
+IGNORED's enable, from the crossing's synchronizer ``u_cdc.u_apb_up_sync.q`` over the
+ignored-hit logic, 2.5 mm of wire and the counter's carry chain to D15, through three
+spare gates into the clock gate (+0.124 ns, taken apart in ``runs/eco_1_4.rst``). The
+enable of a clock gate is checked against the gate's own clock, which arrives ahead
+of the counter's flops, and release 1.3 had no path from D15 to it. Hold is unchanged.
+The three worst paths of each mode with every pin are in ``runs/timing_1.4.txt``
+(``make timing-excerpts`` on rl-10). The clock report is release 1.3's, since the tree
+is frozen: skew 0.418 ns slow and 0.211 ns fast, 1,309 hold cells, 35.02 mW of clock
+power at full rate.
+
+Power, drop and electromigration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+so-12 gives 126.04 mW at the workload, 30.99 mW of it in the clocks, and a drop of
+0.386% on VSS (4.63 mV), as release 1.3. ``make drop-report`` puts the worst macro pin
+at 4.74 mV at 1.25 times, ``make em`` the worst supply segment at 0.44 of the DC
+limit, and ``make tap-table`` the taps at 35.40 mA at most at 1.25 times and 0.103 of
+the limit, all equal to release 1.3's.
+
+Scan, equivalence and crossings
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The shift through every chain passes on the ECO's final netlist (15,156 flops in 9
+chains), the four-state checks pass on the patched RTL and the ECO's netlist, and the
+crossings check passes (11 of 11). The gate-level workload, BIST and fault runs pass
+on the ECO's netlist (64 cycles, 32 per event, 16 macros).
+
+Hand-off
+~~~~~~~~
+
+The hand-off folder of rl-11 holds these files, with their SHA-256 sums::
+
+  e1c39090ffec748806a5d19ab13532994513b8d98d2c4c7beb3f1d7e99afc17f  olenek_rf.gds
+  11bcbaf0683653968132606f97c63befe8bca8816ebced061253d24c662386c8  olenek_rf.lef
+  0dc51b9acbc633bbd5ff01ab49c3daa0f607ff66efb2af6336092baae16ce8e8  olenek_rf.v
+  5e0564c8eb29202fe97a1e317a8b4f0f5b043dcf4b4095a23dc65fc01f9ec469  olenek_rf_bist.sdc
+  60fed3efee4f2d3d2779a2aa352f01c362402983f69e4fc0e47325b593ac9447  olenek_rf_fast_1p32V_m40C.lib
+  6daa6ae48fd1d9731f7dc804939d02dd414cf5ee77000f14e0c214fc9525578e  olenek_rf_fast_1p32V_m40C.spef
+  0ec5036daa0ad6808f00affd6e8e7e6d2c2f66c84aaac4c66661f1c01b3904b5  olenek_rf_func.sdc
+  e1ca42bf7e7414e3891176d3ae209149fe4e576f9b903b9bca7e931008918641  olenek_rf_shift.sdc
+  310ce65623d4f1cae7ab684dab59da14293330cee269de12793913658c7def15  olenek_rf_slow_1p08V_125C.lib
+  182831f91b4dc2702a536f460717967e5c9d68012dc48989f50e03f9931e090c  olenek_rf_slow_1p08V_125C.spef
+  b472d9c0b24f7c7dff9292000c4f1525fe0b587c3865ea03c5a2fd1dfcecf7d0  olenek_rf_typ_1p20V_25C.lib
+  bd49b3cbb71e69f31ab96dc7ba111a79802776d37f0d98bfb6635291474b003b  olenek_rf_typ_1p20V_25C.spef
+
+The abstract is the same file as release 1.3's, and so are the three SDC files. The
+intake of rl-11 passes, and ``make intake-fails`` fails on the damaged abstract and
+timing models as it must::
+
+  intake pins: 357 signal pins, west 183, east 65, south 109, north 0: pass
+  intake routing: 357 block pins to ports on their die edges and 4 nets across, 361 nets, 0 unrouted, 0 markers: pass
+  intake timing func slow_1p08V_125C: 355 ports, worst model minus flat plus credit -34.9 ps (pwrite hold), 220 checks with a credit over 10 ps, 0 over 10 ps, 4 pessimistic past 10 ps (worst -34.9 ps, pwrite hold), 0 ports on one side only: pass
+  intake timing func fast_1p32V_m40C: 355 ports, worst model minus flat plus credit -17.1 ps (pwrite hold), 220 checks with a credit over 10 ps, 0 over 10 ps, 1 pessimistic past 10 ps (worst -17.1 ps, pwrite hold), 0 ports on one side only: pass
+  intake: PASS
+
+``pwrite`` hold reads 34.9 ps pessimistic on the model (33.4 ps in release 1.3). The
+timing models state a minimum ``clk`` period of 6.86 ns (6.46 ns in 1.3), and some
+arcs of the APB pins moved by up to 14 ps; that cause was not followed.
+
+Open at release 1.4
+~~~~~~~~~~~~~~~~~~~
+
+* Global routing of the base layers ends 489 tracks over its adjusted capacity, as
+  in release 1.3 (``signoff/pending``). The ECO routes no new global net.
+* IGNORED's enable leaves +0.124 ns of setup at the sign-off, the least of the
+  block. The flow read it at +0.068 ns, above the ECO stage's 0.04 ns margin.
+* The timing correlation on the 1.4 layout shows the flow up to 57 ps optimistic on
+  shift setup endpoints with 0.63 ns of slack or more, over the 0.04 ns setup margin
+  (``runs/eco_1_4.rst``).
+* In the counters' region no mux2 is left, and with only clusters that still hold a
+  free mux2 the reach is 184.6 um, over 150 um. Each other type is still within
+  140.7 um of every cell.
 
 Release 1.3
 -----------

@@ -80,6 +80,15 @@ tr-1    21bcee7+  trial rewire         +0.469      0.000      +0.072      -     
 so-11   e765c10   sign-off (PASS)      +0.522      0.000      +0.062      489       0      die 5.142 mm2, 157 clusters      release.rst
 rl-8    e765c10   release (PASS)       +0.522      0.000      +0.062      489       0      die 5.142 mm2                    release.rst
 rl-9    e765c10   hand-off, intake     -           -          -           -         -      views of so-11                   release.rst
+ec-1    8c095ad+  ECO, final database  +0.070      0.000      +0.072      -         0      first list, 4 other nets moved   eco_1_4.rst
+ec-2    8c095ad+  ECO, final database  +0.088      0.000      +0.072      -         0      router option, 3 other nets      eco_1_4.rst
+ec-3    8c095ad+  ECO, final database  +0.072      0.000      +0.072      -         0      wires kept, 1 other net          eco_1_4.rst
+ec-4    ce41eb3   ECO, final database  +0.068      0.000      +0.072      -         0      RANGE a21oi form, 0 other nets   eco_1_4.rst
+tc-6    e3cf5d5+  timing correlation   +0.068      0.000      +0.072      -         -      flow vs sign-off on ec-4         eco_1_4.rst
+rc-2    e3cf5d5   sign-off record      +0.124      0.000      +0.062      -         -      ec-4, slack and size recorded    release.rst
+so-12   e3cf5d5   sign-off (PASS)      +0.124      0.000      +0.062      489       0      release 1.4, 25 own checks       release.rst
+rl-10   e3cf5d5   release (PASS)       +0.124      0.000      +0.062      489       0      release 1.4                      release.rst
+rl-11   e3cf5d5   hand-off, intake     -           -          -           -         -      views of so-12                   release.rst
 ======  ========  ===================  ==========  =========  ==========  ========  =====  ===============================  ====================================
 
 (*) synthesis's own estimate of the layout, not a placed figure.
