@@ -249,7 +249,7 @@ $(PATCHED_NETLIST): $(PATCHED_DIR)/patched.done $(SYNTH_DIR)/synth.inputs
 # and the finish stage writes the ECO's database, DEF, netlist and SPEF in ECO_DIR.
 ECO_LIST ?= eco/release_1_4.tcl
 STAGE_INPUTS_spare_eco := eco/spare_rewire.tcl $(ECO_LIST) flow/route_settings.tcl $(STAGE_SETTINGS)
-.PHONY: counters-eco eco-timing
+.PHONY: counters-eco eco-timing eco-timing-fails
 counters-eco: $(ECO_DIR)/final.gds
 
 $(ECO_DIR)/%.inputs: FORCE
@@ -277,6 +277,13 @@ eco-timing: $(ECO_DIR)/final.odb eco/spare_timing.tcl
 	ECO_DIR=$(ECO_DIR) TIMING_PINS="$(ECO_TIMING_PINS)" $(LAYOUT) eco/spare_timing.tcl > $(ECO_DIR)/spare_timing.log 2>&1 \
 	    || { grep -E "^spare_timing" $(ECO_DIR)/spare_timing.log; tail -5 $(ECO_DIR)/spare_timing.log; exit 1; }
 	grep -E "^spare_timing" $(ECO_DIR)/spare_timing.log
+
+# The same timing must fail when it is held to a setup margin of 0.5 ns, which
+# IGNORED's enable does not keep.
+eco-timing-fails: $(ECO_DIR)/final.odb eco/spare_timing.tcl
+	ECO_DIR=$(ECO_DIR) TIMING_PINS="$(ECO_TIMING_PINS)" SETUP_MARGIN=0.5 $(LAYOUT) eco/spare_timing.tcl \
+	    > $(ECO_DIR)/spare_timing_fails.log 2>&1; test $$? -eq 1
+	grep "^spare_timing: .*setup slack .* below 0.500 ns" $(ECO_DIR)/spare_timing_fails.log
 
 # Saturation of counters 1 to 7 and the wrap of TRIGGERS, from preloaded registers,
 # against the patched model: on the patched RTL and the ECO's netlist, and failing on
@@ -757,7 +764,7 @@ SIGNOFF_DIR := build/signoff
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, to be committed.
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-floorplan check-floorplan-fails clock-wires clock-wires-fails spares spares-fails scan-shift scan-shift-fails \
-    saturation saturation-fails saturation-gate saturation-gate-fails eco-timing \
+    saturation saturation-fails saturation-gate saturation-gate-fails eco-timing eco-timing-fails \
     gate-sim gate-sim-fails four-state four-state-fails four-state-gate four-state-gate-fails \
     drop-report drop-report-fails em em-fails tap-table tap-table-fails
 signoff: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/olenek_rf_routed.png $(VIEWS_DIR)/views.done $(PATCHED_NETLIST)
@@ -778,7 +785,7 @@ signoff: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/olenek_rf_routed.png $(VIEWS_DIR)
 
 ci: cases patched function saturation saturation-fails gpl equivalence early check-floorplan check-floorplan-fails scan-shift \
     four-state four-state-fails gds views gate-sim gate-sim-fails four-state-gate four-state-gate-fails clock-wires-fails \
-    path-wires-fails spares-fails
+    path-wires-fails spares-fails eco-timing-fails
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(ECO_DIR) $(METAL_ECO_DIR) $(PATCHED_DIR) $(TRIAL_DIR) build/equivalence build/signoff_early

@@ -45,7 +45,11 @@ read_sdc constraints/func.sdc
 read_sdc -mode bist constraints/bist.sdc
 
 # Hold at the fast corner and setup at the slow one must keep the ECO stage's margins,
-# by which the flow's extraction can read better than the sign-off does.
+# by which the flow's extraction can read better than the sign-off does. The check's
+# failing run asks for a larger setup margin through SETUP_MARGIN.
+if {[info exists ::env(SETUP_MARGIN)]} {
+    set eco_setup_margin $::env(SETUP_MARGIN)
+}
 set failures {}
 foreach pin_name $pin_names {
     set pin [get_pins -quiet $pin_name]
