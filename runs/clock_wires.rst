@@ -392,3 +392,11 @@ on it. ``make clock-wires`` on so-11's layout::
 
   check_clock_wires: 5101 clock nets, 1871 above the leaf level, 24122 wire segments of 267.7 mm, 8112 tapered within 2.0 um of a pin, 0.0 um narrow elsewhere
   check_clock_wires: PASS
+
+Release 1.4
+-----------
+
+The ECO of release 1.4 touches no clock net: the clock gates' enable pins move, their
+clock pins do not, and the frozen check finds the clock tree equal to release 1.3's.
+The clock wire check on the ECO's layout (so-12) reads 1,871 nets above the leaf level
+with no narrow segment, as release 1.3.

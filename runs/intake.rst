@@ -370,3 +370,13 @@ model reads 33.4 ps pessimistic at the slow corner (16.6 ps at the fast one), wh
 
 ``make intake-fails`` on the same views fails the copy with ``hit_eoe`` moved 400 um
 and the copy without its setup arc, as it must.
+
+Release 1.4 views (rl-11)
+-------------------------
+
+Release 1.4's views come from the ECO's layout. The abstract is the same file as
+release 1.3's (SHA-256 11bcbaf0683653968132606f97c63befe8bca8816ebced061253d24c662386c8),
+and so are the three SDC files. The intake passes with the same pins, taps, straps and
+routing as rl-9, and ``pwrite`` hold now reads 34.9 ps pessimistic on the model at the
+slow corner and 17.1 ps at the fast one (33.4 and 16.6 ps in rl-9). ``make
+intake-fails`` fails on the moved pin and the removed arc as before.

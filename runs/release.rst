@@ -122,7 +122,10 @@ Scan, equivalence and crossings
 The shift through every chain passes on the ECO's final netlist (15,156 flops in 9
 chains), the four-state checks pass on the patched RTL and the ECO's netlist, and the
 crossings check passes (11 of 11). The gate-level workload, BIST and fault runs pass
-on the ECO's netlist (64 cycles, 32 per event, 16 macros).
+on the ECO's netlist (64 cycles, 32 per event, 16 macros). The clock wire check reads
+1,871 nets above the leaf level with no narrow segment, and the floorplan and scan
+check 53.0% at the floorplan and 60.2% as placed (59.3% without the spares), as
+release 1.3.
 
 Hand-off
 ~~~~~~~~
