@@ -301,6 +301,26 @@ saturation-gate: $(PATCHED_DIR)/patched.done
 saturation-gate-fails: $(PATCHED_DIR)/patched.done
 	SIMULATOR="$(GATE_SIMULATOR)" sh scripts/saturation_sim.sh --model $(PATCHED_DIR)/model --netlist $(FLOW_DIR)/final.v; test $$? -eq 1
 
+# The bench's range_saturate case at gate level: RANGE saturates through real traffic
+# on the ECO's netlist, and release 1.3's netlist reads the wrapped 64 instead of 65,530.
+RANGE_GATE_DIR := build/checks/range_gate
+RANGE_GATE_FILES = tb/sram_2p_fault.sv $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v tb/olenek_rf_tb.sv
+RANGE_GATE = mkdir -p $(RANGE_GATE_DIR) && ls $(1) $(RANGE_GATE_FILES) > $(RANGE_GATE_DIR)/$(2).f && \
+    $(GATE_SIMULATOR) -f $(RANGE_GATE_DIR)/$(2).f --top olenek_rf_tb +test=range_saturate \
+    +case_dir=$(PATCHED_DIR)/tests/cases +period_ns=7.142 > $(RANGE_GATE_DIR)/$(2).log 2>&1; \
+    grep -E "^(ERROR|SUMMARY)" $(RANGE_GATE_DIR)/$(2).log | head -n 5
+.PHONY: range-saturate-gate range-saturate-gate-fails
+range-saturate-gate: $(PATCHED_DIR)/patched.done
+	$(call RANGE_GATE,$(ECO_DIR)/final.v,eco)
+	test "$$(grep -v '^- ' $(RANGE_GATE_DIR)/eco.log | tail -n 1)" = "BENCH PASS"
+
+range-saturate-gate-fails: $(PATCHED_DIR)/patched.done
+	$(call RANGE_GATE,$(FLOW_DIR)/final.v,flow)
+	test "$$(grep -v '^- ' $(RANGE_GATE_DIR)/flow.log | tail -n 1)" = "BENCH FAIL"
+	grep -q "^ERROR .* read of 098: prdata 00000040, expected 0000fffa$$" $(RANGE_GATE_DIR)/flow.log
+
 # Release 1.2's metal-only ECO on release 1.1's final database. eco/metal_eco.tcl redraws
 # the wiring of the nets that METAL_ECO_LIST names. The list fits only the database that
 # it was written for (commit d3dceb6), so nothing in make signoff runs it.
@@ -764,7 +784,8 @@ SIGNOFF_DIR := build/signoff
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, to be committed.
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-floorplan check-floorplan-fails clock-wires clock-wires-fails spares spares-fails scan-shift scan-shift-fails \
-    saturation saturation-fails saturation-gate saturation-gate-fails eco-timing eco-timing-fails \
+    saturation saturation-fails saturation-gate saturation-gate-fails range-saturate-gate range-saturate-gate-fails \
+    eco-timing eco-timing-fails \
     gate-sim gate-sim-fails four-state four-state-fails four-state-gate four-state-gate-fails \
     drop-report drop-report-fails em em-fails tap-table tap-table-fails
 signoff: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/olenek_rf_routed.png $(VIEWS_DIR)/views.done $(PATCHED_NETLIST)
@@ -785,7 +806,7 @@ signoff: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/olenek_rf_routed.png $(VIEWS_DIR)
 
 ci: cases patched function saturation saturation-fails gpl equivalence early check-floorplan check-floorplan-fails scan-shift \
     four-state four-state-fails gds views gate-sim gate-sim-fails four-state-gate four-state-gate-fails clock-wires-fails \
-    path-wires-fails spares-fails eco-timing-fails
+    path-wires-fails spares-fails eco-timing-fails range-saturate-gate-fails
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(ECO_DIR) $(METAL_ECO_DIR) $(PATCHED_DIR) $(TRIAL_DIR) build/equivalence build/signoff_early
