@@ -400,7 +400,9 @@ table.
        RTL and netlist (``make saturation-fails``, ``make
        saturation-gate-fails``), and the case ``range_saturate`` as the ECO
        configuration's extra bench (820 events with every cluster out of range
-       leave ``RANGE`` at 65,530, where a wrapping block reads 64)
+       leave ``RANGE`` at 65,530, where a wrapping block reads 64), also on the
+       ECO's netlist and failing on release 1.3's (``make range-saturate-gate``,
+       ``make range-saturate-gate-fails``)
    * - C2
      - A saturated counter stays saturated until a core reset. ``DROPPED``
        reaches 65,535 in one run, the next run's 10,000 drops read as a
