@@ -72,6 +72,12 @@ patched RTL and the ECO's netlist (23 checks each) with their failing runs on re
 1.3's RTL and netlist, the timing of the seven enables, and the spare report with the
 edit list and its failing run on an unlisted use.
 
+Run oc-1, at commit 62bfbb3 on the development build (final DEF 7a05a5f7899c, equal to
+so-12's), ran the own checks added after so-12: ``make eco-timing-fails`` fails as it
+must (four enables under a setup margin of 0.5 ns), ``make range-saturate-gate``
+passes (RANGE reads 65,530 on the ECO's netlist), and ``make
+range-saturate-gate-fails`` fails as it must (release 1.3's netlist reads 64).
+
 Timing against release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -89,6 +89,7 @@ rc-2    e3cf5d5   sign-off record      +0.124      0.000      +0.062      -     
 so-12   e3cf5d5   sign-off (PASS)      +0.124      0.000      +0.062      489       0      release 1.4, 25 own checks       release.rst
 rl-10   e3cf5d5   release (PASS)       +0.124      0.000      +0.062      489       0      release 1.4                      release.rst
 rl-11   e3cf5d5   hand-off, intake     -           -          -           -         -      views of so-12                   release.rst
+oc-1    62bfbb3   own checks           +0.068      0.000      +0.424      -         -      added after so-12, all pass      release.rst
 ======  ========  ===================  ==========  =========  ==========  ========  =====  ===============================  ====================================
 
 (*) synthesis's own estimate of the layout, not a placed figure.
