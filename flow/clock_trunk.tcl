@@ -137,27 +137,31 @@ proc place_at_pin {buffer port} {
     set width [$master getWidth]
     set input_box [[$master findMTerm A] getBBox]
     set offset [expr {([$input_box xMin] + [$input_box xMax]) / 2}]
-    foreach entry [lrange $rows 0 2] {
-        set row [lindex $entry 1]
-        lassign [$row getOrigin] row_x row_y
-        set site [[$row getSite] getWidth]
-        set orient [$row getOrient]
-        set mirrored [dict get {R0 MY MX R180 MY R0 R180 MX} $orient]
-        foreach {choice input_x} [list $orient $offset $mirrored [expr {$width - $offset}]] {
-            set x [expr {$row_x + round(($pin_x - $input_x - $row_x) / double($site)) * $site}]
-            set free 1
-            foreach box $::port_buffer_boxes {
-                lassign $box low high y
-                if {$y == $row_y && $x < $high && $x + $width > $low} {
-                    set free 0
+    # A fixed cell can stand on every place of the nearest rows, so the search then
+    # steps sideways, a site at a time and alternating, before it gives up.
+    foreach shift {0 1 -1 2 -2 3 -3 4 -4 6 -6 8 -8 12 -12 16 -16} {
+        foreach entry [lrange $rows 0 2] {
+            set row [lindex $entry 1]
+            lassign [$row getOrigin] row_x row_y
+            set site [[$row getSite] getWidth]
+            set orient [$row getOrient]
+            set mirrored [dict get {R0 MY MX R180 MY R0 R180 MX} $orient]
+            foreach {choice input_x} [list $orient $offset $mirrored [expr {$width - $offset}]] {
+                set x [expr {$row_x + (round(($pin_x - $input_x - $row_x) / double($site)) + $shift) * $site}]
+                set free 1
+                foreach box $::port_buffer_boxes {
+                    lassign $box low high y
+                    if {$y == $row_y && $x < $high && $x + $width > $low} {
+                        set free 0
+                    }
                 }
-            }
-            if {$free} {
-                $buffer setOrient $choice
-                $buffer setLocation $x $row_y
-                $buffer setPlacementStatus FIRM
-                lappend ::port_buffer_boxes [list $x [expr {$x + $width}] $row_y]
-                return
+                if {$free} {
+                    $buffer setOrient $choice
+                    $buffer setLocation $x $row_y
+                    $buffer setPlacementStatus FIRM
+                    lappend ::port_buffer_boxes [list $x [expr {$x + $width}] $row_y]
+                    return
+                }
             }
         }
     }
