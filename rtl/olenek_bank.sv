@@ -107,6 +107,9 @@ module olenek_bank #(
   logic [10:0] live_tag;
 
   // issue register
+  logic [4:0]  queue_busy;
+  logic        issue_load;
+  logic        issue_clk;
   logic        i_a_read;
   logic        i_b_read;
   logic        i_read;
@@ -141,6 +144,7 @@ module olenek_bank #(
   logic [1:0]  r_pos;
   logic [2:0]  r_plane;
   logic        r_writes;
+  logic        stage_r_clk;
   logic        same_newest;
   logic        same_older;
   logic        r_use_w1;
@@ -152,6 +156,7 @@ module olenek_bank #(
 
   // merge stage
   logic        m_valid;
+  logic        stage_m_clk;
   logic        m_init;
   logic        m_set;
   logic [7:0]  m_addr;
@@ -252,6 +257,7 @@ module olenek_bank #(
     logic       arrive;
     logic       push;
     logic       join_front;
+    logic       state_clk;
 
     // groups left after this cycle's flushes
     assign flush_front = front_busy & flush_valid[front_f];
@@ -273,6 +279,7 @@ module olenek_bank #(
         end
       end
     end
+    assign queue_busy[p] = front_busy;
     assign holds_f0[p] = (front_busy & ~front_f) | (back_busy & front_f);
     assign holds_f1[p] = (front_busy & front_f) | (back_busy & ~front_f);
 
@@ -290,7 +297,16 @@ module olenek_bank #(
     assign lost[p] = arrive & ~push;
     assign join_front = ~after_busy | (up_f[p] == after_f);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // An empty queue without an arrival keeps its pointers, and its front_f is
+    // read only once the queue holds an entry, so the state clock stops then.
+    olenek_clock_gate u_state_gate (
+      .clk(clk),
+      .enable(front_busy | up_valid[p]),
+      .scan_en(scan_en),
+      .gclk(state_clk)
+    );
+
+    always_ff @(posedge state_clk or negedge rst_n) begin
       if (!rst_n) begin
         front_f <= 1'b0;
         front_busy <= 1'b0;
@@ -424,7 +440,19 @@ module olenek_bank #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The issue register's fields are read only behind an access, so they load
+  // only in a cycle that can start one. A refresh needs a credit, and an issue
+  // a busy queue.
+  assign issue_load = scan_valid | init_valid | (|queue_busy) | (credit != '0);
+
+  olenek_clock_gate u_issue_gate (
+    .clk(clk),
+    .enable(issue_load),
+    .scan_en(scan_en),
+    .gclk(issue_clk)
+  );
+
+  always_ff @(posedge issue_clk) begin
     i_set <= issue;
     i_a_addr <= scan_valid ? {scan_slot, scan_word} : op_addr;
     i_addr <= init_valid ? init_addr : op_addr;
@@ -478,7 +506,15 @@ module olenek_bank #(
   assign same_newest = r_writes & (i_addr == r_addr);
   assign same_older = m_valid & (i_addr == m_addr);
 
-  always_ff @(posedge clk) begin
+  // read and merge fields, loaded only behind a write
+  olenek_clock_gate u_stage_r_gate (
+    .clk(clk),
+    .enable(i_read | i_init),
+    .scan_en(scan_en),
+    .gclk(stage_r_clk)
+  );
+
+  always_ff @(posedge stage_r_clk) begin
     r_set <= i_set;
     r_addr <= i_addr;
     r_tag <= i_tag;
@@ -514,7 +550,14 @@ module olenek_bank #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  olenek_clock_gate u_stage_m_gate (
+    .clk(clk),
+    .enable(r_writes),
+    .scan_en(scan_en),
+    .gclk(stage_m_clk)
+  );
+
+  always_ff @(posedge stage_m_clk) begin
     m_init <= r_init;
     m_set <= r_set;
     m_addr <= r_addr;

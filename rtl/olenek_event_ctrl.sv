@@ -539,7 +539,6 @@ module olenek_event_ctrl (
   // Stage s holds the hit_eoe taken s cycles ago. The line only shifts
   // while it holds an entry, so it stops when the stream is idle.
   kind_t       line_kind_in;
-  logic [11:0] line_bx_in;
   logic [6:0]  line_age;
   logic        line_shift;
   logic        line_clock;
@@ -559,7 +558,6 @@ module olenek_event_ctrl (
     end
   end
 
-  assign line_bx_in = line_kind_in == KIND_NONE ? 12'd0 : in_bx;
   assign line_shift = line_kind_in != KIND_NONE || line_age <= 7'(LINE_STAGES);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -583,14 +581,43 @@ module olenek_event_ctrl (
     if (!rst_n) begin
       for (int stage = 0; stage < LINE_STAGES; stage++) begin
         line_kind[stage] <= KIND_NONE;
-        line_bx[stage] <= '0;
       end
     end else begin
       line_kind[0] <= line_kind_in;
-      line_bx[0] <= line_bx_in;
       for (int stage = 1; stage < LINE_STAGES; stage++) begin
         line_kind[stage] <= line_kind[stage - 1];
-        line_bx[stage] <= line_bx[stage - 1];
+      end
+    end
+  end
+
+  // A stage's bunch crossing loads only when an entry moves into it, since the
+  // trigger word reads it only beside a valid kind. Between events the stages
+  // keep the last crossing instead of zero.
+  for (genvar stage = 0; stage < LINE_STAGES; stage++) begin : g_line_bx
+    logic        bx_clock;
+    logic        bx_load;
+    logic [11:0] bx_next;
+
+    if (stage == 0) begin : g_first
+      assign bx_load = line_kind_in != KIND_NONE;
+      assign bx_next = in_bx;
+    end else begin : g_later
+      assign bx_load = line_kind[stage - 1] != KIND_NONE;
+      assign bx_next = line_bx[stage - 1];
+    end
+
+    olenek_clock_gate u_bx_gate (
+      .clk     (clk),
+      .enable  (bx_load),
+      .scan_en (scan_en),
+      .gclk    (bx_clock)
+    );
+
+    always_ff @(posedge bx_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        line_bx[stage] <= '0;
+      end else begin
+        line_bx[stage] <= bx_next;
       end
     end
   end
