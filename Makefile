@@ -724,6 +724,35 @@ EM_CHECK = python3 scripts/em_check.py $(POWER_RUN) --tech-lef $(PLATFORM_DIR)/l
 power:
 	signoff run $(SIGNOFF_CONFIG) --only power,ir --out $(POWER_DIR) -j $(THREADS)
 
+# That run's power by class of cell, unit, register group and macro, as tables for a
+# run record
+POWER_BREAKDOWN = python3 scripts/power_breakdown.py --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+    --lef $(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+POWER_FAILS := build/checks/power_fails
+.PHONY: power-breakdown power-breakdown-fails
+power-breakdown:
+	mkdir -p build/checks
+	$(POWER_BREAKDOWN) $(POWER_DIR) > build/checks/power_breakdown.txt; \
+	    status=$$?; cat build/checks/power_breakdown.txt; exit $$status
+
+# The breakdown must refuse an instance table cut at a line end and a run without its
+# activity file.
+power-breakdown-fails:
+	rm -rf $(POWER_FAILS)
+	for copy in cut missing; do \
+	    mkdir -p $(POWER_FAILS)/$$copy/power || exit 1; \
+	    for part in report.json layout; do ln -s $(abspath $(POWER_DIR))/$$part $(POWER_FAILS)/$$copy/ || exit 1; done; \
+	done
+	head -n 150000 $(POWER_DIR)/power/instances.tsv > $(POWER_FAILS)/cut/power/instances.tsv
+	ln -s $(abspath $(POWER_DIR))/activity $(POWER_FAILS)/cut/
+	ln -s $(abspath $(POWER_DIR))/power/instances.tsv $(POWER_FAILS)/missing/power/
+	for copy in cut missing; do \
+	    $(POWER_BREAKDOWN) $(POWER_FAILS)/$$copy > $(POWER_FAILS)/$$copy.txt; \
+	    status=$$?; cat $(POWER_FAILS)/$$copy.txt; test $$status -eq 2 || exit 1; \
+	done
+	grep -q "ERROR the instance table has 149999 instances, the layout" $(POWER_FAILS)/cut.txt
+	grep -q "ERROR cannot read .*/activity/activity.tcl" $(POWER_FAILS)/missing.txt
+
 drop-report:
 	mkdir -p build/checks
 	$(DROP_REPORT) $(POWER_DIR)/ir/VDD.voltage.csv $(POWER_DIR)/ir/VSS.voltage.csv > build/checks/drop_report.txt; \
