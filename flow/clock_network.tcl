@@ -156,3 +156,17 @@ proc clock_registers_below {net} {
     }
     return $registers
 }
+
+# Setup reserve at every clock gate's enable, added to its clock's setup uncertainty
+# at the gate's clock pin; a reserve of 0 gives the clock's own uncertainty back.
+proc set_enable_reserve {reserve} {
+    set pclk_pins {}
+    foreach pattern $::pclk_gates {
+        lappend pclk_pins {*}[get_pins -quiet ${pattern}u_cell/CLK]
+    }
+    set clk_pins [lmap pin [get_pins *u_cell/CLK] { expr {$pin in $pclk_pins ? [continue] : $pin} }]
+    set_clock_uncertainty -setup [expr {[dict get $::clock_setup_uncertainty clk] + $reserve}] $clk_pins
+    if {[llength $pclk_pins]} {
+        set_clock_uncertainty -setup [expr {[dict get $::clock_setup_uncertainty pclk] + $reserve}] $pclk_pins
+    }
+}

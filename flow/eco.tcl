@@ -166,6 +166,9 @@ if {$rule_violations} {
     puts "eco: slew and capacitance: no violation, not repaired"
 }
 
+# The clock gates' enables keep their setup reserve on the extracted wires too.
+set_mode func
+set_enable_reserve $sizing_setup_reserve
 if {[worst -max $scenes] < $eco_setup_margin} {
     set cells [cell_states]
     repair_timing -setup -setup_margin $eco_setup_margin
@@ -173,6 +176,8 @@ if {[worst -max $scenes] < $eco_setup_margin} {
 } else {
     puts [format "eco: setup: worst slack %.3f ns, not repaired" [worst -max $scenes]]
 }
+set_mode func
+set_enable_reserve 0
 
 if {[worst -min $scenes] < $eco_hold_margin} {
     set cells [cell_states]

@@ -37,7 +37,7 @@ DELAY = re.compile(r"^sg13g2_dlygate")
 SPARE = re.compile(r"^spare_")
 HOLD = re.compile(r"^hold(\d+|_mend)")
 REPAIR = re.compile(r"^(rebuffer|split|fanout|max_length|max_cap|load_slew|input|output|port_cell_|eco_buffer|"
-                    r"clock_fix)")
+                    r"clock_fix|ANTENNA_|remap|clone|gate_clone)")
 SYNTHESIZED = re.compile(r"^_\d+_$")
 FLOP_SUFFIX = re.compile(r"\$_[A-Z0-9_]+_$")
 INDEX = re.compile(r"\[\d+\]")
@@ -48,7 +48,7 @@ CLASSES = [
     ("register", "registers"),
     ("logic", "combinational logic"),
     ("hold", "hold cells"),
-    ("repair", "repair buffers and inverters"),
+    ("repair", "cells added by repair"),
     ("spare", "spare cells and ties"),
     ("macro", "macros"),
     ("fill", "fill and tap"),
