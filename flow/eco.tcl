@@ -168,7 +168,7 @@ if {$rule_violations} {
 
 # The clock gates' enables keep their setup reserve on the extracted wires too.
 set_mode func
-set_enable_reserve $sizing_setup_reserve
+set_enable_reserve $setup_reserve
 if {[worst -max $scenes] < $eco_setup_margin} {
     set cells [cell_states]
     repair_timing -setup -setup_margin $eco_setup_margin

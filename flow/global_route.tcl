@@ -228,7 +228,7 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 
 set_clock_uncertainty -hold [expr {0.05 + $macro_hold_margin}] $macro_clocks
-set_enable_reserve $sizing_setup_reserve
+set_enable_reserve $setup_reserve
 repair_timing -setup -hold -hold_margin $hold_margin
 set_enable_reserve 0
 
@@ -239,27 +239,6 @@ read_sdc -mode shift constraints/shift.sdc
 define_scene shift_fast -mode shift -liberty $fast_libs
 define_scene shift_slow -mode shift -liberty $slow_libs
 repair_timing -setup -hold -hold_margin $hold_margin
-
-# Downsizing
-# Cells whose paths keep more than the margins get smaller sizes, then hold is repaired
-# again. The input cones of the reserved units' registers and of the clock gates'
-# enables are held.
-set reserved_pins [get_pins -quiet *u_cell/GATE]
-foreach unit $sizing_reserved_units {
-    set registers [get_cells -quiet -filter "is_sequential == 1" ${unit}.*]
-    lappend reserved_pins {*}[get_pins -quiet -of_objects $registers -filter "direction == input && is_clock == 0"]
-}
-# The cone's start at a port comes back as the top instance, which is left out.
-set reserved [lmap cell [get_fanin -to $reserved_pins -flat -only_cells] {
-    expr {[get_full_name $cell] eq "" ? [continue] : $cell}
-}]
-set_dont_touch $reserved
-set area_before [rsz::design_area]
-repair_timing -recover_power 100 -setup_margin $sizing_setup_margin
-repair_timing -hold -hold_margin $hold_margin
-unset_dont_touch $reserved
-puts [format "global route: downsizing with %d cells held, cell area %.0f to %.0f um2" \
-    [llength $reserved] [expr {$area_before * 1e12}] [expr {[rsz::design_area] * 1e12}]]
 
 set_clock_uncertainty -hold 0.05 $macro_clocks
 

@@ -44,14 +44,10 @@ set hold_margin 0.03
 set macro_hold_margin 0.10
 set hold_buffer sg13g2_dlygate4sd3_1
 
-# Downsizing on spare slack, after the repairs of the global route stage
-# The setup margin is shift's, the larger of the two that the ECO stage keeps, for
-# every mode. The units where metal-only changes land and every clock gate's enable
-# keep the sizes of their input cones, so that their slack stays a reserve for a
-# change in spare gates, which cannot resize.
-set sizing_setup_margin 0.06
-set sizing_reserved_units {u_pairing u_counters u_apb_regs u_event_ctrl u_mbist}
-set sizing_setup_reserve 0.5
+# Setup reserve of the units where metal-only changes land and of every clock gate's
+# enable, because a change in spare gates cannot resize (flow/unit_reserve.tcl)
+set reserved_units {u_pairing u_counters u_apb_regs u_event_ctrl u_mbist}
+set setup_reserve 0.5
 # The repairs hold every clock gate's enable to the same reserve, through a larger setup
 # uncertainty at the gate's clock pin than the clock's own (constraints/func.sdc).
 set clock_setup_uncertainty {clk 0.215 pclk 0.6}

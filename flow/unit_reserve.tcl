@@ -53,12 +53,12 @@ proc worst_by_pin {pins} {
 }
 
 # RESERVE gives a larger reserve for the check's failing run.
-set reserve [expr {[info exists ::env(RESERVE)] ? $::env(RESERVE) : $sizing_setup_reserve}]
+set reserve [expr {[info exists ::env(RESERVE)] ? $::env(RESERVE) : $setup_reserve}]
 set report [open $::env(REPORT) w]
 set failures 0
 
 # Units, by their registers' data, scan and reset pins
-foreach unit $sizing_reserved_units {
+foreach unit $reserved_units {
     set registers [get_cells -quiet -filter "is_sequential == 1" ${unit}.*]
     if {![llength $registers]} {
         fail "no registers in $unit"
@@ -70,8 +70,10 @@ foreach unit $sizing_reserved_units {
     if {$verdict ne "pass"} {
         incr failures
     }
+    set shown [expr {$reserve + 0.5}]
+    set shown [expr {$slack eq "none" ? "over $shown" : [format %.3f $slack]}]
     set line [format "unit_reserve %-14s %5d registers, worst setup %s ns, reserve %.3f ns: %s" $unit [llength $registers] \
-        [expr {$slack eq "none" ? "over [expr {$reserve + 0.5}]" : [format %.3f $slack]}] $reserve $verdict]
+        $shown $reserve $verdict]
     puts $line
     puts $report $line
 }
