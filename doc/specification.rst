@@ -1542,9 +1542,48 @@ whose design comes nearest 32,000 cells.
 No depth comes near 32,000, and depth 6 comes nearest, so the block is built at
 6. The cell-count run record gives the counts by unit. These counts keep every
 module for the table, and the flat build that the layout takes is slightly
-smaller (55,421 cells at depth 6). The RTL is frozen at commit 379226c, and the
-outline of that netlist is fixed in the flow (see Sizes).
+smaller (55,421 cells at depth 6).
 
 The planned size is therefore corrected to the trial synthesis: about 55,000
 cells at ``ROAD_DEPTH`` 6, in place of the first estimate of 32,000. The locked
 ceiling of 64,000 cells, twice the first estimate, still holds.
+
+Freeze
+------
+
+The RTL is frozen at commit 379226c, and the outline of that netlist is fixed in the
+flow (see Sizes). One change of function has gone into the RTL since then, and its
+reason is release 1.4, which makes the error counters 1 to 7 saturate instead of
+wrapping (the interface document, Counters). Release 1.4 made it in metal only on
+release 1.3's layout and kept the RTL change as a patch (``eco/saturation_rtl.patch``).
+Release 1.5 is a new layout of the base layers, so the change is now part of
+``rtl/``. Against the frozen commit only the enable of the counters' clock gates
+differs, as ``git diff 379226c -- rtl/`` shows:
+
+::
+
+    diff --git a/rtl/olenek_counters.sv b/rtl/olenek_counters.sv
+    index eedc0ce..97cd3e1 100644
+    --- a/rtl/olenek_counters.sv
+    +++ b/rtl/olenek_counters.sv
+    @@ -45,10 +45,17 @@ module olenek_counters (
+       for (genvar index = 0; index < 8; index++) begin : g_counter
+         logic        count_clock;
+         logic [15:0] value;
+    +    logic [16:0] total;
+    +    logic        refuse;
+    +
+    +    // Counters 1 to 7 saturate: an increment that would carry past 65,535 is not added.
+    +    // TRIGGERS wraps.
+    +    assign total = 17'(value) + 17'(increment[index]);
+    +    assign refuse = index != 0 && total[16];
+
+         olenek_clock_gate u_count_gate (
+           .clk     (clk),
+    -      .enable  (increment[index] != '0),
+    +      .enable  (increment[index] != '0 && !refuse),
+           .scan_en (scan_en),
+           .gclk    (count_clock)
+         );
+
+The outline stays as it was fixed at the freeze.
