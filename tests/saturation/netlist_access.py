@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Names of a routed netlist's counter, snapshot and source registers, as an include of the saturation bench."""
+"""Names of a netlist's counter, snapshot and source registers, as an include of the saturation bench."""
 
 import argparse
 import re
@@ -9,10 +9,13 @@ from pathlib import Path
 HEADER = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(")
 PIN = re.compile(r"\.(\w+)\(\s*(\\\S+\s|[\w\[\]]+)\s*\)")
 
-# A preload forces wires inside the kit's cell models, the scan flop's data after its mux
-# and the clock gate's enable ahead of its latch. Forcing a pin would force its whole net,
-# which is a scan enable shared with other flops or another flop's Q.
-FLOP_DATA = "int_fwire_d"
+# A preload forces wires inside the kit's cell models: the flop's data where it enters the
+# storage element, and the clock gate's enable ahead of its latch. Forcing a pin would
+# force its whole net, which is a scan enable shared with other flops or another flop's Q.
+# In a scan flop of the layout the data comes from the scan mux. A plain flop of the
+# synthesized netlist takes the delayed copy of D that its timing checks would drive,
+# which follows D while the simulator runs without specify blocks.
+FLOP_DATA = ("int_fwire_d", "delayed_D")
 GATE_ENABLE = "int_fwire_test"
 
 
@@ -105,11 +108,16 @@ def q_net(found, key):
     return ref(pins["Q"])
 
 
+def flop_data(cell, wires):
+    return next((wire for wire in FLOP_DATA if wire in wires.get(cell, ())), None)
+
+
 def write_access(found, wires, netlist, out):
     for key, (cell, name, pins) in found.items():
-        need = GATE_ENABLE if key[0] == "gate" else FLOP_DATA if key[0] == "value" else None
-        if need and need not in wires.get(cell, ()):
-            raise CannotRun("the kit's model of %s (%s) has no wire %s" % (cell, name, need))
+        if key[0] == "gate" and GATE_ENABLE not in wires.get(cell, ()):
+            raise CannotRun("the kit's model of %s (%s) has no wire %s" % (cell, name, GATE_ENABLE))
+        if key[0] == "value" and flop_data(cell, wires) is None:
+            raise CannotRun("the kit's model of %s (%s) has none of the wires %s" % (cell, name, ", ".join(FLOP_DATA)))
 
     lines = ["// Netlist access of the saturation bench, from %s" % netlist, ""]
 
@@ -152,17 +160,21 @@ def write_access(found, wires, netlist, out):
     lines += ["function automatic logic [127:0] snapshot_value();", "  return {%s};" % bits, "endfunction", ""]
 
     # preload
+    def data_wire(index, bit):
+        cell, name, _ = found[("value", index, bit)]
+        return "%s.%s" % (ref(name), flop_data(cell, wires))
+
     lines.append("task automatic preload_start();")
     for index in range(8):
         lines.append("  if (preload_mask[%d]) begin" % index)
         for bit in range(16):
-            lines.append("    force %s.%s = preload_word[%d];" % (ref(found[("value", index, bit)][1]), FLOP_DATA, bit))
+            lines.append("    force %s = preload_word[%d];" % (data_wire(index, bit), bit))
         lines.append("    force %s.%s = 1'b1;" % (ref(found[("gate", index)][1]), GATE_ENABLE))
         lines.append("  end")
     lines += ["endtask", "", "task automatic preload_end();"]
     for index in range(8):
         for bit in range(16):
-            lines.append("  release %s.%s;" % (ref(found[("value", index, bit)][1]), FLOP_DATA))
+            lines.append("  release %s;" % data_wire(index, bit))
         lines.append("  release %s.%s;" % (ref(found[("gate", index)][1]), GATE_ENABLE))
     lines += ["endtask", ""]
 
