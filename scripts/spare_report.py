@@ -350,6 +350,45 @@ def mutate(kind, components, nets, masters, tie_master):
     raise InputError(f"mutation {kind} found nothing to spoil")
 
 
+def plant_use(components, nets, masters, tie_master):
+    """Wires one spare input as an edit would, off its tie and onto the Q net of the nearest register of the
+    design, for a layout whose edit list is empty, and says what it did."""
+    terms = {(component, pin): net for net, items in nets.items() for component, pin in items}
+    spare = None
+    for name in sorted(components, key=natural):
+        component = components[name]
+        master = masters[component.master]
+        if not SPARE_NAME.match(name) or component.master == tie_master or "CLK" in master.pins or component.x is None:
+            continue
+        pin = next((pin for pin, (direction, use) in master.pins.items()
+                    if direction == "INPUT" and use == "SIGNAL" and (name, pin) in terms), None)
+        if pin:
+            spare = (name, pin)
+            break
+    if spare is None:
+        raise InputError("mutation unlisted-use: no spare gate has an input on a net")
+    name, pin = spare
+    x, y = centre_of(components[name], masters[components[name].master])
+
+    nearest = None
+    for other, component in components.items():
+        master = masters[component.master]
+        net = terms.get((other, "Q"))
+        if other.startswith("spare_") or component.x is None or "CLK" not in master.pins or net is None:
+            continue
+        cx, cy = centre_of(component, master)
+        distance = math.hypot(cx - x, cy - y)
+        if nearest is None or distance < nearest[0]:
+            nearest = (distance, other, net)
+    if nearest is None:
+        raise InputError("mutation unlisted-use: no register of the design has its Q on a net")
+    distance, driver, net = nearest
+    tie_net = terms[spare]
+    nets[tie_net].remove(spare)
+    nets[net].append(spare)
+    return f"{name} {pin} moved from {tie_net} onto {net}, which {driver} drives {distance:.1f} um away"
+
+
 def report(args):
     lines = []
     faults = []
@@ -370,8 +409,6 @@ def report(args):
     unit_clock = {region: clock for region, _, clock in units}
     reset_units = setting(settings, "spare_reset_units", 2)
     edits = [edit for path in args.edit_list or [] for edit in read_edit_list(path)]
-    if args.mutate == "unlisted-use" and not edits:
-        raise InputError("the mutation unlisted-use needs an edit list")
 
     lefs = args.lef
     if not lefs:
@@ -390,14 +427,17 @@ def report(args):
     unknown = {component.master for component in components.values()} - set(masters)
     if unknown:
         raise InputError(f"{len(unknown)} masters of the DEF are in no LEF file, such as {sorted(unknown)[0]}")
-    if args.mutate == "unlisted-use":
+    if args.mutate == "unlisted-use" and edits:
         dropped = next((name for edit in edits for name in edit_instances(edit)
                         if name.startswith("spare_") and name in components), None)
         if dropped is None:
             raise InputError("mutation unlisted-use: the edit list names no spare cell of the layout")
         kept = [edit for edit in edits if dropped not in edit_instances(edit)]
-        say(f"mutation unlisted-use: the {len(edits) - len(kept)} edits that name {dropped} dropped from the edit list")
+        say(f"mutation unlisted-use: {dropped} dropped from the edit list with the {len(edits) - len(kept)} edits "
+            f"that name it")
         edits = kept
+    elif args.mutate == "unlisted-use":
+        say(f"mutation unlisted-use: {plant_use(components, nets, masters, tie_master)}")
     elif args.mutate:
         say(f"mutation {args.mutate}: {mutate(args.mutate, components, nets, masters, tie_master)}")
     net_of = {}
@@ -985,7 +1025,8 @@ def main():
     parser.add_argument("--mutate", choices=MUTATIONS,
                         help="spoil the parsed layout in one place (a tie given a second tie's pins, a logic output "
                              "put on a net, or one cell taken from a cluster), or drop the edits that name the edit "
-                             "list's first spare (unlisted-use), to see the report fail")
+                             "list's first spare, or with no edit list wire a spare input onto a net of the design "
+                             "(unlisted-use), to see the report fail")
     args = parser.parse_args()
     try:
         lines, status = report(args)
