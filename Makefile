@@ -10,10 +10,8 @@ SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
 SYNTH_DIR := build/synth
 FLOW_DIR := build/flow
-# The released layout is release 1.3's flow layout with the metal-only ECO of release
-# 1.4, which writes its layout into ECO_DIR.
-ECO_DIR := build/eco
-LAYOUT_DIR := $(ECO_DIR)
+# The released layout is the flow's own.
+LAYOUT_DIR := $(FLOW_DIR)
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 FLOW_ENV := FLOW_DIR=$(FLOW_DIR) NETLIST=$(NETLIST)
 
@@ -201,125 +199,61 @@ MERGE_GDS = $(KLAYOUT_PYTHON) scripts/merge_gds.py --def $< \
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def $(FLOW_DIR)/gds.inputs
 	$(MERGE_GDS)
 
-# Release 1.4: saturating error counters, a metal-only ECO on release 1.3
-# The patches of eco/ go into a copy of the RTL, the model, the case generator and the
-# cases in PATCHED_DIR. The generator remakes every case there, and each committed case
-# must come out unchanged. The copy is synthesized with the frozen synthesis script,
-# which gives the equivalence reference, and PATCHED_DIR/design.json names the copy.
-PATCHED_DIR := build/release_1_4
-PATCHES := eco/saturation_rtl.patch eco/saturation_model.patch eco/saturation_cases.patch
-PATCHED_RTL := $(addprefix $(PATCHED_DIR)/,$(RTL))
-PATCHED_NETLIST := $(PATCHED_DIR)/synth/$(TOP).v
-STAGE_INPUTS_patched := $(PATCHES) $(RTL) model/olenek_model.py model/gen_cases.py tests/cases/*.stim tests/cases/*.exp design.json
-.PHONY: patched patched-synth
-patched: $(PATCHED_DIR)/patched.done
-patched-synth: $(PATCHED_NETLIST)
+# Wrapping counters
+# A copy of the RTL with the saturation patch of release 1.4 taken back, so that counters
+# 1 to 7 wrap again. It is the bad input of the saturation runs, as RTL and synthesized
+# with the design's own synthesis script. With -N, patch stops instead of applying the
+# patch forward where rtl/ does not hold the change, and the copy must differ from rtl/.
+WRAPPING_DIR := build/wrapping
+WRAPPING_RTL := $(addprefix $(WRAPPING_DIR)/,$(RTL))
+WRAPPING_NETLIST := $(WRAPPING_DIR)/synth/$(TOP).v
+STAGE_INPUTS_copy := $(RTL) eco/saturation_rtl.patch
+.PHONY: wrapping wrapping-synth
+wrapping: $(WRAPPING_DIR)/copy.done
+wrapping-synth: $(WRAPPING_NETLIST)
 
-$(PATCHED_DIR)/%.inputs: FORCE
+$(WRAPPING_DIR)/%.inputs: FORCE
 	@mkdir -p $(@D)
 	@$(call SIGNATURE,$(STAGE_INPUTS_$*),$@)
 
-$(PATCHED_DIR)/patched.done: $(PATCHED_DIR)/patched.inputs
-	rm -rf $(PATCHED_DIR)/rtl $(PATCHED_DIR)/model $(PATCHED_DIR)/tests
-	mkdir -p $(PATCHED_DIR)/tests
-	cp -r rtl model $(PATCHED_DIR)/
-	cp -r tests/cases $(PATCHED_DIR)/tests/
-	for patch in $(PATCHES); do patch -d $(PATCHED_DIR) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
-	cd $(PATCHED_DIR) && python3 model/gen_cases.py > gen_cases.log
-	@changed=0; for case in tests/cases/*.stim tests/cases/*.exp; do \
-	    cmp -s $$case $(PATCHED_DIR)/$$case || { echo "patched: $$case changed under the patched model"; changed=1; }; \
-	done; test $$changed -eq 0
-	python3 -c 'import json, sys; design = json.load(open("design.json")); \
-	    design["files"] = ["$(PATCHED_DIR)/" + name for name in design["files"]]; \
-	    design["model"] = "$(PATCHED_DIR)/" + design["model"]; \
-	    design["bench"]["data"].append("$(PATCHED_DIR)/tests/cases"); \
-	    json.dump(design, open("$(PATCHED_DIR)/design.json", "w"), indent=2)'
-	diff -r rtl $(PATCHED_DIR)/rtl || true
+$(WRAPPING_DIR)/copy.done: $(WRAPPING_DIR)/copy.inputs
+	rm -rf $(WRAPPING_DIR)/rtl
+	cp -r rtl $(WRAPPING_DIR)/
+	patch -R -N -d $(WRAPPING_DIR) -p1 --no-backup-if-mismatch < eco/saturation_rtl.patch
+	! diff -r rtl $(WRAPPING_DIR)/rtl
 	touch $@
 
-$(PATCHED_NETLIST): $(PATCHED_DIR)/patched.done $(SYNTH_DIR)/synth.inputs
-	mkdir -p $(PATCHED_DIR)/synth
-	TOP=$(TOP) RTL_FILES="$(PATCHED_RTL)" OUT_DIR=$(PATCHED_DIR)/synth SDC=constraints/func.sdc THREADS=$(THREADS) \
-	    PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) $(SYNTHESIS) > $(PATCHED_DIR)/synth/synth.log 2>&1 \
-	    || { tail -20 $(PATCHED_DIR)/synth/synth.log; exit 1; }
-	grep -E "^(cells|registers|area|worst slack)" $(PATCHED_DIR)/synth/synth.log
+$(WRAPPING_NETLIST): $(WRAPPING_DIR)/copy.done $(WRAPPING_DIR)/synth.inputs
+	mkdir -p $(@D)
+	TOP=$(TOP) RTL_FILES="$(WRAPPING_RTL)" OUT_DIR=$(@D) SDC=constraints/func.sdc THREADS=$(THREADS) \
+	    PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) $(SYNTHESIS) > $(@D)/synth.log 2>&1 \
+	    || { tail -20 $(@D)/synth.log; exit 1; }
+	grep -E "^(cells|registers|area|worst slack)" $(@D)/synth.log
 
-# The edit list eco/release_1_4.tcl wires spare gates of the counters' clusters into
-# the counters' clock enables on the flow's final database, through eco/spare_rewire.tcl,
-# and the finish stage writes the ECO's database, DEF, netlist and SPEF in ECO_DIR.
-ECO_LIST ?= eco/release_1_4.tcl
-STAGE_INPUTS_spare_eco := eco/spare_rewire.tcl $(ECO_LIST) flow/route_settings.tcl $(STAGE_SETTINGS)
-.PHONY: counters-eco eco-timing eco-timing-fails
-counters-eco: $(ECO_DIR)/final.gds
+# Enable timing of the counters' clock gates
+# Setup at the slow corner and hold at the fast one, in func and bist, with the margins of
+# the flow's ECO stage, at the GATE pins of the counters' clock gates, RANGE and PARITY
+# first. The carry out of each counter's sum feeds its enable, and the gate is clocked
+# ahead of the counter's flops.
+ENABLE_PINS := $(foreach i,6 5 1 2 3 4 7,u_counters.g_counter[$(i)].u_count_gate.u_cell/GATE)
+ENABLE_TIMING = FLOW_DIR=$(LAYOUT_DIR) WORK_DIR=build/checks/$(1) TIMING_PINS="$(ENABLE_PINS)" $(2) \
+    $(LAYOUT) eco/spare_timing.tcl > build/checks/$(1).log 2>&1
+.PHONY: enable-timing enable-timing-fails
+enable-timing: $(LAYOUT_DIR)/final.odb eco/spare_timing.tcl
+	mkdir -p build/checks
+	$(call ENABLE_TIMING,enable_timing) \
+	    || { grep -E "^spare_timing" build/checks/enable_timing.log; tail -5 build/checks/enable_timing.log; exit 1; }
+	grep -E "^spare_timing" build/checks/enable_timing.log
 
-$(ECO_DIR)/%.inputs: FORCE
-	@mkdir -p $(@D)
-	@$(call SIGNATURE,$(STAGE_INPUTS_$*),$@)
-
-$(ECO_DIR)/11_eco.odb: $(FLOW_DIR)/final.odb $(ECO_DIR)/spare_eco.inputs
-	ECO_START=$(FLOW_DIR)/final.odb ECO_LIST=$(ECO_LIST) ECO_DIR=$(ECO_DIR) $(LAYOUT) eco/spare_rewire.tcl \
-	    > $(ECO_DIR)/spare_rewire.log 2>&1 || { tail -20 $(ECO_DIR)/spare_rewire.log; exit 1; }
-	grep -E "^spare_rewire" $(ECO_DIR)/spare_rewire.log
-
-$(ECO_DIR)/final.odb: $(ECO_DIR)/11_eco.odb $(ECO_DIR)/final.inputs
-	FLOW_DIR=$(ECO_DIR) NETLIST=$(PATCHED_NETLIST) $(LAYOUT) flow/finish.tcl > $(ECO_DIR)/final.log 2>&1 \
-	    || { tail -20 $(ECO_DIR)/final.log; exit 1; }
-	grep -E "^finish" $(ECO_DIR)/final.log
-$(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/final.spef: $(ECO_DIR)/final.odb ;
-
-$(ECO_DIR)/final.gds: $(ECO_DIR)/final.def $(ECO_DIR)/gds.inputs
-	$(MERGE_GDS)
-
-# Setup at the slow corner and hold at the fast one, with the ECO stage's margins, at
-# the enable pins of the counters' clock gates, RANGE and PARITY first
-ECO_TIMING_PINS := $(foreach i,6 5 1 2 3 4 7,u_counters.g_counter[$(i)].u_count_gate.u_cell/GATE)
-eco-timing: $(ECO_DIR)/final.odb eco/spare_timing.tcl
-	ECO_DIR=$(ECO_DIR) TIMING_PINS="$(ECO_TIMING_PINS)" $(LAYOUT) eco/spare_timing.tcl > $(ECO_DIR)/spare_timing.log 2>&1 \
-	    || { grep -E "^spare_timing" $(ECO_DIR)/spare_timing.log; tail -5 $(ECO_DIR)/spare_timing.log; exit 1; }
-	grep -E "^spare_timing" $(ECO_DIR)/spare_timing.log
-
-# The same timing must fail when it is held to a setup margin of 0.5 ns, which
-# IGNORED's enable does not keep.
-eco-timing-fails: $(ECO_DIR)/final.odb eco/spare_timing.tcl
-	ECO_DIR=$(ECO_DIR) TIMING_PINS="$(ECO_TIMING_PINS)" SETUP_MARGIN=0.5 $(LAYOUT) eco/spare_timing.tcl \
-	    > $(ECO_DIR)/spare_timing_fails.log 2>&1; test $$? -eq 1
-	grep "^spare_timing: .*setup slack .* below 0.500 ns" $(ECO_DIR)/spare_timing_fails.log
-
-# Saturation of counters 1 to 7 and the wrap of TRIGGERS, from preloaded registers,
-# against the patched model: on the patched RTL and the ECO's netlist, and failing on
-# release 1.3's RTL and netlist
-.PHONY: saturation saturation-fails saturation-gate saturation-gate-fails
-saturation: $(PATCHED_DIR)/patched.done
-	SIMULATOR="$(SIMULATOR)" sh scripts/saturation_sim.sh --model $(PATCHED_DIR)/model --rtl $(PATCHED_DIR)/rtl
-
-saturation-fails: $(PATCHED_DIR)/patched.done
-	SIMULATOR="$(SIMULATOR)" sh scripts/saturation_sim.sh --model $(PATCHED_DIR)/model --rtl rtl; test $$? -eq 1
-
-saturation-gate: $(PATCHED_DIR)/patched.done
-	SIMULATOR="$(GATE_SIMULATOR)" sh scripts/saturation_sim.sh --model $(PATCHED_DIR)/model --netlist $(ECO_DIR)/final.v
-
-saturation-gate-fails: $(PATCHED_DIR)/patched.done
-	SIMULATOR="$(GATE_SIMULATOR)" sh scripts/saturation_sim.sh --model $(PATCHED_DIR)/model --netlist $(FLOW_DIR)/final.v; test $$? -eq 1
-
-# The bench's range_saturate case at gate level: RANGE saturates through real traffic
-# on the ECO's netlist, and release 1.3's netlist reads the wrapped 64 instead of 65,530.
-RANGE_GATE_DIR := build/checks/range_gate
-RANGE_GATE_FILES = tb/sram_2p_fault.sv $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
-    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v tb/olenek_rf_tb.sv
-RANGE_GATE = mkdir -p $(RANGE_GATE_DIR) && ls $(1) $(RANGE_GATE_FILES) > $(RANGE_GATE_DIR)/$(2).f && \
-    $(GATE_SIMULATOR) -f $(RANGE_GATE_DIR)/$(2).f --top olenek_rf_tb +test=range_saturate \
-    +case_dir=$(PATCHED_DIR)/tests/cases +period_ns=7.142 > $(RANGE_GATE_DIR)/$(2).log 2>&1; \
-    grep -E "^(ERROR|SUMMARY)" $(RANGE_GATE_DIR)/$(2).log | head -n 5
-.PHONY: range-saturate-gate range-saturate-gate-fails
-range-saturate-gate: $(PATCHED_DIR)/patched.done
-	$(call RANGE_GATE,$(ECO_DIR)/final.v,eco)
-	test "$$(grep -v '^- ' $(RANGE_GATE_DIR)/eco.log | tail -n 1)" = "BENCH PASS"
-
-range-saturate-gate-fails: $(PATCHED_DIR)/patched.done
-	$(call RANGE_GATE,$(FLOW_DIR)/final.v,flow)
-	test "$$(grep -v '^- ' $(RANGE_GATE_DIR)/flow.log | tail -n 1)" = "BENCH FAIL"
-	grep -q "^ERROR .* read of 098: prdata 00000040, expected 0000fffa$$" $(RANGE_GATE_DIR)/flow.log
+# The failing run asks each enable for a setup slack of one whole clock period. Every
+# enable is reached from its own counter's flops through the 16-bit sum, and those flops
+# are clocked after the gate, so no layout can keep that margin in either mode.
+CLOCK_PERIOD := $(shell python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
+enable-timing-fails: $(LAYOUT_DIR)/final.odb eco/spare_timing.tcl
+	mkdir -p build/checks
+	$(call ENABLE_TIMING,enable_timing_fails,SETUP_MARGIN=$(CLOCK_PERIOD)); test $$? -eq 1
+	missed=$$(grep "^spare_timing: " build/checks/enable_timing_fails.log | grep -o "setup slack [-0-9.]* ns at [^ ]* in [a-z_]*, below" | wc -l); \
+	    echo "enable-timing-fails: $$missed of 14 setup checks below $(CLOCK_PERIOD) ns"; test "$$missed" -eq 14
 
 # Release 1.2's metal-only ECO on release 1.1's final database. eco/metal_eco.tcl redraws
 # the wiring of the nets that METAL_ECO_LIST names. The list fits only the database that
@@ -379,7 +313,7 @@ $(TRIAL_DIR)/final.gds: $(TRIAL_DIR)/final.def $(TRIAL_DIR)/gds.inputs
 # Hold at the fast corner and setup at the slow one into the spare flop's D, on the
 # trial's extracted wires
 $(TRIAL_DIR)/spare_timing.checked: $(TRIAL_DIR)/final.odb eco/spare_timing.tcl
-	ECO_DIR=$(TRIAL_DIR) TIMING_PIN=$(TRIAL_PIN) $(LAYOUT) eco/spare_timing.tcl > $(TRIAL_DIR)/spare_timing.log 2>&1 \
+	FLOW_DIR=$(TRIAL_DIR) TIMING_PIN=$(TRIAL_PIN) $(LAYOUT) eco/spare_timing.tcl > $(TRIAL_DIR)/spare_timing.log 2>&1 \
 	    || { tail -5 $(TRIAL_DIR)/spare_timing.log; exit 1; }
 	grep -E "^spare_timing" $(TRIAL_DIR)/spare_timing.log
 	touch $@
@@ -615,18 +549,22 @@ intake-fails: $(VIEWS_DIR)/views.done
 
 
 # Spare cells of the released layout: count, places, reach, connections and the gates
-# near each unit where changes are foreseen
+# near each unit where changes are foreseen. A metal-only change names its edit lists in
+# SPARE_EDIT_LISTS, and the report tells the spares that they use from the free ones.
+# The released layout uses none.
+SPARE_EDIT_LISTS ?=
 SPARE_REPORT = python3 scripts/spare_report.py --def $(LAYOUT_DIR)/final.def --settings flow/settings.tcl \
-    --edit-list $(ECO_LIST)
+    $(addprefix --edit-list ,$(SPARE_EDIT_LISTS))
 .PHONY: spares spares-fails
-spares: $(LAYOUT_DIR)/final.def $(ECO_LIST)
+spares: $(LAYOUT_DIR)/final.def $(SPARE_EDIT_LISTS)
 	mkdir -p build/checks
 	$(SPARE_REPORT) --out build/checks/spares.txt
 
 # The report must fail a tie cell over its pin limit, a connected logic output, a
-# cluster short of a cell and a spare in use that the edit list does not name.
+# cluster short of a cell and a spare in use that no edit list names. Without an edit
+# list the last one wires a spare input onto a register's Q net.
 SPARE_FAILS := build/checks/spare_fails
-spares-fails: $(LAYOUT_DIR)/final.def $(ECO_LIST)
+spares-fails: $(LAYOUT_DIR)/final.def $(SPARE_EDIT_LISTS)
 	mkdir -p $(SPARE_FAILS)
 	$(SPARE_REPORT) --mutate tie-load --out $(SPARE_FAILS)/tie-load.txt > /dev/null; test $$? -eq 1
 	grep "^FAULT tie .* holds [0-9]* pins, over [0-9]*$$" $(SPARE_FAILS)/tie-load.txt
@@ -635,7 +573,8 @@ spares-fails: $(LAYOUT_DIR)/final.def $(ECO_LIST)
 	$(SPARE_REPORT) --mutate missing-type --out $(SPARE_FAILS)/missing-type.txt > /dev/null; test $$? -eq 1
 	grep "^FAULT cluster .* lacks " $(SPARE_FAILS)/missing-type.txt
 	$(SPARE_REPORT) --mutate unlisted-use --out $(SPARE_FAILS)/unlisted-use.txt > /dev/null; test $$? -eq 1
-	spare=$$(sed -n "s/^mutation unlisted-use: .* name \(spare_[^ ]*\) dropped .*/\1/p" $(SPARE_FAILS)/unlisted-use.txt); \
+	spare=$$(sed -n "s/^mutation unlisted-use: \(spare_[^ ]*\) .*/\1/p" $(SPARE_FAILS)/unlisted-use.txt); \
+	    test -n "$$spare" && \
 	    grep "^FAULT spare $$spare is wired as a used spare (.*), but no edit list names it$$" $(SPARE_FAILS)/unlisted-use.txt
 
 # Floorplan and scan targets held against the placed design
@@ -655,8 +594,7 @@ early: $(FLOW_DIR)/6_scan.checked
 	signoff run signoff/olenek_rf.toml --early $(EARLY_DEF) --out build/signoff_early
 
 # Testbench, mutants and the lock, as the sign-off command judges them
-# The released design, release 1.4's patched copy, with its extra bench
-function: $(PATCHED_DIR)/patched.done
+function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff_function
 
 # The committed cases must be what the generator writes now
@@ -681,7 +619,7 @@ scan-shift-fails: $(FLOW_DIR)/6_scan.checked
 	    --out build/checks/scan_break; test $$? -eq 1
 
 # Four-state simulation of the RTL: no unknown control output after reset
-# The RTL of a design file; make signoff gives the patched copy's.
+# The RTL of a design file, design.json unless another is given
 FOUR_STATE_DESIGN ?= design.json
 four-state:
 	DESIGN_JSON=$(FOUR_STATE_DESIGN) SIMULATOR="$(SIMULATOR)" sh scripts/four_state.sh
@@ -707,6 +645,53 @@ four-state-gate: $(GATE_NETLIST)
 
 four-state-gate-fails:
 	SIMULATOR="$(GATE_SIMULATOR)" sh scripts/four_state.sh --netlist $(GATE_NETLIST) --bad no_core_reset; test $$? -eq 1
+
+# Saturation of counters 1 to 7 and the wrap of TRIGGERS, from preloaded registers,
+# against the model: on the RTL and the netlist, and failing on the wrapping copy and its
+# synthesized netlist
+.PHONY: saturation saturation-fails saturation-gate saturation-gate-fails
+saturation:
+	SIMULATOR="$(SIMULATOR)" sh scripts/saturation_sim.sh --model model --rtl rtl
+
+saturation-fails: $(WRAPPING_DIR)/copy.done
+	SIMULATOR="$(SIMULATOR)" sh scripts/saturation_sim.sh --model model --rtl $(WRAPPING_DIR)/rtl; test $$? -eq 1
+
+saturation-gate: $(GATE_NETLIST)
+	SIMULATOR="$(GATE_SIMULATOR)" sh scripts/saturation_sim.sh --model model --netlist $(GATE_NETLIST)
+
+saturation-gate-fails: $(WRAPPING_NETLIST)
+	SIMULATOR="$(GATE_SIMULATOR)" sh scripts/saturation_sim.sh --model model --netlist $(WRAPPING_NETLIST); test $$? -eq 1
+
+# The bench's range_saturate case: RANGE saturates through real traffic and reads
+# 65,530, where the wrapping counters read the wrapped 64.
+RANGE_DIR := build/checks/range_saturate
+RANGE_FILES = tb/sram_2p_fault.sv $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v tb/olenek_rf_tb.sv
+RANGE_RUN = rm -f $(RANGE_DIR)/$(2).log && mkdir -p $(RANGE_DIR) && ls $(3) $(RANGE_FILES) > /dev/null && \
+    printf '%s\n' $(3) $(RANGE_FILES) > $(RANGE_DIR)/$(2).f && \
+    $(1) -f $(RANGE_DIR)/$(2).f --top olenek_rf_tb +test=range_saturate +case_dir=tests/cases \
+    +period_ns=$(CLOCK_PERIOD) > $(RANGE_DIR)/$(2).log 2>&1; \
+    grep -E "^(ERROR|SUMMARY)" $(RANGE_DIR)/$(2).log | head -n 5
+RANGE_PASSES = test "$$(grep -v '^- ' $(RANGE_DIR)/$(1).log | tail -n 1)" = "BENCH PASS"
+RANGE_WRAPS = test "$$(grep -v '^- ' $(RANGE_DIR)/$(1).log | tail -n 1)" = "BENCH FAIL" && \
+    grep -q "^ERROR .* read of 098: prdata 00000040, expected 0000fffa$$" $(RANGE_DIR)/$(1).log
+.PHONY: range-saturate range-saturate-fails range-saturate-gate range-saturate-gate-fails
+range-saturate:
+	$(call RANGE_RUN,$(SIMULATOR),rtl,$(RTL))
+	$(call RANGE_PASSES,rtl)
+
+range-saturate-fails: $(WRAPPING_DIR)/copy.done
+	$(call RANGE_RUN,$(SIMULATOR),wrapping_rtl,$(WRAPPING_RTL))
+	$(call RANGE_WRAPS,wrapping_rtl)
+
+range-saturate-gate: $(GATE_NETLIST)
+	$(call RANGE_RUN,$(GATE_SIMULATOR),gate,$(GATE_NETLIST))
+	$(call RANGE_PASSES,gate)
+
+range-saturate-gate-fails: $(WRAPPING_NETLIST)
+	$(call RANGE_RUN,$(GATE_SIMULATOR),wrapping_gate,$(WRAPPING_NETLIST))
+	$(call RANGE_WRAPS,wrapping_gate)
 
 # Line and branch coverage over every bench run, exclusions in signoff/olenek_rf.toml
 coverage:
@@ -774,9 +759,8 @@ tap-table-fails:
 	    --voltage build/checks/tap_fails/VSS.voltage.csv --current $(POWER_DIR)/ir/VSS.current.csv \
 	    > build/checks/tap_fails/missing.txt; status=$$?; cat build/checks/tap_fails/missing.txt; test $$status -eq 2
 
-# Sign-off of the released layout, release 1.4's ECO on release 1.3's flow layout.
-# Release 1.3's own configuration, signoff/olenek_rf.toml, judges the flow's layout.
-SIGNOFF_CONFIG := signoff/olenek_rf_eco.toml
+# Sign-off of the released layout, the flow's own
+SIGNOFF_CONFIG := signoff/olenek_rf.toml
 # Every check of the sign-off command, then the project's own checks on the same
 # layout and on that run's drop analysis. Each own check runs even when another fails,
 # and the target fails when the verdict is FAIL or ERROR or any own check fails.
@@ -784,16 +768,15 @@ SIGNOFF_DIR := build/signoff
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, to be committed.
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-floorplan check-floorplan-fails clock-wires clock-wires-fails spares spares-fails scan-shift scan-shift-fails \
-    saturation saturation-fails saturation-gate saturation-gate-fails range-saturate-gate range-saturate-gate-fails \
-    eco-timing eco-timing-fails \
+    saturation saturation-fails saturation-gate saturation-gate-fails range-saturate range-saturate-fails \
+    range-saturate-gate range-saturate-gate-fails enable-timing enable-timing-fails \
     gate-sim gate-sim-fails four-state four-state-fails four-state-gate four-state-gate-fails \
     drop-report drop-report-fails em em-fails tap-table tap-table-fails
-signoff: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/olenek_rf_routed.png $(VIEWS_DIR)/views.done $(PATCHED_NETLIST)
+signoff: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/olenek_rf_routed.png $(VIEWS_DIR)/views.done $(WRAPPING_NETLIST)
 	mkdir -p build/checks
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR) -j $(THREADS) $(SIGNOFF_FLAGS); echo $$? > build/checks/signoff.status
 	@failed=0; for check in $(OWN_CHECKS); do \
-	    if $(MAKE) --no-print-directory POWER_DIR=$(SIGNOFF_DIR) SCAN_NETLIST=$(LAYOUT_DIR)/final.v \
-	        FOUR_STATE_DESIGN=$(PATCHED_DIR)/design.json $$check \
+	    if $(MAKE) --no-print-directory POWER_DIR=$(SIGNOFF_DIR) SCAN_NETLIST=$(LAYOUT_DIR)/final.v $$check \
 	        > build/checks/$$check.log 2>&1; then \
 	        echo "own check $$check: pass"; \
 	    else \
@@ -804,9 +787,10 @@ signoff: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/olenek_rf_routed.png $(VIEWS_DIR)
 	echo "sign-off command exit status $$verdict, $$failed own checks failed"; \
 	test "$$verdict" -eq 0 && test "$$failed" -eq 0
 
-ci: cases patched function saturation saturation-fails gpl equivalence early check-floorplan check-floorplan-fails scan-shift \
-    four-state four-state-fails gds views gate-sim gate-sim-fails four-state-gate four-state-gate-fails clock-wires-fails \
-    path-wires-fails spares-fails eco-timing-fails range-saturate-gate-fails
+ci: cases function saturation saturation-fails range-saturate range-saturate-fails gpl equivalence early check-floorplan \
+    check-floorplan-fails scan-shift four-state four-state-fails gds views gate-sim gate-sim-fails four-state-gate \
+    four-state-gate-fails saturation-gate saturation-gate-fails range-saturate-gate range-saturate-gate-fails \
+    clock-wires-fails path-wires-fails spares-fails enable-timing-fails
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(ECO_DIR) $(METAL_ECO_DIR) $(PATCHED_DIR) $(TRIAL_DIR) build/equivalence build/signoff_early
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(METAL_ECO_DIR) $(WRAPPING_DIR) $(TRIAL_DIR) build/equivalence build/signoff_early

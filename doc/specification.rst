@@ -1491,7 +1491,7 @@ change, and D15 and Q15 are on the pins of the flop
 
 The change takes 21 gates, three a counter, where release 1.3 foresaw two, because
 the carry is built from the flop's pins. The new enables are timed at the clock
-gates' GATE pins, ``RANGE`` and ``PARITY`` first (``make eco-timing``). The gate is
+gates' GATE pins, ``RANGE`` and ``PARITY`` first (``make enable-timing``). The gate is
 clocked ahead of its flops and D15 now feeds its enable, so setup at the slow corner
 and hold at the fast corner must each keep the ECO stage's margin of 0.04 ns.
 

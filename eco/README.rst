@@ -4,11 +4,11 @@ Metal-only ECOs
 A metal-only ECO changes the connections or wiring of a few named nets on a
 released, routed database and keeps everything else: cells and their places, clock
 tree, pins, outline, base layers and the wires of every other net. The released
-design's RTL and layout scripts stay as they are, so ``make`` first rebuilds
-release 1.3's final database in ``build/flow``. Two scripts make such changes.
+design's RTL and layout scripts stay as they are, so ``make`` first rebuilds the
+released final database in ``build/flow``. Two scripts make such changes.
 ``eco/metal_eco.tcl`` redraws the wires of named nets, as release 1.2 did, and
 ``eco/spare_rewire.tcl`` puts spare cells of the base layers into the logic, as
-release 1.4 does. Each ECO needs a sign-off configuration of its own with its
+release 1.4 did. Each ECO needs a sign-off configuration of its own with its
 ``[frozen]`` layers and ``nets_rerouted`` goal.
 
 ``make metal-eco`` runs ``eco/metal_eco.tcl`` on ``build/flow/final.odb`` with the
@@ -25,8 +25,11 @@ Release 1.3 is a new layout, and its own flow keeps the clock wire rule on every
 clock net above the leaf level, so it needed no metal-only ECO.
 ``eco/release_1_2.tcl`` fits release 1.1's database only, and commit d3dceb6
 rebuilds release 1.2 with it. ``make signoff`` does not run ``make metal-eco``.
-Release 1.4 is a spare rewire on release 1.3's database, and its layout in
-``build/eco`` is the one that ``make signoff`` judges.
+Release 1.4 was a spare rewire on release 1.3's database. Release 1.5 is a new
+layout of the base layers, and ``make signoff`` judges the flow's own layout in
+``build/flow`` with ``signoff/olenek_rf.toml``. The edit lists and patches here stay
+as the record of the releases that used them, and each of those releases builds
+from its own commit.
 
 Release 1.2
 -----------
@@ -154,10 +157,10 @@ Release 1.4
 
 Release 1.4 makes the error counters 1 to 7 saturate with 21 spare gates of the
 counters' three clusters (the specification's section Metal-only changes gives the
-gates and nets, and the interface's section Counters the function). ``rtl/``, the
-model, the case generator and the frozen flow scripts stay as release 1.3 has them,
-so ``make`` still rebuilds release 1.3's database. The change to each lives in a
-patch here.
+gates and nets, and the interface's section Counters the function). In release 1.4,
+``rtl/``, the model, the case generator and the frozen flow scripts stayed as
+release 1.3 has them, so that ``make`` still rebuilt release 1.3's database, and the
+change to each lived in a patch here.
 
 .. list-table::
    :header-rows: 1
@@ -202,19 +205,18 @@ The RTL patch is the enable of counters 1 to 7 and nothing else:
            .gclk    (count_clock)
          );
 
+Release 1.4 builds from its commit e3cf5d5 (``git checkout e3cf5d5``, then ``make
+counters-eco`` for the layout or ``make signoff`` for the whole sign-off). There,
 ``make patched`` copies ``rtl/``, ``model/`` and ``tests/cases`` into
-``build/release_1_4``, applies the three patches there and regenerates every case.
-Each committed case must come out unchanged under the patched model. It then writes
-``build/release_1_4/design.json``, which names the patched RTL and model and adds
-the patched cases to the bench data. ``make patched-synth`` synthesizes the patched
-RTL with the frozen synthesis script into ``build/release_1_4/synth``, and that
-netlist is the equivalence reference of the ECO's sign-off (``files.synth``).
-
-The edit list ``release_1_4.tcl`` holds 84 edits, and its header gives the three
-gate forms. ``make counters-eco`` runs ``eco/spare_rewire.tcl`` with it on
+``build/release_1_4``, applies the three patches and regenerates every case, each
+committed case coming out unchanged under the patched model, and writes a
+``design.json`` that names the patched RTL and model. ``make patched-synth``
+synthesizes the patched RTL with the frozen synthesis script, and that netlist is
+the equivalence reference of the ECO's sign-off (``files.synth``). The edit list
+``release_1_4.tcl`` holds 84 edits, and its header gives the three gate forms.
+``make counters-eco`` runs ``eco/spare_rewire.tcl`` with it on
 ``build/flow/final.odb`` into ``build/eco``, then the finish stage with the patched
-netlist and the GDS merge. The database, DEF, netlist, SPEF and GDS in
-``build/eco`` are the released layout.
+netlist and the GDS merge, which gives the released layout of 1.4.
 
 A first version of the rewire took the wires off every touched net and routed it
 whole. The long enables then found new tracks across the die, and in its repair the
@@ -226,38 +228,59 @@ moves. One spare is left out for the same reason. The and2 of cluster
 wiring it made the router move that net once. ``RANGE`` therefore takes the a21oi
 form there and leaves the and2 free.
 
+At that commit the ECO's own configuration, ``signoff/olenek_rf_eco.toml``, judges
+the layout in ``build/eco`` with the patched design and its synthesized netlist. Its
+``[frozen]`` table keeps ports, clock tree, placement, base layers, pins, pin order
+and outline against release 1.3's ``build/flow/final.def``. Its goals hold cells
+added, removed, resized and moved at 0, and rerouted nets at 50 or fewer, which are
+the nets that the list touches: the D15 and Q15 nets and the old enables (21), the
+gates' new outputs (21) and the tie nets that lose pins (8). The case
+``range_saturate`` runs there as an extra bench, because the bench already has its
+twelve runs.
+
+Release 1.5
+-----------
+
+Release 1.5 is a new layout of the base layers, so the three patches are folded into
+``rtl/``, ``model/olenek_model.py`` and ``model/gen_cases.py``, and
+``tests/cases/range_saturate.stim`` and ``.exp`` are committed with the other cases.
+The specification's section Freeze gives the RTL change against the frozen commit.
+The edit list ``release_1_4.tcl`` fits only release 1.3's database, so the ECO is
+not run on the new base, and the Makefile no longer has ``patched``,
+``patched-synth`` or ``counters-eco``. The files here stay as the record of release
+1.4, and ``saturation_rtl.patch`` also gives the bad input of the saturation runs:
+``make wrapping`` takes it back on a copy of ``rtl/`` in ``build/wrapping/rtl``, in
+which counters 1 to 7 wrap again, and ``make wrapping-synth`` synthesizes that copy
+with the design's synthesis script into ``build/wrapping/synth``
+(``tests/saturation/README.rst``).
+
+Two checks of release 1.4 carry on, on the flow's layout:
+
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - Target
      - Runs
-   * - ``make patched``
-     - the patched copy and its cases in ``build/release_1_4``
-   * - ``make patched-synth``
-     - synthesis of the patched copy, the equivalence reference
-   * - ``make counters-eco``
-     - ``eco/spare_rewire.tcl`` with ``ECO_LIST`` (default
-       ``eco/release_1_4.tcl``) on ``build/flow/final.odb``, the finish stage and
-       the GDS merge into ``build/eco``
-   * - ``make eco-timing``
+   * - ``make enable-timing``
      - ``eco/spare_timing.tcl`` on the seven enable pins of the counters' clock
-       gates, ``RANGE`` and ``PARITY`` first. Hold at the fast corner and setup
-       at the slow corner, in func and bist, must keep the ECO stage's margins
-       (``eco_hold_margin`` and ``eco_setup_margin``, 0.04 ns each)
+       gates, ``RANGE`` and ``PARITY`` first. Hold at the fast corner and setup at
+       the slow corner, in func and bist, must keep the margins of the flow's ECO
+       stage (``eco_hold_margin`` and ``eco_setup_margin``, 0.04 ns each)
+   * - ``make enable-timing-fails``
+     - the same with a setup margin of one clock period (7.142 ns), which all 14
+       setup checks must miss
    * - ``make spares``
-     - the spare report on ``build/eco/final.def``, with the spares that the edit
-       list uses told from the free ones (``build/checks/spares.txt``).
-       ``make spares-fails`` must see it fail on a spare in use that the list
-       does not name
+     - the spare report on ``build/flow/final.def`` (``build/checks/spares.txt``).
+       The layout uses no spare, so no edit list is given and every spare is held
+       to the rules of a free one. A later metal-only change names its lists in
+       ``SPARE_EDIT_LISTS``
+   * - ``make spares-fails``
+     - the report on four spoiled copies of the layout, which it must fail. For a
+       spare in use that no list names, it wires one spare input off its tie onto
+       the Q net of the nearest register
 
-``signoff/olenek_rf_eco.toml`` judges the layout in ``build/eco`` with the patched
-design and its synthesized netlist, and ``make signoff`` uses it. Its ``[frozen]``
-table keeps ports, clock tree, placement, base layers, pins, pin order and outline
-against release 1.3's ``build/flow/final.def``. Its goals hold cells added,
-removed, resized and moved at 0, and rerouted nets at 50 or fewer, which are the
-nets that the list touches: the D15 and Q15 nets and the old enables (21), the
-gates' new outputs (21) and the tie nets that lose pins (8). The case
-``range_saturate`` runs as an extra bench, because the bench already has its
-twelve runs. The saturation runs of ``tests/saturation`` and ``make eco-timing``
-are among the own checks of ``make signoff``.
+For the enable timing the script reads the layout in ``FLOW_DIR`` and writes the
+scaled SPEF copies that it reads into ``WORK_DIR``, a folder under ``build/checks``,
+and removes them afterwards. It can therefore time a layout folder that is only
+read, for example with ``make enable-timing LAYOUT_DIR=DIR``.

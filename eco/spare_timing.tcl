@@ -1,4 +1,4 @@
-# Hold and setup into the pins of an ECO's final layout, on its extracted wires
+# Hold and setup into named pins of a final layout, on its extracted wires
 source flow/settings.tcl
 source flow/route_settings.tcl
 
@@ -7,10 +7,10 @@ proc fail {message} {
     exit 1
 }
 
-if {![info exists ::env(ECO_DIR)] || $::env(ECO_DIR) eq ""} {
-    fail "ECO_DIR is not set"
+if {![info exists ::env(FLOW_DIR)] || $::env(FLOW_DIR) eq ""} {
+    fail "FLOW_DIR is not set"
 }
-set eco_dir $::env(ECO_DIR)
+set layout_dir $::env(FLOW_DIR)
 # TIMING_PINS lists the pins, TIMING_PIN gives one.
 set pin_names {}
 foreach name {TIMING_PINS TIMING_PIN} {
@@ -21,7 +21,7 @@ foreach name {TIMING_PINS TIMING_PIN} {
 if {![llength $pin_names]} {
     fail "neither TIMING_PINS nor TIMING_PIN is set"
 }
-foreach file [list $eco_dir/final.odb $eco_dir/final.spef] {
+foreach file [list $layout_dir/final.odb $layout_dir/final.spef] {
     if {![file exists $file]} {
         fail "no $file, run the finish stage first"
     }
@@ -30,7 +30,7 @@ foreach file [list $eco_dir/final.odb $eco_dir/final.spef] {
 define_corners slow fast
 foreach lib $slow_libs { read_liberty -corner slow $lib }
 foreach lib $fast_libs { read_liberty -corner fast $lib }
-read_db $eco_dir/final.odb
+read_db $layout_dir/final.odb
 set_mode func
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
@@ -38,7 +38,21 @@ read_sdc -mode bist constraints/bist.sdc
 define_scene bist_slow -mode bist -liberty $slow_libs
 define_scene bist_fast -mode bist -liberty $fast_libs
 source flow/parasitics.tcl
-read_scaled_parasitics $eco_dir/final
+
+# The scaled copies of the SPEF are written beside it, or into WORK_DIR when that is
+# set, so that a layout folder that is only read stays as it is.
+if {[info exists ::env(WORK_DIR)] && $::env(WORK_DIR) ne ""} {
+    set spef_base $::env(WORK_DIR)/final
+    file mkdir $::env(WORK_DIR)
+    file delete $spef_base.spef
+    file link -symbolic $spef_base.spef [file normalize $layout_dir/final.spef]
+} else {
+    set spef_base $layout_dir/final
+}
+read_scaled_parasitics $spef_base
+if {[info exists ::env(WORK_DIR)] && $::env(WORK_DIR) ne ""} {
+    file delete $spef_base.spef {*}[glob -nocomplain ${spef_base}_*.spef]
+}
 # Port budgets look up the mean clock arrival when read, so on extracted wires again
 set_mode func
 read_sdc constraints/func.sdc

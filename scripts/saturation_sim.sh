@@ -1,5 +1,5 @@
 #!/bin/sh
-# Saturating error counters past their limits, on an RTL folder or a netlist, against the patched model.
+# Saturating error counters past their limits, on an RTL folder or a netlist, against the model.
 set -u
 cd "$(dirname "$0")/.."
 

@@ -1,4 +1,4 @@
-# Release 1.3's layout, the flow's final database, which release 1.4's ECO starts from
+# The released layout, the flow's final database
 include = ["signoff/olenek_rf.limits.toml", "signoff/olenek_rf_design.toml"]
 design = "design.json"
 

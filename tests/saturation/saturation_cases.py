@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Stimulus and expected counter values of the saturation bench, from the patched model."""
+"""Stimulus and expected counter values of the saturation bench, from the model."""
 
 import argparse
 import importlib
@@ -258,7 +258,7 @@ def load_model(folder):
         sys.exit(2)
     for name in ("counter_step", "counter_saturated", "COUNTER_MAX", "RANGE_MAX_INCREMENT"):
         if not hasattr(model, name):
-            print("saturation-cases: the model in %s has no %s; give the patched model" % (folder, name),
+            print("saturation-cases: the model in %s has no %s, so it is older than release 1.4" % (folder, name),
                   file=sys.stderr)
             sys.exit(2)
     return model
