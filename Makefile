@@ -255,6 +255,23 @@ enable-timing-fails: $(LAYOUT_DIR)/final.odb eco/spare_timing.tcl
 	missed=$$(grep "^spare_timing: " build/checks/enable_timing_fails.log | grep -o "setup slack [-0-9.]* ns at [^ ]* in [a-z_]*, below" | wc -l); \
 	    echo "enable-timing-fails: $$missed of 14 setup checks below $(CLOCK_PERIOD) ns"; test "$$missed" -eq 14
 
+# Setup reserve at the slow corner of the units where metal-only changes land and of
+# every clock gate's enable, on the final layout's extracted wires. Its failing run asks
+# for a reserve of one clock period, which no register path keeps.
+UNIT_RESERVE = LAYOUT_DIR=$(LAYOUT_DIR) $(LAYOUT) flow/unit_reserve.tcl
+.PHONY: unit-reserve unit-reserve-fails
+unit-reserve: $(LAYOUT_DIR)/final.odb
+	mkdir -p build/checks
+	REPORT=build/checks/unit_reserve.txt $(UNIT_RESERVE) > build/checks/unit_reserve.log 2>&1; \
+	    status=$$?; grep "^unit_reserve" build/checks/unit_reserve.log; exit $$status
+
+unit-reserve-fails: $(LAYOUT_DIR)/final.odb
+	mkdir -p build/checks
+	RESERVE=$(CLOCK_PERIOD) REPORT=build/checks/unit_reserve_fails.txt $(UNIT_RESERVE) \
+	    > build/checks/unit_reserve_fails.log 2>&1; test $$? -eq 1
+	grep "^unit_reserve u_pairing .*: FAIL$$" build/checks/unit_reserve_fails.log
+	grep "^unit_reserve clock gates .*: FAIL$$" build/checks/unit_reserve_fails.log
+
 # Release 1.2's metal-only ECO on release 1.1's final database. eco/metal_eco.tcl redraws
 # the wiring of the nets that METAL_ECO_LIST names. The list fits only the database that
 # it was written for (commit d3dceb6), so nothing in make signoff runs it.
@@ -798,8 +815,8 @@ SIGNOFF_DIR := build/signoff
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-floorplan check-floorplan-fails clock-wires clock-wires-fails spares spares-fails scan-shift scan-shift-fails \
     saturation saturation-fails saturation-gate saturation-gate-fails range-saturate range-saturate-fails \
-    range-saturate-gate range-saturate-gate-fails enable-timing enable-timing-fails \
-    gate-sim gate-sim-fails four-state four-state-fails four-state-gate four-state-gate-fails \
+    range-saturate-gate range-saturate-gate-fails enable-timing enable-timing-fails unit-reserve unit-reserve-fails \
+    power-breakdown power-breakdown-fails gate-sim gate-sim-fails four-state four-state-fails four-state-gate four-state-gate-fails \
     drop-report drop-report-fails em em-fails tap-table tap-table-fails
 signoff: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/olenek_rf_routed.png $(VIEWS_DIR)/views.done $(WRAPPING_NETLIST)
 	mkdir -p build/checks
