@@ -753,6 +753,36 @@ power-breakdown-fails:
 	grep -q "ERROR the instance table has 149999 instances, the layout" $(POWER_FAILS)/cut.txt
 	grep -q "ERROR cannot read .*/activity/activity.tcl" $(POWER_FAILS)/missing.txt
 
+# Clock duty behind release 1.5's clock gates in that run, against the Q activity of
+# the same registers in GATE_DUTY_REFERENCE, a power run of release 1.4 that clocks
+# them in every cycle. The reference has no default because CI has no such run.
+GATE_KINDS := 'u_bank[*].g_plane[*].u_state_gate' 'u_bank[*].u_issue_gate' 'u_bank[*].u_stage_r_gate' \
+    'u_bank[*].u_stage_m_gate' 'u_event_ctrl.g_line_bx[*].u_bx_gate'
+GATE_DUTY = $(POWER_BREAKDOWN) --gates $(GATE_KINDS) --reference $(GATE_DUTY_REFERENCE)
+GATE_DUTY_FAILS := build/checks/gate_duty_fails
+NEEDS_REFERENCE = @test -n "$(GATE_DUTY_REFERENCE)" || { echo "$@: give GATE_DUTY_REFERENCE=RUN, a power run of release 1.4"; exit 2; }
+.PHONY: gate-duty gate-duty-fails
+gate-duty:
+	$(NEEDS_REFERENCE)
+	mkdir -p build/checks
+	$(GATE_DUTY) $(POWER_DIR) > build/checks/gate_duty.txt; status=$$?; cat build/checks/gate_duty.txt; exit $$status
+
+# The check must fail the delay line's row against a reference whose line_bx Q
+# activity is four times the real one, and every row of a layout without the gates.
+gate-duty-fails:
+	$(NEEDS_REFERENCE)
+	rm -rf $(GATE_DUTY_FAILS) && mkdir -p $(GATE_DUTY_FAILS)/scaled/activity
+	for part in report.json layout power; do ln -s $(abspath $(GATE_DUTY_REFERENCE))/$$part $(GATE_DUTY_FAILS)/scaled/ || exit 1; done
+	awk '/^set "::so::activity\(u_event_ctrl\.line_bx[^)]*\.Q\)"/ { $$3 = "{" substr($$3, 2) * 4 } { print }' \
+	    $(GATE_DUTY_REFERENCE)/activity/activity.tcl > $(GATE_DUTY_FAILS)/scaled/activity/activity.tcl
+	$(POWER_BREAKDOWN) --gates $(GATE_KINDS) --reference $(GATE_DUTY_FAILS)/scaled $(POWER_DIR) \
+	    > $(GATE_DUTY_FAILS)/scaled.txt; status=$$?; cat $(GATE_DUTY_FAILS)/scaled.txt; test $$status -eq 1
+	grep -q "^u_event_ctrl.g_line_bx\[\].u_bx_gate .* FAIL, duty under the activity$$" $(GATE_DUTY_FAILS)/scaled.txt
+	grep -q "^gate duty: FAIL, 1 of 5 rows failed$$" $(GATE_DUTY_FAILS)/scaled.txt
+	$(GATE_DUTY) $(GATE_DUTY_REFERENCE) > $(GATE_DUTY_FAILS)/no_gates.txt; \
+	    status=$$?; cat $(GATE_DUTY_FAILS)/no_gates.txt; test $$status -eq 1
+	test $$(grep -c " FAIL, no gate$$" $(GATE_DUTY_FAILS)/no_gates.txt) -eq 5
+
 drop-report:
 	mkdir -p build/checks
 	$(DROP_REPORT) $(POWER_DIR)/ir/VDD.voltage.csv $(POWER_DIR)/ir/VSS.voltage.csv > build/checks/drop_report.txt; \

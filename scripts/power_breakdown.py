@@ -3,7 +3,8 @@
 
 Reads the run's instance table, activity and flat netlist, and writes tables for a run
 record. Exit 2 when an input is missing or cut short, when an instance falls in no
-class, or when the classes do not add up to the table's total.
+class, or when the classes do not add up to the table's total. With --gates the run's
+clock gates are held against a reference run instead, and a failed row gives exit 1.
 """
 
 import argparse
@@ -78,7 +79,15 @@ def parse_arguments():
     parser.add_argument("--full-rate", type=float, default=0.99, help="clock duty from which a flop runs at full rate")
     parser.add_argument("--holds", type=float, default=0.5,
                         help="Q changes per cycle under which a flop holds most cycles")
-    return parser.parse_args()
+    parser.add_argument("--gates", nargs="+", metavar="PATTERN",
+                        help="instead of the breakdown, the clock duty behind the clock gates that each pattern "
+                             "names (u_bank[*].u_issue_gate, with the cell in u_cell) against their registers' "
+                             "activity in the --reference run")
+    parser.add_argument("--reference", metavar="RUN", help="power run in which the gated registers ran at full rate")
+    arguments = parser.parse_args()
+    if arguments.gates and not arguments.reference:
+        parser.error("--gates needs a --reference run")
+    return arguments
 
 
 def open_input(path):
@@ -248,8 +257,7 @@ def paragraph(text):
 class Design:
     """The run's instances with their power, pins, activity, clocks and classes."""
 
-    def __init__(self, arguments):
-        run = arguments.run
+    def __init__(self, run, arguments):
         self.clocks = {}
         for item in arguments.clock or ["clk=140", "pclk=50"]:
             port, _, mhz = item.partition("=")
@@ -558,8 +566,139 @@ def macro_table(design):
     return lines
 
 
+def gate_pattern(pattern):
+    """Names of the gate cells that a pattern names, a * standing for any part of a name between dots or brackets."""
+    gate = re.escape(pattern.removesuffix(".u_cell")).replace(r"\*", r"[^.\[\]]*")
+    return re.compile(gate + r"\.u_cell")
+
+
+def gated_registers(design, gate):
+    """Flops that the gate's GCLK reaches through the clock tree's buffers and inverters, and its other loads."""
+    frontier = list(design.instances[gate][1].get("GCLK", ()))
+    flops, others = [], []
+    while frontier:
+        net = frontier.pop()
+        for name, pin in design.loads.get(net, ()):
+            if name in design.tree and not CLOCK_GATE.match(design.instances[name][0]):
+                frontier.extend(design.outputs[name])
+            elif design.classes[name] == "register" and pin == "CLK":
+                flops.append(name)
+            else:
+                others.append(f"{name}.{pin}")
+    return flops, others
+
+
+def gate_table(design, reference, arguments):
+    gates = [name for name, group in design.classes.items() if group == "gate"]
+    kinds = []
+    for pattern in arguments.gates:
+        found = gate_pattern(pattern)
+        kinds.append((re.sub(r"\[[^]]*\]", "[]", pattern.removesuffix(".u_cell")),
+                      [name for name in gates if found.fullmatch(name)]))
+    claimed = Counter(name for _, members in kinds for name in members)
+    if claimed and max(claimed.values()) > 1:
+        raise InputError(f"{max(claimed, key=claimed.get)} matches more than one pattern")
+    known = {FLOP_SUFFIX.sub("", name): name for name, group in reference.classes.items() if group == "register"}
+
+    def rate(run, name):
+        port = run.domain.get(name) or run.tree.get(name)
+        if port is None:
+            raise InputError(f"{name} has no clock from {', '.join(run.clocks)}")
+        return run.clocks[port]
+
+    body = []
+    failures = 0
+    overall = Counter()
+    notes = []
+    for kind, members in kinds:
+        sums = Counter()
+        empty = fixed = unmatched = 0
+        for gate in members:
+            flops, others = gated_registers(design, gate)
+            empty += not flops
+            if others:
+                notes.append(f"{gate} also clocks {len(others)} pins that are no register's clock, "
+                             f"for example {others[0]}")
+            changes, duty = design.figure(f"{gate}.GATE")
+            fixed += changes == 0
+            sums["enable duty"] += duty
+            sums["enable changes"] += changes / rate(design, gate)
+            for flop in flops:
+                cycle = rate(design, flop)
+                clock = design.figure(f"{flop}.CLK")[0] / 2 / cycle
+                sums["flops"] += 1
+                sums["duty"] += clock
+                sums["mw"] += design.rows[flop][4]
+                old = known.get(FLOP_SUFFIX.sub("", flop))
+                if old is None:
+                    unmatched += 1
+                    continue
+                cycle = rate(reference, old)
+                activity = reference.figure(f"{old}.Q")[0] / cycle
+                sums["matched"] += 1
+                sums["reference duty"] += reference.figure(f"{old}.CLK")[0] / 2 / cycle
+                sums["activity"] += activity
+                sums["reference mw"] += reference.rows[old][4]
+                sums["under"] += clock < activity
+        overall.update(sums)
+        overall["gates"] += len(members)
+        count, matched = sums["flops"], sums["matched"]
+        mean = {"duty": sums["duty"] / count if count else 0.0}
+        for key in ("activity", "reference duty"):
+            mean[key] = sums[key] / matched if matched else 0.0
+        problems = []
+        if not members:
+            problems.append("no gate")
+        elif empty:
+            problems.append(f"{empty} of {len(members)} gates without a register")
+        if unmatched:
+            problems.append(f"{unmatched} registers not in the reference")
+        if matched and mean["duty"] < mean["activity"]:
+            problems.append("duty under the activity")
+        failures += bool(problems)
+        if fixed:
+            notes.append(f"{kind}: the enable of {fixed} of {len(members)} gates never changes")
+        share = len(members) or 1
+        body.append([kind, len(members), count, f"{mean['duty']:.3f}", f"{sums['enable duty'] / share:.3f}",
+                     f"{sums['enable changes'] / share:.3f}", f"{mean['activity']:.3f}",
+                     f"{mean['reference duty']:.3f}", sums["under"], f"{sums['reference mw']:.3f}",
+                     f"{sums['mw']:.3f}", f"{sums['reference mw'] - sums['mw']:.3f}",
+                     "FAIL, " + ", ".join(problems) if problems else "pass"])
+
+    count, matched = overall["flops"] or 1, overall["matched"] or 1
+    body.append(["total", overall["gates"], overall["flops"], f"{overall['duty'] / count:.3f}", "", "",
+                 f"{overall['activity'] / matched:.3f}", f"{overall['reference duty'] / matched:.3f}", overall["under"],
+                 f"{overall['reference mw']:.3f}", f"{overall['mw']:.3f}",
+                 f"{overall['reference mw'] - overall['mw']:.3f}", ""])
+    lines = ["Clock gates against the reference run", ""]
+    lines += table(["gate", "gates", "flops", "clock duty", "enable duty", "enable changes", "activity",
+                    "reference duty", "flops under", "reference mW", "mW", "saving", "result"], body,
+                   [False] + [True] * 11 + [False])
+    lines += paragraph(
+        "The flops of a gate are those whose clock pin its GCLK reaches through clock tree buffers and inverters. "
+        "The clock duty is their clock pin's cycles per cycle, and the activity is the Q changes per cycle of the "
+        "same flops in the reference run, which is the least duty at which the gate still loads every change. Both "
+        "are means over the row's flops, and a row fails when the duty is under the activity or when a gate has no "
+        "flop. The enable duty is the share of time that the GATE pin is high, and the enable changes are its "
+        "transitions per cycle, both means over the gates. The flops under are those whose own duty is under their "
+        "own activity. The power columns give the flops' power in the reference run and in this run, in mW.")
+    lines += notes
+    lines.append(f"gate duty: {'FAIL' if failures else 'PASS'}, {failures} of {len(kinds)} rows failed")
+    return lines, failures
+
+
+def gate_duty(arguments):
+    design = Design(arguments.run, arguments)
+    reference = Design(arguments.reference, arguments)
+    windows = [f"{os.path.normpath(run)} from {item.start_ns:g} to {item.end_ns:g} ns"
+               for run, item in ((arguments.run, design), (arguments.reference, reference))]
+    lines, failures = gate_table(design, reference, arguments)
+    print("\n".join([f"clock gates of {windows[0]}, against {windows[1]}", ""] + lines))
+    return 1 if failures else 0
+
+
 def breakdown(arguments):
-    design = Design(arguments)
+    design = Design(arguments.run, arguments)
     core = next(iter(design.clocks))
     cycles = (design.end_ns - design.start_ns) * 1e-9 * design.clocks[core]
     lines = [f"power breakdown of {os.path.normpath(arguments.run)}: {design.total:.2f} mW in {len(design.rows)} "
@@ -576,7 +715,7 @@ def breakdown(arguments):
 def main():
     arguments = parse_arguments()
     try:
-        return breakdown(arguments)
+        return gate_duty(arguments) if arguments.gates else breakdown(arguments)
     except InputError as error:
         print(f"power breakdown: ERROR {error}")
         return 2
