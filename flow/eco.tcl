@@ -166,9 +166,12 @@ if {$rule_violations} {
     puts "eco: slew and capacitance: no violation, not repaired"
 }
 
-# The clock gates' enables keep their setup reserve on the extracted wires too.
-set_mode func
-set_enable_reserve $setup_reserve
+# The clock gates' enables keep their setup reserve on the extracted wires too, in
+# both modes that run the core clock at speed.
+foreach mode {func bist} {
+    set_mode $mode
+    set_enable_reserve $setup_reserve
+}
 if {[worst -max $scenes] < $eco_setup_margin} {
     set cells [cell_states]
     repair_timing -setup -setup_margin $eco_setup_margin
@@ -176,8 +179,11 @@ if {[worst -max $scenes] < $eco_setup_margin} {
 } else {
     puts [format "eco: setup: worst slack %.3f ns, not repaired" [worst -max $scenes]]
 }
+foreach mode {func bist} {
+    set_mode $mode
+    set_enable_reserve 0
+}
 set_mode func
-set_enable_reserve 0
 
 if {[worst -min $scenes] < $eco_hold_margin} {
     set cells [cell_states]
