@@ -70,8 +70,11 @@ foreach unit $reserved_units {
     if {$verdict ne "pass"} {
         incr failures
     }
-    set shown [expr {$reserve + 0.5}]
-    set shown [expr {$slack eq "none" ? "over $shown" : [format %.3f $slack]}]
+    if {$slack eq "none"} {
+        set shown "over [expr {$reserve + 0.5}]"
+    } else {
+        set shown [format %.3f $slack]
+    }
     set line [format "unit_reserve %-14s %5d registers, worst setup %s ns, reserve %.3f ns: %s" $unit [llength $registers] \
         $shown $reserve $verdict]
     puts $line
