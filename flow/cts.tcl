@@ -53,6 +53,7 @@ set_max_transition $clock_max_slew -clock_path [all_clocks]
 set tree_options [expr {[info exists ::env(CTS_OPTIONS)] ? $::env(CTS_OPTIONS) : {}}]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -tree_buf $clock_tree_buffer \
     -sink_clustering_size $sink_cluster_size -sink_clustering_max_diameter $sink_cluster_diameter \
+    -sink_clustering_buffer $sink_cluster_buffer \
     -apply_ndr none {*}$tree_options
 report_cts -out_file $build_dir/8_cts_tree.rpt
 if {$clock_structure eq "designed"} {

@@ -8,11 +8,16 @@ set typical_libs [list $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 
 # Clock tree
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set clock_root_buffer sg13g2_buf_16
+# The tree builder puts a root buffer behind every clock gate, most of which drive one
+# or two leaf clusters.
+set clock_root_buffer sg13g2_buf_8
 # Above the leaf level the tree builder otherwise takes sg13g2_buf_16 for most of its
 # buffers, which costs clock power for little delay.
 set clock_tree_buffer sg13g2_buf_8
 set sink_cluster_size 8
+# A leaf cluster holds at most 8 clock pins of about 2.7 fF within 100 um, about 45 fF
+# with its wire, which sg13g2_buf_4 drives within the slew limit.
+set sink_cluster_buffer sg13g2_buf_4
 # A leaf cluster stays within one channel, since a leaf net across a macro row is
 # routed round the whole array.
 set sink_cluster_diameter 100.0
