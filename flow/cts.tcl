@@ -99,9 +99,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 # Repair
 # Hold into the macros gets its own margin on top of the clock's hold uncertainty.
 set_clock_uncertainty -hold [expr {0.05 + $macro_hold_margin}] $macro_clocks
-set_enable_reserve $setup_reserve
 repair_timing -setup -hold -hold_margin $hold_margin
-set_enable_reserve 0
 
 # Scan shift, once the functional mode is repaired
 # Setup is repaired at the slow corner too, because a falling-edge chain head keeps

@@ -228,9 +228,7 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 
 set_clock_uncertainty -hold [expr {0.05 + $macro_hold_margin}] $macro_clocks
-set_enable_reserve $setup_reserve
 repair_timing -setup -hold -hold_margin $hold_margin
-set_enable_reserve 0
 
 # Scan shift, after the functional repair
 # Setup is repaired at the slow corner too, because a falling-edge chain head keeps

@@ -48,7 +48,7 @@ set hold_buffer sg13g2_dlygate4sd3_1
 # enable, because a change in spare gates cannot resize (flow/unit_reserve.tcl)
 set reserved_units {u_pairing u_counters u_apb_regs u_event_ctrl u_mbist}
 set setup_reserve 0.5
-# The repairs hold every clock gate's enable to the same reserve, through a larger setup
+# The ECO stage repairs every clock gate's enable to the same reserve, through a larger setup
 # uncertainty at the gate's clock pin than the clock's own (constraints/func.sdc).
 set clock_setup_uncertainty {clk 0.215 pclk 0.6}
 set pclk_gates {u_apb_regs.* u_cdc.u_source_gate.*}
