@@ -480,6 +480,56 @@ timing-correlation-fails:
 	    status=$$?; cat $(CORRELATION_FAILS)/cut.txt; test $$status -eq 2
 	grep -q "FAIL, .*func/slow_1p08V_125C/sta.tsv: no worst max slack" $(CORRELATION_FAILS)/cut.txt
 
+# Flow timing against the sign-off's on every endpoint within 0.1 ns of its margin or
+# below it, setup at slow and hold at fast in every mode, for the layout in LAYOUT_DIR
+# and the sign-off run in CORRELATION_SIGNOFF. An endpoint that the sign-off reads
+# below zero fails. The layout folder is only read.
+NEAR_MARGIN_DIR = build/checks/near_margin
+NEAR_MARGIN = python3 scripts/near_margin.py --flow $(NEAR_MARGIN_DIR)/flow.tsv
+.PHONY: timing-near-margin timing-near-margin-fails
+timing-near-margin:
+	mkdir -p $(NEAR_MARGIN_DIR)
+	LAYOUT_DIR=$(LAYOUT_DIR) WORK_DIR=$(NEAR_MARGIN_DIR) $(LAYOUT) flow/near_margin.tcl > $(NEAR_MARGIN_DIR)/flow.log 2>&1 \
+	    || { grep "^near margin" $(NEAR_MARGIN_DIR)/flow.log; tail -5 $(NEAR_MARGIN_DIR)/flow.log; exit 1; }
+	grep "^near margin" $(NEAR_MARGIN_DIR)/flow.log
+	$(NEAR_MARGIN) --signoff $(CORRELATION_SIGNOFF) --out $(NEAR_MARGIN_DIR)/table.tsv > $(NEAR_MARGIN_DIR)/summary.txt; \
+	    status=$$?; cat $(NEAR_MARGIN_DIR)/summary.txt; exit $$status
+
+# On the flow side of the last run, a copy of the sign-off whose worst functional hold
+# endpoint reads -0.010 ns must fail with exit 1 and name that endpoint alone. The same
+# file without its end line, and the flow side cut short, must give exit 2. The worst
+# line is set too, because the reader refuses a worst slack that no endpoint has.
+NEAR_MARGIN_FAILS = $(NEAR_MARGIN_DIR)/fails
+NEAR_MARGIN_HOLD = timing/func/fast_1p32V_m40C/sta.tsv
+NEAR_MARGIN_COPY = rm -rf $(1); for mode in func bist shift; do for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+    mkdir -p $(1)/timing/$$mode/$$corner; \
+    ln -s $(abspath $(CORRELATION_SIGNOFF))/timing/$$mode/$$corner/sta.tsv $(1)/timing/$$mode/$$corner/; \
+    done; done; rm $(1)/$(NEAR_MARGIN_HOLD)
+timing-near-margin-fails:
+	test -s $(NEAR_MARGIN_DIR)/flow.tsv || { echo "timing-near-margin-fails: no $(NEAR_MARGIN_DIR)/flow.tsv, run make timing-near-margin first"; exit 1; }
+	$(call NEAR_MARGIN_COPY,$(NEAR_MARGIN_FAILS)/negative)
+	awk -F '\t' -v OFS='\t' -v endpoint=$(NEAR_MARGIN_FAILS)/endpoint.txt \
+	    'NR == FNR { if ($$1 == "worst" && $$2 == "min") worst = $$3; next } \
+	    $$1 == "slack" && $$2 == "min" && $$5 + 0 == worst + 0 && !done { $$5 = "-0.010000"; done = 1; print $$6 > endpoint } \
+	    $$1 == "worst" && $$2 == "min" { $$3 = "-0.010000" } { print }' \
+	    $(CORRELATION_SIGNOFF)/$(NEAR_MARGIN_HOLD) $(CORRELATION_SIGNOFF)/$(NEAR_MARGIN_HOLD) \
+	    > $(NEAR_MARGIN_FAILS)/negative/$(NEAR_MARGIN_HOLD)
+	$(NEAR_MARGIN) --signoff $(NEAR_MARGIN_FAILS)/negative --out $(NEAR_MARGIN_FAILS)/negative.tsv > $(NEAR_MARGIN_FAILS)/negative.txt; \
+	    status=$$?; cat $(NEAR_MARGIN_FAILS)/negative.txt; test $$status -eq 1
+	grep -qF "FAIL, func hold $$(cat $(NEAR_MARGIN_FAILS)/endpoint.txt): sign-off -0.010 ns," $(NEAR_MARGIN_FAILS)/negative.txt
+	test $$(grep -c "FAIL" $(NEAR_MARGIN_FAILS)/negative.txt) -eq 1
+	$(call NEAR_MARGIN_COPY,$(NEAR_MARGIN_FAILS)/cut)
+	head -n -1 $(CORRELATION_SIGNOFF)/$(NEAR_MARGIN_HOLD) > $(NEAR_MARGIN_FAILS)/cut/$(NEAR_MARGIN_HOLD)
+	$(NEAR_MARGIN) --signoff $(NEAR_MARGIN_FAILS)/cut --out $(NEAR_MARGIN_FAILS)/cut.tsv > $(NEAR_MARGIN_FAILS)/cut.txt; \
+	    status=$$?; cat $(NEAR_MARGIN_FAILS)/cut.txt; test $$status -eq 2
+	grep -q "FAIL, .*func/fast_1p32V_m40C/sta.tsv: no end line" $(NEAR_MARGIN_FAILS)/cut.txt
+	head -n 20000 $(NEAR_MARGIN_DIR)/flow.tsv > $(NEAR_MARGIN_FAILS)/flow_cut.tsv
+	python3 scripts/near_margin.py --flow $(NEAR_MARGIN_FAILS)/flow_cut.tsv --signoff $(CORRELATION_SIGNOFF) \
+	    --out $(NEAR_MARGIN_FAILS)/flow_cut_table.tsv > $(NEAR_MARGIN_FAILS)/flow_cut.txt; \
+	    status=$$?; cat $(NEAR_MARGIN_FAILS)/flow_cut.txt; test $$status -eq 2
+	grep -q "FAIL, .*flow_cut.tsv: no end line" $(NEAR_MARGIN_FAILS)/flow_cut.txt
+	echo "timing-near-margin-fails: the negative endpoint failed, both cut files were refused"
+
 # Hand-off views: each corner's SPEF and timing model in a session of its own, then
 # the abstract, the netlist and the constraints of each mode
 VIEWS_DIR := build/views

@@ -270,6 +270,41 @@ slow corner within 0.07 ns::
   timing correlation: 656 endpoint rows in build/flow/correlation/table.tsv
 
 
+Endpoints near their margins
+----------------------------
+
+The worst 100 endpoints of each side say little about the many endpoints that sit
+just above a margin, and those are the ones the ECO stage leaves alone when the flow
+reads them too well. ``make timing-near-margin`` therefore compares every endpoint
+that either side reads within 0.1 ns of its margin or below it, setup at the slow
+corner and hold at the fast one, in each mode. The margins are the ECO stage's
+0.04 ns, except for shift setup, which is held to 0.06 ns because the flow read shift
+endpoints up to 57 ps better than the sign-off on release 1.4 (``runs/eco_1_4.rst``).
+
+The flow side (``flow/near_margin.tcl``) reads ``final.odb`` and ``final.spef`` of
+``LAYOUT_DIR`` and writes the scaled SPEF copies into ``build/checks/near_margin``, so
+a layout folder that is only read stays as it is. It lists every path end up to 0.5 ns
+above the range, so that an endpoint which only the sign-off reads near its margin
+still has a flow slack. Listed without that limit on the layout it was first run on,
+the flow timed exactly the sign-off's endpoints in every mode and check (42,432 setup
+and 42,267 hold pins in the functional mode). ``scripts/near_margin.py`` prints, for
+each mode and check, the endpoints compared, how many each side reads in the range,
+the mean and the largest flow-minus-sign-off difference, and how many the flow reads
+better by more than the margin. Each endpoint that the sign-off reads below zero is
+named and fails the check (exit 1). A missing or cut file, an endpoint timed on one
+side only, or a sign-off endpoint in the range without a flow slack gives exit 2.
+
+``make timing-near-margin-fails`` runs on the flow side of the last run. It sets the
+worst functional hold endpoint of a sign-off copy to -0.010 ns, which must fail and be
+the only endpoint named, and it must see a sign-off file without its end line and a
+flow file cut short refused::
+
+  timing near margin: FAIL, func hold u_cluster[0].hits[15]$_DFF_PP0_/D: sign-off -0.010 ns, flow +0.056 ns
+  timing near margin: FAIL, build/checks/near_margin/fails/cut/timing/func/fast_1p32V_m40C/sta.tsv: no end line, the file is cut short
+  timing near margin: FAIL, build/checks/near_margin/fails/flow_cut.tsv: no end line, the file is cut short
+
+``make timing-correlation`` now also refuses a sign-off file without its end line.
+
 Not checked
 -----------
 

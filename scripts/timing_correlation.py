@@ -66,10 +66,12 @@ def read_signoff(folder):
                 raise InputError(f"{path}: missing")
             table = {}
             worst = None
+            ended = False
             with path.open() as lines:
                 for number_of_line, line in enumerate(lines, 1):
                     fields = line.rstrip("\n").split("\t")
                     where = f"{path}:{number_of_line}"
+                    ended = fields == ["end"]
                     if fields[0] == "slack":
                         if len(fields) != 7 or fields[1] not in CHECKS:
                             raise InputError(f"{where}: unparsed slack line '{line.strip()}'")
@@ -82,6 +84,8 @@ def read_signoff(folder):
                             worst = number(fields[2], where)
             if worst is None or not table:
                 raise InputError(f"{path}: no worst {side} slack or no endpoints, the file is incomplete")
+            if not ended:
+                raise InputError(f"{path}: no end line, the file is cut short")
             if abs(min(table.values()) - worst) > 1e-5:
                 raise InputError(f"{path}: worst {side} slack {worst} is not that of its endpoints {min(table.values())}")
             slacks[mode, side] = table
