@@ -896,13 +896,13 @@ SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-floorplan check-floorplan-fails clock-wires clock-wires-fails spares spares-fails scan-shift scan-shift-fails \
     saturation saturation-fails saturation-gate saturation-gate-fails range-saturate range-saturate-fails \
     range-saturate-gate range-saturate-gate-fails enable-timing enable-timing-fails unit-reserve unit-reserve-fails \
-    power-breakdown power-breakdown-fails gate-sim gate-sim-fails four-state four-state-fails four-state-gate four-state-gate-fails \
+    power-breakdown power-breakdown-fails timing-near-margin timing-near-margin-fails gate-sim gate-sim-fails four-state four-state-fails four-state-gate four-state-gate-fails \
     drop-report drop-report-fails em em-fails tap-table tap-table-fails
 signoff: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/olenek_rf_routed.png $(VIEWS_DIR)/views.done $(WRAPPING_NETLIST)
 	mkdir -p build/checks
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR) -j $(THREADS) $(SIGNOFF_FLAGS); echo $$? > build/checks/signoff.status
 	@failed=0; for check in $(OWN_CHECKS); do \
-	    if $(MAKE) --no-print-directory POWER_DIR=$(SIGNOFF_DIR) SCAN_NETLIST=$(LAYOUT_DIR)/final.v $$check \
+	    if $(MAKE) --no-print-directory POWER_DIR=$(SIGNOFF_DIR) CORRELATION_SIGNOFF=$(SIGNOFF_DIR) SCAN_NETLIST=$(LAYOUT_DIR)/final.v $$check \
 	        > build/checks/$$check.log 2>&1; then \
 	        echo "own check $$check: pass"; \
 	    else \
