@@ -191,54 +191,14 @@ proc move_sinks {iterms net} {
     }
 }
 
-# Registers that capture the hit lanes, reached from a hit_* port through at most
-# three cells (the port cell, a buffer and the valid gate)
-proc lane_registers {} {
-    set found [dict create]
-    foreach term [$::block getBTerms] {
-        if {![string match hit_* [$term getName]]} {
-            continue
-        }
-        set frontier [list [$term getNet]]
-        for {set depth 0} {$depth < 4 && [llength $frontier]} {incr depth} {
-            set next {}
-            foreach net $frontier {
-                foreach iterm [$net getITerms] {
-                    if {![$iterm isInputSignal]} {
-                        continue
-                    }
-                    set inst [$iterm getInst]
-                    if {[string match sg13g2_*df* [[$inst getMaster] getName]]} {
-                        if {[[$iterm getMTerm] getName] eq "D"} {
-                            dict set found [$inst getName] 1
-                        }
-                    } elseif {![[$inst getMaster] isBlock]} {
-                        foreach output [$inst getITerms] {
-                            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                                lappend next [$output getNet]
-                            }
-                        }
-                    }
-                }
-            }
-            set frontier $next
-        }
-    }
-    return $found
-}
-
 # clk sinks by region
 # Macro clock pins go to the buffer of their channel and column, every other sink to
 # the branch of the region that holds it: the west or east half of a channel (with
 # the gap and the north margin next to it), the part of the west or east strip beside
 # a channel, or the south strip. A whole channel spans the array, and its leaf tree
 # from the gap was the deepest of all (1.45 ns at the slow corner), so each half has
-# a branch of its own. The registers that capture the hit lanes get branches of their
-# own beside each channel, which the balance leaves earlier than the rest (see
-# balance_branches), so that the lanes' minimum input delay of 0 ns from the mean
-# arrival needs no hold cells.
+# a branch of its own.
 lassign [port_sinks clk] clock_port_buffer clock_root_net clock_sinks
-set lanes [lane_registers]
 set regions [dict create]
 set inverters {}
 foreach iterm $clock_sinks {
@@ -247,8 +207,6 @@ foreach iterm $clock_sinks {
     if {[string match sg13g2_inv_* [[[$iterm getInst] getMaster] getName]]} {
         lappend inverters $iterm
         continue
-    } elseif {[dict exists $lanes [[$iterm getInst] getName]]} {
-        set region "lanes_$channel"
     } elseif {[[[$iterm getInst] getMaster] isBlock]} {
         set column [expr {$x < $gap_x ? "west" : "east"}]
         set region "macros_${channel}_$column"
@@ -411,16 +369,9 @@ proc balance_branches {register_nets macro_nets} {
     foreach net $register_nets {
         dict set medians $net [median_arrival $net]
     }
-    set latest [tcl::mathfunc::max {*}[dict values [dict filter $medians script {net median} {
-        expr {![string match clk_lanes_* [$net getName]]}
-    }]]]
+    set latest [tcl::mathfunc::max {*}[dict values $medians]]
     foreach net $register_nets {
-        set name [$net getName]
-        if {[string match clk_lanes_* $name]} {
-            delay_branch $net $name [expr {$latest - $::clock_lane_lead}]
-        } else {
-            delay_branch $net [expr {[string match clk_* $name] ? $name : "clk_falling"}] $latest
-        }
+        delay_branch $net [expr {[string match clk_* [$net getName]] ? [$net getName] : "clk_falling"}] $latest
     }
     foreach net $macro_nets {
         delay_branch $net [$net getName] [expr {$latest - $::macro_clock_lead}]

@@ -38,10 +38,6 @@ set clock_balance_step 0.1
 # How far the macro clock pins are balanced ahead of the latest register branch, on
 # placement estimates at the slow corner
 set macro_clock_lead 1.0
-# How far the branches of the hit lanes' capture registers may stay ahead of the latest
-# register branch. The sign-off holds registers on port paths within 300 ps of the mean
-# arrival, and the lead keeps half of that for the spread of the leaf trees.
-set clock_lane_lead 0.15
 
 # Repair after the tree
 set hold_margin 0.03
