@@ -188,55 +188,10 @@ proc remove_dangling {net} {
     }
 }
 
-# Flops behind one clock gate follow each other, from the place of the first of them
-# on the serpentine, so that few links cross from one gated tree to another. Such a
-# link needed a hold cell where the trees' insertion delays differ. Flops on the
-# ungated tree keep their place.
-proc gate_of {inst} {
-    set net [[$inst findITerm CLK] getNet]
-    while {1} {
-        set driver [driver_of $net]
-        if {$driver eq "NULL"} {
-            return ""
-        }
-        set driver_inst [$driver getInst]
-        switch -glob [[$driver_inst getMaster] getName] {
-            sg13g2_*lgcp_* {
-                return [$driver_inst getName]
-            }
-            sg13g2_inv_* - sg13g2_buf_* {
-                set net [[$driver_inst findITerm A] getNet]
-            }
-            default {
-                return ""
-            }
-        }
-    }
-}
-
-proc grouped_by_gate {insts} {
-    set members [dict create]
-    foreach inst $insts {
-        dict lappend members [gate_of $inst] $inst
-    }
-    set ordered {}
-    set placed [dict create]
-    foreach inst $insts {
-        set gate [gate_of $inst]
-        if {$gate eq ""} {
-            lappend ordered $inst
-        } elseif {![dict exists $placed $gate]} {
-            dict set placed $gate 1
-            lappend ordered {*}[dict get $members $gate]
-        }
-    }
-    return $ordered
-}
-
 set report [open $build_dir/scan_chains.txt w]
 set chain_index 0
 foreach {clock count} [list clk $clk_chains pclk $pclk_chains] {
-    set ordered [grouped_by_gate [serpentine [dict get $flops $clock] $band]]
+    set ordered [serpentine [dict get $flops $clock] $band]
     set total [llength $ordered]
     for {set part 0} {$part < $count} {incr part} {
         set first [expr {$part * $total / $count}]
