@@ -228,7 +228,7 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 
 set_clock_uncertainty -hold [expr {0.05 + $macro_hold_margin}] $macro_clocks
-repair_timing -setup -hold -hold_margin $global_route_hold_margin
+repair_timing -setup -hold -hold_margin $hold_margin
 
 # Scan shift, after the functional repair
 # Setup is repaired at the slow corner too, because a falling-edge chain head keeps
@@ -236,7 +236,7 @@ repair_timing -setup -hold -hold_margin $global_route_hold_margin
 read_sdc -mode shift constraints/shift.sdc
 define_scene shift_fast -mode shift -liberty $fast_libs
 define_scene shift_slow -mode shift -liberty $slow_libs
-repair_timing -setup -hold -hold_margin $global_route_hold_margin
+repair_timing -setup -hold -hold_margin $hold_margin
 
 set_clock_uncertainty -hold 0.05 $macro_clocks
 

@@ -41,10 +41,6 @@ set macro_clock_lead 1.0
 
 # Repair after the tree
 set hold_margin 0.03
-# The global route reads hold about 0.05 ns worse than the extracted layout on the hit
-# lanes and scan links, so it repairs to zero and the ECO stage mends the rest on the
-# extracted wires with its own margin.
-set global_route_hold_margin 0.0
 set macro_hold_margin 0.10
 set hold_buffer sg13g2_dlygate4sd3_1
 
