@@ -40,7 +40,7 @@ $(FLOW_DIR)/%.inputs: FORCE
 
 STAGE_INPUTS_synth := $(RTL) $(FUNC_SDC) tools/synthesis.tcl design.json
 STAGE_INPUTS_1_floorplan := flow/floorplan.tcl $(STAGE_SETTINGS)
-STAGE_INPUTS_2_pins := flow/pins.tcl $(STAGE_SETTINGS)
+STAGE_INPUTS_2_pins := flow/pins.tcl flow/pin_places.tcl $(STAGE_SETTINGS)
 STAGE_INPUTS_3_grid := flow/power_grid.tcl $(STAGE_SETTINGS)
 STAGE_INPUTS_4_scan_swap := flow/scan_swap.tcl $(STAGE_SETTINGS)
 STAGE_INPUTS_5_gpl := flow/global_place.tcl $(STAGE_SETTINGS)

@@ -43,6 +43,26 @@ set_io_pin_constraint -pin_names {scan_en test_mode scan_in[*] scan_out[*] bist_
     -region [span bottom 0.30 0.46 $die_w]
 set_io_pin_constraint -pin_names {clk rst_n pclk presetn} -region [span bottom 0.48 0.52 $die_w]
 
-place_pins -hor_layers $horizontal_pin_layer -ver_layers $vertical_pin_layer -corner_avoidance 20
+# From release 1.5 the pins stay where release 1.4's abstract has them, so that the top
+# sees the same pins and pin order. The constraints above placed them first and still
+# say which edge and span each interface takes.
+if {$pin_places eq "placed"} {
+    place_pins -hor_layers $horizontal_pin_layer -ver_layers $vertical_pin_layer -corner_avoidance 20
+} else {
+    source $pin_places
+    set unplaced {}
+    foreach term [$block getBTerms] {
+        if {[$term getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {![llength [$term getBPins]] || [[lindex [$term getBPins] 0] getPlacementStatus] eq "NONE"} {
+            lappend unplaced [$term getName]
+        }
+    }
+    if {[llength $unplaced]} {
+        error "[llength $unplaced] pins have no place in $pin_places: [lrange $unplaced 0 9]"
+    }
+    puts "pins: [llength [$block getBTerms]] ports, every signal pin placed from $pin_places"
+}
 
 write_db $build_dir/2_pins.odb

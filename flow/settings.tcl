@@ -37,6 +37,8 @@ set frozen_sites 5742
 # Pins
 set horizontal_pin_layer Metal3
 set vertical_pin_layer Metal2
+# Pin places: a table of place_pin commands, or "placed" for the pin placer
+set pin_places flow/pin_places.tcl
 
 # Routing
 set signal_layers Metal2-Metal5
