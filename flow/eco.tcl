@@ -109,8 +109,10 @@ set first_pins [net_pins]
 global_route -start_incremental
 
 # Hand edits
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set edited {}
 set rerouted {}
+set avoided {}
 set cells [cell_states]
 foreach edit $eco_edits {
     lassign $edit kind name cell
@@ -139,6 +141,14 @@ foreach edit $eco_edits {
                 error "eco edit '$edit': no net $name"
             }
             lappend rerouted $name
+        }
+        avoid {
+            lassign $edit kind layer_name x0 y0 x1 y1
+            set layer [[ord::get_db_tech] findLayer $layer_name]
+            if {$layer eq "NULL"} {
+                error "eco edit '$edit': no layer $layer_name"
+            }
+            lappend avoided [list $layer {*}[lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * $dbu)} }]]
         }
         default {
             error "eco edit '$edit': unknown kind $kind"
@@ -281,6 +291,29 @@ if {![llength $changed] && ![llength $changed_nets] && ![llength $rerouted]} {
     set violations [regexp -all {violation type:} [read $channel]]
     close $channel
     puts "eco: detailed route: $violations violations left"
+
+    # The nets to reroute are drawn once more, alone, with the boxes to avoid blocked,
+    # so that no other net has to give way round the boxes.
+    if {[llength $avoided]} {
+        global_route -start_incremental
+        foreach name $rerouted {
+            set wire [[$block findNet $name] getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+        set obstructions [lmap box $avoided { odb::dbObstruction_create $block {*}$box }]
+        global_route -end_incremental
+        detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+            -output_drc $build_dir/11_eco_drc.rpt -verbose 1
+        foreach obstruction $obstructions {
+            odb::dbObstruction_destroy $obstruction
+        }
+        set channel [open $build_dir/11_eco_drc.rpt]
+        set violations [regexp -all {violation type:} [read $channel]]
+        close $channel
+        puts "eco: detailed route of [llength $rerouted] nets round [llength $avoided] boxes: $violations violations left"
+    }
 }
 
 set antenna_violations [check_antennas -report_file $build_dir/11_eco_antenna.rpt]
