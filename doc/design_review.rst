@@ -466,3 +466,111 @@ table.
        asks.
      - ``make eco-timing``, one of the own checks of the release 1.4 sign-off run
        (``make signoff``)
+
+Release 1.5 changes
+-------------------
+
+Release 1.5 lays out the base layers again to take power out of the peak workload
+(the specification's section Power recovery, ``runs/power_1.5.rst``). The plan was
+read the same way, at the peak workload, at limits and mode changes, and against the
+power, timing, hold-cell and spare budgets. W1 to W5 are the faults found and M7 to
+M10 smaller points of the same reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 27 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - Downsizing pulls every path to the repair margin of 0.04 ns, while a later
+       metal-only change cannot resize a cell. Release 1.4's change spent 0.47 ns in
+       three spare gates and wire, so a cut compare or a counter bit in pairing or
+       the counters would miss setup.
+     - serious
+     - The units where metal-only changes land (pairing, counters, APB registers,
+       event control, BIST controller) and every clock gate's enable keep a setup
+       reserve of 0.5 ns, repaired at the ECO stage on the extracted wires. The
+       downsizing of pr-4 held their input cones and was not kept.
+     - ``make unit-reserve`` on the release layout (an own check of ``make
+       signoff``, with its failing run at a reserve of one period), the
+       specification's table Setup reserve, and the trial rewire on the new layout
+   * - W2
+     - The sizing margins come from a correlation that sizing invalidates. tc-6 read
+       shift setup 57 ps optimistic on endpoints with 0.63 ns of slack or more, and
+       sized to the flow's 0.04 ns these would read below zero at sign-off.
+     - serious
+     - Fixed margins no lower than release 1.4's (0.04 ns, 0.06 ns for shift setup),
+       then flow and sign-off compared over every endpoint within 0.1 ns of its
+       margin, and any endpoint that the sign-off reads below zero repaired.
+     - ``make timing-near-margin`` on the release run's own timing (an own check,
+       with its failing run), ``runs/correlation.rst``
+   * - W3
+     - Power judged at placement or global route cannot be trusted. There is no tree,
+       no hold cell and no wire yet, and the flow's own report runs every clock at
+       full rate with every gate open (223 mW where the sign-off read 124.5 mW).
+     - serious
+     - The power of each idea comes only from the sign-off's power check on that
+       run's final database. Placement and global route judge timing, hold cells
+       and overflow.
+     - the runs table of ``runs/power_1.5.rst``, every figure from ``make power``
+       and ``make power-breakdown``
+   * - W4
+     - A mutant per new clock-gate enable cannot be arranged. The sign-off draws its
+       own mutants, an enable stuck open changes no output, and one stuck shut
+       breaks the function in any run.
+     - serious
+     - No mutant per gate. Each new gate is shown by its flops' clock-pin duty in
+       the workload on the final netlist, against the activity that the same flops
+       had in release 1.4.
+     - ``make gate-duty`` with ``GATE_DUTY_REFERENCE`` at release 1.4's power run and
+       its failing run (``runs/power_1.5.rst``, Clock gates). The coverage report
+       counts lines and branches only and has no point on an enable, which the
+       record says
+   * - W5
+     - Refresh accesses look unneeded, and no test reaches a tag repeat. A refresh
+       changes nothing until a tag comes round after 32,768 numbers, so a thinned
+       refresh would pass every check and leave ghost masks in the field.
+     - serious
+     - Refresh and initialization accesses count as needed, and any change to a
+       bank's access logic needs a short run of our own preloaded near a tag repeat.
+     - no access was removed, and the bank's access logic is release 1.4's
+       (``git diff 379226c -- rtl/olenek_bank.sv`` shows only the clock gates of
+       the issue, read and merge fields and of the queue state), so no such run was
+       written
+   * - M7
+     - The branch balance pads every ``clk`` branch to the latest median, so an
+       early branch for the hit lanes must be exempted and kept inside the
+       port-register window, and the hold-cell causes are placed but not followed.
+     - minor
+     - The causes were followed (``runs/power_1.5.rst``, Hold cells): 888 hold cells
+       end on scan links between clock trees and 387 on the hit lanes. Chains
+       grouped by clock gate and the lanes' own branches were tried and not kept.
+     - runs pr-7 to pr-11; the hold-cell count stays open at 1,586 (README)
+   * - M8
+     - The counters' increment wires hardly toggle in the workload, so moving them
+       is a matter of timing, not of power.
+     - minor
+     - No placement change was made for them.
+     - the unit table of ``runs/power_1.5.rst`` (counters 0.12 mW)
+   * - M9
+     - The SRAM's timing model gives no internal power to an enabled port without a
+       read or write, so such an access cannot show in the breakdown.
+     - minor
+     - The breakdown counts reads and writes from the read and write enables.
+     - the macro table of ``make power-breakdown``
+   * - M10
+     - Mutants and coverage are two random draws, so "no lower than release 1.4"
+       cannot be held. Once the patches are folded in, the saturation runs need a
+       new bad input, and ``range_saturate`` cannot count as a bench run at a
+       release.
+     - minor
+     - The sign-off's bars hold, and a survivor in changed logic gets a better
+       test. The failing runs use the wrapping counters (the saturation patch
+       reversed on a copy), and ``range_saturate`` is an own gate-level check.
+     - the mutants and coverage items of the release run; ``make
+       saturation-fails``, ``make saturation-gate-fails`` and ``make
+       range-saturate-gate-fails``

@@ -1504,6 +1504,117 @@ cell 31 free gates remain. Counted over the clusters that still hold a free
 ``mux2_1``, the reach is 184.6 um, so a later change near the counters that needs
 a multiplexer must build it from other gates.
 
+Power recovery
+==============
+
+From release 1.5 the block takes less power at the peak workload with the same
+function, period, outline and pins. The sign-off's power check on the final netlist
+with the workload's activity sets the target: at most 113.4 mW, 10% below release
+1.4's 126.0 mW (a goal on ``power_mw`` in ``signoff/olenek_rf.toml``). The figures
+by class, unit and register group are in ``runs/power_1.5.rst``.
+
+In release 1.4 the registers took 44% of the power, and most of it was the clock pins
+of flops that kept their value. Release 1.5 puts an ``olenek_clock_gate`` in front of
+each group below, at least 8 flops behind one gate. Each gate opens in every cycle in
+which a flop behind it can change, so no output changes in any cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - Gate
+     - Flops
+     - Enable
+   * - ``u_bank[b].g_plane[p].u_state_gate``
+     - 12
+     - the plane queue holds an entry or an update arrives (``front_busy`` or
+       ``up_valid``); an empty queue keeps its pointers, and its front frame id is
+       read only once it holds an entry
+   * - ``u_bank[b].u_issue_gate``
+     - 33
+     - a scan word, an initialization write, a busy plane queue or a refresh credit,
+       the cycles that can start an access
+   * - ``u_bank[b].u_stage_r_gate``
+     - 27
+     - a read or initialization in the issue register
+   * - ``u_bank[b].u_stage_m_gate``
+     - 28
+     - a write in the read stage
+   * - ``u_event_ctrl.g_line_bx[s].u_bx_gate``
+     - 12
+     - an entry moves into stage ``s`` of the trigger delay line; the trigger word
+       reads a stage's bunch crossing only beside a valid kind
+
+The 314 spare flops stay on ungated leaves, clocked like the design's own registers,
+because a later metal-only change needs a flop that already runs. The bank's access
+logic is unchanged, so every refresh and initialization access stays.
+
+Setup reserve
+-------------
+
+A metal-only change cannot resize a cell, and release 1.4's change spent 0.47 ns in
+three spare gates and their wires. The units where such changes land and every clock
+gate's enable therefore keep 0.5 ns of setup slack at the slow corner in the
+functional and BIST modes. That is at least their slack of release 1.4 everywhere but
+in the counters, whose ECO left them 0.068 ns. The ECO stage repairs the enables to
+the reserve on the extracted wires, and ``make unit-reserve`` checks it on the final
+layout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 18 18 20
+
+   * - Unit or pins
+     - Registers
+     - Release 1.4
+     - Release 1.5
+     - Reserve
+   * - pairing
+     - 246
+     - 0.964 ns
+     - over 1.0 ns
+     - 0.5 ns
+   * - counters
+     - 265
+     - 0.068 ns
+     - 0.823 ns
+     - 0.5 ns
+   * - APB registers
+     - 190
+     - over 1.0 ns
+     - over 1.0 ns
+     - 0.5 ns
+   * - event control
+     - 1,293 and 1,356
+     - over 1.0 ns
+     - 0.720 ns
+     - 0.5 ns
+   * - BIST controller
+     - 58
+     - over 1.0 ns
+     - 0.854 ns
+     - 0.5 ns
+   * - clock gate enables
+     - 800 and 991 gates
+     - 0.068 ns
+     - 0.604 ns
+     - 0.5 ns
+
+The repairs of the ECO stage and the hold repair keep margins of 0.04 ns for setup
+and hold at every endpoint, as in release 1.4. The flow can read an endpoint better
+than the sign-off (57 ps on shift endpoints in release 1.4), so ``make
+timing-near-margin`` compares the two on every endpoint within 0.1 ns of its margin,
+with 0.06 ns for setup in the shift mode, and fails on any endpoint that the sign-off
+reads below zero.
+
+Pins
+----
+
+The pin stage places every signal pin where release 1.4's abstract has it
+(``flow/pin_places.tcl``, written by ``scripts/pin_places.py`` from the abstract of
+commit e3cf5d5), so the top sees the same pins and pin order. The pin sides of
+section Floorplan still describe them.
+
 Size
 ====
 
@@ -1585,5 +1696,11 @@ differs, as ``git diff 379226c -- rtl/`` shows:
            .scan_en (scan_en),
            .gclk    (count_clock)
          );
+
+Release 1.5 changes the RTL a second time, for power and not for function (section
+Power recovery). It puts clock gates in front of registers that hold in most cycles
+of the workload, in ``rtl/olenek_bank.sv`` and ``rtl/olenek_event_ctrl.sv``, and no
+port, register map or cycle of any output moves. ``git diff 379226c -- rtl/`` then
+shows these two files beside the counters' enable above.
 
 The outline stays as it was fixed at the freeze.

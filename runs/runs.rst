@@ -90,6 +90,22 @@ so-12   e3cf5d5   sign-off (PASS)      +0.124      0.000      +0.062      489   
 rl-10   e3cf5d5   release (PASS)       +0.124      0.000      +0.062      489       0      release 1.4                      release.rst
 rl-11   e3cf5d5   hand-off, intake     -           -          -           -         -      views of so-12                   release.rst
 oc-1    62bfbb3   own checks           +0.068      0.000      +0.424      -         -      added after so-12, all pass      release.rst
+pb-1    3c38340   power breakdown      +0.068      0.000      +0.072      489       0      126.04 mW, release 1.4 layout    power_1.5.rst
+pr-0    c1a788a   GDS, power           +0.521      0.000      +0.075      542       0      127.21 mW, 1.5 RTL, 1.4 flow     power_1.5.rst
+pr-1    b060be1   GDS, power           +0.290      0.000      +0.057      1,564     0      111.27 mW, 191 clock gates       power_1.5.rst
+pr-2    686cf13   GDS, power           +0.081      0.000      +0.064      3,140     0      111.32 mW, tree sized by load    power_1.5.rst
+pr-3    29da7db   global route (fail)  -           -          -           -         -      downsizing, script error         power_1.5.rst
+pr-4    29da7db+  GDS, power           +0.059      0.000      +0.056      5,471     0      111.54 mW, downsizing            power_1.5.rst
+pr-5    a5c780c   GDS                  +0.350      0.000      +0.057      5,465     0      enable reserve, func only        power_1.5.rst
+pr-6    b169a4a   GDS, power           +0.304      0.000      +0.057      5,465     0      111.81 mW, reserve every stage   power_1.5.rst
+pr-7    403ad4b+  GDS                  +0.532      0.000      +0.053      3,167     0      scan grouped, 970 hold cells     power_1.5.rst
+pr-8    546177e   GDS                  +0.416      0.000      +0.067      6,342     0      hit lanes' branches, 1,013       power_1.5.rst
+pr-9    0faed28   GDS, power           +0.366      0.000      +0.054      3,664     0      111.84 mW, 1,074 hold cells      power_1.5.rst
+pr-10   9a3fd2f   GDS, power           +0.446      0.000      +0.057      1,564     0      111.27 mW, reserve at ECO        power_1.5.rst
+pr-11   ac64e36   GDS                  +0.454      0.000      +0.069      1,568     0      no hold margin at grt, 1,392     power_1.5.rst
+pr-12   9cb3595   GDS, power           +0.443      0.000      +0.055      3,087     0      110.85 mW, release 1.4's pins    power_1.5.rst
+pr-13   9cb3595+  GDS                  +0.443      0.000      +0.055      3,087     0      clock net rerouted, rule fails   power_1.5.rst
+pr-14   4630995   GDS, power           +0.443      0.000      +0.055      3,087     0      110.85 mW, clock wires pass      power_1.5.rst
 ======  ========  ===================  ==========  =========  ==========  ========  =====  ===============================  ====================================
 
 (*) synthesis's own estimate of the layout, not a placed figure.

@@ -17,7 +17,7 @@ gds = "build/trial/final.gds"
 [frozen]
 start = "build/flow/final.def"
 keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-reason = "metal-only trial on release 1.3: a spare nand2 of the pairing unit's first cluster is wired between two bound registers and a spare flop of the same cluster"
+reason = "metal-only trial on the released layout: a spare nand2 of the pairing unit's first cluster is wired between two bound registers and a spare flop of the same cluster"
 
 # the trial's own targets
 [[goal]]
