@@ -362,8 +362,10 @@ rail, and the grid aims at 1% per rail at the macro pins, so that the SRAMs
 still see close to their rated supply. Because the levels' drops add, the
 chip's drop budget must leave the block its 2%.
 
-The drop analysis of so-11 gives 126.0 mW for the peak workload, 27.5 mW of it
-in the macros, and 105.03 mA per rail at 1.2 V. It holds all eight taps at one
+The drop analysis of so-14 (release 1.5) gives 110.85 mW for the peak workload,
+27.5 mW of it in the macros, and 92.38 mA per rail at 1.2 V. Releases 1.3 and 1.4
+took 126.0 mW and 105.03 mA per rail, with 35.40 mA at the busiest tap at 1.25
+times. It holds all eight taps at one
 voltage. The table gives each tap's current and, for the region that the tap
 feeds, the worst drop. A tap's region is the set of supply pins of its net that
 lie nearer to it than to any other tap of that net. Electromigration is given
@@ -374,7 +376,7 @@ spread evenly over the 140 cuts, and the TopMetal1 figure is the worst strap
 segment that touches the tap. Under each south tap, rail stacks join the core's cell
 rails to the same TopMetal1 strap, and the last column gives their worst via.
 
-.. list-table:: Supply taps at the peak workload, so-11
+.. list-table:: Supply taps at the peak workload, so-14, release 1.5
    :header-rows: 1
    :widths: 14 13 13 13 10 10 10 17
 
@@ -387,75 +389,75 @@ rails to the same TopMetal1 strap, and the last column gives their worst via.
      - TopMetal1 strap
      - Rail stacks under the tap
    * - ``VDD_tap_1``
-     - 24.10
-     - 30.12
-     - 4.09
-     - 0.063
-     - 0.022
-     - 0.094
-     - 0.024 (Via4)
+     - 21.66
+     - 27.08
+     - 3.71
+     - 0.056
+     - 0.019
+     - 0.084
+     - 0.022 (Via4)
    * - ``VDD_tap_2``
-     - 28.30
-     - 35.37
-     - 5.21
-     - 0.077
-     - 0.025
-     - 0.079
+     - 24.95
+     - 31.19
+     - 4.07
+     - 0.068
+     - 0.022
+     - 0.070
      - none
    * - ``VDD_tap_3``
-     - 24.32
-     - 30.39
-     - 4.36
-     - 0.063
-     - 0.022
-     - 0.095
-     - 0.022 (Via4)
+     - 21.36
+     - 26.70
+     - 3.72
+     - 0.056
+     - 0.019
+     - 0.083
+     - 0.021 (Via4)
    * - ``VDD_tap_4``
-     - 28.32
-     - 35.40
-     - 5.21
-     - 0.077
-     - 0.025
-     - 0.079
+     - 24.40
+     - 30.50
+     - 4.07
+     - 0.066
+     - 0.022
+     - 0.068
      - none
    * - ``VSS_tap_1``
-     - 24.82
-     - 31.03
-     - 5.48
-     - 0.065
-     - 0.022
-     - 0.102
-     - 0.041 (Via4)
+     - 22.21
+     - 27.76
+     - 4.93
+     - 0.058
+     - 0.020
+     - 0.091
+     - 0.036 (Via4)
    * - ``VSS_tap_2``
-     - 27.72
-     - 34.65
-     - 5.79
-     - 0.075
-     - 0.025
-     - 0.101
+     - 24.46
+     - 30.58
+     - 5.62
+     - 0.066
+     - 0.022
+     - 0.089
      - none
    * - ``VSS_tap_3``
-     - 24.91
-     - 31.14
-     - 5.55
-     - 0.065
-     - 0.022
-     - 0.103
-     - 0.038 (Via4)
+     - 21.88
+     - 27.35
+     - 4.93
+     - 0.057
+     - 0.020
+     - 0.090
+     - 0.039 (Via4)
    * - ``VSS_tap_4``
-     - 27.57
-     - 34.46
-     - 5.79
-     - 0.075
-     - 0.025
-     - 0.102
+     - 23.83
+     - 29.78
+     - 5.62
+     - 0.065
+     - 0.021
+     - 0.088
      - none
 
-The worst region drop is 5.79 mV per rail at 1.25 times, about a quarter of the
-21.6 mV limit, and the worst share of the DC limit at any tap is 0.103, in the
-TopMetal1 strap under a south VSS tap. The north taps carry 27.6 to 28.3 mA each
-and the south taps 24.1 to 24.9 mA. The worst element of the whole grid is a 2 um
-piece of Metal5 VSS strap just south of ``VSS_tap_4``, at 0.44 (``make em``).
+The worst region drop is 5.62 mV per rail at 1.25 times, about a quarter of the
+21.6 mV limit, and the worst share of the DC limit at any tap is 0.091, in the
+TopMetal1 strap under a south VSS tap. The north taps carry 23.8 to 25.0 mA each
+and the south taps 21.4 to 22.2 mA. The worst element of the whole grid is a 2 um
+piece of Metal5 VSS strap just south of ``VSS_tap_4``, at 0.38 (``make em``).
 
 The top's connection to each tap must carry the tap's current at 1.25 times,
 up to 35.4 mA, within its own electromigration rule. At 70% of the TopMetal2
@@ -510,6 +512,21 @@ from 6.46 ns to 6.86 ns at the slow corner, because a counter's new enable is no
 the block's worst internal path (+0.124 ns at 7.142 ns). Some arcs of the APB pins
 (``psel``, ``penable``, ``pwrite``, ``paddr``, ``pwdata``, ``prdata``, ``pslverr``)
 move by up to 14 ps at the slow corner, and the cause was not followed. The intake of release 1.4's views is in ``runs/release.rst``.
+
+Release 1.5
+-----------
+
+Release 1.5 is a new layout of the base layers that takes 110.85 mW at the peak
+workload instead of 126.0 mW, with the same function (release 1.4's saturating
+counters included), period, outline and pins. The abstract's pins, pin order, size
+and supply taps equal release 1.4's; only its antenna figures differ, since the wires
+behind the pins are new. The top sees new timing models and smaller tap currents
+(table above): 92.38 mA per rail, at most 24.95 mA at a tap and 31.19 mA at 1.25 times,
+so a TopMetal2 connection of 2.79 um carries any tap at 70% of its DC limit. The clock
+insertion at the registers is 2.319 to 2.726 ns at the slow corner and 1.018 to 1.247 ns
+at the fast one, and the port budgets of the views' constraints follow it as before.
+The scan chains keep their ports and clocks, with 15,160 flops in nine chains. The
+intake of release 1.5's views is in ``runs/release.rst``.
 
 Timing model
 ============

@@ -210,15 +210,14 @@ Hold cells (pr-7, pr-8, pr-9, pr-11)
 
 pr-10 ends with 1,403 hold cells. By the pin that each one's chain ends on:
 
-=============================================  =====
-Hold cells end on                              Count
-=============================================  =====
-a scan input (SCD), on a link between         888
-of registers behind different clock trees
-a hit lane's capture register (D)              387
-an output port (trigger word)                  102
-other pins                                     26
-=============================================  =====
+===================================================  =====
+Hold cells end on                                    Count
+===================================================  =====
+a scan input (SCD), on a link between clock trees     888
+a hit lane's capture register (D)                      387
+an output port (trigger word)                          102
+other pins                                              26
+===================================================  =====
 
 Of the scan links, 634 go from one clock gate's flops to another's, and 193 from the
 ungated tree into a gated one. pr-7 and pr-9 grouped the flops behind one gate in their
@@ -240,15 +239,47 @@ signoff/pending).
 Wires and macros
 ~~~~~~~~~~~~~~~~
 
-No placement change for the data flow was tried. The merge logic of a bank drives the
-macro's write port and the written-word registers, and its nets toggle with the updates;
-they were left where the placer puts them, since the target was met without them.
+No placement change for the data flow was tried, so the wires item of the plan stays
+open. The worst functional setup path of the release layout is bank 4's merge, from
+``m_use_w1`` into ``B_DIN[31]`` of its macro (+0.523 ns at sign-off). ``make
+path-wires`` takes it apart (``runs/path_wires_1.5.txt``): 18 stages and 1,868 um of
+wire, 5.50 ns from the first driver to the macro pin on the extracted wires and 3.33 ns
+less on pin loads alone, with single-drive cells on 222 to 365 um nets. The merge logic
+is spread over the bank's region, as in release 1.3, and its nets toggle with every
+update.
 
 No macro access was removed. The only accesses that the workload does not need are the
 forwarded reads, and removing them changes the bank's access logic, which the plan
 allows only with a run of the project's own preloaded near a tag repeat. The bank's
 access logic is unchanged from release 1.4, so the refresh and initialization accesses
 are as they were.
+
+Pins and the clock wire rule (pr-12 to pr-14)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pin placer of the earlier runs moved 334 of the 357 signal pins for the new
+netlist, while the top must see release 1.4's pins. pr-12 places every pin from a table
+written from release 1.4's abstract (``flow/pin_places.tcl``): all 357 pins equal the
+abstract of commit e3cf5d5 in layer and rectangle, and the power comes to 110.85 mW.
+The overflow rises to 3,087 tracks, since the hit lanes' pins no longer sit where the
+placer would put them for this netlist.
+
+In pr-12 the clock wire check found one net, ``clknet_leaf_1_clk_channel_4_east``, with
+a 0.41 um corner at the default width at (2141.28, 209.16) um, where the net drops on
+Metal4 inside the rail stack column under the TopMetal1 strap at x = 2143.96 um. pr-13
+rerouted the net and got the same corner. A box blocked on Metal3 and Metal4 while the
+ECO stage routed every changed net moved the fault next to the box, and a wider box on
+Metal4 alone made another clock net narrow beside it. pr-14 draws the listed net again
+alone, after the other nets, with Metal4 blocked across the column's width from y = 200
+to 256 um (the hand edit ``avoid``); it drops west of the column and crosses it on
+Metal3, and the check passes with no narrow segment. Timing and power are pr-12's.
+
+Release
+~~~~~~~
+
+The release runs so-13 and so-14 build pr-14's layout again from a clean checkout
+(the final DEF is the same file, SHA-256 eb23a9a244d6), and the power check of so-14
+gives the same 110.85 mW (``runs/release.rst``).
 
 Spare flops
 ~~~~~~~~~~~
