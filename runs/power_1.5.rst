@@ -137,19 +137,20 @@ From the activity table, four groups in each bank and one in event control get a
 The registers drop from 55.7 to 41.3 mW and the total from 127.2 to 111.3 mW, below
 the target. The clock tree does not shrink with them, because the tree builder gives
 each gate a root buffer and a leaf tree of its own. The clock duty of the new gates'
-flops on pr-10's netlist, against the activity that the same flops had in pb-1
+flops on the release run so-14's final netlist, against the activity that the same
+flops had in pb-1
 (``make gate-duty`` with ``GATE_DUTY_REFERENCE`` at pb-1's run):
 
 ======================================  =====  =====  ==========  ========  =======  =====  ======
 Gate                                    Gates  Flops  Clock duty  Activity  pb-1 mW     mW  Saving
                                                                    in pb-1
 ======================================  =====  =====  ==========  ========  =======  =====  ======
-``u_bank[].g_plane[].u_state_gate``        80    960       0.099     0.080    5.454  1.004   4.450
-``u_bank[].u_issue_gate``                  16    528       0.622     0.089    3.333  2.257   1.076
-``u_bank[].u_stage_r_gate``                16    432       0.188     0.060    2.635  0.663   1.972
-``u_bank[].u_stage_m_gate``                16    448       0.187     0.058    2.809  0.659   2.150
-``u_event_ctrl.g_line_bx[].u_bx_gate``     63    756       0.031     0.026    4.717  0.206   4.511
-total                                     191   3124       0.196     0.063   18.948  4.789  14.160
+``u_bank[].g_plane[].u_state_gate``        80    960       0.099     0.080    5.454  1.005   4.450
+``u_bank[].u_issue_gate``                  16    528       0.622     0.089    3.333  2.275   1.058
+``u_bank[].u_stage_r_gate``                16    432       0.188     0.060    2.635  0.662   1.973
+``u_bank[].u_stage_m_gate``                16    448       0.187     0.058    2.809  0.661   2.148
+``u_event_ctrl.g_line_bx[].u_bx_gate``     63    756       0.031     0.026    4.717  0.207   4.511
+total                                     191   3124       0.196     0.063   18.948  4.809  14.139
 ======================================  =====  =====  ==========  ========  =======  =====  ======
 
 Each gate opens at least as often as its flops changed in pb-1, and at the duty that

@@ -106,6 +106,12 @@ pr-11   ac64e36   GDS                  +0.454      0.000      +0.069      1,568 
 pr-12   9cb3595   GDS, power           +0.443      0.000      +0.055      3,087     0      110.85 mW, release 1.4's pins    power_1.5.rst
 pr-13   9cb3595+  GDS                  +0.443      0.000      +0.055      3,087     0      clock net rerouted, rule fails   power_1.5.rst
 pr-14   4630995   GDS, power           +0.443      0.000      +0.055      3,087     0      110.85 mW, clock wires pass      power_1.5.rst
+so-13   395eb69   sign-off (FAIL)      +0.426      0.000      +0.049      3,087     0      record item: 1.4's figures       release.rst
+rc-3    395eb69   sign-off record      +0.426      0.000      +0.049      3,087     0      so-13's build, figures recorded  release.rst
+so-14   f6e9f30   sign-off (PASS)      +0.426      0.000      +0.049      3,087     0      release 1.5, 110.85 mW           release.rst
+rl-12   f6e9f30   release (PASS)       +0.426      0.000      +0.049      3,087     0      release 1.5                      release.rst
+rl-13   f6e9f30   hand-off, intake     -           -          -           -         -      views of so-14                   release.rst
+tr-2    f6e9f30   trial rewire         +0.426      0.000      +0.049      -         -      frozen 7/7, DRC not run          release.rst
 ======  ========  ===================  ==========  =========  ==========  ========  =====  ===============================  ====================================
 
 (*) synthesis's own estimate of the layout, not a placed figure.
