@@ -23,17 +23,17 @@ set_output_delay {*}$apb_side -max 10.0 $apb_outputs
 set_output_delay {*}$apb_side -min 0.0 $apb_outputs
 
 # BIST handshake, 40% of the core period
-set_input_delay {*}$core_side -max 2.857 [get_ports bist_start]
+set_input_delay {*}$core_side -max 2.5 [get_ports bist_start]
 set_input_delay {*}$core_side -min 0.0 [get_ports bist_start]
-set_output_delay {*}$core_side -max 2.857 [get_ports {bist_done bist_fail}]
+set_output_delay {*}$core_side -max 2.5 [get_ports {bist_done bist_fail}]
 set_output_delay {*}$core_side -min 0.0 [get_ports {bist_done bist_fail}]
 
 # Scan ports, 40% of the period of the chain's clock
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay {*}$core_side -max 2.857 $core_scan_in
+set_input_delay {*}$core_side -max 2.5 $core_scan_in
 set_input_delay {*}$core_side -min 0.0 $core_scan_in
-set_output_delay {*}$core_side -max 2.857 $core_scan_out
+set_output_delay {*}$core_side -max 2.5 $core_scan_out
 set_output_delay {*}$core_side -min 0.0 $core_scan_out
 set_input_delay {*}$apb_side -max 8.0 [get_ports {scan_in[8]}]
 set_input_delay {*}$apb_side -min 0.0 [get_ports {scan_in[8]}]
@@ -48,6 +48,6 @@ set_false_path -setup -from $core_scan_in -fall_to [get_clocks clk]
 # Resets
 # Both resets assert asynchronously and are released through their own synchronizers,
 # so they carry no port delay. The bound keeps the assertion within one core period.
-set_max_delay 7.142 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_max_delay 6.25 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # Removal is checked at the synchronizer outputs, not at the raw reset pins.
 set_false_path -hold -from [get_ports {rst_n presetn}]

@@ -1,7 +1,9 @@
 # Functional mode
 
-create_clock -name clk -period 7.142 [get_ports clk]
+create_clock -name clk -period 6.25 [get_ports clk]
 create_clock -name pclk -period 20.0 [get_ports pclk]
+# 3% of 6.25 ns would be 0.1875 ns. We keep the 0.215 ns floor of the 140 MHz grade
+# (3.4% here), which is the stricter figure.
 set_clock_uncertainty -setup 0.215 [get_clocks clk]
 set_clock_uncertainty -setup 0.6 [get_clocks pclk]
 set_clock_uncertainty -hold 0.05 [all_clocks]

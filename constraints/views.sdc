@@ -1,6 +1,6 @@
 # Timing models of the routed block
 
-create_clock -name clk -period 7.142 [get_ports clk]
+create_clock -name clk -period 6.25 [get_ports clk]
 create_clock -name pclk -period 20.0 [get_ports pclk]
 set_propagated_clock [all_clocks]
 

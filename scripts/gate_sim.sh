@@ -106,7 +106,7 @@ for run in workload mbist mbist_fault; do
 
   start=$(date +%s)
   # shellcheck disable=SC2086
-  $SIMULATOR -f "$out/files.f" --top olenek_rf_tb $plusargs +period_ns=7.142 > "$out/$run.log" 2>&1
+  $SIMULATOR -f "$out/files.f" --top olenek_rf_tb $plusargs +period_ns=6.25 > "$out/$run.log" 2>&1
   exit_code=$?
   seconds=$(( $(date +%s) - start ))
 

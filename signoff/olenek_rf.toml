@@ -7,7 +7,12 @@ synth = "build/synth/olenek_rf.v"
 def = "build/flow/final.def"
 gds = "build/flow/final.gds"
 
-# Release 1.5's own target: the workload power at most 10% below release 1.4's 126.0 mW
+# The 160 MHz speed grade
+[[goal]]
+figure = "period_ns"
+max = 6.25
+
+# Release 1.5's 113.4 mW at the same energy per event, 113.4 x 160 / 140
 [[goal]]
 figure = "power_mw"
-max = 113.4
+max = 129.6

@@ -25,7 +25,7 @@ failed=0
 for run in $runs; do
   plusargs=$(grep -m 1 -e "^+test=$run\$" -e "^+test=$run " "$out/runs.txt" || echo "+test=$run")
   # shellcheck disable=SC2086
-  "$out/obj/olenek_rf_tb" $plusargs +period_ns=7.142 > "$out/$run.log" 2>&1 || true
+  "$out/obj/olenek_rf_tb" $plusargs +period_ns=6.25 > "$out/$run.log" 2>&1 || true
   grep -E '^(ERROR|FIGURE)' "$out/$run.log" | head -n 8 | sed "s/^/$run: /"
   last=$(grep -v '^- ' "$out/$run.log" | tail -n 1)
   echo "$run: $last"

@@ -4,7 +4,7 @@ module olenek_rf_four_state_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam real CLK_PERIOD_NS = 7.142;
+  localparam real CLK_PERIOD_NS = 6.25;
   localparam real PCLK_PERIOD_NS = 20.0;
   localparam real PCLK_OFFSET_NS = 4.91;
   localparam int APB_TIMEOUT_PCLK = 2000;
