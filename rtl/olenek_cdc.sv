@@ -49,16 +49,18 @@ module olenek_cdc #(
 
   olenek_reset_sync u_core_handshake_reset (
     .clk       (clk),
-    .rst_n     (either_reset_n),
-    .test_mode (test_mode),
-    .rst_n_out (handshake_core_rst_n)
+    .rst_n          (either_reset_n),
+    .test_mode      (test_mode),
+    .rst_n_out      (handshake_core_rst_n),
+    .rst_n_fall_out ()
   );
 
   olenek_reset_sync u_apb_handshake_reset (
     .clk       (pclk),
-    .rst_n     (either_reset_n),
-    .test_mode (test_mode),
-    .rst_n_out (handshake_apb_rst_n)
+    .rst_n          (either_reset_n),
+    .test_mode      (test_mode),
+    .rst_n_out      (handshake_apb_rst_n),
+    .rst_n_fall_out ()
   );
 
   // Configuration request, APB side

@@ -7,6 +7,7 @@
 module olenek_mbist_ctrl (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_n_fall,
 
   // mode and test pins
   input  logic        bist_en,
@@ -197,8 +198,8 @@ module olenek_mbist_ctrl (
 
   // The broadcast launches on the falling edge, and the collars register it on
   // the next one, so it has a whole cycle to cross the die.
-  always_ff @(negedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(negedge clk or negedge rst_n_fall) begin
+    if (!rst_n_fall) begin
       mbist_run <= 1'b0;
       mbist_clear <= 1'b0;
       mbist_port <= 1'b0;

@@ -44,20 +44,25 @@ module olenek_rf #(
 
   // Resets
   logic core_rst_n;
+  logic core_rst_n_fall;
   logic apb_rst_n;
 
-  olenek_reset_sync u_core_reset_sync (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (core_rst_n)
+  olenek_reset_sync #(
+    .FALLING(1'b1)
+  ) u_core_reset_sync (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .test_mode      (test_mode),
+    .rst_n_out      (core_rst_n),
+    .rst_n_fall_out (core_rst_n_fall)
   );
 
   olenek_reset_sync u_apb_reset_sync (
-    .clk       (pclk),
-    .rst_n     (presetn),
-    .test_mode (test_mode),
-    .rst_n_out (apb_rst_n)
+    .clk            (pclk),
+    .rst_n          (presetn),
+    .test_mode      (test_mode),
+    .rst_n_out      (apb_rst_n),
+    .rst_n_fall_out ()
   );
 
   // Configuration
@@ -389,6 +394,7 @@ module olenek_rf #(
   olenek_mbist_ctrl u_mbist (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .rst_n_fall    (core_rst_n_fall),
     .bist_en       (bist_en),
     .bist_start    (bist_start),
     .bist_done     (bist_done),

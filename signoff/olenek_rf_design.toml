@@ -46,7 +46,7 @@ reason = "registers are word aligned, and the register map uses only the low bit
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_reset_sync.held", "u_core_reset_sync.meta"]
+to = ["u_core_reset_sync.held", "u_core_reset_sync.meta", "u_core_reset_sync.g_fall.held_fall"]
 reason = "core reset pin, released through its own two-flop synchronizer"
 
 [[crossing]]
