@@ -272,6 +272,35 @@ unit-reserve-fails: $(LAYOUT_DIR)/final.odb
 	grep "^unit_reserve u_pairing .*: FAIL$$" build/checks/unit_reserve_fails.log
 	grep "^unit_reserve clock gates .*: FAIL$$" build/checks/unit_reserve_fails.log
 
+# Budget of a speed grade: a final layout's setup endpoints at the slow corner under the
+# constraints of this commit, by path class, against the same layout under those of the
+# commit BUDGET_BASE (release 1.5, 140 MHz). runs/speed_budget_1.5.txt is its report on
+# release 1.5's layout, rebuilt from that commit.
+BUDGET_BASE ?= f6e9f30
+BUDGET_LAYOUT ?= $(LAYOUT_DIR)
+BUDGET_DIR := build/budget
+SPEED_BUDGET = LAYOUT_DIR=$(abspath $(BUDGET_LAYOUT)) $(LAYOUT) flow/speed_budget.tcl
+.PHONY: speed-budget speed-budget-fails
+speed-budget: $(BUDGET_LAYOUT)/final.odb
+	rm -rf $(BUDGET_DIR)/base
+	mkdir -p $(BUDGET_DIR)/base
+	git archive $(BUDGET_BASE) constraints | tar -x -C $(BUDGET_DIR)/base
+	ln -s $(CURDIR)/flow $(BUDGET_DIR)/base/flow
+	REPORT=$(abspath $(BUDGET_DIR))/new.tsv $(SPEED_BUDGET) > $(BUDGET_DIR)/new.log 2>&1 \
+	    || { tail -5 $(BUDGET_DIR)/new.log; exit 1; }
+	cd $(BUDGET_DIR)/base && REPORT=$(abspath $(BUDGET_DIR))/base.tsv $(SPEED_BUDGET) > ../base.log 2>&1 \
+	    || { tail -5 ../base.log; exit 1; }
+	python3 scripts/speed_budget.py $(BUDGET_DIR)/new.tsv $(BUDGET_DIR)/base.tsv $(BUDGET_DIR)/budget.txt
+
+# The report must refuse an endpoint line with a field missing.
+speed-budget-fails:
+	mkdir -p $(BUDGET_DIR)
+	printf '# period 6.25 ns\nslow\tu_a/D\tu_b/CLK\t-0.1\t3.0\n' > $(BUDGET_DIR)/cut.tsv
+	printf '# period 7.142 ns\nslow\tu_a/D\tu_b/CLK\t0.8\t3.0\t4.0\tclk\n' > $(BUDGET_DIR)/whole.tsv
+	! python3 scripts/speed_budget.py $(BUDGET_DIR)/cut.tsv $(BUDGET_DIR)/whole.tsv $(BUDGET_DIR)/cut.txt \
+	    2> $(BUDGET_DIR)/cut.log
+	grep -q "unreadable line" $(BUDGET_DIR)/cut.log
+
 # Release 1.2's metal-only ECO on release 1.1's final database. eco/metal_eco.tcl redraws
 # the wiring of the nets that METAL_ECO_LIST names. The list fits only the database that
 # it was written for (commit d3dceb6), so nothing in make signoff runs it.
