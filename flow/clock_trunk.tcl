@@ -312,7 +312,8 @@ detailed_placement
 # register branch, the falling-edge tree included, gets buffers ahead of its branch
 # buffer or inverter until its median arrival at the slow corner is within half a
 # buffer of the latest branch. The macros are held the same way to their lead over
-# that arrival, so that their clock advance is designed and not left to the trunk.
+# the median arrival at their own banks' registers, so that their clock advance is
+# designed and not left to the trunk.
 proc median_arrival {net} {
     set times [lsort -real [lmap pin [clock_registers_below $net] { clock_insertion $pin slow clk }]]
     if {![llength $times]} {
@@ -374,6 +375,29 @@ proc balance_branches {register_nets macro_nets} {
         delay_branch $net [expr {[string match clk_* [$net getName]] ? [$net getName] : "clk_falling"}] $latest
     }
     foreach net $macro_nets {
-        delay_branch $net [$net getName] [expr {$latest - $::macro_clock_lead}]
+        delay_branch $net [$net getName] [expr {[bank_median_arrival $net] - $::macro_clock_lead}]
     }
+}
+
+# Median arrival at the registers of the banks whose macros a macro net clocks
+proc bank_median_arrival {net} {
+    set banks {}
+    foreach pin [clock_registers_below $net] {
+        if {[regexp {^(u_bank\[[0-9]+\])\.} [get_full_name $pin] -> bank] && $bank ni $banks} {
+            lappend banks $bank
+        }
+    }
+    if {![llength $banks]} {
+        error "no bank macro below [$net getName]"
+    }
+    set times {}
+    foreach bank $banks {
+        foreach pin [get_pins -of_objects [get_cells -filter "is_sequential == 1" $bank.*] -filter "is_clock == 1"] {
+            if {![string match *u_macro/* [get_full_name $pin]]} {
+                lappend times [clock_insertion $pin slow clk]
+            }
+        }
+    }
+    set times [lsort -real $times]
+    lindex $times [expr {[llength $times] / 2}]
 }

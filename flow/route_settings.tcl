@@ -35,9 +35,11 @@ set clock_balance_buffer sg13g2_buf_2
 set clock_balance_limit 16
 # Expected delay of one such buffer at the slow corner, until one is measured
 set clock_balance_step 0.1
-# How far the macro clock pins are balanced ahead of the latest register branch, on
-# placement estimates at the slow corner
-set macro_clock_lead 1.0
+# How far the macro clock pins are balanced ahead of their own banks' registers, on
+# placement estimates at the slow corner. The falling-edge launch and the merge gain
+# what the lead loses, the macro read and the hold at the macro inputs lose it
+# (derived in the specification, section Hold and clock skew at the macros).
+set macro_clock_lead 0.85
 
 # Repair after the tree
 set hold_margin 0.03
@@ -69,6 +71,9 @@ set antenna_margin 30
 # setup at the slow corner and +0.034 ns for hold at the fast one.
 set eco_setup_margin 0.04
 set eco_hold_margin 0.04
+# Clock nets with a fault beside a rail stack column are drawn again round the column
+# (flow/clock_wire_rule.tcl); 0 leaves them as routed.
+set clock_wire_repair 1
 
 # Detailed route and finish
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
