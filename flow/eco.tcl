@@ -98,6 +98,33 @@ proc report_changes {label changes} {
         [llength [dict get $changes removed]]]
 }
 
+proc drc_violations {} {
+    set channel [open $::build_dir/11_eco_drc.rpt]
+    set violations [regexp -all {violation type:} [read $channel]]
+    close $channel
+    return $violations
+}
+
+# The nets are drawn once more, alone, with each box {layer x0 y0 x1 y1} (database
+# units) blocked, so that no other net has to give way round the boxes.
+proc reroute_avoiding {nets boxes} {
+    global_route -start_incremental
+    foreach name $nets {
+        set wire [[$::block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    set obstructions [lmap box $boxes { odb::dbObstruction_create $::block {*}$box }]
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer $::bottom_layer -top_routing_layer $::top_layer \
+        -output_drc $::build_dir/11_eco_drc.rpt -verbose 1
+    foreach obstruction $obstructions {
+        odb::dbObstruction_destroy $obstruction
+    }
+    drc_violations
+}
+
 # Timing on extracted wires, scaled for each corner
 read_extracted_parasitics $build_dir/11_eco_before
 read_constraints
@@ -225,6 +252,7 @@ set changed_nets [dict keys [dict filter $pins script {name names} {
     expr {![dict exists $first_pins $name] || [dict get $first_pins $name] ne $names}
 }]]
 
+lassign [split $signal_layers -] bottom_layer top_layer
 if {![llength $changed] && ![llength $changed_nets] && ![llength $rerouted]} {
     global_route -end_incremental
     puts "eco: nothing to fix, no cell or net changed"
@@ -284,36 +312,19 @@ if {![llength $changed] && ![llength $changed_nets] && ![llength $rerouted]} {
 
     # Route
     global_route -end_incremental
-    lassign [split $signal_layers -] bottom_layer top_layer
     detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
         -output_drc $build_dir/11_eco_drc.rpt -verbose 1
-    set channel [open $build_dir/11_eco_drc.rpt]
-    set violations [regexp -all {violation type:} [read $channel]]
-    close $channel
-    puts "eco: detailed route: $violations violations left"
+    puts "eco: detailed route: [drc_violations] violations left"
 
-    # The nets to reroute are drawn once more, alone, with the boxes to avoid blocked,
-    # so that no other net has to give way round the boxes.
+    # Hand-listed nets round the boxes to avoid
     if {[llength $avoided]} {
-        global_route -start_incremental
-        foreach name $rerouted {
-            set wire [[$block findNet $name] getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-            }
-        }
-        set obstructions [lmap box $avoided { odb::dbObstruction_create $block {*}$box }]
-        global_route -end_incremental
-        detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-            -output_drc $build_dir/11_eco_drc.rpt -verbose 1
-        foreach obstruction $obstructions {
-            odb::dbObstruction_destroy $obstruction
-        }
-        set channel [open $build_dir/11_eco_drc.rpt]
-        set violations [regexp -all {violation type:} [read $channel]]
-        close $channel
+        set violations [reroute_avoiding $rerouted $avoided]
         puts "eco: detailed route of [llength $rerouted] nets round [llength $avoided] boxes: $violations violations left"
     }
+}
+
+if {$clock_wire_repair} {
+    source flow/clock_wire_rule.tcl
 }
 
 set antenna_violations [check_antennas -report_file $build_dir/11_eco_antenna.rpt]
