@@ -789,6 +789,30 @@ range-saturate-gate-fails: $(WRAPPING_NETLIST)
 	$(call RANGE_RUN,$(GATE_SIMULATOR),wrapping_gate,$(WRAPPING_NETLIST))
 	$(call RANGE_WRAPS,wrapping_gate)
 
+# Tag repeat: the banks start with stale words whose tags come round within the run,
+# and every trigger word is compared with the model. The run must fail without the
+# refresh and with the refresh mutants 23 and 92 of tests/mutants/kills.txt.
+MUTANT_DIR := build/mut
+MUTANT_KILLS = SIMULATOR="$(SIMULATOR)" python3 scripts/mutant_kills.py --model model
+.PHONY: tag-repeat tag-repeat-fails mutant-kills mutant-kills-fails
+tag-repeat:
+	SIMULATOR="$(SIMULATOR)" sh scripts/tag_repeat_sim.sh --model model --rtl rtl --out $(MUTANT_DIR)/tag_repeat
+
+tag-repeat-fails:
+	$(MUTANT_KILLS) --list tests/mutants/kills.txt --only refresh,23,92 --out $(MUTANT_DIR)/tag_repeat_fails
+	test $$(grep -c -E "^(check refresh: fails|survivor (23|92): killed) by tag-repeat " \
+	    $(MUTANT_DIR)/tag_repeat_fails/summary.txt) -eq 3
+
+# The sign-off's surviving mutants, each on its own copy of the RTL with the run that
+# kills it, or the reason that no run can
+mutant-kills:
+	$(MUTANT_KILLS) --list tests/mutants/kills.txt --out $(MUTANT_DIR)/kills
+
+# A mutation that no run catches must be reported as not killed.
+mutant-kills-fails:
+	$(MUTANT_KILLS) --list tests/mutants/not_killed.txt --out $(MUTANT_DIR)/kills_fails; test $$? -eq 1
+	grep -q "^check group_write: NOT KILLED, tag-repeat passes on the mutant$$" $(MUTANT_DIR)/kills_fails/summary.txt
+
 # Line and branch coverage over every bench run, exclusions in signoff/olenek_rf.toml
 coverage:
 	signoff run signoff/olenek_rf.toml --only coverage --out build/checks/coverage
