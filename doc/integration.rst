@@ -58,7 +58,7 @@ measured between pin centres from the south or west end of the edge.
      - ``scan_en``, ``test_mode``, ``scan_in[8:0]``, ``scan_out[8:0]``,
        ``bist_en``, ``bist_start``, ``bist_done``, ``bist_fail``
      - south, 833.8 to 1,276.3 um
-     - 40% of the period of the pin's clock (2.857 ns on ``clk``, 8 ns on
+     - 40% of the period of the pin's clock (2.5 ns on ``clk``, 8 ns on
        ``pclk`` for chain 8), none for the static mode pins
    * - Clocks and resets
      - ``pclk``, ``presetn``, ``rst_n``, ``clk``
@@ -131,8 +131,8 @@ Clocks
      - shift
    * - core
      - ``clk``
-     - 7.142 ns
-     - 7.142 ns
+     - 6.25 ns
+     - 6.25 ns
      - 40 ns
    * - APB
      - ``pclk``
@@ -140,10 +140,17 @@ Clocks
      - 20 ns
      - 40 ns
 
+These are the periods of release 1.6, the 160 MHz speed grade. A trigger word
+leaves 64 cycles, or 400 ns, after its ``hit_eoe``, and the block takes one event
+every 32 cycles, or 200 ns. Release 1.5, built from commit f6e9f30, stays the
+signed-off 140 MHz (7.142 ns) part until release 1.6 is signed off, and nothing is
+claimed for the release 1.6 layout at 140 MHz.
+
 The two clocks are asynchronous, and the block synchronizes every crossing
-itself, so the top needs no relation between them. The block was signed off
+itself, so the top needs no relation between them. The block is signed off
 with the following uncertainty on each clock, which must cover the jitter and
 any other uncertainty that the top adds (``signoff/olenek_rf.limits.toml``).
+On ``clk`` it stays at the limits' floor of 0.215 ns, which is 3.4% of 6.25 ns.
 
 .. list-table::
    :header-rows: 1
@@ -154,7 +161,7 @@ any other uncertainty that the top adds (``signoff/olenek_rf.limits.toml``).
      - Hold
    * - ``clk``
      - func, bist
-     - 0.215 ns (3%)
+     - 0.215 ns (3.4%)
      - 0.05 ns
    * - ``pclk``
      - func, bist
@@ -281,8 +288,11 @@ Reset timing
 ------------
 
 The block holds each reset to one bound: from its pin to the reset pins of its
-synchronizer within one core period (7.142 ns), recovery time included, whatever
-the clock latency (``set_max_delay -ignore_clock_latency`` in the block's SDC).
+synchronizer within one core period, recovery time included, whatever the clock
+latency (``set_max_delay -ignore_clock_latency`` in the block's SDC). The bound
+is 6.25 ns, the tighter choice, as for the block's clock crossings. The 7.142 ns
+of the 140 MHz grade would also be safe, because the configuration load acts two
+core periods after its request reaches the synchronizer.
 Release needs no more, since the synchronizer lets the reset go on its own clock.
 This is the bound that the top must meet, with its own path from the reset source
 added. The removal side is not checked at the pins.
@@ -362,8 +372,10 @@ rail, and the grid aims at 1% per rail at the macro pins, so that the SRAMs
 still see close to their rated supply. Because the levels' drops add, the
 chip's drop budget must leave the block its 2%.
 
-The drop analysis of so-14 (release 1.5) gives 110.85 mW for the peak workload,
-27.5 mW of it in the macros, and 92.38 mA per rail at 1.2 V. Releases 1.3 and 1.4
+The power, current and drop figures below are release 1.5's at 140 MHz until those
+of the 160 MHz layout replace them. The drop analysis of so-14 (release 1.5) gives
+110.85 mW for the peak workload, 27.5 mW of it in the macros, and 92.38 mA per rail
+at 1.2 V. Releases 1.3 and 1.4
 took 126.0 mW and 105.03 mA per rail, with 35.40 mA at the busiest tap at 1.25
 times. It holds all eight taps at one
 voltage. The table gives each tap's current and, for the region that the tap
@@ -698,7 +710,7 @@ Memory BIST
 ===========
 
 The BIST runs March C- on both ports of all sixteen macros at once, at core
-speed, in about 11,300 ``clk`` cycles (81 us). The top's test logic drives it
+speed, in about 11,300 ``clk`` cycles (71 us). The top's test logic drives it
 through four pins.
 
 .. list-table::

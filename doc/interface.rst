@@ -25,7 +25,7 @@ in the Olenek-RF integration notes.
      - in
      - 1
      -
-     - core clock, 140 MHz (7.142 ns)
+     - core clock, 160 MHz (6.25 ns)
    * - ``rst_n``
      - in
      - 1
@@ -163,8 +163,8 @@ e+65, for one cycle. The latency is
 
     latency = (edge at which ``trig_valid`` is sampled high) - (edge at which ``hit_eoe`` is sampled high) - 1 = 64
 
-and it is the same for every event. The testbench reports it in its
-``latency_min_cycles`` and ``latency_max_cycles`` lines with exactly this
+and it is the same for every event, 400 ns at 160 MHz. The testbench reports it
+in its ``latency_min_cycles`` and ``latency_max_cycles`` lines with exactly this
 definition. Every ``hit_eoe`` that is not ignored gets exactly one trigger word,
 whatever else happens, so two ``hit_eoe`` in consecutive cycles give trigger
 words in consecutive cycles.
@@ -225,7 +225,7 @@ carries ``hit_bx`` as sampled with that ``hit_eoe``.
 
 A frame can start in the cycle after the previous ``hit_eoe``, so accepted
 events are always 32 or more cycles apart and back-to-back frames are accepted
-at full rate.
+at full rate, one event every 200 ns at 160 MHz.
 
 Readiness
 ---------
@@ -507,8 +507,9 @@ at a time, stop at exactly 65,535. ``RANGE`` takes the clusters that fall out of
 range in one cycle as one increment, up to 10 (one per lane), so it stops anywhere
 from 65,526 to 65,535 and still adds a later increment that fits. At 65,530, for
 example, an increment of 5 takes it to 65,535, and one of 6 or more is refused.
-``TRIGGERS`` passes 65,535 about every 15 ms at one event per 32 cycles and is read
-modulo 2\ :sup:`16`.
+``TRIGGERS`` passes 65,535 about every 13.1 ms at one event per 32 cycles at
+160 MHz (15.0 ms at 140 MHz) and is read modulo 2\ :sup:`16`, so run control must
+take snapshots more often than that.
 
 The error counters count from the last core reset, and ``SNAP`` does not clear
 them. A reading of 65,535, or of 65,526 and above for ``RANGE``, is saturated and

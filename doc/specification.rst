@@ -5,7 +5,7 @@ Olenek-RF specification
 Olenek-RF finds straight tracks in the ten strip planes of one Roman pot and
 sends one 64-bit trigger word per event, exactly 64 cycles after the event's last
 word. It is a flat block in IHP SG13G2 with sixteen two-port
-RM_IHPSG13_2P_256x32_c2_bm_bist macros, clocked at 140 MHz (7.142 ns). The top
+RM_IHPSG13_2P_256x32_c2_bm_bist macros, clocked at 160 MHz (6.25 ns). The top
 module is ``olenek_rf``. Its parameter ``ROAD_DEPTH`` sets how many roads each
 view keeps (6 to 12, built at 6), and ``QDEPTH`` sets the depth of every bank
 plane queue (built at 6). What is seen at the ports and registers is given in
@@ -678,8 +678,8 @@ Clocks, resets and modes
      - shift
    * - ``clk``
      - ``clk``
-     - 7.142 ns
-     - 7.142 ns
+     - 6.25 ns
+     - 6.25 ns
      - 40 ns
    * - ``pclk``
      - ``pclk``
@@ -687,11 +687,33 @@ Clocks, resets and modes
      - 20 ns
      - 40 ns
 
-Setup uncertainty is 3% of each period (0.215 ns, 0.6 ns and 1.2 ns) and hold
-uncertainty 0.05 ns. The two clocks are asynchronous to each other. In shift mode
-the tester drives both at 25 MHz, and each scan chain stays in one clock domain,
-so no lockup latch is needed. The mode pins are held by case analysis in each
-mode's constraints.
+Setup uncertainty is 0.215 ns on ``clk``, 0.6 ns on ``pclk`` and 1.2 ns in shift
+mode, and hold uncertainty 0.05 ns. The last two setup figures are 3% of their
+periods. On ``clk`` 3% would be 0.1875 ns, but the locked limits hold its setup
+uncertainty at 0.215 ns or more, so we keep 0.215 ns (3.4%), which is the stricter
+figure. The two clocks are asynchronous to each other. In shift mode the tester
+drives both at 25 MHz, and each scan chain stays in one clock domain, so no lockup
+latch is needed. The mode pins are held by case analysis in each mode's
+constraints.
+
+Release 1.6 is the 160 MHz speed grade. Only ``clk`` moves, from 7.142 ns to
+6.25 ns in the functional and BIST modes, and no cycle count changes. The trigger
+word therefore leaves 400 ns after the end of its event instead of 457 ns, and the
+block takes one event every 200 ns. Release 1.5, built from commit f6e9f30, stays
+the signed-off 140 MHz part until release 1.6 is signed off, and nothing is claimed
+for the release 1.6 layout at 140 MHz.
+
+The hit lanes and the trigger word keep their outside budgets, so the time left
+inside shrinks with the period. A hit lane has 6.25 - 2.9 - 0.215 = 3.1 ns from
+its pin to its capture register, and the trigger word 6.25 - 3.2 - 0.215 = 2.8 ns
+from its register to the pins. The scan and BIST handshake pins on ``clk`` get 40%
+of the period outside (2.5 ns, was 2.857 ns) and 60% inside. APB does not change.
+``design.json`` gives ``clk`` a period and target of 6.25 ns. The sign-off passes
+that period to every testbench run as ``+period_ns`` and times the power run at it,
+so the testbench's own plusargs stay as they are. The block's sign-off
+configuration sets two goals for the release, ``period_ns`` at most 6.25 and
+``power_mw`` at most 129.6. The power goal is release 1.5's 113.4 mW at the same
+energy per event (113.4 x 160 / 140).
 
 .. list-table:: Clock-domain crossings
    :header-rows: 1
@@ -723,6 +745,12 @@ mode's constraints.
    * - ``bist_start``
      - pin to ``clk``
      - ``olenek_sync``
+
+The crossing paths between ``clk`` and ``pclk`` are bounded to one core period
+rather than cut, and so is the assertion of ``rst_n`` and ``presetn`` from the pin
+to the reset pins of its synchronizer. The bound is 6.25 ns, the tighter choice.
+The 7.142 ns of the 140 MHz grade would also be safe, because the configuration
+load acts two core periods after its request reaches the synchronizer.
 
 Clock gates are ``olenek_clock_gate`` cells (sg13g2_slgcp_1 with its test enable
 on ``scan_en``) at the bank pipelines, the road finders, the pairing unit, the
@@ -842,7 +870,7 @@ launched on the falling edge.
    * - address, enables, tag bits of ``B_DIN`` (20:10), every BIST collar
        output
      - falling-edge registers at the macro
-     - data change 3.57 + 0.5 ns after the macro clock, against 0.85 to
+     - data change 3.125 + 0.5 ns after the macro clock, against 0.85 to
        1.09 ns needed
    * - mask and parity bits of ``B_DIN``, from the merge
      - rising-edge registers through the merge
@@ -860,15 +888,16 @@ gives their count.
 
 The advance costs the merge path 0.5 ns, which the macro's negative write setup
 (about -0.9 ns) covers. The falling-edge launch leaves half a period to the
-macro, 3.57 - 0.5 - 0.215 ns less the enable setup of about 0.45 ns, which is
-2.4 ns for clock-to-output and wire. The falling-edge registers copy the
+macro, 3.125 - 0.5 - 0.215 ns less the enable setup of about 0.45 ns, which is
+about 2.0 ns for clock-to-output and wire. The falling-edge registers copy the
 bank's issue register, so only wire sits in the half period ahead of them, and
 the issue decision has a whole cycle into the issue register. The read path
 gains the advance. ``DOUT`` comes 5.3 ns after the macro clock at the slow
-corner, which leaves about 0.9 ns to the read-word register without the advance
-and 1.4 ns with it. The tree is built to a lead of 1.0 ns, which costs the merge
-path 1.0 ns, leaves 1.9 ns to the falling-edge launch and gives the read 1.9 ns. The
-falling-edge flip-flops stand at the head of their scan chains.
+corner, which leaves almost nothing to the read-word register without the advance
+and about 0.5 ns with it. The tree is built to a lead of 1.0 ns, which costs the
+merge path 1.0 ns, leaves about 1.5 ns to the falling-edge launch and gives the
+read about 1.0 ns. The falling-edge flip-flops stand at the head of their scan
+chains.
 
 Placement timing with ideal clocks, and so without the advance, shows the plan
 holding at the slow corner. Every falling-edge launched macro input has at least
@@ -1510,8 +1539,8 @@ Power recovery
 From release 1.5 the block takes less power at the peak workload with the same
 function, period, outline and pins. The sign-off's power check on the final netlist
 with the workload's activity sets the target: at most 113.4 mW, 10% below release
-1.4's 126.0 mW (a goal on ``power_mw`` in ``signoff/olenek_rf.toml``). The figures
-by class, unit and register group are in ``runs/power_1.5.rst``.
+1.4's 126.0 mW (release 1.5's goal on ``power_mw``). The figures by class, unit
+and register group are in ``runs/power_1.5.rst``.
 
 In release 1.4 the registers took 44% of the power, and most of it was the clock pins
 of flops that kept their value. Release 1.5 puts an ``olenek_clock_gate`` in front of
