@@ -157,6 +157,24 @@ proc clock_registers_below {net} {
     return $registers
 }
 
+# Setup reserve at the registers of the units where metal-only changes land, added to
+# their own clock's setup uncertainty; a reserve of 0 gives the clock's own back.
+proc set_unit_reserve {reserve} {
+    set by_clock [dict create]
+    foreach unit $::reserved_units {
+        set registers [get_cells -quiet -filter "is_sequential == 1" ${unit}.*]
+        foreach pin [get_pins -quiet -of_objects $registers -filter "is_clock == 1"] {
+            set clocks [get_property $pin clocks]
+            if {[llength $clocks] == 1} {
+                dict lappend by_clock [get_name $clocks] $pin
+            }
+        }
+    }
+    dict for {clock pins} $by_clock {
+        set_clock_uncertainty -setup [expr {[dict get $::clock_setup_uncertainty $clock] + $reserve}] $pins
+    }
+}
+
 # Setup reserve at every clock gate's enable, added to its clock's setup uncertainty
 # at the gate's clock pin; a reserve of 0 gives the clock's own uncertainty back.
 proc set_enable_reserve {reserve} {

@@ -203,11 +203,13 @@ if {$rule_violations} {
     puts "eco: slew and capacitance: no violation, not repaired"
 }
 
-# The clock gates' enables keep their setup reserve on the extracted wires too, in
-# both modes that run the core clock at speed.
+# The clock gates' enables and the registers of the units where metal-only changes
+# land keep their setup reserve on the extracted wires too, in both modes that run the
+# core clock at speed.
 foreach mode {func bist} {
     set_mode $mode
     set_enable_reserve $setup_reserve
+    set_unit_reserve $setup_reserve
 }
 if {[worst -max $scenes] < $eco_setup_margin} {
     set cells [cell_states]
@@ -219,6 +221,7 @@ if {[worst -max $scenes] < $eco_setup_margin} {
 foreach mode {func bist} {
     set_mode $mode
     set_enable_reserve 0
+    set_unit_reserve 0
 }
 set_mode func
 
