@@ -13,6 +13,8 @@ set checked_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 # A box reaches 2 um past the column on each side and 28 um above and below the
 # fault. A box only as tall as the fault moves the corner to the box's edge.
 set column_margin [expr {round(2.0 * $dbu)}]
+# the clock rule's layer that runs along the columns
+set clock_column_layers {Metal4}
 set column_window [expr {round(28.0 * $dbu)}]
 set bucket_size [expr {5 * $dbu}]
 
@@ -224,8 +226,9 @@ proc measure {label} {
 }
 
 # Rounds
-# A corner is narrow on both of its layers, but only the layer that runs along the
-# column is blocked, so that the net can still cross the column on the other one.
+# Only the layer that runs along the column is blocked, so that the net can still
+# cross the column on the other one. A second round follows only if the first one
+# lowered the count of faults.
 set die [$block getDieArea]
 set faults [measure "after routing"]
 set clock_boxes {}
@@ -255,12 +258,10 @@ foreach round {1 2} {
         lassign $key name column
         lassign $place layers low high
         lassign $column column_x0 column_y0 column_x1
-        set along [lmap layer_name $layers {
-            expr {[[[ord::get_db_tech] findLayer $layer_name] getDirection] eq "VERTICAL" ? $layer_name : [continue]}
-        }]
-        if {[llength $along]} {
-            set layers $along
-        }
+        # The layers that run along the column are blocked whatever layer the fault lies
+        # on, since a narrow piece on a horizontal layer is the jog of a wire that runs
+        # along the column.
+        set layers $clock_column_layers
         set box [list [expr {$column_x0 - $column_margin}] [expr {max([$die yMin], $low - $column_window)}] \
             [expr {$column_x1 + $column_margin}] [expr {min([$die yMax], $high + $column_window)}]]
         foreach layer_name $layers {
@@ -277,5 +278,9 @@ foreach round {1 2} {
     puts "eco: clock wires: round $round rerouted [llength $nets] nets round [llength $clock_boxes] boxes,\
         $violations violations left"
     lappend rerouted {*}$nets
+    set before [llength $faults]
     set faults [measure "after round $round"]
+    if {[llength $faults] >= $before} {
+        break
+    }
 }
