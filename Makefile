@@ -47,7 +47,7 @@ STAGE_INPUTS_5_gpl := flow/global_place.tcl $(STAGE_SETTINGS)
 STAGE_INPUTS_5_spares := flow/spares.tcl $(STAGE_SETTINGS)
 STAGE_INPUTS_6_scan := flow/scan_stitch.tcl $(STAGE_SETTINGS)
 STAGE_INPUTS_6_scan_checks := flow/check_constraints.tcl flow/check_layout.tcl $(SDC) $(STAGE_SETTINGS)
-STAGE_INPUTS_7_place := flow/detail_place.tcl flow/port_cells.tcl flow/merge_place.tcl $(STAGE_SETTINGS)
+STAGE_INPUTS_7_place := flow/detail_place.tcl flow/port_cells.tcl $(STAGE_SETTINGS)
 STAGE_INPUTS_timing := flow/report_timing.tcl $(SDC) $(STAGE_SETTINGS)
 STAGE_INPUTS_pictures := flow/pictures.tcl $(STAGE_SETTINGS)
 

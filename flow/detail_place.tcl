@@ -24,8 +24,6 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # undo any buffering planned for their nets.
 detailed_placement
 source flow/port_cells.tcl
-source flow/merge_place.tcl
-detailed_placement
 
 # Slew, load, fanout and long wires. The mode pins are constant in both
 # modes, so -case_ports is needed to buffer scan_en and bist_en too.

@@ -89,13 +89,6 @@ set max_wire_length 1000
 set setup_margin 0.0
 set port_buffer sg13g2_buf_4
 
-# Merge cones at the macros' pin edges (flow/merge_place.tcl)
-# A cone stops at registers, ports and nets of more than merge_cone_fanout loads, and
-# after merge_cone_levels cells. The strip reaches merge_strip_depth um into the channel.
-set merge_cone_levels 16
-set merge_cone_fanout 8
-set merge_strip_depth 40.0
-
 # Spare cells
 # One cluster: cell type and count. The logic inputs and the flops' D pins are held
 # by tie cells of at most spare_tie_pins pins each.
