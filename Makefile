@@ -147,7 +147,7 @@ STAGE_INPUTS_8_cts := flow/cts.tcl flow/clock_rule.tcl flow/clock_trunk.tcl flow
 STAGE_INPUTS_9_grt := flow/global_route.tcl $(ROUTE_SETTINGS)
 STAGE_INPUTS_10_route := flow/detail_route.tcl $(ROUTE_SETTINGS)
 ECO_EDITS ?= flow/eco_edits.tcl
-STAGE_INPUTS_11_eco := flow/eco.tcl flow/clock_wire_rule.tcl $(REPAIR_HOOK) $(ECO_EDITS) flow/clock_network.tcl flow/route_settings.tcl $(STAGE_SETTINGS) $(SDC)
+STAGE_INPUTS_11_eco := flow/eco.tcl flow/clock_wire_rule.tcl $(ECO_EDITS) flow/clock_network.tcl flow/route_settings.tcl $(STAGE_SETTINGS) $(SDC)
 STAGE_INPUTS_final := flow/finish.tcl $(ROUTE_SETTINGS)
 STAGE_INPUTS_gds := scripts/merge_gds.py
 STAGE_INPUTS_views := flow/views.tcl flow/views_corner.tcl constraints/views.sdc $(ROUTE_SETTINGS)
@@ -181,7 +181,7 @@ $(FLOW_DIR)/10_route.odb: $(FLOW_DIR)/9_grt.odb $(FLOW_DIR)/10_route.inputs
 # Repairs on extracted wires and the hand edits of ECO_EDITS, then fill. A trial edit
 # list goes in with ECO_EDITS=FILE and a FLOW_DIR of its own.
 $(FLOW_DIR)/11_eco.odb: $(FLOW_DIR)/10_route.odb $(FLOW_DIR)/11_eco.inputs
-	$(FLOW_ENV) ECO_EDITS=$(ECO_EDITS) REPAIR_HOOK=$(REPAIR_HOOK) $(LAYOUT) flow/eco.tcl > $(FLOW_DIR)/11_eco.log 2>&1 || { tail -20 $(FLOW_DIR)/11_eco.log; exit 1; }
+	$(FLOW_ENV) ECO_EDITS=$(ECO_EDITS) $(LAYOUT) flow/eco.tcl > $(FLOW_DIR)/11_eco.log 2>&1 || { tail -20 $(FLOW_DIR)/11_eco.log; exit 1; }
 	grep -E "^eco" $(FLOW_DIR)/11_eco.log
 
 # The final database, DEF, netlist and SPEF, written together

@@ -211,10 +211,6 @@ foreach mode {func bist} {
     set_enable_reserve $setup_reserve
     set_unit_reserve $setup_reserve
 }
-# REPAIR_HOOK holds the repair's own settings of the layout tool (tools/).
-if {[info exists ::env(REPAIR_HOOK)] && $::env(REPAIR_HOOK) ne ""} {
-    source $::env(REPAIR_HOOK)
-}
 if {[worst -max $scenes] < $eco_setup_margin} {
     set cells [cell_states]
     repair_timing -setup -setup_margin $eco_setup_margin
