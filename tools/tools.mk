@@ -11,9 +11,6 @@ SYNTHESIS = gatesyn tools/synthesis.tcl
 PLACEMENT_SEED ?= 1
 LAYOUT = PLACEMENT_OPTIONS="-random_seed $(PLACEMENT_SEED)" laypnr -threads $(THREADS) -no_splash -exit
 
-# Settings of the layout tool's own repair for the ECO stage
-REPAIR_HOOK := tools/repair.tcl
-
 # Layout pictures come from OpenROAD itself, which reads the stage's DEF.
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 
