@@ -227,8 +227,14 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 
+# The units where metal-only changes land keep their setup reserve from here on, while
+# the repair can still buffer and move cells on their long paths. The clock gates'
+# enables get theirs at the ECO stage alone, since holding it here raised the
+# overflow (release 1.5).
 set_clock_uncertainty -hold [expr {0.05 + $macro_hold_margin}] $macro_clocks
+set_unit_reserve $setup_reserve
 repair_timing -setup -hold -hold_margin $hold_margin
+set_unit_reserve 0
 
 # Scan shift, after the functional repair
 # Setup is repaired at the slow corner too, because a falling-edge chain head keeps
