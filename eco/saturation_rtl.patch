@@ -1,6 +1,6 @@
 --- a/rtl/olenek_counters.sv
 +++ b/rtl/olenek_counters.sv
-@@ -45,10 +45,17 @@
+@@ -45,10 +45,18 @@
    for (genvar index = 0; index < 8; index++) begin : g_counter
      logic        count_clock;
      logic [15:0] value;
@@ -8,9 +8,10 @@
 +    logic        refuse;
 +
 +    // Counters 1 to 7 saturate: an increment that would carry past 65,535 is not added.
-+    // TRIGGERS wraps.
++    // TRIGGERS wraps. An increment of one carries only from an all-ones count, which
++    // keeps the late increment out of the carry chain. RANGE adds up to ten at once.
 +    assign total = 17'(value) + 17'(increment[index]);
-+    assign refuse = index != 0 && total[16];
++    assign refuse = index != 0 && (index == 6 ? total[16] : value == '1);
  
      olenek_clock_gate u_count_gate (
        .clk     (clk),

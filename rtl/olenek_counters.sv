@@ -49,9 +49,10 @@ module olenek_counters (
     logic        refuse;
 
     // Counters 1 to 7 saturate: an increment that would carry past 65,535 is not added.
-    // TRIGGERS wraps.
+    // TRIGGERS wraps. An increment of one carries only from an all-ones count, which
+    // keeps the late increment out of the carry chain. RANGE adds up to ten at once.
     assign total = 17'(value) + 17'(increment[index]);
-    assign refuse = index != 0 && total[16];
+    assign refuse = index != 0 && (index == 6 ? total[16] : value == '1);
 
     olenek_clock_gate u_count_gate (
       .clk     (clk),
