@@ -350,11 +350,29 @@ module olenek_event_ctrl (
   logic [1:0] frame_trunc;
   logic [1:0] frame_drop;
 
+  // The cluster finders' truncation reports cross the die and are registered on
+  // arrival, so they reach the flags a cycle late. That is safe at both ends of a
+  // frame. A frame's first report needs nine clusters, and its last one comes long
+  // before the flags are copied to the record. A report of a rejected frame that
+  // arrives in the cycle in which a new frame takes its id loses to the clear.
+  logic [9:0] trunc_arrived;
+  logic [9:0] trunc_arrived_f;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      trunc_arrived <= '0;
+      trunc_arrived_f <= '0;
+    end else begin
+      trunc_arrived <= trunc;
+      trunc_arrived_f <= trunc_f;
+    end
+  end
+
   always_comb begin
     trunc_report = '0;
     drop_report = '0;
     for (int plane = 0; plane < 10; plane++) begin
-      trunc_report[trunc_f[plane]] = trunc_report[trunc_f[plane]] || trunc[plane];
+      trunc_report[trunc_arrived_f[plane]] = trunc_report[trunc_arrived_f[plane]] || trunc_arrived[plane];
       drop_report[qdrop_f[plane]] = drop_report[qdrop_f[plane]] || qdrop[plane];
     end
     for (int bank = 0; bank < 16; bank++) begin
