@@ -186,22 +186,21 @@ report_changes "hand edits" [cell_changes $cells [cell_states]]
 puts "eco: hand edits: [llength $rerouted] nets to reroute"
 
 # Repairs
-# Each repair runs only where something misses, because the repairs also pad ends and
-# nets that meet their limits, and a clean database must pass unchanged. The edited
-# cells are held, or the repairs would size them back.
+# The setup and hold repairs run only where something misses, because they also pad
+# ends that meet their limits. The edited cells are held, or the repairs would size
+# them back.
 foreach name $edited {
     [$block findInst $name] setDoNotTouch 1
 }
 
-set rule_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] +
-    [sta::max_fanout_violation_count]}]
-if {$rule_violations} {
-    set cells [cell_states]
-    repair_design
-    report_changes "slew and capacitance" [cell_changes $cells [cell_states]]
-} else {
-    puts "eco: slew and capacitance: no violation, not repaired"
-}
+# Slew and load, to the placement's margins
+# Routed wires are longer than placement's estimates, and a small driver on a long
+# net that the Liberty limits still pass can reach 1.5 ns of slew (a nand4_1 on a
+# bank's merge path in run sg-8). The repair keeps the margins of the placement stage,
+# so that no net ends above about 1 ns at the slow corner.
+set cells [cell_states]
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+report_changes "slew and capacitance" [cell_changes $cells [cell_states]]
 
 # The clock gates' enables and the registers of the units where metal-only changes
 # land keep their setup reserve on the extracted wires too, in both modes that run the
