@@ -231,10 +231,23 @@ set_case_analysis 0 [get_ports scan_en]
 # the repair can still buffer and move cells on their long paths. The clock gates'
 # enables get theirs at the ECO stage alone, since holding it here raised the
 # overflow (release 1.5).
-set_clock_uncertainty -hold [expr {0.05 + $macro_hold_margin}] $macro_clocks
-set_unit_reserve $setup_reserve
+# The BIST mode is repaired beside the functional one. Its case analysis opens paths
+# that the functional mode holds shut, such as a bank's merge from its position
+# register (-0.231 ns in run sg-9, where only the ECO stage saw the mode).
+read_sdc -mode bist constraints/bist.sdc
+define_scene bist_fast -mode bist -liberty $fast_libs
+define_scene bist_slow -mode bist -liberty $slow_libs
+foreach mode {func bist} {
+    set_mode $mode
+    set_clock_uncertainty -hold [expr {0.05 + $macro_hold_margin}] $macro_clocks
+    set_unit_reserve $setup_reserve
+}
 repair_timing -setup -hold -hold_margin $hold_margin
-set_unit_reserve 0
+foreach mode {func bist} {
+    set_mode $mode
+    set_unit_reserve 0
+}
+set_mode func
 
 # Scan shift, after the functional repair
 # Setup is repaired at the slow corner too, because a falling-edge chain head keeps
@@ -244,7 +257,11 @@ define_scene shift_fast -mode shift -liberty $fast_libs
 define_scene shift_slow -mode shift -liberty $slow_libs
 repair_timing -setup -hold -hold_margin $hold_margin
 
-set_clock_uncertainty -hold 0.05 $macro_clocks
+foreach mode {func bist} {
+    set_mode $mode
+    set_clock_uncertainty -hold 0.05 $macro_clocks
+}
+set_mode func
 
 # Every clock net above the leaf level, the new ones among them, carries the wide rule.
 set missing 0
