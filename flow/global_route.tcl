@@ -241,11 +241,13 @@ foreach mode {func bist} {
     set_mode $mode
     set_clock_uncertainty -hold [expr {0.05 + $macro_hold_margin}] $macro_clocks
     set_unit_reserve $setup_reserve
+    set_enable_reserve $setup_reserve
 }
 repair_timing -setup -hold -hold_margin $hold_margin
 foreach mode {func bist} {
     set_mode $mode
     set_unit_reserve 0
+    set_enable_reserve 0
 }
 set_mode func
 
