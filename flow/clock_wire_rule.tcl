@@ -227,12 +227,13 @@ proc measure {label} {
 
 # Rounds
 # Only the layer that runs along the column is blocked, so that the net can still
-# cross the column on the other one. A second round follows only if the first one
-# lowered the count of faults.
+# cross the column on the other one. A further round, up to three, follows only if
+# the last one lowered the count of faults.
 set die [$block getDieArea]
 set faults [measure "after routing"]
 set clock_boxes {}
-foreach round {1 2} {
+set tried [dict create]
+foreach round {1 2 3} {
     set places [dict create]
     foreach fault $faults {
         lassign $fault name layer_name box
@@ -260,8 +261,14 @@ foreach round {1 2} {
         lassign $column column_x0 column_y0 column_x1
         # The layers that run along the column are blocked whatever layer the fault lies
         # on, since a narrow piece on a horizontal layer is the jog of a wire that runs
-        # along the column.
-        set layers $clock_column_layers
+        # along the column. A net that stays narrow at the same column is then kept off
+        # the fault's own layer there too.
+        if {[dict exists $tried $key]} {
+            set layers [lsort -unique [concat $clock_column_layers $layers]]
+        } else {
+            set layers $clock_column_layers
+        }
+        dict set tried $key 1
         set box [list [expr {$column_x0 - $column_margin}] [expr {max([$die yMin], $low - $column_window)}] \
             [expr {$column_x1 + $column_margin}] [expr {min([$die yMax], $high + $column_window)}]]
         foreach layer_name $layers {
@@ -279,7 +286,20 @@ foreach round {1 2} {
         $violations violations left"
     lappend rerouted {*}$nets
     set before [llength $faults]
+    set narrow_before [lsort -unique [lmap fault $faults { lindex $fault 0 }]]
     set faults [measure "after round $round"]
+
+    # Neighbours that the router drew again at the default width while it cleared the
+    # boxes are drawn once more alone, with no box.
+    set neighbours [lmap name [lsort -unique [lmap fault $faults { lindex $fault 0 }]] {
+        expr {$name in $narrow_before ? [continue] : $name}
+    }]
+    if {[llength $neighbours]} {
+        set violations [reroute_avoiding $neighbours {}]
+        puts "eco: clock wires: round $round drew [llength $neighbours] neighbours again, $violations violations left"
+        lappend rerouted {*}$neighbours
+        set faults [measure "after round $round and its neighbours"]
+    }
     if {[llength $faults] >= $before} {
         break
     }
