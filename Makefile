@@ -301,6 +301,16 @@ speed-budget-fails:
 	    2> $(BUDGET_DIR)/cut.log
 	grep -q "unreadable line" $(BUDGET_DIR)/cut.log
 
+# Clock lead of each macro over its own bank's registers at the slow and fast corners,
+# with the worst slack of the merge, the falling-edge launch, the read and the hold at
+# the macro inputs, on a final layout's extracted wires
+.PHONY: macro-lead
+macro-lead: $(LAYOUT_DIR)/final.odb
+	mkdir -p build/checks
+	LAYOUT_DIR=$(LAYOUT_DIR) REPORT=build/checks/macro_lead.txt $(LAYOUT) flow/macro_lead.tcl \
+	    > build/checks/macro_lead.log 2>&1 || { tail -5 build/checks/macro_lead.log; exit 1; }
+	cat build/checks/macro_lead.txt
+
 # Release 1.2's metal-only ECO on release 1.1's final database. eco/metal_eco.tcl redraws
 # the wiring of the nets that METAL_ECO_LIST names. The list fits only the database that
 # it was written for (commit d3dceb6), so nothing in make signoff runs it.
