@@ -960,7 +960,8 @@ OWN_CHECKS := check-floorplan check-floorplan-fails clock-wires clock-wires-fail
     saturation saturation-fails saturation-gate saturation-gate-fails range-saturate range-saturate-fails \
     range-saturate-gate range-saturate-gate-fails enable-timing enable-timing-fails unit-reserve unit-reserve-fails \
     power-breakdown power-breakdown-fails timing-near-margin timing-near-margin-fails gate-sim gate-sim-fails four-state four-state-fails four-state-gate four-state-gate-fails \
-    drop-report drop-report-fails em em-fails tap-table tap-table-fails
+    drop-report drop-report-fails em em-fails tap-table tap-table-fails tag-repeat tag-repeat-fails \
+    mutant-kills mutant-kills-fails
 signoff: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/olenek_rf_routed.png $(VIEWS_DIR)/views.done $(WRAPPING_NETLIST)
 	mkdir -p build/checks
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR) -j $(THREADS) $(SIGNOFF_FLAGS); echo $$? > build/checks/signoff.status
@@ -979,7 +980,8 @@ signoff: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/olenek_rf_routed.png $(VIEWS_DIR)
 ci: cases function saturation saturation-fails range-saturate range-saturate-fails gpl equivalence early check-floorplan \
     check-floorplan-fails scan-shift four-state four-state-fails gds views gate-sim gate-sim-fails four-state-gate \
     four-state-gate-fails saturation-gate saturation-gate-fails range-saturate-gate range-saturate-gate-fails \
-    clock-wires-fails path-wires-fails spares-fails enable-timing-fails
+    clock-wires-fails path-wires-fails spares-fails enable-timing-fails tag-repeat tag-repeat-fails mutant-kills \
+    mutant-kills-fails speed-budget-fails
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(METAL_ECO_DIR) $(WRAPPING_DIR) $(TRIAL_DIR) build/equivalence build/signoff_early
