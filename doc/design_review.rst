@@ -574,3 +574,118 @@ M10 smaller points of the same reading.
      - the mutants and coverage items of the release run; ``make
        saturation-fails``, ``make saturation-gate-fails`` and ``make
        range-saturate-gate-fails``
+
+Release 1.6 changes
+-------------------
+
+Release 1.6 closes release 1.5's function at 160 MHz (the specification's clock
+section, ``runs/speed_grade_1.6.rst``). The plan was read against release 1.5's timing
+and power records and the macro's timing models, for every path class that the period
+touches, for power, drop and electromigration, and at mode changes. G1 to G3 are the
+faults found and M11 to M16 smaller points of the same reading. R1 to R3 are the RTL
+changes that the release made after the freeze, which were read the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 27 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Register paths outside the macros fail at 6.25 ns, and the macro lead, the
+       merge placement and sizing reach none of them. On release 1.5 event control
+       keeps +0.720 ns, the counters +0.823 and the BIST controller +0.854, which is
+       -0.172, -0.069 and -0.038 ns at the new period before any repair.
+     - serious
+     - A budget report first, release 1.5's layout timed at 6.25 ns by class, and
+       the changes planned from it. A layout repaired for 6.25 ns (sg-0) closed
+       every class but one by the flow's own repair. The reserved units then got
+       the reserve in the ECO stage's repair (sg-4), and three RTL changes, R1 to
+       R3, took the last paths under the reserve away.
+     - ``make speed-budget`` (``runs/speed_budget_1.5.txt``), the release run's
+       setup in every mode, ``make unit-reserve``
+   * - G2
+     - The clock-gate enables cannot reach the 0.5 ns reserve by repair, and holding
+       the reserve from the clock stage on raised the overflow to 5,465 tracks.
+     - serious
+     - The enables keep their reserve by the ECO stage's repair alone, as in release
+       1.5. At 6.25 ns every enable but counter 2's reached it that way, and R2
+       removed the carry from that one. No gate was moved and no enable computed a
+       cycle early, so every gate's clock duty is release 1.5's.
+     - ``make unit-reserve`` on the release layout; the overflow row of the pending
+       list
+   * - G3
+     - A period given to the testbench by plusargs is read twice, and the power run
+       would meet an SDC at another period.
+     - moderate
+     - design.json's ``clk`` period and target are 6.25 ns, and the plusargs stay as
+       they are.
+     - the bench and power items of the release run
+   * - M11
+     - The lead that the merge sees is measured at its gated launch flops, 0.2 to
+       0.27 ns later than the median register.
+     - minor
+     - The lead is set from the median of each macro's own banks' registers and
+       measured for each macro with the merge slack beside it.
+     - ``make macro-lead``; the specification's section Hold and clock skew at the
+       macros
+   * - M12
+     - The falling-edge bound rests on release 1.1's ``bist_read`` path.
+     - minor
+     - Read again on release 1.5's layout at 6.25 ns: +0.167 ns (bank 7,
+       ``bist_read`` to ``B_BIST_MEN``), and on each run of this release.
+     - ``runs/speed_budget_1.5.txt``, ``make macro-lead``
+   * - M13
+     - ``TRIGGERS`` wraps every 13.1 ms at 160 MHz, not 15.0 ms.
+     - minor
+     - The interface and integration notes give the new figure.
+     - doc/interface.rst, Counters
+   * - M14
+     - The crossing and reset bounds of one core period must say which period.
+     - minor
+     - The constraints bound them to 6.25 ns, the tighter figure.
+     - ``constraints/common.sdc``, ``constraints/core_ports.sdc``; the release
+       run's slack and crossings items
+   * - M15
+     - The core reset's recovery into the falling-edge registers is a half-cycle path
+       and was not recorded in release 1.5.
+     - minor
+     - Put in the budget report as its own class (+0.113 ns on release 1.5 at
+       6.25 ns), then moved to a whole cycle by R1.
+     - ``runs/speed_budget_1.5.txt``; the release run's slack item
+   * - M16
+     - The record check needs its figures at the new period.
+     - minor
+     - A new ``--record`` run before the release run.
+     - the record item of the release run
+   * - R1
+     - The core reset, released on a rising edge, had half a cycle of recovery into
+       the BIST controller's falling-edge registers (+0.189 ns in sg-0 against the
+       reserve of 0.5 ns).
+     - change
+     - A falling-edge copy of the core reset, released beside the synchronizer one
+       falling edge later, resets those registers. They leave reset while the BIST
+       is idle, and test mode drives them from the pin as before.
+     - the bench's ``mbist``, ``mbist_fault`` and ``reset_core`` runs at RTL and on
+       the final netlist, the four-state run, crossings, scan shift, equivalence
+   * - R2
+     - Counter 2's clock-gate enable ran through the carry of the 17-bit saturation
+       sum behind the late increment from event control (+0.487 ns in sg-4).
+     - change
+     - An increment of one is refused on an all-ones count, the same function for
+       increments of 0 and 1. RANGE keeps the carry.
+     - ``make saturation`` and its failing run, ``make range-saturate`` and the
+       gate-level runs, the bench's ``numbers`` run, equivalence
+   * - R3
+     - Event control's frame flags took the cluster finders' truncation reports
+       straight across the die (+0.413 ns in sg-4).
+     - change
+     - The reports are registered on arrival. A frame's first report needs nine
+       clusters, its last one comes long before the flags are copied, and a late
+       report of a rejected frame loses to the clear of the id's next frame, so
+       no trigger word changes.
+     - the bench's ``clusters``, ``frames`` and ``random`` runs at RTL and on the
+       final netlist, ``make tag-repeat``, equivalence

@@ -894,10 +894,66 @@ bank's issue register, so only wire sits in the half period ahead of them, and
 the issue decision has a whole cycle into the issue register. The read path
 gains the advance. ``DOUT`` comes 5.3 ns after the macro clock at the slow
 corner, which leaves almost nothing to the read-word register without the advance
-and about 0.5 ns with it. The tree is built to a lead of 1.0 ns, which costs the
-merge path 1.0 ns, leaves about 1.5 ns to the falling-edge launch and gives the
-read about 1.0 ns. The falling-edge flip-flops stand at the head of their scan
-chains.
+and about 0.5 ns with it. The falling-edge flip-flops stand at the head of their
+scan chains.
+
+The lead L of a macro's clock over its own bank's registers moves four path
+classes at once, one for one at the slow corner. The merge into ``B_DIN`` and the
+falling-edge launch into the macro gain what L loses, and the macro read and the
+hold at the macro inputs lose it (at the fast corner the lead is about 0.42 of the
+slow one). Up to release 1.5 the tree was built to 1.0 ns ahead of the latest
+register branch. At 6.25 ns the first layout with that lead (run sg-1) kept, over
+the sixteen macros, at least +0.387 ns on the merge, +0.213 ns on the falling-edge
+launch (``bist_read`` to ``B_BIST_MEN`` of bank 4) and +0.449 ns on the read, with
+0.244 ns of hold at the fast corner. A margin of 0.2 ns on the launch bounds L to
+1.0 - (0.213 - 0.2) = 0.99 ns at most, the same margin on the read to
+1.0 - (0.449 - 0.2) = 0.75 ns at least, and the hold, which keeps 0.1 ns at the
+macro inputs, to about 1.0 - (0.244 - 0.1) / 0.42 = 0.66 ns at least. We take
+L = 0.85 ns, near the middle of 0.75 to 0.99 ns, which leaves the launch and the
+read about 0.35 ns each. Each of the eight macro clock nets, one for a column of
+four macros in a channel, is balanced to 0.85 ns ahead of the median arrival at the
+registers of its own four banks (``macro_clock_lead`` in
+``flow/route_settings.tcl``), and ``make macro-lead`` gives the lead and the four
+slacks of every macro on a final layout.
+
+The lead alone does not set the margins. Between sg-2 and sg-13 the RTL changes R2
+and R3 gave a new netlist and placement, and the BIST mode's merge paths from a
+bank's position register came into the global route's repair. The merge of bank 8
+then kept +0.099 ns and the falling-edge launch of bank 5 (``bist_din_even`` to
+``A_BIST_DIN``) +0.165 ns, less than the 0.2 ns that the derivation aimed at. Both
+are placement, and no lead helps both at once.
+
+.. list-table:: Lead and the classes it moves, worst over the 16 macros (ns, slow corner, hold at fast)
+   :header-rows: 1
+
+   * - Measured over 16 macros
+     - Lead, slow
+     - Lead, fast
+     - Merge
+     - Launch
+     - Read
+     - Hold at inputs
+   * - sg-1, L = 1.0 ns
+     - 0.93 to 1.06
+     - 0.39 to 0.46
+     - 0.387
+     - 0.213
+     - 0.449
+     - 0.244
+   * - sg-2, L = 0.85 ns
+     - 0.81 to 0.92
+     - 0.33 to 0.40
+     - 0.482
+     - 0.258
+     - 0.347
+     - 0.211
+   * - sg-13, L = 0.85 ns, the release flow
+     - 0.77 to 0.93
+     - 0.34 to 0.39
+     - 0.099
+     - 0.165
+     - 0.406
+     - 0.247
 
 Placement timing with ideal clocks, and so without the advance, shows the plan
 holding at the slow corner. Every falling-edge launched macro input has at least
@@ -1585,48 +1641,58 @@ A metal-only change cannot resize a cell, and release 1.4's change spent 0.47 ns
 three spare gates and their wires. The units where such changes land and every clock
 gate's enable therefore keep 0.5 ns of setup slack at the slow corner in the
 functional and BIST modes. That is at least their slack of release 1.4 everywhere but
-in the counters, whose ECO left them 0.068 ns. The ECO stage repairs the enables to
-the reserve on the extracted wires, and ``make unit-reserve`` checks it on the final
-layout:
+in the counters, whose ECO left them 0.068 ns. In release 1.5 the ECO stage repaired
+the enables to the reserve on the extracted wires. At 6.25 ns that no longer reached
+it, so from release 1.6 the global route's repair and the ECO stage both repair the
+units' registers and the enables to the reserve (``set_unit_reserve`` and
+``set_enable_reserve`` in ``flow/clock_network.tcl``), and ``make unit-reserve``
+checks it on the final layout. Release 1.6's column is run sg-13 at 6.25 ns:
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 14 18 18 20
+   :widths: 22 16 15 15 17 15
 
    * - Unit or pins
      - Registers
      - Release 1.4
      - Release 1.5
+     - Release 1.6
      - Reserve
    * - pairing
      - 246
      - 0.964 ns
      - over 1.0 ns
+     - 0.561 ns
      - 0.5 ns
    * - counters
      - 265
      - 0.068 ns
      - 0.823 ns
+     - 0.598 ns
      - 0.5 ns
    * - APB registers
      - 190
      - over 1.0 ns
      - over 1.0 ns
+     - over 1.0 ns
      - 0.5 ns
    * - event control
-     - 1,293 and 1,356
+     - 1,293, 1,356 and 1,376
      - over 1.0 ns
      - 0.720 ns
+     - 0.583 ns
      - 0.5 ns
    * - BIST controller
      - 58
      - over 1.0 ns
      - 0.854 ns
+     - 0.588 ns
      - 0.5 ns
    * - clock gate enables
      - 800 and 991 gates
      - 0.068 ns
      - 0.604 ns
+     - 0.553 ns
      - 0.5 ns
 
 The repairs of the ECO stage and the hold repair keep margins of 0.04 ns for setup
@@ -1698,7 +1764,8 @@ wrapping (the interface document, Counters). Release 1.4 made it in metal only o
 release 1.3's layout and kept the RTL change as a patch (``eco/saturation_rtl.patch``).
 Release 1.5 is a new layout of the base layers, so the change is now part of
 ``rtl/``. Against the frozen commit only the enable of the counters' clock gates
-differs, as ``git diff 379226c -- rtl/`` shows:
+differed in release 1.5, as ``git diff 379226c -- rtl/`` showed then (release 1.6
+rewrites the ``refuse`` line, below):
 
 ::
 
@@ -1731,5 +1798,36 @@ Power recovery). It puts clock gates in front of registers that hold in most cyc
 of the workload, in ``rtl/olenek_bank.sv`` and ``rtl/olenek_event_ctrl.sv``, and no
 port, register map or cycle of any output moves. ``git diff 379226c -- rtl/`` then
 shows these two files beside the counters' enable above.
+
+Release 1.6 changes the RTL a third time, for timing at 6.25 ns, and again no port,
+register map, counter read or cycle of any output moves. Each change names the path
+class of the budget report (``runs/speed_budget_1.5.txt``, and ``runs/speed_grade_1.6.rst``
+for the runs that measured it) and has a row in the review table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 54
+
+   * - Change
+     - Class, run
+     - What it does
+   * - falling-edge copy of the core reset (``rtl/olenek_reset_sync.sv``,
+       ``rtl/olenek_rf.sv``, ``rtl/olenek_mbist_ctrl.sv``)
+     - core reset recovery into the falling-edge registers, +0.189 ns in sg-0
+     - A flop beside the core reset synchronizer releases a copy of the reset on the
+       falling edge after the synchronizer's own release, and the BIST controller's
+       falling-edge broadcast registers take it. Their recovery gets a whole cycle.
+       They leave reset one falling edge later, while the BIST is idle.
+   * - all-ones refuse in the counters (``rtl/olenek_counters.sv``)
+     - clock-gate enables, counter 2's enable at +0.487 ns in sg-4
+     - A saturating counter that adds one refuses on an all-ones count instead of on
+       the carry of the 17-bit sum. For an increment of 0 or 1 the two are the same
+       function, and the late increment no longer runs through the carry.
+   * - truncation reports registered on arrival (``rtl/olenek_event_ctrl.sv``)
+     - event control, the frame flags at +0.413 ns in sg-4
+     - The cluster finders' truncation reports reach the frame flags one cycle
+       later. A frame's first report needs nine clusters, its last comes long before
+       the flags are copied to its record, and a report of a rejected frame that
+       arrives with the clear of its id's next frame loses to the clear, as before.
 
 The outline stays as it was fixed at the freeze.
