@@ -372,11 +372,9 @@ rail, and the grid aims at 1% per rail at the macro pins, so that the SRAMs
 still see close to their rated supply. Because the levels' drops add, the
 chip's drop budget must leave the block its 2%.
 
-The power, current and drop figures below are release 1.5's at 140 MHz until those
-of the 160 MHz layout replace them. The drop analysis of so-14 (release 1.5) gives
-110.85 mW for the peak workload, 27.5 mW of it in the macros, and 92.38 mA per rail
-at 1.2 V. Releases 1.3 and 1.4
-took 126.0 mW and 105.03 mA per rail, with 35.40 mA at the busiest tap at 1.25
+The drop analysis of so-16 (release 1.6, 160 MHz) gives 127.08 mW for the peak
+workload, 31.4 mW of it in the macros, and 105.9 mA per rail at 1.2 V. Release 1.5 took
+110.85 mW and 92.38 mA per rail at 140 MHz, with 31.19 mA at the busiest tap at 1.25
 times. It holds all eight taps at one
 voltage. The table gives each tap's current and, for the region that the tap
 feeds, the worst drop. A tap's region is the set of supply pins of its net that
@@ -388,7 +386,7 @@ spread evenly over the 140 cuts, and the TopMetal1 figure is the worst strap
 segment that touches the tap. Under each south tap, rail stacks join the core's cell
 rails to the same TopMetal1 strap, and the last column gives their worst via.
 
-.. list-table:: Supply taps at the peak workload, so-14, release 1.5
+.. list-table:: Supply taps at the peak workload, so-16, release 1.6
    :header-rows: 1
    :widths: 14 13 13 13 10 10 10 17
 
@@ -401,82 +399,82 @@ rails to the same TopMetal1 strap, and the last column gives their worst via.
      - TopMetal1 strap
      - Rail stacks under the tap
    * - ``VDD_tap_1``
-     - 21.66
-     - 27.08
-     - 3.71
-     - 0.056
-     - 0.019
-     - 0.084
-     - 0.022 (Via4)
-   * - ``VDD_tap_2``
-     - 24.95
-     - 31.19
-     - 4.07
-     - 0.068
+     - 24.63
+     - 30.79
+     - 4.69
+     - 0.064
      - 0.022
-     - 0.070
+     - 0.096
+     - 0.025 (Via4)
+   * - ``VDD_tap_2``
+     - 28.69
+     - 35.87
+     - 4.95
+     - 0.078
+     - 0.026
+     - 0.080
      - none
    * - ``VDD_tap_3``
-     - 21.36
-     - 26.70
-     - 3.72
-     - 0.056
-     - 0.019
-     - 0.083
-     - 0.021 (Via4)
-   * - ``VDD_tap_4``
-     - 24.40
-     - 30.50
-     - 4.07
-     - 0.066
+     - 24.46
+     - 30.57
+     - 4.58
+     - 0.064
      - 0.022
-     - 0.068
+     - 0.095
+     - 0.043 (Via4)
+   * - ``VDD_tap_4``
+     - 28.12
+     - 35.15
+     - 4.95
+     - 0.076
+     - 0.025
+     - 0.079
      - none
    * - ``VSS_tap_1``
-     - 22.21
-     - 27.76
-     - 4.93
-     - 0.058
-     - 0.020
-     - 0.091
-     - 0.036 (Via4)
-   * - ``VSS_tap_2``
-     - 24.46
-     - 30.58
-     - 5.62
+     - 25.33
+     - 31.66
+     - 6.74
      - 0.066
-     - 0.022
-     - 0.089
+     - 0.023
+     - 0.104
+     - 0.042 (Via4)
+   * - ``VSS_tap_2``
+     - 28.11
+     - 35.14
+     - 5.92
+     - 0.076
+     - 0.025
+     - 0.103
      - none
    * - ``VSS_tap_3``
-     - 21.88
-     - 27.35
-     - 4.93
-     - 0.057
-     - 0.020
-     - 0.090
-     - 0.039 (Via4)
-   * - ``VSS_tap_4``
-     - 23.83
-     - 29.78
-     - 5.62
+     - 25.06
+     - 31.32
+     - 5.34
      - 0.065
-     - 0.021
-     - 0.088
+     - 0.022
+     - 0.103
+     - 0.070 (Via4)
+   * - ``VSS_tap_4``
+     - 27.40
+     - 34.26
+     - 5.92
+     - 0.074
+     - 0.024
+     - 0.101
      - none
 
-The worst region drop is 5.62 mV per rail at 1.25 times, about a quarter of the
-21.6 mV limit, and the worst share of the DC limit at any tap is 0.091, in the
-TopMetal1 strap under a south VSS tap. The north taps carry 23.8 to 25.0 mA each
-and the south taps 21.4 to 22.2 mA. The worst element of the whole grid is a 2 um
-piece of Metal5 VSS strap just south of ``VSS_tap_4``, at 0.38 (``make em``).
+The worst region drop is 6.74 mV per rail at 1.25 times, under a third of the
+21.6 mV limit, and the worst share of the DC limit at any tap is 0.104, in the
+TopMetal1 strap under a south VSS tap. The north taps carry 27.4 to 28.7 mA each
+and the south taps 24.5 to 25.3 mA. The worst element of the whole grid is a 2 um
+piece of Metal5 VSS strap south of ``VSS_tap_4``, at 0.44 (``make em``).
 
 The top's connection to each tap must carry the tap's current at 1.25 times,
-up to 35.4 mA, within its own electromigration rule. At 70% of the TopMetal2
+up to 35.9 mA, within its own electromigration rule. At 70% of the TopMetal2
 limit (11.2 mA/um) that needs 3.2 um of width, and a wire of the tap's full
 30 um keeps the current spread over the whole via array. Because the analysis
 holds every tap at one voltage, a top whose drop differs between taps shifts
-current towards the stronger ones, and each rail then still needs 131.3 mA in
+current towards the stronger ones, and each rail then still needs 132.4 mA in
 all at 1.25 times. ``make tap-table`` prints this table from a run's drop
 analysis (``POWER_DIR`` names the run's folder), and ``make drop-report`` the
 drop at each macro.
