@@ -1,4 +1,4 @@
-# Trial rewire of spare cells on release 1.3, not released: eco/spare_rewire.tcl with
+# Trial rewire of spare cells on the released layout, not released: eco/spare_rewire.tcl with
 # the edits of eco/trial_1_3.tcl on the flow's final database. The trial's netlist has
 # the new connections, which the synthesized netlist and the RTL lack, so equiv and rtl
 # would fail by design and are not run. make trial-signoff runs it with --only frozen,
