@@ -74,7 +74,7 @@ def parse_arguments():
     parser.add_argument("--lef", action="append", required=True, help="cell or macro LEF, for the pin directions")
     parser.add_argument("--clock", action="append", metavar="PORT=MHZ",
                         help="clock port and its frequency in the workload, once each; the first is the core "
-                             "clock (clk=140 and pclk=50 by default)")
+                             "clock (by default the clocks of design.json)")
     parser.add_argument("--top", type=int, default=60, help="register groups to list")
     parser.add_argument("--full-rate", type=float, default=0.99, help="clock duty from which a flop runs at full rate")
     parser.add_argument("--holds", type=float, default=0.5,
@@ -254,12 +254,22 @@ def paragraph(text):
     return [""] + textwrap.wrap(text, WIDTH) + [""]
 
 
+def design_clocks(path):
+    """PORT=MHZ of each clock of the design description, the core clock first."""
+    try:
+        with open(path) as stream:
+            clocks = json.load(stream)["clocks"]
+        return [f"{clock['port']}={1000.0 / float(clock['period_ns']):.6g}" for clock in clocks]
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        raise InputError(f"{path}: no clocks to read ({error})")
+
+
 class Design:
     """The run's instances with their power, pins, activity, clocks and classes."""
 
     def __init__(self, run, arguments):
         self.clocks = {}
-        for item in arguments.clock or ["clk=140", "pclk=50"]:
+        for item in arguments.clock or design_clocks("design.json"):
             port, _, mhz = item.partition("=")
             try:
                 self.clocks[port] = float(mhz) * 1e6
