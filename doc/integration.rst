@@ -372,7 +372,7 @@ rail, and the grid aims at 1% per rail at the macro pins, so that the SRAMs
 still see close to their rated supply. Because the levels' drops add, the
 chip's drop budget must leave the block its 2%.
 
-The drop analysis of so-16 (release 1.6, 160 MHz) gives 127.08 mW for the peak
+The drop analysis of so-17 (release 1.6, 160 MHz) gives 127.08 mW for the peak
 workload, 31.4 mW of it in the macros, and 105.9 mA per rail at 1.2 V. Release 1.5 took
 110.85 mW and 92.38 mA per rail at 140 MHz, with 31.19 mA at the busiest tap at 1.25
 times. It holds all eight taps at one
@@ -386,7 +386,7 @@ spread evenly over the 140 cuts, and the TopMetal1 figure is the worst strap
 segment that touches the tap. Under each south tap, rail stacks join the core's cell
 rails to the same TopMetal1 strap, and the last column gives their worst via.
 
-.. list-table:: Supply taps at the peak workload, so-16, release 1.6
+.. list-table:: Supply taps at the peak workload, so-17, release 1.6
    :header-rows: 1
    :widths: 14 13 13 13 10 10 10 17
 
@@ -537,6 +537,23 @@ insertion at the registers is 2.319 to 2.726 ns at the slow corner and 1.018 to 
 at the fast one, and the port budgets of the views' constraints follow it as before.
 The scan chains keep their ports and clocks, with 15,160 flops in nine chains. The
 intake of release 1.5's views is in ``runs/release.rst``.
+
+Release 1.6
+-----------
+
+Release 1.6 is the 160 MHz speed grade. ``clk`` runs at 6.25 ns in the functional and
+BIST modes, the trigger word leaves 400 ns after end-of-event and the block takes one
+event every 200 ns. Function, cycle counts, outline, pins, pin order and supply taps
+are release 1.5's, and the abstract's pins and shapes equal release 1.5's. The top
+sees new timing models at 6.25 ns and larger tap currents (table above): 105.9 mA per
+rail at 127.08 mW, at most 28.69 mA at a tap and 35.87 mA at 1.25 times, so a TopMetal2
+connection of 3.20 um carries any tap at 70% of its DC limit. The clock insertion at
+the registers is 2.083 to 2.479 ns at the slow corner and 0.901 to 1.123 ns at the
+fast one, and the port budgets of the views' constraints follow it as before. The scan
+chains keep their ports and clocks, with 15,191 flops in nine chains. ``TRIGGERS``
+wraps every 13.1 ms, so run control must take snapshots more often than that. Release
+1.5 stays the 140 MHz grade, buildable from commit f6e9f30. The intake of release
+1.6's views is in ``runs/release.rst``.
 
 Timing model
 ============

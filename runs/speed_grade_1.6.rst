@@ -71,7 +71,7 @@ Period alone (sg-0)
 
 Commit aa9ca9f changes only the period, in design.json, the SDCs and the bench
 runners. The flow repairs every class in the budget report: the sign-off's slack check
-on its layout (so-b0, ``--only slack,electrical,clocks``) passed with setup +0.189 ns
+on its layout (``--only slack,electrical,clocks``) passed with setup +0.189 ns
 and hold +0.068 ns, and every enable kept its reserve (+0.657 ns). The one unit that
 missed its reserve was the BIST controller, at +0.189 ns: the core reset is released
 from the rising edge at its synchronizer and reaches the controller's falling-edge
@@ -119,7 +119,7 @@ half-cycle path went from +0.374 to +0.730 ns. The clock wire rule of release 1.
 first version blocked the fault's own layer, Metal3, across the column and left 21
 faults after one round and 57 after two, with 1,315 router markers. Blocking Metal4,
 the layer that runs along the column, instead (46ee31f) left 4 and then 0. The
-sign-off's slack and electrical checks on this layout (so-b4) passed, and its power
+sign-off's slack and electrical checks on this layout passed, and its power
 check read 126.44 mW. Two reserve misses were left: event control's frame flags from
 the cluster finders' truncation reports (+0.413 ns) and counter 2's clock gate enable
 (+0.487 ns), whose path runs from event control through the carry of the counter's
@@ -174,3 +174,57 @@ redrew neighbouring clock nets at the default width while it cleared the blocked
 boxes. The rule now draws such neighbours again alone, and a net that stays narrow at
 the same column is kept off the fault's own layer there too (73f50d3). The faults went
 6, 31, 2, 7 and 0 over two rounds (sg-12 stopped at 2 before the second change).
+
+Release layout
+^^^^^^^^^^^^^^
+
+A clean run of the flow at commit d65105d rebuilt sg-13's layout exactly (final DEF
+168c219f4c9c), and so did the release run so-17 at f81a891. On it the budget report's
+classes read, at the slow corner in both modes (``make speed-budget``):
+
+========================  ==========  ===============================================
+Class                     Worst (ns)  Endpoint
+========================  ==========  ===============================================
+merge into ``B_DIN``      +0.099      bank 8 ``B_DIN[31]`` from ``m_use_w1`` (bist)
+falling-edge launch       +0.165      bank 5 ``A_BIST_DIN[30]`` from ``bist_din_even``
+macro read                +0.406      bank 11 ``A_DOUT[28]`` to ``scan_data``
+clock-gate enables        +0.553      a bank 15 entry gate from its schedule copy
+reset recovery            +0.902      a spare flop from the core reset
+event control outputs     +0.423      ``flush_valid`` to bank 8's ``drop``
+event control             +0.583      ``trunc_arrived`` from cluster finder 8
+counters                  +1.155      -
+BIST controller           +0.588      ``element`` to ``mbist_read``
+pairing                   +0.561      -
+register to register      +0.294      schedule copy to bank 5's ``drop``
+========================  ==========  ===============================================
+
+These are the flow's figures. The sign-off reads the same layout at +0.217 ns of
+setup in the functional and BIST modes (the falling-edge launch of bank 5) and the
+merge better than the flow does. The worst path is taken apart in
+``runs/path_wires_1.6.txt``.
+
+The power check on the release layout gives 127.08 mW (34.32 mW of clock, 49.61 mW
+sequential, 11.73 mW combinational, 31.42 mW in the macros), against 110.85 mW at
+140 MHz, which is 126.7 mW at the same energy per cycle, and the goal of 129.6 mW. The
+drop is 0.449% on VSS (5.39 mV) and 0.330% on VDD, the worst supply segment 0.44 of
+the DC limit and the worst tap 0.104 of it at 1.25 times the current, with at most
+28.69 mA a tap at the workload (``doc/integration.rst``). The grid is release 1.5's.
+
+Global routing ends 1,949 tracks over its adjusted capacity after its last pass
+(1,969 after the repair), and two more placement draws of the release flow give 4,075
+and 1,296 (mean 2,440, against 3,346 for release 1.5's three draws). The congestion
+picture is ``doc/images/olenek_rf_congestion.png``. The hold cells number 2,743, 226 of
+them at macro inputs, against 1,586 in release 1.5: they rose by 905 when the enables'
+reserve came into the global route's repair (sg-10 to sg-11). Both stay open items.
+
+What was not done
+^^^^^^^^^^^^^^^^^
+
+No clock-gate enable was computed a cycle early and no gate was moved down the tree,
+since the repair with the reserve at global route reached every enable, so every
+gate's clock duty is release 1.5's and ``make gate-duty`` was not run again. The merge
+cones were not placed by script after sg-3's failure, and the merge path still runs
+through cells along the channel. A per-macro lead was not drawn: the lead is set for
+each of the eight macro clock nets from the median of its four banks. The repair's
+margins at 6.25 ns depend on the placement draw, as sg-8 against sg-4 shows, so a
+new netlist may need the same ideas again.
