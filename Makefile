@@ -621,7 +621,7 @@ intake: $(VIEWS_DIR)/views.done
 	rm -rf $(INTAKE_DIR) && mkdir -p $(INTAKE_DIR)
 	$(INTAKE_ENV) $(LAYOUT) flow/intake.tcl > $(INTAKE_DIR)/layout.log 2>&1 || { tail -20 $(INTAKE_DIR)/layout.log; exit 1; }
 	for mode in func bist shift; do \
-	    python3 scripts/intake.py budgets --limits signoff/olenek_rf.limits.toml --sdc $(INTAKE_VIEWS)/olenek_rf_$$mode.sdc \
+	    python3 scripts/intake.py budgets --limits signoff/olenek_rf.limits.toml --design design.json --sdc $(INTAKE_VIEWS)/olenek_rf_$$mode.sdc \
 	        --mode $$mode --out $(INTAKE_DIR)/top_$$mode.sdc || exit 1; \
 	    for corner in $(INTAKE_CORNERS); do \
 	        for side in flat model; do \

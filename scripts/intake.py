@@ -2,6 +2,7 @@
 
 import argparse
 import fnmatch
+import json
 import re
 import sys
 import tomllib
@@ -55,6 +56,13 @@ def budgets(args):
     out = []
 
     # Clocks of the mode
+    # The limits give each clock's longest period. In the functional and BIST modes
+    # the top runs the block at the design's own period (6.25 ns for clk from release
+    # 1.6), which the views were built for.
+    design_periods = {}
+    if args.design:
+        with open(args.design) as stream:
+            design_periods = {clock["port"]: float(clock["period_ns"]) for clock in json.load(stream)["clocks"]}
     periods = {}
     for clock in limits["timing"]["clock"]:
         if args.mode not in clock["modes"]:
@@ -62,8 +70,13 @@ def budgets(args):
         names = clock["name"] if isinstance(clock["name"], list) else [clock["name"]]
         hold, setup = clock["uncertainty_ns"]
         for name in names:
-            periods[name] = clock["period_ns"]
-            out.append(f"create_clock -name {name} -period {clock['period_ns']} [get_ports {name}]")
+            period = clock["period_ns"]
+            if args.mode in ("func", "bist") and name in design_periods:
+                if design_periods[name] > period:
+                    sys.exit(f"intake: {name} runs at {design_periods[name]} ns in the design, over the limit of {period} ns")
+                period = design_periods[name]
+            periods[name] = period
+            out.append(f"create_clock -name {name} -period {period} [get_ports {name}]")
             out.append(f"set_clock_uncertainty -setup {setup} [get_clocks {name}]")
             out.append(f"set_clock_uncertainty -hold {hold} [get_clocks {name}]")
     out.append("set_propagated_clock [all_clocks]")
@@ -436,6 +449,7 @@ def main():
     commands = parser.add_subparsers(dest="command", required=True)
     budget = commands.add_parser("budgets")
     budget.add_argument("--limits", required=True)
+    budget.add_argument("--design", help="design description whose clock periods the top runs in func and bist")
     budget.add_argument("--sdc", required=True)
     budget.add_argument("--mode", required=True)
     budget.add_argument("--out", required=True)
