@@ -101,6 +101,8 @@ write_timing_model -library_name olenek_rf_$corner -cell_name olenek_rf $model
 # for rst_n at the slow corner. Each row of their setup tables is raised by the
 # arrival at its clock transition, so that the top meets the block's own bound. A top
 # that times the resets against its clock instead reads them pessimistic by as much.
+# Only the arcs to the rising edge are raised, which are the ones written. The
+# falling-edge copy of the core reset would otherwise lower them by half a period.
 set channel [open $model]
 set text [read $channel]
 close $channel
@@ -125,7 +127,8 @@ foreach {reset clock} {rst_n clk presetn pclk} {
     set clocked {}
     foreach transition [split $transitions ,] {
         set_input_transition $transition [get_ports $clock]
-        set paths [find_timing_paths -from $port -path_delay max -group_path_count 1000 -endpoint_path_count 1]
+        set paths [find_timing_paths -from $port -rise_to [get_clocks $clock] -path_delay max -group_path_count 1000 \
+            -endpoint_path_count 1]
         if {![llength $paths]} {
             error "no recovery path from $reset at $corner"
         }
