@@ -372,7 +372,7 @@ rail, and the grid aims at 1% per rail at the macro pins, so that the SRAMs
 still see close to their rated supply. Because the levels' drops add, the
 chip's drop budget must leave the block its 2%.
 
-The drop analysis of so-17 (release 1.6, 160 MHz) gives 127.08 mW for the peak
+The drop analysis of so-19 (release 1.6, 160 MHz) gives 127.08 mW for the peak
 workload, 31.4 mW of it in the macros, and 105.9 mA per rail at 1.2 V. Release 1.5 took
 110.85 mW and 92.38 mA per rail at 140 MHz, with 31.19 mA at the busiest tap at 1.25
 times. It holds all eight taps at one
@@ -386,7 +386,7 @@ spread evenly over the 140 cuts, and the TopMetal1 figure is the worst strap
 segment that touches the tap. Under each south tap, rail stacks join the core's cell
 rails to the same TopMetal1 strap, and the last column gives their worst via.
 
-.. list-table:: Supply taps at the peak workload, so-17, release 1.6
+.. list-table:: Supply taps at the peak workload, so-19, release 1.6
    :header-rows: 1
    :widths: 14 13 13 13 10 10 10 17
 

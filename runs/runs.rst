@@ -112,21 +112,34 @@ so-14   f6e9f30   sign-off (PASS)      +0.426      0.000      +0.049      3,087 
 rl-12   f6e9f30   release (PASS)       +0.426      0.000      +0.049      3,087     0      release 1.5                      release.rst
 rl-13   f6e9f30   hand-off, intake     -           -          -           -         -      views of so-14                   release.rst
 tr-2    f6e9f30   trial rewire         +0.426      0.000      +0.049      -         -      frozen 7/7, DRC not run          release.rst
-sb-1    f6e9f30   budget at 6.25 ns    -0.734      -          -           -         -      release 1.5's layout timed        speed_grade_1.6.rst
+sb-1    f6e9f30   budget at 6.25 ns    -0.734      -          -           -         -      release 1.5's layout timed       speed_grade_1.6.rst
 sg-0    aa9ca9f   GDS, sign-off slack  +0.189      0.000      +0.068      -         0      period alone, 1,694 hold cells   speed_grade_1.6.rst
 sg-1    59f4d14   final database       +0.138      0.000      +0.044      2,455     0      falling-edge reset copy          speed_grade_1.6.rst
 sg-2    35019ff   final database       +0.228      0.000      +0.069      2,389     0      macro lead 0.85 ns               speed_grade_1.6.rst
 sg-3    c96a1ef+  final database       -0.156      -0.436     +0.066      2,422     0      merge cones at the pin edge      speed_grade_1.6.rst
-sg-4    46ee31f   final database       +0.232      0.000      +0.067      2,389     0      units' reserve at ECO, 126.44 mW speed_grade_1.6.rst
+sg-4    46ee31f   final database       +0.232      0.000      +0.067      2,389     0      units' reserve at ECO, 126.4 mW  speed_grade_1.6.rst
 sg-5    4b4f1a4   final database       -0.073      -0.073     +0.069      2,389     0      repair price of the period       speed_grade_1.6.rst
 sg-6    bd6044b   final database       -0.047      -0.059     +0.069      2,334     0      units' reserve at global route   speed_grade_1.6.rst
 sg-7    bd6044b+  final database       +0.232      0.000      +0.067      2,389     0      repair at high effort            speed_grade_1.6.rst
 sg-8    14d5cb0   final database       -0.312      -0.826     +0.044      2,094     0      RTL changes R2 and R3            speed_grade_1.6.rst
 sg-9    1673f9a   final database       -0.231      -0.243     +0.087      2,094     0      ECO slew repair at margins       speed_grade_1.6.rst
 sg-10   3457740   final database       +0.033      0.000      +0.041      1,806     0      BIST mode at global route        speed_grade_1.6.rst
-sg-11   8b4b5f4   final database       +0.099      0.000      +0.085      1,969     0      enables' reserve at global route speed_grade_1.6.rst
+sg-11   8b4b5f4   final database       +0.099      0.000      +0.085      1,969     0      enables' reserve, global route   speed_grade_1.6.rst
 sg-12   8b4b5f4+  final database       +0.099      0.000      +0.085      1,969     0      clock wire rule, 2 faults left   speed_grade_1.6.rst
-sg-13   73f50d3   final database       +0.099      0.000      +0.085      1,969     0      clock wires pass, reserve passes speed_grade_1.6.rst
+sg-13   73f50d3   final database       +0.099      0.000      +0.085      1,969     0      clock wires and reserve pass     speed_grade_1.6.rst
+rc-4    8f16380   sign-off record      +0.217      0.000      +0.085      1,949     0      sg-13's build, figures recorded  release.rst
+so-15   7d028f0   sign-off (stopped)   -           -          -           -         -      disk full during DRC             release.rst
+so-16   60fd1f0   sign-off (FAIL)      +0.217      0.000      +0.085      1,949     0      record item, power breakdown     release.rst
+rl-14   60fd1f0   release (FAIL)       +0.217      0.000      +0.085      1,949     0      record item: 1.5's exceptions    release.rst
+rc-5    60fd1f0   sign-off record      -           -          -           -         -      exceptions recorded              release.rst
+so-17   f81a891   sign-off (stopped)   -           -          -           -         -      out of memory beside two DRCs    release.rst
+so-18   f81a891   sign-off (stopped)   -           -          -           -         -      stopped for the new views        release.rst
+rl-15   f81a891   release (PASS)       +0.217      0.000      +0.085      1,949     0      views with rst_n arcs off        release.rst
+rl-16   f81a891   intake (FAIL)        -           -          -           -         -      top at 7.142 ns, rst_n arcs      release.rst
+so-19   8e49a56   sign-off (PASS)      +0.217      0.000      +0.085      1,949     0      release 1.6, 127.08 mW           release.rst
+rl-17   8e49a56   release (PASS)       +0.217      0.000      +0.085      1,949     0      release 1.6                      release.rst
+rl-18   8e49a56   hand-off, intake     -           -          -           -         -      views of so-19                   release.rst
+tr-3    d65105d+  trial rewire         +0.217      0.000      +0.085      -         -      frozen 7/7, DRC stopped          release.rst
 ======  ========  ===================  ==========  =========  ==========  ========  =====  ===============================  ====================================
 
 (*) synthesis's own estimate of the layout, not a placed figure.

@@ -179,7 +179,7 @@ Release layout
 ^^^^^^^^^^^^^^
 
 A clean run of the flow at commit d65105d rebuilt sg-13's layout exactly (final DEF
-168c219f4c9c), and so did the release run so-17 at f81a891. On it the budget report's
+168c219f4c9c), and so did the release run so-19 at 8e49a56. On it the budget report's
 classes read, at the slow corner in both modes (``make speed-budget``):
 
 ========================  ==========  ===============================================
