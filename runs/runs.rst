@@ -139,7 +139,7 @@ rl-16   f81a891   intake (FAIL)        -           -          -           -     
 so-19   8e49a56   sign-off (PASS)      +0.217      0.000      +0.085      1,949     0      release 1.6, 127.08 mW           release.rst
 rl-17   8e49a56   release (PASS)       +0.217      0.000      +0.085      1,949     0      release 1.6                      release.rst
 rl-18   8e49a56   hand-off, intake     -           -          -           -         -      views of so-19                   release.rst
-tr-3    d65105d+  trial rewire         +0.217      0.000      +0.085      -         -      frozen 7/7, DRC stopped          release.rst
+tr-3    d65105d+  trial rewire         +0.217      0.000      +0.085      -         -      DRC pass, goal 6 nets of 5       release.rst
 ======  ========  ===================  ==========  =========  ==========  ========  =====  ===============================  ====================================
 
 (*) synthesis's own estimate of the layout, not a placed figure.
