@@ -8,8 +8,31 @@ SDC := constraints/func.sdc constraints/bist.sdc constraints/shift.sdc constrain
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
+# Outline: OUTLINE=default is the specification's 1.5:1 outline, OUTLINE=narrow the
+# derivative at 1.2:1. Both lay out the default build's synthesized netlist; the
+# derivative has build folders, settings and a sign-off configuration of its own.
+OUTLINE ?= default
+ifeq ($(OUTLINE),default)
+OUT := build
+OUTLINE_SETTINGS :=
+PIN_TABLE := flow/pin_places.tcl
+SIGNOFF_CONFIG := signoff/olenek_rf.toml
+COMMITTED_VIEWS_DIR := views
+else ifeq ($(OUTLINE),narrow)
+OUT := build/narrow
+OUTLINE_SETTINGS := flow/outline_narrow.tcl
+PIN_TABLE := flow/pin_places_narrow.tcl
+SIGNOFF_CONFIG := signoff/olenek_rf_narrow.toml
+COMMITTED_VIEWS_DIR := views/narrow
+else
+$(error OUTLINE is default or narrow, not $(OUTLINE))
+endif
+# The layout scripts read it through flow/settings.tcl.
+export OUTLINE
+CHECKS := $(OUT)/checks
+
 SYNTH_DIR := build/synth
-FLOW_DIR := build/flow
+FLOW_DIR := $(OUT)/flow
 # The released layout is the flow's own.
 LAYOUT_DIR := $(FLOW_DIR)
 NETLIST := $(SYNTH_DIR)/$(TOP).v
@@ -24,7 +47,7 @@ FLOW_ENV := FLOW_DIR=$(FLOW_DIR) NETLIST=$(NETLIST)
 # constraints. The stamp is rewritten only when a checksum changes, so a file that
 # only has a new date redoes nothing.
 SIGNATURE = sha256sum $(1) > $(2).new; if cmp -s $(2).new $(2); then rm $(2).new; else mv $(2).new $(2); fi
-STAGE_SETTINGS := flow/settings.tcl
+STAGE_SETTINGS := flow/settings.tcl $(OUTLINE_SETTINGS)
 
 # Python with the klayout module
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -40,7 +63,7 @@ $(FLOW_DIR)/%.inputs: FORCE
 
 STAGE_INPUTS_synth := $(RTL) $(FUNC_SDC) tools/synthesis.tcl design.json
 STAGE_INPUTS_1_floorplan := flow/floorplan.tcl $(STAGE_SETTINGS)
-STAGE_INPUTS_2_pins := flow/pins.tcl flow/pin_places.tcl $(STAGE_SETTINGS)
+STAGE_INPUTS_2_pins := flow/pins.tcl $(PIN_TABLE) $(STAGE_SETTINGS)
 STAGE_INPUTS_3_grid := flow/power_grid.tcl $(STAGE_SETTINGS)
 STAGE_INPUTS_4_scan_swap := flow/scan_swap.tcl $(STAGE_SETTINGS)
 STAGE_INPUTS_5_gpl := flow/global_place.tcl $(STAGE_SETTINGS)
@@ -89,6 +112,16 @@ $(FLOW_DIR)/1_floorplan.odb: $(NETLIST) $(FLOW_DIR)/1_floorplan.inputs
 
 $(FLOW_DIR)/2_pins.odb: $(FLOW_DIR)/1_floorplan.odb $(FLOW_DIR)/2_pins.inputs
 	$(FLOW_ENV) $(LAYOUT) flow/pins.tcl > $(FLOW_DIR)/2_pins.log 2>&1 || { tail -20 $(FLOW_DIR)/2_pins.log; exit 1; }
+
+# The derivative's pin table: the default outline's table moved onto the narrow
+# floorplan, each pin on its edge and in its order (committed, with this generator)
+.PHONY: narrow-pin-table
+narrow-pin-table:
+	test -f build/flow/1_floorplan.def && test -f build/narrow/flow/1_floorplan.def
+	python3 scripts/pin_places.py --map flow/pin_places.tcl --source "release 1.4's abstract" \
+	    --old build/flow/1_floorplan.def --new build/narrow/flow/1_floorplan.def \
+	    --macro-lef $(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
+	    --old-name "the default outline (1.5 to 1)" --new-name "the narrow outline (1.2 to 1)" --out flow/pin_places_narrow.tcl
 
 $(FLOW_DIR)/3_grid.odb: $(FLOW_DIR)/2_pins.odb $(FLOW_DIR)/3_grid.inputs
 	$(FLOW_ENV) $(LAYOUT) flow/power_grid.tcl > $(FLOW_DIR)/3_grid.log 2>&1 || { tail -20 $(FLOW_DIR)/3_grid.log; exit 1; }
@@ -236,23 +269,23 @@ $(WRAPPING_NETLIST): $(WRAPPING_DIR)/copy.done $(WRAPPING_DIR)/synth.inputs
 # first. The carry out of each counter's sum feeds its enable, and the gate is clocked
 # ahead of the counter's flops.
 ENABLE_PINS := $(foreach i,6 5 1 2 3 4 7,u_counters.g_counter[$(i)].u_count_gate.u_cell/GATE)
-ENABLE_TIMING = FLOW_DIR=$(LAYOUT_DIR) WORK_DIR=build/checks/$(1) TIMING_PINS="$(ENABLE_PINS)" $(2) \
-    $(LAYOUT) eco/spare_timing.tcl > build/checks/$(1).log 2>&1
+ENABLE_TIMING = FLOW_DIR=$(LAYOUT_DIR) WORK_DIR=$(CHECKS)/$(1) TIMING_PINS="$(ENABLE_PINS)" $(2) \
+    $(LAYOUT) eco/spare_timing.tcl > $(CHECKS)/$(1).log 2>&1
 .PHONY: enable-timing enable-timing-fails
 enable-timing: $(LAYOUT_DIR)/final.odb eco/spare_timing.tcl
-	mkdir -p build/checks
+	mkdir -p $(CHECKS)
 	$(call ENABLE_TIMING,enable_timing) \
-	    || { grep -E "^spare_timing" build/checks/enable_timing.log; tail -5 build/checks/enable_timing.log; exit 1; }
-	grep -E "^spare_timing" build/checks/enable_timing.log
+	    || { grep -E "^spare_timing" $(CHECKS)/enable_timing.log; tail -5 $(CHECKS)/enable_timing.log; exit 1; }
+	grep -E "^spare_timing" $(CHECKS)/enable_timing.log
 
 # The failing run asks each enable for a setup slack of one whole clock period. Every
 # enable is reached from its own counter's flops through the 16-bit sum, and those flops
 # are clocked after the gate, so no layout can keep that margin in either mode.
 CLOCK_PERIOD := $(shell python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
 enable-timing-fails: $(LAYOUT_DIR)/final.odb eco/spare_timing.tcl
-	mkdir -p build/checks
+	mkdir -p $(CHECKS)
 	$(call ENABLE_TIMING,enable_timing_fails,SETUP_MARGIN=$(CLOCK_PERIOD)); test $$? -eq 1
-	missed=$$(grep "^spare_timing: " build/checks/enable_timing_fails.log | grep -o "setup slack [-0-9.]* ns at [^ ]* in [a-z_]*, below" | wc -l); \
+	missed=$$(grep "^spare_timing: " $(CHECKS)/enable_timing_fails.log | grep -o "setup slack [-0-9.]* ns at [^ ]* in [a-z_]*, below" | wc -l); \
 	    echo "enable-timing-fails: $$missed of 14 setup checks below $(CLOCK_PERIOD) ns"; test "$$missed" -eq 14
 
 # Setup reserve at the slow corner of the units where metal-only changes land and of
@@ -261,16 +294,16 @@ enable-timing-fails: $(LAYOUT_DIR)/final.odb eco/spare_timing.tcl
 UNIT_RESERVE = LAYOUT_DIR=$(LAYOUT_DIR) $(LAYOUT) flow/unit_reserve.tcl
 .PHONY: unit-reserve unit-reserve-fails
 unit-reserve: $(LAYOUT_DIR)/final.odb
-	mkdir -p build/checks
-	REPORT=build/checks/unit_reserve.txt $(UNIT_RESERVE) > build/checks/unit_reserve.log 2>&1; \
-	    status=$$?; grep "^unit_reserve" build/checks/unit_reserve.log; exit $$status
+	mkdir -p $(CHECKS)
+	REPORT=$(CHECKS)/unit_reserve.txt $(UNIT_RESERVE) > $(CHECKS)/unit_reserve.log 2>&1; \
+	    status=$$?; grep "^unit_reserve" $(CHECKS)/unit_reserve.log; exit $$status
 
 unit-reserve-fails: $(LAYOUT_DIR)/final.odb
-	mkdir -p build/checks
-	RESERVE=$(CLOCK_PERIOD) REPORT=build/checks/unit_reserve_fails.txt $(UNIT_RESERVE) \
-	    > build/checks/unit_reserve_fails.log 2>&1; test $$? -eq 1
-	grep "^unit_reserve u_pairing .*: FAIL$$" build/checks/unit_reserve_fails.log
-	grep "^unit_reserve clock gates .*: FAIL$$" build/checks/unit_reserve_fails.log
+	mkdir -p $(CHECKS)
+	RESERVE=$(CLOCK_PERIOD) REPORT=$(CHECKS)/unit_reserve_fails.txt $(UNIT_RESERVE) \
+	    > $(CHECKS)/unit_reserve_fails.log 2>&1; test $$? -eq 1
+	grep "^unit_reserve u_pairing .*: FAIL$$" $(CHECKS)/unit_reserve_fails.log
+	grep "^unit_reserve clock gates .*: FAIL$$" $(CHECKS)/unit_reserve_fails.log
 
 # Budget of a speed grade: a final layout's setup endpoints at the slow corner under the
 # constraints of this commit, by path class, against the same layout under those of the
@@ -278,7 +311,7 @@ unit-reserve-fails: $(LAYOUT_DIR)/final.odb
 # release 1.5's layout, rebuilt from that commit.
 BUDGET_BASE ?= f6e9f30
 BUDGET_LAYOUT ?= $(LAYOUT_DIR)
-BUDGET_DIR := build/budget
+BUDGET_DIR := $(OUT)/budget
 SPEED_BUDGET = LAYOUT_DIR=$(abspath $(BUDGET_LAYOUT)) $(LAYOUT) flow/speed_budget.tcl
 .PHONY: speed-budget speed-budget-fails
 speed-budget: $(BUDGET_LAYOUT)/final.odb
@@ -306,10 +339,10 @@ speed-budget-fails:
 # the macro inputs, on a final layout's extracted wires
 .PHONY: macro-lead
 macro-lead: $(LAYOUT_DIR)/final.odb
-	mkdir -p build/checks
-	LAYOUT_DIR=$(LAYOUT_DIR) REPORT=build/checks/macro_lead.txt $(LAYOUT) flow/macro_lead.tcl \
-	    > build/checks/macro_lead.log 2>&1 || { tail -5 build/checks/macro_lead.log; exit 1; }
-	cat build/checks/macro_lead.txt
+	mkdir -p $(CHECKS)
+	LAYOUT_DIR=$(LAYOUT_DIR) REPORT=$(CHECKS)/macro_lead.txt $(LAYOUT) flow/macro_lead.tcl \
+	    > $(CHECKS)/macro_lead.log 2>&1 || { tail -5 $(CHECKS)/macro_lead.log; exit 1; }
+	cat $(CHECKS)/macro_lead.txt
 
 # Release 1.2's metal-only ECO on release 1.1's final database. eco/metal_eco.tcl redraws
 # the wiring of the nets that METAL_ECO_LIST names. The list fits only the database that
@@ -391,10 +424,10 @@ CLOCK_STAGE ?= final
 CLOCK_DIR = $(if $(filter final,$(CLOCK_STAGE)),$(LAYOUT_DIR),$(FLOW_DIR))
 .PHONY: clock-report
 clock-report:
-	mkdir -p build/checks
-	FLOW_DIR=$(CLOCK_DIR) NETLIST=$(NETLIST) STAGE=$(CLOCK_STAGE) $(LAYOUT) flow/clock_report.tcl > build/checks/clock_report.log 2>&1 \
-	    || { tail -20 build/checks/clock_report.log; exit 1; }
-	grep "^clock report" build/checks/clock_report.log | tee build/checks/clock_report.txt
+	mkdir -p $(CHECKS)
+	FLOW_DIR=$(CLOCK_DIR) NETLIST=$(NETLIST) STAGE=$(CLOCK_STAGE) $(LAYOUT) flow/clock_report.tcl > $(CHECKS)/clock_report.log 2>&1 \
+	    || { tail -20 $(CHECKS)/clock_report.log; exit 1; }
+	grep "^clock report" $(CHECKS)/clock_report.log | tee $(CHECKS)/clock_report.txt
 
 # Clock nets above the leaf level at double width and spacing, measured on the routed DEF.
 # Without the rule of one net the check must find more faults on that net.
@@ -402,18 +435,18 @@ CLOCK_WIRES = DEF_FILE=$(LAYOUT_DIR)/final.def CLOCK_PORTS="clk pclk" \
     LEF_FILES="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef" \
     $(LAYOUT) flow/check_clock_wires.tcl
 clock-wires: $(LAYOUT_DIR)/final.def
-	mkdir -p build/checks
-	REPORT=build/checks/clock_wires.txt $(CLOCK_WIRES)
+	mkdir -p $(CHECKS)
+	REPORT=$(CHECKS)/clock_wires.txt $(CLOCK_WIRES)
 
 clock-wires-fails: $(LAYOUT_DIR)/final.def
-	mkdir -p build/checks
-	REPORT=build/checks/clock_wires_base.txt $(CLOCK_WIRES) > build/checks/clock_wires_base.log; \
+	mkdir -p $(CHECKS)
+	REPORT=$(CHECKS)/clock_wires_base.txt $(CLOCK_WIRES) > $(CHECKS)/clock_wires_base.log; \
 	    test $$? -le 1 || exit 1; \
-	MUTATE=1 REPORT=build/checks/clock_wires_mutated.txt $(CLOCK_WIRES) > build/checks/clock_wires_mutated.log; \
+	MUTATE=1 REPORT=$(CHECKS)/clock_wires_mutated.txt $(CLOCK_WIRES) > $(CHECKS)/clock_wires_mutated.log; \
 	    test $$? -eq 1 || exit 1; \
-	    net=$$(sed -n 's/^check_clock_wires: mutated copy drops the rule of //p' build/checks/clock_wires_mutated.log); \
-	    before=$$(grep -c "^$$net: " build/checks/clock_wires_base.txt); \
-	    after=$$(grep -c "^$$net: " build/checks/clock_wires_mutated.txt); \
+	    net=$$(sed -n 's/^check_clock_wires: mutated copy drops the rule of //p' $(CHECKS)/clock_wires_mutated.log); \
+	    before=$$(grep -c "^$$net: " $(CHECKS)/clock_wires_base.txt); \
+	    after=$$(grep -c "^$$net: " $(CHECKS)/clock_wires_mutated.txt); \
 	    echo "$$net: $$before faults with its rule, $$after without"; \
 	    test -n "$$net" && test "$$after" -gt "$$before"
 
@@ -422,15 +455,15 @@ clock-wires-fails: $(LAYOUT_DIR)/final.def
 # for example EXCERPT_RUN=build/signoff_release EXCERPT_NAME=rl-1 EXCERPT_FILE=runs/timing_1.0.txt
 EXCERPT_RUN ?= $(SIGNOFF_DIR)
 EXCERPT_NAME ?= $(notdir $(EXCERPT_RUN))
-EXCERPT_FILE ?= build/checks/timing_excerpts.txt
-TIMING_EXCERPTS = python3 scripts/timing_excerpts.py --def $(LAYOUT_DIR)/final.def --clock-report build/checks/clock_report.txt
+EXCERPT_FILE ?= $(CHECKS)/timing_excerpts.txt
+TIMING_EXCERPTS = python3 scripts/timing_excerpts.py --def $(LAYOUT_DIR)/final.def --clock-report $(CHECKS)/clock_report.txt
 .PHONY: timing-excerpts timing-excerpts-fails
 timing-excerpts: clock-report
 	$(TIMING_EXCERPTS) $(EXCERPT_RUN) --name "$(EXCERPT_NAME)" --out $(EXCERPT_FILE)
 
 # A copy of the run's reports must pass, and fail with one report cut short or missing,
 # or with a DEF that the run did not judge.
-EXCERPT_FAILS := build/checks/excerpt_fails
+EXCERPT_FAILS := $(CHECKS)/excerpt_fails
 timing-excerpts-fails: clock-report
 	rm -rf $(EXCERPT_FAILS)
 	for copy in whole cut missing; do \
@@ -450,7 +483,7 @@ timing-excerpts-fails: clock-report
 	    test $$? -eq 2 || exit 1; \
 	done
 	# The placed DEF is not a layout that the run judged
-	python3 scripts/timing_excerpts.py --def $(FLOW_DIR)/7_place.def --clock-report build/checks/clock_report.txt \
+	python3 scripts/timing_excerpts.py --def $(FLOW_DIR)/7_place.def --clock-report $(CHECKS)/clock_report.txt \
 	    $(EXCERPT_FAILS)/whole --name placed --out $(EXCERPT_FAILS)/placed.txt; test $$? -eq 2
 
 # One setup path of the final layout stage by stage, with each stage's routed wire,
@@ -462,21 +495,21 @@ PATH_SPEF ?= $(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef
 PATH_WIRES = FLOW_DIR=$(LAYOUT_DIR) NETLIST=$(NETLIST) $(LAYOUT) flow/path_wires.tcl
 .PHONY: path-wires path-wires-fails
 path-wires: $(LAYOUT_DIR)/final.odb
-	mkdir -p build/checks
-	SPEF=$(PATH_SPEF) PATH_FROM='$(PATH_FROM)' PATH_TO='$(PATH_TO)' $(PATH_WIRES) > build/checks/path_wires_extracted.log 2>&1 \
-	    || { tail -5 build/checks/path_wires_extracted.log; exit 1; }
-	SPEF=none PATH_FROM='$(PATH_FROM)' PATH_TO='$(PATH_TO)' $(PATH_WIRES) > build/checks/path_wires_pins.log 2>&1 \
-	    || { tail -5 build/checks/path_wires_pins.log; exit 1; }
-	grep -h "^path_wires" build/checks/path_wires_extracted.log build/checks/path_wires_pins.log \
-	    | tee build/checks/path_wires.txt
+	mkdir -p $(CHECKS)
+	SPEF=$(PATH_SPEF) PATH_FROM='$(PATH_FROM)' PATH_TO='$(PATH_TO)' $(PATH_WIRES) > $(CHECKS)/path_wires_extracted.log 2>&1 \
+	    || { tail -5 $(CHECKS)/path_wires_extracted.log; exit 1; }
+	SPEF=none PATH_FROM='$(PATH_FROM)' PATH_TO='$(PATH_TO)' $(PATH_WIRES) > $(CHECKS)/path_wires_pins.log 2>&1 \
+	    || { tail -5 $(CHECKS)/path_wires_pins.log; exit 1; }
+	grep -h "^path_wires" $(CHECKS)/path_wires_extracted.log $(CHECKS)/path_wires_pins.log \
+	    | tee $(CHECKS)/path_wires.txt
 
 # It must refuse a SPEF that is not there and a capture pin that the path does not reach.
 path-wires-fails: $(LAYOUT_DIR)/final.odb
-	mkdir -p build/checks
-	! SPEF=build/checks/missing.spef PATH_FROM='$(PATH_FROM)' PATH_TO='$(PATH_TO)' $(PATH_WIRES) > build/checks/path_wires_fails.log 2>&1
-	grep -q "no SPEF at" build/checks/path_wires_fails.log
-	! SPEF=none PATH_FROM='$(PATH_TO)' PATH_TO='$(PATH_FROM)' $(PATH_WIRES) > build/checks/path_wires_fails.log 2>&1
-	grep -q "0 paths from" build/checks/path_wires_fails.log
+	mkdir -p $(CHECKS)
+	! SPEF=$(CHECKS)/missing.spef PATH_FROM='$(PATH_FROM)' PATH_TO='$(PATH_TO)' $(PATH_WIRES) > $(CHECKS)/path_wires_fails.log 2>&1
+	grep -q "no SPEF at" $(CHECKS)/path_wires_fails.log
+	! SPEF=none PATH_FROM='$(PATH_TO)' PATH_TO='$(PATH_FROM)' $(PATH_WIRES) > $(CHECKS)/path_wires_fails.log 2>&1
+	grep -q "0 paths from" $(CHECKS)/path_wires_fails.log
 	echo "path-wires-fails: both bad inputs refused"
 
 # Stages that time on wire parasitics read the sign-off's capacitance scale per corner
@@ -491,10 +524,10 @@ STAGE_INPUTS_timing += flow/parasitics.tcl
 # branch arrivals and macro clock advance against the routed tree. It needs a sign-off
 # run with its slack item in CORRELATION_SIGNOFF and starts neither the flow nor that run.
 CORRELATION_DIR = $(LAYOUT_DIR)/correlation
-CORRELATION_SIGNOFF ?= build/so_slack
+CORRELATION_SIGNOFF ?= $(OUT)/so_slack
 CORRELATION_COUNT ?= 100
 TIMING_CORRELATION = python3 scripts/timing_correlation.py --flow $(CORRELATION_DIR)/flow.tsv \
-    --cts-log $(FLOW_DIR)/8_cts.log --clock-report build/checks/clock_report.txt --count $(CORRELATION_COUNT)
+    --cts-log $(FLOW_DIR)/8_cts.log --clock-report $(CHECKS)/clock_report.txt --count $(CORRELATION_COUNT)
 .PHONY: timing-correlation timing-correlation-fails
 timing-correlation: clock-report
 	mkdir -p $(CORRELATION_DIR)
@@ -523,7 +556,7 @@ timing-correlation-fails:
 # below it, setup at slow and hold at fast in every mode, for the layout in LAYOUT_DIR
 # and the sign-off run in CORRELATION_SIGNOFF. An endpoint that the sign-off reads
 # below zero fails. The layout folder is only read.
-NEAR_MARGIN_DIR = build/checks/near_margin
+NEAR_MARGIN_DIR = $(CHECKS)/near_margin
 NEAR_MARGIN = python3 scripts/near_margin.py --flow $(NEAR_MARGIN_DIR)/flow.tsv
 .PHONY: timing-near-margin timing-near-margin-fails
 timing-near-margin:
@@ -571,7 +604,7 @@ timing-near-margin-fails:
 
 # Hand-off views: each corner's SPEF and timing model in a session of its own, then
 # the abstract, the netlist and the constraints of each mode
-VIEWS_DIR := build/views
+VIEWS_DIR := $(OUT)/views
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 views: $(VIEWS_DIR)/views.done
 
@@ -602,7 +635,7 @@ views-check: $(VIEWS_DIR)/views.done
 	done; exit $$failed
 
 # The hand-off set in one folder, with the GDS, netlist and SPEF that are not committed
-HANDOFF_DIR := build/handoff
+HANDOFF_DIR := $(OUT)/handoff
 handoff: $(LAYOUT_DIR)/final.gds $(VIEWS_DIR)/views.done
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
 	cp $(LAYOUT_DIR)/final.gds $(HANDOFF_DIR)/olenek_rf.gds
@@ -612,7 +645,7 @@ handoff: $(LAYOUT_DIR)/final.gds $(VIEWS_DIR)/views.done
 
 # Intake of the views at a trial top: pins, routing round the block, supply straps on
 # the taps, and each port's slack on the timing model against the routed block's
-INTAKE_DIR := build/intake
+INTAKE_DIR := $(OUT)/intake
 INTAKE_VIEWS := $(VIEWS_DIR)
 INTAKE_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 INTAKE_ENV = FLOW_DIR=$(LAYOUT_DIR) VIEWS_DIR=$(VIEWS_DIR) INTAKE_DIR=$(INTAKE_DIR) \
@@ -634,7 +667,7 @@ intake: $(VIEWS_DIR)/views.done
 
 # The intake must fail on a copy of the abstract with one pin moved along its edge, and
 # on a copy of the timing models without the setup arc of one input.
-INTAKE_FAILS := build/intake_fails
+INTAKE_FAILS := $(OUT)/intake_fails
 intake-fails: $(VIEWS_DIR)/views.done
 	rm -rf $(INTAKE_FAILS) && mkdir -p $(INTAKE_FAILS)/pin $(INTAKE_FAILS)/arc
 	cd $(VIEWS_DIR) && cp $(COMMITTED_VIEWS) $(CURDIR)/$(INTAKE_FAILS)/pin/ && cp $(COMMITTED_VIEWS) $(CURDIR)/$(INTAKE_FAILS)/arc/
@@ -663,13 +696,13 @@ SPARE_REPORT = python3 scripts/spare_report.py --def $(LAYOUT_DIR)/final.def --s
     $(addprefix --edit-list ,$(SPARE_EDIT_LISTS))
 .PHONY: spares spares-fails
 spares: $(LAYOUT_DIR)/final.def $(SPARE_EDIT_LISTS)
-	mkdir -p build/checks
-	$(SPARE_REPORT) --out build/checks/spares.txt
+	mkdir -p $(CHECKS)
+	$(SPARE_REPORT) --out $(CHECKS)/spares.txt
 
 # The report must fail a tie cell over its pin limit, a connected logic output, a
 # cluster short of a cell and a spare in use that no edit list names. Without an edit
 # list the last one wires a spare input onto a register's Q net.
-SPARE_FAILS := build/checks/spare_fails
+SPARE_FAILS := $(CHECKS)/spare_fails
 spares-fails: $(LAYOUT_DIR)/final.def $(SPARE_EDIT_LISTS)
 	mkdir -p $(SPARE_FAILS)
 	$(SPARE_REPORT) --mutate tie-load --out $(SPARE_FAILS)/tie-load.txt > /dev/null; test $$? -eq 1
@@ -691,17 +724,17 @@ check-floorplan: $(FLOW_DIR)/7_place.odb
 # Equivalence of the stitched netlist with the RTL
 equivalence: $(FLOW_DIR)/6_scan.checked
 	mkdir -p build
-	FLOW_DIR=$(FLOW_DIR) EQ_DIR=$$(cd build && pwd -P)/equivalence TOP=$(TOP) RTL_FILES="$(RTL)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	FLOW_DIR=$(FLOW_DIR) EQ_DIR=$$(mkdir -p $(OUT) && cd $(OUT) && pwd -P)/equivalence TOP=$(TOP) RTL_FILES="$(RTL)" PLATFORM_DIR=$(PLATFORM_DIR) \
 	    SRAM_DIR=$(SRAM_DIR) STAGES_DIR=$(SYNTH_DIR)/stages THREADS=$(THREADS) $(EQUIVALENCE_JOB)
 
 # Constraints and taps before routing
 EARLY_DEF ?= $(FLOW_DIR)/6_scan.def
 early: $(FLOW_DIR)/6_scan.checked
-	signoff run signoff/olenek_rf.toml --early $(EARLY_DEF) --out build/signoff_early
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DEF) --out $(OUT)/signoff_early
 
 # Testbench, mutants and the lock, as the sign-off command judges them
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff_function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(OUT)/signoff_function
 
 # The committed cases must be what the generator writes now
 cases:
@@ -717,12 +750,12 @@ check-floorplan-fails: $(FLOW_DIR)/7_place.odb
 # Scan shift through every chain of the stitched netlist
 SCAN_NETLIST ?= $(FLOW_DIR)/6_scan.v
 scan-shift: $(FLOW_DIR)/6_scan.checked
-	python3 scripts/scan_shift.py $(SCAN_NETLIST) --chains $(FLOW_DIR)/scan_chains.txt --out build/checks/scan
+	python3 scripts/scan_shift.py $(SCAN_NETLIST) --chains $(FLOW_DIR)/scan_chains.txt --out $(CHECKS)/scan
 
 # The scan shift must catch two chains that swap a link
 scan-shift-fails: $(FLOW_DIR)/6_scan.checked
 	python3 scripts/scan_shift.py $(SCAN_NETLIST) --chains $(FLOW_DIR)/scan_chains.txt --break \
-	    --out build/checks/scan_break; test $$? -eq 1
+	    --out $(CHECKS)/scan_break; test $$? -eq 1
 
 # Four-state simulation of the RTL: no unknown control output after reset
 # The RTL of a design file, design.json unless another is given
@@ -734,7 +767,7 @@ four-state-fails:
 	DESIGN_JSON=$(FOUR_STATE_DESIGN) SIMULATOR="$(SIMULATOR)" sh scripts/four_state.sh --bad input; test $$? -eq 1
 
 # The testbench on a netlist from an unknown start: the sustained workload and the
-# memory BIST, clean and with stuck cells, results in build/checks/gate_sim. Nothing here starts the layout flow,
+# memory BIST, clean and with stuck cells, results in $(CHECKS)/gate_sim. Nothing here starts the layout flow,
 # and a missing netlist fails.
 GATE_NETLIST ?= $(LAYOUT_DIR)/final.v
 .PHONY: gate-sim gate-sim-fails four-state-gate four-state-gate-fails
@@ -770,7 +803,7 @@ saturation-gate-fails: $(WRAPPING_NETLIST)
 
 # The bench's range_saturate case: RANGE saturates through real traffic and reads
 # 65,530, where the wrapping counters read the wrapped 64.
-RANGE_DIR := build/checks/range_saturate
+RANGE_DIR := $(CHECKS)/range_saturate
 RANGE_FILES = tb/sram_2p_fault.sv $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v tb/olenek_rf_tb.sv
@@ -825,11 +858,11 @@ mutant-kills-fails:
 
 # Line and branch coverage over every bench run, exclusions in signoff/olenek_rf.toml
 coverage:
-	signoff run signoff/olenek_rf.toml --only coverage --out build/checks/coverage
+	signoff run signoff/olenek_rf.toml --only coverage --out $(CHECKS)/coverage
 
 # Power and drop at the peak workload, then the drop at the taps and macros and the
 # supply electromigration from that run's files. Nothing here starts the layout flow.
-POWER_DIR := build/signoff_power
+POWER_DIR := $(OUT)/signoff_power
 POWER_RUN := --def $(LAYOUT_DIR)/final.def --run $(POWER_DIR)/report.json
 # the typical corner's supply, at which the drop analysis runs
 DROP_REPORT = python3 scripts/drop_report.py $(POWER_RUN) --macro RM_IHPSG13_2P_256x32_c2_bm_bist --volts 1.2
@@ -843,12 +876,12 @@ power:
 # run record
 POWER_BREAKDOWN = python3 scripts/power_breakdown.py --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
     --lef $(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
-POWER_FAILS := build/checks/power_fails
+POWER_FAILS := $(CHECKS)/power_fails
 .PHONY: power-breakdown power-breakdown-fails
 power-breakdown:
-	mkdir -p build/checks
-	$(POWER_BREAKDOWN) $(POWER_DIR) > build/checks/power_breakdown.txt; \
-	    status=$$?; cat build/checks/power_breakdown.txt; exit $$status
+	mkdir -p $(CHECKS)
+	$(POWER_BREAKDOWN) $(POWER_DIR) > $(CHECKS)/power_breakdown.txt; \
+	    status=$$?; cat $(CHECKS)/power_breakdown.txt; exit $$status
 
 # The breakdown must refuse an instance table cut at a line end and a run without its
 # activity file.
@@ -874,13 +907,13 @@ power-breakdown-fails:
 GATE_KINDS := 'u_bank[*].g_plane[*].u_state_gate' 'u_bank[*].u_issue_gate' 'u_bank[*].u_stage_r_gate' \
     'u_bank[*].u_stage_m_gate' 'u_event_ctrl.g_line_bx[*].u_bx_gate'
 GATE_DUTY = $(POWER_BREAKDOWN) --gates $(GATE_KINDS) --reference $(GATE_DUTY_REFERENCE)
-GATE_DUTY_FAILS := build/checks/gate_duty_fails
+GATE_DUTY_FAILS := $(CHECKS)/gate_duty_fails
 NEEDS_REFERENCE = @test -n "$(GATE_DUTY_REFERENCE)" || { echo "$@: give GATE_DUTY_REFERENCE=RUN, a power run of release 1.4"; exit 2; }
 .PHONY: gate-duty gate-duty-fails
 gate-duty:
 	$(NEEDS_REFERENCE)
-	mkdir -p build/checks
-	$(GATE_DUTY) $(POWER_DIR) > build/checks/gate_duty.txt; status=$$?; cat build/checks/gate_duty.txt; exit $$status
+	mkdir -p $(CHECKS)
+	$(GATE_DUTY) $(POWER_DIR) > $(CHECKS)/gate_duty.txt; status=$$?; cat $(CHECKS)/gate_duty.txt; exit $$status
 
 # The check must fail the delay line's row against a reference whose line_bx Q
 # activity is four times the real one, and every row of a layout without the gates.
@@ -899,61 +932,60 @@ gate-duty-fails:
 	test $$(grep -c " FAIL, no gate$$" $(GATE_DUTY_FAILS)/no_gates.txt) -eq 5
 
 drop-report:
-	mkdir -p build/checks
-	$(DROP_REPORT) $(POWER_DIR)/ir/VDD.voltage.csv $(POWER_DIR)/ir/VSS.voltage.csv > build/checks/drop_report.txt; \
-	    status=$$?; cat build/checks/drop_report.txt; exit $$status
+	mkdir -p $(CHECKS)
+	$(DROP_REPORT) $(POWER_DIR)/ir/VDD.voltage.csv $(POWER_DIR)/ir/VSS.voltage.csv > $(CHECKS)/drop_report.txt; \
+	    status=$$?; cat $(CHECKS)/drop_report.txt; exit $$status
 
 # The report must refuse a voltage file cut short
 drop-report-fails:
-	rm -rf build/checks/drop_fails && mkdir -p build/checks/drop_fails
-	head -c 4000000 $(POWER_DIR)/ir/VSS.voltage.csv > build/checks/drop_fails/VSS.voltage.csv
-	$(DROP_REPORT) $(POWER_DIR)/ir/VDD.voltage.csv build/checks/drop_fails/VSS.voltage.csv; test $$? -eq 2
+	rm -rf $(CHECKS)/drop_fails && mkdir -p $(CHECKS)/drop_fails
+	head -c 4000000 $(POWER_DIR)/ir/VSS.voltage.csv > $(CHECKS)/drop_fails/VSS.voltage.csv
+	$(DROP_REPORT) $(POWER_DIR)/ir/VDD.voltage.csv $(CHECKS)/drop_fails/VSS.voltage.csv; test $$? -eq 2
 
 em:
-	mkdir -p build/checks
-	$(EM_CHECK) $(POWER_DIR)/ir/VDD.current.csv $(POWER_DIR)/ir/VSS.current.csv > build/checks/em.txt; \
-	    status=$$?; cat build/checks/em.txt; exit $$status
+	mkdir -p $(CHECKS)
+	$(EM_CHECK) $(POWER_DIR)/ir/VDD.current.csv $(POWER_DIR)/ir/VSS.current.csv > $(CHECKS)/em.txt; \
+	    status=$$?; cat $(CHECKS)/em.txt; exit $$status
 
 # With every current at a tenth, one TopMetal2 strap segment at 1 A must be the one miss,
 # and a current file cut short must be refused.
 em-fails:
-	rm -rf build/checks/em_fails && mkdir -p build/checks/em_fails
+	rm -rf $(CHECKS)/em_fails && mkdir -p $(CHECKS)/em_fails
 	awk -F, -v OFS=, 'NR > 1 { $$7 = $$7 / 10 } NR > 1 && $$1 == "TopMetal2" && $$4 == "TopMetal2" && !planted { $$7 = 1; planted = 1 } \
-	    { print }' $(POWER_DIR)/ir/VDD.current.csv > build/checks/em_fails/VDD.current.csv
-	$(EM_CHECK) build/checks/em_fails/VDD.current.csv > build/checks/em_fails/planted.txt; \
-	    status=$$?; cat build/checks/em_fails/planted.txt; test $$status -eq 1
-	grep -q "^worst strap: TopMetal2 VDD" build/checks/em_fails/planted.txt
-	grep -q "FAIL, .* 1 wire segments and 0 vias over" build/checks/em_fails/planted.txt
-	head -c 3000000 $(POWER_DIR)/ir/VSS.current.csv > build/checks/em_fails/VSS.current.csv
-	$(EM_CHECK) build/checks/em_fails/VSS.current.csv; test $$? -eq 2
+	    { print }' $(POWER_DIR)/ir/VDD.current.csv > $(CHECKS)/em_fails/VDD.current.csv
+	$(EM_CHECK) $(CHECKS)/em_fails/VDD.current.csv > $(CHECKS)/em_fails/planted.txt; \
+	    status=$$?; cat $(CHECKS)/em_fails/planted.txt; test $$status -eq 1
+	grep -q "^worst strap: TopMetal2 VDD" $(CHECKS)/em_fails/planted.txt
+	grep -q "FAIL, .* 1 wire segments and 0 vias over" $(CHECKS)/em_fails/planted.txt
+	head -c 3000000 $(POWER_DIR)/ir/VSS.current.csv > $(CHECKS)/em_fails/VSS.current.csv
+	$(EM_CHECK) $(CHECKS)/em_fails/VSS.current.csv; test $$? -eq 2
 
 # Current, drop and electromigration at each supply tap, and what the top's wire to
 # each tap must carry
 TAP_TABLE = python3 scripts/tap_table.py $(POWER_RUN) --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --volts 1.2
 .PHONY: tap-table tap-table-fails
 tap-table:
-	mkdir -p build/checks
+	mkdir -p $(CHECKS)
 	$(TAP_TABLE) --voltage $(POWER_DIR)/ir/VDD.voltage.csv --current $(POWER_DIR)/ir/VDD.current.csv \
-	    --voltage $(POWER_DIR)/ir/VSS.voltage.csv --current $(POWER_DIR)/ir/VSS.current.csv > build/checks/tap_table.txt; \
-	    status=$$?; cat build/checks/tap_table.txt; exit $$status
+	    --voltage $(POWER_DIR)/ir/VSS.voltage.csv --current $(POWER_DIR)/ir/VSS.current.csv > $(CHECKS)/tap_table.txt; \
+	    status=$$?; cat $(CHECKS)/tap_table.txt; exit $$status
 
 # The table must refuse a current file cut at a line end, and a missing voltage file
 tap-table-fails:
-	rm -rf build/checks/tap_fails && mkdir -p build/checks/tap_fails
-	head -n 300000 $(POWER_DIR)/ir/VSS.current.csv > build/checks/tap_fails/VSS.current.csv
+	rm -rf $(CHECKS)/tap_fails && mkdir -p $(CHECKS)/tap_fails
+	head -n 300000 $(POWER_DIR)/ir/VSS.current.csv > $(CHECKS)/tap_fails/VSS.current.csv
 	$(TAP_TABLE) --voltage $(POWER_DIR)/ir/VDD.voltage.csv --current $(POWER_DIR)/ir/VDD.current.csv \
-	    --voltage $(POWER_DIR)/ir/VSS.voltage.csv --current build/checks/tap_fails/VSS.current.csv \
-	    > build/checks/tap_fails/cut.txt; status=$$?; cat build/checks/tap_fails/cut.txt; test $$status -eq 2
+	    --voltage $(POWER_DIR)/ir/VSS.voltage.csv --current $(CHECKS)/tap_fails/VSS.current.csv \
+	    > $(CHECKS)/tap_fails/cut.txt; status=$$?; cat $(CHECKS)/tap_fails/cut.txt; test $$status -eq 2
 	$(TAP_TABLE) --voltage $(POWER_DIR)/ir/VDD.voltage.csv --current $(POWER_DIR)/ir/VDD.current.csv \
-	    --voltage build/checks/tap_fails/VSS.voltage.csv --current $(POWER_DIR)/ir/VSS.current.csv \
-	    > build/checks/tap_fails/missing.txt; status=$$?; cat build/checks/tap_fails/missing.txt; test $$status -eq 2
+	    --voltage $(CHECKS)/tap_fails/VSS.voltage.csv --current $(POWER_DIR)/ir/VSS.current.csv \
+	    > $(CHECKS)/tap_fails/missing.txt; status=$$?; cat $(CHECKS)/tap_fails/missing.txt; test $$status -eq 2
 
 # Sign-off of the released layout, the flow's own
-SIGNOFF_CONFIG := signoff/olenek_rf.toml
 # Every check of the sign-off command, then the project's own checks on the same
 # layout and on that run's drop analysis. Each own check runs even when another fails,
 # and the target fails when the verdict is FAIL or ERROR or any own check fails.
-SIGNOFF_DIR := build/signoff
+SIGNOFF_DIR := $(OUT)/signoff
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, to be committed.
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-floorplan check-floorplan-fails clock-wires clock-wires-fails spares spares-fails scan-shift scan-shift-fails \
@@ -963,17 +995,17 @@ OWN_CHECKS := check-floorplan check-floorplan-fails clock-wires clock-wires-fail
     drop-report drop-report-fails em em-fails tap-table tap-table-fails tag-repeat tag-repeat-fails \
     mutant-kills mutant-kills-fails
 signoff: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/olenek_rf_routed.png $(VIEWS_DIR)/views.done $(WRAPPING_NETLIST)
-	mkdir -p build/checks
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR) -j $(THREADS) $(SIGNOFF_FLAGS); echo $$? > build/checks/signoff.status
+	mkdir -p $(CHECKS)
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR) -j $(THREADS) $(SIGNOFF_FLAGS); echo $$? > $(CHECKS)/signoff.status
 	@failed=0; for check in $(OWN_CHECKS); do \
 	    if $(MAKE) --no-print-directory POWER_DIR=$(SIGNOFF_DIR) CORRELATION_SIGNOFF=$(SIGNOFF_DIR) SCAN_NETLIST=$(LAYOUT_DIR)/final.v $$check \
-	        > build/checks/$$check.log 2>&1; then \
+	        > $(CHECKS)/$$check.log 2>&1; then \
 	        echo "own check $$check: pass"; \
 	    else \
-	        echo "own check $$check: FAIL, see build/checks/$$check.log"; failed=$$((failed + 1)); \
+	        echo "own check $$check: FAIL, see $(CHECKS)/$$check.log"; failed=$$((failed + 1)); \
 	    fi; \
 	done; \
-	verdict=$$(cat build/checks/signoff.status); \
+	verdict=$$(cat $(CHECKS)/signoff.status); \
 	echo "sign-off command exit status $$verdict, $$failed own checks failed"; \
 	test "$$verdict" -eq 0 && test "$$failed" -eq 0
 

@@ -47,8 +47,9 @@ set groups {}
 foreach {unit pattern rows width} $strip_units {
     set x_min [expr {$array_east + $mouth_reach}]
     set x_max [expr {$x_min + $width}]
-    set y_min [tcl::mathfunc::min {*}[lmap row $rows { lindex $row_bottoms $row }]]
-    set y_max [tcl::mathfunc::max {*}[lmap row $rows { lindex $row_tops $row }]]
+    set extend [expr {[dict exists $strip_unit_extend $unit] ? [dict get $strip_unit_extend $unit] : 0.0}]
+    set y_min [expr {[tcl::mathfunc::min {*}[lmap row $rows { lindex $row_bottoms $row }]] - $extend}]
+    set y_max [expr {[tcl::mathfunc::max {*}[lmap row $rows { lindex $row_tops $row }]] + $extend}]
     set region [odb::dbRegion_create $block $unit]
     odb::dbBox_create $region [expr {round($x_min * $dbu)}] [expr {round($y_min * $dbu)}] \
         [expr {round($x_max * $dbu)}] [expr {round($y_max * $dbu)}]

@@ -21,8 +21,11 @@ set_voltage_domain -power VDD -ground VSS
 
 # Core grid
 # A VDD and VSS pair of TopMetal1 straps is centred on W/4 and 3W/4, where the taps
-# land, so the strap pitch divides W/2 and the offset puts a pair on W/4.
-set pair_count [expr {max(1, round($die_w / 2.0 / $strap_pitch))}]
+# land, so the strap pitch divides W/2 and the offset puts a pair on W/4. A pair and
+# its spacing to the next take 2 x (width + spacing), the least pitch that the grid
+# generator takes, so the count is rounded down where rounding would go below it.
+set pair_count [expr {max(1, min(round($die_w / 2.0 / $strap_pitch),
+    int(floor($die_w / 2.0 / (2.0 * ($strap_width + $strap_spacing))))))}]
 set tm1_pitch [expr {round($die_w / 2.0 / $pair_count / 0.01) * 0.01}]
 set tm1_offset [expr {fmod($die_w / 4.0 - $core_x - ($strap_width + $strap_spacing) / 2.0 + 100.0 * $tm1_pitch, $tm1_pitch)}]
 puts [format "grid: TopMetal1 pitch %.2f um, offset %.2f um" $tm1_pitch $tm1_offset]
@@ -32,7 +35,7 @@ add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -spacing $strap_spacing \
     -pitch $tm1_pitch -offset $tm1_offset -extend_to_boundary
 add_pdn_stripe -grid core -layer TopMetal2 -width $strap_width -spacing $strap_spacing \
-    -pitch $strap_pitch -offset [expr {$strap_pitch / 2.0}]
+    -pitch $strap_pitch -offset $tm2_strap_offset
 add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $rail_via_columns
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 

@@ -49,6 +49,8 @@ set rail_width 0.44
 set strap_width 20.0
 set strap_spacing 20.0
 set strap_pitch 80.0
+# Centre of the southmost TopMetal2 VDD strap above the core's lower edge
+set tm2_strap_offset 40.0
 set macro_strap_width 2.0
 set macro_strap_pitch 30.0
 set tap_width 30.0
@@ -74,6 +76,8 @@ set strip_units {
     u_event_ctrl {^u_event_ctrl\.} {3 4} 450.0
     u_road_finder_1 {^u_road_finder\[1\]\.} {5 6} 200.0
 }
+# Height added above and below a unit's box, by unit name; none in this outline
+set strip_unit_extend {}
 # Options that only the placer of tools/tools.mk takes, such as its seed
 set placement_options [expr {[info exists ::env(PLACEMENT_OPTIONS)] ? $::env(PLACEMENT_OPTIONS) : ""}]
 
@@ -134,4 +138,12 @@ set scan_swap {
     sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
     sg13g2_dfrbp_1 sg13g2_sdfrbp_1
     sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+
+# The outline that OUTLINE selects: the derivative's settings replace some of the above.
+if {[info exists ::env(OUTLINE)] && $::env(OUTLINE) ne "default"} {
+    if {$::env(OUTLINE) ne "narrow"} {
+        error "settings: OUTLINE is default or narrow, not $::env(OUTLINE)"
+    }
+    source flow/outline_narrow.tcl
 }
