@@ -19,6 +19,39 @@ set width [expr {[$master getWidth] / double($dbu)}]
 set height [expr {[$master getHeight] / double($dbu)}]
 set results {}
 
+# Supply taps of the abstract
+# Each is a POWER or GROUND pin with a TopMetal2 rectangle on the south or north edge,
+# and gives its centre, width and depth from that edge.
+set top_metal2 [[$db getTech] findLayer TopMetal2]
+set tap_boxes {}
+foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+        continue
+    }
+    set net_name [expr {[$mterm getSigType] eq "POWER" ? "VDD" : "VSS"}]
+    foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+            if {[$box getTechLayer] ne $top_metal2} {
+                continue
+            }
+            set left [expr {[$box xMin] / double($dbu)}]
+            set right [expr {[$box xMax] / double($dbu)}]
+            if {[$box yMin] == 0} {
+                lappend tap_boxes $net_name south $left $right [expr {[$box yMax] / double($dbu)}]
+            } elseif {[$box yMax] == [$master getHeight]} {
+                lappend tap_boxes $net_name north $left $right [expr {$height - [$box yMin] / double($dbu)}]
+            }
+        }
+    }
+}
+set tap_count [expr {[llength $tap_boxes] / 5}]
+if {$tap_count == 0} {
+    error "intake: $lef has no supply taps, no POWER or GROUND pin with a TopMetal2 rectangle on the south or north edge"
+}
+if {$tap_count != 8} {
+    error "intake: $lef has $tap_count supply taps on TopMetal2 at the south and north edges, not 8"
+}
+
 # Die and block
 # The margin is a whole number of Metal1 to Metal5 pitches in both directions, so the
 # block's pins stay on the top's tracks.
@@ -95,12 +128,8 @@ foreach {name layer from to} $crossings {
 }
 
 # Supply straps
-# A VDD and VSS strap of the top on TopMetal2 at each documented tap centre, from the
-# die edge across the margin and over the tap's depth on the block.
-set tap_centres {VDD 674.08 VSS 714.08 VDD 2062.30 VSS 2102.30}
-set tap_width 30.0
-set south_depth 30.0
-set north_depth 28.86
+# A VDD and VSS strap of the top on TopMetal2 over each tap, as wide as the tap, from
+# the die edge across the margin and over the tap's depth on the block.
 foreach net_name {VDD VSS} use {POWER GROUND} {
     set net [odb::dbNet_create $block $net_name]
     $net setSpecial
@@ -113,14 +142,16 @@ foreach iterm [$instance getITerms] {
         $iterm connect [$block findNet [expr {$use eq "POWER" ? "VDD" : "VSS"}]]
     }
 }
-set top_metal2 [[$db getTech] findLayer TopMetal2]
-foreach {net_name centre} $tap_centres {
+foreach {net_name edge left right depth} $tap_boxes {
     set swire [lindex [[$block findNet $net_name] getSWires] 0]
-    set left [expr {round(($margin + $centre - $tap_width / 2) * $dbu)}]
-    set right [expr {round(($margin + $centre + $tap_width / 2) * $dbu)}]
-    odb::dbSBox_create $swire $top_metal2 $left 0 $right [expr {round(($margin + $south_depth) * $dbu)}] STRIPE
-    odb::dbSBox_create $swire $top_metal2 $left [expr {round(($die_height - $margin - $north_depth) * $dbu)}] \
-        $right [expr {round($die_height * $dbu)}] STRIPE
+    set left [expr {round(($margin + $left) * $dbu)}]
+    set right [expr {round(($margin + $right) * $dbu)}]
+    if {$edge eq "south"} {
+        odb::dbSBox_create $swire $top_metal2 $left 0 $right [expr {round(($margin + $depth) * $dbu)}] STRIPE
+    } else {
+        odb::dbSBox_create $swire $top_metal2 $left [expr {round(($die_height - $margin - $depth) * $dbu)}] \
+            $right [expr {round($die_height * $dbu)}] STRIPE
+    }
 }
 
 # Each tap on a strap of its own net, and on none of the other

@@ -133,7 +133,7 @@ def budgets(args):
 
 
 # Edges, layers and positions of the pins, as fractions of the edge from its south or
-# west end, and the supply taps' centres and depths
+# west end
 EDGE_PINS = {"west": 183, "east": 65, "south": 109, "north": 0}
 EDGE_LAYERS = {"west": "Metal3", "east": "Metal3", "south": "Metal2"}
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
@@ -147,9 +147,7 @@ INTERFACES = [
     ("clocks and resets", "south", 0.48, 0.52, lambda base, index: base in ("clk", "rst_n", "pclk", "presetn")),
     ("scan and BIST", "south", 0.30, 0.46, lambda base, index: base in ("scan_en", "test_mode", "scan_in", "scan_out", "bist_en", "bist_start", "bist_done", "bist_fail")),
 ]
-TAPS = {"VDD": [674.08, 2062.30], "VSS": [714.08, 2102.30]}
 TAP_WIDTH = 30.0
-TAP_DEPTH = {"south": 30.0, "north": 28.86}
 
 
 def read_lef(path):
@@ -189,6 +187,24 @@ def read_lef(path):
     if size is None or not pins:
         sys.exit(f"intake: no macro size or pins in {path}")
     return size, pins, obstructions
+
+
+def supply_taps(lef, size, pins):
+    """The abstract's supply taps [(pin, net, edge, rect)]: TopMetal2 rectangles of its
+    POWER and GROUND pins on the south or north edge, eight of them."""
+    taps = []
+    for name, (use, shapes) in sorted(pins.items()):
+        if use not in ("POWER", "GROUND"):
+            continue
+        for layer, rect in shapes:
+            edge = edge_of(rect, size)
+            if layer == "TopMetal2" and edge in ("south", "north"):
+                taps.append((name, "VDD" if use == "POWER" else "VSS", edge, rect))
+    if not taps:
+        sys.exit(f"intake: {lef} has no supply taps, no POWER or GROUND pin with a TopMetal2 rectangle on the south or north edge")
+    if len(taps) != 8:
+        sys.exit(f"intake: {lef} has {len(taps)} supply taps on TopMetal2 at the south and north edges, not 8")
+    return taps
 
 
 def edge_of(rect, size):
@@ -261,26 +277,33 @@ def abstract_checks(lef):
     lines.append(("obstructions", not open_layers, f"{blocked}, {top_metal2}"))
 
     # Supply taps
+    # A VDD and a VSS tap at W/4 and 3W/4 of the south and north edges, VDD west and VSS
+    # east of the quarter point and each within a tap width of it, with one depth on
+    # each edge
+    taps = supply_taps(lef, size, pins)
     faults = []
     found = 0
-    for net, centres in TAPS.items():
-        use = "POWER" if net == "VDD" else "GROUND"
-        shapes = [(name, layer, rect) for name, (pin_use, pin_shapes) in pins.items() if pin_use == use for layer, rect in pin_shapes]
-        for centre in centres:
-            for edge in ("south", "north"):
-                hits = [(name, layer, rect) for name, layer, rect in shapes
-                        if abs((rect[0] + rect[2]) / 2 - centre) < 0.005 and edge_of(rect, size) == edge]
+    supply_shapes = sum(len(shapes) for use, shapes in pins.values() if use in ("POWER", "GROUND"))
+    if supply_shapes != len(taps):
+        faults.append(f"{supply_shapes - len(taps)} supply pin shapes besides the taps")
+    for edge in ("south", "north"):
+        depths = sorted({round(rect[3] - rect[1], 3) for _, _, tap_edge, rect in taps if tap_edge == edge})
+        if len(depths) > 1:
+            faults.append(f"taps {', '.join(f'{depth:.2f}' for depth in depths)} um deep on the {edge} edge")
+    for fraction in (0.25, 0.75):
+        quarter = fraction * size[0]
+        for edge in ("south", "north"):
+            for net, side in (("VDD", -1), ("VSS", 1)):
+                hits = [(name, rect) for name, tap_net, tap_edge, rect in taps if tap_net == net and tap_edge == edge
+                        and 0 < side * ((rect[0] + rect[2]) / 2 - quarter) <= TAP_WIDTH]
                 if len(hits) != 1:
-                    faults.append(f"{len(hits)} {net} taps at {edge} x = {centre}")
+                    faults.append(f"{len(hits)} {net} taps {'west' if side < 0 else 'east'} of {fraction} W on the {edge} edge")
                     continue
-                name, layer, rect = hits[0]
-                depth = rect[3] - rect[1]
-                if layer != "TopMetal2" or abs(rect[2] - rect[0] - TAP_WIDTH) > 0.005 or abs(depth - TAP_DEPTH[edge]) > 0.005:
-                    faults.append(f"{name} is {rect[2] - rect[0]:.2f} x {depth:.2f} um on {layer}")
+                name, rect = hits[0]
+                if abs(rect[2] - rect[0] - TAP_WIDTH) > 0.005:
+                    faults.append(f"{name} is {rect[2] - rect[0]:.2f} um wide")
                     continue
                 found += 1
-        if len(shapes) != 2 * len(centres):
-            faults.append(f"{len(shapes)} {net} tap shapes, not {2 * len(centres)}")
     lines.append(("taps", not faults and found == 8, f"{found} of 8 taps where the integration notes put them"
                   + "".join(f"; {fault}" for fault in faults)))
     return lines, size, pins

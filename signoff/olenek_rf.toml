@@ -1,5 +1,5 @@
 # The released layout, the flow's final database
-include = ["signoff/olenek_rf.limits.toml", "signoff/olenek_rf_design.toml"]
+include = ["signoff/olenek_rf.limits.toml", "signoff/olenek_rf_design.toml", "signoff/olenek_rf_supply.toml"]
 design = "design.json"
 
 [files]

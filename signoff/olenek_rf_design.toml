@@ -1,18 +1,5 @@
-# Olenek-RF: modes, crossings and power, shared by every layout's configuration, each
-# of which names its design
-
-# hand-off views, committed in views/ by make views-commit
-[[rebuilt]]
-committed = "views/olenek_rf.lef"
-built = "build/views/olenek_rf.lef"
-
-[[rebuilt]]
-committed = "views/olenek_rf_*.lib"
-built = "build/views/olenek_rf_*.lib"
-
-[[rebuilt]]
-committed = "views/olenek_rf_*.sdc"
-built = "build/views/olenek_rf_*.sdc"
+# Olenek-RF: modes, crossings and coverage, shared by both outlines. Each outline's
+# configuration names its design and includes its own supply table.
 
 [[mode]]
 name = "func"
@@ -82,18 +69,6 @@ scheme = "qualified"
 from = ["u_counters.snapshot"]
 to = ["u_apb_regs.prdata"]
 reason = "counter snapshot loaded on the request and read only after the acknowledge"
-
-# power and drop at the peak workload, fed only at the eight TopMetal2 taps, each
-# source at its tap's centre (flow/power_grid.tcl prints the taps)
-[power]
-workload = "test=workload"
-# the back-to-back events alone, from the first trigger word to the last hit word,
-# so the configuration at the start and the idle end don't dilute the peak.
-# The testbench prints both ends as figures.
-from_ns = "burst_start_ns"
-to_ns = "burst_end_ns"
-sources.VDD = [["TopMetal2", 674.08, 15.0], ["TopMetal2", 674.08, 1837.77], ["TopMetal2", 2062.30, 15.0], ["TopMetal2", 2062.30, 1837.77]]
-sources.VSS = [["TopMetal2", 714.08, 15.0], ["TopMetal2", 714.08, 1837.77], ["TopMetal2", 2102.30, 15.0], ["TopMetal2", 2102.30, 1837.77]]
 
 # coverage
 [[coverage.exclude]]

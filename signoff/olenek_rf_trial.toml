@@ -4,7 +4,7 @@
 # would fail by design and are not run. make trial-signoff runs it with --only frozen,
 # routing, antenna, drc, and bench and placement for the locked goals' figures; make
 # trial-rewire times the spare flop's D pin with eco/spare_timing.tcl.
-include = ["signoff/olenek_rf.limits.toml", "signoff/olenek_rf_design.toml"]
+include = ["signoff/olenek_rf.limits.toml", "signoff/olenek_rf_design.toml", "signoff/olenek_rf_supply.toml"]
 design = "design.json"
 name = "olenek_rf"
 
