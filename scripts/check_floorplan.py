@@ -5,14 +5,26 @@ import argparse
 import os
 import re
 import sys
-from collections import defaultdict
+import tomllib
+import traceback
+from collections import defaultdict, namedtuple
 
 # Targets of the specification and the plan
 UTILIZATION = 0.53
-ASPECT = 1.5
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 CHAINS = {"clk": 8, "pclk": 1}
 MACRO = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# Outlines
+# The ratio is width over height, held to 1% of itself. The die area goal comes from
+# the outline's locked limits. Both outlines keep release 1.6's pin sides.
+PIN_SIDES = {"hit_data": "west", "hit_valid": "west", "hit_bx": "west", "hit_eoe": "west",
+             "trig_word": "east", "trig_valid": "east", "*": "south"}
+Outline = namedtuple("Outline", "ratio limits pin_sides")
+OUTLINES = {
+    "default": Outline(1.5, "signoff/olenek_rf.limits.toml", PIN_SIDES),
+    "narrow": Outline(1.2, "signoff/olenek_rf_narrow.limits.toml", PIN_SIDES),
+}
 
 MUTATIONS = ("orientation", "pin-side", "chain", "halo", "layers")
 
@@ -23,12 +35,13 @@ def fault(text):
     faults.append(text)
 
 
-def read_settings(path):
-    """The `set NAME VALUE` lines of the layout settings, braces joined."""
-    text = open(path).read()
+def read_settings(paths):
+    """The `set NAME VALUE` lines of the layout settings, braces joined, a later file overriding."""
     settings = {}
-    for match in re.finditer(r"^set (\w+) (\{[^}]*\}|\S+)", text, re.M):
-        settings[match[1]] = match[2].strip("{}").split() if match[2].startswith("{") else match[2]
+    for path in paths:
+        text = open(path).read()
+        for match in re.finditer(r"^set (\w+) (\{[^}]*\}|\S+)", text, re.M):
+            settings[match[1]] = match[2].strip("{}").split() if match[2].startswith("{") else match[2]
     return settings
 
 
@@ -86,11 +99,22 @@ def read_def(path):
     return die, rows, components, pins, nets
 
 
-def check_settings(settings):
+def die_area_goal(path):
+    with open(path, "rb") as handle:
+        limits = tomllib.load(handle)
+    goals = [goal["max"] for goal in limits.get("goal", []) if goal.get("figure") == "die_area_um2"]
+    if len(goals) != 1 or not isinstance(goals[0], (int, float)):
+        raise ValueError(f"{path} has no single die_area_um2 goal with a max")
+    return goals[0]
+
+
+def check_settings(settings, outline_name, outline):
+    if settings.get("outline", "default") != outline_name:
+        fault(f"settings: outline {settings.get('outline', 'default')}, the layout is held to {outline_name}")
     if float(settings["utilization"]) != UTILIZATION:
         fault(f"settings: utilization {settings['utilization']}, the target is {UTILIZATION}")
-    if float(settings["aspect_ratio"]) != ASPECT:
-        fault(f"settings: aspect ratio {settings['aspect_ratio']}, the target is {ASPECT}")
+    if float(settings["aspect_ratio"]) != outline.ratio:
+        fault(f"settings: aspect ratio {settings['aspect_ratio']}, the target is {outline.ratio}")
     for key in ("signal_layers", "clock_layers"):
         low, high = settings[key].split("-")
         if low not in SIGNAL_LAYERS or high not in SIGNAL_LAYERS:
@@ -101,10 +125,15 @@ def check_settings(settings):
         fault("settings: the macros have no halo")
 
 
-def check_outline(die, rows, components, sizes, floorplan, row_height):
+def check_outline(die, rows, components, sizes, floorplan, row_height, outline, area_goal):
     width, height = die[2] - die[0], die[3] - die[1]
-    if abs(width / height - ASPECT) > 0.01 * ASPECT:
-        fault(f"outline {width:.1f} x {height:.1f} um is not {ASPECT} to 1 with the long side west to east")
+    print(f"die: {width:.2f} x {height:.2f} um, {width / height:.3f} to 1, {width * height:,.0f} um2 "
+          f"(goal {outline.ratio} to 1, at most {area_goal:,} um2)")
+    if abs(width / height - outline.ratio) > 0.01 * outline.ratio:
+        fault(f"outline {width:.1f} x {height:.1f} um is {width / height:.3f} to 1, not {outline.ratio} to 1 "
+              f"with the long side west to east")
+    if width * height > area_goal:
+        fault(f"die area {width * height:,.0f} um2 is over the goal of {area_goal:,} um2")
     core = (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[1] for r in rows) + row_height)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     if floorplan:
@@ -184,7 +213,7 @@ def check_halos(boxes, rows, components, sizes, halo):
                 break
 
 
-def check_pins(pins, die, settings):
+def check_pins(pins, die, settings, pin_sides):
     width, height = die[2], die[3]
     sides = {}
     # A tap of each net sits on its TopMetal1 strap of the pair centred on W/4 or 3W/4.
@@ -208,19 +237,14 @@ def check_pins(pins, die, settings):
             continue
         if layer not in SIGNAL_LAYERS:
             fault(f"pin {name} is on {layer}, outside Metal1 to Metal5")
+        expected = pin_sides.get(bus, pin_sides["*"])
         if bus in ("hit_data", "hit_valid"):
             lane = bit // 16 if bus == "hit_data" else bit
-            expected = "west"
             if (lane < 5) != (y > height / 2):
-                fault(f"pin {name} of lane {lane} is in the wrong half of the west edge")
-        elif bus in ("hit_bx", "hit_eoe"):
-            expected = "west"
+                fault(f"pin {name} of lane {lane} is in the wrong half of the {expected} edge")
         elif bus in ("trig_word", "trig_valid"):
-            expected = "east"
             if not 0.3 * height <= y <= 0.7 * height:
-                fault(f"pin {name} is not at the centre of the east edge")
-        else:
-            expected = "south"
+                fault(f"pin {name} is not at the centre of the {expected} edge")
         if side != expected:
             fault(f"pin {name} is on the {side} edge, not the {expected}")
     for rail in ("VDD", "VSS"):
@@ -376,13 +400,29 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
     parser.add_argument("--floorplan", help="DEF of the floorplan stage, for the utilization at synthesis")
-    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--outline", choices=sorted(OUTLINES), default="default",
+                        help="outline to hold the layout to")
+    parser.add_argument("--settings", action="append",
+                        help="layout settings, once each, a later file overriding an earlier one; "
+                             "flow/settings.tcl by default")
     parser.add_argument("--mutate", choices=MUTATIONS,
                         help="spoil one input in memory (a macro's orientation, a pin's edge, the first link of "
                              "chain 0, a cell moved into a keep-out, or the signal layers) to see the check fail")
     args = parser.parse_args()
+    try:
+        return check(args)
+    except Exception:
+        # A crash would otherwise exit 1, the status of a layout with faults.
+        traceback.print_exc()
+        print("floorplan check: ERROR, the check stopped before its verdict")
+        return 2
 
-    settings = read_settings(args.settings)
+
+def check(args):
+    outline = OUTLINES[args.outline]
+    root = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
+    area_goal = die_area_goal(os.path.join(root, outline.limits))
+    settings = read_settings(args.settings or ["flow/settings.tcl"])
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lef")
     sram = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lef", f"{MACRO}.lef")
     sizes, directions, pin_edges = read_lef([os.path.join(platform, "sg13g2_stdcell.lef"), sram])
@@ -393,11 +433,11 @@ def main():
         mutate(args.mutate, components, pins, nets, settings, boxes)
         boxes = macro_boxes(components, sizes)
 
-    check_settings(settings)
-    check_outline(die, rows, components, sizes, floorplan, float(settings["row_height"]))
+    check_settings(settings, args.outline, outline)
+    check_outline(die, rows, components, sizes, floorplan, float(settings["row_height"]), outline, area_goal)
     check_macros(boxes, die, pin_edges)
     check_halos(boxes, rows, components, sizes, float(settings["macro_halo"]))
-    check_pins(pins, die, settings)
+    check_pins(pins, die, settings, outline.pin_sides)
     check_chains(components, pins, nets, directions, settings)
     if not set(nets.get("__layers__", set())) <= set(SIGNAL_LAYERS):
         fault(f"signal wires on {sorted(set(nets['__layers__']) - set(SIGNAL_LAYERS))}")
@@ -406,7 +446,7 @@ def main():
         print(f"FAULT {text}")
     if len(faults) > 40:
         print(f"... and {len(faults) - 40} more")
-    print(f"floorplan check: {'FAIL' if faults else 'PASS'} ({len(faults)} faults)")
+    print(f"floorplan check, {args.outline} outline: {'FAIL' if faults else 'PASS'} ({len(faults)} faults)")
     return 1 if faults else 0
 
 

@@ -400,7 +400,9 @@ def report(args):
         faults.append(text)
 
     # Inputs
-    settings = read_settings(args.settings)
+    settings = {}
+    for path in args.settings or ["flow/settings.tcl"]:
+        settings.update(read_settings(path))
     mix = [(word, int(count)) for word, count in setting(settings, "spare_cluster", 2)]
     tie_type = setting(settings, "spare_tie")
     tie_master = PREFIX + tie_type
@@ -1015,7 +1017,9 @@ def report(args):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="routed DEF")
-    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--settings", action="append",
+                        help="layout settings, once each, a later file overriding an earlier one; "
+                             "flow/settings.tcl by default")
     parser.add_argument("--lef", action="append",
                         help="LEF file, once each; the technology, cell and SRAM LEF of the kit by default")
     parser.add_argument("--out", help="file for a copy of the report")
