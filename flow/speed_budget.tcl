@@ -1,5 +1,5 @@
-# Setup endpoints of a final layout at the slow corner, functional and BIST modes, on
-# the extracted wires, for the speed grade's budget report (scripts/speed_budget.py)
+# Setup endpoints of a final layout at the slow corner, functional, BIST and shift
+# modes, on the extracted wires, for the speed grade's budget report (scripts/speed_budget.py)
 source flow/settings.tcl
 source flow/route_settings.tcl
 
@@ -30,11 +30,14 @@ read_sdc constraints/func.sdc
 read_sdc -mode bist constraints/bist.sdc
 define_scene bist_slow -mode bist -liberty $slow_libs
 define_scene bist_fast -mode bist -liberty $fast_libs
+read_sdc -mode shift constraints/shift.sdc
+define_scene shift_slow -mode shift -liberty $slow_libs
 source flow/parasitics.tcl
 read_scaled_parasitics $layout_dir/final
 set_mode func
 read_sdc constraints/func.sdc
 read_sdc -mode bist constraints/bist.sdc
+read_sdc -mode shift constraints/shift.sdc
 
 # Every endpoint under SLACK_MAX, one line each, with its worst path's startpoint and
 # the clock arrivals at both ends
@@ -42,7 +45,7 @@ set slack_max [expr {[info exists ::env(SLACK_MAX)] ? $::env(SLACK_MAX) : 1.5}]
 set report [open $::env(REPORT) w]
 puts $report "# period [get_property [get_clocks clk] period] ns, slack below $slack_max ns"
 set count 0
-foreach scene {slow bist_slow} {
+foreach scene {slow bist_slow shift_slow} {
     foreach path [find_timing_paths -path_delay max -scenes $scene -slack_max $slack_max \
         -group_path_count 1000000 -endpoint_path_count 1] {
         set points [get_property $path points]
