@@ -15,12 +15,14 @@ OUTLINE ?= default
 ifeq ($(OUTLINE),default)
 OUT := build
 OUTLINE_SETTINGS :=
+OUTLINE_ROUTE_SETTINGS :=
 PIN_TABLE := flow/pin_places.tcl
 SIGNOFF_CONFIG := signoff/olenek_rf.toml
 COMMITTED_VIEWS_DIR := views
 else ifeq ($(OUTLINE),narrow)
 OUT := build/narrow
 OUTLINE_SETTINGS := flow/outline_narrow.tcl
+OUTLINE_ROUTE_SETTINGS := flow/outline_narrow_route.tcl
 PIN_TABLE := flow/pin_places_narrow.tcl
 SIGNOFF_CONFIG := signoff/olenek_rf_narrow.toml
 COMMITTED_VIEWS_DIR := views/narrow
@@ -175,12 +177,12 @@ $(FLOW_DIR)/olenek_rf_placed.png: $(FLOW_DIR)/7_place.odb $(FLOW_DIR)/pictures.i
 	$(FLOW_ENV) $(PICTURE) flow/pictures.tcl > $(FLOW_DIR)/pictures.log 2>&1 || { tail -20 $(FLOW_DIR)/pictures.log; exit 1; }
 
 # Stages after placement
-ROUTE_SETTINGS := $(STAGE_SETTINGS) flow/route_settings.tcl flow/clock_network.tcl
+ROUTE_SETTINGS := $(STAGE_SETTINGS) flow/route_settings.tcl $(OUTLINE_ROUTE_SETTINGS) flow/clock_network.tcl
 STAGE_INPUTS_8_cts := flow/cts.tcl flow/clock_rule.tcl flow/clock_trunk.tcl flow/clock_keepout.tcl $(ROUTE_SETTINGS)
 STAGE_INPUTS_9_grt := flow/global_route.tcl $(ROUTE_SETTINGS)
 STAGE_INPUTS_10_route := flow/detail_route.tcl $(ROUTE_SETTINGS)
 ECO_EDITS ?= flow/eco_edits.tcl
-STAGE_INPUTS_11_eco := flow/eco.tcl flow/clock_wire_rule.tcl $(ECO_EDITS) flow/clock_network.tcl flow/route_settings.tcl $(STAGE_SETTINGS) $(SDC)
+STAGE_INPUTS_11_eco := flow/eco.tcl flow/clock_wire_rule.tcl $(ECO_EDITS) flow/clock_network.tcl flow/route_settings.tcl $(OUTLINE_ROUTE_SETTINGS) $(STAGE_SETTINGS) $(SDC)
 STAGE_INPUTS_final := flow/finish.tcl $(ROUTE_SETTINGS)
 STAGE_INPUTS_gds := scripts/merge_gds.py
 STAGE_INPUTS_views := flow/views.tcl flow/views_corner.tcl constraints/views.sdc $(ROUTE_SETTINGS)
@@ -309,11 +311,16 @@ unit-reserve-fails: $(LAYOUT_DIR)/final.odb
 # constraints of this commit, by path class, against the same layout under those of the
 # commit BUDGET_BASE (release 1.5, 140 MHz). runs/speed_budget_1.5.txt is its report on
 # release 1.5's layout, rebuilt from that commit.
+# With BUDGET_AGAINST set to another final layout folder (build/flow for release 1.6),
+# both layouts are timed under this commit's constraints instead, the new one in the
+# caller's outline and the other in the default outline, whose layout it must be.
 BUDGET_BASE ?= f6e9f30
 BUDGET_LAYOUT ?= $(LAYOUT_DIR)
+BUDGET_AGAINST ?=
 BUDGET_DIR := $(OUT)/budget
 SPEED_BUDGET = LAYOUT_DIR=$(abspath $(BUDGET_LAYOUT)) $(LAYOUT) flow/speed_budget.tcl
 .PHONY: speed-budget speed-budget-fails
+ifeq ($(BUDGET_AGAINST),)
 speed-budget: $(BUDGET_LAYOUT)/final.odb
 	rm -rf $(BUDGET_DIR)/base
 	mkdir -p $(BUDGET_DIR)/base
@@ -324,6 +331,19 @@ speed-budget: $(BUDGET_LAYOUT)/final.odb
 	cd $(BUDGET_DIR)/base && REPORT=$(abspath $(BUDGET_DIR))/base.tsv $(SPEED_BUDGET) > ../base.log 2>&1 \
 	    || { tail -5 ../base.log; exit 1; }
 	python3 scripts/speed_budget.py $(BUDGET_DIR)/new.tsv $(BUDGET_DIR)/base.tsv $(BUDGET_DIR)/budget.txt
+else
+AGAINST_DIR := $(BUDGET_DIR)/against
+speed-budget: $(BUDGET_LAYOUT)/final.odb $(BUDGET_AGAINST)/final.odb
+	rm -rf $(AGAINST_DIR)
+	mkdir -p $(AGAINST_DIR)
+	REPORT=$(abspath $(AGAINST_DIR))/new.tsv $(SPEED_BUDGET) > $(AGAINST_DIR)/new.log 2>&1 \
+	    || { tail -5 $(AGAINST_DIR)/new.log; exit 1; }
+	OUTLINE=default LAYOUT_DIR=$(abspath $(BUDGET_AGAINST)) REPORT=$(abspath $(AGAINST_DIR))/base.tsv \
+	    $(LAYOUT) flow/speed_budget.tcl > $(AGAINST_DIR)/base.log 2>&1 \
+	    || { tail -5 $(AGAINST_DIR)/base.log; exit 1; }
+	python3 scripts/speed_budget.py $(AGAINST_DIR)/new.tsv $(AGAINST_DIR)/base.tsv $(AGAINST_DIR)/budget.txt \
+	    --new-label "$(OUTLINE) outline, $(BUDGET_LAYOUT)" --old-label "default outline, $(BUDGET_AGAINST)"
+endif
 
 # The report must refuse an endpoint line with a field missing.
 speed-budget-fails:
@@ -620,18 +640,19 @@ $(VIEWS_DIR)/views.done: $(foreach c,$(VIEW_CORNERS),$(VIEWS_DIR)/olenek_rf_$(c)
 	touch $@
 
 # The committed views: abstract, timing models and the constraints of each mode.
-# views-commit copies the built ones into views/, views-check compares them.
+# views-commit copies the built ones into the outline's folder of committed views,
+# views-check compares them.
 COMMITTED_VIEWS := olenek_rf.lef $(foreach c,$(VIEW_CORNERS),olenek_rf_$(c).lib) \
     olenek_rf_func.sdc olenek_rf_bist.sdc olenek_rf_shift.sdc
 .PHONY: views-commit views-check intake intake-fails
 views-commit: $(VIEWS_DIR)/views.done
-	mkdir -p views
-	cd $(VIEWS_DIR) && cp $(COMMITTED_VIEWS) $(CURDIR)/views/
+	mkdir -p $(COMMITTED_VIEWS_DIR)
+	cd $(VIEWS_DIR) && cp $(COMMITTED_VIEWS) $(CURDIR)/$(COMMITTED_VIEWS_DIR)/
 
 views-check: $(VIEWS_DIR)/views.done
 	@failed=0; for view in $(COMMITTED_VIEWS); do \
-	    if cmp -s views/$$view $(VIEWS_DIR)/$$view; then echo "views-check $$view: equal"; \
-	    else echo "views-check $$view: DIFFERS from $(VIEWS_DIR)/$$view"; failed=1; fi; \
+	    if cmp -s $(COMMITTED_VIEWS_DIR)/$$view $(VIEWS_DIR)/$$view; then echo "views-check $(COMMITTED_VIEWS_DIR)/$$view: equal"; \
+	    else echo "views-check $(COMMITTED_VIEWS_DIR)/$$view: DIFFERS from $(VIEWS_DIR)/$$view"; failed=1; fi; \
 	done; exit $$failed
 
 # The hand-off set in one folder, with the GDS, netlist and SPEF that are not committed
@@ -644,8 +665,11 @@ handoff: $(LAYOUT_DIR)/final.gds $(VIEWS_DIR)/views.done
 	cd $(HANDOFF_DIR) && sha256sum * > SHA256SUMS && cat SHA256SUMS
 
 # Intake of the views at a trial top: pins, routing round the block, supply straps on
-# the taps, and each port's slack on the timing model against the routed block's
+# the taps, and each port's slack on the timing model against the routed block's.
+# The taps' places and depths come from the abstract taken in, and the port budgets
+# from the outline's limits.
 INTAKE_DIR := $(OUT)/intake
+INTAKE_LIMITS := $(SIGNOFF_CONFIG:.toml=.limits.toml)
 INTAKE_VIEWS := $(VIEWS_DIR)
 INTAKE_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 INTAKE_ENV = FLOW_DIR=$(LAYOUT_DIR) VIEWS_DIR=$(VIEWS_DIR) INTAKE_DIR=$(INTAKE_DIR) \
@@ -654,7 +678,7 @@ intake: $(VIEWS_DIR)/views.done
 	rm -rf $(INTAKE_DIR) && mkdir -p $(INTAKE_DIR)
 	$(INTAKE_ENV) $(LAYOUT) flow/intake.tcl > $(INTAKE_DIR)/layout.log 2>&1 || { tail -20 $(INTAKE_DIR)/layout.log; exit 1; }
 	for mode in func bist shift; do \
-	    python3 scripts/intake.py budgets --limits signoff/olenek_rf.limits.toml --design design.json --sdc $(INTAKE_VIEWS)/olenek_rf_$$mode.sdc \
+	    python3 scripts/intake.py budgets --limits $(INTAKE_LIMITS) --design design.json --sdc $(INTAKE_VIEWS)/olenek_rf_$$mode.sdc \
 	        --mode $$mode --out $(INTAKE_DIR)/top_$$mode.sdc || exit 1; \
 	    for corner in $(INTAKE_CORNERS); do \
 	        for side in flat model; do \
@@ -692,8 +716,8 @@ intake-fails: $(VIEWS_DIR)/views.done
 # SPARE_EDIT_LISTS, and the report tells the spares that they use from the free ones.
 # The released layout uses none.
 SPARE_EDIT_LISTS ?=
-SPARE_REPORT = python3 scripts/spare_report.py --def $(LAYOUT_DIR)/final.def --settings flow/settings.tcl \
-    $(addprefix --edit-list ,$(SPARE_EDIT_LISTS))
+SPARE_REPORT = python3 scripts/spare_report.py --def $(LAYOUT_DIR)/final.def \
+    $(addprefix --settings ,flow/settings.tcl $(OUTLINE_SETTINGS)) $(addprefix --edit-list ,$(SPARE_EDIT_LISTS))
 .PHONY: spares spares-fails
 spares: $(LAYOUT_DIR)/final.def $(SPARE_EDIT_LISTS)
 	mkdir -p $(CHECKS)
@@ -719,7 +743,7 @@ spares-fails: $(LAYOUT_DIR)/final.def $(SPARE_EDIT_LISTS)
 # Floorplan and scan targets held against the placed design
 check-floorplan: $(FLOW_DIR)/7_place.odb
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/7_place.def --floorplan $(FLOW_DIR)/1_floorplan.def \
-	    --settings flow/settings.tcl
+	    --outline $(OUTLINE) $(addprefix --settings ,flow/settings.tcl $(OUTLINE_SETTINGS))
 
 # Equivalence of the stitched netlist with the RTL
 equivalence: $(FLOW_DIR)/6_scan.checked
@@ -742,10 +766,21 @@ cases:
 	python3 model/gen_cases.py --out build/cases > build/cases/gen.log
 	diff -r -x gen.log -x README.rst tests/cases build/cases
 
-# The floorplan check must reject a design with a mirrored macro row
+# The floorplan check must reject a design with a mirrored macro row, and this layout
+# held to the other outline with that outline's settings
+check-floorplan-fails: FLOORPLAN_FAILS := $(CHECKS)/floorplan_fails
+check-floorplan-fails: OTHER_OUTLINE := $(if $(filter narrow,$(OUTLINE)),default,narrow)
+check-floorplan-fails: OTHER_SETTINGS := flow/settings.tcl $(if $(filter narrow,$(OUTLINE)),,flow/outline_narrow.tcl)
 check-floorplan-fails: $(FLOW_DIR)/7_place.odb
-	! python3 scripts/check_floorplan.py --def $(FLOW_DIR)/7_place.def --floorplan $(FLOW_DIR)/1_floorplan.def \
-	    --settings flow/settings.tcl --mutate orientation
+	mkdir -p $(FLOORPLAN_FAILS)
+	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/7_place.def --floorplan $(FLOW_DIR)/1_floorplan.def \
+	    --outline $(OUTLINE) $(addprefix --settings ,flow/settings.tcl $(OUTLINE_SETTINGS)) --mutate orientation \
+	    > $(FLOORPLAN_FAILS)/orientation.txt; status=$$?; cat $(FLOORPLAN_FAILS)/orientation.txt; test $$status -eq 1
+	grep "^FAULT .* in row [0-7] is [A-Z]*, its pins do not face the channel " $(FLOORPLAN_FAILS)/orientation.txt
+	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/7_place.def --floorplan $(FLOW_DIR)/1_floorplan.def \
+	    --outline $(OTHER_OUTLINE) $(addprefix --settings ,$(OTHER_SETTINGS)) \
+	    > $(FLOORPLAN_FAILS)/other_outline.txt; status=$$?; cat $(FLOORPLAN_FAILS)/other_outline.txt; test $$status -eq 1
+	grep "^FAULT outline .* um is [0-9.]* to 1, not [0-9.]* to 1 " $(FLOORPLAN_FAILS)/other_outline.txt
 
 # Scan shift through every chain of the stitched netlist
 SCAN_NETLIST ?= $(FLOW_DIR)/6_scan.v
@@ -981,35 +1016,62 @@ tap-table-fails:
 	    --voltage $(CHECKS)/tap_fails/VSS.voltage.csv --current $(POWER_DIR)/ir/VSS.current.csv \
 	    > $(CHECKS)/tap_fails/missing.txt; status=$$?; cat $(CHECKS)/tap_fails/missing.txt; test $$status -eq 2
 
-# Sign-off of the released layout, the flow's own
-# Every check of the sign-off command, then the project's own checks on the same
-# layout and on that run's drop analysis. Each own check runs even when another fails,
-# and the target fails when the verdict is FAIL or ERROR or any own check fails.
+# Sign-off of both outlines, one after the other: each outline's layout, views and
+# sign-off run with its own configuration, then the project's own checks on that layout
+# and on that run's drop analysis. Two runs side by side have run this machine out of
+# memory in DRC. Each own check runs even when another fails, and each outline's target
+# fails when the verdict is FAIL or ERROR or any own check fails.
 SIGNOFF_DIR := $(OUT)/signoff
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, to be committed.
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := check-floorplan check-floorplan-fails clock-wires clock-wires-fails spares spares-fails scan-shift scan-shift-fails \
-    saturation saturation-fails saturation-gate saturation-gate-fails range-saturate range-saturate-fails \
-    range-saturate-gate range-saturate-gate-fails enable-timing enable-timing-fails unit-reserve unit-reserve-fails \
-    power-breakdown power-breakdown-fails timing-near-margin timing-near-margin-fails gate-sim gate-sim-fails four-state four-state-fails four-state-gate four-state-gate-fails \
-    drop-report drop-report-fails em em-fails tap-table tap-table-fails tag-repeat tag-repeat-fails \
-    mutant-kills mutant-kills-fails
-signoff: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/olenek_rf_routed.png $(VIEWS_DIR)/views.done $(WRAPPING_NETLIST)
+SIGNOFF_OUTLINES ?= default narrow
+# Checks of the RTL and the synthesized netlist alone run with the default outline.
+RTL_CHECKS := saturation saturation-fails saturation-gate-fails range-saturate range-saturate-fails range-saturate-gate-fails \
+    four-state four-state-fails tag-repeat tag-repeat-fails mutant-kills mutant-kills-fails
+LAYOUT_CHECKS := check-floorplan check-floorplan-fails clock-wires clock-wires-fails spares spares-fails scan-shift scan-shift-fails \
+    saturation-gate range-saturate-gate enable-timing enable-timing-fails unit-reserve unit-reserve-fails \
+    power-breakdown power-breakdown-fails timing-near-margin timing-near-margin-fails gate-sim gate-sim-fails \
+    four-state-gate four-state-gate-fails drop-report drop-report-fails em em-fails tap-table tap-table-fails
+OWN_CHECKS := $(LAYOUT_CHECKS) $(if $(filter default,$(OUTLINE)),$(RTL_CHECKS))
+.PHONY: signoff-outline
+signoff:
+	@failed=0; for outline in $(SIGNOFF_OUTLINES); do \
+	    echo "make signoff: outline $$outline, started $$(date -u +%H:%M:%S)"; \
+	    $(MAKE) --no-print-directory OUTLINE=$$outline signoff-outline || failed=$$((failed + 1)); \
+	    echo "make signoff: outline $$outline, ended $$(date -u +%H:%M:%S)"; \
+	done; \
+	echo "make signoff: $$failed of $(words $(SIGNOFF_OUTLINES)) outlines failed"; test "$$failed" -eq 0
+
+signoff-outline: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/olenek_rf_routed.png $(VIEWS_DIR)/views.done $(WRAPPING_NETLIST)
 	mkdir -p $(CHECKS)
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR) -j $(THREADS) $(SIGNOFF_FLAGS); echo $$? > $(CHECKS)/signoff.status
 	@failed=0; for check in $(OWN_CHECKS); do \
 	    if $(MAKE) --no-print-directory POWER_DIR=$(SIGNOFF_DIR) CORRELATION_SIGNOFF=$(SIGNOFF_DIR) SCAN_NETLIST=$(LAYOUT_DIR)/final.v $$check \
 	        > $(CHECKS)/$$check.log 2>&1; then \
-	        echo "own check $$check: pass"; \
+	        echo "own check $$check ($(OUTLINE)): pass"; \
 	    else \
-	        echo "own check $$check: FAIL, see $(CHECKS)/$$check.log"; failed=$$((failed + 1)); \
+	        echo "own check $$check ($(OUTLINE)): FAIL, see $(CHECKS)/$$check.log"; failed=$$((failed + 1)); \
 	    fi; \
 	done; \
 	verdict=$$(cat $(CHECKS)/signoff.status); \
-	echo "sign-off command exit status $$verdict, $$failed own checks failed"; \
+	echo "outline $(OUTLINE): sign-off command exit status $$verdict, $$failed own checks failed"; \
 	test "$$verdict" -eq 0 && test "$$failed" -eq 0
 
-ci: cases function saturation saturation-fails range-saturate range-saturate-fails gpl equivalence early check-floorplan \
+# CI: the default outline's checks, and beside them the derivative's floorplan,
+# placement, floorplan and scan check and early sign-off, each in build folders of its own
+CI_NARROW_LOG := build/narrow/ci.log
+.PHONY: ci-default ci-narrow
+ci: $(NETLIST)
+	mkdir -p build/narrow
+	$(MAKE) --no-print-directory OUTLINE=narrow THREADS=4 ci-narrow > $(CI_NARROW_LOG) 2>&1 & narrow=$$!; \
+	$(MAKE) --no-print-directory OUTLINE=default ci-default; default=$$?; \
+	wait $$narrow; status=$$?; tail -n 40 $(CI_NARROW_LOG); \
+	echo "ci: default outline exit $$default, narrow outline exit $$status"; \
+	test $$default -eq 0 && test $$status -eq 0
+
+ci-narrow: gpl place check-floorplan check-floorplan-fails early
+
+ci-default: cases function saturation saturation-fails range-saturate range-saturate-fails gpl equivalence early check-floorplan \
     check-floorplan-fails scan-shift four-state four-state-fails gds views gate-sim gate-sim-fails four-state-gate \
     four-state-gate-fails saturation-gate saturation-gate-fails range-saturate-gate range-saturate-gate-fails \
     clock-wires-fails path-wires-fails spares-fails enable-timing-fails tag-repeat tag-repeat-fails mutant-kills \

@@ -207,8 +207,8 @@ report_changes "slew and capacitance" [cell_changes $cells [cell_states]]
 # core clock at speed.
 foreach mode {func bist} {
     set_mode $mode
-    set_enable_reserve $setup_reserve
-    set_unit_reserve $setup_reserve
+    set_enable_reserve [expr {$setup_reserve + $reserve_eco_margin}]
+    set_unit_reserve [expr {$setup_reserve + $reserve_eco_margin}]
 }
 if {[worst -max $scenes] < $eco_setup_margin} {
     set cells [cell_states]

@@ -124,6 +124,18 @@ for {set row 0} {$row < 8} {incr row} {
     set y [expr {$y - ($row % 2 == 0 ? $channel : $back_to_back_gap)}]
 }
 
+# Rows snap to the cell row grid one by one, which can take a back-to-back gap below
+# its width. The lower row of such a pair then moves down by whole cell rows.
+proc snap {value grid} { expr {round($value / $grid) * $grid} }
+for {set row 0} {$row < 8} {incr row} {
+    set row_y($row) [expr {$core_y + [snap [expr {$row_y($row) - $core_y}] $row_height]}]
+    if {$row % 2 == 0 && $row > 0} {
+        while {$row_y([expr {$row - 1}]) - $row_y($row) - $macro_h < $back_to_back_gap - 1e-6} {
+            set row_y($row) [expr {$row_y($row) - $row_height}]
+        }
+    }
+}
+
 # Order by hierarchy name, numbers compared as numbers: the first eight are the u
 # banks. Banks 0 to 3 of a view share its first channel and 4 to 7 its second, and
 # an even bank stands in the west column.
@@ -133,7 +145,6 @@ foreach inst $macros {
 }
 set ordered [lmap name [lsort -dictionary [dict keys $names]] { dict get $names $name }]
 
-proc snap {value grid} { expr {round($value / $grid) * $grid} }
 for {set index 0} {$index < 16} {incr index} {
     set view [expr {$index / 8}]
     set bank [expr {$index % 8}]
@@ -141,7 +152,7 @@ for {set index 0} {$index < 16} {incr index} {
     set row [expr {4 * $view + 2 * ($bank / 4) + $below}]
     set x [expr {$west_strip + ($bank % 2) * ($macro_w + $column_gap)}]
     set x [expr {$core_x + [snap $x $site_width]}]
-    set y [expr {$core_y + [snap [expr {$row_y($row) - $core_y}] $row_height]}]
+    set y $row_y($row)
     set orientation [expr {$below ? $below_channel : $above_channel}]
     set inst [lindex $ordered $index]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact

@@ -50,6 +50,8 @@ set hold_buffer sg13g2_dlygate4sd3_1
 # enable, because a change in spare gates cannot resize (flow/unit_reserve.tcl)
 set reserved_units {u_pairing u_counters u_apb_regs u_event_ctrl u_mbist}
 set setup_reserve 0.5
+# Added to the reserve in the ECO stage's repair
+set reserve_eco_margin 0.0
 # The ECO stage repairs every clock gate's enable to the same reserve, through a larger setup
 # uncertainty at the gate's clock pin than the clock's own (constraints/func.sdc).
 set clock_setup_uncertainty {clk 0.215 pclk 0.6}
@@ -77,3 +79,8 @@ set clock_wire_repair 1
 
 # Detailed route and finish
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+
+# The derivative's route settings replace some of the above.
+if {$outline ne "default"} {
+    source flow/outline_${outline}_route.tcl
+}

@@ -141,6 +141,7 @@ set scan_swap {
 }
 
 # The outline that OUTLINE selects: the derivative's settings replace some of the above.
+set outline default
 if {[info exists ::env(OUTLINE)] && $::env(OUTLINE) ne "default"} {
     if {$::env(OUTLINE) ne "narrow"} {
         error "settings: OUTLINE is default or narrow, not $::env(OUTLINE)"
