@@ -689,3 +689,92 @@ changes that the release made after the freeze, which were read the same way.
        no trigger word changes.
      - the bench's ``clusters``, ``frames`` and ``random`` runs at RTL and on the
        final netlist, ``make tag-repeat``, equivalence
+
+Release 1.7 changes
+-------------------
+
+Release 1.7 adds the narrow derivative, release 1.6's block at 1.2 to 1 with the same
+die area (the specification's section Narrow derivative, ``runs/narrow_1.7.rst``). The
+plan was read against the locked limits, the sign-off's configuration rules and release
+1.6's flow, records and worst paths, for the outline, pins, taps, grid, clock reach, the
+path classes whose wires grow, and CI and sign-off time. N1 to N5 are the faults found.
+N6 and N7 were found on the first narrow layout, run nr-1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 27 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - The derivative would have been judged with release 1.6's taps and views. The
+       design table that both outlines include put the drop sources at 1.6's tap
+       centres (VDD at x = 674.08 and 2,062.30 um, north at y = 1,837.77 um), none of
+       which lies on a wire of its net on the narrow die. The rebuilt-views items compared only the default
+       views, and the intake had 1.6's tap centres and north depth typed in.
+     - serious
+     - The design table keeps what both outlines share, and each outline has a supply
+       table of its own with its sources at the tap centres that its grid stage prints.
+       The derivative's rebuilt views are committed under ``views/narrow``. The intake
+       reads the tap centres and depths from the abstract that it takes in.
+     - the derivative's drop, EM and tap items; its rebuilt-views items; ``make
+       intake`` on release 1.6's views, which gave the same lines as before
+   * - N2
+     - The reach of the south strip's units was understated. Seen from the south strip
+       the rows move north by up to 215.5 um (row 0), not 110 um, which lengthens the
+       BIST broadcast to the collars, the gather of the fail flags and the scan heads.
+       Release 1.6's budget report had no class for them.
+     - moderate
+     - ``make speed-budget BUDGET_AGAINST=build/flow`` times the derivative's layout
+       against release 1.6's by class, with event control to the banks, the BIST
+       broadcast, the BIST fail gather and the scan heads as classes of their own and
+       their worst slack by bank.
+     - the budget report of nr-1 (no endpoint below zero); setup in every mode on the
+       release run
+   * - N3
+     - Sign-off time and memory for two outlines were not planned. Release 1.6's
+       sign-off run so-19 took 62 min, 42 of them in DRC, and two or three DRC runs at
+       once have run this machine out of memory (so-17).
+     - moderate
+     - ``make signoff`` judges the outlines one after the other, and a ``--release`` run
+       goes beside at most one of them.
+     - the run times and memory in the release record
+   * - N4
+     - The plan's grid could not be built. Its 32 pairs at 77.72 um are below the least
+       pitch of 80 um that the grid generator accepts for 20 um straps at 20 um spacing,
+       and the first narrow run stopped there.
+     - minor
+     - The grid stage takes the largest pair count whose pitch is accepted, 30 pairs at
+       82.90 um on the narrow die and 34 at 81.66 um, unchanged, on the default one.
+       The wider pitch leaves 36 columns of rail stacks across each channel, as in
+       release 1.6.
+     - the grid log of each outline; the stack columns per channel and the overflow by
+       region in the derivative's record
+   * - N5
+     - CI could pass 20 minutes. It ran serially in 15 min 36 s, and the derivative
+       adds 2 to 4 min of floorplan and placement and an early sign-off.
+     - minor
+     - CI runs the derivative's floorplan, placement, floorplan check and early sign-off
+       beside the default outline's stages.
+     - CI through ``.ci/run`` in a clean clone, with its time in ``runs/release.rst``
+   * - N6
+     - Rows snapped to the cell row grid one by one, which left back-to-back rows 3 and
+       4 of the first narrow floorplan 6.7 um apart instead of 10 um.
+     - moderate
+     - The lower row of a back-to-back pair moves down by whole cell rows until the gap
+       is at least 10 um. Every gap is now 10.45 um on both outlines, and the default
+       floorplan does not change.
+     - ``make check-floorplan``, which reported the 6.7 um gap
+   * - N7
+     - On nr-1 the ECO stage left two reserved endpoints under the 0.5 ns reserve: a
+       bank 0 clock-gate enable at 0.477 ns from ``u_event_ctrl.flush_valid[1]`` in the
+       BIST mode, and ``u_event_ctrl.in_valid[2]`` from ``hit_valid[2]`` at 0.493 ns.
+       The reroute after the repair took up to 23 ps from them.
+     - moderate
+     - On the narrow layout the ECO stage repairs the reserved endpoints 40 ps past the
+       reserve (``flow/outline_narrow_route.tcl``). The default outline keeps its
+       repair.
+     - ``make unit-reserve`` on the derivative's release layout

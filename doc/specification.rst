@@ -1710,6 +1710,218 @@ The pin stage places every signal pin where release 1.4's abstract has it
 commit e3cf5d5), so the top sees the same pins and pin order. The pin sides of
 section Floorplan still describe them.
 
+Narrow derivative
+=================
+
+Release 1.7 adds a second outline of release 1.6's block, for a slot of 1.2 to 1 at
+the same die area. It lays out the default build's synthesized netlist, so the
+function, cycle counts, clocks, modes, macros, pins and targets are those of the rest
+of this specification. Only the layout differs. The pins keep their edge and their
+order along it, and the supply taps stay at W/4 and 3W/4 of the north and south edges.
+The default outline stays the block that this specification describes, and its layout
+stays release 1.6's. Where a section above gives a figure of the outline, the table
+below gives the derivative's.
+
+Outline
+-------
+
+The die keeps the default outline's area goal of at most 5,142,300 um2. The outline is
+fixed by that area and not by the netlist, which alone would give 543 rows of 5,146
+sites at 53%. The macro array keeps its two columns of eight rows with the pin edges
+facing the four channels, so the extra height goes into the channels and the lost width
+comes out of the west and east strips. The long side still runs west to east. The
+channels are numbered 1 to 4 from the north (A to D in the Floorplan picture).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - Default, 1.5 to 1
+     - Narrow, 1.2 to 1
+   * - Rows and sites
+     - 484 rows of 5,742 sites
+     - 541 rows of 5,139 sites
+   * - Core
+     - 2,756.16 x 1,829.52 um
+     - 2,466.72 x 2,044.98 um
+   * - Die
+     - 2,776.32 x 1,852.20 um, 5,142,300 um2
+     - 2,486.88 x 2,067.66 um, 5,142,022 um2
+   * - Aspect ratio
+     - 1.499 to 1
+     - 1.203 to 1
+   * - Utilization at the floorplan
+     - 53.3%
+     - 53.3%
+   * - Channel height, nominal
+     - 158.4 um
+     - 212.3 um
+   * - Channel height as placed
+     - 157.9 um in every channel
+     - 214.6 um in channel 2, 210.8 um in the others
+   * - West and east strips
+     - 625.2 um each
+     - 480.5 um each
+   * - South strip, north margin
+     - 60 um, 10 um
+     - 60 um, 10 um
+   * - West and east macro columns, x
+     - 635.52 um, 1,438.08 um
+     - 490.56 um, 1,293.60 um
+   * - TopMetal1 strap pairs
+     - 34 at 81.66 um (17 a half width)
+     - 30 at 82.90 um (15 a half width)
+   * - First TopMetal2 strap above the core's lower edge
+     - 40 um
+     - 46 um
+   * - VDD taps, x (VSS 40 um east of each)
+     - 674.08 um, 2,062.30 um
+     - 601.72 um, 1,845.22 um
+   * - Tap depth, south and north
+     - 30 um, 28.86 um
+     - 30 um, 30 um
+
+The floorplan script places the rows from the north at the nominal channel height and
+10 um between back-to-back rows, and then snaps each row to the 3.78 um cell row grid.
+Snapping row by row can close a back-to-back gap, and in the first narrow floorplan it
+left rows 3 and 4 only 6.7 um apart. The lower row of a back-to-back pair is therefore
+moved down by whole cell rows until the pair is at least 10 um apart. On the narrow
+outline this moves row 4 down by one cell row, every back-to-back gap becomes 10.45 um
+and channel 3 loses the 3.78 um that channel 2 keeps. The default outline does not
+change, since all of its gaps were already 10.45 um.
+
+.. list-table:: Macro rows of the narrow outline, lower edge
+   :header-rows: 1
+
+   * - Row
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - y (um)
+     - 1,908.90
+     - 1,561.14
+     - 1,413.72
+     - 1,062.18
+     - 914.76
+     - 567.00
+     - 419.58
+     - 71.82
+
+Settings derived again
+----------------------
+
+Every layout setting that was sized for the 1.5 to 1 strips is derived again for the
+narrow strips or found by query from the layout. ``flow/outline_narrow.tcl`` and
+``flow/outline_narrow_route.tcl`` hold the settings that differ, and every other
+setting is the default outline's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 20 38
+
+   * - Setting
+     - Default
+     - Narrow
+     - Reason
+   * - Channel mouth reach into the east strip
+     - 60 um
+     - 45 um
+     - The reach keeps its share of the strip (60 of 625.2 um gives 46 of 480.5 um).
+       It is rounded down so that event control's box stays 35 um from the core's
+       east edge, where the port cells stand.
+   * - Mouth density and length into the channel
+     - 25%, 100 um
+     - 25%, 100 um
+     - The same bank logic leaves each channel, now over a taller mouth.
+   * - Event control's box in the east strip
+     - 450 x 284 um
+     - 400 um wide, 17.7 um taller at each end
+     - The box keeps its area in the 435.5 um that the reach leaves. It still spans
+       rows 3 and 4, beside the mouths of channels 2 and 3.
+   * - Road finders' boxes
+     - 200 x 284 um
+     - 200 x 284 um
+     - They still fit.
+   * - Spare clusters
+     - reach 145 um
+     - reach 145 um
+     - The same cluster mix and rules. The places are found by query on each layout
+       (152 clusters on the first narrow layout, nr-1).
+   * - Scan serpentine
+     - 37 bands
+     - 41 bands
+     - The same 50 um bands from south to north over a taller core.
+   * - Clock trunk and spines
+     - by query
+     - by query
+     - Found from the macro array, with the root in the column gap at the middle of
+       the array and a spine at each channel. No coordinate is typed in.
+   * - Macro clock lead
+     - 0.85 ns
+     - 0.85 ns
+     - Balanced ahead of the median of each macro's own bank registers, as in Hold
+       and clock skew at the macros, and measured on each layout with ``make
+       macro-lead``. The trunk reaches about 215 um further north and south.
+   * - ECO stage's repair of the reserved endpoints
+     - to 0.5 ns
+     - to 0.54 ns
+     - On nr-1 the reroute after the ECO repair took up to 23 ps from two reserved
+       endpoints, which then stood under the reserve. The repair aims 40 ps past it,
+       the flow's setup margin once more.
+
+The pin table is release 1.6's (``flow/pin_places.tcl``) moved onto the narrow floorplan
+by ``scripts/pin_places.py --map``, and ``make narrow-pin-table`` writes it again into
+``flow/pin_places_narrow.tcl`` from the two floorplans. Each pin keeps its edge and its
+place in the order along it. West and east pins move by a piecewise linear map in y,
+anchored on the edges of the macro rows, so the hit lanes stay level with their view's
+half of the array (u north, v south). The trigger word therefore sits at 967 to 1,021 um
+on the east edge, level with macro row 4 between the east mouths of channels 2 and 3,
+as in release 1.6. South pins move 144.96 um west with the array and keep release
+1.6's order and spacing.
+
+Power grid
+----------
+
+The plan kept a whole number of TopMetal1 strap pairs in each half width at the nearest
+pitch to 80 um, which on the narrow die is 16 pairs a half at 77.72 um, or 32 in all.
+That cannot be built. A pair and its spacing to the next take 2 x (20 + 20) = 80 um,
+the least pitch that the grid generator accepts for 20 um straps at 20 um spacing, and
+the first narrow run stopped with that error. The grid stage now takes the largest pair
+count whose pitch the generator accepts, which is 15 pairs a half width at 82.90 um, 30
+in all. On the default outline the same rule gives the 17 pairs a half at 81.66 um of
+release 1.6, so its grid does not change.
+
+The wider pitch puts 36 TopMetal1 straps, and so 36 columns of rail stacks, across the
+1.5 mm of the macro array, which is the count of the default outline. Every channel
+therefore carries the same number of stack columns as in release 1.6, and not one more
+as the plan expected.
+
+With the default offset of 40 um the northmost TopMetal2 strap stood 4.3 um from the
+die edge, and the north taps had no depth left. The TopMetal2 straps start 46 um above
+the core's lower edge instead, so the taps are 30 um deep on both edges. The tap
+centres are those that the grid stage prints, and the sign-off's supply sources sit
+on them, at y = 15.0 um on the south edge and 2,052.66 um on the north edge
+(``signoff/olenek_rf_narrow_supply.toml``). The drop and electromigration figures of
+the derivative come from its own layout and are given in its run record.
+
+Building it
+-----------
+
+``OUTLINE=narrow`` selects the derivative for every make target, for example ``make
+OUTLINE=narrow final`` for the layout. Its stages run in ``build/narrow/flow`` and its
+checks in ``build/narrow/checks``, from the netlist of the default build, and its views
+are committed under ``views/narrow``. The derivative is signed off with
+``signoff/olenek_rf_narrow.toml`` (name ``olenek_rf_narrow``), which takes the block's
+locked limits, the part of the design table that both outlines share and its own supply
+table. ``make signoff`` judges the two outlines one after the other. The run record is
+``runs/narrow_1.7.rst``.
+
 Size
 ====
 
