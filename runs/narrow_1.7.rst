@@ -194,6 +194,7 @@ and fails on both bad inputs. The routed picture is
 Not run on the derivative: ``make signoff`` (DRC, LVS, antennas, equivalence, crossings,
 the bench on the final netlist and every other group), ``--release``, ``make views``,
 ``make handoff``, ``make intake`` and ``make intake-fails``, the near-margin
-correlation, the clock wire check as an own check (the ECO stage's own rule reported 0
-faults), spares reach and ``make macro-lead`` on nr-3 (the figures above are nr-1's).
-The derivative is therefore not signed off.
+correlation and ``make macro-lead`` on nr-3 (the lead figures above are nr-1's). ``make
+spares`` (147 clusters, 3,234 spare cells, PASS) and ``make clock-wires`` (2,261 clock
+nets above the leaf level, PASS) ran on nr-3. The derivative is therefore not signed
+off.
