@@ -788,3 +788,35 @@ sign-off. Note that a budget counts from the clock's arrival at the block's
 registers, which the model holds inside it, so the top adds that arrival to each
 budget (2.00 to 2.21 ns on ``clk`` and 1.63 to 1.80 ns on ``pclk`` at the slow
 corner).
+
+Narrow derivative
+=================
+
+The narrow derivative is the same block in a 1.2 to 1 outline for a slot of that
+shape (``OUTLINE=narrow``, the specification's section on the derivative). It is not
+signed off yet: the figures below are those of its layout nr-3 at commit c41191f and
+of a sign-off run of its slack, electrical, power and ir groups (nso-3), and its views
+have not been handed off.
+
+===========================  ===============================  ===============================
+Figure                       Default outline (1.6)            Narrow derivative (nr-3)
+===========================  ===============================  ===============================
+Die                          2,776.32 x 1,852.20 um           2,486.88 x 2,067.66 um
+Hit lanes                    west edge, 250 to 1,264 um       west edge, 264 to 1,426 um
+Trigger word                 east edge, 861 to 915 um         east edge, 967 to 1,021 um
+South pins                   278 to 1,336 um, in one order    133 to 1,191 um, same order
+VDD taps (x)                 674.08 and 2,062.30 um           601.72 and 1,845.22 um
+VSS taps (x)                 714.08 and 2,102.30 um           641.72 and 1,885.22 um
+Tap depth, south and north   30.00 and 28.86 um               30.00 and 30.00 um
+Power at the workload        127.08 mW                        126.46 mW
+Worst tap current            28.69 mA (35.87 mA at 1.25x)     29.38 mA (36.72 mA at 1.25x)
+Drop, worst rail             0.449%                           0.413%
+Supply EM, worst segment     0.44 of the DC limit             0.42 of the DC limit
+===========================  ===============================  ===============================
+
+Each pin keeps its edge and its order along it; the hit lanes stay level with their
+view's half of the macro array. The taps carry 23.3 to 29.4 mA each, 105.4 mA a rail,
+and the top's wire to a tap must carry up to 36.72 mA at 1.25 times the workload, a
+TopMetal2 width of 3.28 um at 70% of its DC limit (``make OUTLINE=narrow tap-table`` on
+nso-3). The drop at the taps is at most 4.96 mV (6.20 mV at 1.25 times) and the supply
+EM at the taps at most 0.122 of the limit.
