@@ -718,13 +718,14 @@ N6 and N7 were found on the first narrow layout, run nr-1.
      - serious
      - The design table keeps what both outlines share, and each outline has a supply
        table of its own with its sources at the tap centres that its grid stage prints.
-       The derivative's rebuilt-views items name ``views/narrow``, where its views
-       will be committed; they have not been built yet. The intake reads the tap
+       The derivative's views are committed under ``views/narrow``, which its
+       rebuilt-views items name. The intake reads the tap
        centres and depths from the abstract that it takes in.
      - the derivative's ir group in run nso-3 (drop and EM at its own sources); the
        intake's scripts run by hand on release 1.6's views, which gave the same lines
        as those of commit 90fd4aa (not yet through ``make intake``); the derivative's
-       own intake and rebuilt-views items are not run
+       intake nin-1 read its 8 taps from its abstract and passed them, and failed
+       only its pin bands (``runs/narrow_1.7.rst``); its rebuilt-views items are not run
    * - N2
      - The reach of the south strip's units was understated. Seen from the south strip
        the rows move north by up to 215.5 um (row 0), not 110 um, which lengthens the

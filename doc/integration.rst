@@ -795,8 +795,9 @@ Narrow derivative
 The narrow derivative is the same block in a 1.2 to 1 outline for a slot of that
 shape (``OUTLINE=narrow``, the specification's section on the derivative). It is not
 signed off yet: the figures below are those of its layout nr-3 at commit c41191f and
-of a sign-off run of its slack, electrical, power and ir groups (nso-3), and its views
-have not been handed off.
+of a sign-off run of its slack, electrical, power and ir groups (nso-3). Its views are
+committed in ``views/narrow`` but not handed off, and their intake fails its pin check
+(``runs/narrow_1.7.rst``).
 
 ===========================  ===============================  ===============================
 Figure                       Default outline (1.6)            Narrow derivative (nr-3)

@@ -191,9 +191,27 @@ of the DC limit (Metal5 strap at the north VDD tap), both below release 1.6's 0.
 and fails on both bad inputs. The routed picture is
 ``doc/images/olenek_rf_narrow_routed.png``.
 
+The views of nr-3 (final DEF a4048154a65c) were built by ``make OUTLINE=narrow views``
+and committed in ``views/narrow``. Their intake (run nin-1, ``make OUTLINE=narrow
+intake``) passes the obstructions, the taps read from the abstract (8 of 8), the
+straps, the routing round the block and the timing of every port in all three modes at
+both corners (worst -21.2 ps, ``rst_n`` setup at the fast corner, pessimistic), but
+fails its pin check::
+
+    intake pins: 357 signal pins, west 183, east 65, south 109, north 0; bist_done at south 0.277,
+    scan and BIST belong at south 0.30 to 0.46; ... clk at south 0.479, clocks and resets belong
+    at south 0.48 to 0.52; hit_data[16] at west 0.544, hit lanes u belong at west 0.55 to 0.95; 32 more: FAIL
+
+The pin check holds each group to bands given as fractions of its edge, set from
+release 1.6's pins. The derivative's pins keep their edge and order but not those
+fractions (the south pins move with the macro array, the west pins with the macro
+rows), so 37 pins fall outside the bands. The bands have to be read from each
+outline's own pin table, as the taps now are; that was not done, and the intake of the
+derivative stays open.
+
 Not run on the derivative: ``make signoff`` (DRC, LVS, antennas, equivalence, crossings,
-the bench on the final netlist and every other group), ``--release``, ``make views``,
-``make handoff``, ``make intake`` and ``make intake-fails``, the near-margin
+the bench on the final netlist and every other group), ``--release``, ``make handoff``
+and ``make intake-fails``, the near-margin
 correlation and ``make macro-lead`` on nr-3 (the lead figures above are nr-1's). ``make
 spares`` (147 clusters, 3,234 spare cells, PASS) and ``make clock-wires`` (2,261 clock
 nets above the leaf level, PASS) ran on nr-3. The derivative is therefore not signed
