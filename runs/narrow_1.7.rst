@@ -211,8 +211,11 @@ derivative stays open.
 
 Not run on the derivative: ``make signoff`` (DRC, LVS, antennas, equivalence, crossings,
 the bench on the final netlist and every other group), ``--release``, ``make handoff``
-and ``make intake-fails``, the near-margin
-correlation and ``make macro-lead`` on nr-3 (the lead figures above are nr-1's). ``make
+and ``make intake-fails``, and the near-margin
+correlation. ``make OUTLINE=narrow macro-lead`` on nr-3 measures a lead of 0.798 to
+0.942 ns at the slow corner and 0.342 to 0.399 ns at the fast one, within the
+specification's bounds, with the worst merge +0.172 ns, launch +0.441, read +0.617 and
+hold at the macro inputs +0.235 (flow extraction). ``make
 spares`` (147 clusters, 3,234 spare cells, PASS) and ``make clock-wires`` (2,261 clock
-nets above the leaf level, PASS) ran on nr-3. The derivative is therefore not signed
-off.
+nets above the leaf level, PASS) ran on nr-3. With the sign-off and release runs
+missing, the derivative is not signed off.
