@@ -139,16 +139,19 @@ rl-16   f81a891   intake (FAIL)        -           -          -           -     
 so-19   8e49a56   sign-off (PASS)      +0.217      0.000      +0.085      1,949     0      release 1.6, 127.08 mW           release.rst
 rl-17   8e49a56   release (PASS)       +0.217      0.000      +0.085      1,949     0      release 1.6                      release.rst
 rl-18   8e49a56   hand-off, intake     -           -          -           -         -      views of so-19                   release.rst
-nr-1    9e455ff   final database       +0.121      0.000      +0.077      889       0      narrow, first floorplan          narrow_1.7.rst
+nr-1    9e455ff   final database       +0.121      0.000      +0.077      889       0      narrow, sign-off slack (**)      narrow_1.7.rst
 nr-2    9e455ff   final database       +0.078      0.000      +0.059      1,233     0      narrow, seed 3                   narrow_1.7.rst
 nr-3    c41191f   final database       +0.301      0.000      +0.083      700       0      narrow, 10 um gaps, ECO reserve  narrow_1.7.rst
 nr-4    c41191f   final database       +0.030      0.000      +0.060      1,631     0      narrow, seed 2 (flow figures)    narrow_1.7.rst
 nr-5    c41191f   final database       -0.013      -0.073     +0.046      2,252     0      narrow, seed 3 (flow figures)    narrow_1.7.rst
 nso-3   c41191f   sign-off (partial)   +0.301      0.000      +0.083      700       -      slack, electrical, power, ir     narrow_1.7.rst
+nin-1   c41191f   intake (FAIL)        -           -          -           -         -      views of nr-3, pin bands fail    narrow_1.7.rst
 tr-3    d65105d+  trial rewire         +0.217      0.000      +0.085      -         -      DRC pass, goal 6 nets of 5       release.rst
 ======  ========  ===================  ==========  =========  ==========  ========  =====  ===============================  ====================================
 
 (*) synthesis's own estimate of the layout, not a placed figure.
+
+(**) setup and hold of the sign-off's slack group (run with ``--only slack,electrical``) on nr-1; the other nr rows give the flow's finish-stage figures, nso-3 the sign-off's.
 
 From rt-1 on, WNS and hold are the flow's own after extraction, setup at the slow
 corner and hold at the fast one; the sign-off runs give the sign-off command's
