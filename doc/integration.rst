@@ -268,11 +268,13 @@ needs two edges of its own clock to let it go. The block is ready for hits when
      - the core, on its current configuration, with trigger words going on
      - nothing
    * - After release
-     - the banks are initialized (256 ``clk`` cycles) and the configuration
-       crosses from the APB side again
+     - the banks are initialized (256 ``clk`` cycles) if ``bist_en`` is 0, or
+       else when it falls, and the configuration crosses from the APB side
+       again
      - the APB reset values cross to the core in one full transfer, and frames
        that start before it arrives use the old set
-     - the banks are initialized and the APB reset values cross to the core
+     - the banks are initialized as after ``rst_n`` alone, and the APB reset
+       values cross to the core
    * - Ready
      - after both steps, with exactly what APB reads back
      - at once, since the core keeps running
@@ -725,8 +727,7 @@ Memory BIST
 ===========
 
 The BIST runs March C- on both ports of all sixteen macros at once, at core
-speed, in about 11,300 ``clk`` cycles (71 us). The top's test logic drives it
-through four pins.
+speed, in about 70.5 us. The top's test logic drives it through four pins.
 
 .. list-table::
    :header-rows: 1
@@ -744,7 +745,8 @@ through four pins.
        three ``clk`` cycles.
    * - ``bist_done``
      - falls when a run starts and rises when it ends, then stays high until
-       the next run or a core reset
+       the next run or a core reset. A run cut short by ``bist_en`` falling
+       leaves it low.
    * - ``bist_fail``
      - the OR of the sixteen fail bits, valid while ``bist_done`` is high
 
@@ -754,7 +756,8 @@ A BIST run takes these steps, with the block out of reset, ``scan_en`` and
 #. Stop sending hits and raise ``bist_en``. The block leaves the ready state.
 #. Raise ``bist_start`` for three or more ``clk`` cycles. ``bist_done`` falls
    when the run starts.
-#. Wait for ``bist_done`` to rise, about 11,300 ``clk`` cycles later.
+#. Wait for ``bist_done`` to rise. It is sampled high 11,277 ``clk`` cycles
+   after the first edge that samples ``bist_start`` high.
 #. Read ``bist_fail``, or ``BIST_FAIL`` over APB for the macro that failed.
 #. Lower ``bist_en``, and send hits again once ``STATUS`` bit 0 reads 1, after
    the 256 cycles of initialization.

@@ -417,8 +417,8 @@ initializing. ``pready`` is 0 while the APB logic is in reset.
      - ``STATUS``
      - RO
      - 0
-     - bit 0 core ready, bit 1 configuration transfer pending, bit 2
-       ``bist_done``, bit 3 ``bist_fail``
+     - bit 0 core ready, bit 1 configuration transfer pending after a write or
+       a reset of either domain, bit 2 ``bist_done``, bit 3 ``bist_fail``
    * - 0x054
      - ``BIST_FAIL``
      - RO
@@ -434,7 +434,7 @@ initializing. ``pready`` is 0 while the APB logic is in reset.
    * - 0x080 + 4i
      - ``COUNT_i``, i = 0 to 7
      - RO
-     - 0
+     - 0 (core reset)
      - [15:0] counter i at the last snapshot
 
 Every other address is unmapped. The reset cuts pass every crossing (``sum``
@@ -449,14 +449,15 @@ write to a configuration register starts a transfer. If a transfer is already in
 flight, the write waits with ``pready`` low until that transfer is acknowledged,
 then completes and starts another, so the core always ends up with what APB
 reads back. A full transfer also follows every APB reset and every core reset.
-``STATUS`` bit 1 is set from a write until its transfer is acknowledged.
+``STATUS`` bit 1 is set from a write, or from a reset of either domain, until the
+transfer that follows is acknowledged.
 
 Each frame binds the set that the core holds in its start cycle and keeps it for
 the whole event, so no event mixes two sets. A frame that starts in the cycle in
 which the core loads a new set still uses the old one. The delay from a write to
 the core load depends on the clock crossing, so a testbench accepts either set
 for an event whose frame starts less than 100 cycles after a configuration write
-or an APB reset, and exactly the new set after that.
+completes or ``presetn`` is released, and exactly the new set after that.
 
 Counters
 --------
@@ -528,11 +529,13 @@ BIST
 
 While ``bist_en`` is 1, a rising edge of ``bist_start`` starts a run on all
 sixteen macros. ``bist_start`` must stay high for at least three ``clk`` cycles,
-and it is ignored while ``bist_en`` is 0 or a run is going. A run takes about
-11,300 cycles. ``bist_done`` falls when a run starts and rises when it ends, and
-it then stays high until the next run or a core reset. ``bist_fail`` is the OR of
-the sixteen fail bits in ``BIST_FAIL``, which clear at the start of each run and
-at a core reset. ``STATUS`` bits 2 and 3 show the same two signals.
+and it is ignored while ``bist_en`` is 0 or a run is going. ``bist_done`` falls
+when a run starts and rises when it ends, and it then stays high until the next
+run or a core reset. A run cut short by ``bist_en`` falling leaves it low. With
+the core out of reset, ``bist_done`` is sampled high 11,277 cycles after the first
+edge that samples ``bist_start`` high. ``bist_fail`` is the OR of the sixteen
+fail bits in ``BIST_FAIL``, which clear at the start of each run and at a core
+reset. ``STATUS`` bits 2 and 3 show the same two signals.
 
 Requests that meet
 ==================
@@ -589,11 +592,12 @@ Requests that meet
        ``presetn`` has no effect.
    * - BIST against functional traffic
      - From the cycle in which ``bist_en`` rises, hit input is ignored. Every
-       taken ``hit_eoe`` whose trigger word has not left gets an error word at
-       its usual cycle, and its event makes no further bank access. A frame open
-       at that point is dropped without a trigger word. APB works normally
-       during BIST, and ``BIST_FAIL`` may be read during a run, when it shows
-       the fails found so far.
+       taken ``hit_eoe`` whose trigger word has not left by the edge that first
+       samples ``bist_en`` high gets an error word at its usual cycle, and its
+       event makes no further bank access. A frame open at that point is
+       dropped without a trigger word. APB works normally during BIST, and
+       ``BIST_FAIL`` may be read during a run, when it shows the fails found so
+       far.
    * - ``bist_en`` falls
      - The banks are initialized again (256 cycles) before the block is ready.
 
@@ -623,22 +627,29 @@ rises. No port accepts a transfer while the logic behind it is in reset.
        handshakes
    * - State kept
      - the APB registers
-     - the core's configuration set, counters and events in flight
+     - the core's configuration set, counters, the ``COUNT`` snapshot and
+       events in flight
    * - After release
-     - The banks are initialized (256 cycles) and the full configuration is
-       transferred. The block is then ready and uses exactly what APB reads
-       back. If the APB side is held in reset meanwhile, the core is ready after
-       initialization with the reset values.
+     - The banks are initialized (256 cycles) if ``bist_en`` is 0, or else
+       when it falls, and the full configuration is transferred. The block is
+       then ready and uses exactly what APB reads back. If the APB side is held
+       in reset meanwhile, the core is ready after initialization with the
+       reset values.
      - A full transfer of the reset values follows. Frames that start before it
        arrives use the old set, and later frames the reset values. The core never
        loads a mix of the two. If the core has run on its own reset values
        since a core reset, because ``presetn`` was held through it, the block
-       is not ready from the release of ``presetn`` until that transfer
-       arrives, and a frame open at the release is dropped without a trigger
-       word.
+       is not ready from the release of ``presetn``, which the core sees three
+       ``pclk`` edges and two ``clk`` edges after the pin rises, until that
+       transfer arrives. A frame whose ``hit_eoe`` is sampled before that
+       ``clk`` edge still closes on the core's reset values, and a frame open
+       after it is dropped without a trigger word.
    * - First access after release
      - Hit words are ignored and counted in ``IGNORED`` until the block is
        ready. An APB access to core state gets ``pslverr``.
      - An access that starts in the first cycle waits with ``pready`` low until
-       the APB logic leaves reset, then completes normally. A configuration write
-       then also waits for the transfer of the reset values.
+       the APB logic leaves reset, then completes. For four ``pclk`` cycles
+       after that the APB side still sees the core as in reset, so ``STATUS``
+       reads 0 in bits 0, 2 and 3 and a core-state access completes with
+       ``pslverr``. A configuration write also waits for the transfer of the
+       reset values.

@@ -524,12 +524,12 @@ The configuration condition keeps the first event after a core reset from
 running on reset values while the transfer is still on its way (case C3).
 
 The initialization writes every word of every macro as zero on port B, 256
-cycles, starting when the core reset is released and again whenever ``bist_en``
-falls. The initialization after BIST keeps test patterns from being read as
-masks, since a word of 0x55555555 has good parity and reads as tag 0x555 (case
-C5). With this controller a complete run ends with every word at zero, which is
-the initialization pattern already, so the rule matters for a run cut short by
-``bist_en`` and for any later change of the algorithm.
+cycles, starting when the core reset is released with ``bist_en`` at 0, and
+whenever ``bist_en`` falls. The initialization after BIST keeps test patterns
+from being read as masks, since a word of 0x55555555 has good parity and reads as
+tag 0x555 (case C5). With this controller a complete run ends with every word at
+zero, which is the initialization pattern already, so the rule matters for a run
+cut short by ``bist_en`` and for any later change of the algorithm.
 
 While the core is not ready, no frame starts and ``hit_eoe`` is ignored. The
 ``IGNORED`` counter adds one for each such cycle with hit input, except during
@@ -550,9 +550,10 @@ the other running.
 A core reset alone clears all core state. Events in flight are lost and get no
 trigger word, and the counters clear. The APB side sees the core reset through a
 synchronizer, and the handshake state on both sides is cleared. After the
-release the banks are initialized and a full configuration transfer follows. The
-APB registers keep their values, so the core ends up with exactly what APB reads
-back, whatever the history of writes (finding R6).
+release the banks are initialized (with ``bist_en`` at 0) and a full
+configuration transfer follows. The APB registers keep their values, so the core
+ends up with exactly what APB reads back, whatever the history of writes
+(finding R6).
 
 An APB reset alone returns the APB registers to their reset values and clears the
 handshakes on both sides. The core keeps running on its current set until the
@@ -568,21 +569,22 @@ The BIST runs on the macros' own BIST ports, so no test mux sits on the
 functional path. ``olenek_mbist_ctrl`` broadcasts address, operation and data
 background to a collar in each bank, which registers them at the macro and
 expands the data. The algorithm is March C- on each port with solid and
-checkerboard backgrounds plus one masked-write element, about 11,300 cycles at
-core speed. Read data of either port is compared one cycle after it is
-registered in the read-word register, because the clock-to-``DOUT`` time leaves
-too little of the cycle for a 32-bit compare (finding R7). Each macro keeps a
-sticky fail bit.
+checkerboard backgrounds plus one masked-write element, run at core speed. A run
+takes 11,277 cycles, counted as in the interface document (BIST). Read data of
+either port is compared one cycle after it is registered in the read-word
+register, because the clock-to-``DOUT`` time leaves too little of the cycle for a
+32-bit compare (finding R7). Each macro keeps a sticky fail bit.
 
 When ``bist_en`` rises the core is no longer ready. Every ``hit_eoe`` already
-taken whose trigger word has not left gets the error flag, and its word becomes
-bx and error only, at its usual cycle. Every entry in flight is removed, the
-scans of those events and any waiting refresh are cancelled, and the refresh
-credit clears, so no functional access reaches a bank during BIST or the
-initialization that follows. A frame open at that moment is dropped without a
-trigger word and gives its number back. That is safe, because the
-initialization rewrites every word before the next frame can start. ``bist_start`` is ignored while ``bist_en`` is 0. ``bist_en`` is a
-static mode pin, and the testbench raises it with events in flight only in one
+taken whose trigger word has not left by the edge that first samples ``bist_en``
+high gets the error flag, and its word becomes bx and error only, at its usual
+cycle. Every entry in flight is removed, the scans of those events and any
+waiting refresh are cancelled, and the refresh credit clears, so no functional
+access reaches a bank during BIST or the initialization that follows. A frame
+open at that moment is dropped without a trigger word and gives its number back.
+That is safe, because the initialization rewrites every word before the next
+frame can start. ``bist_start`` is ignored while ``bist_en`` is 0. ``bist_en`` is
+a static mode pin, and the testbench raises it with events in flight only in one
 directed case.
 
 The fail path is tested with a bank model that holds one cell stuck in each bank
