@@ -1,9 +1,10 @@
 // Memory BIST controller for the sixteen bank macros. A synchronized rising
 // edge of bist_start while bist_en is high runs March C- on port A and then on
 // port B, each with a solid and a checkerboard background, the checkerboard
-// pass followed by one masked-write element, about 11,300 cycles in all. The
-// operations are broadcast to the bank collars, which compare read data
-// themselves and keep a sticky fail bit that comes back here.
+// pass followed by one masked-write element. bist_done is sampled high 11,277
+// cycles after the first edge that samples bist_start high. The operations are
+// broadcast to the bank collars, which compare read data themselves and keep a
+// sticky fail bit that comes back here.
 module olenek_mbist_ctrl (
   input  logic        clk,
   input  logic        rst_n,
