@@ -687,7 +687,7 @@ intake: $(VIEWS_DIR)/views.done
 	        done; \
 	    done; \
 	done
-	python3 scripts/intake.py compare --dir $(INTAKE_DIR) --lef $(INTAKE_VIEWS)/olenek_rf.lef
+	python3 scripts/intake.py compare --dir $(INTAKE_DIR) --lef $(INTAKE_VIEWS)/olenek_rf.lef --outline $(OUTLINE)
 
 # The intake must fail on a copy of the abstract with one pin moved along its edge, and
 # on a copy of the timing models without the setup arc of one input.

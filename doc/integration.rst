@@ -819,8 +819,23 @@ Supply EM, worst segment     0.44 of the DC limit             0.42 of the DC lim
 ===========================  ===============================  ===============================
 
 Each pin keeps its edge and its order along it; the hit lanes stay level with their
-view's half of the macro array. The taps carry 23.3 to 29.4 mA each, 105.4 mA a rail,
-and the top's wire to a tap must carry up to 36.72 mA at 1.25 times the workload, a
+view's half of the macro array. The intake holds each outline's abstract to these
+bands, given as fractions of the edge from its south or west end
+(``scripts/intake.py``):
+
+===================  =====  ================  ==================
+Interface            Edge   Default outline   Narrow derivative
+===================  =====  ================  ==================
+Hit lanes, u view    west   0.55 to 0.95      0.54 to 0.95
+Hit lanes, v view    west   0.05 to 0.45      0.05 to 0.45
+Hit control          west   0.45 to 0.55      0.45 to 0.55
+Trigger word         east   0.35 to 0.65      0.35 to 0.65
+APB                  south  0.10 to 0.24      0.05 to 0.24
+Clocks and resets    south  0.48 to 0.52      0.47 to 0.52
+Scan and BIST        south  0.30 to 0.46      0.27 to 0.46
+===================  =====  ================  ==================
+
+The taps carry 23.3 to 29.4 mA each, 105.4 mA a rail, and the top's wire to a tap must carry up to 36.72 mA at 1.25 times the workload, a
 TopMetal2 width of 3.28 um at 70% of its DC limit (``make OUTLINE=narrow tap-table`` on
 nso-3). The drop at the taps is at most 4.96 mV (6.20 mV at 1.25 times) and the supply
 EM at the taps at most 0.122 of the limit.

@@ -139,14 +139,22 @@ EDGE_LAYERS = {"west": "Metal3", "east": "Metal3", "south": "Metal2"}
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 BLOCKED_LAYERS = SIGNAL_LAYERS + ["TopMetal1"]
 INTERFACES = [
-    ("hit lanes u", "west", 0.55, 0.95, lambda base, index: base == "hit_data" and index < 80 or base == "hit_valid" and index < 5),
-    ("hit lanes v", "west", 0.05, 0.45, lambda base, index: base in ("hit_data", "hit_valid")),
-    ("hit control", "west", 0.45, 0.55, lambda base, index: base in ("hit_bx", "hit_eoe")),
-    ("trigger", "east", 0.35, 0.65, lambda base, index: base in ("trig_word", "trig_valid")),
-    ("APB", "south", 0.10, 0.24, lambda base, index: base in ("paddr", "psel", "penable", "pwrite", "pwdata", "prdata", "pready", "pslverr")),
-    ("clocks and resets", "south", 0.48, 0.52, lambda base, index: base in ("clk", "rst_n", "pclk", "presetn")),
-    ("scan and BIST", "south", 0.30, 0.46, lambda base, index: base in ("scan_en", "test_mode", "scan_in", "scan_out", "bist_en", "bist_start", "bist_done", "bist_fail")),
+    ("hit lanes u", "west", lambda base, index: base == "hit_data" and index < 80 or base == "hit_valid" and index < 5),
+    ("hit lanes v", "west", lambda base, index: base in ("hit_data", "hit_valid")),
+    ("hit control", "west", lambda base, index: base in ("hit_bx", "hit_eoe")),
+    ("trigger", "east", lambda base, index: base in ("trig_word", "trig_valid")),
+    ("APB", "south", lambda base, index: base in ("paddr", "psel", "penable", "pwrite", "pwdata", "prdata", "pready", "pslverr")),
+    ("clocks and resets", "south", lambda base, index: base in ("clk", "rst_n", "pclk", "presetn")),
+    ("scan and BIST", "south", lambda base, index: base in ("scan_en", "test_mode", "scan_in", "scan_out", "bist_en", "bist_start", "bist_done", "bist_fail")),
 ]
+# Each outline's band of every interface along its edge. The narrow derivative keeps
+# the edges and the order of the pins, and its bands follow its own pin table.
+BANDS = {
+    "default": {"hit lanes u": (0.55, 0.95), "hit lanes v": (0.05, 0.45), "hit control": (0.45, 0.55), "trigger": (0.35, 0.65),
+                "APB": (0.10, 0.24), "clocks and resets": (0.48, 0.52), "scan and BIST": (0.30, 0.46)},
+    "narrow": {"hit lanes u": (0.54, 0.95), "hit lanes v": (0.05, 0.45), "hit control": (0.45, 0.55), "trigger": (0.35, 0.65),
+               "APB": (0.05, 0.24), "clocks and resets": (0.47, 0.52), "scan and BIST": (0.27, 0.46)},
+}
 TAP_WIDTH = 30.0
 
 
@@ -232,8 +240,9 @@ def covered(rects, area):
     return True
 
 
-def abstract_checks(lef):
+def abstract_checks(lef, outline):
     size, pins, obstructions = read_lef(lef)
+    bands = BANDS[outline]
     lines = []
 
     # Signal pins
@@ -255,11 +264,12 @@ def abstract_checks(lef):
         counts[edge] += 1
         if layer not in SIGNAL_LAYERS or layer != EDGE_LAYERS.get(edge):
             faults.append(f"{name} on {layer} at the {edge} edge")
-        interface = next((item for item in INTERFACES if item[4](base, index)), None)
+        interface = next((item for item in INTERFACES if item[2](base, index)), None)
         if interface is None:
             faults.append(f"{name} belongs to no interface")
             continue
-        label, side, low, high, _ = interface
+        label, side, _ = interface
+        low, high = bands[label]
         along = (rect[1] + rect[3]) / 2 / size[1] if edge in ("west", "east") else (rect[0] + rect[2]) / 2 / size[0]
         if edge != side or not low <= along <= high:
             faults.append(f"{name} at {edge} {along:.3f}, {label} belong at {side} {low:.2f} to {high:.2f}")
@@ -369,7 +379,7 @@ def compare(args):
     rows = []
 
     # Abstract, trial top layout
-    lines, size, pins = abstract_checks(args.lef)
+    lines, size, pins = abstract_checks(args.lef, args.outline)
     for line in open(f"{args.dir}/layout.txt"):
         name, verdict, text = line.rstrip("\n").split("|")
         if verdict not in ("pass", "FAIL"):
@@ -479,6 +489,7 @@ def main():
     check = commands.add_parser("compare")
     check.add_argument("--dir", required=True)
     check.add_argument("--lef", required=True)
+    check.add_argument("--outline", required=True, choices=sorted(BANDS))
     check.add_argument("--show", type=int, default=20)
     lef = commands.add_parser("damage-lef")
     lef.add_argument("--pin", required=True)
