@@ -396,7 +396,7 @@ table.
        and a snapshot in a refused cycle, against the patched model, at RTL and on
        the ECO's netlist. A generated case saturates ``RANGE`` at the top level.
      - the saturation runs of ``tests/saturation`` (``make saturation`` and
-       ``make saturation-gate``, 23 checks), each seen to fail on release 1.3's
+       ``make saturation-gate``, 24 checks), each seen to fail on release 1.3's
        RTL and netlist (``make saturation-fails``, ``make
        saturation-gate-fails``), and the case ``range_saturate`` as the ECO
        configuration's extra bench (820 events with every cluster out of range
@@ -414,7 +414,7 @@ table.
        clear on snapshot would need a gate at each of the 112 D pins and is not
        provided.
      - the interface's section Counters and the model's ``counter_saturated``.
-       Checks 20 to 22 of the saturation runs read a snapshot after saturation,
+       Checks 20 to 23 of the saturation runs read a snapshot after saturation,
        clear the counters with a core reset and count again
    * - C3
      - A carry net built from spares does not fit. The six unit counters map

@@ -247,7 +247,9 @@ Resets
 asserted asynchronously and released through the block's own two-flop
 synchronizer, so the top may drive them from any source without synchronizing
 them. The clocks must run while a reset is released, because each synchronizer
-needs two edges of its own clock to let it go. The block is ready for hits when
+needs two edges of its own clock to let it go. ``pclk`` must also run while
+``rst_n`` is low, because the APB side clears its half of the handshakes at
+``pclk`` edges. The block is ready for hits when
 ``STATUS`` bit 0 reads 1, and hits sent before that are ignored and counted.
 
 .. list-table::
@@ -764,7 +766,8 @@ A BIST run takes these steps, with the block out of reset, ``scan_en`` and
 
 Bit i of ``BIST_FAIL`` belongs to the macro of ``u_bank[i]`` (the u banks are 0
 to 7 and the v banks 8 to 15). ``STATUS`` bits 2 and 3 mirror ``bist_done`` and
-``bist_fail``. The fail bits clear at the start of each run and at a core
+``bist_fail``, and software that polls bit 2 may take bit 3 from the same read,
+since bit 2 rises only once bit 3 has settled. The fail bits clear at the start of each run and at a core
 reset, and APB works normally during a run.
 
 Views

@@ -445,10 +445,12 @@ Configuration
 
 ``OFFSET_p``, ``THRESH``, ``CUT_SUM`` and ``CUT_DIFF`` form the configuration
 set. The core holds its own copy, and every transfer carries the whole set. A
-write to a configuration register starts a transfer. If a transfer is already in
-flight, the write waits with ``pready`` low until that transfer is acknowledged,
-then completes and starts another, so the core always ends up with what APB
-reads back. A full transfer also follows every APB reset and every core reset.
+write to a configuration register starts a transfer. If a transfer is already
+pending or in flight, the write waits with ``pready`` low until that transfer is
+acknowledged, then completes and starts another, so the core always ends up with
+what APB reads back. While the core is in reset a write never waits, and its
+value is carried by the transfer that follows the reset. A full transfer also
+follows every APB reset and every core reset.
 ``STATUS`` bit 1 is set from a write, or from a reset of either domain, until the
 transfer that follows is acknowledged.
 
@@ -535,7 +537,10 @@ run or a core reset. A run cut short by ``bist_en`` falling leaves it low. With
 the core out of reset, ``bist_done`` is sampled high 11,277 cycles after the first
 edge that samples ``bist_start`` high. ``bist_fail`` is the OR of the sixteen
 fail bits in ``BIST_FAIL``, which clear at the start of each run and at a core
-reset. ``STATUS`` bits 2 and 3 show the same two signals.
+reset. ``STATUS`` bits 2 and 3 show the same two signals through synchronizers.
+Bit 2 rises two ``pclk`` cycles after the synchronized ``bist_done``, by which
+time bit 3 has settled, so a read with bit 2 set always shows the result of the
+run that set it.
 
 Requests that meet
 ==================
@@ -580,9 +585,9 @@ Requests that meet
      - Core-state accesses complete with ``pslverr``. ``ID``, ``STATUS`` and the
        configuration registers work normally, and configuration written then
        reaches the core with the transfer after initialization. The APB side
-       sees the core's state through a synchronizer, so within three ``pclk``
-       cycles of the core entering or leaving reset or initialization either
-       response is correct.
+       sees the core's state through synchronizers, so within three ``pclk``
+       cycles of the core entering reset or leaving initialization, and within
+       five of it leaving reset, either response is correct.
    * - ``SNAP`` or configuration write waiting when the core enters reset
      - The write completes. ``SNAP`` completes with ``pslverr``. A configuration
        write completes without error, and its value is carried by the transfer
@@ -623,12 +628,12 @@ rises. No port accepts a transfer while the logic behind it is in reset.
    * - State cleared
      - every core register and counter, the ``COUNT`` snapshot, ``BIST_FAIL``,
        and both sides of the configuration and snapshot handshakes
-     - every APB register, back to its reset value, and both sides of the
-       handshakes
+     - every APB register, back to its reset value
    * - State kept
      - the APB registers
-     - the core's configuration set, counters, the ``COUNT`` snapshot and
-       events in flight
+     - the core's configuration set, counters, the ``COUNT`` snapshot, events
+       in flight, and a transfer or snapshot that the core has already been
+       asked for, which completes
    * - After release
      - The banks are initialized (256 cycles) if ``bist_en`` is 0, or else
        when it falls, and the full configuration is transferred. The block is
@@ -648,8 +653,5 @@ rises. No port accepts a transfer while the logic behind it is in reset.
      - Hit words are ignored and counted in ``IGNORED`` until the block is
        ready. An APB access to core state gets ``pslverr``.
      - An access that starts in the first cycle waits with ``pready`` low until
-       the APB logic leaves reset, then completes. For four ``pclk`` cycles
-       after that the APB side still sees the core as in reset, so ``STATUS``
-       reads 0 in bits 0, 2 and 3 and a core-state access completes with
-       ``pslverr``. A configuration write also waits for the transfer of the
-       reset values.
+       the APB logic leaves reset, then completes normally. A configuration
+       write also waits for the transfer of the reset values.

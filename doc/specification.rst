@@ -547,20 +547,35 @@ Each domain has its own reset, asserted asynchronously and released through
 ``olenek_reset_sync``, which ``test_mode`` bypasses. A reset of one domain leaves
 the other running.
 
-A core reset alone clears all core state. Events in flight are lost and get no
-trigger word, and the counters clear. The APB side sees the core reset through a
-synchronizer, and the handshake state on both sides is cleared. After the
-release the banks are initialized (with ``bist_en`` at 0) and a full
-configuration transfer follows. The APB registers keep their values, so the core
-ends up with exactly what APB reads back, whatever the history of writes
-(finding R6).
+Each side of the crossing is reset only by its own domain's reset and sees the
+other reset through a synchronizer, acting on it at an edge of its own clock.
+No register is therefore cleared asynchronously while the other clock samples it.
 
-An APB reset alone returns the APB registers to their reset values and clears the
-handshakes on both sides. The core keeps running on its current set until the
-full transfer of the reset values that follows arrives. The APB side copies the
-configuration registers into a transfer source register when it starts a
-transfer, and the core loads from that copy. The copy has no reset, so an APB
-reset during a transfer cannot give the core a mix of old and reset values.
+A core reset alone clears all core state. Events in flight are lost and get no
+trigger word, and the counters clear. The APB side catches the core reset with a
+reset synchronizer on ``pclk``, so that even a reset shorter than a ``pclk``
+period is seen, and takes it through a second synchronizer (``core_live``). Two
+or three ``pclk`` edges after the core reset starts, the APB side clears its half
+of both handshakes, marks a full configuration transfer pending and clears
+``snap_valid``. A configuration write waiting for a transfer then completes, and
+no configuration write waits until the core is out of reset again. The snapshot
+registers have no reset, and ``COUNT`` reads 0 while ``snap_valid`` is 0, that
+is until the next ``SNAP`` write completes without error. After the release the
+banks are initialized (with ``bist_en`` at 0) and the full configuration transfer
+follows. The APB registers keep their values, so the core ends up with exactly
+what APB reads back, whatever the history of writes (finding R6).
+
+An APB reset alone returns the APB registers to their reset values and marks a
+full transfer pending. The request and acknowledge toggles have no APB reset, so
+a transfer or snapshot that the core has already been asked for completes, and
+the core side sees nothing of the APB reset but ``apb_up``. The core keeps
+running on its current set until the full transfer of the reset values arrives.
+The APB side copies the configuration registers into a transfer source register
+one ``pclk`` edge before it toggles the request, and the core loads from that
+copy. The copy has no reset, and the edge that would toggle the request comes
+from a register that the APB reset clears, so a copy that an APB reset may have
+cut short is never announced to the core. The ``SNAP`` request toggles in the same
+way, one edge after the write is decoded.
 
 Memory BIST
 -----------
@@ -727,23 +742,31 @@ energy per event (113.4 x 160 / 140).
    * - ``rst_n`` and ``presetn`` release
      - pin to own domain
      - ``olenek_reset_sync``
-   * - core reset and initialization state
+   * - core reset
      - ``clk`` to ``pclk``
-     - ``olenek_sync``, clears the APB side of the handshakes, gives
-       ``pslverr`` for core-state accesses
+     - ``olenek_reset_sync`` on ``pclk``, then ``olenek_sync`` (``core_live``),
+       which clears the APB side of the handshakes at a ``pclk`` edge
+   * - core initialization state
+     - ``clk`` to ``pclk``
+     - ``olenek_sync``, gives ``pslverr`` for core-state accesses
    * - APB reset state
      - ``pclk`` to ``clk``
-     - ``olenek_sync``, clears the core side of the handshakes
+     - ``olenek_sync`` (``apb_up``), lets the core run on its own reset values
    * - configuration set
      - ``pclk`` to ``clk``
-     - toggle request and acknowledge, each through ``olenek_sync``, data held
-       stable
+     - toggle request and acknowledge, each through ``olenek_sync``, data copied
+       one edge before the request and held stable
    * - counter snapshot
      - both ways
-     - toggle request and acknowledge, snapshot registers stable while read
-   * - ``STATUS`` bits and ``BIST_FAIL`` bits
+     - toggle request and acknowledge, snapshot registers stable while read and
+       masked by ``snap_valid`` after a core reset
+   * - ``STATUS`` bit 0 and ``BIST_FAIL`` bits
      - ``clk`` to ``pclk``
-     - ``olenek_sync`` on each bit
+     - ``olenek_sync`` on each bit, with no reset
+   * - ``STATUS`` bits 2 and 3
+     - ``clk`` to ``pclk``
+     - ``olenek_sync`` on each, bit 2 rising two ``pclk`` edges after its
+       synchronizer and bit 3 falling two edges after its own
    * - ``bist_start``
      - pin to ``clk``
      - ``olenek_sync``

@@ -1,8 +1,9 @@
 // APB register file of the block. An access is decoded at the end of its
 // setup phase and answered from registers in the access phase, so the pins
 // see no logic between the APB inputs and outputs. A configuration write
-// waits while a configuration transfer is pending or in flight, and a SNAP
-// write waits until the core has taken the snapshot.
+// waits while a configuration transfer is starting or in flight, and a SNAP
+// write waits until the core has taken the snapshot. Every input that the
+// decode samples changes only on a pclk edge.
 module olenek_apb_regs (
   input  logic         pclk,
   input  logic         presetn,
@@ -22,10 +23,12 @@ module olenek_apb_regs (
   output logic [141:0] apb_config,
   output logic         config_written,
   input  logic         config_busy,
+  input  logic         config_wait,
 
   // snapshot and status
   output logic         snap_request,
   input  logic         snap_busy,
+  input  logic         core_live,
   input  logic         status_core_up,
   input  logic         status_ready,
   input  logic         status_bist_done,
@@ -75,7 +78,7 @@ module olenek_apb_regs (
   assign select_config = select_offset || select_thresh || select_cut_sum || select_cut_diff;
   assign mapped = select_id || select_config || select_status || select_fail || select_snap || select_count;
   assign read_only = select_id || select_status || select_fail || select_count;
-  assign core_state = select_fail || select_snap || select_count;
+  assign core_state = select_fail || select_count || (select_snap && pwrite);
   assign access_error = !mapped || (pwrite && read_only) || (core_state && !status_core_up);
 
   // Configuration registers
@@ -85,6 +88,14 @@ module olenek_apb_regs (
   logic [9:0] sum_max;
   logic [9:0] diff_min;
   logic [9:0] diff_max;
+
+  // Snapshot validity
+  // Set by a SNAP write that completes without error, cleared while the core is
+  // in reset. It has no APB reset, since an APB reset keeps the snapshot.
+  logic snap_taken;
+  logic snap_valid;
+
+  assign snap_taken = status_core_up && core_live;
 
   // Read data
   logic [31:0] read_data;
@@ -116,9 +127,10 @@ module olenek_apb_regs (
     if (select_fail) begin
       read_data[15:0] = status_fail_bits;
     end
-    // The snapshot registers belong to the core clock. They only change while
-    // a snapshot request is open, so that state qualifies the crossing.
-    if (select_count && !snap_busy) begin
+    // The snapshot registers belong to the core clock and have no reset. They
+    // change only while a snapshot request is open, and a core reset makes them
+    // read 0 through snap_valid, which this side clears on a pclk edge.
+    if (select_count && snap_valid && !snap_busy) begin
       read_data[15:0] = counter_snapshot[16*word_address[2:0] +: 16];
     end
   end
@@ -149,7 +161,7 @@ module olenek_apb_regs (
               state <= RESPOND;
             end else if (pwrite && select_snap) begin
               state <= SNAP_WAIT;
-            end else if (pwrite && config_busy) begin
+            end else if (pwrite && config_wait) begin
               state <= CONFIG_WAIT;
             end else begin
               state <= RESPOND;
@@ -163,7 +175,7 @@ module olenek_apb_regs (
           state <= IDLE;
         end
         CONFIG_WAIT: begin
-          if (!config_busy) begin
+          if (!config_wait) begin
             state <= RESPOND;
           end
         end
@@ -171,13 +183,21 @@ module olenek_apb_regs (
           // A core reset during the wait clears the handshake, so the write ends with an error.
           if (!snap_busy) begin
             state <= RESPOND;
-            pslverr <= !status_core_up;
+            pslverr <= !snap_taken;
           end
         end
         default: begin
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  always_ff @(posedge pclk) begin
+    if (!core_live) begin
+      snap_valid <= 1'b0;
+    end else if (state == SNAP_WAIT && !snap_busy && snap_taken) begin
+      snap_valid <= 1'b1;
     end
   end
 

@@ -2,8 +2,10 @@
 // and the counter snapshot each use a toggle handshake, in which a request
 // toggle from the pclk domain is synchronized into the core, the core acts
 // once and toggles its acknowledge back, and the data stays unchanged until
-// that acknowledge has returned. Either domain's reset clears the handshake
-// state, and every reset leaves a full configuration transfer pending.
+// that acknowledge has returned. Each side is reset only by its own domain's
+// reset and sees the other domain's reset through a synchronizer, so no
+// register is cleared asynchronously while the other clock samples it. Every
+// reset of either domain leaves a full configuration transfer pending.
 module olenek_cdc #(
   // must equal the reset values of the APB configuration registers
   parameter logic [141:0] CONFIG_RESET = {10'h1FF, 10'h200, 10'h3FF, 10'h000, 2'b00, 100'h0}
@@ -19,8 +21,10 @@ module olenek_cdc #(
   input  logic [141:0] apb_config,
   input  logic         config_written,
   output logic         config_busy,
+  output logic         config_wait,
   input  logic         snap_request,
   output logic         snap_busy,
+  output logic         core_live,
   output logic         status_core_up,
   output logic         status_ready,
   output logic         status_bist_done,
@@ -38,67 +42,79 @@ module olenek_cdc #(
   input  logic [15:0]  bist_fail_bits
 );
 
-  // Handshake resets
-  // Both resets clear the handshake state on both sides, so each side gets
-  // the combination of the two, released through its own synchronizer.
-  logic either_reset_n;
-  logic handshake_core_rst_n;
-  logic handshake_apb_rst_n;
+  // Core reset seen from the APB side
+  // A core reset shorter than a pclk period must still clear the APB side of the
+  // handshakes, so it is caught by a reset synchronizer on pclk. Its output can
+  // fall at any time, so the APB registers take it only through a second
+  // synchronizer and act on it at a pclk edge.
+  logic core_reset_apb_n;
 
-  assign either_reset_n = rst_n & presetn;
-
-  olenek_reset_sync u_core_handshake_reset (
-    .clk       (clk),
-    .rst_n          (either_reset_n),
+  olenek_reset_sync u_core_reset_capture (
+    .clk            (pclk),
+    .rst_n          (rst_n),
     .test_mode      (test_mode),
-    .rst_n_out      (handshake_core_rst_n),
+    .rst_n_out      (core_reset_apb_n),
     .rst_n_fall_out ()
   );
 
-  olenek_reset_sync u_apb_handshake_reset (
-    .clk       (pclk),
-    .rst_n          (either_reset_n),
-    .test_mode      (test_mode),
-    .rst_n_out      (handshake_apb_rst_n),
-    .rst_n_fall_out ()
+  olenek_sync u_core_live_sync (
+    .clk   (pclk),
+    .rst_n (1'b1),
+    .d     (core_reset_apb_n),
+    .q     (core_live)
   );
 
   // Configuration request, APB side
+  // The copy of the set is taken one pclk edge before the request toggles. An APB
+  // reset that meets the copy clears config_start_taken first, so a copy that the
+  // reset may have cut is never announced to the core. The request toggle itself
+  // has no APB reset: the handshake runs on through an APB reset, and only the
+  // core reset, seen through core_live, clears it.
+  logic handshake_live;
   logic config_pending;
+  logic config_start;
+  logic config_start_taken;
   logic config_request;
   logic config_ack;
   logic config_ack_apb;
   logic config_in_flight;
-  logic config_start;
-  logic handshake_live;
 
   olenek_sync u_config_ack_sync (
     .clk   (pclk),
-    .rst_n (handshake_apb_rst_n),
+    .rst_n (1'b1),
     .d     (config_ack),
     .q     (config_ack_apb)
   );
 
-  assign config_in_flight = config_request != config_ack_apb;
+  assign config_in_flight = config_start_taken || config_request != config_ack_apb;
   assign config_start = handshake_live && config_pending && !config_in_flight;
   assign config_busy = config_pending || config_in_flight;
 
-  // A reset leaves a transfer pending, which starts once both domains are out of reset.
-  always_ff @(posedge pclk or negedge handshake_apb_rst_n) begin
-    if (!handshake_apb_rst_n) begin
+  // A write waits for a transfer that is pending or in flight, but never while
+  // the core is in reset.
+  assign config_wait = core_live && config_busy;
+
+  always_ff @(posedge pclk or negedge presetn) begin
+    if (!presetn) begin
       handshake_live <= 1'b0;
       config_pending <= 1'b1;
-      config_request <= 1'b0;
+      config_start_taken <= 1'b0;
     end else begin
-      handshake_live <= 1'b1;
-      if (config_written) begin
+      handshake_live <= core_live;
+      if (config_written || !core_live) begin
         config_pending <= 1'b1;
       end else if (config_start) begin
         config_pending <= 1'b0;
       end
-      if (config_start) begin
-        config_request <= !config_request;
-      end
+      config_start_taken <= config_start && core_live;
+    end
+  end
+
+  always_ff @(posedge pclk) begin
+    if (!core_live) begin
+      config_request <= 1'b0;
+    end else if (config_start_taken) begin
+      config_request <= !config_request;
     end
   end
 
@@ -108,15 +124,15 @@ module olenek_cdc #(
 
   olenek_sync u_config_request_sync (
     .clk   (clk),
-    .rst_n (handshake_core_rst_n),
+    .rst_n (rst_n),
     .d     (config_request),
     .q     (config_request_core)
   );
 
   assign config_load = config_request_core != config_ack;
 
-  always_ff @(posedge clk or negedge handshake_core_rst_n) begin
-    if (!handshake_core_rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       config_ack <= 1'b0;
     end else begin
       config_ack <= config_request_core;
@@ -124,8 +140,7 @@ module olenek_cdc #(
   end
 
   // Transfer source
-  // The set is copied when a transfer starts and the core loads the copy. The
-  // copy has no reset, so an APB reset during a transfer cannot hand the core
+  // The copy has no reset, so an APB reset during a transfer cannot hand the core
   // a mix of programmed and reset values.
   logic         source_clock;
   logic [141:0] config_source;
@@ -192,84 +207,116 @@ module olenek_cdc #(
   assign config_valid = config_arrived || !apb_up;
 
   // Snapshot request, APB side
+  // As with the configuration, the toggle follows the decoded request by one
+  // edge and has no APB reset.
+  logic snap_request_taken;
   logic snap_toggle;
   logic snap_ack;
   logic snap_ack_apb;
 
   olenek_sync u_snap_ack_sync (
     .clk   (pclk),
-    .rst_n (handshake_apb_rst_n),
+    .rst_n (1'b1),
     .d     (snap_ack),
     .q     (snap_ack_apb)
   );
 
-  assign snap_busy = snap_toggle != snap_ack_apb;
+  assign snap_busy = snap_request_taken || snap_toggle != snap_ack_apb;
 
-  always_ff @(posedge pclk or negedge handshake_apb_rst_n) begin
-    if (!handshake_apb_rst_n) begin
+  always_ff @(posedge pclk or negedge presetn) begin
+    if (!presetn) begin
+      snap_request_taken <= 1'b0;
+    end else begin
+      snap_request_taken <= snap_request && core_live;
+    end
+  end
+
+  always_ff @(posedge pclk) begin
+    if (!core_live) begin
       snap_toggle <= 1'b0;
-    end else if (snap_request) begin
+    end else if (snap_request_taken) begin
       snap_toggle <= !snap_toggle;
     end
   end
 
   // Snapshot, core side
+  // snap_take enables the snapshot's clock gate. It comes from one register, so
+  // a core reset can only end it cleanly, never pulse it.
   logic snap_toggle_core;
 
   olenek_sync u_snap_request_sync (
     .clk   (clk),
-    .rst_n (handshake_core_rst_n),
+    .rst_n (rst_n),
     .d     (snap_toggle),
     .q     (snap_toggle_core)
   );
 
-  assign snap_take = snap_toggle_core != snap_ack;
-
-  always_ff @(posedge clk or negedge handshake_core_rst_n) begin
-    if (!handshake_core_rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       snap_ack <= 1'b0;
+      snap_take <= 1'b0;
     end else begin
       snap_ack <= snap_toggle_core;
+      snap_take <= snap_toggle_core != snap_ack;
     end
   end
 
   // Core status into the APB domain
-  // The fail bits are sticky and independent of each other, so each has its own synchronizer.
+  // These synchronizers have no reset, so the APB side follows the core's state
+  // through an APB reset as well.
   olenek_sync u_core_up_sync (
     .clk   (pclk),
-    .rst_n (handshake_apb_rst_n),
+    .rst_n (1'b1),
     .d     (core_up),
     .q     (status_core_up)
   );
 
   olenek_sync u_ready_sync (
     .clk   (pclk),
-    .rst_n (handshake_apb_rst_n),
+    .rst_n (1'b1),
     .d     (core_ready),
     .q     (status_ready)
-  );
-
-  olenek_sync u_bist_done_sync (
-    .clk   (pclk),
-    .rst_n (handshake_apb_rst_n),
-    .d     (bist_done),
-    .q     (status_bist_done)
-  );
-
-  olenek_sync u_bist_fail_sync (
-    .clk   (pclk),
-    .rst_n (handshake_apb_rst_n),
-    .d     (bist_fail),
-    .q     (status_bist_fail)
   );
 
   for (genvar bank = 0; bank < 16; bank++) begin : g_fail_sync
     olenek_sync u_sync (
       .clk   (pclk),
-      .rst_n (handshake_apb_rst_n),
+      .rst_n (1'b1),
       .d     (bist_fail_bits[bank]),
       .q     (status_fail_bits[bank])
     );
   end
+
+  // BIST result
+  // bist_done and bist_fail change on the same clk edge, but their synchronizers
+  // can resolve a pclk edge apart. STATUS bit 2 therefore rises two edges after
+  // its synchronizer and falls with it, and bit 3 falls two edges after its own,
+  // so every read with bit 2 set shows the settled bist_fail.
+  logic       bist_done_apb;
+  logic       bist_fail_apb;
+  logic [1:0] bist_done_delay;
+  logic [1:0] bist_fail_delay;
+
+  olenek_sync u_bist_done_sync (
+    .clk   (pclk),
+    .rst_n (1'b1),
+    .d     (bist_done),
+    .q     (bist_done_apb)
+  );
+
+  olenek_sync u_bist_fail_sync (
+    .clk   (pclk),
+    .rst_n (1'b1),
+    .d     (bist_fail),
+    .q     (bist_fail_apb)
+  );
+
+  always_ff @(posedge pclk) begin
+    bist_done_delay <= {bist_done_delay[0], bist_done_apb};
+    bist_fail_delay <= {bist_fail_delay[0], bist_fail_apb};
+  end
+
+  assign status_bist_done = bist_done_apb && (&bist_done_delay);
+  assign status_bist_fail = status_bist_done && (bist_fail_apb || (|bist_fail_delay));
 
 endmodule

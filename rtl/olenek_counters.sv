@@ -73,7 +73,10 @@ module olenek_counters (
   end
 
   // Snapshot registers
-  // A snapshot takes the values before the increments of its own cycle.
+  // A snapshot takes the values before the increments of its own cycle. The
+  // registers have no reset, because the APB side may be reading them when a
+  // core reset starts. The APB side reads them as 0 until the first snapshot
+  // after a core reset.
   logic snap_clock;
 
   olenek_clock_gate u_snap_gate (
@@ -83,13 +86,9 @@ module olenek_counters (
     .gclk    (snap_clock)
   );
 
-  always_ff @(posedge snap_clock or negedge rst_n) begin
-    if (!rst_n) begin
-      snapshot <= '0;
-    end else begin
-      for (int index = 0; index < 8; index++) begin
-        snapshot[16*index +: 16] <= count[index];
-      end
+  always_ff @(posedge snap_clock) begin
+    for (int index = 0; index < 8; index++) begin
+      snapshot[16*index +: 16] <= count[index];
     end
   end
 

@@ -70,12 +70,14 @@ module olenek_rf #(
   logic [141:0] core_config;
   logic         config_written;
   logic         config_busy;
+  logic         config_wait;
   logic         config_valid;
 
   // Counter snapshot and status
   logic         snap_request;
   logic         snap_busy;
   logic         snap_take;
+  logic         core_live;
   logic [127:0] counter_snapshot;
   logic         status_core_up;
   logic         status_ready;
@@ -443,8 +445,10 @@ module olenek_rf #(
     .apb_config       (apb_config),
     .config_written   (config_written),
     .config_busy      (config_busy),
+    .config_wait      (config_wait),
     .snap_request     (snap_request),
     .snap_busy        (snap_busy),
+    .core_live        (core_live),
     .status_core_up   (status_core_up),
     .status_ready     (status_ready),
     .status_bist_done (status_bist_done),
@@ -463,8 +467,10 @@ module olenek_rf #(
     .apb_config       (apb_config),
     .config_written   (config_written),
     .config_busy      (config_busy),
+    .config_wait      (config_wait),
     .snap_request     (snap_request),
     .snap_busy        (snap_busy),
+    .core_live        (core_live),
     .status_core_up   (status_core_up),
     .status_ready     (status_ready),
     .status_bist_done (status_bist_done),

@@ -44,8 +44,9 @@ reason = "APB reset pin, released through its own two-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"
-from = ["u_apb_reset_sync.held", "u_cdc.apb_active", "u_core_reset_sync.held"]
-reason = "a reset of either domain clears the handshake state on both sides, through a reset synchronizer in the other domain"
+from = ["u_core_reset_sync.held"]
+to = ["u_cdc.u_core_reset_capture.meta", "u_cdc.u_core_reset_capture.held"]
+reason = "the core reset is caught on pclk by a reset synchronizer, whose output the APB registers take only through the two-flop synchronizer u_cdc.u_core_live_sync and act on at a pclk edge"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -55,20 +56,20 @@ reason = "asynchronous start request, synchronized in the BIST controller"
 # handshakes between clk and pclk
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cdc.config_ack", "u_cdc.config_request", "u_cdc.snap_ack", "u_cdc.snap_toggle", "u_event_ctrl.core_ready", "u_event_ctrl.core_up", "u_mbist.bist_done", "u_mbist.bist_fail", "u_mbist.fail"]
-reason = "toggle handshakes of the configuration and the counter snapshot, and quasi-static status bits"
+from = ["u_cdc.config_ack", "u_cdc.config_request", "u_cdc.snap_ack", "u_cdc.snap_toggle", "u_cdc.apb_active", "u_event_ctrl.core_ready", "u_event_ctrl.core_up", "u_mbist.bist_done", "u_mbist.bist_fail", "u_mbist.fail"]
+reason = "toggle handshakes of the configuration and the counter snapshot, the APB reset seen from the core, and status bits that each stand alone, but for bist_done and bist_fail: those change on the same clk edge, and STATUS bit 2 rises two pclk edges after its synchronizer while bit 3 falls two edges after its own, so a read with bit 2 set shows the settled bist_fail"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_cdc.config_source"]
 to = ["u_cdc.core_config"]
-reason = "configuration set held stable from the request toggle until its acknowledge"
+reason = "configuration set copied one pclk edge before the request toggles and held until the acknowledge; a copy that an APB reset may have cut is never announced"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_counters.snapshot"]
 to = ["u_apb_regs.prdata"]
-reason = "counter snapshot loaded on the request and read only after the acknowledge"
+reason = "counter snapshot loaded on the request and read only after the acknowledge; it has no reset, and a core reset makes it read 0 through u_apb_regs.snap_valid, which the APB side clears at a pclk edge"
 
 # coverage
 [[coverage.exclude]]

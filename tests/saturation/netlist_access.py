@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Names of a netlist's counter, snapshot and source registers, as an include of the saturation bench."""
+"""Names of a netlist's counter, snapshot, source and handshake registers, as an include of the saturation bench."""
 
 import argparse
 import re
@@ -40,7 +40,8 @@ def wanted():
     for key, base in (("record_valid", "u_event_ctrl.record_valid[0]"), ("record_trunc", "u_event_ctrl.record_trunc[0]"),
                       ("record_drop", "u_event_ctrl.record_drop[0]"), ("result_overflow", "u_event_ctrl.result_overflow"),
                       ("in_valid", "u_event_ctrl.in_valid[0]"), ("config_arrived", "u_cdc.config_arrived"),
-                      ("snap_ack", "u_cdc.snap_ack"), ("snap_toggle", "u_cdc.u_snap_request_sync.q")):
+                      ("snap_take", "u_cdc.snap_take"), ("snap_valid", "u_apb_regs.snap_valid"),
+                      ("core_live", "u_cdc.u_core_live_sync.q")):
         names[base] = (key,)
     for bank in range(16):
         names["u_bank[%d].parity_err" % bank] = ("parity", bank)
@@ -116,7 +117,7 @@ def write_access(found, wires, netlist, out):
     for key, (cell, name, pins) in found.items():
         if key[0] == "gate" and GATE_ENABLE not in wires.get(cell, ()):
             raise CannotRun("the kit's model of %s (%s) has no wire %s" % (cell, name, GATE_ENABLE))
-        if key[0] == "value" and flop_data(cell, wires) is None:
+        if key[0] in ("value", "snap_valid") and flop_data(cell, wires) is None:
             raise CannotRun("the kit's model of %s (%s) has none of the wires %s" % (cell, name, ", ".join(FLOP_DATA)))
 
     lines = ["// Netlist access of the saturation bench, from %s" % netlist, ""]
@@ -134,7 +135,7 @@ def write_access(found, wires, netlist, out):
     sources += [(("record_cycle", bit), "1'b1") for bit in range(6)]
     sources += [(("parity", bank), "drive_parity[%d]" % bank) for bank in range(16)]
     sources += [(("range", plane), "drive_range[%d]" % plane) for plane in range(10)]
-    sources.append((("snap_ack",), "drive_snap ^ %s" % q_net(found, ("snap_toggle",))))
+    sources.append((("snap_take",), "drive_snap"))
 
     lines.append("task automatic force_sources();")
     for key, expression in sources:
@@ -149,6 +150,18 @@ def write_access(found, wires, netlist, out):
     lines += ["task automatic drive_start();", "  if (drive_ignored) begin",
               "    force %s = 1'b0;" % q_net(found, ("config_arrived",)), "  end", "endtask", "",
               "task automatic drive_end();", "  release %s;" % q_net(found, ("config_arrived",)), "endtask", ""]
+
+    # A SNAP write lets the handshake's own snap_take through.
+    lines += ["task automatic release_snap_take();", "  release %s;" % q_net(found, ("snap_take",)), "endtask", "",
+              "task automatic force_snap_take();", "  force %s = drive_snap;" % q_net(found, ("snap_take",)),
+              "endtask", ""]
+
+    # snap_valid is set through its data for one pclk edge and then holds itself.
+    cell, name, _ = found[("snap_valid",)]
+    valid_data = "%s.%s" % (ref(name), flop_data(cell, wires))
+    lines += ["task automatic deposit_snap_valid();", "  @(negedge pclk);", "  force %s = 1'b1;" % valid_data,
+              "  @(negedge pclk);", "  release %s;" % valid_data, "endtask", "",
+              "function automatic logic core_live();", "  return %s;" % q_net(found, ("core_live",)), "endfunction", ""]
 
     # readings
     lines += ["function automatic logic [15:0] counter_value(int index);", "  case (index)"]

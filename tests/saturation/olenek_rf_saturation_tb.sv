@@ -14,6 +14,7 @@ module olenek_rf_saturation_tb;
   localparam int REPORT_LIMIT = 500;
 
   localparam logic [11:0] ADDR_STATUS = 12'h050;
+  localparam logic [11:0] ADDR_SNAP = 12'h060;
   localparam logic [11:0] ADDR_COUNT_0 = 12'h080;
 
   // step codes, as tests/saturation/saturation_cases.py writes them
@@ -21,7 +22,13 @@ module olenek_rf_saturation_tb;
   localparam logic [3:0] OP_PRELOAD = 4'd1;
   localparam logic [3:0] OP_CORE_RESET = 4'd2;
   localparam logic [3:0] OP_APB_READ = 4'd3;
+  localparam logic [3:0] OP_APB_SNAP = 4'd4;
   localparam logic [3:0] OP_END = 4'd15;
+
+  // flags of an expected row, above the counters and the snapshot
+  localparam int SNAPSHOT_KNOWN = 256;
+  localparam int SNAP_VALID = 257;
+  localparam int SNAP_WRITTEN = 258;
 
   // design ports
   logic clk = 1'b0;
@@ -111,7 +118,7 @@ module olenek_rf_saturation_tb;
   logic [15:0] preload_word = '0;
 
 `ifdef GATE
-  // Names of the netlist's counter, snapshot and source registers, found by the runner
+  // Names of the netlist's counter, snapshot, source and handshake registers, found by the runner
   `include "netlist_access.svh"
 `else
   // The counters' inputs, with the kinds of the event line decoded as the event control does
@@ -137,6 +144,24 @@ module olenek_rf_saturation_tb;
     release dut.u_counters.parity_err;
     release dut.u_counters.range_drop;
     release dut.u_counters.snap_take;
+  endtask
+
+  // A SNAP write lets the handshake's own snap_take through.
+  task automatic release_snap_take();
+    release dut.u_counters.snap_take;
+  endtask
+
+  task automatic force_snap_take();
+    force dut.u_counters.snap_take = drive_snap;
+  endtask
+
+  function automatic logic core_live();
+    return dut.u_cdc.core_live;
+  endfunction
+
+  task automatic deposit_snap_valid();
+    force dut.u_apb_regs.snap_valid = 1'b1;
+    release dut.u_apb_regs.snap_valid;
   endtask
 
   function automatic logic [15:0] counter_value(int index);
@@ -189,13 +214,15 @@ module olenek_rf_saturation_tb;
 `endif
 
   // APB
-  task automatic apb_read(input logic [11:0] address, output logic [31:0] data, output logic error);
+  task automatic apb_access(input logic write, input logic [11:0] address, inout logic [31:0] data,
+                            output logic error);
     int waited;
     @(negedge pclk);
     psel <= 1'b1;
     penable <= 1'b0;
-    pwrite <= 1'b0;
+    pwrite <= write;
     paddr <= address;
+    pwdata <= write ? data : '0;
     @(negedge pclk);
     penable <= 1'b1;
     waited = 0;
@@ -208,11 +235,19 @@ module olenek_rf_saturation_tb;
                address);
       $finish;
     end
-    data = prdata;
+    if (!write) begin
+      data = prdata;
+    end
     error = pslverr;
     @(negedge pclk);
     psel <= 1'b0;
     penable <= 1'b0;
+    pwrite <= 1'b0;
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data, output logic error);
+    data = '0;
+    apb_access(1'b0, address, data, error);
   endtask
 
   // The COUNT registers answer with an error until the core is up after a reset.
@@ -227,6 +262,33 @@ module olenek_rf_saturation_tb;
     $display("SATURATION NO VERDICT: COUNT_%0d still answers with an error after %0d reads", index,
              CORE_UP_TIMEOUT_READS);
     $finish;
+  endtask
+
+  // A SNAP write also ends with an error while the APB side still sees the core in reset.
+  task automatic write_snap();
+    logic [31:0] data;
+    logic error;
+    for (int attempt = 0; attempt < CORE_UP_TIMEOUT_READS; attempt++) begin
+      data = '0;
+      apb_access(1'b1, ADDR_SNAP, data, error);
+      if (error === 1'b0) begin
+        return;
+      end
+    end
+    $display("SATURATION NO VERDICT: SNAP still answers with an error after %0d writes", CORE_UP_TIMEOUT_READS);
+    $finish;
+  endtask
+
+  // snap_valid is cleared while core_live is low, which lasts a few pclk edges past a
+  // core reset, so a deposit must come after it.
+  task automatic wait_core_live();
+    for (int waited = 0; waited < APB_TIMEOUT_PCLK && core_live() !== 1'b1; waited++) begin
+      @(posedge pclk);
+    end
+    if (core_live() !== 1'b1) begin
+      $display("SATURATION NO VERDICT: core_live still low after %0d pclk cycles", APB_TIMEOUT_PCLK);
+      $finish;
+    end
   endtask
 
   task automatic wait_ready();
@@ -244,7 +306,7 @@ module olenek_rf_saturation_tb;
 
   // Plan and results
   logic [71:0] stimulus [STEPS_MAX];
-  logic [255:0] expected [STEPS_MAX];
+  logic [259:0] expected [STEPS_MAX];
   string check_names [CHECKS_MAX];
   int check_count = 0;
   int check_steps [CHECKS_MAX];
@@ -296,8 +358,9 @@ module olenek_rf_saturation_tb;
   endfunction
 
   // Counters and snapshot after a step, against the model
+  // The snapshot has no reset and is compared once the model has seen it taken.
   task automatic compare(int step, int check);
-    logic [255:0] want;
+    logic [259:0] want;
     logic [15:0] seen;
     logic [127:0] snapshot;
     bit wrong;
@@ -317,7 +380,7 @@ module olenek_rf_saturation_tb;
       end
     end
     snapshot = snapshot_value();
-    for (int index = 0; index < 8; index++) begin
+    for (int index = 0; index < 8 && want[SNAPSHOT_KNOWN]; index++) begin
       if (snapshot[16 * index +: 16] !== want[16 * index +: 16]) begin
         report(step, check, $sformatf("snapshot of %s is %0d, model %0d", counter_names[index],
                                       snapshot[16 * index +: 16], want[16 * index +: 16]));
@@ -336,6 +399,7 @@ module olenek_rf_saturation_tb;
     logic [3:0] op;
     int check;
     logic [31:0] data;
+    logic [15:0] count;
     logic error;
     int failed;
 
@@ -407,17 +471,29 @@ module olenek_rf_saturation_tb;
           repeat (4) @(negedge clk);
         end
         OP_APB_READ: begin
-          // In a netlist the snapshot is taken by forcing snap_ack, which the APB side
-          // may see for a cycle as an open request. COUNT reads 0 then, so we wait.
-          repeat (4) @(posedge pclk);
+          // A forced snapshot leaves snap_valid as it was, so it is set here for the
+          // reads. After a SNAP write since the last core reset the design's own is read.
+          wait_core_live();
+          if (expected[step][SNAP_VALID] && !expected[step][SNAP_WRITTEN]) begin
+            deposit_snap_valid();
+          end
           for (int index = 0; index < 8; index++) begin
+            count = expected[step][SNAP_VALID] ? expected[step][16 * index +: 16] : 16'h0;
             read_count(index, data);
-            if (data !== {16'h0, expected[step][16 * index +: 16]}) begin
+            if (data !== {16'h0, count}) begin
               report(step, check, $sformatf("COUNT_%0d (%s) reads %0d, model %0d", index, counter_names[index],
-                                            data, expected[step][16 * index +: 16]));
+                                            data, count));
               read_wrong = 1;
             end
           end
+          @(negedge clk);
+        end
+        OP_APB_SNAP: begin
+          // no increments during the write, so the cycle of the snapshot does not matter
+          wait_core_live();
+          release_snap_take();
+          write_snap();
+          force_snap_take();
           @(negedge clk);
         end
         default: begin

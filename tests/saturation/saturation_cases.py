@@ -11,6 +11,7 @@ CYCLE = 0
 PRELOAD = 1
 CORE_RESET = 2
 APB_READ = 3
+APB_SNAP = 4
 END = 15
 
 # Trigger kinds at the end of the event line
@@ -21,6 +22,11 @@ KIND_ACCEPTED = 3
 
 PLANES = 10
 BANKS = 16
+
+# Flags above the counters and the snapshot in a row of expected.hex
+SNAPSHOT_KNOWN = 1
+SNAP_VALID = 2
+SNAP_WRITTEN = 4
 
 
 class Step:
@@ -112,8 +118,10 @@ class Plan:
         error_counters = range(1, 8)
 
         # First reset
-        check = self.check("counters and snapshot clear after the first reset", fresh=False)
+        check = self.check("counters clear after the first reset, COUNT reads 0 before the first snapshot",
+                           fresh=False)
         self.cycle(check)
+        self.add(APB_READ, check)
         self.cycle(check, snap=True)
 
         # TRIGGERS wraps
@@ -198,10 +206,22 @@ class Plan:
         self.cycle(check, kind=KIND_ACCEPTED, snap=True, **flags)
         self.cycle(check)
         self.add(APB_READ, check)
+        self.cycle(check, kind=KIND_ERROR, ignored=True, parity=0x0010, range_bits=range_pattern(4, 6))
+        self.add(APB_SNAP, check)
+        self.cycle(check, kind=KIND_EMPTY)
+        self.add(APB_READ, check)
 
-        # Core reset re-arms the counters
-        check = self.check("core reset clears the counters and the snapshot")
+        # Core reset re-arms the counters and keeps the snapshot, which COUNT hides
+        check = self.check("core reset clears the counters, COUNT reads 0 until the next snapshot")
+        self.preload(check, range(8), 10000)
+        self.cycle(check, kind=KIND_ACCEPTED, truncated=True, ignored=True, parity=0x0080,
+                   range_bits=range_pattern(7, 0))
+        self.cycle(check, kind=KIND_ERROR, range_bits=range_pattern(3, 1), snap=True)
+        self.cycle(check, kind=KIND_ACCEPTED, dropped=True, overflow=True)
+        self.add(APB_READ, check)
+        self.add(CORE_RESET, check)
         self.cycle(check)
+        self.add(APB_READ, check)
 
         check = self.check("after the core reset every counter counts from 0", fresh=False)
         self.cycle(check, kind=KIND_ERROR, ignored=True, parity=0x0200, range_bits=range_pattern(10, 0))
@@ -212,18 +232,45 @@ class Plan:
         self.cycle(check)
         self.add(APB_READ, check)
 
+        # SNAP writes alone set what COUNT shows after a core reset
+        check = self.check("SNAP writes after a core reset, read through APB")
+        self.add(APB_READ, check)
+        self.preload(check, [index for index in range(8) if index != model.RANGE], top - 1)
+        self.preload(check, [model.RANGE], top - 3)
+        self.cycle(check, kind=KIND_ERROR, ignored=True, parity=0x0040, range_bits=range_pattern(2, 0))
+        self.cycle(check, kind=KIND_ACCEPTED, parity=0x0800, range_bits=range_pattern(4, 1), **flags)
+        self.add(APB_SNAP, check)
+        self.add(APB_READ, check)
+        self.cycle(check, kind=KIND_ACCEPTED, ignored=True, range_bits=range_pattern(1, 2), **flags)
+        self.add(APB_READ, check)
+        self.add(APB_SNAP, check)
+        self.add(APB_READ, check)
+
         self.add(END, check)
 
     def expected(self):
+        # The snapshot registers have no reset, so they are unknown until the first
+        # snapshot and keep their values through a core reset. COUNT shows them only
+        # from a snapshot after the last core reset (snap_valid). The bench sets
+        # snap_valid for a forced snapshot, but not once a SNAP write has done so.
+        # The registers are compared from the first snapshot of each check, so that
+        # a wrong snapshot does not fail the checks after its own.
         model = self.model
         counters = [0] * 8
-        snapshot = [0] * 8
+        snapshot = None
+        known = False
+        valid = False
+        written = False
         rows = []
         saturated_at = {}
         for number, step in enumerate(self.steps):
+            if number > 0 and step.check != self.steps[number - 1].check:
+                known = False
             if step.op == CYCLE:
                 if step.snap:
                     snapshot = list(counters)
+                    known = True
+                    valid = True
                 increments = step.increments(model)
                 counters = [model.counter_step(index, counters[index], increments[index]) for index in range(8)]
             elif step.op == PRELOAD:
@@ -232,15 +279,28 @@ class Plan:
                         counters[index] = step.value
             elif step.op == CORE_RESET:
                 counters = [0] * 8
-                snapshot = [0] * 8
+                valid = False
+                written = False
+            elif step.op == APB_SNAP:
+                snapshot = list(counters)
+                known = True
+                valid = True
+                written = True
             for index in range(8):
                 if model.counter_saturated(index, counters[index]):
                     saturated_at.setdefault(index, number)
-            packed = 0
+            flags = 0
+            if known:
+                flags |= SNAPSHOT_KNOWN
+            if valid:
+                flags |= SNAP_VALID
+            if written:
+                flags |= SNAP_WRITTEN
+            packed = flags
             for index in reversed(range(8)):
                 packed = (packed << 16) | counters[index]
             for index in reversed(range(8)):
-                packed = (packed << 16) | snapshot[index]
+                packed = (packed << 16) | (snapshot[index] if snapshot is not None else 0)
             rows.append(packed)
         missing = [model.COUNTER_NAMES[index] for index in range(1, 8) if index not in saturated_at]
         if missing:
@@ -278,7 +338,7 @@ def main():
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     (out / "stimulus.hex").write_text("".join("%018x\n" % step.word() for step in plan.steps))
-    (out / "expected.hex").write_text("".join("%064x\n" % row for row in rows))
+    (out / "expected.hex").write_text("".join("%065x\n" % row for row in rows))
     (out / "checks.txt").write_text("".join("%s\n" % name for name in plan.checks))
     print("saturation-cases: %d steps, %d checks, model %s" % (len(plan.steps), len(plan.checks),
                                                                   Path(model.__file__).resolve()))
