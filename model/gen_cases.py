@@ -1033,6 +1033,22 @@ def tracks_behind(offsets, bank):
     return planes
 
 
+def overloaded_bank(offsets, bank=2):
+    """Eight clusters of every plane in one bank of each view.
+
+    That is 40 updates a view against the 24 slots that a bank offers an event
+    in back-to-back traffic, so the bank never has a free port A cycle. Its
+    refresh credits build up until eight wait, and from then on the refresh
+    takes port A ahead of the updates once for every burned number.
+    """
+    planes = Planes()
+    for view in range(VIEWS):
+        for plane in range(PLANES):
+            for word in (0, 1, 2, 3, 4, 5, 8, 9):
+                add_at_bin(planes, view, plane, 32 * word + 4 * bank + 2 * (word % 2), offsets)
+    return planes
+
+
 def ring_rounds(offsets, rounds=6):
     """Light traffic in which every plane queue of every bank takes one or two updates a round.
 
@@ -1078,6 +1094,11 @@ def case_queues():
 
     for planes in ring_rounds(case.offsets):
         case.event(planes)
+    case.idle()
+
+    # A bank kept busy long enough to refresh ahead of its updates
+    for index in range(12):
+        case.event(overloaded_bank(case.offsets))
     case.idle()
     return case
 

@@ -35,7 +35,10 @@ REFRESH_CREDIT = 45
 TRIGGER_LOAD = 63
 LATENCY = 64
 
-CREDIT_LIMIT = 7
+# A bank with this many refresh credits refreshes ahead of an update. Its 4-bit
+# counter never holds more than 13, so no credit is lost.
+REFRESH_URGENT = 8
+CREDIT_MAX = 15
 NUMBER_MASK = 0x7FFF
 
 # Test-case timing rules
@@ -371,7 +374,7 @@ class Core:
         self.outputs = []
         self.finished = []
         self.stats = {"cluster_queue": 0, "bank_queue": 0, "deadline": 0,
-                      "max_cluster_queue": 0, "max_bank_queue": 0}
+                      "max_cluster_queue": 0, "max_bank_queue": 0, "max_credit": 0, "refresh_ahead": 0}
         self.slot_log = [] if log_slots else None
         self.reset()
 
@@ -386,6 +389,8 @@ class Core:
         self.frame = None
         self.events = []
         self.credits = [[0] * BANKS for view in range(VIEWS)]
+        self.credits_owed = 0
+        self.credit_carried = False
         self.refresh_ptrs = [[0] * BANKS for view in range(VIEWS)]
         self.last_eoe = None
         self.pending_push = {}
@@ -403,7 +408,7 @@ class Core:
         self.counters[index] = counter_step(index, self.counters[index], increment)
 
     def quiescent(self):
-        if self.events or self.frame is not None or any(map(any, self.credits)):
+        if self.events or self.frame is not None or self.credits_owed or any(map(any, self.credits)):
             return False
         if any(self.cluster_queues) or any(self.pending_push.values()):
             return False
@@ -422,6 +427,7 @@ class Core:
         self._push_clusters(t)
         self._take_input(t, hits)
         self._refresh_credits(t)
+        self._deliver_credit()
         self._load_triggers(t)
         self.t += 1
 
@@ -516,7 +522,8 @@ class Core:
                         for position in range(4):
                             scan.masks[view][base + position] = masks[position]
 
-                # Oldest frame first, then the lowest plane
+                # Oldest frame first, then the lowest plane. Outside the scan a
+                # bank with eight credits or more refreshes ahead of any update.
                 chosen = None
                 if update_slot:
                     queues = self.bank_queues[view][bank]
@@ -528,6 +535,10 @@ class Core:
                                 break
                             if chosen is None:
                                 chosen = plane
+                if scan is None and self._refresh_urgent(view, bank):
+                    if chosen is not None:
+                        self.stats["refresh_ahead"] += 1
+                    chosen = None
 
                 # Update on port A, or on port B during the scan. Forwarding from
                 # the two writes ahead makes the read-modify-write behave as if it
@@ -548,7 +559,7 @@ class Core:
                     memory[addr] = make_word(masks, tag)
                     recent.append((t, addr, value))
 
-                # Refresh in an otherwise idle port A cycle
+                # Refresh in a port A cycle that no update takes
                 elif scan is None and self.credits[view][bank] > 0:
                     refreshed = True
                     self.credits[view][bank] -= 1
@@ -723,17 +734,39 @@ class Core:
                 self._credit_pulse()
 
     def _credit_pulse(self):
-        # A credit given in cycle t is usable from t+1, and none is kept while
-        # the banks are held.
-        if self.hold:
+        # None is kept while the banks are held.
+        if not self.hold:
+            self.credits_owed += 1
+
+    def _deliver_credit(self):
+        # One credit a cycle reaches the banks, usable from the next cycle. The
+        # second of two owed in one cycle follows a cycle later, when event
+        # control has no other credit due.
+        if self.credit_carried and self.credits_owed > 1:
+            raise AssertionError("a refresh credit meets the one carried in cycle %d" % self.t)
+        self.credit_carried = self.credits_owed > 1
+        if not self.credits_owed:
             return
+        self.credits_owed -= 1
         for view in range(VIEWS):
             for bank in range(BANKS):
-                self.credits[view][bank] = min(CREDIT_LIMIT, self.credits[view][bank] + 1)
+                self._add_credit(view, bank)
+
+    def _add_credit(self, view, bank):
+        if self.credits[view][bank] == CREDIT_MAX:
+            raise AssertionError("refresh credit lost in bank %d of view %d in cycle %d" % (bank, view, self.t))
+        self.credits[view][bank] += 1
+        if self.credits[view][bank] > self.stats["max_credit"]:
+            self.stats["max_credit"] = self.credits[view][bank]
+
+    def _refresh_urgent(self, view, bank):
+        return self.credits[view][bank] >= REFRESH_URGENT
 
     def hold_banks(self):
         self.hold = True
         self.credits = [[0] * BANKS for view in range(VIEWS)]
+        self.credits_owed = 0
+        self.credit_carried = False
 
     def _load_triggers(self, t):
         while self.events and t - self.events[0].cycle == TRIGGER_LOAD:

@@ -65,6 +65,15 @@ def plane_in_one_bank(rng, count, together):
     return events
 
 
+def one_bank_always(rng, count):
+    """Eight clusters of every plane in bank 2 of each view, in every event."""
+    planes = Planes()
+    for lane in range(LANES):
+        for word in (0, 1, 2, 3, 4, 5, 8, 9):
+            planes.add(lane, 32 * word + 8 + 2 * (word % 2))
+    return [planes] * count
+
+
 def eight_tracks_496(rng, count):
     events = []
     for index in range(count):
@@ -94,6 +103,7 @@ WORKLOADS = [
     ("all five planes on the same bins", same_bins),
     ("eight clusters of a plane in one bank", lambda rng, count: plane_in_one_bank(rng, count, False)),
     ("a view's 40 clusters in one bank", lambda rng, count: plane_in_one_bank(rng, count, True)),
+    ("a view's 40 clusters in bank 2 always", one_bank_always),
     ("eight tracks at strips 496 to 510", eight_tracks_496),
     ("eight clusters at both chunk edges", chunk_edges),
     ("20 last-chunk updates in one bank", lambda rng, count: [late_updates(OFFSETS, 20)] * count),
@@ -186,21 +196,26 @@ def main():
         smallest = None if None in smallest else max(smallest)
         lost = {depth: [sum(by_depth[depth][key] for _, _, by_depth, _ in runs)
                         for key in ("cluster_queue", "bank_queue", "deadline")] for depth in depths}
-        table.append((name, cluster, bank, smallest, lost))
+        credits = max(by_depth[args.qdepth]["max_credit"] for _, _, by_depth, _ in runs)
+        ahead = sum(by_depth[args.qdepth]["refresh_ahead"] for _, _, by_depth, _ in runs)
+        table.append((name, cluster, bank, smallest, lost, credits, ahead))
 
     print("Back-to-back events every %d cycles, %d events per workload and seed, seeds 1 to %d"
           % (FRAME_WORDS, args.events, args.seeds))
     print()
-    print("%-40s %8s %8s %10s %10s" % ("workload", "cluster", "bank", "smallest", "drops at"))
-    print("%-40s %8s %8s %10s %10s" % ("", "queue", "queue", "QDEPTH", "QDEPTH=%d" % args.qdepth))
-    for name, cluster, bank, smallest, lost in table:
-        print("%-40s %8d %8d %10s %10d" % (name, cluster, bank, smallest if smallest else "none",
-                                          sum(lost[args.qdepth])))
+    print("%-40s %8s %8s %10s %10s %8s %8s" % ("workload", "cluster", "bank", "smallest", "drops at",
+                                              "most", "refresh"))
+    print("%-40s %8s %8s %10s %10s %8s %8s" % ("", "queue", "queue", "QDEPTH", "QDEPTH=%d" % args.qdepth,
+                                              "credits", "ahead"))
+    for name, cluster, bank, smallest, lost, credits, ahead in table:
+        print("%-40s %8d %8d %10s %10d %8d %8d" % (name, cluster, bank, smallest if smallest else "none",
+                                                  sum(lost[args.qdepth]), credits, ahead))
+    print("(most credits waiting in a bank and refreshes taken ahead of an update, at QDEPTH=%d)" % args.qdepth)
 
     print()
     print("Dropped updates by bank queue depth (queue full + deadline)")
     print("%-40s " % "workload" + " ".join("%11s" % ("Q=%d" % depth) for depth in depths))
-    for name, cluster, bank, smallest, lost in table:
+    for name, cluster, bank, smallest, lost, credits, ahead in table:
         print("%-40s " % name + " ".join(
             "%11s" % ("%d+%d" % (lost[depth][0] + lost[depth][1], lost[depth][2])) for depth in depths))
 
@@ -208,8 +223,7 @@ def main():
     deadline, windows = slot_count()
     print("Update slots of bank 4 of the u view for event E+1, back to back after E, counted")
     print("in E+1's cycles (hit_eoe word 0, last issue %d). A is port A with no scan, B port B" % deadline)
-    print("during a scan, S a scan cycle without an update slot, R the refreshes that took")
-    print("idle A cycles.")
+    print("during a scan, S a scan cycle without an update slot, R the refreshes on port A.")
     for label, first, window in windows:
         print("  from %-30s %4d: %2d slots (A %2d, B %2d), scan only %2d, refresh %d"
               % (label, first, window["A"] + window["B"], window["A"], window["B"], window["S"], window["R"]))
@@ -223,8 +237,10 @@ def main():
     ops = gen_cases.case_workload().ops + [model.End()]
     result = Model(args.qdepth).run(ops)
     flagged = sum(1 for event in result.events if event.frame is not None and event.frame.dropped)
-    print("Testbench workload case at QDEPTH=%d: %d events, %d dropped updates, %d events flagged"
-          % (args.qdepth, len(result.events), drops(result.stats), flagged))
+    print("Testbench workload case at QDEPTH=%d: %d events, %d dropped updates, %d events flagged, "
+          "most credits waiting %d, refreshes ahead of an update %d"
+          % (args.qdepth, len(result.events), drops(result.stats), flagged, result.stats["max_credit"],
+             result.stats["refresh_ahead"]))
     return 0
 
 

@@ -3,8 +3,9 @@
 // first, as a read-modify-write that sets the plane's bit in its bin's mask,
 // with the words of the two writes ahead of it forwarded to the merge. Scan
 // reads take port A on event control's schedule, and the bank spends its own
-// refresh credits on the port A cycles that nothing else uses. A collar runs
-// the broadcast march on the macro's BIST ports.
+// refresh credits on the port A cycles that nothing else uses, or ahead of an
+// update once eight credits wait. A collar runs the broadcast march on the
+// macro's BIST ports.
 module olenek_bank #(
   parameter int QDEPTH = 6
 ) (
@@ -101,7 +102,8 @@ module olenek_bank #(
   logic [14:0] issue_number;
   logic [7:0]  op_addr;
   logic        refresh;
-  logic [2:0]  credit;
+  logic        urgent;
+  logic [3:0]  credit;
   logic        refresh_clk;
   logic [7:0]  refresh_ptr;
   logic [10:0] live_tag;
@@ -356,8 +358,11 @@ module olenek_bank #(
   // Issue decision
 
   // Updates read on port A outside the scan and on port B in the scan's read
-  // cycles. A refresh takes port A only when no update can.
-  assign update_slot = ~scan_valid | scan_word[1];
+  // cycles. A refresh takes port A when no update can, or ahead of the updates
+  // once eight credits wait. The top bit of the credit count is that flag, so
+  // no compare reaches the grant.
+  assign urgent = credit[3] & ~bank_hold;
+  assign update_slot = scan_valid ? scan_word[1] : ~urgent;
   assign any_prio = |candidate_prio;
   assign request = any_prio ? candidate_prio : candidate_valid;
 
@@ -375,7 +380,7 @@ module olenek_bank #(
   end
 
   assign issue = update_slot & (|candidate_valid);
-  assign refresh = ~scan_valid & ~(|candidate_valid) & (credit != '0) & ~bank_hold;
+  assign refresh = ~scan_valid & (urgent | (~(|candidate_valid) & (credit != '0) & ~bank_hold));
 
   // Without a head of the oldest frame every head belongs to the other one.
   assign issue_f = ~(prio_f ^ any_prio);
@@ -393,16 +398,19 @@ module olenek_bank #(
   // The live tag of a slot above the current number's slot is one less.
   assign live_tag = (refresh_ptr[7:4] <= cur_number[3:0]) ? cur_number[14:4] : cur_number[14:4] - 11'd1;
 
-  // refresh credit and pointer
+  // Refresh credit and pointer
+  // Event control sends at most five credits in the 16 cycles of a scan, and
+  // from eight on the bank refreshes in every cycle outside the scans, so the
+  // count stays at 13 or below and needs no saturation.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       credit <= '0;
     end else if (bank_hold) begin
       credit <= '0;
     end else if (refresh & ~refresh_credit) begin
-      credit <= credit - 3'd1;
-    end else if (~refresh & refresh_credit & (credit != 3'd7)) begin
-      credit <= credit + 3'd1;
+      credit <= credit - 4'd1;
+    end else if (~refresh & refresh_credit) begin
+      credit <= credit + 4'd1;
     end
   end
 
@@ -803,5 +811,8 @@ module olenek_bank #(
   assert property (@(posedge clk) disable iff (!rst_n) !(i_read & same_older & ~m_init & (i_tag != m_tag)));
   assert property (@(posedge clk) disable iff (!rst_n) !(i_scan & m_valid & (i_a_addr == m_addr) & (m_set | m_init | (m_tag != scan_tag))));
   assert property (@(posedge clk) disable iff (!rst_n) scan_valid |-> (scan_word == ($past(scan_valid) ? $past(scan_word) + 4'd1 : 4'd0)));
+
+  // no refresh credit is ever lost
+  assert property (@(posedge clk) disable iff (!rst_n) !(refresh_credit & ~refresh & ~bank_hold & (&credit)));
 
 endmodule

@@ -189,8 +189,10 @@ def main():
         status, seconds = run(entry["run"], args.model, folder / "rtl", folder / "run", folder / "run.log")
         found = 1
         if "instance" in entry:
-            log = folder / "run" / "run.log"
-            found = sum(1 for line in log.read_text().splitlines() if line.startswith("MUTANT in ")) if log.is_file() else 0
+            # A run may simulate more than once, and every simulation names the instance.
+            places = {line for log in (folder / "run").rglob("run.log")
+                      for line in log.read_text().splitlines() if line.startswith("MUTANT in ")}
+            found = len(places)
         if found != 1:
             lines.append("%s: NO VERDICT, the mutation is in %d instances, not in %s alone" % (name, found, entry["instance"]))
             unsure += 1

@@ -1,5 +1,5 @@
 #!/bin/sh
-# Stale bank words near a tag repeat, on an RTL folder, every trigger word against the model.
+# Bank words near a tag repeat, on an RTL folder, every trigger word against the model.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -40,14 +40,6 @@ fi
 rm -rf "$out"
 mkdir -p "$out"
 
-# Stimulus, preload and expected words from the model
-if ! python3 tests/tag_repeat/tag_repeat_case.py --model "$model" --out "$out" > "$out/case.log" 2>&1; then
-  cat "$out/case.log"
-  echo "TAG REPEAT FAIL: no verdict, the model gave no plan"
-  exit 2
-fi
-cat "$out/case.log"
-
 # RTL in the order of design.json, taken from the given folder, then the kit's models of
 # the macro and the clock gate cell
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
@@ -69,29 +61,58 @@ while read -r file; do
 done < "$out/files.f"
 period=$(python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])") || exit 2
 
-# Exit status 0 passes, 1 is a wrong or missing trigger word, 2 means no verdict.
-start=$(date +%s)
-# shellcheck disable=SC2086
-$SIMULATOR -f "$out/files.f" --top olenek_rf_tag_repeat_tb +plan="$out" +number="$(cat "$out/number.txt")" \
-    +period_ns="$period" > "$out/run.log" 2>&1
-status=$?
-seconds=$(( $(date +%s) - start ))
+# Two plans: stale words whose tags come round, and a bank kept busy until a word's
+# tag comes round. Exit status 0 passes, 1 is a wrong or missing trigger word in
+# either, 2 means no verdict.
+failed=0
+unsure=0
+for case in stale busy; do
+  plan=$out/$case
+  mkdir -p "$plan"
 
-grep -m 10 '^MISMATCH' "$out/run.log"
-grep '^trigger words:' "$out/run.log"
-verdict=$(grep -E '^TAG REPEAT (PASS|FAIL)$' "$out/run.log" | tail -n 1)
-echo "tag repeat: exit status $status, $seconds s"
+  # Stimulus, preload and expected words from the model
+  if ! python3 tests/tag_repeat/tag_repeat_case.py --model "$model" --out "$plan" --case "$case" \
+      > "$plan/case.log" 2>&1; then
+    cat "$plan/case.log"
+    echo "tag repeat $case: no verdict, the model gave no plan"
+    unsure=$((unsure + 1))
+    continue
+  fi
+  cat "$plan/case.log"
 
-if [ "$status" -eq 0 ] && [ "$verdict" = "TAG REPEAT PASS" ]; then
-  echo "TAG REPEAT PASS (log: $out/run.log)"
-  exit 0
+  start=$(date +%s)
+  # shellcheck disable=SC2086
+  $SIMULATOR -f "$out/files.f" --top olenek_rf_tag_repeat_tb +plan="$plan" +number="$(cat "$plan/number.txt")" \
+      +period_ns="$period" > "$plan/run.log" 2>&1
+  status=$?
+  seconds=$(( $(date +%s) - start ))
+
+  grep -m 10 '^MISMATCH' "$plan/run.log"
+  grep -E '^(last mismatch|trigger words|refresh pointers)' "$plan/run.log"
+  verdict=$(grep -E '^TAG REPEAT (PASS|FAIL)$' "$plan/run.log" | tail -n 1)
+  echo "tag repeat $case: exit status $status, $seconds s"
+
+  if [ "$status" -eq 0 ] && [ "$verdict" = "TAG REPEAT PASS" ]; then
+    echo "tag repeat $case: pass (log: $plan/run.log)"
+  # A bench that passes while the simulator exits with an error has met a failed assertion in the design.
+  elif [ -n "$verdict" ]; then
+    grep -m 5 -iE 'assert' "$plan/run.log"
+    echo "tag repeat $case: FAIL (log: $plan/run.log)"
+    failed=$((failed + 1))
+  else
+    grep -m 10 -E 'NO VERDICT|[Ee]rror' "$plan/run.log"
+    echo "tag repeat $case: no verdict (log: $plan/run.log)"
+    unsure=$((unsure + 1))
+  fi
+done
+
+if [ "$unsure" -ne 0 ]; then
+  echo "TAG REPEAT FAIL: no verdict"
+  exit 2
 fi
-# A bench that passes while the simulator exits with an error has met a failed assertion in the design.
-if [ -n "$verdict" ]; then
-  grep -m 5 -iE 'assert' "$out/run.log"
-  echo "TAG REPEAT FAIL (log: $out/run.log)"
+if [ "$failed" -ne 0 ]; then
+  echo "TAG REPEAT FAIL"
   exit 1
 fi
-grep -m 10 -E 'NO VERDICT|[Ee]rror' "$out/run.log"
-echo "TAG REPEAT FAIL: no verdict (log: $out/run.log)"
-exit 2
+echo "TAG REPEAT PASS"
+exit 0

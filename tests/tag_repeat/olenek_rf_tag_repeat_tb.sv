@@ -1,4 +1,4 @@
-// Tag repeat: stale bank words whose tags come round during the run, every trigger word against the model.
+// Tag repeat: bank words whose tags come round during the run, every trigger word against the model.
 module olenek_rf_tag_repeat_tb;
 
   timeunit 1ns;
@@ -217,6 +217,7 @@ module olenek_rf_tag_repeat_tb;
   int received = 0;
   int mismatches = 0;
   int errors = 0;
+  string last_report = "";
 
   function automatic string describe(logic [63:0] word);
     return $sformatf("bx=%03h flags=%b roads=%0d/%0d pairs=%0d (%0d,%0d) (%0d,%0d)", word[63:52], word[51:48],
@@ -225,6 +226,7 @@ module olenek_rf_tag_repeat_tb;
 
   function automatic void report(string message);
     errors++;
+    last_report = message;
     if (errors <= REPORT_LIMIT) begin
       $display("MISMATCH %s", message);
     end
@@ -259,6 +261,23 @@ module olenek_rf_tag_repeat_tb;
       received++;
     end
   end
+
+  // Refresh pointers, shown at the end. Every credit spent leaves each pointer at the
+  // number of burned numbers, modulo 256.
+  logic [7:0] refresh_pointer [16];
+
+  for (genvar bank = 0; bank < 16; bank++) begin : g_pointer
+    assign refresh_pointer[bank] = dut.u_bank[bank].refresh_ptr;
+  end
+
+  function automatic string pointer_list();
+    string text;
+    text = "";
+    for (int bank = 0; bank < 16; bank++) begin
+      text = {text, $sformatf(" %02h", refresh_pointer[bank])};
+    end
+    return text.substr(1, text.len() - 1);
+  endfunction
 
   // Sequence
   initial begin
@@ -301,8 +320,10 @@ module olenek_rf_tag_repeat_tb;
     end
     if (errors > REPORT_LIMIT) begin
       $display("(%0d more mismatches not shown)", errors - REPORT_LIMIT);
+      $display("last mismatch: %s", last_report);
     end
     $display("trigger words: %0d received, %0d expected, %0d differ", received, expected_count, mismatches);
+    $display("refresh pointers at the end, banks 0 to 15: %s", pointer_list());
     if (errors == 0) begin
       $display("TAG REPEAT PASS");
     end else begin
