@@ -25,10 +25,11 @@ reference model.
        deadline instead of 22, and 20 updates at one bank lose 7.
      - serious
      - During a scan, updates read on port B in scan words 2, 3, 6, 7, 10, 11,
-       14 and 15 and write in the others, and each bank refreshes only in port
-       A cycles that no update can use. From cycle 4 E+1 keeps 20 slots in a
-       bank (14 on port A, 6 on port B), so 20 last-chunk updates lose nothing
-       and 21 lose one per view.
+       14 and 15 and write in the others, and each bank refreshes in port A
+       cycles that no update can use until eight credits wait, which only a
+       bank that is busy in every event reaches. From cycle 4 E+1 keeps 20
+       slots in a bank (14 on port A, 6 on port B), so 20 last-chunk updates
+       lose nothing and 21 lose one per view.
      - ``review`` (20 and then 24 last-chunk updates in one bank, the second
        with a rejection flush in the cycle of the deadline flush),
        ``workload`` (no drop in 40 events, as in the model's 1,200)
@@ -537,10 +538,10 @@ M10 smaller points of the same reading.
      - serious
      - Refresh and initialization accesses count as needed, and any change to a
        bank's access logic needs a short run of our own preloaded near a tag repeat.
-     - no access was removed, and the bank's access logic is release 1.4's
-       (``git diff 379226c -- rtl/olenek_bank.sv`` shows only the clock gates of
-       the issue, read and merge fields and of the queue state), so no such run was
-       written
+     - ``make tag-repeat``, preloaded near a tag repeat, with stale words in
+       every bank and with a bank kept busy until a word's tag comes round, every
+       trigger word against the model. ``make tag-repeat-fails`` sees it fail
+       without the refresh and without the refresh ahead of the updates
    * - M7
      - The branch balance pads every ``clk`` branch to the latest median, so an
        early branch for the hit lanes must be exempted and kept inside the

@@ -547,11 +547,12 @@ Requests that meet
      - Both bits are set, in either order. Each update sees the words written
        by the updates issued before it.
    * - Updates, a scan and a refresh at one bank
-     - The scan takes port A in its 16 cycles, updates take the remaining slots,
-       and a refresh takes only a port A cycle that neither needs. The scan of
-       an event reads after every update of that event that issued by its
-       deadline has been written, and a refresh never changes a word of a live
-       event. No bit is lost to the order.
+     - The scan takes port A in its 16 cycles and updates take the remaining
+       slots. A refresh takes a port A cycle that neither needs, or, once eight
+       refreshes wait at the bank, a port A cycle outside the scan ahead of the
+       updates. The scan of an event reads after every update of that event that
+       issued by its deadline has been written, and a refresh never changes a
+       word of a live event. No bit is lost to the order.
    * - A refresh written on the edge at which the scan reads the same word
      - The scan sees the word as written, with every bit that the event set.
    * - Deadline of one event and rejection of the next frame in the same cycle

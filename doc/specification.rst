@@ -129,9 +129,10 @@ event, which would read them as its own (case C1).
 A slot comes round again after 16 burned numbers. A burning frame lasts at least
 four cycles, so the fifteen numbers between E and E+16 take at least 60
 cycles, and E+16 starts after the scan of E has ended in its cycle 45. A tag
-comes round after 32,768 numbers, and every burned number gives each bank one
-refresh, so each word is rewritten about once per 256 numbers, long before its
-tag can come round.
+comes round after 32,768 numbers. Every burned number gives each bank one
+refresh credit, which the bank spends whatever its load, so every word of every
+bank is rewritten at least once in any 271 consecutive burned numbers (see
+Refresh), long before its tag can come round.
 
 Each frame also takes a one-bit frame id f, which names its entries in every
 queue. At frame start the frame takes f_next and f_next toggles. When a frame
@@ -272,8 +273,10 @@ its own refresh credits. For an event E accepted at cycle 0:
 
    * - Port A in cycle t
      - Update read
-   * - no scan read
+   * - no scan read, fewer than eight refresh credits
      - one, on port A
+   * - no scan read, eight refresh credits or more
+     - none, a refresh takes port A
    * - scan word w with w[1] = 1 (w = 2, 3, 6, 7, 10, 11, 14, 15)
      - one, on port B
    * - scan word w with w[1] = 0
@@ -294,21 +297,41 @@ in a queue and leaves the rest in order.
 Refresh
 -------
 
-Each bank keeps its own refresh credit counter, which saturates at 7, and its
-own 8-bit refresh pointer (slot ptr[7:4], word ptr[3:0]), which starts at 0 after
-a reset. A credit added in cycle X can be spent from X+1. In a cycle with no scan
-read, no eligible update head and a credit, the bank issues one refresh read on
-port A at its pointer, spends the credit and steps the pointer. A refresh
-therefore never takes a slot that an update could use. While ``bank_hold`` is 1
-the bank issues no refresh and its credit is cleared. Event control holds it
-while ``bist_en`` is 1, during the initialization and for four cycles after it,
-so that no refresh read meets the last initialization writes.
+Each bank keeps its own 4-bit refresh credit counter and its own 8-bit refresh
+pointer (slot ptr[7:4], word ptr[3:0]), both 0 after a reset. A credit added in
+cycle X can be spent from X+1. In a cycle with no scan read and a credit, the
+bank issues one refresh read on port A at its pointer, spends the credit and
+steps the pointer, if no update head is eligible or if eight credits or more
+wait. In the second case the refresh goes ahead of the update heads, which wait
+a cycle. The flag for it is bit 3 of the counter, a register, so no compare
+enters the issue select. While ``bank_hold`` is 1 the bank issues no refresh and
+its credit is cleared. Event control holds it while ``bist_en`` is 1, during the
+initialization and for four cycles after it, so that no refresh read meets the
+last initialization writes.
 
-A credit waits only while its bank is busy. In the reference model's
-back-to-back workloads the counter never passed 4, even with a view's 40
-clusters in one bank. Lost credits would be harmless for a long time anyway,
-since the pointer passes every word once per 256 credits and a tag comes round
-only after 32,768 numbers.
+No credit is lost. Event control sends at most five credits in any 16 cycles
+(one for each burning frame, which lasts at least four cycles, and one for the
+accepted event whose cycle 45 falls among them), and a bank refreshes in none of
+the 16 cycles of a scan. Between two scans lie at least 16 cycles, in which a
+bank with eight credits or more refreshes in every cycle. So a bank starts every
+scan with at most eight credits and ends it with at most 13, which the counter
+holds, and an assertion in ``olenek_bank`` checks that no credit arrives at a
+full counter. Event control owes a bank at most two more credits at any time,
+those of the accepted events that have not yet reached their cycle 45. From the
+end of an initialization, which writes every word, the pointer of every bank
+therefore trails the burned numbers by at most 15, and every word of every bank
+is rewritten at least once in any 256 + 15 = 271 consecutive burned numbers. A
+word left with an old tag is cleared by the first of these refreshes after its
+slot has taken a newer number, long before the tag comes round.
+
+While the updates leave free port A cycles, the credits are spent there. In the
+reference model's queue study (Queue depths) the counter never passed 2 in the
+workloads that drop nothing, and never passed 5 in those that put a heavy load
+into a random bank in each event, so in all of these no refresh takes an
+update's slot. A bank that is never idle, as when a view's 40 clusters go to the
+same bank in every event, holds seven or eight credits and gives one port A
+cycle per burned number to the refresh, one more dropped update per event in a
+bank that drops updates anyway.
 
 A refresh decided in cycle 28 or 29 is written on the edge at which the macro
 reads scan word 0 or 1, and it may write the very word being scanned. The macro
@@ -340,7 +363,7 @@ cycles, each bank offers these update slots to E+1 after E's deadline:
      - scan of E, words 0 to 15
      - 8 on port B
    * - 14 to 27
-     - idle, a refresh only when no update waits
+     - idle, a refresh when no update waits or eight credits wait
      - 14 on port A
    * - Total
      -
@@ -420,16 +443,22 @@ back-to-back events, 400 per workload and seed with three seeds.
      - 15
      - none
      - 8,300
+   * - a view's 40 clusters in bank 2, every event
+     - 16
+     - none
+     - 40,578
 
 ``QDEPTH`` is 6, the smallest depth at which the peak workload and every case
 with tracks drop nothing. The case that needs it puts all five planes of a view
 on the same bins, so that their clusters meet at the same bank. Eight clusters
 of one plane in one bank need 11 entries and lose 16 updates in 1,200 events at
 depth 6. A view's 40 clusters in one bank cannot be sustained at any depth,
-since a bank offers only 24 update slots in 32 cycles. The deepest cluster queue
-in the study is 15 of 16, in the chunk-edge case. The sustained workload drops
-nothing at depth 6, over 1,200 events in the study and 40 in the testbench's
-workload run. The plane queues then hold 80 x 6 x 6 = 2,880 flip-flops.
+since a bank offers only 24 update slots in 32 cycles. In the same bank in every
+event they leave it no idle cycle, so it also gives one port A cycle per burned
+number to its refresh (Refresh). The deepest cluster queue in the study is 15 of
+16, in the chunk-edge case. The sustained workload drops nothing at depth 6,
+over 1,200 events in the study and 40 in the testbench's workload run. The plane
+queues then hold 80 x 6 x 6 = 2,880 flip-flops.
 
 Bank word, merge and refresh
 ============================
