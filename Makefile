@@ -868,8 +868,10 @@ range-saturate-gate-fails: $(WRAPPING_NETLIST)
 	$(call RANGE_WRAPS,wrapping_gate)
 
 # Tag repeat: the banks start with stale words whose tags come round within the run,
-# and every trigger word is compared with the model. The run must fail without the
-# refresh and with the refresh mutants 23 and 92 of tests/mutants/kills.txt.
+# or with one such word in a bank that stays busy until its tag comes round, and every
+# trigger word is compared with the model. The run must fail without the refresh,
+# without the urgent refresh and with the refresh mutants 23 and 92 of
+# tests/mutants/kills.txt.
 MUTANT_DIR := build/mut
 MUTANT_KILLS = SIMULATOR="$(SIMULATOR)" python3 scripts/mutant_kills.py --model model
 .PHONY: tag-repeat tag-repeat-fails mutant-kills mutant-kills-fails
@@ -877,9 +879,9 @@ tag-repeat:
 	SIMULATOR="$(SIMULATOR)" sh scripts/tag_repeat_sim.sh --model model --rtl rtl --out $(MUTANT_DIR)/tag_repeat
 
 tag-repeat-fails:
-	$(MUTANT_KILLS) --list tests/mutants/kills.txt --only refresh,23,92 --out $(MUTANT_DIR)/tag_repeat_fails
-	test $$(grep -c -E "^(check refresh: fails|survivor (23|92): killed) by tag-repeat " \
-	    $(MUTANT_DIR)/tag_repeat_fails/summary.txt) -eq 3
+	$(MUTANT_KILLS) --list tests/mutants/kills.txt --only refresh,urgent,23,92 --out $(MUTANT_DIR)/tag_repeat_fails
+	test $$(grep -c -E "^(check (refresh|urgent): fails|survivor (23|92): killed) by tag-repeat " \
+	    $(MUTANT_DIR)/tag_repeat_fails/summary.txt) -eq 4
 
 # The sign-off's surviving mutants, each on its own copy of the RTL with the run that
 # kills it, or the reason that no run can
