@@ -48,3 +48,28 @@ so 20 updates land and 21 lose one per view at the deadline. The testbench's rev
 run holds both the 20-update and a 24-update case.
 
 The testbench's workload case (40 events) drops nothing at depth 6.
+
+Refresh ahead of the updates (qs-2)
+-----------------------------------
+
+Run: ``python3 model/queue_study.py --jobs 4`` at commit d476433, where a bank with
+eight refresh credits refreshes ahead of its updates, 55 s. The study now also
+prints the most credits waiting in a bank and the refreshes taken ahead of an
+update, and has a workload with a view's 40 clusters in bank 2 in every event::
+
+  workload                                  cluster     bank   smallest   drops at     most  refresh
+                                              queue    queue     QDEPTH   QDEPTH=6  credits    ahead
+  peak, random clusters                           4        4          4          0        2        0
+  all five planes on the same bins                4        6          6          0        2        0
+  eight clusters of a plane in one bank           1       11         11         16        3        0
+  a view's 40 clusters in one bank                1       15       none       8300        5        0
+  a view's 40 clusters in bank 2 always           1       16       none      40578        8     2352
+  eight tracks at strips 496 to 510               8        2          2          0        1        0
+  eight clusters at both chunk edges             15        2          2          0        1        0
+  20 last-chunk updates in one bank               2        4          4          0        1        0
+
+Every figure of the earlier workloads, the R1 slot counts and the testbench
+workload case (0 dropped updates in 40 events) are as in the table above. The new
+workload loses 40,578 updates at depth 6, against 38,232 with refreshes only in
+idle cycles, one more for each of the 2,352 refreshes ahead of an update. The
+record of the change is ``runs/refresh_1.8.rst``.
