@@ -72,4 +72,4 @@ Every figure of the earlier workloads, the R1 slot counts and the testbench
 workload case (0 dropped updates in 40 events) are as in the table above. The new
 workload loses 40,578 updates at depth 6, against 38,232 with refreshes only in
 idle cycles, one more for each of the 2,352 refreshes ahead of an update. The
-record of the change is ``runs/refresh_1.8.rst``.
+record of the change is ``runs/refresh_1.7.rst``.

@@ -147,8 +147,8 @@ nr-5    c41191f   final database       -0.013      -0.073     +0.046      2,252 
 nso-3   c41191f   sign-off (partial)   +0.301      0.000      +0.083      700       -      slack, electrical, power, ir     narrow_1.7.rst
 nin-1   c41191f   intake (FAIL)        -           -          -           -         -      views of nr-3, pin bands fail    narrow_1.7.rst
 tr-3    d65105d+  trial rewire         +0.217      0.000      +0.085      -         -      DRC pass, goal 6 nets of 5       release.rst
-qs-2    d476433   reference model      -           -          -           -         -      -                                refresh_1.8.rst
-syn-3   d476433   synthesis            +0.003 (*)  -          -           -         -      cells 1,148,425 um2              refresh_1.8.rst
+qs-2    d476433   reference model      -           -          -           -         -      -                                refresh_1.7.rst
+syn-3   d476433   synthesis            +0.003 (*)  -          -           -         -      cells 1,148,425 um2              refresh_1.7.rst
 ======  ========  ===================  ==========  =========  ==========  ========  =====  ===============================  ====================================
 
 (*) synthesis's own estimate of the layout, not a placed figure.
