@@ -64,6 +64,7 @@
       "+test=mbist",
       "+test=mbist_fault +stuck_banks=8421",
       "+test=queues",
+      "+test=refresh_busy",
       "+test=clusters",
       "+test=numbers"
     ]

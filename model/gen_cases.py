@@ -1095,6 +1095,13 @@ def case_queues():
     for planes in ring_rounds(case.offsets):
         case.event(planes)
     case.idle()
+    return case
+
+
+def case_refresh_busy():
+    case = Case("refresh_busy", seed=75)
+    case.configure(thresh=0, sum_cut=(0, 1023), diff_cut=(0, 0))
+    case.wait()
 
     # A bank kept busy long enough to refresh ahead of its updates
     for index in range(12):
@@ -1219,6 +1226,7 @@ CASES = {
     "mbist": case_mbist,
     "mbist_fault": case_mbist_fault,
     "queues": case_queues,
+    "refresh_busy": case_refresh_busy,
     "clusters": case_clusters,
     "numbers": case_numbers,
     "range_saturate": case_range_saturate,

@@ -77,10 +77,11 @@ cycles (three clusters a plane). ``make tag-repeat-fails`` sees the run fail
 without the refresh, without the refresh ahead of the updates (which also trips
 the assertion, since the count then overflows) and with the mutants 23 and 92.
 
-The locked bench's ``queues`` case gained 12 events that keep bank 2 busy until it
-refreshes ahead of its updates. Release 1.6's RTL fails that run with 3 of 65
-trigger words different (``SUMMARY queues: 65 trigger words, 3 mismatches, 3
-errors``), and commit d476433 passes it.
+The bench has a new case, ``refresh_busy``, of 12 events that keep bank 2 busy
+until it refreshes ahead of its updates. The cases of the locked bench stay as
+they are, so it is a run of its own in ``design.json``. Release 1.6's bank fails
+it (``SUMMARY refresh_busy: 12 trigger words, 3 mismatches, 3 errors``), and the
+changed RTL passes it.
 
 Queue study
 -----------
