@@ -904,7 +904,7 @@ apb-reset-fails: $(RELEASE_16_DIR)/copy.done
 cdc-status-fails: $(RELEASE_16_DIR)/copy.done
 	$(DIRECTED_SIM) --bench cdc_status --rtl $(RELEASE_16_DIR)/rtl --out $(CHECKS)/cdc_status_fails; test $$? -eq 1
 	grep -q "^VIOLATION .*: status_bist_done 1, status_bist_fail 0, the run that ended last failed$$" $(CHECKS)/cdc_status_fails/run.log
-	grep -q "^violations: [1-9][0-9]* pclk edges in [0-9]* of 395 sweeps, 0 missing status changes$$" $(CHECKS)/cdc_status_fails/run.log
+	grep -q "^violations: [1-9][0-9]* pclk edges in [0-9]* of 795 sweeps, 0 missing status changes$$" $(CHECKS)/cdc_status_fails/run.log
 
 # Tag repeat: the banks start with stale words whose tags come round within the run,
 # or with one such word in a bank that stays busy until its tag comes round, and every

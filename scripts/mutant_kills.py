@@ -15,6 +15,7 @@ RUNNERS = {
     "tag-repeat": lambda model: ["sh", "scripts/tag_repeat_sim.sh", "--model", model],
     "macro-rules": lambda model: ["sh", "scripts/macro_rules_sim.sh"],
     "bist-test-mode": lambda model: ["sh", "scripts/bist_test_mode_sim.sh"],
+    "cdc-status": lambda model: ["sh", "scripts/directed_sim.sh", "--bench", "cdc_status"],
 }
 
 # Put after the module's port list when the mutation sits in one instance. The name

@@ -8,7 +8,7 @@ module olenek_cdc_status_tb;
   localparam real PCLK_PERIOD_NS = 20.0;
   localparam real PCLK_OFFSET_NS = 10.0;
   localparam int PHASE_COUNT = 5;
-  localparam int SKEW_STEPS = 39;
+  localparam int SKEW_STEPS = 79;
   localparam real SKEW_STEP_NS = 0.5;
   localparam real SAMPLE_DELAY_NS = 0.05;
   localparam int STATUS_TIMEOUT_PCLK = 8;
@@ -18,10 +18,11 @@ module olenek_cdc_status_tb;
   // Events
   // clk starts each sweep at the phase after a pclk rising edge, and every event
   // is on a clk edge a multiple of 16 after it (100 ns, five pclk periods).
-  // bist_done arrives one pclk period after its edge, so the phase is also the
-  // time from a pclk rising edge to its arrival. No phase and skew of the sweep
-  // put an arrival on a pclk edge or on a sample.
-  localparam real DONE_ARRIVAL_NS = PCLK_PERIOD_NS;
+  // bist_done arrives two pclk periods after its edge, so the phase is also the
+  // time from a pclk rising edge to its arrival, and bist_fail, up to two periods
+  // earlier, never before its edge. No phase and skew of the sweep put an arrival
+  // on a pclk edge or on a sample.
+  localparam real DONE_ARRIVAL_NS = 2 * PCLK_PERIOD_NS;
   localparam int START_EDGE = 16;
   localparam int FIRST_END_EDGE = 64;
   localparam int SECOND_START_EDGE = 96;
@@ -165,6 +166,9 @@ module olenek_cdc_status_tb;
   endtask
 
   task automatic arrive(logic done, logic fail);
+    if (DONE_ARRIVAL_NS + skew < 0.0) begin
+      no_verdict($sformatf("skew %.1f ns would put bist_fail before its clk edge", skew));
+    end
     fork
       #(DONE_ARRIVAL_NS) bist_done = done;
       #(DONE_ARRIVAL_NS + skew) bist_fail = fail;
