@@ -906,6 +906,20 @@ cdc-status-fails: $(RELEASE_16_DIR)/copy.done
 	grep -q "^VIOLATION .*: status_bist_done 1, status_bist_fail 0, the run that ended last failed$$" $(CHECKS)/cdc_status_fails/run.log
 	grep -q "^violations: [1-9][0-9]* pclk edges in [0-9]* of 795 sweeps, 0 missing status changes$$" $(CHECKS)/cdc_status_fails/run.log
 
+# The bench's refresh_busy case: bank 2 of each view is kept busy until it refreshes
+# ahead of its updates, every trigger word against the model. It is no run of
+# design.json's bench, which allows twelve. Release 1.6's bank, which never
+# refreshes a busy bank, gives 3 of its 12 words wrong.
+REFRESH_BUSY_DIR := $(CHECKS)/refresh_busy
+.PHONY: refresh-busy
+refresh-busy:
+	rm -f $(REFRESH_BUSY_DIR)/rtl.log && mkdir -p $(REFRESH_BUSY_DIR) && ls $(RTL) $(RANGE_FILES) > /dev/null && \
+	    printf '%s\n' $(RTL) $(RANGE_FILES) > $(REFRESH_BUSY_DIR)/rtl.f && \
+	    $(SIMULATOR) -f $(REFRESH_BUSY_DIR)/rtl.f --top olenek_rf_tb +test=refresh_busy +case_dir=tests/cases \
+	    +period_ns=$(CLOCK_PERIOD) > $(REFRESH_BUSY_DIR)/rtl.log 2>&1; \
+	    grep -E "^(ERROR|SUMMARY)" $(REFRESH_BUSY_DIR)/rtl.log | head -n 5
+	test "$$(grep -v '^- ' $(REFRESH_BUSY_DIR)/rtl.log | tail -n 1)" = "BENCH PASS"
+
 # Tag repeat: the banks start with stale words whose tags come round within the run,
 # or with one such word in a bank that stays busy until its tag comes round, and every
 # trigger word is compared with the model. The run must fail without the refresh,
@@ -1069,7 +1083,7 @@ SIGNOFF_OUTLINES ?= default narrow
 # Checks of the RTL and the synthesized netlist alone run with the default outline.
 RTL_CHECKS := saturation saturation-fails saturation-gate-fails range-saturate range-saturate-fails range-saturate-gate-fails \
     four-state four-state-fails tag-repeat tag-repeat-fails mutant-kills mutant-kills-fails apb-reset apb-reset-fails \
-    cdc-status cdc-status-fails
+    cdc-status cdc-status-fails refresh-busy
 LAYOUT_CHECKS := check-floorplan check-floorplan-fails clock-wires clock-wires-fails spares spares-fails scan-shift scan-shift-fails \
     saturation-gate range-saturate-gate enable-timing enable-timing-fails unit-reserve unit-reserve-fails \
     power-breakdown power-breakdown-fails timing-near-margin timing-near-margin-fails gate-sim gate-sim-fails \
@@ -1117,7 +1131,7 @@ ci-default: cases function saturation saturation-fails range-saturate range-satu
     check-floorplan-fails scan-shift four-state four-state-fails gds views gate-sim gate-sim-fails four-state-gate \
     four-state-gate-fails saturation-gate saturation-gate-fails range-saturate-gate range-saturate-gate-fails \
     clock-wires-fails path-wires-fails spares-fails enable-timing-fails tag-repeat tag-repeat-fails mutant-kills \
-    mutant-kills-fails speed-budget-fails apb-reset apb-reset-fails cdc-status cdc-status-fails
+    mutant-kills-fails speed-budget-fails apb-reset apb-reset-fails cdc-status cdc-status-fails refresh-busy
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(METAL_ECO_DIR) $(WRAPPING_DIR) $(TRIAL_DIR) build/equivalence build/signoff_early

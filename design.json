@@ -64,7 +64,6 @@
       "+test=mbist",
       "+test=mbist_fault +stuck_banks=8421",
       "+test=queues",
-      "+test=refresh_busy",
       "+test=clusters",
       "+test=numbers"
     ]

@@ -699,7 +699,9 @@ die area (the specification's section Narrow derivative, ``runs/narrow_1.7.rst``
 plan was read against the locked limits, the sign-off's configuration rules and release
 1.6's flow, records and worst paths, for the outline, pins, taps, grid, clock reach, the
 path classes whose wires grow, and CI and sign-off time. N1 to N5 are the faults found.
-N6 and N7 were found on the first narrow layout, run nr-1.
+N6 and N7 were found on the first narrow layout, run nr-1. F1 to F6 are faults of
+release 1.6's RTL and checks, mended in release 1.7 for both outlines
+(``runs/crossing_1.7.rst``, ``runs/refresh_1.7.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -783,3 +785,54 @@ N6 and N7 were found on the first narrow layout, run nr-1.
        reserve (``flow/outline_narrow_route.tcl``). The default outline keeps its
        repair.
      - ``make unit-reserve`` on the derivative's release layout
+   * - F1
+     - A configuration write during a core reset or its initialization waited with
+       ``pready`` low until the reset had ended and a transfer had been acknowledged,
+       and a write already waiting when the reset came waited too. A CPU that
+       programs the block while it holds the core in reset hangs if it must also
+       release the reset.
+     - serious
+     - A write waits only while the core is out of reset and a transfer is pending or
+       in flight. The APB side sees the core reset through ``core_live`` and clears
+       its half of the handshake at a ``pclk`` edge.
+     - ``make apb-reset`` (cases ``write_in_reset``, ``write_in_init``,
+       ``write_waiting_at_reset``), failing on release 1.6 (``make apb-reset-fails``)
+   * - F2
+     - A read of ``SNAP`` during a core reset or initialization completed with
+       ``pslverr``.
+     - minor
+     - Only a write of ``SNAP`` is a core-state access.
+     - ``make apb-reset`` (case ``snap_read``), failing on release 1.6
+   * - F3
+     - A bank that is never idle never refreshed, so a word written 32,768 numbers
+       earlier under the same slot and tag was read as current.
+     - serious
+     - The refresh goes ahead of the updates once eight credits wait, so every word
+       is rewritten in any 271 burned numbers (the specification, Refresh).
+     - ``make tag-repeat`` (busy bank through the wrap) and ``make refresh-busy``,
+       both failing on release 1.6's bank
+   * - F4
+     - ``STATUS`` bits 2 and 3 crossed on two synchronizers, so one read could show a
+       failing BIST run as done and passed.
+     - serious
+     - Bit 2 rises two ``pclk`` edges after its synchronizer and bit 3 falls two edges
+       after its own, masked by bit 2.
+     - ``make cdc-status`` (skews of up to two ``pclk`` periods), failing on release 1.6
+       (``make cdc-status-fails``)
+   * - F5
+     - The reset crossing entry had no target list and waived paths into registers
+       that ``presetn`` alone resets from state that a core reset cleared
+       asynchronously: a ``COUNT`` read, the state decode and ``pslverr``, and the
+       configuration clock gate's enable when ``presetn`` fell.
+     - serious
+     - Each side of the crossing is reset by its own domain alone and sees the other
+       reset through a synchronizer. The snapshot has no reset and reads through
+       ``snap_valid``, ``snap_take`` is a register, the request toggles one edge after
+       the copy, and the entry names the reset capture's flops as its targets.
+     - the crossings item of the release run; the saturation runs (24 checks) and the
+       benches of F1 and F4
+   * - F6
+     - CI ran no coverage check.
+     - minor
+     - ``make function``, which CI runs, takes the sign-off's coverage group.
+     - CI through ``.ci/run``

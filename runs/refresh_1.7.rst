@@ -79,7 +79,8 @@ the assertion, since the count then overflows) and with the mutants 23 and 92.
 
 The bench has a new case, ``refresh_busy``, of 12 events that keep bank 2 busy
 until it refreshes ahead of its updates. The cases of the locked bench stay as
-they are, so it is a run of its own in ``design.json``. Release 1.6's bank fails
+they are, and the sign-off allows the bench twelve runs, so ``make refresh-busy``
+runs it on the RTL as ``make range-saturate`` runs its case. Release 1.6's bank fails
 it (``SUMMARY refresh_busy: 12 trigger words, 3 mismatches, 3 errors``), and the
 changed RTL passes it.
 
