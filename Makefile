@@ -48,7 +48,9 @@ FLOW_ENV := FLOW_DIR=$(FLOW_DIR) NETLIST=$(NETLIST)
 # Each stage depends on a stamp that lists the checksums of its scripts, settings and
 # constraints. The stamp is rewritten only when a checksum changes, so a file that
 # only has a new date redoes nothing.
-SIGNATURE = sha256sum $(1) > $(2).new; if cmp -s $(2).new $(2); then rm $(2).new; else mv $(2).new $(2); fi
+# Each make writes its own temporary file, so that two makes in one checkout, such as
+# the two outlines side by side, do not take each other's.
+SIGNATURE = sha256sum $(1) > $(2).new.$$$$; if cmp -s $(2).new.$$$$ $(2); then rm -f $(2).new.$$$$; else mv -f $(2).new.$$$$ $(2); fi
 STAGE_SETTINGS := flow/settings.tcl $(OUTLINE_SETTINGS)
 
 # Python with the klayout module
