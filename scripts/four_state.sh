@@ -41,7 +41,7 @@ while [ $# -gt 0 ]; do
 done
 
 if [ -n "$netlist" ]; then
-  out=build/checks/four_state_gate/$(basename "$netlist" .v)
+  out=build/checks/four_state_gate/$(echo "$netlist" | sed 's#/#_#g; s#\.v$##')
 else
   out=build/checks/four_state
 fi

@@ -29,7 +29,9 @@ if [ ! -s "$netlist" ]; then
   exit 2
 fi
 
-name=$(basename "$netlist" .v)
+# The folder is named after the netlist's whole path, so that the outlines' final
+# netlists, which share a file name, run side by side.
+name=$(echo "$netlist" | sed 's#/#_#g; s#\.v$##')
 if [ "$bad" -eq 1 ]; then
   out=build/checks/gate_sim_bad/$name
 else

@@ -38,7 +38,7 @@ DELAY = re.compile(r"^sg13g2_dlygate")
 SPARE = re.compile(r"^spare_")
 HOLD = re.compile(r"^hold(\d+|_mend)")
 REPAIR = re.compile(r"^(rebuffer|split|fanout|max_length|max_cap|load_slew|input|output|port_cell_|eco_buffer|"
-                    r"clock_fix|ANTENNA_|remap|clone|gate_clone)")
+                    r"clock_fix|ANTENNA_|remap|clone|gate_clone|wire\d)")
 SYNTHESIZED = re.compile(r"^_\d+_$")
 FLOP_SUFFIX = re.compile(r"\$_[A-Z0-9_]+_$")
 INDEX = re.compile(r"\[\d+\]")
