@@ -724,11 +724,10 @@ release 1.6's RTL and checks, mended in release 1.7 for both outlines
        The derivative's views are committed under ``views/narrow``, which its
        rebuilt-views items name. The intake reads the tap
        centres and depths from the abstract that it takes in.
-     - the derivative's ir group in run nso-3 (drop and EM at its own sources); the
-       intake's scripts run by hand on release 1.6's views, which gave the same lines
-       as those of commit 90fd4aa (not yet through ``make intake``); the derivative's
-       intake nin-1 read its 8 taps from its abstract and passed them, and failed
-       only its pin bands (``runs/narrow_1.7.rst``); its rebuilt-views items are not run
+     - the derivative's ir group in so-21 (drop and EM at its own sources) and its
+       rebuilt-views items (7 of 7); the intake of both outlines' views (rl-21,
+       rl-22), the derivative's with its taps read from its abstract and its pins in
+       its own bands (``runs/release.rst``)
    * - N2
      - The reach of the south strip's units was understated. Seen from the south strip
        the rows move north by up to 215.5 um (row 0), not 110 um, which lengthens the

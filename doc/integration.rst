@@ -799,14 +799,14 @@ Narrow derivative
 =================
 
 The narrow derivative is the same block in a 1.2 to 1 outline for a slot of that
-shape (``OUTLINE=narrow``, the specification's section on the derivative). It is not
-signed off yet: the figures below are those of its layout nr-3 at commit c41191f and
-of a sign-off run of its slack, electrical, power and ir groups (nso-3). Its views are
-committed in ``views/narrow`` but not handed off, and their intake fails its pin check
-(``runs/narrow_1.7.rst``).
+shape (``OUTLINE=narrow``, the specification's section on the derivative). Its views
+are committed in ``views/narrow`` and handed off by ``make OUTLINE=narrow handoff``.
+The figures below are those of release 1.7's layouts of both outlines (runs so-20 and
+so-21 at commit 5de7f23, ``runs/release.rst``); release 1.7 is not signed off yet, so
+neither set of views is a signed-off hand-off.
 
 ===========================  ===============================  ===============================
-Figure                       Default outline (1.6)            Narrow derivative (nr-3)
+Figure                       Default outline (so-20)          Narrow derivative (so-21)
 ===========================  ===============================  ===============================
 Die                          2,776.32 x 1,852.20 um           2,486.88 x 2,067.66 um
 Hit lanes                    west edge, 250 to 1,264 um       west edge, 264 to 1,426 um
@@ -815,9 +815,9 @@ South pins                   278 to 1,336 um, in one order    133 to 1,191 um, s
 VDD taps (x)                 674.08 and 2,062.30 um           601.72 and 1,845.22 um
 VSS taps (x)                 714.08 and 2,102.30 um           641.72 and 1,885.22 um
 Tap depth, south and north   30.00 and 28.86 um               30.00 and 30.00 um
-Power at the workload        127.08 mW                        126.46 mW
-Worst tap current            28.69 mA (35.87 mA at 1.25x)     29.38 mA (36.72 mA at 1.25x)
-Drop, worst rail             0.449%                           0.413%
+Power at the workload        129.18 mW                        125.58 mW
+Worst tap current            28.98 mA (36.22 mA at 1.25x)     29.18 mA (36.47 mA at 1.25x)
+Drop, worst rail             0.439%                           0.447%
 Supply EM, worst segment     0.44 of the DC limit             0.42 of the DC limit
 ===========================  ===============================  ===============================
 
@@ -838,7 +838,8 @@ Clocks and resets    south  0.48 to 0.52      0.47 to 0.52
 Scan and BIST        south  0.30 to 0.46      0.27 to 0.46
 ===================  =====  ================  ==================
 
-The taps carry 23.3 to 29.4 mA each, 105.4 mA a rail, and the top's wire to a tap must carry up to 36.72 mA at 1.25 times the workload, a
-TopMetal2 width of 3.28 um at 70% of its DC limit (``make OUTLINE=narrow tap-table`` on
-nso-3). The drop at the taps is at most 4.96 mV (6.20 mV at 1.25 times) and the supply
-EM at the taps at most 0.122 of the limit.
+The taps carry 23.3 to 29.2 mA each, 104.7 mA a rail, and the top's wire to a tap
+must carry up to 36.47 mA at 1.25 times the workload, a TopMetal2 width of 3.26 um at
+70% of its DC limit (``make OUTLINE=narrow tap-table`` on so-21). The drop at the taps
+is at most 5.37 mV (6.71 mV at 1.25 times) and the supply EM at the taps at most 0.122
+of the limit.

@@ -1,9 +1,12 @@
 Release 1.7 narrow derivative
 =============================
 
-Release 1.7 lays out release 1.6's netlist a second time, in an outline of 1.2 to 1 at
-the same die area (``OUTLINE=narrow``, the specification's section Narrow derivative).
-The first two layouts, nr-1 and nr-2, were built from commit 9e455ff. Setup figures are
+Release 1.7 lays out the block a second time, in an outline of 1.2 to 1 at the same
+die area (``OUTLINE=narrow``, the specification's section Narrow derivative). The
+first layouts, nr-1 to nr-5, placed release 1.6's netlist; the release layout, nr-6,
+places release 1.7's netlist, with the mends of ``runs/crossing_1.7.rst`` and
+``runs/refresh_1.7.rst``. The first two layouts, nr-1 and nr-2, were built from commit
+9e455ff. Setup figures are
 at the slow corner with OCV and the 0.215 ns uncertainty, hold figures at the fast
 corner, and the reserve is the 0.5 ns setup reserve of the metal-change units and the
 clock-gate enables.
@@ -136,20 +139,20 @@ c41191f the ECO stage repairs the reserved endpoints to 0.54 ns on the narrow la
 (``flow/outline_narrow_route.tcl``), 40 ps past the reserve, and the default outline
 keeps its repair to 0.5 ns.
 
-Not yet checked
+Earlier layouts
 ---------------
 
 nr-1 and nr-2 predate the floorplan fix and the ECO margin. Only the slack and electrical
-items of the sign-off ran on nr-1, so the drop, EM, power, DRC, LVS, views and the
-other items are left to the release layout. The third placement draw is not in this
-revision.
+items of the sign-off ran on nr-1; nr-3 had the slack, electrical, power and ir groups
+(nso-3) and an intake whose pin check failed on release 1.6's bands (nin-1). The whole
+sign-off, the release run and the intake ran on nr-6 (below).
 
 Release layout
 --------------
 
-Run nr-3 is the narrow layout at commit c41191f, with the 10 um back-to-back gaps and
-the ECO's reserve margin, placement seed 1; nr-4 and nr-5 are the same flow at seeds 2
-and 3. The flow's figures of the three draws:
+Runs nr-3 to nr-5 are the narrow layout at commit c41191f, with the 10 um back-to-back
+gaps and the ECO's reserve margin, placement seeds 1 to 3, on release 1.6's netlist.
+The flow's figures of the three draws:
 
 =====  ====  =========================  ===========  ===========  ============  ============
 Run    Seed  Overflow first, repaired,  Setup slow   Hold fast    Shift setup   Hold cells
@@ -158,64 +161,72 @@ Run    Seed  Overflow first, repaired,  Setup slow   Hold fast    Shift setup   
 nr-3   1     717, 735, 700              +0.236       +0.085       +0.595        2,475 (225)
 nr-4   2     -, -, 1,631                +0.030       +0.060       +0.572        2,786 (272)
 nr-5   3     -, -, 2,252                -0.013       +0.046       +0.691        2,423 (237)
+nr-6   1     400, 378, 378              +0.256       +0.056       +0.718        1,692 (265)
 =====  ====  =========================  ===========  ===========  ============  ============
 
-The mean final overflow is 1,528 tracks against 2,440 for release 1.6's three draws,
-and the mean hold cell count 2,561 against 2,743 for release 1.6's one. nr-5 ends its
-flow 13 ps short of setup at the slow corner, so the margins of the narrow outline
-still depend on the draw, as those of release 1.6 did.
+The mean final overflow of nr-3 to nr-5 is 1,528 tracks against 2,440 for release
+1.6's three draws. nr-5 ends its flow 13 ps short of setup at the slow corner, so the
+margins of the narrow outline depend on the draw, as those of release 1.6 did.
 
 nr-3 by region after the repair: channel 1 1 track, channel 2 10, channel 3 110,
 channel 4 52, column gap 508, east strip 23, south strip 22, over the macros 9. The
-channels now hold 173 of its 735 tracks, so the cause that the congestion record gives
+channels hold 173 of its 735 tracks, so the cause that the congestion record gives
 for release 1.6 (bank logic that does not fit its channel) holds: with 34% taller
 channels the overflow left them. Most of what remains lies in the 100 um column gap
-beside macro rows 3 to 5, where the clock root and spines stand, and beside row 7, where
-the trunk runs to the south strip. The ECO stage counts 60 rail stack columns crossed by
-clock wires against 68 on release 1.6, and the clock stage moved cells out of 64 stack
-columns against 70. The congestion picture of nr-3 is
-``doc/images/olenek_rf_narrow_congestion.png``.
+beside macro rows 3 to 5, where the clock root and spines stand, and beside row 7,
+where the trunk runs to the south strip.
 
-A sign-off run of nr-3 with ``--only slack,electrical,power,ir`` (nso-3) passed every
-item of the four groups::
-
-    figures: power_mw=126.46 period_ns=6.25 setup_slack_ns=0.3009 hold_slack_ns=0.083227
-    setup/func/slow_1p08V_125C 0.3009 ns, u_bank[13].read_word[27] to u_bank[13].u_sram.u_macro/B_DIN[0]
-    setup/shift/slow_1p08V_125C 0.59318 ns, scan_in[5] to bank 7
-
-On that run the drop is 0.413% on VSS (4.96 mV) and 0.386% on VDD, the supply EM 0.42
-of the DC limit (Metal5 strap at the north VDD tap), both below release 1.6's 0.449% and
-0.44 and below the plan's estimate of 0.53% and 0.50, which assumed 32 strap pairs.
-``make unit-reserve`` on nr-3 passes: event control +0.848 ns, counters +0.747, BIST
-+0.640, the worst clock-gate enable +0.606. The floorplan and scan check passes on nr-3
-and fails on both bad inputs. The routed picture is
+nr-6 is the release layout: release 1.7's netlist (the crossing, APB and refresh
+changes of ``runs/crossing_1.7.rst`` and ``runs/refresh_1.7.rst``) laid out at commit
+148e142, seed 1, final DEF 4ef27084bc84. It was built twice, in a clean clone of
+148e142 and again in the clone of the release commit 5de7f23, with the same DEF. Its
+global route ends 378 tracks over the adjusted capacity: channel 1 1, channel 2 15,
+channel 3 13, channel 4 59, column gap 253, east strip 20, over the macros 17. The ECO
+stage counts 60 rail stack columns crossed by clock wires (68 on the default outline),
+and the clock stage moved cells out of 64 stack columns (70). Its congestion picture is
+``doc/images/olenek_rf_narrow_congestion.png`` and its routed picture
 ``doc/images/olenek_rf_narrow_routed.png``.
 
-The views of nr-3 (final DEF a4048154a65c) were built by ``make OUTLINE=narrow views``
-and committed in ``views/narrow``. Their intake (run nin-1, ``make OUTLINE=narrow
-intake``) passes the obstructions, the taps read from the abstract (8 of 8), the
-straps, the routing round the block and the timing of every port in all three modes at
-both corners (worst -21.2 ps, ``rst_n`` setup at the fast corner, pessimistic), but
-fails its pin check::
+Sign-off figures of nr-6 (the record run rc-7 and the release runs, ``runs/release.rst``):
 
-    intake pins: 357 signal pins, west 183, east 65, south 109, north 0; bist_done at south 0.277,
-    scan and BIST belong at south 0.30 to 0.46; ... clk at south 0.479, clocks and resets belong
-    at south 0.48 to 0.52; hit_data[16] at west 0.544, hit lanes u belong at west 0.55 to 0.95; 32 more: FAIL
+============================  ========================  ========================
+Figure                        Narrow, nr-6              Default, release 1.7
+============================  ========================  ========================
+Setup, func and bist, slow    +0.354 ns                 +0.392 ns
+Setup, shift, slow            +0.691 ns                 +0.710 ns
+Hold, fast                    +0.059 ns                 +0.059 ns
+Power at the workload         125.58 mW                 129.18 mW
+Clock power                   33.98 mW                  36.59 mW
+Drop, worst rail              0.447% (5.37 mV)          0.439% (5.27 mV)
+Cell area, placed             1,648,098 um2             1,672,548 um2
+Wire length                   5.996 m                   6.297 m
+Hold cells                    1,692                     2,504
+Overflow, final               378 tracks                2,378 tracks
+============================  ========================  ========================
 
-The pin check holds each group to bands given as fractions of its edge, set from
-release 1.6's pins. The derivative's pins keep their edge and order but not those
-fractions (the south pins move with the macro array, the west pins with the macro
-rows), so 37 pins fall outside the bands. The bands have to be read from each
-outline's own pin table, as the taps now are; that was not done, and the intake of the
-derivative stays open.
+``make OUTLINE=narrow speed-budget BUDGET_AGAINST=build/flow`` on the release build
+times nr-6 against the default outline's release layout by class
+(``runs/speed_budget_narrow_1.7.txt``): no class has an endpoint below zero or below
+its reserve. Event control to the banks is worst at +0.575 ns (bank 2), the BIST
+broadcast at +1.067 ns, the scan heads at +0.718 ns, and the merge into ``B_DIN`` at
++0.038 ns in the BIST mode (bank 6), at flow extraction, against +0.342 ns on the
+default outline. ``make OUTLINE=narrow macro-lead`` measures a lead of 0.767 to
+0.908 ns at the slow corner and 0.332 to 0.399 ns at the fast one, with the worst
+merge +0.038 ns, launch +0.446, read +0.542 and hold at the macro inputs +0.239, and
+``make OUTLINE=narrow clock-report`` a register skew of 0.525 ns at the slow corner and
+0.305 ns at the fast one (0.413 and 0.179 ns on the default outline).
 
-Not run on the derivative: ``make signoff`` (DRC, LVS, antennas, equivalence, crossings,
-the bench on the final netlist and every other group), ``--release``, ``make handoff``
-and ``make intake-fails``, and the near-margin
-correlation. ``make OUTLINE=narrow macro-lead`` on nr-3 measures a lead of 0.798 to
-0.942 ns at the slow corner and 0.342 to 0.399 ns at the fast one, within the
-specification's bounds, with the worst merge +0.172 ns, launch +0.441, read +0.617 and
-hold at the macro inputs +0.235 (flow extraction). ``make
-spares`` (147 clusters, 3,234 spare cells, PASS) and ``make clock-wires`` (2,261 clock
-nets above the leaf level, PASS) ran on nr-3. With the sign-off and release runs
-missing, the derivative is not signed off.
+so-21 (``make OUTLINE=narrow signoff-outline`` in a clean clone of 5de7f23) rebuilt
+nr-6 with the same final DEF and ended in SIGNOFF PASS (31 passed; not applicable:
+frozen, levels, faults), DRC 3 of 3 and LVS 10 of 10 among them. Every own check
+passed but ``make gate-sim-fails``, which failed because the default outline's run of
+the same check wrote the same folder at the same time; run again alone on the same
+build, it and the other netlist runs pass (so-21b). The unit reserve passes: event
+control, counters, BIST and every clock-gate enable keep the reserve, the worst enable
++0.581 ns. The release run rl-20 (``signoff run signoff/olenek_rf_narrow.toml
+--release``) ends in SIGNOFF PASS, 31 passed. The intake of ``views/narrow`` (rl-22) passes every item, its
+pins in the derivative's own bands, the eight taps read from the abstract, and every
+port's slack on the timing models within 10 ps of the flat block (the worst -4.1 ps,
+``paddr[9]`` setup at the fast corner); ``make OUTLINE=narrow intake-fails`` fails as it
+must. The derivative waits for the default outline, whose setup reserve is open, before
+release 1.7 is signed off.

@@ -149,6 +149,19 @@ nin-1   c41191f   intake (FAIL)        -           -          -           -     
 tr-3    d65105d+  trial rewire         +0.217      0.000      +0.085      -         -      DRC pass, goal 6 nets of 5       release.rst
 qs-2    d476433   reference model      -           -          -           -         -      -                                refresh_1.7.rst
 syn-3   d476433   synthesis            +0.003 (*)  -          -           -         -      cells 1,148,425 um2              refresh_1.7.rst
+cx-1    64b3da4   crossings (FAIL)     -           -          -           -         -      1.6 RTL, reset entry with to     crossing_1.7.rst
+ly-1    5470140+  final database       -0.014      -0.014     +0.065      801       0      crossing RTL, before refresh     release.rst
+ly-2    148e142+  final database       +0.321      0.000      +0.078      2,378     0      ECO reserve margin 40 ps (no)    release.rst
+nr-6    148e142   final database       +0.256      0.000      +0.056      378       0      narrow, release 1.7 netlist      narrow_1.7.rst
+rc-6    148e142   record (partial)     +0.392      0.000      +0.059      2,378     0      default, figures recorded        release.rst
+rc-7    148e142   record (partial)     +0.354      0.000      +0.059      378       0      narrow, figures recorded         release.rst
+so-20   5de7f23   sign-off (PASS)      +0.392      0.000      +0.059      2,378     0      release 1.7, default, 129.18 mW  release.rst
+so-21   5de7f23   sign-off (PASS)      +0.354      0.000      +0.059      378       0      release 1.7, narrow, 125.58 mW   release.rst
+so-21b  5de7f23   own checks (pass)    -           -          -           -         -      narrow netlist runs, alone       release.rst
+rl-19   5de7f23   release (PASS)       +0.392      0.000      +0.059      2,378     0      release 1.7, default             release.rst
+rl-20   5de7f23   release (PASS)       +0.354      0.000      +0.059      378       0      release 1.7, narrow              release.rst
+rl-21   5de7f23   hand-off, intake     -           -          -           -         -      views of so-20, pass             release.rst
+rl-22   5de7f23   hand-off, intake     -           -          -           -         -      views of so-21, pass             release.rst
 ======  ========  ===================  ==========  =========  ==========  ========  =====  ===============================  ====================================
 
 (*) synthesis's own estimate of the layout, not a placed figure.
