@@ -176,15 +176,22 @@ proc set_unit_reserve {reserve} {
 }
 
 # Setup reserve at every clock gate's enable, added to its clock's setup uncertainty
-# at the gate's clock pin; a reserve of 0 gives the clock's own uncertainty back.
+# at the gate's clock pin; a reserve of 0 gives the clock's own uncertainty back. A
+# pin's uncertainty holds for the clock network behind it as well, so each gate's
+# output gets its clock's own uncertainty: without that, every register behind a gate
+# took the reserve too, and the repairs spent their moves on paths that need none.
 proc set_enable_reserve {reserve} {
     set pclk_pins {}
     foreach pattern $::pclk_gates {
         lappend pclk_pins {*}[get_pins -quiet ${pattern}u_cell/CLK]
     }
     set clk_pins [lmap pin [get_pins *u_cell/CLK] { expr {$pin in $pclk_pins ? [continue] : $pin} }]
+    set pclk_outputs [get_pins -quiet -of_objects [get_cells -of_objects $pclk_pins] -filter "direction == output"]
+    set clk_outputs [get_pins -quiet -of_objects [get_cells -of_objects $clk_pins] -filter "direction == output"]
     set_clock_uncertainty -setup [expr {[dict get $::clock_setup_uncertainty clk] + $reserve}] $clk_pins
+    set_clock_uncertainty -setup [dict get $::clock_setup_uncertainty clk] $clk_outputs
     if {[llength $pclk_pins]} {
         set_clock_uncertainty -setup [expr {[dict get $::clock_setup_uncertainty pclk] + $reserve}] $pclk_pins
+        set_clock_uncertainty -setup [dict get $::clock_setup_uncertainty pclk] $pclk_outputs
     }
 }

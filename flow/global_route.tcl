@@ -227,10 +227,9 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 
-# The units where metal-only changes land keep their setup reserve from here on, while
-# the repair can still buffer and move cells on their long paths. The clock gates'
-# enables get theirs at the ECO stage alone, since holding it here raised the
-# overflow (release 1.5).
+# The units where metal-only changes land and the clock gates' enables keep their
+# setup reserve from here on, while the repair can still buffer and move cells on
+# their long paths.
 # The BIST mode is repaired beside the functional one. Its case analysis opens paths
 # that the functional mode holds shut, such as a bank's merge from its position
 # register (-0.231 ns in run sg-9, where only the ECO stage saw the mode).

@@ -50,8 +50,11 @@ set hold_buffer sg13g2_dlygate4sd3_1
 # enable, because a change in spare gates cannot resize (flow/unit_reserve.tcl)
 set reserved_units {u_pairing u_counters u_apb_regs u_event_ctrl u_mbist}
 set setup_reserve 0.5
-# Added to the reserve in the ECO stage's repair
-set reserve_eco_margin 0.0
+# Added to the reserve in the ECO stage's repair: the reroute after the repair took up
+# to 23 ps from reserved endpoints (a bank 0 clock-gate enable at 0.477 ns and an event
+# control input register at 0.493 ns on the first narrow layout), so they are repaired
+# 40 ps further, the flow's setup margin once more.
+set reserve_eco_margin 0.04
 # The ECO stage repairs every clock gate's enable to the same reserve, through a larger setup
 # uncertainty at the gate's clock pin than the clock's own (constraints/func.sdc).
 set clock_setup_uncertainty {clk 0.215 pclk 0.6}
