@@ -701,7 +701,8 @@ plan was read against the locked limits, the sign-off's configuration rules and 
 path classes whose wires grow, and CI and sign-off time. N1 to N5 are the faults found.
 N6 and N7 were found on the first narrow layout, run nr-1. F1 to F6 are faults of
 release 1.6's RTL and checks, mended in release 1.7 for both outlines
-(``runs/crossing_1.7.rst``, ``runs/refresh_1.7.rst``).
+(``runs/crossing_1.7.rst``, ``runs/refresh_1.7.rst``). L1 is a fault of the flow found
+on the first layout of release 1.7's final RTL, run so-20 (``runs/release.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -724,9 +725,9 @@ release 1.6's RTL and checks, mended in release 1.7 for both outlines
        The derivative's views are committed under ``views/narrow``, which its
        rebuilt-views items name. The intake reads the tap
        centres and depths from the abstract that it takes in.
-     - the derivative's ir group in so-21 (drop and EM at its own sources) and its
-       rebuilt-views items (7 of 7); the intake of both outlines' views (rl-21,
-       rl-22), the derivative's with its taps read from its abstract and its pins in
+     - the derivative's ir group in so-21 and so-23 (drop and EM at its own sources)
+       and its rebuilt-views items (7 of 7); the intake of both outlines' views (rl-21
+       and rl-22, rl-25 and rl-26), the derivative's with its taps read from its abstract and its pins in
        its own bands (``runs/release.rst``)
    * - N2
      - The reach of the south strip's units was understated. Seen from the south strip
@@ -780,9 +781,9 @@ release 1.6's RTL and checks, mended in release 1.7 for both outlines
        BIST mode, and ``u_event_ctrl.in_valid[2]`` from ``hit_valid[2]`` at 0.493 ns.
        The reroute after the repair took up to 23 ps from them.
      - moderate
-     - On the narrow layout the ECO stage repairs the reserved endpoints 40 ps past the
-       reserve (``flow/outline_narrow_route.tcl``). The default outline keeps its
-       repair.
+     - The ECO stage repairs the reserved endpoints 40 ps past the reserve, first on
+       the narrow layout and from commit 5fd4f26 on both outlines
+       (``flow/route_settings.tcl``).
      - ``make unit-reserve`` on the derivative's release layout
    * - F1
      - A configuration write during a core reset or its initialization waited with
@@ -835,3 +836,21 @@ release 1.6's RTL and checks, mended in release 1.7 for both outlines
      - minor
      - ``make function``, which CI runs, takes the sign-off's coverage group.
      - CI through ``.ci/run``
+   * - L1
+     - The reserve of the clock-gate enables, a setup uncertainty 0.5 ns larger than
+       the clock's at each gate's clock pin, held for the gate's output and every
+       register behind it as well, since a pin's uncertainty holds for the clock
+       network behind it. The repairs at global route and at the ECO stage aimed at
+       0.5 ns of reserve on 169 ends where 19 needed it, stalled on bank 1's macro
+       read paths, and left two enables of banks 9 and 10 at 0.473 and 0.483 ns on
+       so-20. The resizing, overflow and hold cells that the enables' reserve cost
+       at the clock stage and global route in releases 1.5 and 1.6 (runs pr-4 to
+       pr-6, sg-11) fit the same cause; those runs were not repeated.
+     - serious
+     - Each gate's output gets its clock's own uncertainty back while the reserve is
+       held (``flow/clock_network.tcl``, commit 5fd4f26). On so-20's routed database
+       the ECO repair then finds 19 ends and closes them in one step; both outlines
+       laid out again keep every enable over 0.59 ns (0.596 and 0.643 ns), with 573
+       and 606 fewer hold cells.
+     - ``make unit-reserve`` on both outlines' release layouts (so-22, so-23); runs
+       ly-3, ly-3a to ly-3d, ly-4 and nr-7

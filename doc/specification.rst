@@ -1700,7 +1700,11 @@ the enables to the reserve on the extracted wires. At 6.25 ns that no longer rea
 it, so from release 1.6 the global route's repair and the ECO stage both repair the
 units' registers and the enables to the reserve (``set_unit_reserve`` and
 ``set_enable_reserve`` in ``flow/clock_network.tcl``), and ``make unit-reserve``
-checks it on the final layout. Release 1.6's column is run sg-13 at 6.25 ns:
+checks it on the final layout. The enables' reserve is a larger setup uncertainty at
+each gate's clock pin; from release 1.7 each gate's output gets its clock's own
+uncertainty back, so that the registers behind the gate are not repaired to the
+reserve too, and the ECO stage repairs every reserved endpoint 40 ps past the reserve
+on both outlines. Release 1.6's column is run sg-13 at 6.25 ns:
 
 .. list-table::
    :header-rows: 1
@@ -1873,7 +1877,8 @@ Settings derived again
 Every layout setting that was sized for the 1.5 to 1 strips is derived again for the
 narrow strips or found by query from the layout. ``flow/outline_narrow.tcl`` and
 ``flow/outline_narrow_route.tcl`` hold the settings that differ, and every other
-setting is the default outline's.
+setting is the default outline's. The ECO stage's margin of the reserve, first the
+derivative's, is shared by both outlines from release 1.7's final layout on.
 
 .. list-table::
    :header-rows: 1
@@ -1923,7 +1928,7 @@ setting is the default outline's.
        and clock skew at the macros, and measured on each layout with ``make
        macro-lead``. The trunk reaches about 215 um further north and south.
    * - ECO stage's repair of the reserved endpoints
-     - to 0.5 ns
+     - to 0.5 ns (to 0.54 ns from commit 5fd4f26)
      - to 0.54 ns
      - On nr-1 the reroute after the ECO repair took up to 23 ps from two reserved
        endpoints, which then stood under the reserve. The repair aims 40 ps past it,

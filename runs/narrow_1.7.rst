@@ -3,9 +3,10 @@ Release 1.7 narrow derivative
 
 Release 1.7 lays out the block a second time, in an outline of 1.2 to 1 at the same
 die area (``OUTLINE=narrow``, the specification's section Narrow derivative). The
-first layouts, nr-1 to nr-5, placed release 1.6's netlist; the release layout, nr-6,
-places release 1.7's netlist, with the mends of ``runs/crossing_1.7.rst`` and
-``runs/refresh_1.7.rst``. The first two layouts, nr-1 and nr-2, were built from commit
+first layouts, nr-1 to nr-5, placed release 1.6's netlist; nr-6 and the release
+layout, nr-7, place release 1.7's netlist, with the mends of ``runs/crossing_1.7.rst``
+and ``runs/refresh_1.7.rst``; nr-7 also has the flow's enable reserve held at the
+enables alone (``runs/release.rst``). The first two layouts, nr-1 and nr-2, were built from commit
 9e455ff. Setup figures are
 at the slow corner with OCV and the 0.215 ns uncertainty, hold figures at the fast
 corner, and the reserve is the 0.5 ns setup reserve of the metal-change units and the
@@ -137,7 +138,9 @@ control register is ``in_valid[2]`` from ``hit_valid[2]``. The ECO stage had rep
 both to the reserve, and the reroute after the repair took up to 23 ps from them. From
 c41191f the ECO stage repairs the reserved endpoints to 0.54 ns on the narrow layout
 (``flow/outline_narrow_route.tcl``), 40 ps past the reserve, and the default outline
-keeps its repair to 0.5 ns.
+kept its repair to 0.5 ns. From commit 5fd4f26 both outlines repair to 0.54 ns
+(``flow/route_settings.tcl``), and the reserve is held at the enables alone, not at the
+registers behind them (review finding L1).
 
 Earlier layouts
 ---------------
@@ -162,6 +165,7 @@ nr-3   1     717, 735, 700              +0.236       +0.085       +0.595        
 nr-4   2     -, -, 1,631                +0.030       +0.060       +0.572        2,786 (272)
 nr-5   3     -, -, 2,252                -0.013       +0.046       +0.691        2,423 (237)
 nr-6   1     400, 378, 378              +0.256       +0.056       +0.718        1,692 (265)
+nr-7   1     400, 433, 422              +0.200       +0.059       +0.634        1,086 (276)
 =====  ====  =========================  ===========  ===========  ============  ============
 
 The mean final overflow of nr-3 to nr-5 is 1,528 tracks against 2,440 for release
@@ -176,57 +180,70 @@ channels the overflow left them. Most of what remains lies in the 100 um column 
 beside macro rows 3 to 5, where the clock root and spines stand, and beside row 7,
 where the trunk runs to the south strip.
 
-nr-6 is the release layout: release 1.7's netlist (the crossing, APB and refresh
-changes of ``runs/crossing_1.7.rst`` and ``runs/refresh_1.7.rst``) laid out at commit
-148e142, seed 1, final DEF 4ef27084bc84. It was built twice, in a clean clone of
-148e142 and again in the clone of the release commit 5de7f23, with the same DEF. Its
-global route ends 378 tracks over the adjusted capacity: channel 1 1, channel 2 15,
-channel 3 13, channel 4 59, column gap 253, east strip 20, over the macros 17. The ECO
-stage counts 60 rail stack columns crossed by clock wires (68 on the default outline),
-and the clock stage moved cells out of 64 stack columns (70). Its congestion picture is
+nr-6 was the first layout of release 1.7's netlist (the crossing, APB and refresh
+changes of ``runs/crossing_1.7.rst`` and ``runs/refresh_1.7.rst``), laid out at commit
+148e142, seed 1, final DEF 4ef27084bc84, and signed in so-21 at commit 5de7f23. Its
+global route ended 378 tracks over the adjusted capacity: channel 1 1, channel 2 15,
+channel 3 13, channel 4 59, column gap 253, east strip 20, over the macros 17.
+
+nr-7 is the release layout: the same netlist at commit 5fd4f26, whose repairs hold the
+clock-gate enables' setup reserve at the enables alone (``runs/release.rst``, review
+finding L1), seed 1, final DEF da24dcafb001. It was built in a trial folder from nr-6's
+placement and again from nothing in the clean clone of the release commit ae9c026
+(so-23), with the same DEF. Its global route ends 422 tracks over the adjusted
+capacity: channel 1 1, channel 2 5, channel 3 7, channel 4 68, column gap 323, east
+strip 16, over the macros 2. Against nr-6 it has 606 fewer hold cells; its overflow is
+44 tracks higher, all of it in the column gap. The ECO stage counts 60 rail stack
+columns crossed by clock wires (68 on the default outline), and the clock stage moved
+cells out of 64 stack columns (70). Its congestion picture is
 ``doc/images/olenek_rf_narrow_congestion.png`` and its routed picture
 ``doc/images/olenek_rf_narrow_routed.png``.
 
-Sign-off figures of nr-6 (the record run rc-7 and the release runs, ``runs/release.rst``):
+Sign-off figures of nr-7 (so-23, ``runs/release.rst``), against the default outline
+of the same commit (so-22) and nr-6 (so-21):
 
-============================  ========================  ========================
-Figure                        Narrow, nr-6              Default, release 1.7
-============================  ========================  ========================
-Setup, func and bist, slow    +0.354 ns                 +0.392 ns
-Setup, shift, slow            +0.691 ns                 +0.710 ns
-Hold, fast                    +0.059 ns                 +0.059 ns
-Power at the workload         125.58 mW                 129.18 mW
-Clock power                   33.98 mW                  36.59 mW
-Drop, worst rail              0.447% (5.37 mV)          0.439% (5.27 mV)
-Cell area, placed             1,648,098 um2             1,672,548 um2
-Wire length                   5.996 m                   6.297 m
-Hold cells                    1,692                     2,504
-Overflow, final               378 tracks                2,378 tracks
-============================  ========================  ========================
+============================  ==================  ==================  ==================
+Figure                        Narrow, nr-7        Default, ly-4       Narrow, nr-6
+============================  ==================  ==================  ==================
+Setup, func and bist, slow    +0.276 ns           +0.146 ns           +0.354 ns
+Setup, shift, slow            +0.598 ns           +0.710 ns           +0.691 ns
+Hold, fast                    +0.050 ns           +0.051 ns           +0.059 ns
+Power at the workload         125.39 mW           128.98 mW           125.58 mW
+Clock power                   33.98 mW            36.58 mW            33.98 mW
+Drop, worst rail              0.447% (5.36 mV)    0.440% (5.28 mV)    0.447% (5.37 mV)
+Cell area, placed             1,632,396 um2       1,660,020 um2       1,648,098 um2
+Wire length                   5.976 m             6.272 m             5.996 m
+Hold cells                    1,086               1,931               1,692
+Overflow, final               422 tracks          2,469 tracks        378 tracks
+============================  ==================  ==================  ==================
 
-``make OUTLINE=narrow speed-budget BUDGET_AGAINST=build/flow`` on the release build
-times nr-6 against the default outline's release layout by class
+``make OUTLINE=narrow speed-budget BUDGET_AGAINST=build/flow`` on so-23's build times
+nr-7 against the default outline's layout of the same commit by class
 (``runs/speed_budget_narrow_1.7.txt``): no class has an endpoint below zero or below
-its reserve. Event control to the banks is worst at +0.575 ns (bank 2), the BIST
-broadcast at +1.067 ns, the scan heads at +0.718 ns, and the merge into ``B_DIN`` at
-+0.038 ns in the BIST mode (bank 6), at flow extraction, against +0.342 ns on the
-default outline. ``make OUTLINE=narrow macro-lead`` measures a lead of 0.767 to
-0.908 ns at the slow corner and 0.332 to 0.399 ns at the fast one, with the worst
-merge +0.038 ns, launch +0.446, read +0.542 and hold at the macro inputs +0.239, and
-``make OUTLINE=narrow clock-report`` a register skew of 0.525 ns at the slow corner and
-0.305 ns at the fast one (0.413 and 0.179 ns on the default outline).
+its reserve. Event control to the banks is worst at +0.438 ns (bank 2), the BIST
+broadcast at +0.800 ns, the scan heads at +0.634 ns, and the merge into ``B_DIN`` at
++0.287 ns in the BIST mode (bank 10), at flow extraction, against +0.323 ns on the
+default outline; on nr-6 that merge kept +0.038 ns (bank 6). ``make OUTLINE=narrow
+macro-lead`` measures a lead of 0.796 to 0.903 ns at the slow corner and 0.338 to
+0.393 ns at the fast one, with the worst merge +0.287 ns, launch +0.343, read +0.437
+and hold at the macro inputs +0.241, and ``make OUTLINE=narrow clock-report`` a
+register skew of 0.519 ns at the slow corner and 0.303 ns at the fast one (0.408 and
+0.171 ns on the default outline).
 
-so-21 (``make OUTLINE=narrow signoff-outline`` in a clean clone of 5de7f23) rebuilt
-nr-6 with the same final DEF and ended in SIGNOFF PASS (31 passed; not applicable:
-frozen, levels, faults), DRC 3 of 3 and LVS 10 of 10 among them. Every own check
-passed but ``make gate-sim-fails``, which failed because the default outline's run of
-the same check wrote the same folder at the same time; run again alone on the same
-build, it and the other netlist runs pass (so-21b). The unit reserve passes: event
-control, counters, BIST and every clock-gate enable keep the reserve, the worst enable
-+0.581 ns. The release run rl-20 (``signoff run signoff/olenek_rf_narrow.toml
---release``) ends in SIGNOFF PASS, 31 passed. The intake of ``views/narrow`` (rl-22) passes every item, its
-pins in the derivative's own bands, the eight taps read from the abstract, and every
-port's slack on the timing models within 10 ps of the flat block (the worst -4.1 ps,
-``paddr[9]`` setup at the fast corner); ``make OUTLINE=narrow intake-fails`` fails as it
-must. The derivative waits for the default outline, whose setup reserve is open, before
-release 1.7 is signed off.
+so-23 (``make OUTLINE=narrow signoff-outline`` in a clean clone of ae9c026) rebuilt
+nr-7 with the same final DEF and ended in SIGNOFF PASS (31 passed; not applicable:
+frozen, levels, faults), DRC 3 of 3 and LVS 10 of 10 among them, and every own check
+passed. The unit reserve passes: event control keeps +0.611 ns, the counters +0.771,
+BIST +0.679, and the worst clock-gate enable +0.643 ns. The release run rl-24
+(``signoff run signoff/olenek_rf_narrow.toml --release``) ends in SIGNOFF PASS, 31 passed. The intake of
+``views/narrow`` (rl-26) passes every item, its pins in the derivative's own bands,
+the eight taps read from the abstract, and every port's slack on the timing models
+within 10 ps of the flat block (the worst -4.0 ps, ``trig_word[42]`` setup at the slow
+corner); ``make OUTLINE=narrow intake-fails`` fails as it must. The derivative is
+signed off with release 1.7.
+
+so-21 (``make OUTLINE=narrow signoff-outline`` in a clean clone of 5de7f23) had rebuilt
+nr-6 and ended in SIGNOFF PASS, with every own check passing (``make gate-sim-fails``
+after a run of its own, so-21b), the worst enable +0.581 ns, and rl-20 and rl-22 passed
+on it; it waited for the default outline of that commit, whose enable reserve was
+short.

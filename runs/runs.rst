@@ -162,6 +162,23 @@ rl-19   5de7f23   release (PASS)       +0.392      0.000      +0.059      2,378 
 rl-20   5de7f23   release (PASS)       +0.354      0.000      +0.059      378       0      release 1.7, narrow              release.rst
 rl-21   5de7f23   hand-off, intake     -           -          -           -         -      views of so-20, pass             release.rst
 rl-22   5de7f23   hand-off, intake     -           -          -           -         -      views of so-21, pass             release.rst
+ly-3    5de7f23+  ECO stage            +0.327      0.000      +0.078      -         -      so-20's route, reports (leak)    release.rst
+ly-3a   5de7f23+  ECO stage            +0.329      0.000      +0.078      -         -      area price 10 (no)               release.rst
+ly-3b   5de7f23+  ECO stage            +0.328      0.000      -           -         -      two nor4 sized by hand (no)      release.rst
+ly-3c   5de7f23+  ECO stage            +0.225      0.000      -           -         -      high effort (no)                 release.rst
+ly-3d   5de7f23+  ECO stage            +0.135      0.000      -           -         -      gate outputs own uncertainty     release.rst
+ly-4    5fd4f26   final database       +0.069      0.000      +0.054      2,469     0      default, enable reserve fixed    release.rst
+nr-7    5fd4f26   final database       +0.200      0.000      +0.059      422       0      narrow, enable reserve fixed     release.rst
+ps-1    5fd4f26   sign-off (partial)   +0.146      0.000      +0.051      -         -      ly-4, slack and power 128.98 mW  release.rst
+ps-2    5fd4f26   sign-off (partial)   +0.276      0.000      +0.050      -         -      nr-7, slack and power 125.39 mW  release.rst
+rc-8    5fd4f26   record (partial)     +0.146      0.000      +0.051      2,469     0      default, figures recorded        release.rst
+rc-9    5fd4f26   record (partial)     +0.276      0.000      +0.050      422       0      narrow, figures recorded         release.rst
+so-22   ae9c026   sign-off (PASS)      +0.146      0.000      +0.051      2,469     0      release 1.7, default, 128.98 mW  release.rst
+so-23   ae9c026   sign-off (PASS)      +0.276      0.000      +0.050      422       0      release 1.7, narrow, 125.39 mW   release.rst
+rl-23   ae9c026   release (PASS)       +0.146      0.000      +0.051      2,469     0      release 1.7, default             release.rst
+rl-24   ae9c026   release (PASS)       +0.276      0.000      +0.050      422       0      release 1.7, narrow              release.rst
+rl-25   ae9c026   hand-off, intake     -           -          -           -         -      views of so-22, pass             release.rst
+rl-26   ae9c026   hand-off, intake     -           -          -           -         -      views of so-23, pass             release.rst
 ======  ========  ===================  ==========  =========  ==========  ========  =====  ===============================  ====================================
 
 (*) synthesis's own estimate of the layout, not a placed figure.
