@@ -2,7 +2,9 @@
 // setup phase and answered from registers in the access phase, so the pins
 // see no logic between the APB inputs and outputs. A configuration write
 // waits while a configuration transfer is starting or in flight, and a SNAP
-// write waits until the core has taken the snapshot. Every input that the
+// write waits until the core has taken the snapshot. The snapshot handshake
+// runs on through an APB reset, so a SNAP write or a COUNT read that finds a
+// snapshot still being taken waits until it has been. Every input that the
 // decode samples changes only on a pclk edge.
 module olenek_apb_regs (
   input  logic         pclk,
@@ -39,11 +41,12 @@ module olenek_apb_regs (
 
   localparam logic [31:0] ID_VALUE = 32'h4F4C5246;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
     RESPOND,
     CONFIG_WAIT,
-    SNAP_WAIT
+    SNAP_WAIT,
+    SNAPSHOT_HOLD
   } state_t;
 
   // Address decode
@@ -62,6 +65,7 @@ module olenek_apb_regs (
   logic       mapped;
   logic       read_only;
   logic       core_state;
+  logic       snapshot_access;
   logic       access_error;
 
   assign word_address = paddr[11:2];
@@ -79,6 +83,7 @@ module olenek_apb_regs (
   assign mapped = select_id || select_config || select_status || select_fail || select_snap || select_count;
   assign read_only = select_id || select_status || select_fail || select_count;
   assign core_state = select_fail || select_count || (select_snap && pwrite);
+  assign snapshot_access = (select_count && !pwrite) || (select_snap && pwrite);
   assign access_error = !mapped || (pwrite && read_only) || (core_state && !status_core_up);
 
   // Configuration registers
@@ -128,8 +133,9 @@ module olenek_apb_regs (
       read_data[15:0] = status_fail_bits;
     end
     // The snapshot registers belong to the core clock and have no reset. They
-    // change only while a snapshot request is open, and a core reset makes them
-    // read 0 through snap_valid, which this side clears on a pclk edge.
+    // change only while a snapshot request is open, so a COUNT read that finds
+    // one open waits in SNAPSHOT_HOLD, and a core reset makes them read 0
+    // through snap_valid, which this side clears on a pclk edge.
     if (select_count && snap_valid && !snap_busy) begin
       read_data[15:0] = counter_snapshot[16*word_address[2:0] +: 16];
     end
@@ -139,10 +145,13 @@ module olenek_apb_regs (
   state_t state;
   logic   setup;
   logic   complete;
+  logic   hold_done;
 
   assign setup = state == IDLE && psel;
   assign complete = state == RESPOND && psel && penable;
-  assign snap_request = setup && pwrite && select_snap && !access_error;
+  assign hold_done = state == SNAPSHOT_HOLD && !snap_busy;
+  assign snap_request = pwrite && select_snap &&
+                        ((setup && !access_error && !snap_busy) || (hold_done && snap_taken));
   assign config_written = complete && pwrite && select_config;
   assign pready = state == RESPOND;
 
@@ -159,6 +168,9 @@ module olenek_apb_regs (
             pslverr <= access_error;
             if (access_error) begin
               state <= RESPOND;
+            end else if (snapshot_access && snap_busy) begin
+              // a snapshot asked for before an APB reset is still being taken
+              state <= SNAPSHOT_HOLD;
             end else if (pwrite && select_snap) begin
               state <= SNAP_WAIT;
             end else if (pwrite && config_wait) begin
@@ -184,6 +196,21 @@ module olenek_apb_regs (
           if (!snap_busy) begin
             state <= RESPOND;
             pslverr <= !snap_taken;
+          end
+        end
+        SNAPSHOT_HOLD: begin
+          // A SNAP write makes its request now. A core reset during the wait
+          // ends either access with an error, as in SNAP_WAIT.
+          if (hold_done) begin
+            if (!snap_taken) begin
+              state <= RESPOND;
+              pslverr <= 1'b1;
+            end else if (pwrite) begin
+              state <= SNAP_WAIT;
+            end else begin
+              state <= RESPOND;
+              prdata <= read_data;
+            end
           end
         end
         default: begin

@@ -5,7 +5,10 @@
 // that acknowledge has returned. Each side is reset only by its own domain's
 // reset and sees the other domain's reset through a synchronizer, so no
 // register is cleared asynchronously while the other clock samples it. Every
-// reset of either domain leaves a full configuration transfer pending.
+// reset of either domain leaves a full configuration transfer pending. After a
+// core reset the core acts on no request until it has seen the APB side clear
+// both requests for that reset, so a request level left from before a short
+// core reset is never taken as a new request.
 module olenek_cdc #(
   // must equal the reset values of the APB configuration registers
   parameter logic [141:0] CONFIG_RESET = {10'h1FF, 10'h200, 10'h3FF, 10'h000, 2'b00, 100'h0}
@@ -118,6 +121,41 @@ module olenek_cdc #(
     end
   end
 
+  // Requests cleared
+  // Rises at the pclk edge at which the core reset clears config_request and
+  // snap_toggle, and stays high while it holds them at 0. Neither request can
+  // toggle before the pclk edge after it falls.
+  logic handshake_cleared;
+
+  always_ff @(posedge pclk) begin
+    handshake_cleared <= !core_live;
+  end
+
+  // Handshakes open, core side
+  // A core reset shorter than the APB side's view of it ends while the requests
+  // still stand at their levels from before the reset. The core therefore holds
+  // both acknowledges at their reset values, and acts on no request, until it has
+  // seen handshake_cleared after its own reset. handshake_open follows the
+  // synchronizer by one clk edge, so that the request synchronizers, which took
+  // the cleared levels at the same pclk edge, have settled by then.
+  logic handshake_cleared_core;
+  logic handshake_open;
+
+  olenek_sync u_handshake_cleared_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (handshake_cleared),
+    .q     (handshake_cleared_core)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      handshake_open <= 1'b0;
+    end else if (handshake_cleared_core) begin
+      handshake_open <= 1'b1;
+    end
+  end
+
   // Configuration load, core side
   logic config_request_core;
   logic config_load;
@@ -129,12 +167,12 @@ module olenek_cdc #(
     .q     (config_request_core)
   );
 
-  assign config_load = config_request_core != config_ack;
+  assign config_load = handshake_open && config_request_core != config_ack;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       config_ack <= 1'b0;
-    end else begin
+    end else if (handshake_open) begin
       config_ack <= config_request_core;
     end
   end
@@ -241,7 +279,8 @@ module olenek_cdc #(
 
   // Snapshot, core side
   // snap_take enables the snapshot's clock gate. It comes from one register, so
-  // a core reset can only end it cleanly, never pulse it.
+  // a core reset can only end it cleanly, never pulse it. As with the
+  // configuration, nothing happens before handshake_open.
   logic snap_toggle_core;
 
   olenek_sync u_snap_request_sync (
@@ -256,8 +295,10 @@ module olenek_cdc #(
       snap_ack <= 1'b0;
       snap_take <= 1'b0;
     end else begin
-      snap_ack <= snap_toggle_core;
-      snap_take <= snap_toggle_core != snap_ack;
+      if (handshake_open) begin
+        snap_ack <= snap_toggle_core;
+      end
+      snap_take <= handshake_open && snap_toggle_core != snap_ack;
     end
   end
 
