@@ -56,8 +56,8 @@ reason = "asynchronous start request, synchronized in the BIST controller"
 # handshakes between clk and pclk
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cdc.config_ack", "u_cdc.config_request", "u_cdc.snap_ack", "u_cdc.snap_toggle", "u_cdc.apb_active", "u_event_ctrl.core_ready", "u_event_ctrl.core_up", "u_mbist.bist_done", "u_mbist.bist_fail", "u_mbist.fail"]
-reason = "toggle handshakes of the configuration and the counter snapshot, the APB reset seen from the core, and status bits that each stand alone, but for bist_done and bist_fail: those change on the same clk edge, and STATUS bit 2 rises two pclk edges after its synchronizer while bit 3 falls two edges after its own, so a read with bit 2 set shows the settled bist_fail"
+from = ["u_cdc.config_ack", "u_cdc.config_request", "u_cdc.snap_ack", "u_cdc.snap_toggle", "u_cdc.handshake_cleared", "u_cdc.apb_active", "u_event_ctrl.core_ready", "u_event_ctrl.core_up", "u_mbist.bist_done", "u_mbist.bist_fail", "u_mbist.fail"]
+reason = "toggle handshakes of the configuration and the counter snapshot, the APB side's clearing of both requests after a core reset (the core acts on no request until it has seen it), the APB reset seen from the core, and status bits that each stand alone, but for bist_done and bist_fail: those change on the same clk edge, and STATUS bit 2 rises two pclk edges after its synchronizer while bit 3 falls two edges after its own, so a read with bit 2 set shows the settled bist_fail"
 
 [[crossing]]
 scheme = "qualified"
