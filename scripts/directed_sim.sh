@@ -1,10 +1,10 @@
 #!/bin/sh
-# Runs a directed testbench of tests/ (apb_reset or cdc_status) on an RTL folder and reads its verdict line.
+# Runs a directed testbench of tests/ (apb_reset, cdc_status or reset_handshake) on an RTL folder and reads its verdict line.
 set -u
 cd "$(dirname "$0")/.."
 
 usage() {
-  echo "usage: $0 --bench apb_reset|cdc_status --rtl DIR --out DIR" >&2
+  echo "usage: $0 --bench apb_reset|cdc_status|reset_handshake --rtl DIR --out DIR" >&2
   exit 2
 }
 
@@ -24,6 +24,7 @@ done
 case "$bench" in
   apb_reset) top=olenek_rf_apb_reset_tb; label="APB RESET" ;;
   cdc_status) top=olenek_cdc_status_tb; label="CDC STATUS" ;;
+  reset_handshake) top=olenek_rf_reset_handshake_tb; label="RESET HANDSHAKE" ;;
   *) usage ;;
 esac
 
