@@ -16,6 +16,7 @@ RUNNERS = {
     "macro-rules": lambda model: ["sh", "scripts/macro_rules_sim.sh"],
     "bist-test-mode": lambda model: ["sh", "scripts/bist_test_mode_sim.sh"],
     "cdc-status": lambda model: ["sh", "scripts/directed_sim.sh", "--bench", "cdc_status"],
+    "reset-handshake": lambda model: ["sh", "scripts/directed_sim.sh", "--bench", "reset_handshake"],
 }
 
 # Put after the module's port list when the mutation sits in one instance. The name
