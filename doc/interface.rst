@@ -655,4 +655,6 @@ rises. No port accepts a transfer while the logic behind it is in reset.
        ready. An APB access to core state gets ``pslverr``.
      - An access that starts in the first cycle waits with ``pready`` low until
        the APB logic leaves reset, then completes normally. A configuration
-       write also waits for the transfer of the reset values.
+       write also waits for the transfer of the reset values. If the reset cut a
+       ``SNAP`` write after the core was asked for the snapshot, a ``COUNT`` read
+       or ``SNAP`` write also waits until that snapshot has been taken.

@@ -587,7 +587,12 @@ period is seen, and takes it through a second synchronizer (``core_live``). Two
 or three ``pclk`` edges after the core reset starts, the APB side clears its half
 of both handshakes, marks a full configuration transfer pending and clears
 ``snap_valid``. A configuration write waiting for a transfer then completes, and
-no configuration write waits until the core is out of reset again. The snapshot
+no configuration write waits until the core is out of reset again. A core reset
+can end before the APB side has seen it, while the requests still stand at their
+levels from before the reset. The core therefore acts on no request after its
+release until it has seen, through a synchronizer of its own, that the APB side
+has cleared both (``handshake_cleared``), and until then holds both acknowledges
+at their reset values. The snapshot
 registers have no reset, and ``COUNT`` reads 0 while ``snap_valid`` is 0, that
 is until the next ``SNAP`` write completes without error. After the release the
 banks are initialized (with ``bist_en`` at 0) and the full configuration transfer
@@ -604,7 +609,11 @@ one ``pclk`` edge before it toggles the request, and the core loads from that
 copy. The copy has no reset, and the edge that would toggle the request comes
 from a register that the APB reset clears, so a copy that an APB reset may have
 cut short is never announced to the core. The ``SNAP`` request toggles in the same
-way, one edge after the write is decoded.
+way, one edge after the write is decoded. Since the snapshot handshake runs on
+through an APB reset, the first access after the release can find a snapshot still
+being taken. A ``COUNT`` read or a ``SNAP`` write that finds one waits until it has
+been taken, because the snapshot registers may still change and a second request
+must not toggle before the first acknowledge has returned.
 
 Memory BIST
 -----------
@@ -774,7 +783,10 @@ energy per event (113.4 x 160 / 140).
    * - core reset
      - ``clk`` to ``pclk``
      - ``olenek_reset_sync`` on ``pclk``, then ``olenek_sync`` (``core_live``),
-       which clears the APB side of the handshakes at a ``pclk`` edge
+       which clears the APB side of the handshakes at a ``pclk`` edge. The
+       clearing returns to the core through ``olenek_sync``
+       (``handshake_cleared``), and the core acts on no request until it has seen
+       it
    * - core initialization state
      - ``clk`` to ``pclk``
      - ``olenek_sync``, gives ``pslverr`` for core-state accesses
