@@ -76,3 +76,8 @@ reason = "counter snapshot loaded on the request and read only after the acknowl
 module = "olenek_mbist_ctrl"
 text = ["default: begin"]
 reason = "the state register holds one of five codes from reset on, so no input leads to the three unused codes of its three bits"
+
+[[coverage.exclude]]
+module = "olenek_apb_regs"
+text = ["default: begin"]
+reason = "the transfer state register holds one of five codes from reset on, so no input leads to the three unused codes of its three bits"
