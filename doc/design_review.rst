@@ -854,3 +854,42 @@ on the first layout of release 1.7's final RTL, run so-20 (``runs/release.rst``)
        and 606 fewer hold cells.
      - ``make unit-reserve`` on both outlines' release layouts (so-22, so-23); runs
        ly-3, ly-3a to ly-3d, ly-4 and nr-7
+
+Release 1.8 changes
+-------------------
+
+Release 1.8 mends two faults of release 1.7's crossing, one for each domain's reset
+(``runs/crossing_1.8.rst``). Both came from the handshakes running on through the
+other domain's reset, which release 1.7 introduced for F5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 27 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F7
+     - A core reset of a few ``clk`` cycles, with ``presetn`` held, ended before the
+       APB side cleared the requests. With an odd number of transfers since the last
+       core reset the core loaded the set from before the resets, ran on it through
+       the initialization instead of the reset values, and stayed ready when
+       ``presetn`` rose. ``snap_toggle`` at 1 gave a snapshot that nobody asked for.
+     - serious
+     - After its reset the core acts on no request until it has seen the APB side's
+       ``handshake_cleared`` through a synchronizer of its own, and holds both
+       acknowledges at their reset values until then.
+     - ``make reset-handshake`` (case ``short_core_reset``), failing on release 1.7
+       (``make reset-handshake-fails``, 27 of 40 rounds)
+   * - F8
+     - An APB reset that cut a ``SNAP`` write after its request had toggled left the
+       snapshot handshake busy, and a ``COUNT`` read in the first cycle after the
+       release read 0. A ``SNAP`` write there toggled the request again before the
+       first acknowledge had returned.
+     - moderate
+     - A ``COUNT`` read or ``SNAP`` write that finds the snapshot handshake busy waits
+       in ``SNAPSHOT_HOLD`` until the snapshot has been taken.
+     - ``make reset-handshake`` (case ``cut_snap``), failing on release 1.7 (47 of 80
+       reads and 7 of 40 writes with the late acknowledge); mutant entry 1.8-98
