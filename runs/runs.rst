@@ -179,6 +179,16 @@ rl-23   ae9c026   release (PASS)       +0.146      0.000      +0.051      2,469 
 rl-24   ae9c026   release (PASS)       +0.276      0.000      +0.050      422       0      release 1.7, narrow              release.rst
 rl-25   ae9c026   hand-off, intake     -           -          -           -         -      views of so-22, pass             release.rst
 rl-26   ae9c026   hand-off, intake     -           -          -           -         -      views of so-23, pass             release.rst
+ly-5    95e4ba5   final database       +0.117      0.000      +0.044      685       0      default, release 1.8 RTL         release.rst
+nr-8    95e4ba5   final database       +0.129      0.000      +0.056      476       0      narrow, release 1.8 RTL          release.rst
+rc-10   7d70c47   record (partial)     +0.137      0.000      +0.030      685       0      default, figures recorded        release.rst
+rc-11   7d70c47   record (partial)     +0.204      0.000      +0.057      476       0      narrow, figures recorded         release.rst
+so-24   128eda8   sign-off (PASS)      +0.137      0.000      +0.030      685       0      release 1.8, default, 127.31 mW  release.rst
+so-25   128eda8   sign-off (PASS)      +0.204      0.000      +0.057      476       0      release 1.8, narrow, 126.90 mW   release.rst
+rl-27   128eda8   release (PASS)       +0.137      0.000      +0.030      685       0      release 1.8, default             release.rst
+rl-28   128eda8   release (PASS)       +0.204      0.000      +0.057      476       0      release 1.8, narrow              release.rst
+rl-29   128eda8   hand-off, intake     -           -          -           -         -      views of so-24, pass             release.rst
+rl-30   128eda8   hand-off, intake     -           -          -           -         -      views of so-25, pass             release.rst
 ======  ========  ===================  ==========  =========  ==========  ========  =====  ===============================  ====================================
 
 (*) synthesis's own estimate of the layout, not a placed figure.
