@@ -30,6 +30,7 @@ module olenek_apb_regs (
   // snapshot and status
   output logic         snap_request,
   input  logic         snap_busy,
+  input  logic         snap_done,
   input  logic         core_live,
   input  logic         status_core_up,
   input  logic         status_ready,
@@ -95,12 +96,18 @@ module olenek_apb_regs (
   logic [9:0] diff_max;
 
   // Snapshot validity
-  // Set by a SNAP write that completes without error, cleared while the core is
-  // in reset. It has no APB reset, since an APB reset keeps the snapshot.
+  // Set when the core has taken a snapshot since its last reset, at the pclk
+  // edge that sees the acknowledge return, in any transfer state: a snapshot
+  // asked for by a SNAP write that an APB reset then cut counts as well. Cleared
+  // while the core is in reset. It has no APB reset, since an APB reset keeps
+  // the snapshot. snap_valid_now also holds at the edge that sets it, so an
+  // access decided at that edge reads the new snapshot.
   logic snap_taken;
   logic snap_valid;
+  logic snap_valid_now;
 
   assign snap_taken = status_core_up && core_live;
+  assign snap_valid_now = snap_valid || (snap_done && snap_taken);
 
   // Read data
   logic [31:0] read_data;
@@ -136,7 +143,7 @@ module olenek_apb_regs (
     // change only while a snapshot request is open, so a COUNT read that finds
     // one open waits in SNAPSHOT_HOLD, and a core reset makes them read 0
     // through snap_valid, which this side clears on a pclk edge.
-    if (select_count && snap_valid && !snap_busy) begin
+    if (select_count && snap_valid_now && !snap_busy) begin
       read_data[15:0] = counter_snapshot[16*word_address[2:0] +: 16];
     end
   end
@@ -223,7 +230,7 @@ module olenek_apb_regs (
   always_ff @(posedge pclk) begin
     if (!core_live) begin
       snap_valid <= 1'b0;
-    end else if (state == SNAP_WAIT && !snap_busy && snap_taken) begin
+    end else if (snap_done && snap_taken) begin
       snap_valid <= 1'b1;
     end
   end

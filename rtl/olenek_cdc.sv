@@ -27,6 +27,7 @@ module olenek_cdc #(
   output logic         config_wait,
   input  logic         snap_request,
   output logic         snap_busy,
+  output logic         snap_done,
   output logic         core_live,
   output logic         status_core_up,
   output logic         status_ready,
@@ -275,6 +276,24 @@ module olenek_cdc #(
     end else if (snap_request_taken) begin
       snap_toggle <= !snap_toggle;
     end
+  end
+
+  // Snapshot taken, APB side
+  // A request that has toggled stays open until its acknowledge has returned.
+  // snap_done marks the pclk edge that first sees it closed, whatever the
+  // transfer that asked for it has become, so a snapshot asked for before an APB
+  // reset is recorded when it has been taken. A request that an APB reset cut
+  // before it toggled never opens. snap_open_seen has no APB reset, and the core
+  // reset clears it, so the clearing of both sides by a core reset ends no
+  // request.
+  logic snap_open;
+  logic snap_open_seen;
+
+  assign snap_open = snap_toggle != snap_ack_apb;
+  assign snap_done = snap_open_seen && !snap_open;
+
+  always_ff @(posedge pclk) begin
+    snap_open_seen <= core_live && snap_open;
   end
 
   // Snapshot, core side

@@ -76,6 +76,7 @@ module olenek_rf #(
   // Counter snapshot and status
   logic         snap_request;
   logic         snap_busy;
+  logic         snap_done;
   logic         snap_take;
   logic         core_live;
   logic [127:0] counter_snapshot;
@@ -448,6 +449,7 @@ module olenek_rf #(
     .config_wait      (config_wait),
     .snap_request     (snap_request),
     .snap_busy        (snap_busy),
+    .snap_done        (snap_done),
     .core_live        (core_live),
     .status_core_up   (status_core_up),
     .status_ready     (status_ready),
@@ -470,6 +472,7 @@ module olenek_rf #(
     .config_wait      (config_wait),
     .snap_request     (snap_request),
     .snap_busy        (snap_busy),
+    .snap_done        (snap_done),
     .core_live        (core_live),
     .status_core_up   (status_core_up),
     .status_ready     (status_ready),
