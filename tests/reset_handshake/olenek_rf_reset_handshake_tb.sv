@@ -1,6 +1,7 @@
 // The crossing's handshakes around a reset of one domain, on the top level: a
 // core reset shorter than the APB side's view of it, and an APB reset that cuts a
-// SNAP write after its request has toggled.
+// SNAP write after its request has toggled, with and without a snapshot taken
+// since the last core reset.
 module olenek_rf_reset_handshake_tb;
 
   timeunit 1ns;
@@ -25,12 +26,22 @@ module olenek_rf_reset_handshake_tb;
   real cut_falls [4] = '{1.0, 2.0, 3.0, 4.0};
   real cut_widths [5] = '{2.0, 5.0, 8.0, 11.0, 14.0};
 
+  // cut_first_snap: a core reset alone of 3 to 10 clk cycles, FIRST_EVENTS events,
+  // then a SNAP write cut as above, presetn falling 0.5 to 4.5 ns after the toggle
+  // and rising 2 to 14 ns later (FIRST_ROUNDS rounds)
+  localparam int FIRST_ROUNDS = 24;
+  localparam int FIRST_EVENTS = 12;
+  localparam int EVENT_SPACING_CLK = 32;
+  localparam int WORD_LATENCY_CLK = 64;
+  real first_falls [5] = '{0.5, 1.5, 2.5, 3.5, 4.5};
+
   localparam logic [11:0] ADDR_OFFSET_0 = 12'h010;
   localparam logic [11:0] ADDR_THRESH = 12'h040;
   localparam logic [11:0] ADDR_CUT_SUM = 12'h044;
   localparam logic [11:0] ADDR_CUT_DIFF = 12'h048;
   localparam logic [11:0] ADDR_STATUS = 12'h050;
   localparam logic [11:0] ADDR_SNAP = 12'h060;
+  localparam logic [11:0] ADDR_COUNT_0 = 12'h080;
   localparam logic [11:0] ADDR_COUNT_7 = 12'h09C;
 
   // reset values of the configuration set, in the crossing's order
@@ -515,10 +526,122 @@ module olenek_rf_reset_handshake_tb;
     end_case();
   endtask
 
+  // Trigger words at the port
+  int trigger_words = 0;
+
+  always @(negedge clk) begin
+    if (trig_valid === 1'b1) begin
+      trigger_words++;
+    end
+  end
+
+  // Case cut_first_snap
+  // At 140 MHz. Each round resets the core alone, rst_n low for 3 to 10 clk cycles
+  // with presetn high, and waits until STATUS shows the block ready; COUNT_0 must
+  // then read 0. FIRST_EVENTS events, each closed by hit_eoe, send as many trigger
+  // words, so that TRIGGERS (COUNT_0) stands at FIRST_EVENTS. The first SNAP write
+  // since the core reset is then cut as in cut_snap: presetn falls 0.5 to 4.5 ns
+  // after the pclk edge at which its request toggles and rises 2 to 14 ns later,
+  // before the next pclk edge, and in odd rounds the acknowledge is one pclk edge
+  // late. The core has been asked for the snapshot, so a COUNT_0 read started in
+  // the first cycle after the release must wait for it and give FIRST_EVENTS, and
+  // so must a read 10 pclk cycles later. A SNAP write must then complete without
+  // pslverr, and COUNT_0 still read FIRST_EVENTS.
+  task automatic send_events();
+    int words;
+
+    words = trigger_words;
+    @(negedge clk);
+    for (int event_index = 0; event_index < FIRST_EVENTS; event_index++) begin
+      hit_eoe = 1'b1;
+      @(negedge clk);
+      hit_eoe = 1'b0;
+      repeat (EVENT_SPACING_CLK - 1) @(negedge clk);
+    end
+    repeat (WORD_LATENCY_CLK + 8) @(negedge clk);
+    check(trigger_words - words == FIRST_EVENTS,
+          $sformatf("%0d trigger words left for %0d events", trigger_words - words, FIRST_EVENTS));
+  endtask
+
+  task automatic cut_first_snap();
+    int low_cycles;
+    bit late;
+    int first_cycles [int];
+
+    begin_case("cut_first_snap");
+    reset_both(7.142, 20.03);
+    wait_ready();
+    for (int round = 0; round < FIRST_ROUNDS; round++) begin
+      low_cycles = 3 + round % 8;
+      late = round[0];
+      begin_round($sformatf("round %0d, rst_n low %0d clk cycles, presetn falling %.1f ns after the toggle for %.0f ns, acknowledge %s",
+                            round, low_cycles, first_falls[round % 5], cut_widths[(round / 5) % 5],
+                            late ? "one pclk edge late" : "on time"));
+
+      // a core reset alone
+      repeat (round % 7) @(negedge clk);
+      rst_n = 1'b0;
+      repeat (low_cycles) @(negedge clk);
+      rst_n = 1'b1;
+      // STATUS leaves the ready state two pclk edges after rst_n falls
+      repeat (4) @(negedge pclk);
+      wait_ready();
+      expected_count = '0;
+      apb_transfer(1'b0, ADDR_COUNT_0, '0);
+      check(access_error === 1'b0 && access_data === expected_count,
+            $sformatf("COUNT_0 read after the core reset, before any snapshot: prdata %08h, pslverr %b, expected %08h",
+                      access_data, access_error, expected_count));
+
+      send_events();
+      expected_count = FIRST_EVENTS;
+
+      // the first SNAP write since the core reset: decoded at edge k, request
+      // toggling at edge k + 1, cut after it
+      @(negedge pclk);
+      late_ack_armed = late;
+      apb_setup(1'b1, ADDR_SNAP, '0);
+      @(posedge pclk);
+      #(first_falls[round % 5]);
+      presetn = 1'b0;
+      psel = 1'b0;
+      penable = 1'b0;
+      #(cut_widths[(round / 5) % 5]);
+      presetn = 1'b1;
+
+      // the first cycle after the release
+      @(negedge pclk);
+      apb_transfer(1'b0, ADDR_COUNT_0, '0);
+      check(access_error === 1'b0 && access_data === expected_count,
+            $sformatf("COUNT_0 read in the first cycle after the APB reset: prdata %08h, pslverr %b, after %0d access cycles, expected %08h",
+                      access_data, access_error, access_cycles, expected_count));
+      first_cycles[access_cycles]++;
+      repeat (SETTLE_PCLK) @(negedge pclk);
+      apb_transfer(1'b0, ADDR_COUNT_0, '0);
+      check(access_error === 1'b0 && access_data === expected_count,
+            $sformatf("COUNT_0 read 10 pclk cycles later: prdata %08h, pslverr %b, expected %08h",
+                      access_data, access_error, expected_count));
+      check(!late_ack_armed, "the acknowledge never changed, so it was not made late");
+      late_ack_armed = 1'b0;
+
+      // a SNAP write afterwards
+      apb_write(ADDR_SNAP, '0);
+      apb_transfer(1'b0, ADDR_COUNT_0, '0);
+      check(access_error === 1'b0 && access_data === expected_count,
+            $sformatf("COUNT_0 read after a later SNAP write: prdata %08h, pslverr %b, expected %08h",
+                      access_data, access_error, expected_count));
+      end_round();
+    end
+    foreach (first_cycles[cycles]) begin
+      $display("NOTE cut_first_snap: %0d first reads after the APB reset took %0d access cycles", first_cycles[cycles], cycles);
+    end
+    end_case();
+  endtask
+
   // Sequence
   initial begin
     short_core_reset();
     cut_snap();
+    cut_first_snap();
     finish_run();
   end
 
