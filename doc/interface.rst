@@ -595,7 +595,8 @@ Requests that meet
        after initialization.
    * - APB access during an APB reset
      - No transfer is accepted (``pready`` is 0). A transfer cut off by
-       ``presetn`` has no effect.
+       ``presetn`` has no effect, except that a ``SNAP`` write whose request has
+       reached the core takes its snapshot, which ``COUNT`` then reads.
    * - BIST against functional traffic
      - From the cycle in which ``bist_en`` rises, hit input is ignored. Every
        taken ``hit_eoe`` whose trigger word has not left by the edge that first

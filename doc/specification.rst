@@ -594,7 +594,11 @@ release until it has seen, through a synchronizer of its own, that the APB side
 has cleared both (``handshake_cleared``), and until then holds both acknowledges
 at their reset values. The snapshot
 registers have no reset, and ``COUNT`` reads 0 while ``snap_valid`` is 0, that
-is until the next ``SNAP`` write completes without error. After the release the
+is until the core has taken a snapshot after its reset. The APB side sets
+``snap_valid`` at the ``pclk`` edge that sees the snapshot's acknowledge return
+(``snap_done``), whatever state the transfer that asked for it is in, so a
+snapshot asked for by a ``SNAP`` write that an APB reset then cut counts too. An
+access decided at that edge already reads the new snapshot. After the release the
 banks are initialized (with ``bist_en`` at 0) and the full configuration transfer
 follows. The APB registers keep their values, so the core ends up with exactly
 what APB reads back, whatever the history of writes (finding R6).
@@ -613,7 +617,10 @@ way, one edge after the write is decoded. Since the snapshot handshake runs on
 through an APB reset, the first access after the release can find a snapshot still
 being taken. A ``COUNT`` read or a ``SNAP`` write that finds one waits until it has
 been taken, because the snapshot registers may still change and a second request
-must not toggle before the first acknowledge has returned.
+must not toggle before the first acknowledge has returned. The snapshot that the
+cut write asked for is then the last one, and ``COUNT`` reads it, also when it is
+the first since a core reset. A ``SNAP`` write cut before its request toggled has
+no effect.
 
 Memory BIST
 -----------
