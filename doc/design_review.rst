@@ -893,3 +893,30 @@ other domain's reset, which release 1.7 introduced for F5.
        in ``SNAPSHOT_HOLD`` until the snapshot has been taken.
      - ``make reset-handshake`` (case ``cut_snap``), failing on release 1.7 (47 of 80
        reads and 7 of 40 writes with the late acknowledge); mutant entry 1.8-98
+
+Release 1.9 changes
+-------------------
+
+Release 1.9 mends what F8's fix left open (``runs/snapshot_1.9.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 27 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F9
+     - After a core reset, an APB reset that cut the first ``SNAP`` write after its
+       request had toggled let the core take the snapshot, but the APB side recorded
+       a taken snapshot only at the end of ``SNAP_WAIT``, which the APB reset left.
+       ``snap_valid`` stayed 0, and ``COUNT`` read 0 until a later ``SNAP`` write,
+       also in the access that waited for that snapshot.
+     - moderate
+     - The APB side sets ``snap_valid`` at the ``pclk`` edge that sees the snapshot's
+       acknowledge return (``snap_done``), in any transfer state, and an access
+       decided at that edge reads the new snapshot.
+     - ``make reset-handshake`` (case ``cut_first_snap``), failing on release 1.8
+       (``make reset-handshake-1.8-fails``, 24 of 24 rounds)

@@ -189,6 +189,10 @@ rl-27   128eda8   release (PASS)       +0.137      0.000      +0.030      685   
 rl-28   128eda8   release (PASS)       +0.204      0.000      +0.057      476       0      release 1.8, narrow              release.rst
 rl-29   128eda8   hand-off, intake     -           -          -           -         -      views of so-24, pass             release.rst
 rl-30   128eda8   hand-off, intake     -           -          -           -         -      views of so-25, pass             release.rst
+ly-6    05abfed   final database       +0.246      0.000      +0.063      2,022     0      default, release 1.9 RTL         release.rst
+nr-9    05abfed   final database       +0.063      0.000      +0.060      637       0      narrow, release 1.9 RTL          release.rst
+rc-12   3190226   record (partial)     +0.352      0.000      +0.063      2,022     0      default, figures recorded        release.rst
+rc-13   3190226   record (partial)     +0.136      0.000      +0.058      637       0      narrow, figures recorded         release.rst
 ======  ========  ===================  ==========  =========  ==========  ========  =====  ===============================  ====================================
 
 (*) synthesis's own estimate of the layout, not a placed figure.
