@@ -376,9 +376,10 @@ rail, and the grid aims at 1% per rail at the macro pins, so that the SRAMs
 still see close to their rated supply. Because the levels' drops add, the
 chip's drop budget must leave the block its 2%.
 
-The drop analysis of so-24 (release 1.8, 160 MHz, default outline) gives 127.31 mW
-for the peak workload, 31.4 mW of it in the macros, and 106.1 mA per rail at 1.2 V.
-Release 1.7 took 128.98 mW and 107.5 mA per rail (so-22), release 1.6 127.08 mW and
+The drop analysis of so-26 (release 1.9, 160 MHz, default outline) gives 126.41 mW
+for the peak workload, 31.4 mW of it in the macros, and 105.3 mA per rail at 1.2 V.
+Release 1.8 took 127.31 mW and 106.1 mA per rail (so-24), release 1.7 128.98 mW and
+107.5 mA per rail (so-22), release 1.6 127.08 mW and
 105.9 mA per rail (so-19). Release 1.5 took
 110.85 mW and 92.38 mA per rail at 140 MHz, with 31.19 mA at the busiest tap at 1.25
 times. It holds all eight taps at one
@@ -392,7 +393,7 @@ spread evenly over the 140 cuts, and the TopMetal1 figure is the worst strap
 segment that touches the tap. Under each south tap, rail stacks join the core's cell
 rails to the same TopMetal1 strap, and the last column gives their worst via.
 
-.. list-table:: Supply taps at the peak workload, so-24, release 1.8, default outline
+.. list-table:: Supply taps at the peak workload, so-26, release 1.9, default outline
    :header-rows: 1
    :widths: 14 13 13 13 10 10 10 17
 
@@ -405,83 +406,82 @@ rails to the same TopMetal1 strap, and the last column gives their worst via.
      - TopMetal1 strap
      - Rail stacks under the tap
    * - ``VDD_tap_1``
-     - 24.71
-     - 30.88
-     - 4.22
+     - 24.58
+     - 30.73
+     - 4.26
      - 0.064
      - 0.022
      - 0.096
-     - 0.027 (Via4)
+     - 0.025 (Via4)
    * - ``VDD_tap_2``
-     - 28.67
-     - 35.83
-     - 4.99
-     - 0.078
+     - 28.57
+     - 35.72
+     - 5.09
+     - 0.077
      - 0.026
      - 0.080
      - none
    * - ``VDD_tap_3``
-     - 24.46
-     - 30.57
-     - 4.29
-     - 0.064
+     - 24.27
+     - 30.33
+     - 4.26
+     - 0.063
      - 0.022
-     - 0.095
-     - 0.042 (Via4)
+     - 0.094
+     - 0.028 (Via4)
    * - ``VDD_tap_4``
-     - 28.26
-     - 35.33
-     - 4.99
-     - 0.077
+     - 27.93
+     - 34.91
+     - 5.09
+     - 0.076
      - 0.025
-     - 0.079
+     - 0.078
      - none
    * - ``VSS_tap_1``
-     - 25.37
-     - 31.71
-     - 5.68
+     - 25.25
+     - 31.56
+     - 5.61
      - 0.066
      - 0.023
      - 0.104
-     - 0.041 (Via4)
+     - 0.042 (Via4)
    * - ``VSS_tap_2``
-     - 28.07
-     - 35.09
-     - 6.72
+     - 27.99
+     - 34.98
+     - 6.36
      - 0.076
-     - 0.025
-     - 0.103
-     - none
-   * - ``VSS_tap_3``
-     - 25.12
-     - 31.40
-     - 5.44
-     - 0.065
-     - 0.022
-     - 0.103
-     - 0.072 (Via4)
-   * - ``VSS_tap_4``
-     - 27.53
-     - 34.42
-     - 6.72
-     - 0.075
      - 0.025
      - 0.102
      - none
+   * - ``VSS_tap_3``
+     - 24.86
+     - 31.07
+     - 5.53
+     - 0.065
+     - 0.022
+     - 0.102
+     - 0.041 (Via4)
+   * - ``VSS_tap_4``
+     - 27.24
+     - 34.06
+     - 6.36
+     - 0.074
+     - 0.024
+     - 0.100
+     - none
 
-The worst region drop is 6.72 mV per rail at 1.25 times, under a third of the
+The worst region drop is 6.36 mV per rail at 1.25 times, under a third of the
 21.6 mV limit, and the worst share of the DC limit at any tap is 0.104, in the
-TopMetal1 strap under a south VSS tap. The north taps carry 27.5 to 28.7 mA each
-and the south taps 24.5 to 25.4 mA. The worst elements of the whole grid are a 2 um
-piece of Metal5 VSS strap beside ``VSS_tap_4`` and a Metal1 VSS rail at the south
-edge, both at 0.44 (``make em``).
+TopMetal1 strap under a south VSS tap. The north taps carry 27.2 to 28.6 mA each
+and the south taps 24.3 to 25.3 mA. The worst element of the whole grid is a 2 um
+piece of Metal5 VSS strap beside ``VSS_tap_4``, at 0.43 (``make em``).
 
 The top's connection to each tap must carry the tap's current at 1.25 times,
-up to 35.8 mA, within its own electromigration rule. At 70% of the TopMetal2
+up to 35.7 mA, within its own electromigration rule. At 70% of the TopMetal2
 limit (11.2 mA/um) that needs 3.2 um of width, and a wire of the tap's full
 30 um keeps the current spread over the whole via array. Because the analysis
 holds every tap at one voltage, a top whose drop differs between taps shifts
-current towards the stronger ones, and each rail then still needs 132.6 mA in
+current towards the stronger ones, and each rail then still needs 131.7 mA in
 all at 1.25 times. ``make tap-table`` prints this table from a run's drop
 analysis (``POWER_DIR`` names the run's folder), and ``make drop-report`` the
 drop at each macro.
@@ -795,8 +795,9 @@ corner and 19 to 57 ps at the fast one). The inputs take no credit. Paths that
 exist only inside the block in those modes are covered by the block's own
 sign-off. Note that a budget counts from the clock's arrival at the block's
 registers, which the model holds inside it, so the top adds that arrival to each
-budget (2.00 to 2.21 ns on ``clk`` and 1.63 to 1.80 ns on ``pclk`` at the slow
-corner).
+budget. In release 1.9 it is 2.29 to 2.68 ns on ``clk`` and 1.31 to 1.39 ns on
+``pclk`` at the slow corner on the default outline, and 2.35 to 2.70 ns and 1.42 to
+1.51 ns on the narrow one (``make clock-report`` on the builds of so-26 and so-27).
 
 Narrow derivative
 =================
@@ -804,11 +805,11 @@ Narrow derivative
 The narrow derivative is the same block in a 1.2 to 1 outline for a slot of that
 shape (``OUTLINE=narrow``, the specification's section on the derivative). Its views
 are committed in ``views/narrow`` and handed off by ``make OUTLINE=narrow handoff``.
-The figures below are those of release 1.8's layouts of both outlines (runs so-24 and
-so-25 at commit 128eda8, ``runs/release.rst``), both signed off.
+The figures below are those of release 1.9's layouts of both outlines (runs so-26 and
+so-27 at commit 57ad252, ``runs/release.rst``), both signed off.
 
 ===========================  ===============================  ===============================
-Figure                       Default outline (so-24)          Narrow derivative (so-25)
+Figure                       Default outline (so-26)          Narrow derivative (so-27)
 ===========================  ===============================  ===============================
 Die                          2,776.32 x 1,852.20 um           2,486.88 x 2,067.66 um
 Hit lanes                    west edge, 250 to 1,264 um       west edge, 264 to 1,426 um
@@ -817,10 +818,10 @@ South pins                   278 to 1,336 um, in one order    133 to 1,191 um, s
 VDD taps (x)                 674.08 and 2,062.30 um           601.72 and 1,845.22 um
 VSS taps (x)                 714.08 and 2,102.30 um           641.72 and 1,885.22 um
 Tap depth, south and north   30.00 and 28.86 um               30.00 and 30.00 um
-Power at the workload        127.31 mW                        126.90 mW
-Worst tap current            28.67 mA (35.83 mA at 1.25x)     29.54 mA (36.93 mA at 1.25x)
-Drop, worst rail             0.448%                           0.501%
-Supply EM, worst segment     0.44 of the DC limit             0.44 of the DC limit
+Power at the workload        126.41 mW                        124.96 mW
+Worst tap current            28.57 mA (35.72 mA at 1.25x)     29.14 mA (36.43 mA at 1.25x)
+Drop, worst rail             0.424%                           0.470%
+Supply EM, worst segment     0.43 of the DC limit             0.42 of the DC limit
 ===========================  ===============================  ===============================
 
 Each pin keeps its edge and its order along it; the hit lanes stay level with their
@@ -840,8 +841,8 @@ Clocks and resets    south  0.48 to 0.52      0.47 to 0.52
 Scan and BIST        south  0.30 to 0.46      0.27 to 0.46
 ===================  =====  ================  ==================
 
-The taps carry 23.5 to 29.5 mA each, 105.8 mA a rail, and the top's wire to a tap
-must carry up to 36.93 mA at 1.25 times the workload, a TopMetal2 width of 3.30 um at
-70% of its DC limit (``make OUTLINE=narrow tap-table`` on so-25). The drop at the taps
-is at most 6.01 mV (7.51 mV at 1.25 times) and the supply EM at the taps at most 0.123
+The taps carry 23.1 to 29.1 mA each, 104.1 mA a rail, and the top's wire to a tap
+must carry up to 36.43 mA at 1.25 times the workload, a TopMetal2 width of 3.25 um at
+70% of its DC limit (``make OUTLINE=narrow tap-table`` on so-27). The drop at the taps
+is at most 5.64 mV (7.05 mV at 1.25 times) and the supply EM at the taps at most 0.121
 of the limit.

@@ -193,6 +193,12 @@ ly-6    05abfed   final database       +0.246      0.000      +0.063      2,022 
 nr-9    05abfed   final database       +0.063      0.000      +0.060      637       0      narrow, release 1.9 RTL          release.rst
 rc-12   3190226   record (partial)     +0.352      0.000      +0.063      2,022     0      default, figures recorded        release.rst
 rc-13   3190226   record (partial)     +0.136      0.000      +0.058      637       0      narrow, figures recorded         release.rst
+so-26   57ad252   sign-off (PASS)      +0.352      0.000      +0.063      2,022     0      release 1.9, default, 126.41 mW  release.rst
+so-27   57ad252   sign-off (PASS)      +0.136      0.000      +0.058      637       0      release 1.9, narrow, 124.96 mW   release.rst
+rl-31   57ad252   release (PASS)       +0.352      0.000      +0.063      2,022     0      release 1.9, default             release.rst
+rl-32   57ad252   release (PASS)       +0.136      0.000      +0.058      637       0      release 1.9, narrow              release.rst
+rl-33   57ad252   hand-off, intake     -           -          -           -         -      views of so-26, pass             release.rst
+rl-34   57ad252   hand-off, intake     -           -          -           -         -      views of so-27, pass             release.rst
 ======  ========  ===================  ==========  =========  ==========  ========  =====  ===============================  ====================================
 
 (*) synthesis's own estimate of the layout, not a placed figure.

@@ -88,8 +88,11 @@ apb-reset``, ``make cdc-status``, ``make reset-handshake``, their ``-fails`` tar
 The sign-off's function groups on the changed RTL (``signoff run signoff/olenek_rf.toml
 --only coverage,mutants``) pass: coverage 5 of 5 items (lines 99.08%, branches 98.13%,
 as in release 1.8, since the locked bench reaches neither ``SNAPSHOT_HOLD`` nor a cut
-``SNAP`` write), and the mutants 27 of 30 and 16 of 20 in control logic. The changed
-RTL gives a new draw. Its one survivor that no earlier entry covers, slot 3's end write
+``SNAP`` write), and the mutants 27 of 30 and 16 of 20 in control logic. In the
+sign-off runs of release 1.9 (so-26, so-27) the same draw catches 27 of 30 and 15 of
+20: the ``~word_kill`` mutant of lane 2's cluster finder, which the trial run caught,
+survives there as it did in release 1.8, and ``tests/mutants/kills.txt`` already
+gives its reason. Why the trial run counted it as caught was not investigated. The changed RTL gives a new draw. Its one survivor that no earlier entry covers, slot 3's end write
 of ``u_road_finder[1]`` stuck at 1 apart from the fourth end (survivor 31), changes
 nothing that reaches a port, and ``tests/mutants/kills.txt`` gives the reason (entry
 1.9-31); a tag-repeat run of the mutant passes, as the reason predicts. The crossing
